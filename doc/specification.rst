@@ -74,6 +74,12 @@ therefore goes from 3 to 0 on edge ``k_s + 8``: **the first rising edge of
 clk_q after div_sync is on clk_1x edge k_s + 8**, and every fourth edge after
 it. A div_sync that finds the phase already aligned changes nothing.
 
+The clock generator also gives the clk_1x domain ``sym_en``, which is 1 before
+exactly one clk_1x edge in each clk_h cycle: the edge at which the counter
+counts from an even value. The symbol handoff to clk_h loads on that edge, so
+the detector receives exactly one symbol a clk_h cycle. A hold of ``n`` edges
+moves the symbol grid ``n`` samples later, which the timing loop then tracks.
+
 ``phase_set`` is a clk_1x register that is cleared by rst_n and set on edge
 ``k_s + 8`` of the first div_sync. Until it is set, the output discards every
 detected pair and ``fmt_valid`` stays low.
@@ -193,10 +199,15 @@ selects one, so the recursion is one 8:1 select.
 Loop filter and NCO
 ~~~~~~~~~~~~~~~~~~~
 
-With the configuration shifts ``kp`` and ``ki`` (0 to 15)::
+With the configuration shifts ``kp`` and ``ki`` (0 to 15) and the rounding
+shift ``rnd(v, n) = (v + (2^n >> 1)) >>> n``::
 
-    I[k]     = sat24(I[k-1] + (e[k] >>> ki))
-    delta[k] = (e[k] >>> kp) + (I[k] >>> 8)
+    I[k]     = sat24(I[k-1] + rnd(e[k], ki))
+    delta[k] = rnd(e[k], kp) + rnd(I[k], 8)
+
+The loop's shifts round to nearest because a floor shift adds half an LSB of
+bias every symbol, which the integrator accumulates until the loop drifts off
+lock.
 
 ``delta[k]`` moves the phase ``LOOP_LAG`` symbols later (the timing-loop stage
 table gives ``LOOP_LAG``): ``S = P[k+LOOP_LAG-1] + delta[k]``, taken as a signed
@@ -219,8 +230,9 @@ units. The branch metric is::
     BM[s][a] = min(255, (dq * dq) >>> 4)
 
 Path metrics are 10-bit unsigned and compared modulo 1024 (``u < v`` when
-``(u - v) mod 1024 >= 512``); their spread never exceeds 510, so this is
-exact without normalization. For each next state ``a``::
+``(u - v) mod 1024 >= 512``). Every state can be reached from every state in
+one step, so the path metrics stay within 255 of each other and the
+candidates within 510, and the comparison is exact without normalization. For each next state ``a``::
 
     cand[s]   = (PM[s] + BM[s][a]) mod 1024
     PM'[a]    = min over s of cand[s]
