@@ -2,7 +2,8 @@ Zanzibar-PRML interface
 =======================
 
 This document specifies what is seen at the ports and registers of
-``zanzibar_prml``. The arithmetic behind the data is in ``specification.rst``.
+``zanzibar_prml``. The arithmetic behind the data is given in the
+specification.
 
 Ports
 -----
@@ -101,29 +102,98 @@ Ports
      - clk_scan
      - eight scan chains
 
+Clocks and div_sync
+-------------------
+
+clk_h and clk_q are gated copies of clk_1x. Each of their pulses is one whole
+clk_1x high phase, and every clk_q rising edge is also a clk_h and a clk_1x
+rising edge. Their phase is set by div_sync and by nothing else, because the
+clock generator is reset by rst_n alone.
+
+``div_sync`` is captured by its port register on every clk_1x edge. A rising
+edge of the captured value starts a phase load. With ``k_s`` the clk_1x edge on
+which the port register first captures 1, clk_q rises on edge ``k_s + 8`` and
+on every fourth edge after it. Between ``k_s + 1`` and ``k_s + 7`` the old
+phase gives exactly one clk_q rising edge, on an edge that depends on the
+divide counter value right after ``k_s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter after k_s
+     - last clk_q rise of the old phase
+     - clk_1x edges held
+   * - 0
+     - k_s + 4
+     - 0
+   * - 1
+     - k_s + 4
+     - 1
+   * - 2
+     - k_s + 2
+     - 2
+   * - 3
+     - k_s + 1
+     - 3
+
+The counter only holds at even values, so a load stretches one clk_h and one
+clk_q cycle and never shortens one. No clk_h period is shorter than 2 ns and
+no clk_q period shorter than 4 ns, also across a div_sync. A div_sync that
+finds the phase aligned changes nothing. A second rising edge of div_sync
+during a load starts a new load from the counter value after its own capture
+edge.
+
+``phase_set`` is set on edge ``k_s + 8`` of the first div_sync after rst_n,
+and only rst_n clears it.
+
+In shift mode (scan_mode high) clk_1x, clk_ring and, with scan_en high, clk_h
+and clk_q all carry clk_scan, and every domain reset is released.
+
+ADC port
+--------
+
+``adc_data`` is captured on every clk_1x edge. Samples taken while the clk_1x
+domain is in reset are ignored.
+
 Formatter port
 --------------
 
 A pair moves on a rising clk_q edge at which ``fmt_valid`` and ``fmt_ready``
 are both high. ``fmt_valid`` stays high until its pair has moved, and
 ``fmt_data`` does not change while ``fmt_valid`` is high and ``fmt_ready`` is
-low. The formatter's quarter-rate clock has clk_q's phase because div_sync sets
-it, so the port carries no clock. After rst_n the port is idle (``fmt_valid``
-low) until the first div_sync has aligned clk_q, and every pair detected before
-that is discarded, so the FIFO starts empty.
+low. ``fmt_data`` comes straight from a register. ``fmt_valid`` is a register
+gated by the clk_q reset, so it is low from the moment rst_n is asserted,
+before clk_q has an edge. The formatter's quarter-rate clock has clk_q's phase
+because div_sync sets it, so the port carries no clock.
 
-The channel writes one pair a clk_q cycle and the port moves at most one, so
-the FIFO (512 pairs) fills only while ``fmt_ready`` is low. It absorbs 512
-clk_q cycles of ``fmt_ready`` low in all, counted from the first div_sync. A
-pair that finds the FIFO full is dropped and counted in ``FIFO_DROPS``.
+The output FIFO holds 512 pairs. A pair from the detector is written on a
+clk_q edge when both of its symbols are valid and the clk_q domain has seen
+``phase_set``. Every pair detected before that is discarded, so the port stays
+idle after rst_n until the first div_sync, and the FIFO starts empty. The
+first pair can be written on the second clk_q edge after ``k_s + 8``. When the FIFO
+is empty, a pair written on clk_q edge ``t`` raises ``fmt_valid`` with edge
+``t + 3``.
 
-ADC port and div_sync
----------------------
+.. list-table::
+   :header-rows: 1
 
-``adc_data`` is captured on every clk_1x edge. ``div_sync`` is captured by its
-port register on clk_1x edge ``k_s``; the first rising edge of clk_q after it
-is clk_1x edge ``k_s + 8`` (``specification.rst``, divide counter). Samples
-taken while the clk_1x domain is in reset are ignored.
+   * - case on one clk_q edge
+     - outcome
+   * - write and a pair moving
+     - both happen, the occupancy is unchanged
+   * - write, FIFO full, fmt_ready high with a pair offered
+     - the pair moves and the new pair is written, nothing is dropped
+   * - write, FIFO full, no pair moving
+     - the new pair is dropped and FIFO_DROPS counts it
+   * - fmt_ready high with fmt_valid low
+     - nothing moves
+
+The occupancy counts every pair written and not yet moved, including the
+pairs in the read prefetch registers. The channel writes one pair a clk_q
+cycle and the port moves at most one, so the FIFO fills only while
+``fmt_ready`` is low. It absorbs 512 clk_q cycles of ``fmt_ready`` low in all,
+counted from the first div_sync, and drains only while the channel has no
+output.
 
 Register ring
 -------------
@@ -131,10 +201,10 @@ Register ring
 Frames
 ~~~~~~
 
-A frame is four bytes on consecutive clk_ring cycles with ``ring_in_valid``
+A frame is five bytes on consecutive clk_ring cycles with ``ring_in_valid``
 high, and frames are separated by at least one cycle with ``ring_in_valid``
 low. Every byte passes from ``ring_in`` to ``ring_out`` through one register
-stage.
+stage, so a frame leaves one clk_ring cycle after it enters.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +217,10 @@ stage.
      - 1
    * -
      - [6:5]
-     - command: 0 none, 1 write, 2 read
+     - command: 0 none, 1 write, 2 read, 3 reserved
    * -
      - [4:3]
-     - reply: 0 not taken, 1 done, 2 refused, 3 error
+     - 0, passed unchanged
    * -
      - [2:0]
      - hop count
@@ -163,19 +233,32 @@ stage.
    * - 3
      - [7:0]
      - data [7:0]
+   * - 4, reply
+     - [1:0]
+     - sent as 0; 0 not taken, 1 done, 2 refused, 3 error
+   * -
+     - [7:2]
+     - 0
 
-A node that receives a header with a hop count of 0 takes the frame: it
-carries out the command, writes the reply, sets the hop count to 7 and, for a
-read, replaces the data bytes with the register's value. Any other node
-decrements the hop count and passes the frame on unchanged. Four channels
-therefore need no strap: the frame for the third channel leaves the SoC with a
-hop count of 2.
+A node that receives a header with a hop count of 0 takes the frame. It sets
+the hop count to 7, carries out the command, for a read replaces the data
+bytes with the register's value, and writes the reply into byte 4. Any other
+node decrements the hop count and passes the frame on unchanged. Four
+channels therefore need no strap: the frame for the third channel leaves the
+SoC with a hop count of 2 and comes back with 7 minus the channels after it.
+A byte 0 with bit 7 low is passed unchanged. A frame that ends before byte 3
+writes nothing, and bytes after byte 4 pass unchanged.
+
+The reply is ``done`` for a command of 0, ``error`` for a command of 3, for
+an address that is not in the register map and for a write to a read-only
+register. A refused or failed read returns data 0. A write takes effect on the
+clk_ring edge that takes byte 3.
 
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits wide; unused bits read 0. "Domain" is the clock domain
-that the value serves.
+Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
+"Domain" is the clock domain that the value serves.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +310,7 @@ that the value serves.
      - COEF_INIT[i]
      - rw
      - clk_q
-     - 256 for i = M, else 0
+     - 256 for i = EQ_TAPS/2, else 0
      - [9:0] initial and held value of tap i (signed), i < EQ_TAPS
    * - 0x3F
      - SNAP
@@ -235,8 +318,8 @@ that the value serves.
      - clk_ring
      - 0
      - write: [0] snapshot clk_1x status, [1] snapshot clk_q status;
-       read: [1:0] snapshot done, [5:4] snapshot interrupted by a reset,
-       [10:8] domain in reset (clk_1x, clk_h, clk_q)
+       read: [1:0] snapshot done, [5:4] snapshot interrupted,
+       [10:8] writes refused to clk_1x, clk_h, clk_q
    * - 0x40
      - SLIPS
      - r
@@ -247,13 +330,13 @@ that the value serves.
      - PHASE
      - r
      - clk_1x
-     - 
+     - 0
      - [13:0] loop phase P
    * - 0x42
      - INTEG
      - r
      - clk_1x
-     - 
+     - 0
      - loop integrator I[23:8]
    * - 0x48
      - FIFO_DROPS
@@ -277,34 +360,168 @@ that the value serves.
      - COEF[i]
      - r
      - clk_q
-     -
-     - [9:0] coefficient in use, i < EQ_TAPS
+     - 0
+     - [9:0] coefficient in use (signed), i < EQ_TAPS
    * - 0x80 + l
      - LEVEL[l]
      - r
      - clk_q
-     -
-     - [9:0] tracked level L[l], l = 8 s + a
+     - 0
+     - [9:0] tracked level L[l] (signed), l = 8 s + a
+
+The reset column of the status registers is the value read before the first
+snapshot after rst_n.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write lands in the clk_ring register and flips that domain's toggle; the
-domain sees the toggle through a two-flop synchronizer and loads its whole
-copy of the configuration from the held clk_ring registers. The copies and
-the toggles are reset by rst_n alone, never by a soft reset.
+Each of clk_1x and clk_q keeps its own copy of the configuration that it uses.
+A write to a register of that domain, and every write to CTRL, flips the
+domain's toggle. The domain sees the toggle through a two-flop synchronizer
+and then loads its whole copy from the clk_ring registers, which hold still
+for far longer than the transfer takes. The copy takes the new value within
+four edges of the domain's clock after the write. The copies and the toggles
+are reset by rst_n alone, never by a soft reset, so a domain comes out of a
+soft reset with the configuration that the ring reads back.
+
+Writes to a domain's registers are refused from the frame that sets the
+domain's soft reset bit until the domain's release has come back through a
+synchronizer, which SNAP[10:8] shows. TARGET is refused while either clk_1x or
+clk_q is refused. CTRL is never refused, so a soft reset can always be
+cleared. A refused write changes nothing and flips no toggle.
 
 Status reads
 ~~~~~~~~~~~~
 
-Status registers (0x40 and up) read a snapshot. Writing SNAP starts a
-snapshot handshake with each named domain: a toggle goes to the domain, the
-domain captures all its status into held registers and returns the toggle.
-SNAP's done bit rises when the toggle has returned. If the domain enters
-reset before the toggle has returned, the snapshot ends with its interrupted
-bit set instead, and the held values are not marked valid.
+Status registers (0x40 and up) read held values that a snapshot took. Writing
+SNAP with bit 0 or bit 1 set starts a snapshot of clk_1x or clk_q status. A
+toggle goes to the domain, the domain captures all its status registers on
+one edge into held registers and returns the toggle. The done bit rises when
+the toggle has come back. If the domain was in reset when it captured, or if
+its soft reset bit or its reset was seen at any time while the toggle was out,
+the interrupted bit rises instead of the done bit, and the held values are not
+valid. A new snapshot clears both bits of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - outcome
+   * - SNAP write naming a domain whose writes are refused
+     - refused, nothing starts
+   * - SNAP write naming a domain whose snapshot is still out
+     - refused
+   * - read of a status register while its domain's snapshot is out
+     - refused, data 0
+   * - read of a status register of the other domain
+     - done, the held value
+
+A snapshot comes back within four clk_ring cycles plus three edges of the
+domain's clock, which is shorter than one frame.
 
 Resets
 ------
 
-(Filled in with each domain's solo reset and the effect on the others.)
+rst_n
+~~~~~
+
+rst_n asserts the reset of every domain at once, asynchronously, and the
+resets are released in a fixed order, each through a two-flop synchronizer
+on its own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - released
+     - after rst_n rises, in the unit testbench
+   * - clock generator
+     - second clk_1x edge after rst_n rises
+     - 1.3 ns
+   * - clk_q domain
+     - second clk_q edge after that, clk_q starts four clk_1x edges after the clock generator
+     - 9.3 ns
+   * - clk_1x domain
+     - second clk_1x edge after the clk_q release
+     - 11.3 ns
+   * - clk_h domain
+     - second clk_h edge after the clk_1x release
+     - 15.3 ns
+   * - clk_ring domain
+     - second clk_ring edge after the clk_h release
+     - 50.1 ns
+
+The clk_1x domain is released after the clk_q domain, so the equalizer never
+loads coefficients from an unreset clk_q register. rst_n must stay low for at
+least two clk_ring periods (40 ns), so that the ring's registers, the soft
+reset bits among them, are reset before any domain leaves reset. While rst_n
+is low clk_h and clk_q are stopped, and ``fmt_valid`` is low. rst_n also
+clears ``phase_set``, the configuration copies, the crossing toggles and the
+held status, and the port stays idle until the next div_sync.
+
+Soft resets
+~~~~~~~~~~~
+
+Each of clk_1x, clk_h and clk_q has a soft reset bit in CTRL. The bit reaches
+its domain through a synchronizer and holds that domain's reset alone for as
+long as it is set. Clearing it releases the domain on the second edge of its
+clock after the bit arrives. No soft reset stops clk_h or clk_q or moves their
+phase, and none touches the configuration copies, the crossing toggles or the
+held status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - soft reset
+     - in the domain
+     - effect on the other domains
+     - accepts again
+   * - clk_1x
+     - front end and timing recovery restart with the loop phase at
+       PHASE_INIT, the integrator and the slip count at 0, and ADC samples
+       are ignored
+     - no valid symbol reaches the detector during the reset, so the symbols
+       of that time are lost and the FIFO drains without new pairs. The
+       levels and coefficients go on.
+     - ADC samples from the first clk_1x edge after the release
+   * - clk_h
+     - detector and delay line restart with all path metrics at 0
+     - no valid pair reaches clk_q until the detector's pipeline has filled
+       again, so the symbols in it are lost. The FIFO is not flushed and
+       drains. The levels hold because no pair arrives.
+     - symbols from clk_1x from the first clk_h edge after the release
+   * - clk_q
+     - level tracker, coefficient engine and output cleared, FIFO flushed,
+       FIFO_DROPS, FIFO_HIGH and FIFO_LEVEL cleared, fmt_valid low
+     - the pairs in the FIFO and those arriving during the reset are lost.
+       After the release the tracker fills every level with its nominal value
+       from the current configuration (128 clk_q cycles), the coefficients
+       restart from COEF_INIT and reach the equalizer on the next load.
+     - pairs from the second clk_q edge after the release, offered on the
+       port three edges later
+
+Every soft reset also refuses ring writes to its domain, as given under
+Configuration transfer. The ring itself and its frames are never reset by a
+soft reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write to a register of a domain in reset or with its soft reset set
+     - refused, the register keeps its value
+   * - ring write to CTRL during any reset of clk_1x, clk_h or clk_q
+     - done
+   * - snapshot out while its domain enters reset
+     - ends with the interrupted bit, done stays low
+   * - frame in flight when rst_n is asserted
+     - lost, ring_out_valid is low until the clk_ring release
+   * - div_sync while a load is in progress
+     - a new load from the counter value after its own capture edge
+   * - FIFO write and a pair moving on one clk_q edge, FIFO full with
+       fmt_ready high
+     - see the table under Formatter port

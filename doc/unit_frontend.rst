@@ -216,17 +216,16 @@ Refinements of the specification
   configuration change one edge later than the plain values, so one sample
   or symbol on that edge can use a mix of old and new settings.
 
-Known limitation
-----------------
+Loop filter rounding
+--------------------
 
-Both shifts in the loop filter round toward minus infinity, so
-``e >>> ki`` and ``e >>> kp`` average about -0.5 when ``e`` is centred on
-zero. In the unit testbench, with the loop off at the phase of the signal
-(``ki = 11``), the integrator still fell to -339 over 735 symbols. With the
-loop on (``kp = 6``, ``ki = 10``) it fell to -433 over 833 symbols and the
-phase drifted from 6656 to 4893, away from the lock point, because the mean
-detector output near lock is small against ``2^ki``. The RTL follows the
-specification. Rounding both shifts to nearest would remove the bias.
+Both loop-filter shifts and the integrator's ``>>> 8`` round to nearest
+(``rnd(v, n) = (v + (2^n >> 1)) >>> n``, as the specification now states).
+With floor shifts, ``e >>> ki`` and ``e >>> kp`` averaged about -0.5 for ``e``
+centred on zero. In the unit testbench, with the loop off at the phase of
+the signal (``ki = 11``), the integrator then fell to -339 over 735 symbols,
+and with the loop on (``kp = 6``, ``ki = 10``) the phase drifted from 6656
+to 4893, away from the lock point.
 
 Verification
 ------------

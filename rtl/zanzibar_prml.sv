@@ -29,6 +29,7 @@ module zanzibar_prml #(
   logic       clk_ring_root;
   logic [1:0] cnt;
   logic       q_next;
+  logic       sym_en;
   logic       phase_set;
 
   // resets
@@ -118,6 +119,7 @@ module zanzibar_prml #(
     .clk_ring_root (clk_ring_root),
     .cnt           (cnt),
     .q_next        (q_next),
+    .sym_en        (sym_en),
     .phase_set     (phase_set)
   );
 
@@ -158,7 +160,7 @@ module zanzibar_prml #(
   timing_recovery u_timing (
     .clk            (clk_1x_root),
     .rst_n          (rst_1x_n),
-    .cnt            (cnt),
+    .sym_en         (sym_en),
     .t_in           (fe_t),
     .z_in           (fe_z),
     .in_valid       (fe_valid),
