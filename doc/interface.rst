@@ -143,8 +143,9 @@ finds the phase aligned changes nothing. A second rising edge of div_sync
 during a load starts a new load from the counter value after its own capture
 edge.
 
-``phase_set`` is set on edge ``k_s + 8`` of the first div_sync after rst_n,
-and only rst_n clears it.
+``phase_set`` is set on edge ``k_s + 9`` of the first div_sync after rst_n,
+one edge after the first clk_q edge of the new phase, and only rst_n clears
+it.
 
 In shift mode (scan_mode high) clk_1x, clk_ring and, with scan_en high, clk_h
 and clk_q all carry clk_scan, and every domain reset is released.

@@ -70,9 +70,12 @@ value at ``k_s``. While the hold count is not zero and the counter is even,
 the counter holds and the hold count decrements; otherwise the counter counts.
 Holds happen only at even values, where neither enable is set, so a hold
 stretches a clk_h and a clk_q cycle and never shortens one. The counter
-therefore goes from 3 to 0 on edge ``k_s + 8``: **the first rising edge of
-clk_q after div_sync is on clk_1x edge k_s + 8**, and every fourth edge after
-it. A div_sync that finds the phase already aligned changes nothing.
+therefore goes from 3 to 0 on edge ``k_s + 8``: **clk_q rises on clk_1x edge
+k_s + 8 and on every fourth edge after it**. Before that the old phase gives
+exactly one more rising edge, on ``k_s + 4``, ``k_s + 4``, ``k_s + 2`` or
+``k_s + 1`` for a counter value of 0, 1, 2 or 3 at ``k_s``; so ``k_s + 8`` is
+the first rising edge of the new phase. A div_sync that finds the phase
+already aligned changes nothing.
 
 The clock generator also gives the clk_1x domain ``sym_en``, which is 1 before
 exactly one clk_1x edge in each clk_h cycle: the edge at which the counter
@@ -81,7 +84,8 @@ the detector receives exactly one symbol a clk_h cycle. A hold of ``n`` edges
 moves the symbol grid ``n`` samples later, which the timing loop then tracks.
 
 ``phase_set`` is a clk_1x register that is cleared by rst_n and set on edge
-``k_s + 8`` of the first div_sync. Until it is set, the output discards every
+``k_s + 9`` of the first div_sync, one edge after the first aligned clk_q edge,
+so that it never changes on an edge at which clk_q captures it. Until it is set, the output discards every
 detected pair and ``fmt_valid`` stays low.
 
 Crossings between clk_1x, clk_h and clk_q

@@ -1,0 +1,117 @@
+module reset_ctrl (
+  input  logic       rst_n,
+  input  logic       scan_mode,
+  input  logic       clk_1x,
+  input  logic       clk_h,
+  input  logic       clk_q,
+  input  logic       clk_ring,
+  input  logic       soft_rst_1x,
+  input  logic       soft_rst_h,
+  input  logic       soft_rst_q,
+  output logic       rst_gen_n,
+  output logic       rst_1x_n,
+  output logic       rst_h_n,
+  output logic       rst_q_n,
+  output logic       rst_ring_n,
+  output logic       cfg_rst_1x_n,
+  output logic       cfg_rst_q_n,
+  output logic [2:0] ring_busy
+);
+
+  logic hard_q_n;
+  logic hard_1x_n;
+  logic hard_h_n;
+  logic soft_1x;
+  logic soft_h;
+  logic soft_q;
+
+  // release chain: generator, clk_q, clk_1x, clk_h, clk_ring
+  // each synchronizer is reset by the one before it, so rst_n asserts all
+  // of them at once and each releases two of its own edges after the last
+  reset_sync u_sync_gen (
+    .clk       (clk_1x),
+    .rst_in_n  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out_n (rst_gen_n)
+  );
+
+  reset_sync u_sync_q (
+    .clk       (clk_q),
+    .rst_in_n  (rst_gen_n),
+    .test_mode (scan_mode),
+    .rst_out_n (hard_q_n)
+  );
+
+  reset_sync u_sync_1x (
+    .clk       (clk_1x),
+    .rst_in_n  (hard_q_n),
+    .test_mode (scan_mode),
+    .rst_out_n (hard_1x_n)
+  );
+
+  reset_sync u_sync_h (
+    .clk       (clk_h),
+    .rst_in_n  (hard_1x_n),
+    .test_mode (scan_mode),
+    .rst_out_n (hard_h_n)
+  );
+
+  reset_sync u_sync_ring (
+    .clk       (clk_ring),
+    .rst_in_n  (hard_h_n),
+    .test_mode (scan_mode),
+    .rst_out_n (rst_ring_n)
+  );
+
+  assign cfg_rst_q_n  = hard_q_n;
+  assign cfg_rst_1x_n = hard_1x_n;
+
+  // soft resets
+  sync_2ff u_soft_1x (
+    .clk   (clk_1x),
+    .rst_n (hard_1x_n),
+    .d     (soft_rst_1x),
+    .q     (soft_1x)
+  );
+
+  sync_2ff u_soft_h (
+    .clk   (clk_h),
+    .rst_n (hard_h_n),
+    .d     (soft_rst_h),
+    .q     (soft_h)
+  );
+
+  sync_2ff u_soft_q (
+    .clk   (clk_q),
+    .rst_n (hard_q_n),
+    .d     (soft_rst_q),
+    .q     (soft_q)
+  );
+
+  assign rst_1x_n = hard_1x_n & (~soft_1x | scan_mode);
+  assign rst_h_n  = hard_h_n & (~soft_h | scan_mode);
+  assign rst_q_n  = hard_q_n & (~soft_q | scan_mode);
+
+  // domain reset state back to the ring
+  sync_2ff u_busy_1x (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (~rst_1x_n),
+    .q     (ring_busy[0])
+  );
+
+  sync_2ff u_busy_h (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (~rst_h_n),
+    .q     (ring_busy[1])
+  );
+
+  sync_2ff u_busy_q (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (~rst_q_n),
+    .q     (ring_busy[2])
+  );
+
+endmodule
