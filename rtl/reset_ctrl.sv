@@ -24,6 +24,9 @@ module reset_ctrl (
   logic soft_1x;
   logic soft_h;
   logic soft_q;
+  logic in_reset_1x;
+  logic in_reset_h;
+  logic in_reset_q;
 
   // release chain: generator, clk_q, clk_1x, clk_h, clk_ring
   // each synchronizer is reset by the one before it, so rst_n asserts all
@@ -93,24 +96,37 @@ module reset_ctrl (
   assign rst_q_n  = hard_q_n & (~soft_q | scan_mode);
 
   // domain reset state back to the ring
+  // each state is registered in its own domain first, so one flop feeds each synchronizer
+  always_ff @(posedge clk_1x) begin
+    in_reset_1x <= ~rst_1x_n;
+  end
+
+  always_ff @(posedge clk_h) begin
+    in_reset_h <= ~rst_h_n;
+  end
+
+  always_ff @(posedge clk_q) begin
+    in_reset_q <= ~rst_q_n;
+  end
+
   sync_2ff u_busy_1x (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (~rst_1x_n),
+    .d     (in_reset_1x),
     .q     (ring_busy[0])
   );
 
   sync_2ff u_busy_h (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (~rst_h_n),
+    .d     (in_reset_h),
     .q     (ring_busy[1])
   );
 
   sync_2ff u_busy_q (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (~rst_q_n),
+    .d     (in_reset_q),
     .q     (ring_busy[2])
   );
 
