@@ -274,7 +274,7 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
      - CTRL
      - rw
      - clk_ring
-     - 0x0070
+     - 0x0090
      - [0] soft reset clk_1x, [1] soft reset clk_h, [2] soft reset clk_q,
        [4] loop_en, [5] lms_en, [6] track_en, [7] leak_en
    * - 0x01
@@ -293,7 +293,7 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
      - LOOP
      - rw
      - clk_1x
-     - 0x00C8
+     - 0x0043
      - [3:0] kp, [7:4] ki
    * - 0x04
      - PHASE_INIT
@@ -305,7 +305,7 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
      - ADAPT
      - rw
      - clk_q
-     - 0x0A06
+     - 0x0E06
      - [3:0] mu, [11:8] leak
    * - 0x10 + i
      - COEF_INIT[i]
@@ -372,6 +372,17 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
 
 The reset column of the status registers is the value read before the first
 snapshot after rst_n.
+
+Start-up
+~~~~~~~~
+
+After reset the timing loop and leakage are on (CTRL 0x0090), and level
+tracking and LMS are off, so the levels keep their nominal fill. Software
+sets ``track_en`` and ``lms_en`` (CTRL 0x00F0) once the loop has locked,
+about 6,000 samples after the first div_sync. With both on from the reset, a
+start 0.2 to 0.35 symbol away from the lock point left two levels of one row
+swapped in the reference model (58 to 157 errors in 6,000 symbols); switched
+on after lock, every start phase gave none.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -171,13 +171,13 @@ module register_ring #(
   // configuration registers
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      ctrl       <= 8'h70;
+      ctrl       <= 8'h90;
       trim       <= 16'h4000;
       target     <= 16'h0408;
-      loop_gains <= 8'hC8;
+      loop_gains <= 8'h43;
       phase_init <= 14'h2000;
       adapt_mu   <= 4'h6;
-      adapt_leak <= 4'hA;
+      adapt_leak <= 4'hE;
       toggle_1x  <= 1'b0;
       toggle_q   <= 1'b0;
     end else if (write_strobe && write_reply == REPLY_DONE) begin
@@ -233,7 +233,7 @@ module register_ring #(
   // configuration copies
   config_copy #(
     .WIDTH       (COPY_1X_WIDTH),
-    .RESET_VALUE ({1'b1, 14'h2000, 8'hC8, 16'h0408, 16'h4000})
+    .RESET_VALUE ({1'b1, 14'h2000, 8'h43, 16'h0408, 16'h4000})
   ) u_copy_1x (
     .clk    (clk_1x),
     .rst_n  (cfg_rst_1x_n),
@@ -244,7 +244,7 @@ module register_ring #(
 
   config_copy #(
     .WIDTH       (COPY_Q_WIDTH),
-    .RESET_VALUE (COPY_Q_WIDTH'({1'b1, 1'b0, 1'b1, 4'hA, 4'h6, 16'h0408, CW'(256) << (10 * MAIN_TAP)}))
+    .RESET_VALUE (COPY_Q_WIDTH'({1'b0, 1'b1, 1'b0, 4'hE, 4'h6, 16'h0408, CW'(256) << (10 * MAIN_TAP)}))
   ) u_copy_q (
     .clk    (clk_q),
     .rst_n  (cfg_rst_q_n),

@@ -1,5 +1,5 @@
 module zanzibar_prml #(
-  parameter int EQ_TAPS = 16
+  parameter int EQ_TAPS = 12
 ) (
   input  logic        clk_1x,
   input  logic [7:0]  adc_data,
