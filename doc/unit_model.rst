@@ -231,8 +231,8 @@ off, tracking on.
 =============  ==============  =====  ==========  ==================
 update         lock at symbol  slips  mean error  errors after 6,000
 =============  ==============  =====  ==========  ==================
-``P + delta``  1,500           0      -10         0
-``P - delta``  none            0      -1,472      838
+``P + delta``  2,000           0      16          0
+``P - delta``  none            0      -1,398      1,765
 =============  ==============  =====  ==========  ==================
 
 Loop gains
@@ -240,29 +240,31 @@ Loop gains
 
 ``python3 model/settle.py loop``: 12,000 symbols, d = 0.3 (a 0.3-symbol
 offset from PHASE_INIT), noise 2.0, tracking and LMS on. Mean and standard
-deviation of the phase error over symbols 6,000 to 12,000.
+deviation of the phase error over symbols 6,000 to 12,000. Both tables were
+made with the rounding shifts of the loop filter.
 
-==  ==  ==============  =====  ====  =====  ==================
-kp  ki  lock at symbol  slips  mean  std    errors after 6,000
-==  ==  ==============  =====  ====  =====  ==================
-8   12  none            18     17    2,375  2,380
-2   2   500             0      91    86     0
-2   4   600             0      44    88     0
-3   3   700             0      73    58     0
-3   4   850             0      51    63     0
-3   5   850             0      -1    61     0
-4   4   1,150           0      55    41     0
-4   5   1,500           0      20    52     0
-4   6   1,450           0      -94   53     0
-5   6   none            25     -17   2,373  2,374
-==  ==  ==============  =====  ====  =====  ==================
+==  ==  ==============  =====  ======  =====  ==================
+kp  ki  lock at symbol  slips  mean    std    errors after 6,000
+==  ==  ==============  =====  ======  =====  ==================
+8   12  none            0      -2,364  28     2,311
+2   2   350             0      92      85     0
+2   4   600             0      92      86     0
+3   3   1,200           0      119     55     0
+3   4   2,000           0      82      53     0
+3   5   1,550           0      79      55     0
+4   4   2,000           0      93      38     0
+4   5   1,950           0      91      35     0
+4   6   2,850           0      88      42     0
+5   6   2,950           0      80      28     0
+==  ==  ==============  =====  ======  =====  ==================
 
-The reset gains (8, 12) never lock. Both shifts of the loop filter round
-toward minus infinity, so ``e >>> ki`` averages about -1/2 and the loop can
-only settle where the mean of ``e`` is near ``2^(ki-1)``. With ``ki = 12``
-that is 2,048, far beyond what the phase detector gives near lock, so the
-integrator ramps and the phase slips (18 slips in 12,000 symbols). Small
-``ki`` keeps the bias small.
+The gains 8 and 12 settle about 0.58 sample away from the lock point and
+decide 2,311 symbols wrongly. Every smaller pair locks. kp 3 and ki 4 are
+the reset values.
+
+Runs that are not repeated below were made before the loop filter's shifts
+changed from floor to rounding, so their figures are of the floor version
+and stand as such until they are run again.
 
 ``python3 model/settle.py robust`` repeats the comparison under harder
 conditions: 16,000 symbols, d = 0.3, noise 3.0, extra ISI, with and without
