@@ -1,0 +1,58 @@
+TOP := zanzibar_prml
+EQ_TAPS ?=
+THREADS ?= 4
+PLACE_THREADS ?= 8
+BUILD := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_ALL := $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/report.tcl
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
+PDN_DB := $(BUILD)/2_2_pdn.odb
+SCAN_DB := $(BUILD)/2_3_scan.odb
+GLOBAL_DB := $(BUILD)/3_1_global.odb
+STITCH_DB := $(BUILD)/3_2_stitch.odb
+PLACE_DB := $(BUILD)/3_3_place.odb
+
+export PLATFORM_DIR THREADS EQ_TAPS
+export RESULTS := $(BUILD)
+export NETLIST
+export SDC_FILE := $(SDC_FUNC)
+
+.PHONY: all synth floorplan place cts route finish check-floorplan early image equiv ci clean
+
+all: place check-floorplan
+
+synth: $(NETLIST)
+floorplan: $(SCAN_DB)
+place: $(PLACE_DB)
+
+cts route finish:
+	@echo "$@: not part of the flow yet" >&2
+	@exit 1
+
+include tools/tools.mk
+
+check-floorplan: $(PLACE_DB)
+	@mkdir -p $(BUILD)/reports
+	DEF=$(BUILD)/3_3_place.def SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/reports/check_floorplan.txt 2>&1 \
+	  || { grep -E "^FAIL|Error" $(BUILD)/reports/check_floorplan.txt; exit 1; }
+	grep -E "^(pass|check_floorplan)" $(BUILD)/reports/check_floorplan.txt
+
+image: $(PLACE_DB)
+	DEF=$(BUILD)/3_3_place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image.log 2>&1
+
+early: $(PLACE_DB)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_place.def
+
+ci: place check-floorplan equiv early
+
+clean:
+	rm -rf $(BUILD)

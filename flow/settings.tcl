@@ -1,0 +1,63 @@
+set top zanzibar_prml
+set platform_dir $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set sdc_file $::env(SDC_FILE)
+
+# libraries
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
+
+# floorplan, in um
+set core_width 185.76
+set core_height 92.88
+set core_margin 2.16
+set band_edges {0.0 0.28 0.68 1.0}
+set band_names {west centre east}
+set band_max_utilization 0.60
+set macro_halo 0.54
+set channel_32x46 10.044
+set channel_64x64 13.5
+set channel_128x64 13.5
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 8.64
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+
+# scan
+set scan_chains 8
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# placement
+set place_density 0.60
+set place_seed 1
+
+# routing
+set min_routing_layer M1
+set max_routing_layer M7

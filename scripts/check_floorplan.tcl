@@ -1,0 +1,398 @@
+set def_file $::env(DEF)
+set settings $::env(SETTINGS)
+set platform_dir $::env(PLATFORM_DIR)
+foreach name {RESULTS SDC_FILE} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
+  }
+}
+source $settings
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform_dir/lef/$ram.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  expr {double($width) * $height}
+}
+
+proc box_of {object} {
+  set box [$object getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# routing layers
+if {$max_routing_layer ne "M7"} {
+  fail "routing: top signal layer is $max_routing_layer, not M7"
+} elseif {![regexp {^M[1-7]$} $min_routing_layer]} {
+  fail "routing: bottom signal layer $min_routing_layer lies outside M1 to M7"
+} else {
+  pass "routing: signal layers $min_routing_layer to $max_routing_layer"
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![regexp {^M[1-7]$} $layer]} {
+        fail "routing: pin [$bterm getName] is on $layer"
+      }
+    }
+  }
+}
+
+# macros: orientation, flush edge and the side their pins face
+set pin_side {}
+set before $failures
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {$orient ni {R0 MY}} {
+    fail "macro $name: orientation $orient, only R0 and MY keep its pins on a vertical side"
+    dict set pin_side $name none
+    continue
+  }
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set side [expr {$mean < ($x0 + $x1) / 2.0 ? "west" : "east"}]
+  set drawn [expr {$orient eq "R0" ? "west" : "east"}]
+  if {$side ne $drawn} {
+    fail "macro $name: signal pins face $side, the LEF gives $drawn for $orient"
+  }
+  dict set pin_side $name $side
+  if {$side eq "west" && $x0 == [$core xMin] || $side eq "east" && $x1 == [$core xMax]} {
+    fail "macro $name: its pins face the core edge"
+  }
+  if {$y1 != [$core yMax] && $y0 != [$core yMin] && $x1 != [$core xMax] && $x0 != [$core xMin]} {
+    fail "macro $name: not flush with a core edge"
+  }
+}
+if {$failures == $before} {
+  pass "macros: [llength $macros] checked for orientation, pin side and edge"
+}
+
+# pairs face each other across a channel that only their own logic uses
+set channels {}
+foreach west $macros {
+  if {[dict get $pin_side [$west getName]] ne "east"} continue
+  lassign [box_of $west] wx0 wy0 wx1 wy1
+  set partner ""
+  foreach east $macros {
+    lassign [box_of $east] ex0 ey0 ex1 ey1
+    if {[dict get $pin_side [$east getName]] eq "none"} continue
+    if {$ex0 > $wx1 && $ey0 == $wy0 && $ey1 == $wy1 && ($partner eq "" || $ex0 < [lindex [box_of $partner] 0])} {
+      set partner $east
+    }
+  }
+  if {$partner eq "" || [dict get $pin_side [$partner getName]] ne "west"} {
+    fail "macro [$west getName]: no partner faces its pins"
+    continue
+  }
+  lappend channels [list [$west getName] [$partner getName] [list $wx1 $wy0 [lindex [box_of $partner] 0] $wy1]]
+}
+foreach channel $channels {
+  lassign $channel west east box
+  # the pair's own nets, and those of the cells up to two steps from its pins
+  set frontier {}
+  foreach name [list $west $east] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend frontier $net
+      }
+    }
+  }
+  set own {}
+  for {set step 0} {$step < 3} {incr step} {
+    set next_frontier {}
+    foreach net $frontier {
+      if {[dict exists $own [$net getName]] || [$net getITermCount] > 64} continue
+      dict set own [$net getName] 1
+      if {$step == 2} continue
+      foreach iterm [$net getITerms] {
+        foreach neighbour [[$iterm getInst] getITerms] {
+          set next [$neighbour getNet]
+          if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND}} {
+            lappend next_frontier $next
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [overlap [box_of $blockage] $box] >= [overlap $box $box]} {
+      set soft 1
+    }
+  }
+  if {!$soft} {
+    fail "channel $west - $east: no soft blockage covers it"
+  }
+  set strangers 0
+  foreach inst $cells {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[overlap [box_of $inst] $box] == 0} continue
+    set related 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $own [$net getName]]} {
+        set related 1
+      }
+    }
+    if {!$related} {
+      incr strangers
+      if {$strangers <= 5} {
+        puts "  [$inst getName] ([[$inst getMaster] getName])"
+      }
+    }
+  }
+  if {$strangers > 0} {
+    fail "channel $west - $east: $strangers cells that do not serve the pair"
+  } else {
+    pass "channel $west - $east: clear"
+  }
+}
+
+# halos
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set keep_out [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  foreach cell $cells {
+    if {[[$cell getMaster] getType] ne "CORE"} continue
+    if {[overlap [box_of $cell] $keep_out] > 0} {
+      incr intruders
+    }
+  }
+}
+if {$intruders > 0} {
+  fail "halos: $intruders cells inside a macro halo"
+} else {
+  pass "halos: clear"
+}
+
+# band utilization
+set core_x0 [$core xMin]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+for {set band 0} {$band < [llength $band_names]} {incr band} {
+  set name [lindex $band_names $band]
+  set box [list [expr {$core_x0 + round([lindex $band_edges $band] * $core_width)}] [$core yMin] \
+    [expr {$core_x0 + round([lindex $band_edges $band+1] * $core_width)}] [$core yMax]]
+  set free [overlap $box $box]
+  foreach inst $macros {
+    set free [expr {$free - [overlap [box_of $inst] $box]}]
+  }
+  set used 0.0
+  foreach inst $cells {
+    set used [expr {$used + [overlap [box_of $inst] $box]}]
+  }
+  set utilization [expr {$used / $free}]
+  set line [format "band %s: utilization %.1f%%" $name [expr {100 * $utilization}]]
+  if {$utilization > $band_max_utilization} {
+    fail "$line, above [expr {100 * $band_max_utilization}]%"
+  } else {
+    pass $line
+  }
+}
+
+# pins by side
+proc side_of {bterm die} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set best ""
+  foreach {side distance} $distances {
+    if {$best eq "" || $distance < $nearest} {
+      set best $side
+      set nearest $distance
+    }
+  }
+  return $best
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[string match clk_1x $name] || [string match adc_data* $name] || $name eq "div_sync"} {
+    set wanted west
+  } elseif {[string match fmt_* $name]} {
+    set wanted east
+  } else {
+    set wanted south
+  }
+  set side [side_of $bterm $die]
+  if {$side ne $wanted} {
+    fail "pins: $name is on the $side edge, not $wanted"
+    incr misplaced
+  }
+}
+if {!$misplaced} {
+  pass "pins: every port on its side"
+}
+
+# scan chains
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
+  }
+}
+
+# the flop or port that drives a scan input, through the buffers and inverters of repair
+proc scan_source {net} {
+  while 1 {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list cell $inst]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+set chained {}
+set root_of {}
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set source [scan_source [$port getNet]]
+  set roots {}
+  set length 0
+  set broken 0
+  while {[lindex $source 0] eq "flop"} {
+    set flop [lindex $source 1]
+    if {[dict exists $chained [$flop getName]]} {
+      fail "chain $chain: [$flop getName] is in two chains"
+      set broken 1
+      break
+    }
+    dict set chained [$flop getName] $chain
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {![dict exists $root_of [$clock_net getName]]} {
+      dict set root_of [$clock_net getName] [clock_root $clock_net]
+    }
+    dict set roots [dict get $root_of [$clock_net getName]] 1
+    incr length
+    set source [scan_source [[$flop findITerm SI] getNet]]
+  }
+  if {$broken} continue
+  if {$source ne [list port "scan_in\[$chain\]"]} {
+    fail "chain $chain: traced back $length flops from scan_out\[$chain\] to $source, not scan_in\[$chain\]"
+  } elseif {[dict size $roots] != 1} {
+    fail "chain $chain: flops on [dict size $roots] clocks ([dict keys $roots])"
+  } else {
+    pass "chain $chain: $length flops on [dict keys $roots]"
+  }
+}
+if {[dict size $chained] != $scan_flops} {
+  fail "chains: [dict size $chained] of $scan_flops scan flops are chained"
+} else {
+  pass "chains: all $scan_flops scan flops chained"
+}
+foreach inst $cells {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match *u_stage? [$inst getName]]} {
+    fail "chains: [$inst getName] is a flop without scan"
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
