@@ -55,3 +55,21 @@ equiv: $(PLACE_DB)
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+SIM := poppy
+
+# unit benches, four-state, each ends on UNIT PASS
+UNIT_BENCHES := detector frontend ctl adapt
+UNIT_CELLS := build/unit/cells/asap7_sl_cells.v
+
+$(UNIT_CELLS): scripts/sim_cells.sh $(RTL)
+	sh scripts/sim_cells.sh $(@D)
+
+unit: $(UNIT_CELLS)
+	@mkdir -p build/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  $(SIM) sim -f tests/unit/$$bench.f $(UNIT_CELLS) --top $${bench}_tb --seed 1 --cache build/unit/cache \
+	    > build/unit/$$bench.log 2>&1; status=$$?; \
+	  tail -n 3 build/unit/$$bench.log | grep -q "UNIT PASS" && [ $$status -eq 0 ] \
+	    && echo "unit $$bench: pass" || { echo "unit $$bench: FAIL (build/unit/$$bench.log)"; exit 1; }; \
+	done
