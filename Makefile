@@ -24,7 +24,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish check-floorplan early image equiv ci clean
+.PHONY: all synth floorplan place cts route finish check-floorplan early image equiv function unit ci clean
 
 all: place check-floorplan
 
@@ -52,7 +52,11 @@ image: $(PLACE_DB)
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_place.def
 
-ci: place check-floorplan equiv early
+# bench, coverage and mutants on the RTL
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
+
+ci: function unit place check-floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)

@@ -86,6 +86,5 @@ reason = "soft reset bits from clk_ring, each into a two-flop synchronizer of it
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rstgen.u_sync_1x.u_stage2", "u_rstgen.u_sync_h.u_stage2", "u_rstgen.u_sync_q.u_stage2", "u_rstgen.u_soft_1x.u_stage2", "u_rstgen.u_soft_h.u_stage2", "u_rstgen.u_soft_q.u_stage2"]
-gated_by = ["scan_mode"]
-reason = "each domain's reset state goes back to clk_ring as a busy flag through a two-flop synchronizer"
+from = ["u_rstgen.in_reset_1x", "u_rstgen.in_reset_h", "u_rstgen.in_reset_q"]
+reason = "each domain's reset state, registered in its own domain, goes back to clk_ring as a busy flag through a two-flop synchronizer"
