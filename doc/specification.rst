@@ -143,8 +143,27 @@ Data path
 ---------
 
 Sample index ``n`` counts ADC samples (clk_1x cycles) and symbol index ``k``
-counts symbols. The pipeline latencies of each unit are listed in its stage
-table; the definitions below are in indices, not cycles.
+counts symbols. The definitions below are in indices, not cycles. Each unit's
+pipeline is given stage by stage in its own chapter (``unit_frontend.rst``,
+``unit_detector.rst``, ``unit_adapt.rst``), and the latencies that the
+definitions name are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LOOP_LAG``
+     - 5 symbols
+     - ``delta[k]`` first moves ``P[k+5]``; the timing loop is 12 to 15 clk_1x
+       cycles from the ADC port register to the phase it updates
+   * - ``DET_LATENCY``
+     - 133 clk_h cycles
+     - symbol capture to final decision
+   * - ``TRACK_LAG``
+     - 37 clk_q cycles
+     - pair arrival to its update of the level sums
 
 Trim
 ~~~~
@@ -213,8 +232,7 @@ The loop's shifts round to nearest because a floor shift adds half an LSB of
 bias every symbol, which the integrator accumulates until the loop drifts off
 lock.
 
-``delta[k]`` moves the phase ``LOOP_LAG`` symbols later (the timing-loop stage
-table gives ``LOOP_LAG``): ``S = P[k+LOOP_LAG-1] + delta[k]``, taken as a signed
+``delta[k]`` moves the phase ``LOOP_LAG`` symbols later: ``S = P[k+LOOP_LAG-1] + delta[k]``, taken as a signed
 value. If ``S`` is 16384 or more, ``P[k+LOOP_LAG] = S - 8192`` and symbol
 ``k+LOOP_LAG`` repeats the previous one's position (a slip); if ``S`` is
 negative, ``P = S + 8192`` and one symbol is skipped (a slip); otherwise
@@ -250,15 +268,14 @@ Survivor memory and traceback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Symbols are grouped in banks of 32 (``k = 32B + j``); bank ``B`` is written
-into survivor RAM ``B mod 4``, word ``j``, as ``{11'b0, margin, best, dec[7],
+into survivor RAM ``B mod 4``, word ``j``, as ``{10'b0, valid, margin, best, dec[7],
 .., dec[0]}``. While bank ``W`` is written, bank ``W-1`` is traced back from
 ``best`` of its last symbol to the state at the end of bank ``W-2``, and bank
 ``W-3`` is decoded from the state that the previous period's trace found. In
 decoding, the state at symbol ``k`` is the decided symbol ``u[k]``, and
 ``u[k-1] = dec[k][u[k]]``. The decoded bank comes out last symbol first and a
-32-entry reversal buffer restores its order. ``DET_LATENCY`` (the detector's
-stage table) is the exact number of clk_h cycles from the symbol capture to
-the final decision.
+32-entry reversal buffer restores its order. ``DET_LATENCY`` is the exact number of
+clk_h cycles from the symbol capture to the final decision.
 
 The reliability of ``u[k]`` is ``rel[k] = min(31, margin[k] >>> 2)``, the
 margin of the best state at that step.
@@ -267,9 +284,10 @@ Delay line
 ~~~~~~~~~~
 
 For each symbol the delay line stores ``{y[k], t[2k], t[2k+1], r[k]}`` (8, 8,
-8 and 3 bits, 5 bits spare) and gives it back exactly ``DET_LATENCY`` clk_h
-cycles later, beside ``u[k]``, so each delayed record and its final decision
-have the same symbol index.
+8 and 3 bits) with the symbol's valid flag and a 4-bit symbol count, and gives
+it back exactly ``DET_LATENCY`` clk_h cycles later, beside ``u[k]``. An
+assertion compares the count with the detector's, so each delayed record and
+its final decision are known to have the same symbol index.
 
 Level tracker
 ~~~~~~~~~~~~~
@@ -289,7 +307,7 @@ queue; each RAM serves one queued access a cycle (one read of the evicted
 byte and one write of the new byte, on the same word and edge). Because
 every level alternates, a queue never holds more than 32 accesses. Every
 update reaches ``S[l]`` exactly ``TRACK_LAG`` clk_q cycles after its pair
-arrived (the tracker's stage table), in arrival order, so:
+arrived, in arrival order, so:
 
 ``S[l]`` at clk_q cycle ``c`` is the sum of the last 32 samples of branch
 ``l`` among the pairs that arrived at cycle ``c - TRACK_LAG`` or before.
