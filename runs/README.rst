@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
+Before the clock tree they are taken with ideal clocks. Area is the
+standard-cell area after the stage, without the macros' 1,719 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS setup (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um²)
+     - record
+   * - place-16taps
+     - before ``9e97b92``
+     - placement and repair
+     - +46.0 (clk_1x)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,640 (synthesis)
+     - ``place.rst``
+   * - place-12taps
+     - ``6d5048e``
+     - placement and repair
+     - +28.3 (clk_1x)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,926
+     - ``place.rst``
