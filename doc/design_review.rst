@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who took no part in it and worked concrete cases through it. A
+second review of the plan followed. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. "Status" says whether that test exists and what it gave at the last
+recorded run (``runs/``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - R1
+     - high
+     - Level history split by symbol slot. On period-2 data one branch only
+       ever lands in one slot, so half its window keeps the nominal fill and a
+       level 20 LSB above nominal is tracked at +10.
+     - Every level alternates strictly between the two RAMs by its own slot
+       pointer. A colliding access waits in a per-RAM queue and every update
+       lands a fixed ``TRACK_LAG`` later, so the window is exactly the last 32
+       samples (see S3).
+     - bench run ``levels`` (passes, every level within 1); tracker unit
+       bench (passes)
+   * - R2
+     - high
+     - The dividers took the clk_1x soft reset, so a soft reset stopped clk_h
+       and clk_q with ``fmt_valid`` high and moved clk_q's phase.
+     - The clock generator is reset by rst_n alone.
+     - bench run ``soft_1x`` (passes: no duplicate pair, clk_q phase
+       unchanged)
+   * - R3
+     - high
+     - With the dividers held in reset, clk_h and clk_q had no edges, so their
+       synchronously reset registers were never reset and ``fmt_valid`` kept
+       its power-up value.
+     - The clock generator's reset releases first; each domain reset is held
+       two edges of its own clock after the clocks run; clk_1x is released
+       after clk_q; ``fmt_valid`` is cleared by the clk_q reset; the port is
+       idle until the first div_sync.
+     - bench run ``reset`` (passes); four-state simulation of the bench in the
+       simulator (passes, no unknown control output after reset); a gate-level
+       run from all ones is not run yet
+   * - R4
+     - high
+     - A soft reset also reset configuration copies and crossing toggles, so
+       configuration was lost silently, and a snapshot in flight took reset
+       data as valid.
+     - Copies and toggles are reset by rst_n alone; writes to a domain are
+       refused until its release has come back; an interrupted snapshot
+       replies with an error flag; the tracker fill uses the current
+       configuration.
+     - bench runs ``soft_q`` and ``ring`` (pass at the sign-off seed; soft_q
+       misses at two other seeds, listed in ``tb/pending``)
+   * - R5
+     - high
+     - Divided clocks from divider registers and test muxes cost 137 to
+       254 ps before their trees, so clk_q broke the 420 ps insertion cap and
+       the coefficient crossing saw 104 ps of skew.
+     - clk_h and clk_q are ICG outputs at one clock root at the core centre;
+       one test mux on the clk_1x root; SLVT clock cells.
+     - insertion and skew script after the clock tree and routing (not run
+       yet)
+   * - R6
+     - high
+     - Divider registers on the trunk sat 130 to 165 ps before the clk_1x
+       flops that fed them, and the div_sync port register 150 ps off the
+       port-register mean.
+     - div_sync has an ordinary port register; the divide counter is an
+       ordinary sink of the clk_1x tree; only the ICG clock pins sit at the
+       root.
+     - skew script; sign-off port skew check (not run yet)
+   * - R7
+     - high
+     - A plain 8-level slicer decides 42 of 64 branches of the (1, 0.5)
+       target wrongly, so the loop settles off phase or does not lock.
+     - Decision-feedback slicer on the nominal target, all eight candidates
+       computed ahead and selected by the previous decision.
+     - model lock check (passes); bench run ``lock`` (passes)
+   * - R8
+     - high
+     - The centre band held 19,800 cells and six RAMs at 75 to 80%.
+     - Bands sized from unit areas; delay-line RAMs and coefficient engine
+       moved east; no band above 60%.
+     - floorplan check in CI (passes: 55.9, 53.8 and 43.1%)
+   * - R9
+     - medium
+     - Macro pins were placed on a short side; a rotated macro puts its M4
+       pins on a horizontal edge and its supply stripes along the M5 straps.
+     - R0 or MY only, mirrored pairs facing across channels, straps across
+       every macro's M4 stripes.
+     - floorplan check in CI (passes); sign-off macro and grid checks (not run
+       yet)
+   * - R10
+     - medium
+     - Traceback had no start state for the decode, and a LIFO that pushes and
+       pops in one cycle delays symbols instead of reversing them.
+     - Write W, merge W-1, hold W-2, decode W-3; 32-entry reversal buffer with
+       alternating address direction; delay-line offset from the exact
+       detector latency.
+     - detector unit bench (passes); symbol-index assertion in the delay line;
+       bench run ``openloop`` (passes, bit-exact)
+   * - R11
+     - medium
+     - The levels follow y and the LMS drives y toward the levels, so the
+       joint gain random-walks, and half-symbol-spaced taps drift out of band.
+     - The main tap is held; the other taps leak (see S2).
+     - model long run of 10^6 and 10^7 symbols (tap norm bounded)
+   * - R12
+     - medium
+     - The FIFO cannot drain while the channel runs, so 1 cycle in 10 of
+       ``fmt_ready`` low fills it after 5,120 cycles.
+     - The limit (512 cycles of ``fmt_ready`` low in all) is stated; drops are
+       counted; the high-water mark is kept.
+     - bench run ``backpressure`` (passes, drops as computed)
+   * - R13
+     - low
+     - The east port carries neither clk_q nor a phase marker.
+     - No port is added. div_sync sets clk_q's phase, which no soft reset
+       moves, and the port is idle until div_sync.
+     - bench run ``div_sync`` (passes)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - S1
+     - high
+     - With a one-symbol phase range, a lock phase near a range end slips
+       on every jitter crossing, inserting and deleting symbols with no
+       frequency error.
+     - The phase spans two symbols and starts in the middle; a slip moves it
+       one symbol, a full symbol from the opposite limit.
+     - model jitter runs (no slip at 0.1 symbol from either end); bench run
+       ``jitter`` (passes, no slip)
+   * - S2
+     - high
+     - Holding only the main tap lets leakage and LMS on noise remove the
+       second target tap, which the timing slicer still assumes.
+     - Taps M and M+2 are held at their configured values, and leakage pulls
+       the others toward their configured values.
+     - model long run (h1/h0 between 0.500 and 0.517 over 10^7 symbols); not
+       in the bench, whose twelve runs are all used
+   * - S3
+     - high
+     - With conflict steering (the newer symbol takes the other RAM), a
+       branch that is always the newer symbol of a pair lands in one RAM, so
+       half its window keeps the nominal fill.
+     - Strict alternation with per-RAM queues and a fixed update latency
+       (see R1).
+     - tracker unit bench and bench run ``levels`` with the pattern
+       [0,1] [2,3] [0,4] [5,3] (both pass)
+   * - S4
+     - medium
+     - The delay line kept no interpolator offset, so at lock phases away from
+       the nominal one the LMS paired the error with the wrong samples.
+     - Each delay-line record carries the rounding offset ``r[k]``, which
+       selects the LMS sample window.
+     - model LMS runs at delays 0 to 0.9 symbol (converge, no symbol error);
+       the ``lms_early`` and ``lms_late`` cases exist but are not bench runs
+   * - S5
+     - medium
+     - The FIFO filled before the first div_sync, so it was full when the
+       port opened and the first stall lost data at once.
+     - Pairs are discarded until the first div_sync, so the FIFO starts empty.
+     - bench run ``div_sync`` with div_sync more than 1,000 clk_q cycles after
+       reset (passes, FIFO starts empty)
