@@ -336,6 +336,9 @@ which the levels and the taps would otherwise share with no restoring force,
 and the second fixes the target's second tap, which the slicer assumes.
 Leakage pulls the other taps toward their configured values, not toward zero.
 After the clk_q reset, and with ``lms_en`` low, ``acc[i] = init[i] <<< 12``.
+After every release of the clk_q reset the first update is made on the pair
+that arrives on clk_q edge 198 after the release, because earlier pairs carry
+decisions made with levels that the fill had not yet written.
 
 Every second clk_q cycle the engine loads its output register with all ``c[i]``
 and raises the load strobe for one cycle; the FIR takes all coefficients on

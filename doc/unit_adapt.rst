@@ -216,6 +216,16 @@ An update is made only when every symbol from ``k + 3 - (EQ_TAPS + 6) / 2`` to
 ``u[k-1]``, ``y[k]`` and every sample in the window, so unknown data from
 invalid symbols never reaches an accumulator.
 
+After reset the first update is made on the pair that arrives on edge 198.
+The fill writes the last level on edge 128, and the older symbol of a pair
+that arrives on edge ``a`` was decided with the levels of edge ``a - 69`` (it
+was captured 68 edges earlier and uses the levels of the clk_q edge before
+its capture). The pair of edge 198 and its ``u[k-1]``, which came on edge 197,
+are therefore the first decided with filled levels. Earlier errors are taken
+against levels that read 0 and would move the taps beside the main tap, and
+the tracked levels would then follow the lower gain. An 8-bit count of the
+edges since reset enables ``go``.
+
 .. list-table:: engine stages, for an update pair that arrives on edge a (a even)
    :header-rows: 1
 

@@ -29,7 +29,8 @@ def check_open_loop(skip=0):
     result = run(adc[skip:], cfg)
     decided = result.decided
     valid = decided >= 0
-    want = np.concatenate((np.full(3, -1), symbols))[:len(decided)]
+    # the main tap delays the stream by taps / 2 samples
+    want = np.concatenate((np.full(cfg.taps // 4 - 1, -1), symbols))[:len(decided)]
     # levels read 0 until the fill reaches them
     valid[:320] = False
     mismatches = int(np.sum((decided != want) & valid & (want >= 0)))

@@ -180,6 +180,9 @@ class CoefficientEngine:
         self.updates = 0
 
     def adapt(self, cycle, y, branch, window):
+        # the first update after reset is on the pair of clk_q edge 198, the first decided with filled levels
+        if cycle < self.timing.fill_start + 197:
+            return
         self.waiting.append((cycle + self.timing.lms_level_lag, cycle + self.timing.lms_lag, y, branch, window))
 
     def sample_levels(self, cycle, levels):

@@ -21,6 +21,7 @@ module coef_engine #(
   localparam int MAIN_TAP = EQ_TAPS / 2;
   localparam int SAMPLE_LEN = EQ_TAPS + 7;
   localparam int SYMBOL_LEN = (EQ_TAPS + 6) / 2 + 1;
+  localparam int START_WAIT = 199;
 
   // pair capture
   logic [2:0] in_u_old;
@@ -48,6 +49,8 @@ module coef_engine #(
   logic [EQ_TAPS-1:0]  tap_sel;
   logic [EQ_TAPS-1:0]  tap_neg;
   logic                go;
+  logic [7:0]          start_count;
+  logic                started;
 
   logic [10*EQ_TAPS-1:0] tap_coef;
 
@@ -97,12 +100,24 @@ module coef_engine #(
     tap_neg <= tap_sel;
   end
 
+  // the fill writes the last level on edge 128 and a pair carries decisions made with levels 69 edges
+  // older, so the first update is on the pair of edge 198, whose u[k-1] came on edge 197
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 8'd1;
+    end
+  end
+
+  assign started = start_count == 8'(START_WAIT);
+
   // every sample in the window must be valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       go <= 1'b0;
     end else begin
-      go <= phase && (&symbol_ok[SYMBOL_LEN-1:1]);
+      go <= phase && started && (&symbol_ok[SYMBOL_LEN-1:1]);
     end
   end
 
