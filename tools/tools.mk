@@ -73,3 +73,69 @@ unit: $(UNIT_CELLS)
 	  tail -n 3 build/unit/$$bench.log | grep -q "UNIT PASS" && [ $$status -eq 0 ] \
 	    && echo "unit $$bench: pass" || { echo "unit $$bench: FAIL (build/unit/$$bench.log)"; exit 1; }; \
 	done
+
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/4_1_cts.log -exit flow/cts.tcl
+	tools/check_log.sh $(BUILD)/logs/4_1_cts.log || { rm -f $@; exit 1; }
+
+# hold in each session of one mode and corner: functional at FF, then shift at SS and FF
+hold_run = $(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/$(1).log -exit flow/hold.tcl
+
+$(CTS_HOLD_DB): $(CTS_DB) flow/hold.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+	HOLD_IN=4_1_cts HOLD_OUT=4_2_func_ff HOLD_CORNER=FF $(call hold_run,4_2_func_ff)
+	HOLD_IN=4_2_func_ff HOLD_OUT=4_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call hold_run,4_2_shift_ss)
+	HOLD_IN=4_2_shift_ss HOLD_OUT=4_2_cts_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call hold_run,4_2_cts_hold)
+	for log in 4_2_func_ff 4_2_shift_ss 4_2_cts_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
+
+$(GROUTE_DB): $(CTS_HOLD_DB) flow/groute.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/5_1_groute.log -exit flow/groute.tcl
+	tools/check_log.sh $(BUILD)/logs/5_1_groute.log || { rm -f $@; exit 1; }
+
+# hold on the global routes, then the slow corner again in functional mode
+$(GROUTE_HOLD_DB): $(GROUTE_DB) flow/hold.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+	HOLD_IN=5_1_groute HOLD_OUT=5_2_func_ff HOLD_CORNER=FF $(call hold_run,5_2_func_ff)
+	HOLD_IN=5_2_func_ff HOLD_OUT=5_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call hold_run,5_2_shift_ss)
+	HOLD_IN=5_2_shift_ss HOLD_OUT=5_2_groute_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call hold_run,5_2_groute_hold)
+	for log in 5_2_func_ff 5_2_shift_ss 5_2_groute_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
+	DB=$@ CORNER=SS $(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/5_2_groute_hold_SS.log -exit scripts/clock_report.tcl
+
+# clock insertion, skew and slack of a saved stage at one corner
+REPORT_CORNER ?= SS
+REPORT_DB ?= $(GROUTE_HOLD_DB)
+clock-report:
+	@mkdir -p $(BUILD)/logs
+	DB=$(REPORT_DB) CORNER=$(REPORT_CORNER) $(PNR) -threads $(THREADS) -no_splash \
+	  -log $(BUILD)/logs/clock_$(notdir $(basename $(REPORT_DB)))_$(REPORT_CORNER).log -exit scripts/clock_report.tcl
+
+# scan shift through every chain of the placed netlist, ends on SCAN PASS
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(BUILD)/3_3_place.v
+SCAN_REPORT ?= $(BUILD)/reports/check_floorplan.txt
+
+.PHONY: scan-shift four-state
+
+scan-shift: $(PLACE_DB) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@[ $(SCAN_REPORT) -nt $(PLACE_DB) ] || $(MAKE) --no-print-directory check-floorplan
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_DIR)
+	$(SIM) sim -f $(SCAN_DIR)/scan_shift.f --top scan_shift_tb --seed 1 -nospecify --threads $(THREADS) \
+	  --cache $(SCAN_DIR)/cache > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep -E "^(scan_shift:|ERROR)" $(SCAN_DIR)/scan_shift.log; \
+	  tail -n 3 $(SCAN_DIR)/scan_shift.log | grep -q "SCAN PASS" && [ $$status -eq 0 ] \
+	    && echo "scan-shift: pass" || { echo "scan-shift: FAIL ($(SCAN_DIR)/scan_shift.log)"; exit 1; }
+
+# the bench's reset test on the RTL in four states, ends on BENCH PASS
+FOUR_STATE_RTL ?= rtl
+
+four-state: tb/bench.f tb/zanzibar_prml_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	sh scripts/sim_cells.sh $(SCAN_DIR)/cells > /dev/null
+	sed -e 's|^build/bench/cells/|$(SCAN_DIR)/cells/|' -e 's|^-y rtl$$|-y $(FOUR_STATE_RTL)|' -e 's|^rtl/|$(FOUR_STATE_RTL)/|' \
+	  tb/bench.f > $(SCAN_DIR)/four_state.f
+	$(SIM) sim -f $(SCAN_DIR)/four_state.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
+	  --cache $(SCAN_DIR)/cache +test=reset > $(SCAN_DIR)/four_state.log 2>&1; status=$$?; \
+	  grep -q "^BENCH PASS" $(SCAN_DIR)/four_state.log && [ $$status -eq 0 ] \
+	    && echo "four-state: pass" || { grep -E "^(bench|BENCH)" $(SCAN_DIR)/four_state.log | tail -n 8; \
+	    echo "four-state: FAIL ($(SCAN_DIR)/four_state.log)"; exit 1; }
