@@ -18,13 +18,17 @@ SCAN_DB := $(BUILD)/2_3_scan.odb
 GLOBAL_DB := $(BUILD)/3_1_global.odb
 STITCH_DB := $(BUILD)/3_2_stitch.odb
 PLACE_DB := $(BUILD)/3_3_place.odb
+CTS_DB := $(BUILD)/4_1_cts.odb
+CTS_HOLD_DB := $(BUILD)/4_2_cts_hold.odb
+GROUTE_DB := $(BUILD)/5_1_groute.odb
+GROUTE_HOLD_DB := $(BUILD)/5_2_groute_hold.odb
 
 export PLATFORM_DIR THREADS EQ_TAPS
 export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts route finish check-floorplan early image equiv function unit ci clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image equiv function unit ci clean
 
 all: place check-floorplan
 
@@ -32,7 +36,10 @@ synth: $(NETLIST)
 floorplan: $(SCAN_DB)
 place: $(PLACE_DB)
 
-cts route finish:
+cts: $(CTS_HOLD_DB)
+groute: $(GROUTE_HOLD_DB)
+
+route finish:
 	@echo "$@: not part of the flow yet" >&2
 	@exit 1
 

@@ -1,0 +1,72 @@
+source flow/settings.tcl
+source flow/checks.tcl
+
+# libraries of one corner
+# the register files have a typical view only, which serves both corners
+set corner $::env(HOLD_CORNER)
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$ram.lib
+}
+
+set stage_in $results/$::env(HOLD_IN)
+set stage_out $results/$::env(HOLD_OUT)
+read_db $stage_in.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# detailed placement ignores soft blockages, so the channels are closed by hard ones
+# while this stage adds and moves cells
+set block [ord::get_db_block]
+set closed {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# hold in one mode at one corner
+# this session sees no other mode or corner, so setup is checked again on the result
+set routed [file exists $stage_in.guide]
+if {$routed} {
+  read_guides $stage_in.guide
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+if {$routed} {
+  global_route -end_incremental
+}
+foreach blockage $closed {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement
+check_macros $block
+check_supplies $block
+
+estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+set stage [file tail $stage_out]
+source flow/stage_report.tcl
+
+write_db $stage_out.odb
+write_def $stage_out.def
+if {$routed} {
+  write_guides $stage_out.guide
+}

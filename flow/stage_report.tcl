@@ -1,0 +1,57 @@
+file mkdir $results/reports
+set summary [open $results/reports/${stage}_summary.txt w]
+
+# worst and total negative slack by capturing clock
+foreach delay {max min} check {setup hold} {
+  set worst [dict create]
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set clock [get_property $end endpoint_clock]
+    set clock [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+  }
+  set total [dict create]
+  set failing [dict create]
+  foreach clock [dict keys $worst] {
+    dict set total $clock 0.0
+    dict set failing $clock 0
+  }
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set clock [get_property $end endpoint_clock]
+    set clock [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
+    if {![dict exists $total $clock]} {
+      dict set worst $clock [get_property $end slack]
+      dict set total $clock 0.0
+      dict set failing $clock 0
+    }
+    dict set total $clock [expr {[dict get $total $clock] + [get_property $end slack]}]
+    dict incr failing $clock
+  }
+  foreach clock [lsort [dict keys $worst]] {
+    puts $summary [format "%-6s %-10s worst %9.1f ps  tns %12.1f ps  failing %6d" $check $clock \
+      [dict get $worst $clock] [dict get $total $clock] [dict get $failing $clock]]
+  }
+}
+
+# instances and threshold voltage mix
+set instances 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr instances
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts $summary [format "instances %d  slvt %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
+close $summary
+puts [read [set file [open $results/reports/${stage}_summary.txt]]]
+close $file
+
+set report $results/reports/${stage}_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_tns >> $report
+report_wns >> $report
+report_design_area >> $report

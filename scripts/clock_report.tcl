@@ -1,0 +1,158 @@
+# a flow stage sources this on its own design; run alone, it loads DB at CORNER
+# (SS or FF), with SPEF if given, else the global routes saved beside DB, else
+# placement estimates
+if {[info commands ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} {
+  source flow/settings.tcl
+  set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # the register files have a typical view only, which serves every corner
+  foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+    read_liberty $lib_dir/$ram.lib
+  }
+  read_db $::env(DB)
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set guides [file rootname $::env(DB)].guide
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } elseif {[file exists $guides]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    read_guides $guides
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set alone 1
+} else {
+  set corner SS
+  set alone 0
+}
+set_propagated_clock [all_clocks]
+if {$alone} {
+  set stage [file rootname [file tail $::env(DB)]]_$corner
+  source flow/stage_report.tcl
+  set stage [file rootname [file tail $::env(DB)]]
+}
+
+# late clock arrival at every sink, by domain
+# clock gates are left out, since their outputs start the divided trees
+set domains {clk_1x clk_h clk_q}
+set arrival [dict create]
+set domain_of [dict create]
+set macro_sinks [dict create]
+foreach domain $domains {
+  dict set arrival $domain {}
+  dict set macro_sinks $domain {}
+}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[llength [get_pins -of_objects $cell -filter "direction == output && is_clock"]] > 0} continue
+  set found {}
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] in $domains} {
+      lappend found [get_name $clock]
+    }
+  }
+  if {[llength $found] == 0} continue
+  if {[llength $found] > 1} {
+    error "clock_report: [get_full_name $pin] has clocks $found"
+  }
+  set domain [lindex $found 0]
+  set time [get_property $pin arrival_max_rise]
+  dict lappend arrival $domain $time
+  dict set domain_of [get_full_name $cell] [list $domain $time]
+  if {[get_property $cell is_memory]} {
+    dict lappend macro_sinks $domain $time
+  }
+}
+
+proc spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set sorted [lsort -real $values]
+  list [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]
+}
+
+# limits in ps
+set insertion_limit {clk_1x 350 clk_h 420 clk_q 420}
+set skew_limit 80
+set missed {}
+
+set report [open $results/reports/clock_${stage}_${corner}.txt w]
+puts $report "clock insertion, port to sink, late, $corner (ps)"
+puts $report [format "%-8s %6s %8s %8s %8s %8s %8s" domain sinks min mean max limit skew]
+foreach domain $domains {
+  lassign [spread [dict get $arrival $domain]] low mean high
+  set skew [expr {$high - $low}]
+  puts $report [format "%-8s %6d %8.1f %8.1f %8.1f %8d %8.1f" $domain [llength [dict get $arrival $domain]] \
+    $low $mean $high [dict get $insertion_limit $domain] $skew]
+  if {$high > [dict get $insertion_limit $domain]} {
+    lappend missed "$domain insertion [format %.1f $high]"
+  }
+  if {$skew > $skew_limit} {
+    lappend missed "$domain skew [format %.1f $skew]"
+  }
+}
+puts $report ""
+puts $report "register file clocks"
+puts $report [format "%-8s %6s %8s %8s %8s" domain macros min mean max]
+foreach domain $domains {
+  if {[llength [dict get $macro_sinks $domain]] == 0} continue
+  lassign [spread [dict get $macro_sinks $domain]] low mean high
+  puts $report [format "%-8s %6d %8.1f %8.1f %8.1f" $domain [llength [dict get $macro_sinks $domain]] $low $mean $high]
+}
+
+# skew between launch and capture registers of every crossing with a path
+# (capture arrival minus launch arrival, over one worst path per endpoint)
+puts $report ""
+puts $report "skew at crossing registers, capture minus launch (ps)"
+puts $report [format "%-8s %-8s %6s %8s %8s %8s %8s" from to paths min mean max "max |skew|"]
+foreach from $domains {
+  foreach to $domains {
+    if {$from eq $to} continue
+    set skews {}
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set launch [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+      set capture [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+      if {![dict exists $domain_of $launch] || ![dict exists $domain_of $capture]} continue
+      lassign [dict get $domain_of $launch] launch_domain launch_time
+      lassign [dict get $domain_of $capture] capture_domain capture_time
+      if {$launch_domain ne $from || $capture_domain ne $to} continue
+      lappend skews [expr {$capture_time - $launch_time}]
+    }
+    if {[llength $skews] == 0} {
+      puts $report [format "%-8s %-8s %6d" $from $to 0]
+      continue
+    }
+    lassign [spread $skews] low mean high
+    set worst [tcl::mathfunc::max [expr {abs($low)}] [expr {abs($high)}]]
+    puts $report [format "%-8s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $from $to [llength $skews] $low $mean $high $worst]
+    if {$worst > $skew_limit} {
+      lappend missed "$from to $to skew [format %.1f $worst]"
+    }
+  }
+}
+puts $report ""
+if {[llength $missed] > 0} {
+  puts $report "clock_report: FAIL, over the limits: [join $missed {, }]"
+} else {
+  puts $report "clock_report: pass, insertion and skew within the limits"
+}
+close $report
+puts [read [set file [open $results/reports/clock_${stage}_${corner}.txt]]]
+close $file
+if {$alone && [llength $missed] > 0} {
+  exit 1
+}
