@@ -39,3 +39,13 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - not run
      - 7,926
      - ``place.rst``
+   * - cts-12taps
+     - ``6d5048e`` (RTL), clock stages as committed in the next commit
+     - clock tree, hold at SS and FF, global route
+     - +17.3 (clk_1x, global route)
+     - 0
+     - +10.3 ps at FF (clk_1x)
+     - 0
+     - not run
+     - not recorded
+     - ``cts.rst``
