@@ -40,7 +40,7 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 7,926
      - ``place.rst``
    * - cts-12taps
-     - ``6d5048e`` (RTL), clock stages as committed in the next commit
+     - ``6d5048e`` (RTL), clock stages of ``97cbcf3``
      - clock tree, hold at SS and FF, global route
      - +17.3 (clk_1x, global route)
      - 0
