@@ -1,0 +1,296 @@
+Integration
+===========
+
+Zanzibar-PRML is handed to chip integration as one hardened block,
+``zanzibar_prml``, of 190.08 x 97.20 um in ASAP7. The SoC places four copies,
+one for each pickup beam. Inside, the block is one flat level with nine
+register-file macros, and all three synchronous clocks (clk_1x, clk_h, clk_q)
+are made on the block from the clk_1x port. Each copy therefore needs one
+clk_1x, one clk_ring, its ADC and formatter ports and its place on the
+register ring.
+
+Views
+-----
+
+``make views`` writes the views of the finished database
+(``build/flow/6_final.odb``) into ``build/flow/views/``, and ``make gds``
+writes the layout as ``build/flow/6_final.gds``. Each corner is written in a
+session of its own, with only that corner's libraries loaded, so that the fast
+view keeps the fast clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``zanzibar_prml.lef``
+     - abstract: outline, signal pins, M8 supply straps, blockages
+   * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
+     - timing model of the functional mode at the slow and fast corner
+   * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
+     - parasitics extracted with the platform's RC rules, for flat timing
+   * - ``zanzibar_prml.v``
+     - netlist, without fillers and taps
+   * - ``zanzibar_prml_SS.sdc``, ``zanzibar_prml_FF.sdc``
+     - the functional constraints as read for the model, with the port
+       budgets resolved to their reference registers
+   * - ``6_final.gds``
+     - layout, with the standard cells merged in and the register files as
+       empty cells, since the kit has no layout for them
+
+The models are written from the functional constraints without their
+``set_driving_cell`` lines, because a model counts the driving cell into
+every arc, the clock ports' too. The SoC supplies the real drivers. The
+models leave out the exceptions that end on ports (the bounds on
+``scan_out``), so ``scan_out`` carries clock-to-output arcs from clk_1x that
+mean nothing in functional mode. Shift mode has no model.
+
+After writing them, ``make views`` reads both models in the timer and the
+abstract in the database and checks them against the top level's port list:
+every port bit has a pin of the right direction in each, every data port of
+the functional mode has its setup and hold or clock-to-output arcs, and every
+pin lies on the edge that the interface specification gives it.
+
+The same rules run on any saved database. For the global-routed database of
+the clock tree run they were run as::
+
+    make views crossing-table BUILD=build/cts VIEWS_DB=build/cts/5_2_groute_hold.odb \
+      -o build/cts/5_2_groute_hold.odb
+
+A database without detailed routes has nothing to extract, so its SPEF and
+models take the global-route estimate, and the log says so.
+
+Ports and budgets
+-----------------
+
+The ports, their edges and their protocols are specified in the interface
+specification (Zanzibar-PRML interface, section Ports). Their budgets stand in
+the functional and shift constraints. Every budget counts from the mean clock
+arrival at the block's port registers, because the AFE and the formatter
+balance their own clocks against the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - adc_data, div_sync
+     - west
+     - clk_1x
+     - 0 to 0.45
+     -
+   * - fmt_ready
+     - east
+     - clk_q
+     - 0 to 1.8
+     -
+   * - fmt_data, fmt_valid
+     - east
+     - clk_q
+     -
+     - 0 to 1.6
+   * - ring_in_data, ring_in_valid
+     - south
+     - clk_ring
+     - 0 to 10
+     -
+   * - ring_out_data, ring_out_valid
+     - south
+     - clk_ring
+     -
+     - 0 to 10
+   * - scan_in
+     - south
+     - clk_scan, shift mode
+     - 0 to 2
+     -
+   * - scan_out
+     - south
+     - clk_scan, shift mode
+     -
+     - 0 to 2
+
+The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every
+output with 5 fF. rst_n is asynchronous and reaches only the reset
+synchronizers, within 1 ns of the pin. scan_mode is static, 0 in functional
+mode.
+
+The block has no clk_q port. The model relates fmt_data, fmt_valid and
+fmt_ready to clk_1x, and their arcs count from the clk_1x edge that is a clk_q
+edge (every fourth edge, in the phase that div_sync sets). The SoC must time
+the formatter port against that edge. A timer that pairs these arcs with the
+nearest clk_1x edge takes a 1 ns window where the port has 4 ns.
+
+Clock insertion
+---------------
+
+The SoC balances the AFE's and the formatter's clocks against the block's
+insertion delay, from the clk_1x pin to the registers. The requirements limit
+it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
+late arrivals from ``make clock-report`` on the global-routed database of the
+clock tree run, so they are estimates until the routed design is measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - clk_1x
+     - 1,263
+     - 228.9 / 232.5 / 235.2
+     - 142.2 / 145.5 / 148.3
+   * - clk_h
+     - 1,965
+     - 229.5 / 237.3 / 256.8
+     - 144.0 / 150.6 / 168.6
+   * - clk_q
+     - 5,309
+     - 227.7 / 235.0 / 250.0
+     - 142.2 / 147.9 / 157.0
+
+The models carry the same delay as clock tree path arcs on the clock pins. At
+an input transition of 0 to 40 ps they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - SS min / max (ps)
+     - FF min / max (ps)
+   * - clk_1x
+     - 188 to 197 / 229 to 237
+     - 122 to 127 / 153 to 159
+   * - clk_ring
+     - 102 to 111 / 111 to 119
+     - 71 to 76 / 77 to 82
+
+Crossings
+---------
+
+Every path between clk_1x, clk_h and clk_q is a single-cycle path between
+registers. None is false or multicycle, and no exception of the constraints
+reaches one. ``make crossing-table`` lists, for each of the six directed
+relations and each corner, the number of endpoints, the worst setup and hold
+slack, the setup window of the worst path, and the exceptions that reach the
+relation. It fails when an exception reaches one, when a window is not one
+period of the faster clock, or when a slack is negative. Setup counts
+recovery and hold counts removal, so the reset synchronizers are included.
+
+The figures below are from the global-routed database of the clock tree run
+and are estimates. The table must be made again on the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - window (ns)
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+     - exceptions
+   * - clk_1x
+     - clk_h
+     - 41
+     - 1
+     - 616.9 / 59.5
+     - 794.0 / 19.1
+     - none
+   * - clk_1x
+     - clk_q
+     - 3
+     - 1
+     - 675.7 / 47.4
+     - 781.9 / 18.7
+     - none
+   * - clk_h
+     - clk_1x
+     - 0
+     -
+     -
+     -
+     - none
+   * - clk_h
+     - clk_q
+     - 148
+     - 2
+     - 952.8 / 57.7
+     - 1434.0 / 18.2
+     - none
+   * - clk_q
+     - clk_1x
+     - 122
+     - 1
+     - 313.1 / 112.8
+     - 659.3 / 46.7
+     - none
+   * - clk_q
+     - clk_h
+     - 640
+     - 2
+     - 1514.6 / 117.3
+     - 1741.6 / 47.4
+     - none
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+   * - functional (``func``)
+     - ``constraints/func.sdc``, with ``constraints/common.sdc``
+     - clk_1x, clk_h, clk_q, clk_ring
+   * - scan shift (``shift``)
+     - ``constraints/shift.sdc``, with ``constraints/common.sdc``
+     - clk_scan, through the test muxes and clock gates to every domain
+
+Both mode files source the sign-off installation's port budget helper
+(``/opt/signoff/sdc.tcl``), which finds the register nearest the mean clock
+arrival once the clock tree is built. The SDC files among the views have
+these reference registers written out and need no helper.
+
+Power
+-----
+
+The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
+width of the core (x = 2.16 to 187.92 um). VDD and VSS alternate every
+10.8 um, and the SoC grid lands on them from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - lower edges (y, um)
+   * - VDD
+     - 4
+     - 16.16, 37.76, 59.36, 80.96
+   * - VSS
+     - 5
+     - 5.36, 26.96, 48.56, 70.16, 91.76
+
+The limit of 3% static drop applies to each rail from the SoC's supply to the
+cells. Because the drops of the levels add, the limit is shared between them:
+the block's share is its own drop from the M8 straps down, measured by
+sign-off on the routed block with the straps as sources, and the SoC's grid
+must hold the drop at the straps within the rest. No drop has been measured
+yet, so the split is open. For the drop analysis the register files count
+1.5 mW each on clk_h and 1.0 mW each on clk_q, and with no SRAM power model
+those figures are estimates.
+
+Hierarchy
+---------
+
+The block is one flat level, with no hardened partition inside it, so a flat
+timing check across levels of the block does not apply. At the SoC the block
+is a hardened macro. A flat run there reads the block's netlist and the SPEF
+of each corner for every copy (``read_spef -path`` with the copy's instance).

@@ -1,0 +1,205 @@
+set top zanzibar_prml
+set views $::env(VIEWS_DIR)
+set corner $::env(CORNER)
+set lef_file [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$views/$top.lef"}]
+set lib_file [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$views/${top}_$corner.lib"}]
+set faults {}
+
+# ports of the top level
+set source [open rtl/$top.sv]
+set text [read $source]
+close $source
+regexp {module\s+\w+\s*#\s*\(.*?\)\s*\((.*?)\);} $text -> header
+set ports [dict create]
+foreach {all direction msb lsb name} [regexp -all -inline {(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)} $header] {
+  if {$msb eq ""} {
+    dict set ports $name $direction
+  } else {
+    for {set bit $lsb} {$bit <= $msb} {incr bit} {
+      dict set ports "$name\[$bit\]" $direction
+    }
+  }
+}
+
+# side and timing of each port
+# the formatter port runs on clk_q, which the block makes from clk_1x, so its arcs
+# are related to clk_1x; ports held by case analysis or bounded only by a maximum
+# delay in functional mode need no arc
+set expected {
+  clk_1x         west  clock  {}
+  adc_data       west  input  clk_1x
+  div_sync       west  input  clk_1x
+  fmt_data       east  output clk_1x
+  fmt_valid      east  output clk_1x
+  fmt_ready      east  input  clk_1x
+  rst_n          south free   {}
+  clk_ring       south clock  {}
+  ring_in_data   south input  clk_ring
+  ring_in_valid  south input  clk_ring
+  ring_out_data  south output clk_ring
+  ring_out_valid south output clk_ring
+  clk_scan       south free   {}
+  scan_mode      south free   {}
+  scan_en        south free   {}
+  scan_in        south free   {}
+  scan_out       south free   {}
+}
+proc expectation {port} {
+  regsub {\[\d+\]$} $port {} base
+  foreach {name side kind clock} $::expected {
+    if {$name eq $base} {
+      return [list $side $kind $clock]
+    }
+  }
+  lappend ::faults "$port is not in the table of expected ports"
+  return {none free {}}
+}
+
+# liberty
+# reading it in the timer checks its syntax, and its pins and arcs are taken from the text
+read_liberty $lib_file
+set source [open $lib_file]
+set depth 0
+set pin ""
+set pin_depth 0
+set pins [dict create]
+set arcs {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+    set pin $name
+    set pin_depth $depth
+    dict set pins $pin {direction "" clock false}
+  } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> value]} {
+    dict set pins $pin direction $value
+  } elseif {$pin ne "" && [regexp {^\s*clock\s*:\s*(\w+)} $line -> value]} {
+    dict set pins $pin clock $value
+  } elseif {$pin ne "" && [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> value]} {
+    set related $value
+  } elseif {$pin ne "" && [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> value]} {
+    lappend arcs [list $pin [expr {[info exists related] ? $related : ""}] $value]
+    unset -nocomplain related
+  }
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$pin ne "" && $depth <= $pin_depth} {
+    set pin ""
+  }
+}
+close $source
+
+foreach port [dict keys $ports] {
+  if {![dict exists $pins $port]} {
+    lappend faults "liberty: port $port has no pin"
+    continue
+  }
+  lassign [expectation $port] side kind clock
+  set direction [dict get $pins $port direction]
+  if {$direction ne [dict get $ports $port]} {
+    lappend faults "liberty: $port is $direction, the top has [dict get $ports $port]"
+  }
+  set types [lmap arc $arcs {expr {[lindex $arc 0] eq $port ? "[lindex $arc 1]:[lindex $arc 2]" : [continue]}}]
+  switch $kind {
+    clock {
+      if {[dict get $pins $port clock] ne "true"} {
+        lappend faults "liberty: $port is not a clock pin"
+      }
+      foreach type {minimum_period min_clock_tree_path max_clock_tree_path} {
+        if {[lsearch -glob $types *:$type] < 0} {
+          lappend faults "liberty: $port has no $type arc"
+        }
+      }
+    }
+    input {
+      foreach type {setup_rising hold_rising} {
+        if {"$clock:$type" ni $types} {
+          lappend faults "liberty: $port has no $type arc to $clock"
+        }
+      }
+    }
+    output {
+      if {"$clock:rising_edge" ni $types} {
+        lappend faults "liberty: $port has no arc from $clock"
+      }
+    }
+  }
+}
+foreach pin [dict keys $pins] {
+  if {![dict exists $ports $pin]} {
+    lappend faults "liberty: pin $pin is no port of the top"
+  }
+}
+
+# abstract
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+read_lef $lef_file
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL"} {
+  lappend faults "lef: no macro $top"
+} else {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set terms [dict create]
+  foreach term [$master getMTerms] {
+    dict set terms [$term getName] $term
+  }
+  foreach port [dict keys $ports] {
+    if {![dict exists $terms $port]} {
+      lappend faults "lef: port $port has no pin"
+      continue
+    }
+    set term [dict get $terms $port]
+    if {[string tolower [$term getIoType]] ne [dict get $ports $port]} {
+      lappend faults "lef: $port is [$term getIoType], the top has [dict get $ports $port]"
+    }
+    set boxes {}
+    foreach mpin [$term getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    if {[llength $boxes] == 0} {
+      lappend faults "lef: $port has no shape"
+      continue
+    }
+    set side [lindex [expectation $port] 0]
+    foreach box $boxes {
+      set on_side [switch $side {
+        west {expr {[$box xMin] == 0}}
+        east {expr {[$box xMax] == $width}}
+        south {expr {[$box yMin] == 0}}
+      }]
+      if {!$on_side} {
+        lappend faults "lef: $port has a shape off the $side edge"
+      }
+    }
+  }
+  set supplies {}
+  foreach term [$master getMTerms] {
+    set name [$term getName]
+    set type [$term getSigType]
+    if {$type in {POWER GROUND}} {
+      set layers {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      if {[lsort -unique $layers] ne "M8"} {
+        lappend faults "lef: supply $name is on [lsort -unique $layers], not on the M8 straps"
+      }
+      lappend supplies $type
+    } elseif {![dict exists $ports $name]} {
+      lappend faults "lef: pin $name is no port of the top"
+    }
+  }
+  if {[lsort $supplies] ne {GROUND POWER}} {
+    lappend faults "lef: supplies [lsort $supplies], not one power and one ground"
+  }
+}
+
+# result
+set count [dict size $ports]
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "check_views: FAIL, $fault"
+  }
+  exit 1
+}
+puts "check_views: pass, $corner liberty and lef match the $count port bits of the top, arcs and sides as expected"
