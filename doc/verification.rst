@@ -36,7 +36,8 @@ clock would. It samples ``fmt_valid`` and ``fmt_data`` half a clk_1x cycle
 before each of its edges, where the port already holds the value of the edge,
 takes a pair when ``fmt_valid`` and ``fmt_ready`` are both high, and drives
 ``fmt_ready`` half a cycle after the edge. Its ready pattern is one of high,
-low, or low on every tenth cycle.
+low, low on every tenth cycle, or high until a given number of pairs has
+moved.
 
 The ring driver sends five-byte frames with one idle cycle between them, from
 one process, and a monitor collects the frames at ``ring_out``.
@@ -103,7 +104,9 @@ random draws and the formatter phase, ``N mod 4``.
      - Closed loop with fmt_ready high. Throughput over 20,000 clk_1x cycles
        between two formatter edges, printed as ``FIGURE symbols_per_kcycle``
        (goal 1000), and the run length as ``FIGURE cycles``. At most 20 symbol
-       errors from symbol 4,000, no gap, repeat or slip, SLIPS 0.
+       errors from symbol 4,000, no gap, repeat or slip, SLIPS 0. Every COEF,
+       read 400 samples before the end of the file, within 3 of the model's
+       final coefficients.
      - Output, Detector, R3, R10
    * - openloop
      - openloop
@@ -120,7 +123,11 @@ random draws and the formatter phase, ``N mod 4``.
        lost, the next frame is taken. Status reads 0 before and after the first
        snapshot. FIFO_HIGH after div_sync is below the pairs held, so the FIFO
        started empty. Traffic is clean before the reset and 3,000 symbols after
-       the release, with the samples going on.
+       the release, with the samples going on. PHASE_INIT, written before
+       rst_n, reads its reset value after it. ``ring_out_valid`` stays low up
+       to the clk_ring release, two clk_ring edges after the clk_h release
+       (16 clk_1x edges after rst_n rises), while the lost frame is driven
+       across it.
      - Resets (rst_n), Requests that meet, R3
    * - soft_1x, soft_h, soft_q
      - lock
@@ -132,13 +139,18 @@ random draws and the formatter phase, ``N mod 4``.
        fmt_valid low during the clk_q reset. The FIFO drains its held pairs
        before the lost symbols (clk_1x, clk_h) or is flushed and its status
        cleared (clk_q). Traffic clean again from 3,000 symbols after the
-       release.
+       release. In soft_h, and in a second clk_1x reset after the file in
+       soft_1x, the stopped FIFO is drained to 1 pair (soft_h) or 2 pairs
+       (soft_1x), which FIFO_LEVEL must show, and fmt_ready is held low over
+       the restart for 800 clk_1x cycles. Once it rises, fmt_valid must be high
+       at 64 formatter edges in a row, because the FIFO holds pairs.
      - Soft resets, Configuration transfer, R2, R4, R13
    * - div_sync
      - lock
      - No pair and an empty FIFO over more than 1,000 clk_q cycles without
        div_sync (1,292 with seed 1).
-       The first port change after div_sync on edge ``k_s + 28``: the first
+       The first div_sync is three cycles long, and only its rising edge
+       counts. The first port change after it on edge ``k_s + 28``: the first
        pair is written on the second clk_q edge after ``k_s + 8`` and raises
        fmt_valid three clk_q edges later. FIFO_HIGH after it stays below 512.
        A second div_sync two clk_1x cycles later in phase moves every port
@@ -155,16 +167,20 @@ random draws and the formatter phase, ``N mod 4``.
        whole pairs, with no error or repeat.
      - Formatter port, R12
    * - levels
-     - levels_p2, then levels_p4
+     - levels_p2, levels_p4, then levels_p3
      - CTRL 0x0000, then 0x0040. All 64 LEVEL registers within 1 of the case's
        level file, read from one snapshot 800 samples before the end of the
-       file.
+       file. The period-3 case puts every branch in both symbols of a pair.
      - Level tracker, R1
    * - lock
-     - lock
+     - lock, lms_late, lms_isi
      - Lock from a 0.3-symbol offset: no error from symbol 3,000, no slip,
-       SLIPS 0, PHASE within 300 of 0x099A or 0x299A.
-     - Loop filter and NCO, R7
+       SLIPS 0, PHASE within 300 of 0x099A or 0x299A. Then lms_late and
+       lms_isi, which lock with a rounding offset ``r`` of 1 (the workload
+       with 2): no slip, SLIPS 0, no error (lms_late) or at most 20
+       (lms_isi) from symbol 8,000, and every COEF within 3 of the model's
+       final coefficients.
+     - Loop filter and NCO, Coefficient engine, R7
    * - jitter
      - phase_low, then phase_high
      - PHASE_INIT 0x0333 and 0x3CCD, 0.02-symbol jitter: no slip, SLIPS 0,
@@ -182,8 +198,11 @@ random draws and the formatter phase, ``N mod 4``.
        other channels change nothing. With lms_en and track_en low, COEF
        follows COEF_INIT and LEVEL keeps the fill. TARGET, COEF_INIT[3] and
        ADAPT written twice keep their last values through a clk_q soft reset,
-       and the fill that follows uses the new TARGET.
-     - Register ring, R4
+       and the fill that follows uses the new TARGET. Last, TRIM 0x4000, LOOP
+       0x0042 (an even kp) and loop_en after a clk_1x soft reset, with the ADC
+       at 0: ``e`` is 0, so 2,000 cycles later PHASE reads PHASE_INIT and
+       INTEG and SLIPS read 0.
+     - Register ring, R4, Loop filter and NCO
 
 Running
 -------
@@ -202,8 +221,9 @@ Results
 -------
 
 All twelve tests pass in both simulators with seed 1. The Verilator build
-takes about 55 s on four threads, and the twelve runs take 17.8 s together
-(wall time, with other jobs on the machine).
+takes about 50 s on four threads, and the twelve runs take about 21 s
+together (20.4 s and 22.2 s, summed over the runs of two sign-off bench
+checks). The Verilator times in the table are from the second of them.
 
 .. list-table::
    :header-rows: 1
@@ -217,94 +237,102 @@ takes about 55 s on four threads, and the twelve runs take 17.8 s together
      - figures
    * - workload
      - pass
-     - 43 us
-     - 42,583
-     - 1.64 s
-     - 0.88 s
-     - 1000 symbols per 1,000 clk_h cycles, 2 errors in 15,998 symbols
+     - 45 us
+     - 44,957
+     - 1.66 s
+     - 1.20 s
+     - 1000 symbols per 1,000 clk_h cycles, 2 errors in 15,998 symbols, COEF
+       -1 1 0 -6 -7 -3 256 -1 0 -6 -5 2
    * - openloop
      - pass
      - 18 us
      - 18,441
-     - 0.69 s
-     - 0.60 s
+     - 0.79 s
+     - 0.92 s
      - 7,424 of 7,424 equal
    * - reset
      - pass
      - 27 us
      - 26,583
-     - 1.69 s
-     - 1.16 s
-     - FIFO_HIGH 4 after div_sync, 125 pairs held
+     - 1.51 s
+     - 1.61 s
+     - FIFO_HIGH 4 after div_sync, 124 pairs held
    * - soft_1x
      - pass
-     - 27 us
-     - 26,583
-     - 1.86 s
-     - 1.29 s
+     - 32 us
+     - 31,562
+     - 1.62 s
+     - 1.59 s
      - held pairs drained, then 628 symbols lost
    * - soft_h
      - pass
      - 27 us
      - 26,583
-     - 1.54 s
-     - 1.38 s
-     - held pairs drained, then 538 symbols lost
+     - 1.63 s
+     - 1.25 s
+     - held pairs drained, then 1,434 symbols lost
    * - soft_q
      - pass
      - 27 us
      - 26,583
-     - 1.63 s
-     - 0.94 s
-     - 1,479 symbols lost at once, FIFO flushed
+     - 1.51 s
+     - 1.48 s
+     - 1,461 symbols lost at once, FIFO flushed
    * - div_sync
      - pass
      - 33 us
      - 32,501
-     - 2.00 s
-     - 1.13 s
+     - 1.78 s
+     - 1.74 s
      - first port change on ``k_s + 28``
    * - backpressure
      - pass
      - 27 us
      - 26,583
-     - 1.68 s
-     - 0.98 s
+     - 1.41 s
+     - 1.29 s
      - N 649, O 4, FIFO_DROPS 141
    * - levels
      - pass
-     - 45 us
-     - 44,655
-     - 1.41 s
-     - 0.55 s
-     - 128 levels within 1
+     - 67 us
+     - 66,979
+     - 2.36 s
+     - 0.67 s
+     - 192 levels within 1
    * - lock
      - pass
-     - 27 us
-     - 26,583
-     - 1.57 s
-     - 1.09 s
-     - PHASE 0x0A2C
+     - 116 us
+     - 116,479
+     - 5.61 s
+     - 2.19 s
+     - PHASE 0x0A2C. lms_late COEF -1 2 1 -6 -8 -3 256 -1 0 -6 -5 1, no
+       error. lms_isi COEF -1 4 1 -12 -14 -5 256 -1 0 -5 -4 1, 5 errors in
+       11,995 symbols
    * - jitter
      - pass
      - 37 us
      - 37,445
-     - 1.37 s
-     - 0.58 s
+     - 1.48 s
+     - 0.77 s
      - no slip, no error in 12,000 symbols
    * - ring
      - pass
-     - 23 us
-     - 22,874
-     - 0.76 s
-     - 0.37 s
+     - 26 us
+     - 26,417
+     - 0.85 s
+     - 0.45 s
      -
 
-With seeds 2 to 4, which move the formatter phase, every test passes except
-soft_q with seeds 2 and 3. There one symbol, 3,640 symbols after the clk_q
-release, is decided wrongly with reliability 0. The model gives no figure for
-a clk_q soft reset in traffic, so the limit of no error after 3,000 symbols is
-the testbench's own. The cause is open.
+The four-state times are wall times of one run each, six at a time. The
+clk_h reset of soft_h lasts longer than the others because the FIFO is
+drained to one pair before it is released.
+
+With seeds 2 to 4, which move the formatter phase, every test passes in the
+Verilator build of the RTL. In the sign-off's mutant build, which simulates
+its own reading of the RTL with no mutant on, soft_q fails with seeds 2 and 3.
+There one symbol after the clk_q release is decided wrongly. The model gives
+no figure for a clk_q soft reset in traffic, so the limit of no error after
+3,000 symbols is the testbench's own. The cause is open.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -358,6 +386,10 @@ of a case file under ``build/bench``:
      - soft_q
      - FIFO not flushed
 
+The checks added for the mutant check were each seen to fail on the mutant
+that they answer, in a build of the bench against the sign-off's mutated
+design (table under Mutants).
+
 Not covered
 -----------
 
@@ -366,9 +398,8 @@ Not covered
   interrupts one. A SNAP write naming a domain in reset is refused, which the
   soft reset tests check. For the same reason a status read while a snapshot
   is out is not reached.
-* The final coefficients of the workload, lms_early and lms_late cases. The
-  cases' description lists 16 taps, and the design has 12. lms_early and
-  lms_late are not run, since the twelve runs are taken.
+* The lms_early case, since the twelve runs are taken. The final
+  coefficients of workload, lms_late and lms_isi are checked.
 * The shift mode, clk_scan and the scan chains, and the design started from
   all ones, which sign-off's netlist simulation covers.
 * R5, R6, R8 and R9, which are layout and timing findings, and R11, whose
@@ -379,3 +410,241 @@ fmt_ready low in all, and the cases' description gives FIFO_DROPS as
 ``N - 511``. With the occupancy counting the read prefetch registers, as the
 Formatter port section states, the design drops from ``N - 508``, and the
 testbench computes the figure from the occupancy that it reads.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules, of which 26 must
+be caught, and 20 in control logic, of which 14 must be caught. The draw is
+the same before and after the checks for the survivors were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - needed
+     - caught before
+     - caught now
+   * - all modules
+     - 26 of 30
+     - 21
+     - 26
+   * - control logic
+     - 14 of 20
+     - 14
+     - 17
+
+.. list-table:: Survivors answered by a check
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 9
+     - output FIFO word stage not refilled while the port stalls
+     - soft_h, fmt_valid low after the restart with one pair kept
+   * - 13
+     - LMS sample window one sample off for ``r = 1``
+     - lock, lms_isi COEF[1] reads -2, the model ends at 5
+   * - 15
+     - accumulator of tap 9 held at its initial value
+     - workload, COEF[9] reads 0, the model ends at -6
+   * - 24
+     - first stage of the ring's reset synchronizer not reset, so the ring
+       leaves reset one clk_ring edge early
+     - reset, ring_out_valid high before the ring release
+   * - 28
+     - rounding constant of the proportional path taken from an odd kp
+     - ring, PHASE with zero input and kp 2 reads 0x1696, expected 0x1234
+   * - 101
+     - updates of LEVEL[15] from the newer symbol of a pair lost
+     - levels, levels_p3 LEVEL[15] reads 154, expected 164
+   * - 105
+     - FIFO read stage not refilled while the word stage stalls
+     - soft_1x, fmt_valid low after the restart with two pairs kept
+   * - 109
+     - div_sync edge detector taking every cycle of a long pulse
+     - div_sync, port changes off the formatter edges
+
+Mutant 21 (the second delta of one queue index taken from the next entry)
+was caught by soft_1x before and still is, through symbol errors after the
+soft reset. That catch rests on noise in the lock case, not on a check
+aimed at the level sums. The remaining survivors cannot be seen at the
+ports, or are not tested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 3
+     - ACS comparison threshold 514 instead of 512
+     - differs only for candidate differences of 512 and 513, and the
+       candidates stay within 510 of each other
+   * - 18
+     - FIR also loads coefficients when ``cnt`` is 2
+     - the coefficients and strobe come from clk_q registers that change only
+       on clk_q edges, so the second load takes the same words. It differs
+       only when the clk_1x reset is released between the two edges, and the
+       specification does not fix the coefficients before the first load
+       after that reset
+   * - 20
+     - in-reset flag of clk_1x back to the ring stuck at 0
+     - the CTRL bit refuses writes by itself, and the flag only extends the
+       refusal for about two clk_ring cycles after the bit clears. The next
+       frame's byte 3 comes at least six cycles after the clearing write
+   * - 29
+     - reset value of the clk_1x configuration toggle inverted
+     - the copy then loads once after the clk_1x release, while the ring is
+       still in reset and holds the copy's own reset values
+   * - 90
+     - fill of LEVEL[61] no longer takes priority over an update
+     - no update reaches the sums during the fill, because tracking is off
+       until the fill ends and the arrival pipeline is reset
+   * - 92
+     - arrival pipeline of the level tracker not reset
+     - not tested. After a clk_q reset in traffic with tracking on, stale
+       arrivals are applied during the fill. Reading all 64 levels after such
+       a reset with tracking off would catch it, but takes 64 frames (8 us)
+       in a run that must stay short
+   * - 102
+     - delay-line read register loaded during the clk_h reset
+     - the register is reloaded within two clk_q cycles after the release,
+       more than 60 clk_q cycles before a valid decision uses it
+
+A sign-off run of the bench and mutant checks takes about 6.5 minutes with
+six jobs.
+
+Scan and four-state checks
+--------------------------
+
+``make scan-shift`` shifts a pseudo-random sequence through every scan chain
+of the placed netlist (``build/flow/3_3_place.v``). ``scripts/scan_shift.py``
+traces each chain in the netlist from ``scan_in[i]`` through the SI pins,
+buffers and inverters to ``scan_out[i]``. It fails on a scan path through any
+other cell, a flop on no chain or on two, a chain whose flops have more than
+one clock root, and a length that differs from the floorplan check's report
+(``build/flow/reports/check_floorplan.txt``). Every scan flop has only QN, so
+the polarity of a chain is the parity of its flops and inverters. The script
+writes the cell models, the chain table, the chain order and the file list
+into ``build/scan``. The cell models are the kit's RVT models, renamed for the
+LVT and SLVT cells, with an empty tap cell. The macros use
+``tb/models/fakeregfile_*.v``. The netlist is simulated in four states from X,
+without its timing blocks.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) takes each chain's length and
+polarity as ``+lengthN`` and ``+invertN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - drive
+   * - scan_mode, scan_en
+     - 1
+   * - clk_scan
+     - 10 ns period
+   * - scan_in[i]
+     - a 16-bit LFSR of its own per chain, changed on falling edges
+   * - rst_n, fmt_ready
+     - 1
+   * - clk_1x, clk_ring and the other inputs
+     - 0
+
+The bench runs ``2L + 64`` shift cycles, with ``L`` the longest chain, so every
+chain is checked over more bits than it has flops. ``scan_out[i]`` is sampled
+on each falling edge of clk_scan and must equal the bit shifted in exactly
+``length`` rising edges before, inverted when the chain inverts. An unknown
+bit counts as wrong. On a failing chain the bench reports the lag, if any, at
+which the sequence comes back true or inverted. The run passes on SCAN PASS
+with exit code 0.
+
+.. list-table:: Chains of the placed netlist
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - inverters
+     - scan_out
+     - clock root
+     - bits checked
+   * - 0
+     - 1253
+     - 210
+     - inverted
+     - u_clkgen.u_mux_1x.u_ao22
+     - 1461
+   * - 1
+     - 978
+     - 74
+     - true
+     - u_clkgen.u_gate_h.u_icg
+     - 1736
+   * - 2
+     - 977
+     - 80
+     - inverted
+     - u_clkgen.u_gate_h.u_icg
+     - 1737
+   * - 3
+     - 1325
+     - 18
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1389
+   * - 4
+     - 1325
+     - 56
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1389
+   * - 5
+     - 1325
+     - 20
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1389
+   * - 6
+     - 1323
+     - 4
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1391
+   * - 7
+     - 243
+     - 6
+     - inverted
+     - u_clkgen.u_mux_ring.u_ao22
+     - 2471
+
+The 8,749 flops shift correctly and the lengths equal the floorplan report.
+The trace takes about 5 s and the simulation about 4 s.
+
+``make four-state`` runs the top-level testbench's ``+test=reset`` on the RTL
+in four states and passes only on BENCH PASS with exit code 0. The testbench
+fails when a control output is unknown after reset. ``FOUR_STATE_RTL`` names
+another copy of the RTL to run instead. The run takes about 2 s.
+
+Each check was seen to fail on a faulty copy in ``build/scan/faults``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulty input
+     - result
+   * - SE of ``u_ring.u_snap_q.held[703]`` (chain 3, flop 600) tied to a TIELO net
+     - the trace passes, the simulation fails chain 3 with 1389 of 1389 bits wrong
+   * - SI pins of flop 100 of chain 0 and flop 100 of chain 7 swapped
+     - the trace fails, ``scan_in[0]`` arrives at ``scan_out[7]``
+   * - SI of flop 700 of chain 5 joined to its own D net
+     - the trace fails, the scan path reaches an OA332x1
+   * - floorplan report with 244 flops on chain 7
+     - the trace fails on the length of chain 7
+   * - RTL copy without the reset of ``out_valid`` in ``output_port.sv``
+     - four-state fails with six checks, among them "fmt_valid unknown"
+
+Only the shift is checked. Capture, the shift timing, chains after the clock
+tree and routing, and a netlist run in Verilator, which rejects the kit's
+table primitives, are not covered. The scan bench builds and runs in Verilator
+against the RTL, where scan_out is tied low and every chain fails.

@@ -70,6 +70,12 @@ CASES = {
         settle=1000,
         levels=True,
     ),
+    "levels_p3": dict(
+        stim=Stimulus(symbols=6000, seed=110, pattern=[1, 7, 4], branch_offsets={(1, 7): 5.0, (7, 4): -4.0, (4, 1): 3.0}),
+        cfg=Config(kp=LOOP_KP, ki=LOOP_KI, loop_en=False, lms_en=False, leak_en=False, adapt_from=TRACK_FROM),
+        settle=1000,
+        levels=True,
+    ),
     "lms_early": dict(
         stim=Stimulus(symbols=20000, seed=108, delay=0.15, noise=1.5, isi=CHANNEL_ISI),
         cfg=Config(kp=LOOP_KP, ki=LOOP_KI, adapt_from=ADAPT_FROM),
@@ -78,6 +84,12 @@ CASES = {
     ),
     "lms_late": dict(
         stim=Stimulus(symbols=20000, seed=109, delay=0.6, noise=1.5, isi=CHANNEL_ISI),
+        cfg=Config(kp=LOOP_KP, ki=LOOP_KI, adapt_from=ADAPT_FROM),
+        settle=8000,
+        compare_lms_off=True,
+    ),
+    "lms_isi": dict(
+        stim=Stimulus(symbols=20000, seed=111, delay=0.6, noise=1.5, isi={-1: 0.07, 1: 0.05, 2: 0.05}),
         cfg=Config(kp=LOOP_KP, ki=LOOP_KI, adapt_from=ADAPT_FROM),
         settle=8000,
         compare_lms_off=True,
