@@ -59,8 +59,8 @@ First review
        refused until its release has come back; an interrupted snapshot
        replies with an error flag; the tracker fill uses the current
        configuration.
-     - bench runs ``soft_q`` and ``ring`` (pass at the sign-off seed; soft_q
-       misses at two other seeds, listed in ``tb/pending``)
+     - bench runs ``soft_q`` and ``ring`` (pass; soft_q also at seeds 2 to 4
+       since the coefficient engine waits for the level fill)
    * - R5
      - high
      - Divided clocks from divider registers and test muxes cost 137 to
