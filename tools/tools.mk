@@ -139,3 +139,49 @@ four-state: tb/bench.f tb/zanzibar_prml_tb.sv
 	  grep -q "^BENCH PASS" $(SCAN_DIR)/four_state.log && [ $$status -eq 0 ] \
 	    && echo "four-state: pass" || { grep -E "^(bench|BENCH)" $(SCAN_DIR)/four_state.log | tail -n 8; \
 	    echo "four-state: FAIL ($(SCAN_DIR)/four_state.log)"; exit 1; }
+
+ROUTE_THREADS ?= 8
+
+# detailed route; a database that fails the router's checks is kept aside as 6_1_route_failed.odb
+$(ROUTE_DB): $(GROUTE_HOLD_DB) flow/route.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(BUILD)/logs/6_1_route.log -exit flow/route.tcl \
+	  || { [ ! -f $@ ] || mv $@ $(BUILD)/6_1_route_failed.odb; exit 1; }
+	tools/check_log.sh $(BUILD)/logs/6_1_route.log || { rm -f $@; exit 1; }
+
+# hold on the detailed routes, in the order of the global route's hold sessions
+route_hold_run = $(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(BUILD)/logs/$(1).log -exit flow/route_hold.tcl
+
+$(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+	HOLD_IN=6_1_route HOLD_OUT=6_2_func_ff HOLD_CORNER=FF $(call route_hold_run,6_2_func_ff)
+	HOLD_IN=6_2_func_ff HOLD_OUT=6_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call route_hold_run,6_2_shift_ss)
+	HOLD_IN=6_2_shift_ss HOLD_OUT=6_2_route_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call route_hold_run,6_2_route_hold)
+	for log in 6_2_func_ff 6_2_shift_ss 6_2_route_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
+
+# fillers and final timing at SS, then hold at FF on the same extraction
+$(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/6_final.log -exit flow/finish.tcl || { rm -f $@; exit 1; }
+	tools/check_log.sh $(BUILD)/logs/6_final.log || { rm -f $@; exit 1; }
+	DB=$@ CORNER=FF SPEF=$(BUILD)/6_final.spef $(PNR) -threads $(THREADS) -no_splash \
+	  -log $(BUILD)/logs/6_final_FF.log -exit scripts/clock_report.tcl || { rm -f $@; exit 1; }
+
+$(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
+	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
+	grep -E "^stream_gds" $(BUILD)/logs/6_gds.log
+
+# timing views and abstract of VIEWS_DB, one session a corner
+views_run = VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views_$(1).log -exit flow/views.tcl
+
+$(VIEWS) &: $(VIEWS_DB) flow/views.tcl $(SDC_ALL) $(FLOW_SETTINGS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call views_run,SS) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,FF) || { rm -f $(VIEWS); exit 1; }
+	for corner in SS FF; do tools/check_log.sh $(VIEWS_DIR)/logs/views_$$corner.log || { rm -f $(VIEWS); exit 1; }; done
+
+# the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session a corner
+$(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl $(SDC_ALL) $(FLOW_SETTINGS)
+	DB=$(VIEWS_DB) CORNER=$* SPEF=$< $(PNR) -threads $(THREADS) -no_splash \
+	  -log $(VIEWS_DIR)/logs/crossing_table_$*.log -exit scripts/crossing_table.tcl || { rm -f $@; exit 1; }
