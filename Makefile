@@ -39,9 +39,35 @@ place: $(PLACE_DB)
 cts: $(CTS_HOLD_DB)
 groute: $(GROUTE_HOLD_DB)
 
-route finish:
-	@echo "$@: not part of the flow yet" >&2
-	@exit 1
+ROUTE_DB := $(BUILD)/6_1_route.odb
+ROUTE_HOLD_DB := $(BUILD)/6_2_route_hold.odb
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_GDS := $(BUILD)/6_final.gds
+
+.PHONY: gds
+
+route: $(ROUTE_HOLD_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef .sdc))
+CROSSING_TABLES := $(BUILD)/reports/crossing_table_SS.rst $(BUILD)/reports/crossing_table_FF.rst
+
+.PHONY: views crossing-table
+
+views: $(VIEWS)
+	@for corner in SS FF; do \
+	  VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl \
+	    > $(VIEWS_DIR)/logs/check_views_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^check_views" $(VIEWS_DIR)/logs/check_views_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "views: FAIL ($(VIEWS_DIR)/logs/check_views_$$corner.log)"; exit 1; }; \
+	done
+
+crossing-table: $(CROSSING_TABLES)
+	@cat $(CROSSING_TABLES)
 
 include tools/tools.mk
 

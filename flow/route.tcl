@@ -1,0 +1,104 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/checks.tcl
+read_db $results/5_2_groute_hold.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+read_guides $results/5_2_groute_hold.guide
+estimate_parasitics -global_routing
+
+# keep M5 off a strip along the pin side of each register file, up to its M4 obstruction
+# the pins sit flush with the edge beside the ends of the macro's M4 supply stripes, and V4 vias
+# dropped just inside the edge put their M4 enclosure onto those stripes
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set pin_strip [expr {round(0.1 * $unit)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + $pin_strip}]
+  } else {
+    set x1 [$box xMax]
+    set x0 [expr {$x1 - $pin_strip}]
+  }
+  lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $x0 [$box yMin] $x1 [$box yMax]]
+}
+
+# detailed route
+# the router writes its report only to a real path, and build/ is a link
+file mkdir $results/reports
+set reports [file normalize $results/reports]
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]
+detailed_route {*}$route_args -output_drc $reports/6_1_route_drc.rpt
+
+# router checks
+# the checker runs on the whole design at once, so it sees no false markers at tile edges
+proc check_markers {report} {
+  drt::check_drc -output_file $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  list [llength [regexp -all -inline -line {^\s*violation type} $text]] $nets
+}
+lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+
+# nets at the markers are routed again from their guides, once
+if {$violations > 0} {
+  puts "routing again: $nets"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_again.rpt
+  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+}
+if {$violations > 0} {
+  finish_route
+  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+}
+
+# the strips are for the router only
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
+
+# wiring, antennas and placement
+set faults [check_wiring]
+set antennas [check_antennas -report_file $results/reports/6_1_route_antenna.rpt]
+report_wire_length -summary -detailed_route
+check_placement
+check_supplies $block
+write_db $results/6_1_route.odb
+
+# timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set stage 6_1_route
+source flow/stage_report.tcl
+
+# check summary
+set summary [open $results/reports/6_1_route_checks.txt w]
+puts $summary "router violations $violations"
+puts $summary "wiring faults $faults"
+puts $summary "antenna violations $antennas"
+close $summary
+puts [read [set file [open $results/reports/6_1_route_checks.txt]]]
+close $file
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
+  error "routing left $violations violations, $faults wiring faults and $antennas antenna violations"
+}

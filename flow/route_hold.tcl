@@ -1,0 +1,55 @@
+source flow/settings.tcl
+source flow/checks.tcl
+
+# libraries of one corner
+# the register files have a typical view only, which serves both corners
+set corner $::env(HOLD_CORNER)
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$ram.lib
+}
+
+read_db $results/$::env(HOLD_IN).odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# hold on the extracted routes in one mode at one corner
+# hold slack moves by up to 13 ps from the global route estimate to the extracted detailed routes
+set rules $platform_dir/rcx_patterns.rules
+repair_routed_timing -skip_design -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+global_connect
+check_placement
+check_macros $block
+check_supplies $block
+
+# router checks
+set stage_out $::env(HOLD_OUT)
+set check_report [file normalize $results/reports]/${stage_out}_check.rpt
+drt::check_drc -output_file $check_report
+set file [open $check_report]
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+close $file
+set faults [check_wiring]
+set antennas [check_antennas]
+write_db $results/$stage_out.odb
+
+extract_parasitics -for_timing -ext_model_file $rules
+set stage $stage_out
+source flow/stage_report.tcl
+
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
+  error "$stage_out left $violations router violations, $faults wiring faults and $antennas antenna violations"
+}
