@@ -28,9 +28,9 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image equiv function unit ci clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image equiv function unit ci signoff clean
 
-all: place check-floorplan
+all: gds views check-floorplan
 
 synth: $(NETLIST)
 floorplan: $(SCAN_DB)
@@ -90,6 +90,14 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
 ci: function unit place check-floorplan equiv early
+
+# the routed block through the sign-off command, then the checks that it does not make
+signoff: gds views crossing-table check-floorplan
+	signoff run signoff/$(TOP).toml -j $(PLACE_THREADS)
+	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_CORNER=SS
+	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_CORNER=FF
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) --no-print-directory four-state
 
 clean:
 	rm -rf $(BUILD)
