@@ -352,3 +352,16 @@ and both symbols of the pair are valid. A pair that finds the FIFO full is
 dropped and counted. ``fmt_valid`` is high while the FIFO holds a pair, and a
 pair leaves on a clk_q cycle with ``fmt_valid`` and ``fmt_ready`` high. Each
 symbol goes out as ``{rel[4:0], u[2:0]}``, the older in ``fmt_data[7:0]``.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at ``EQ_TAPS`` = 12. The outline is fixed from the
+synthesized area at that size with scan flops, at 54% starting utilization
+and 2:1 east-west: the core is 185.76 x 92.88 um (17,253 um²) and the die
+190.08 x 97.20 um (18,476 um²), with a starting utilization of 53.5%
+(``floorplan.rst``). A later change of the RTL needs a reason from a report,
+a review or a failing test, and is recorded with it.
+
+The block is one flat level, so timing across a hierarchy does not apply: the
+sign-off timing of the block is its flat timing.
