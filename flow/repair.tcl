@@ -20,6 +20,33 @@ foreach blockage [$block getBlockages] {
 
 # port buffers and timing-driven placement
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over inputs under case analysis (clk_scan, scan_in), so any
+# input that still meets logic directly gets its buffer here; the clock roots of
+# this mode get theirs from the tree builder
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    # kept as placed, because repair otherwise takes the buffer out again
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+  }
+}
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 global_connect
 
