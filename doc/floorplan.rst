@@ -195,12 +195,12 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8
      - straps between M6 and M8
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - the block's supply pins, where the SoC grid lands
 
 Each pitch holds one VDD and one VSS strap, on M7 and M8 half a pitch
@@ -211,7 +211,14 @@ vias down to their M4 stripes. Signal routing stays on M1 to M7.
 
 M8 has no resistance in the kit's layer data, so a static drop analysis
 needs its resistance set first (8.4e-3 ohm per square for M8, 8.9e-3 for
-M9, from the extraction rules). No drop figure has been computed yet.
+M9, from the extraction rules).
+
+With M7 and M8 at a 21.6 um pitch, sign-off's static analysis, fed at the
+M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at the survivor RAMs on
+the north edge (their 1.5 mW each enters there) and up to 3.1% in the
+standard cells between them, above the last M8 strap. M7 and M8 were then
+halved to 10.8 um, which puts a strap pair over the north macro row
+(``runs/signoff.rst``).
 
 Scan
 ----

@@ -49,6 +49,12 @@ modes = ["func"]
 reason = "rst_n is asynchronous; it asserts every domain at once through one reset synchronizer a domain, released in order"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rstgen.u_sync_h.u_stage2"]
+modes = ["func"]
+reason = "the reset synchronizers release in a chain; the clk_h synchronizer's output asserts the clk_ring synchronizer asynchronously, and its release reaches the clk_ring domain through that synchronizer's two flops"
+
+[[crossing]]
 scheme = "static"
 from = ["rst_n"]
 modes = ["shift"]
