@@ -73,6 +73,26 @@ if {$violations > 0} {
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
 }
 
+# nets that check_wiring finds open are routed again from their guides, once
+with_output_to_variable wiring { set faults [check_wiring -verbose] }
+if {$faults > 0} {
+  set nets {}
+  foreach {match name} [regexp -all -inline -line {^\S+ (\S+) M\d+ \(} $wiring] {
+    if {$name ni {VDD VSS} && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  puts "routing again: $nets"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_wiring.rpt
+  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+}
+
 # the strips are for the router only
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
