@@ -73,24 +73,55 @@ if {$violations > 0} {
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
 }
 
-# nets that check_wiring finds open are routed again from their guides, once
+# pins that the router cannot reach stay open; their cells get room by a small placement ECO
+# (two sites of padding, legalized), and every net on a cell that moved is routed again
 with_output_to_variable wiring { set faults [check_wiring -verbose] }
 if {$faults > 0} {
-  set nets {}
+  set opens {}
   foreach {match name} [regexp -all -inline -line {^\S+ (\S+) M\d+ \(} $wiring] {
-    if {$name ni {VDD VSS} && $name ni $nets} {
-      lappend nets $name
+    if {$name ni {VDD VSS} && $name ni $opens} {
+      lappend opens $name
     }
   }
-  puts "routing again: $nets"
+  puts "opening room for: $opens"
+  set cells {}
+  foreach name $opens {
+    foreach iterm [[$block findNet $name] getITerms] {
+      lappend cells [[$iterm getInst] getName]
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+
+  global_route -start_incremental
+  set_placement_padding -instances $cells -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  set nets $opens
+  foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_wiring.rpt
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_room.rpt
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+  if {$violations > 0} {
+    finish_route
+    lassign [check_markers $reports/6_1_route_check.rpt] violations nets
+  }
 }
 
 # the strips are for the router only
