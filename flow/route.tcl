@@ -74,9 +74,13 @@ if {$violations > 0} {
 }
 
 # pins that the router cannot reach stay open; their cells get room by a small placement ECO
-# (two sites of padding, legalized), and every net on a cell that moved is routed again
-with_output_to_variable wiring { set faults [check_wiring -verbose] }
-if {$faults > 0} {
+# (padding that grows by two sites a round, legalized), and every net on a cell that moved is
+# routed again, then the nets at any marker once more
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable wiring { set faults [check_wiring -verbose] }
+  if {$faults == 0} {
+    break
+  }
   set opens {}
   foreach {match name} [regexp -all -inline -line {^\S+ (\S+) M\d+ \(} $wiring] {
     if {$name ni {VDD VSS} && $name ni $opens} {
@@ -95,8 +99,9 @@ if {$faults > 0} {
     dict set before [$inst getName] [$inst getLocation]
   }
 
+  set padding [expr {2 * $round}]
   global_route -start_incremental
-  set_placement_padding -instances $cells -left 2 -right 2
+  set_placement_padding -instances $cells -left $padding -right $padding
   detailed_placement
   set_placement_padding -instances $cells -left 0 -right 0
   set nets $opens
@@ -117,11 +122,23 @@ if {$faults > 0} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_room.rpt
+
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
   if {$violations > 0} {
-    finish_route
+    puts "routing again: $nets"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_room_again.rpt
     lassign [check_markers $reports/6_1_route_check.rpt] violations nets
   }
+}
+if {$violations > 0} {
+  finish_route
+  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
 }
 
 # the strips are for the router only

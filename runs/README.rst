@@ -49,3 +49,23 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - not run
      - not recorded
      - ``cts.rst``
+   * - route-1
+     - ``be9cd90``
+     - detailed route, finish, GDS
+     - +43.3 (clk_1x, extracted)
+     - 0
+     - +9.7 ps at FF (shift)
+     - 0
+     - 0 router markers
+     - 8,030
+     - ``signoff.rst``
+   * - signoff-1
+     - ``be9cd90``
+     - whole sign-off, both modes, SS, TT, FF
+     - +46.9 (func SS)
+     - 0
+     - +9.5 ps at FF
+     - 0
+     - 0 (18,731 stock markers)
+     - 8,030
+     - ``signoff.rst``
