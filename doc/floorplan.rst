@@ -195,7 +195,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - straps between M6 and M8
    * - M8
      - horizontal
@@ -216,8 +216,10 @@ M9, from the extraction rules).
 With M7 and M8 at a 21.6 um pitch, sign-off's static analysis, fed at the
 M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at the survivor RAMs on
 the north edge (their 1.5 mW each enters there) and up to 3.1% in the
-standard cells between them, above the last M8 strap. M7 and M8 were then
-halved to 10.8 um, which puts a strap pair over the north macro row
+standard cells between them, above the last M8 strap. Halving the M8 pitch
+alone left VDD at 5.8%, because the drop lies between a RAM's M4 stripes and
+the nearest M7 strap. Halving M7 as well brought it to 3.3%, and M7 was then
+set to 5.4 um, a VDD and a VSS strap over every register file
 (``runs/signoff.rst``).
 
 Scan

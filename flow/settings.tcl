@@ -36,7 +36,7 @@ set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_pitch 8.64
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set m8_strap_width 1.6
 set m8_strap_pitch 10.8
 
