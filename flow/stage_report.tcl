@@ -35,16 +35,23 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
-# instances and threshold voltage mix
+# instances and threshold voltage mix, fill and taps aside
 set instances 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    continue
+  }
   incr instances
-  if {[string match *_SL [[$inst getMaster] getName]]} {
+  if {[string match *_SL $master]} {
     incr slvt
   }
 }
 puts $summary [format "instances %d  slvt %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
+if {$slvt > 0.35 * $instances} {
+  puts $summary "slvt share above the 35% limit"
+}
 close $summary
 puts [read [set file [open $results/reports/${stage}_summary.txt]]]
 close $file
