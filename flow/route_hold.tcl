@@ -25,10 +25,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# hold on the extracted routes in one mode at one corner
+# hold, and slew and capacitance where broken, on the extracted routes in one mode at one corner
 # hold slack moves by up to 13 ps from the global route estimate to the extracted detailed routes
 set rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -skip_design -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 global_connect
 check_placement
