@@ -28,6 +28,12 @@ set block [ord::get_db_block]
 # hold, and slew and capacitance where broken, on the extracted routes in one mode at one corner
 # hold slack moves by up to 13 ps from the global route estimate to the extracted detailed routes
 set rules $platform_dir/rcx_patterns.rules
+
+# this extraction leaves out coupling, and sign-off's slew on a long net came out 42% higher
+# (340 ps against 239 ps at one repair buffer), so the slow corner repairs slew to 220 ps
+if {$corner eq "SS"} {
+  set_max_transition 220 [current_design]
+}
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 global_connect
