@@ -69,3 +69,13 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (18,731 stock markers)
      - 8,030
      - ``signoff.rst``
+   * - signoff-2
+     - ``5174ae2``
+     - whole sign-off, both modes, SS, TT, FF
+     - +36.2 (func SS)
+     - 0
+     - +8.1 ps at FF
+     - 0
+     - 0
+     - 8,064
+     - ``signoff.rst``

@@ -62,3 +62,68 @@ Diagnosis and fixes:
   22 mV, 3.1%), above the last M8 strap at y = 81 um. The M8 straps were
   halved to a 10.8 um pitch so that a pair lies over the north macro row.
 * ``record``: the figures file is written by a run with ``--record``.
+
+Routing after the fixes
+-----------------------
+
+With the port buffers in place, the router left two M1 pins open in dense
+clusters, on every re-route from the guides, in two different placements
+(M7 at 21.6 and at 10.8 um). The route stage now gives such cells room by a
+placement ECO (padding of two sites, then four, legalized inside an
+incremental global route) and routes every net on a moved cell again; 20
+cells moved and the routes closed. A denser register-file grid (M5 every
+1.08 um and an M6 layer over the macros) was also tried and left four
+spacing faults against the pin-side strip that keeps M5 off the pins, so it
+was dropped.
+
+Static drop at the survivor RAM ``u_surv_ram1`` (VDD), from sign-off's
+power and ir checks (``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch (um)
+     - M8 pitch (um)
+     - VDD drop
+     - VSS drop
+   * - 21.6
+     - 21.6
+     - 5.79%
+     - 4.80%
+   * - 21.6
+     - 10.8
+     - 5.79%
+     - 3.44%
+   * - 10.8
+     - 10.8
+     - 3.33%
+     - passed
+   * - 5.4
+     - 10.8
+     - passed (signoff-2)
+     - passed (signoff-2)
+
+The drop lies between a RAM's M4 stripes and the nearest M7 strap, so denser
+M8 alone did not move it.
+
+signoff-2
+---------
+
+The second whole run, on the block routed at commit ``5174ae2`` with M7 at
+5.4 um. 26 checks passed; electrical and mutants failed::
+
+    FAIL  electrical   11 of 13 items passed, 316 s
+            fail slew/func/SS: 13 pins over; worst rebuffer2577/Y 0.3402 ns (at most 0.32), rebuffer167/A 0.3243 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed, 1179 s
+    FAIL  mutants      1 of 2 items passed, 1254 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    figures: ... power_mw=44.085 period_ns=1 setup_slack_ns=0.036158 hold_slack_ns=0.008097 ...
+    SIGNOFF FAIL zanzibar_prml (not signed off): 26 passed; failed: mutants, electrical
+
+The slew fault is one net: a repair buffer (BUFx2, RVT) driving sixteen
+others. The routed hold sessions had skipped design repair and their
+extraction leaves out coupling, so the flow saw 239 ps where sign-off
+measured 340 ps. The sessions now repair slew and capacitance, to 220 ps at
+the slow corner, and the buffer became a BUFx3 SLVT. The mutant draw moved
+with the coefficient engine's change: the new survivor is bit 6 of the slip
+counter, which no run drove past 63.
