@@ -34,6 +34,12 @@ set rules $platform_dir/rcx_patterns.rules
 if {$corner eq "SS"} {
   set_max_transition 220 [current_design]
 }
+
+# scan_en is held constant in both modes' constraints, which hides its buffer tree from the
+# design repair, while sign-off judges that tree's slew all the same; it is free in this session
+if {$corner eq "SS"} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 global_connect
