@@ -182,12 +182,16 @@ random draws and the formatter phase, ``N mod 4``.
        final coefficients.
      - Loop filter and NCO, Coefficient engine, R7
    * - jitter
-     - phase_low, then phase_high
+     - phase_low, phase_high, then slip
      - PHASE_INIT 0x0333 and 0x3CCD, 0.02-symbol jitter: no slip, SLIPS 0,
        no error from symbol 2,000. Only the first 16,000 samples of each file
        are used (more than two jitter periods after symbol 2,000), to keep
-       the run short.
-     - Loop filter and NCO
+       the run short. Then slip with CTRL 0x0010, where a sampling-frequency
+       offset makes the loop skip a symbol about every 125. SLIPS is read
+       from a clk_1x snapshot every 2,000 samples from sample 1,600 to 23,600.
+       It must never fall between reads and must end at 64 or more (the
+       model counts 74 by sample 23,600).
+     - Loop filter and NCO, SLIPS
    * - ring
      - none
      - Reset values of every configuration register, the tap count from
@@ -310,11 +314,11 @@ checks). The Verilator times in the table are from the second of them.
        11,995 symbols
    * - jitter
      - pass
-     - 37 us
-     - 37,445
-     - 1.48 s
-     - 0.77 s
-     - no slip, no error in 12,000 symbols
+     - 63 us
+     - 63,295
+     - 2.28 s
+     - 0.66 s
+     - no slip, no error in 12,000 symbols. slip SLIPS 74
    * - ring
      - pass
      - 26 us
@@ -324,6 +328,9 @@ checks). The Verilator times in the table are from the second of them.
      -
 
 The four-state times are wall times of one run each, six at a time. The
+jitter row is from later runs with the slip case, one at a time while the
+machine carried another job. In that Verilator run the twelve tests took
+25.3 s together, of which the jitter test took 2.28 s. The
 clk_h reset of soft_h lasts longer than the others because the FIFO is
 drained to one pair before it is released.
 
@@ -388,7 +395,9 @@ of a case file under ``build/bench``:
 
 The checks added for the mutant check were each seen to fail on the mutant
 that they answer, in a build of the bench against the sign-off's mutated
-design (table under Mutants).
+design (table under Mutants). The SLIPS check of the slip case was seen to
+fail in a Verilator build against a copy of the RTL whose ``nco.sv`` has
+mutant 27's change.
 
 Not covered
 -----------
@@ -434,6 +443,10 @@ the same before and after the checks for the survivors were added.
      - 14
      - 17
 
+A later draw leaves mutant 27 alive, with 25 of 30 caught over all modules
+before the slip case. The mutant check has not been run with the slip case
+yet.
+
 .. list-table:: Survivors answered by a check
    :header-rows: 1
 
@@ -465,6 +478,10 @@ the same before and after the checks for the survivors were added.
    * - 109
      - div_sync edge detector taking every cycle of a long pulse
      - div_sync, port changes off the formatter edges
+   * - 27
+     - bit 6 of the incremented slip count stuck at 0 (``rtl/nco.sv``)
+     - jitter, slip case. SLIPS falls from 58 to 2 at sample 21,600 and
+       reads 10 at the end, expected at least 64
 
 Mutant 21 (the second delta of one queue index taken from the next entry)
 was caught by soft_1x before and still is, through symbol errors after the

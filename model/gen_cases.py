@@ -22,6 +22,13 @@ ADAPT_FROM = 1500
 CHANNEL_ISI = {-1: 0.05, 2: 0.04}
 
 
+def frequency_ramp(symbols, delay, rate, ramp):
+    # the offset is raised over ramp symbols because the loop does not pull in a step of that size
+    time = np.arange(2 * symbols) / 2.0
+    offset = rate * np.minimum(time, ramp) / ramp
+    return delay + np.cumsum(offset) / 2.0
+
+
 def ctrl(loop_en, lms_en, track_en, leak_en):
     return (loop_en << 4) | (lms_en << 5) | (track_en << 6) | (leak_en << 7)
 
@@ -57,6 +64,11 @@ CASES = {
         stim=Stimulus(symbols=20000, seed=105, delay=-0.1, noise=2.0, jitter=0.02, jitter_period=2500),
         cfg=Config(kp=LOOP_KP, ki=LOOP_KI, phase_init=0x3CCD, adapt_from=ADAPT_FROM),
         settle=2000,
+    ),
+    "slip": dict(
+        stim=Stimulus(symbols=12000, seed=112, delay=frequency_ramp(12000, 0.1, -0.008, 5000), noise=2.0),
+        cfg=Config(kp=LOOP_KP, ki=LOOP_KI, lms_en=False, track_en=False, leak_en=False),
+        settle=5000,
     ),
     "levels_p2": dict(
         stim=Stimulus(symbols=6000, seed=106, pattern=[2, 7], branch_offsets={(2, 7): 5.0}),
