@@ -215,7 +215,7 @@ Running
 ``scripts/sim_cells.sh build/bench/cells``, and the RAM models from
 ``tb/models``. With Verilator::
 
-    verilator --binary --timing -j 4 --top-module zanzibar_prml_tb -f tb/bench.f -Mdir build/bench/obj
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint --top-module zanzibar_prml_tb -f tb/bench.f -Mdir build/bench/obj
     build/bench/obj/Vzanzibar_prml_tb +test=workload +period_ns=1
 
 The four-state simulator takes the same file list (see ``tools/``).
