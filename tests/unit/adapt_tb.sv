@@ -273,7 +273,8 @@ module adapt_tb;
         for (int i = 0; i < EQ_TAPS; i++) begin
           acc[i] = init_of(i) * 4096;
         end
-      end else if (edge_n % 2 == 1 && edge_n >= 5 && window_ok(edge_n - 3) != 0) begin
+      // the first update after reset is on the pair of edge 198, the first decided with filled levels
+      end else if (edge_n % 2 == 1 && edge_n - 3 >= 198 && window_ok(edge_n - 3) != 0) begin
         lms_update(edge_n - 3);
       end
     end
