@@ -47,9 +47,9 @@ First review
        two edges of its own clock after the clocks run; clk_1x is released
        after clk_q; ``fmt_valid`` is cleared by the clk_q reset; the port is
        idle until the first div_sync.
-     - bench run ``reset`` (passes); four-state simulation of the bench in the
-       simulator (passes, no unknown control output after reset); a gate-level
-       run from all ones is not run yet
+     - bench run ``reset`` (passes); ``make four-state`` (passes, no unknown
+       control output after reset); sign-off's gate-level runs from random
+       starts and all ones (pass, run ``signoff-4``)
    * - R4
      - high
      - A soft reset also reset configuration copies and crossing toggles, so
@@ -68,8 +68,8 @@ First review
        the coefficient crossing saw 104 ps of skew.
      - clk_h and clk_q are ICG outputs at one clock root at the core centre;
        one test mux on the clk_1x root; SLVT clock cells.
-     - insertion and skew script after the clock tree and routing (not run
-       yet)
+     - insertion and skew script on the routed design (passes at SS and FF:
+       insertion at most 241 ps, crossing skew at most 18.6 ps)
    * - R6
      - high
      - Divider registers on the trunk sat 130 to 165 ps before the clk_1x
@@ -78,7 +78,8 @@ First review
      - div_sync has an ordinary port register; the divide counter is an
        ordinary sink of the clk_1x tree; only the ICG clock pins sit at the
        root.
-     - skew script; sign-off port skew check (not run yet)
+     - skew script (passes); sign-off's port check (passes, run
+       ``signoff-4``)
    * - R7
      - high
      - A plain 8-level slicer decides 42 of 64 branches of the (1, 0.5)
@@ -98,8 +99,8 @@ First review
        pins on a horizontal edge and its supply stripes along the M5 straps.
      - R0 or MY only, mirrored pairs facing across channels, straps across
        every macro's M4 stripes.
-     - floorplan check in CI (passes); sign-off macro and grid checks (not run
-       yet)
+     - floorplan check in CI (passes); sign-off macro and grid checks (pass,
+       run ``signoff-4``)
    * - R10
      - medium
      - Traceback had no start state for the decode, and a LIFO that pushes and

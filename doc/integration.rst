@@ -130,8 +130,8 @@ Clock insertion
 The SoC balances the AFE's and the formatter's clocks against the block's
 insertion delay, from the clk_1x pin to the registers. The requirements limit
 it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
-late arrivals from ``make clock-report`` on the global-routed database of the
-clock tree run, so they are estimates until the routed design is measured.
+late arrivals from ``make clock-report`` on the routed design of sign-off run
+``signoff-4`` (extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -142,16 +142,16 @@ clock tree run, so they are estimates until the routed design is measured.
      - FF min / mean / max (ps)
    * - clk_1x
      - 1,263
-     - 228.9 / 232.5 / 235.2
-     - 142.2 / 145.5 / 148.3
+     - 216.1 / 221.0 / 227.5
+     - 133.0 / 136.9 / 141.3
    * - clk_h
      - 1,965
-     - 229.5 / 237.3 / 256.8
-     - 144.0 / 150.6 / 168.6
+     - 214.7 / 220.3 / 238.6
+     - 134.4 / 139.5 / 153.4
    * - clk_q
-     - 5,309
-     - 227.7 / 235.0 / 250.0
-     - 142.2 / 147.9 / 157.0
+     - 5,317
+     - 212.7 / 220.8 / 240.8
+     - 132.7 / 137.5 / 152.6
 
 The models carry the same delay as clock tree path arcs on the clock pins. At
 an input transition of 0 to 40 ps they give:
@@ -181,8 +181,8 @@ relation. It fails when an exception reaches one, when a window is not one
 period of the faster clock, or when a slack is negative. Setup counts
 recovery and hold counts removal, so the reset synchronizers are included.
 
-The figures below are from the global-routed database of the clock tree run
-and are estimates. The table must be made again on the routed design.
+The figures below are from the routed design of sign-off run ``signoff-4``,
+with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -198,15 +198,15 @@ and are estimates. The table must be made again on the routed design.
      - clk_h
      - 41
      - 1
-     - 616.9 / 59.5
-     - 794.0 / 19.1
+     - 663.8 / 66.5
+     - 813.5 / 20.8
      - none
    * - clk_1x
      - clk_q
      - 3
      - 1
-     - 675.7 / 47.4
-     - 781.9 / 18.7
+     - 672.9 / 52.9
+     - 776.9 / 23.1
      - none
    * - clk_h
      - clk_1x
@@ -219,22 +219,22 @@ and are estimates. The table must be made again on the routed design.
      - clk_q
      - 148
      - 2
-     - 952.8 / 57.7
-     - 1434.0 / 18.2
+     - 1226.3 / 58.0
+     - 1535.2 / 20.4
      - none
    * - clk_q
      - clk_1x
      - 122
      - 1
-     - 313.1 / 112.8
-     - 659.3 / 46.7
+     - 463.8 / 82.3
+     - 714.2 / 37.2
      - none
    * - clk_q
      - clk_h
      - 640
      - 2
-     - 1514.6 / 117.3
-     - 1741.6 / 47.4
+     - 1529.5 / 107.4
+     - 1750.2 / 36.9
      - none
 
 Modes
@@ -282,8 +282,9 @@ The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
 the block's share is its own drop from the M8 straps down, measured by
 sign-off on the routed block with the straps as sources, and the SoC's grid
-must hold the drop at the straps within the rest. No drop has been measured
-yet, so the split is open. For the drop analysis the register files count
+must hold the drop at the straps within the rest. Sign-off run ``signoff-4``
+measured the block's own drop at 2.12% (14.9 mV, worst rail), which leaves the
+SoC 0.88% (6.1 mV at 0.7 V) at the straps. For the drop analysis the register files count
 1.5 mW each on clk_h and 1.0 mW each on clk_q, and with no SRAM power model
 those figures are estimates.
 

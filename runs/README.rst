@@ -79,3 +79,13 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0
      - 8,064
      - ``signoff.rst``
+   * - signoff-4
+     - ``14451c7``
+     - whole sign-off, both modes, SS, TT, FF: SIGNOFF PASS
+     - +36.2 (func SS)
+     - 0
+     - +8.1 ps at FF
+     - 0
+     - 0 (38,083 stock markers)
+     - 8,064
+     - ``signoff.rst``

@@ -127,3 +127,63 @@ measured 340 ps. The sessions now repair slew and capacitance, to 220 ps at
 the slow corner, and the buffer became a BUFx3 SLVT. The mutant draw moved
 with the coefficient engine's change: the new survivor is bit 6 of the slip
 counter, which no run drove past 63.
+
+signoff-3
+---------
+
+On the block with the slew limit of the routed sessions at 220 ps, 12 pins
+were still over 320 ps, now all at the loads of one net (worst
+``rebuffer167/A`` at 324.6 ps). Tracing it back gave the cause: the net is
+part of scan_en's buffer tree, which both modes' constraints hold constant,
+so the flow's timer never gave it a slew and no repair saw it, while
+sign-off's electrical check judges it all the same. The slow-corner routed
+session now frees scan_en, and repair resized 12 cells and added 7 buffers.
+This run was stopped before its last checks.
+
+signoff-4
+---------
+
+The block routed at commit ``e67a87f`` with the bench of ``14451c7``. Lines
+of its log::
+
+    PASS  electrical   ...
+    PASS  slack        45 of 45 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_symbols_per_kcycle=1000 bench_cycles=44957 synth_cells=49710 die_area_um2=18476 core_area_um2=17253 cell_area_um2=8064 wire_length_um=3.3122e+05 power_mw=44.084 period_ns=1 setup_slack_ns=0.036158 hold_slack_ns=0.008092 timed_endpoints=36981 exceptions=28 excepted_endpoints=580 max_delays_ns=12
+    SIGNOFF PASS zanzibar_prml: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-1
+     - signoff-4
+   * - setup slack, func SS
+     - +46.9 ps
+     - +36.2 ps
+   * - hold slack, worst (FF)
+     - +9.5 ps
+     - +8.1 ps
+   * - static drop, worst rail
+     - 5.79%
+     - 2.12%
+   * - slew over the limit
+     - 0 pins (port buffers missing)
+     - 0 pins
+   * - mutants, all and control
+     - 26/30, 17/20
+     - 26/30, 17/20
+   * - placed cells (fill and taps aside)
+     - 54,796
+     - 54,825
+   * - power, TT workload
+     - 43.9 mW
+     - 44.1 mW
+
+The run was made with ``--record``, so ``runs/signoff.csv`` holds its
+figures. The project's own checks on the same build: ``make clock-report``
+passes at SS and FF (insertion at most 241 ps, skew at most 28.1 ps within a
+domain and 18.6 ps between domains at SS), ``make crossing-table`` passes at
+SS and FF, ``make scan-shift`` on the final netlist passes on all eight
+chains, and ``make four-state`` passes.
