@@ -443,9 +443,10 @@ the same before and after the checks for the survivors were added.
      - 14
      - 17
 
-A later draw leaves mutant 27 alive, with 25 of 30 caught over all modules
-before the slip case. The mutant check has not been run with the slip case
-yet.
+A later draw, after the coefficient engine's change, left mutant 27 (bit 6
+of the slip counter) alive, with 25 of 30 caught over all modules. With the
+slip case the mutant check caught 26 of 30 over all modules and 17 of 20 in
+control logic (sign-off run ``signoff-4``).
 
 .. list-table:: Survivors answered by a check
    :header-rows: 1
