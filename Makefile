@@ -28,7 +28,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image equiv function unit ci signoff clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff clean
 
 all: gds views check-floorplan
 
@@ -81,6 +81,13 @@ check-floorplan: $(PLACE_DB)
 image: $(PLACE_DB)
 	DEF=$(BUILD)/3_3_place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image.log 2>&1
+
+# the routed block, and its supply grid with the macros
+image-final: $(FINAL_DB)
+	DEF=$(BUILD)/6_final.def IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image_final.log 2>&1
+	DEF=$(BUILD)/6_final.def IMAGE=$(BUILD)/supply.png VIEW=supply QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image_supply.log 2>&1
 
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_place.def

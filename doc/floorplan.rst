@@ -203,6 +203,14 @@ Power grid
      - 10.8
      - the block's supply pins, where the SoC grid lands
 
+.. figure:: power_grid.png
+
+   The supply wiring of the routed block of run ``signoff-4``: M8 straps
+   (horizontal, the block's supply pins), M7 straps at 5.4 um, and the
+   register files with their own M5 grid. Drawn by ``make image-final``
+   (``scripts/save_image.tcl``, supply view) and reduced to 800 pixels with
+   ImageMagick's ``convert -resize 800x -colors 64``.
+
 Each pitch holds one VDD and one VSS strap, on M7 and M8 half a pitch
 apart. The vias from M6 to M7 and from M7 to M8 are set 0.078 um apart,
 because the default arrays break the cut spacing of V6 and V7. The

@@ -181,6 +181,12 @@ of its log::
      - 43.9 mW
      - 44.1 mW
 
+.. figure:: signoff-4/layout.png
+
+   The routed block of this run, drawn by ``make image-final`` from
+   ``build/flow/6_final.def`` and reduced to 800 pixels with ImageMagick's
+   ``convert -resize 800x -colors 64``.
+
 The run was made with ``--record``, so ``runs/signoff.csv`` holds its
 figures. The project's own checks on the same build: ``make clock-report``
 passes at SS and FF (insertion at most 241 ps, skew at most 28.1 ps within a

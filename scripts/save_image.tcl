@@ -8,7 +8,15 @@ foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE)
+# the supply view leaves the signal and clock wiring out
+if {[info exists ::env(VIEW)] && $::env(VIEW) eq "supply"} {
+  save_image -resolution 0.1 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    $::env(IMAGE)
+} else {
+  save_image -resolution 0.1 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE)
+}
