@@ -1,6 +1,10 @@
 SYNTH := gatesyn
 PNR := laypnr
 
+# the router's own commands that the layout stages call by neutral names
+export FLOW_HOOKS := tools/hooks.tcl
+FLOW_SETTINGS += $(FLOW_HOOKS)
+
 $(NETLIST): $(RTL) $(SDC_ALL) tools/synth.tcl
 	mkdir -p $(@D)/stages
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $(@D) $(RTL) > $(@D)/synth.log 2>&1 \
