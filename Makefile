@@ -9,7 +9,7 @@ RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".j
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/report.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/procs.tcl flow/report.tcl
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/checks.tcl
+source flow/procs.tcl
+source $::env(FLOW_HOOKS)
 read_db $results/3_3_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -11,16 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # 2.5 times the resistance of M5
 set_wire_rc -clock -layer M5
 
-# detailed placement ignores soft blockages, so the channels are closed by hard ones
-# while this stage adds and moves cells
 set block [ord::get_db_block]
-set closed {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set closed [close_channels $block]
 
 # register file clocks off the tree
 # the tree builder would put the register files on a macro tree of their own that
@@ -112,15 +106,13 @@ set_propagated_clock [all_clocks]
 
 # repair at the slow corner
 estimate_parasitics -placement
-repair_clock_tree -no_timing
+even_clock_tree
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_connect
-foreach blockage $closed {
-  odb::dbBlockage_destroy $blockage
-}
+open_channels $closed
 check_placement
 check_macros $block
 check_supplies $block

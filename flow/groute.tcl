@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/checks.tcl
+source flow/procs.tcl
 read_db $results/4_2_cts_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -14,25 +15,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -congestion_report_file $results/reports/5_1_congestion.rpt -verbose
 
 # repair on the routes
-# detailed placement ignores soft blockages, so the channels are closed by hard ones
-# while repair adds and moves cells
 set block [ord::get_db_block]
-set closed {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set closed [close_channels $block]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin 5 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/5_1_congestion.rpt
-foreach blockage $closed {
-  odb::dbBlockage_destroy $blockage
-}
+open_channels $closed
 check_placement
 check_macros $block
 check_supplies $block

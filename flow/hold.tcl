@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/procs.tcl
 
 # libraries of one corner
 # the register files have a typical view only, which serves both corners
@@ -27,16 +28,8 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# detailed placement ignores soft blockages, so the channels are closed by hard ones
-# while this stage adds and moves cells
 set block [ord::get_db_block]
-set closed {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set closed [close_channels $block]
 
 # hold in one mode at one corner
 # this session sees no other mode or corner, so setup is checked again on the result
@@ -54,9 +47,7 @@ global_connect
 if {$routed} {
   global_route -end_incremental
 }
-foreach blockage $closed {
-  odb::dbBlockage_destroy $blockage
-}
+open_channels $closed
 check_placement
 check_macros $block
 check_supplies $block

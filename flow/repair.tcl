@@ -1,22 +1,15 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/checks.tcl
+source flow/procs.tcl
 read_db $results/3_2_stitch.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# detailed placement ignores soft blockages, so the channels are closed by hard ones
-# while this stage adds and moves cells. They open again before the database is saved.
 set block [ord::get_db_block]
-set closed {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend closed [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set closed [close_channels $block]
 
 # port buffers and timing-driven placement
 buffer_ports -inputs -outputs
@@ -60,9 +53,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 global_connect
-foreach blockage $closed {
-  odb::dbBlockage_destroy $blockage
-}
+open_channels $closed
 check_placement
 check_macros $block
 check_supplies $block

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/checks.tcl
+source flow/procs.tcl
+source $::env(FLOW_HOOKS)
 read_db $results/5_2_groute_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -39,37 +41,10 @@ set reports [file normalize $results/reports]
 set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]
 detailed_route {*}$route_args -output_drc $reports/6_1_route_drc.rpt
 
-# router checks
-# the checker runs on the whole design at once, so it sees no false markers at tile edges
-proc check_markers {report} {
-  drt::check_drc -output_file $report
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS} && $name ni $nets} {
-      lappend nets $name
-    }
-  }
-  list [llength [regexp -all -inline -line {^\s*violation type} $text]] $nets
-}
-lassign [check_markers $reports/6_1_route_check.rpt] violations nets
-
-# nets at the markers are routed again from their guides, once
+# router checks, and the nets at the markers routed again once
+lassign [clear_markers $block $route_args $reports/6_1_route_drc_again.rpt $reports/6_1_route_check.rpt] violations nets
 if {$violations > 0} {
-  puts "routing again: $nets"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_again.rpt
-  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
-}
-if {$violations > 0} {
-  finish_route
+  route_finish
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
 }
 
@@ -77,15 +52,9 @@ if {$violations > 0} {
 # (padding that grows by two sites a round, legalized), and every net on a cell that moved is
 # routed again, then the nets at any marker once more
 for {set round 1} {$round <= 3} {incr round} {
-  with_output_to_variable wiring { set faults [check_wiring -verbose] }
+  lassign [open_pin_nets] faults opens
   if {$faults == 0} {
     break
-  }
-  set opens {}
-  foreach {match name} [regexp -all -inline -line {^\S+ (\S+) M\d+ \(} $wiring] {
-    if {$name ni {VDD VSS} && $name ni $opens} {
-      lappend opens $name
-    }
   }
   puts "opening room for: $opens"
   set cells {}
@@ -122,22 +91,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -end_incremental
   detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_room.rpt
-
-  lassign [check_markers $reports/6_1_route_check.rpt] violations nets
-  if {$violations > 0} {
-    puts "routing again: $nets"
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_args -output_drc $reports/6_1_route_drc_room_again.rpt
-    lassign [check_markers $reports/6_1_route_check.rpt] violations nets
-  }
+  lassign [clear_markers $block $route_args $reports/6_1_route_drc_room_again.rpt $reports/6_1_route_check.rpt] violations nets
 }
 if {$violations > 0} {
-  finish_route
+  route_finish
   lassign [check_markers $reports/6_1_route_check.rpt] violations nets
 }
 
@@ -147,7 +104,7 @@ foreach strip $strips {
 }
 
 # wiring, antennas and placement
-set faults [check_wiring]
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $results/reports/6_1_route_antenna.rpt]
 report_wire_length -summary -detailed_route
 check_placement

@@ -1,5 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/procs.tcl
+source $::env(FLOW_HOOKS)
 
 # libraries of one corner
 # the register files have a typical view only, which serves both corners
@@ -40,8 +42,7 @@ if {$corner eq "SS"} {
 if {$corner eq "SS"} {
   unset_case_analysis [get_ports scan_en]
 }
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_routed_hold 5 $rules $min_routing_layer $max_routing_layer
 global_connect
 check_placement
 check_macros $block
@@ -49,12 +50,8 @@ check_supplies $block
 
 # router checks
 set stage_out $::env(HOLD_OUT)
-set check_report [file normalize $results/reports]/${stage_out}_check.rpt
-drt::check_drc -output_file $check_report
-set file [open $check_report]
-set violations [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
-close $file
-set faults [check_wiring]
+lassign [check_markers [file normalize $results/reports]/${stage_out}_check.rpt] violations nets
+set faults [wiring_faults]
 set antennas [check_antennas]
 write_db $results/$stage_out.odb
 
