@@ -175,15 +175,22 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	grep -E "^stream_gds" $(BUILD)/logs/6_gds.log
 
-# timing views and abstract of VIEWS_DB, one session a corner
-views_run = VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views_$(1).log -exit flow/views.tcl
+# timing views and abstract of VIEWS_DB, one session a corner and mode
+# every SDC of the folder is written here, and the old ones go first, so that none
+# of an earlier run or naming is handed off
+views_run = VIEWS_CORNER=$(1) SDC_FILE=constraints/$(2).sdc VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views_$(2)_$(1).log -exit flow/views.tcl
 
 $(VIEWS) &: $(VIEWS_DB) flow/views.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	$(call views_run,SS) || { rm -f $(VIEWS); exit 1; }
-	$(call views_run,FF) || { rm -f $(VIEWS); exit 1; }
-	for corner in SS FF; do tools/check_log.sh $(VIEWS_DIR)/logs/views_$$corner.log || { rm -f $(VIEWS); exit 1; }; done
+	rm -f $(VIEWS_DIR)/*.sdc
+	$(call views_run,SS,func) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,FF,func) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,SS,shift) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,FF,shift) || { rm -f $(VIEWS); exit 1; }
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  tools/check_log.sh $(VIEWS_DIR)/logs/views_$$run.log || { rm -f $(VIEWS); exit 1; }; \
+	done
 
 # the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session a corner
 $(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl $(SDC_ALL) $(FLOW_SETTINGS)
