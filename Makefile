@@ -53,21 +53,41 @@ gds: $(FINAL_GDS)
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef .sdc))
+  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef) \
+    $(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 CROSSING_TABLES := $(BUILD)/reports/crossing_table_SS.rst $(BUILD)/reports/crossing_table_FF.rst
 
-.PHONY: views crossing-table
+# the hand-off: views, crossing tables and, for the final database, the layout
+VIEWS_LAYOUT := $(if $(filter $(FINAL_DB),$(VIEWS_DB)),1,0)
+HANDOFF := $(VIEWS) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING_TABLES))) \
+  $(if $(filter 1,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(TOP).gds)
 
-views: $(VIEWS)
-	@for corner in SS FF; do \
-	  VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl \
-	    > $(VIEWS_DIR)/logs/check_views_$$corner.log 2>&1; status=$$?; \
+.PHONY: views check-views crossing-table
+
+check_views = for corner in SS FF; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_LAYOUT=$(VIEWS_LAYOUT) CORNER=$$corner \
+	    openroad -exit -no_splash scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_views_$$corner.log 2>&1; status=$$?; \
 	  grep -E "^check_views" $(VIEWS_DIR)/logs/check_views_$$corner.log; \
 	  [ $$status -eq 0 ] || { echo "views: FAIL ($(VIEWS_DIR)/logs/check_views_$$corner.log)"; exit 1; }; \
 	done
 
-crossing-table: $(CROSSING_TABLES)
+views: $(HANDOFF)
+	@$(check_views)
+
+# the same check on the folder as it stands, with nothing rebuilt
+check-views:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(check_views)
+
+crossing-table: $(CROSSING_TABLES) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING_TABLES)))
 	@cat $(CROSSING_TABLES)
+
+# copies keep the time of their source, which the views check compares with the database
+$(VIEWS_DIR)/crossing_table_%.rst: $(BUILD)/reports/crossing_table_%.rst
+	cp -p $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	cp -p $< $@
 
 include tools/tools.mk
 

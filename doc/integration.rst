@@ -12,44 +12,90 @@ register ring.
 Views
 -----
 
-``make views`` writes the views of the finished database
-(``build/flow/6_final.odb``) into ``build/flow/views/``, and ``make gds``
-writes the layout as ``build/flow/6_final.gds``. Each corner is written in a
+``make views`` writes the hand-off of the finished database
+(``build/flow/6_final.odb``) into ``build/flow/views/``, and the folder holds
+all that chip integration receives. Each corner and each mode is written in a
 session of its own, with only that corner's libraries loaded, so that the fast
-view keeps the fast clock-to-output.
+view keeps the fast clock-to-output. The two modes cannot share a session
+because they hold the test ports in opposite states. The crossing tables and
+the layout are made by ``make crossing-table`` and ``make gds`` and copied
+into the folder with their own times.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - corner and mode
+     - target
+     - run
    * - ``zanzibar_prml.lef``
      - abstract: outline, signal pins, M8 supply straps, blockages
-   * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
-     - timing model of the functional mode at the slow and fast corner
-   * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
-     - parasitics extracted with the platform's RC rules, for flat timing
+     - every corner and mode
+     - ``make views``
+     - routed database of ``signoff-4``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
-   * - ``zanzibar_prml_SS.sdc``, ``zanzibar_prml_FF.sdc``
+     - every corner and mode
+     - ``make views``
+     - routed database of ``signoff-4``
+   * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
+     - timing model
+     - SS and FF, functional
+     - ``make views``
+     - routed database of ``signoff-4``
+   * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
+     - parasitics extracted with the platform's RC rules, for flat timing
+     - SS and FF
+     - ``make views``
+     - routed database of ``signoff-4``
+   * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
-   * - ``6_final.gds``
+     - SS and FF, functional
+     - ``make views``
+     - rebuilt by ``make views``
+   * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
+     - the shift constraints (clk_scan, the scan port budgets, the case
+       analysis), resolved in the same way
+     - SS and FF, shift
+     - ``make views``
+     - rebuilt by ``make views``
+   * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
+     - the crossing table (section Crossings)
+     - SS and FF, functional
+     - ``make crossing-table``
+     - rebuilt by ``make views``
+   * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
+     - every corner and mode
+     - ``make gds``
+     - rebuilt by ``make views``
 
-The models are written from the functional constraints without their
-``set_driving_cell`` lines, because a model counts the driving cell into
-every arc, the clock ports' too. The SoC supplies the real drivers. The
-models leave out the exceptions that end on ports (the bounds on
-``scan_out``), so ``scan_out`` carries clock-to-output arcs from clk_1x that
-mean nothing in functional mode. Shift mode has no model.
+The constraints of both modes are read without their ``set_driving_cell``
+lines. A model counts the driving cell into every arc, the clock ports' too,
+and the SoC supplies the real drivers in either mode. The models leave out the
+exceptions that end on ports (the bounds on ``scan_out``), so ``scan_out``
+carries clock-to-output arcs from clk_1x that mean nothing in functional
+mode. Shift mode has no model, and its SDC files are the only shift views.
 
 After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
 every port bit has a pin of the right direction in each, every data port of
 the functional mode has its setup and hold or clock-to-output arcs, and every
-pin lies on the edge that the interface specification gives it.
+pin lies on the edge that the interface specification gives it. The same
+check then fails the hand-off on any of the following:
+
+- a file of the table that is missing or older than the database
+- a file in the folder that is not in the table
+- an SDC file that sources a file or names an absolute path
+- a bit of ``scan_in`` or ``scan_out`` without a minimum and a maximum input
+  or output delay on clk_scan in the shift SDC of its corner
+- a crossing table that is not the passing table of its corner and database
+
+``make check-views`` runs the check on the folder as it stands, without
+rebuilding anything.
 
 The same rules run on any saved database. For the global-routed database of
 the clock tree run they were run as::
@@ -58,7 +104,8 @@ the clock tree run they were run as::
       -o build/cts/5_2_groute_hold.odb
 
 A database without detailed routes has nothing to extract, so its SPEF and
-models take the global-route estimate, and the log says so.
+models take the global-route estimate, and the log says so. Its hand-off has
+no layout.
 
 Ports and budgets
 -----------------

@@ -29,9 +29,21 @@ rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-# parasitics
+# constraints of the mode
+# one mode a session, because the two modes hold the test ports in opposite states
+# write_sdc names the register that each port budget was resolved to, so the file
+# needs none of the helper that the mode's constraints source
+set mode [file rootname [file tail $sdc_file]]
 set views $::env(VIEWS_DIR)
 file mkdir $views
+write_sdc $views/${top}_${mode}_$corner.sdc
+
+# shift mode has constraints only
+if {$mode ne "func"} {
+  exit
+}
+
+# parasitics
 set spef $views/${top}_$corner.spef
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -67,4 +79,3 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/$top.v
-write_sdc $views/${top}_$corner.sdc

@@ -194,6 +194,125 @@ if {$master eq "NULL"} {
   }
 }
 
+# files of the hand-off
+# every view is written from the database, and the layout and crossing tables
+# are copied with their own times, so none may be older than the database
+set database $::env(VIEWS_DB)
+set database_time [file mtime $database]
+set layout $::env(VIEWS_LAYOUT)
+proc handoff_files {corner} {
+  global top layout
+  set names [list $top.lef $top.v ${top}_$corner.lib ${top}_$corner.spef \
+    ${top}_func_$corner.sdc ${top}_shift_$corner.sdc crossing_table_$corner.rst]
+  if {$layout} {
+    lappend names $top.gds
+  }
+  return $names
+}
+set names [handoff_files $corner]
+foreach name $names {
+  set path $views/$name
+  if {![file isfile $path]} {
+    lappend faults "hand-off: $name is missing"
+  } elseif {[file mtime $path] < $database_time} {
+    lappend faults "hand-off: $name is older than [file tail $database]"
+  }
+}
+set known [lsort -unique [concat [handoff_files SS] [handoff_files FF]]]
+foreach path [glob -nocomplain -types f -directory $views *] {
+  if {[file tail $path] ni $known} {
+    lappend faults "hand-off: [file tail $path] is no view of [file tail $database]"
+  }
+}
+
+# constraints of both modes
+# a view stands alone, so it sources nothing and names no file outside itself
+proc sdc_commands {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  split [regsub -all {\\\n\s*} $text " "] \n
+}
+set delays [dict create]
+foreach mode {func shift} {
+  set name ${top}_${mode}_$corner.sdc
+  if {![file isfile $views/$name]} continue
+  foreach line [sdc_commands $views/$name] {
+    if {[regexp {^\s*source\M} $line]} {
+      lappend faults "$name: sources a file ([string trim $line])"
+    }
+    if {[regexp {(?:^|[\s\{\["'])(/[^\s/\}\]"']+/\S*)} $line -> path]} {
+      lappend faults "$name: names the path $path"
+    }
+    if {$mode ne "shift" || ![regexp {^\s*(set_input_delay|set_output_delay)\s} $line -> command]} continue
+    if {![regexp {\s-clock\s+(?:\[get_clocks\s+\{?([^\s\}\]]+)\}?\]|([^\s\[]+))} $line -> clock bare]} {
+      lappend faults "$name: no clock read in ($line)"
+      continue
+    }
+    append clock $bare
+    set bounds [lmap bound {min max} {expr {[regexp "\\s-$bound\\M" $line] ? $bound : [continue]}}]
+    if {[llength $bounds] == 0} {
+      set bounds {min max}
+    }
+    set found [regexp -all -inline {get_ports\s+\{([^\}]+)\}} $line]
+    if {[llength $found] == 0} {
+      lappend faults "$name: no port read in ($line)"
+      continue
+    }
+    foreach {all port_names} $found {
+      foreach port $port_names {
+        foreach bound $bounds {
+          dict lappend delays $command,$port,$bound $clock
+        }
+      }
+    }
+  }
+}
+
+# budgets of the scan ports in shift mode
+set scan_bits 0
+set shift_sdc ${top}_shift_$corner.sdc
+if {[file isfile $views/$shift_sdc]} {
+  foreach port [dict keys $ports] {
+    regsub {\[\d+\]$} $port {} base
+    switch $base {
+      scan_in {
+        set command set_input_delay
+      }
+      scan_out {
+        set command set_output_delay
+      }
+      default continue
+    }
+    incr scan_bits
+    foreach bound {min max} {
+      set key $command,$port,$bound
+      if {![dict exists $delays $key]} {
+        lappend faults "$shift_sdc: $port has no $bound [lindex [split $command _] 1] delay"
+      } elseif {"clk_scan" ni [dict get $delays $key]} {
+        lappend faults "$shift_sdc: $port has its $bound delay on [dict get $delays $key], not on clk_scan"
+      }
+    }
+  }
+  if {$scan_bits == 0} {
+    lappend faults "$shift_sdc: the top has no scan port bits to check"
+  }
+}
+
+# crossing table of the corner and the database
+set name crossing_table_$corner.rst
+if {[file isfile $views/$name]} {
+  set source [open $views/$name]
+  set text [read $source]
+  close $source
+  if {![string match "Crossings at $corner on [file tail $database],*" $text]} {
+    lappend faults "$name: not the table of $corner on [file tail $database]"
+  }
+  if {![regexp -line {^crossing_table: pass,} $text]} {
+    lappend faults "$name: has no pass line"
+  }
+}
+
 # result
 set count [dict size $ports]
 if {[llength $faults] > 0} {
@@ -203,3 +322,5 @@ if {[llength $faults] > 0} {
   exit 1
 }
 puts "check_views: pass, $corner liberty and lef match the $count port bits of the top, arcs and sides as expected"
+puts "check_views: pass, $corner hand-off of [llength $names] files no older than [file tail $database],\
+  SDC of both modes standing alone, $scan_bits scan port bits with shift budgets on clk_scan"
