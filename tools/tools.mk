@@ -144,6 +144,29 @@ four-state: tb/bench.f tb/zanzibar_prml_tb.sv
 	    && echo "four-state: pass" || { grep -E "^(bench|BENCH)" $(SCAN_DIR)/four_state.log | tail -n 8; \
 	    echo "four-state: FAIL ($(SCAN_DIR)/four_state.log)"; exit 1; }
 
+# the bench's reset test from random register values in the design, one run a seed, each ends on BENCH PASS
+RANDOM_INIT_DIR ?= build/random_init
+RANDOM_INIT_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: random-init
+
+random-init: tb/bench.f tb/zanzibar_prml_tb.sv
+	@mkdir -p $(RANDOM_INIT_DIR)
+	sh scripts/sim_cells.sh $(RANDOM_INIT_DIR)/cells > /dev/null
+	sed -e 's|^build/bench/cells/|$(RANDOM_INIT_DIR)/cells/|' tb/bench.f > $(RANDOM_INIT_DIR)/bench.f
+	@failed=0; for seed in $(RANDOM_INIT_SEEDS); do \
+	  log=$(RANDOM_INIT_DIR)/reset_seed$$seed.log; \
+	  $(SIM) sim -f $(RANDOM_INIT_DIR)/bench.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
+	    --cache $(RANDOM_INIT_DIR)/cache --two-state=random:$$seed --two-state-module $(TOP) +test=reset \
+	    > $$log 2>&1; status=$$?; \
+	  if grep -q "^BENCH PASS" $$log && [ $$status -eq 0 ]; then \
+	    echo "random-init seed $$seed: pass"; \
+	  else \
+	    grep -E "^(ERROR|BENCH FAIL)" $$log | head -n 4; \
+	    echo "random-init seed $$seed: FAIL ($$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 ROUTE_THREADS ?= 8
 
 # detailed route; a database that fails the router's checks is kept aside as 6_1_route_failed.odb
