@@ -116,7 +116,7 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-ci: function unit place check-floorplan equiv early
+ci: function unit random-init place check-floorplan equiv early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
@@ -125,6 +125,7 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_CORNER=FF
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory random-init
 
 clean:
 	rm -rf $(BUILD)

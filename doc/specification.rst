@@ -310,12 +310,31 @@ update reaches ``S[l]`` exactly ``TRACK_LAG`` clk_q cycles after its pair
 arrived, in arrival order, so:
 
 ``S[l]`` at clk_q cycle ``c`` is the sum of the last 32 samples of branch
-``l`` among the pairs that arrived at cycle ``c - TRACK_LAG`` or before.
+``l`` among the tracked pairs that arrived at cycle ``c - TRACK_LAG`` or
+before.
 
 After every release of the clk_q reset the tracker writes the nominal level
 ``h0 * A(a) + h1 * A(s)`` (saturated to 8 bits) into every history entry and
-sets ``S[l]`` to 32 times it, which takes 128 clk_q cycles; pairs that arrive
-meanwhile are not tracked. With ``track_en`` low the history and sums hold.
+sets ``S[l]`` to 32 times it. The fill takes clk_q edges 1 to 128, counted
+from the release. With ``track_en`` low the history and sums hold.
+
+**The first pair that the tracker and the coefficient engine take after a
+release of the clk_q reset is the one that arrives on clk_q edge 198.**
+Earlier pairs change neither the levels nor the taps. The older symbol of a
+pair that arrives on edge ``a`` is decided with the levels after edge
+``a - 69`` and the newer symbol with those after edge ``a - 68``. The older
+symbol's ``u[k-1]`` comes from the pair of edge ``a - 1`` and was also
+decided with the levels after edge ``a - 69``. The fill ends on edge 128, so
+from edge 197 on every decision behind a pair was made after the fill.
+Before that some of them were made against levels that still read 0. A
+sample filed under a wrong branch, or an error taken against a wrong level,
+pulls the levels and the taps away from the target together. The boundary
+is not sharp, because a decision also depends on the path metrics of the
+symbols before it, so a start one pair later costs little. The engine
+updates only on pairs that arrive on even edges, which puts its first update
+on edge 198. The tracker starts with the same pair, so that one rule,
+counted in clk_q edges from the release, holds for both units. It gives up
+the two samples of edge 197 out of the 2,048 in its windows.
 
 Coefficient engine
 ~~~~~~~~~~~~~~~~~~
@@ -336,9 +355,8 @@ which the levels and the taps would otherwise share with no restoring force,
 and the second fixes the target's second tap, which the slicer assumes.
 Leakage pulls the other taps toward their configured values, not toward zero.
 After the clk_q reset, and with ``lms_en`` low, ``acc[i] = init[i] <<< 12``.
-After every release of the clk_q reset the first update is made on the pair
-that arrives on clk_q edge 198 after the release, because earlier pairs carry
-decisions made with levels that the fill had not yet written.
+The first update after a release of the clk_q reset is made on the pair of
+clk_q edge 198, the first pair that the tracker takes (Level tracker).
 
 Every second clk_q cycle the engine loads its output register with all ``c[i]``
 and raises the load strobe for one cycle; the FIR takes all coefficients on

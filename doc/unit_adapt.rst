@@ -112,10 +112,10 @@ The older symbol of a pair takes the newer symbol of the previous pair as
 ``u[k-1]``, and the newer symbol takes the older symbol of its own pair. A
 symbol is tracked when its branch is complete: the older symbol needs its own
 valid bit and the newer valid bit of the previous pair, and the newer symbol
-needs both valid bits of its pair. In addition the pair must arrive on edge 129
-or later (after the fill) with ``cfg_track_en`` high before that edge. Pairs
-that fail this are ignored. They leave the history, the slot pointers and the
-sums as they are.
+needs both valid bits of its pair. In addition the pair must arrive on edge
+198 or later (specification, Level tracker) with ``cfg_track_en`` high before
+that edge. Pairs that fail this are ignored. They leave the history, the slot
+pointers and the sums as they are.
 
 History and queues
 ~~~~~~~~~~~~~~~~~~
@@ -197,6 +197,12 @@ sets ``S[l]`` to 32 times it. The nominal level uses ``cfg_h0`` and ``cfg_h1``
 as they are before that edge. The sums are reset to 0, so a level reads 0 from
 the reset until its own fill edge. The slot pointers are reset to 0.
 
+One 8-bit count of the edges since reset, ``start_count``, drives both the
+fill and the start of tracking. Its low seven bits are the fill address, and
+the fill runs while bit 7 is clear. The count stops at 197. The tracking
+enable of the pair of edge ``a`` is registered on edge ``a`` from the count
+after edge ``a - 1``, so the pair of edge 198 is the first one tracked.
+
 Coefficient engine
 ------------------
 
@@ -216,15 +222,20 @@ An update is made only when every symbol from ``k + 3 - (EQ_TAPS + 6) / 2`` to
 ``u[k-1]``, ``y[k]`` and every sample in the window, so unknown data from
 invalid symbols never reaches an accumulator.
 
-After reset the first update is made on the pair that arrives on edge 198.
-The fill writes the last level on edge 128, and the older symbol of a pair
-that arrives on edge ``a`` was decided with the levels of edge ``a - 69`` (it
-was captured 68 edges earlier and uses the levels of the clk_q edge before
-its capture). The pair of edge 198 and its ``u[k-1]``, which came on edge 197,
-are therefore the first decided with filled levels. Earlier errors are taken
-against levels that read 0 and would move the taps beside the main tap, and
-the tracked levels would then follow the lower gain. An 8-bit count of the
-edges since reset enables ``go``.
+After reset the first update is made on the pair that arrives on edge 198,
+the first pair that the tracker takes as well (specification, Level
+tracker). The older symbol of a pair that arrives on edge ``a`` was captured
+68 edges earlier and uses the levels of the clk_q edge before its capture,
+so it was decided with the levels of edge ``a - 69``. Pairs from edge 197 on
+were therefore decided after the fill had ended on edge 128. An error taken
+against a level that still reads 0 moves the taps beside the main tap, and
+the tracked levels then follow the lower gain.
+
+The engine has its own 8-bit count of the edges since reset, which enables
+``go``. It stops at 199, because ``go`` for the pair of edge ``a`` is
+registered on edge ``a + 2`` from the count after edge ``a + 1``. Both counts
+start from the same reset on the same clock, so they agree. One shared count
+would need a port from the tracker to the engine.
 
 .. list-table:: engine stages, for an update pair that arrives on edge a (a even)
    :header-rows: 1
@@ -286,6 +297,11 @@ an error on failure.
      - content
    * - fill
      - RAM words and levels checked after edge 129, after each of three resets
+   * - first pair
+     - after the last reset, pairs [x,6], [6,6] and [5,5] on edges 196 to 198,
+       with ``L[6][6]`` 24 LSB high on edge 197 and ``L[5][5]`` 24 LSB high on
+       edge 198. After edge 235 ``L[6][6]`` must hold its fill value and
+       ``L[5][5]`` must be 3 above it
    * - de Bruijn order
      - pairs in de Bruijn order from the fill on, which fills one queue to 32
    * - random
@@ -322,32 +338,32 @@ an error on failure.
      - result
    * - four-state
      - 12
-     - 7,460
-     - 3,730
-     - 2,767
+     - 7,467
+     - 3,733
+     - 2,610
      - 1,862
      - 32
      - pass
    * - four-state
      - 16
-     - 7,460
-     - 3,730
-     - 2,715
+     - 7,467
+     - 3,733
+     - 2,562
      - 2,591
      - 32
      - pass
    * - four-state
      - 24
-     - 7,460
-     - 3,730
-     - 2,572
+     - 7,467
+     - 3,733
+     - 2,428
      - 3,923
      - 32
      - pass
    * - Verilator
      - 12, 16, 24
-     - 7,460
-     - 3,730
+     - 7,467
+     - 3,733
      - as above
      - as above
      - 32
@@ -386,6 +402,16 @@ one change each, and against a bench with the lag set one edge off either way.
      - level compare and fill check
    * - ``cfg_track_en`` ignored
      - level compare
+   * - tracker start on edge 197
+     - first-pair check (``L[6][6]`` reads 346, expected 340) and level
+       compare
+   * - tracker start on edge 199
+     - first-pair check (``L[5][5]`` reads 204, expected 207) and level
+       compare
+   * - tracker start after the fill (edge 129)
+     - first-pair check and level compare
+   * - engine start on edge 196 or 199
+     - coefficient compare
    * - wrong byte lane in the write mask
      - level compare
    * - sign, leakage shift, saturation removed, update window, ``r``

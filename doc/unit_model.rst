@@ -89,6 +89,11 @@ Timing parameters
    * - ``fill_start``
      - -8
      - clk_q cycle of the tracker's first edge after reset
+   * - ``start_edge``
+     - 198
+     - the first pair that the tracker and the engine take arrives on this
+       clk_q edge, counted from the fill's first, which is cycle
+       ``fill_start + start_edge - 1``
 
 The values come from the documents "Front end and timing recovery",
 "Detector and delay line" and "Level tracker and coefficient engine".
@@ -148,7 +153,7 @@ Checks
 
 ``python3 model/check_model.py`` runs each check and then the same check on a
 deliberately wrong input or a wrong model, which must fail. It takes about
-30 s and exits with 1 if a check fails or a wrong input passes.
+8 s and exits with 1 if a check fails or a wrong input passes.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +164,11 @@ deliberately wrong input or a wrong model, which must fail. It takes about
    * - noise-free closed loop from a 0.3-symbol offset: every decision after
        symbol 3,000 right, no slip
      - 0 errors in 2,949
-     - phase update ``P - delta``: 578 errors
+     - phase update ``P - delta``: 1,659 errors
    * - open loop at 0x2000, noise-free: every decision after symbol 320
        equals the transmitted symbol
      - 0 errors in 3,616
-     - samples one cycle early: 2,752 errors
+     - samples one cycle early: 2,751 errors
    * - open loop, noise 3 LSB: formatter symbols from line 512 unchanged when
        the samples start two cycles later and the fill 32 cycles earlier
      - 0 of 3,420 differ
@@ -176,9 +181,11 @@ deliberately wrong input or a wrong model, which must fail. It takes about
    * - tracker: every level on every second clk_q cycle of a steering
        pattern run (noise 2 LSB) against the sum of the branch's last 32
        samples among pairs that arrived 37 cycles before or earlier, and 0
-       before the fill
-     - 0 of 47,936 wrong
-     - window of 31: 900 wrong, lag of 36: 385 wrong
+       before the fill. The pairs are rebuilt from the decisions, from the
+       pair of clk_q edge 198 on, not taken from the model's tracker
+     - 0 of 47,936 wrong, 2,616 samples
+     - window of 31: 847 wrong, lag of 36: 363 wrong, first pair on edge 197:
+       40 wrong, on edge 199: 31 wrong
 
 Recommended configuration
 -------------------------
@@ -213,7 +220,10 @@ Runs
 
 Every run below is ``model/settle.py`` with the timing parameters above and
 the recommended register values unless a column changes them. Tracking and
-LMS are on from the reset unless a run says otherwise. ``d`` is the
+LMS are on from the reset unless a run says otherwise. The runs were made
+before the tracker's first pair after reset moved from clk_q edge 129 to edge
+198, and those with tracking on from the reset stand as such until they are
+run again. ``d`` is the
 sampling delay in symbols, so the ideal phase is ``8192 d`` modulo 8192. The
 phase error is ``P`` minus the ideal phase, in 1/4096 sample, taken modulo
 8192 into ±4096. Lock is the first symbol after which the error stays within

@@ -666,3 +666,74 @@ Only the shift is checked. Capture, the shift timing, chains after the clock
 tree and routing, and a netlist run in Verilator, which rejects the kit's
 table primitives, are not covered. The scan bench builds and runs in Verilator
 against the RTL, where scan_out is tied low and every chain fails.
+
+Random start state
+------------------
+
+``make random-init`` runs the testbench's ``+test=reset`` with the design in
+two states, every register and memory of ``zanzibar_prml`` starting from a
+random value, once for each of the simulator's random seeds 1 to 8. A seed
+passes only on BENCH PASS with exit code 0, so an assertion of the design
+that fires also fails it. The eight runs take 9 to 17 s together.
+
+In such runs the delay line's alignment assertions (``older_aligned`` and
+``newer_aligned``) fired during the power-on reset. Start values reach them
+through these registers:
+
+* ``u_rstgen.u_sync_h.u_stage2`` starts with QN high, so rst_h_n reads
+  released although rst_n is low.
+* The divide counter ``cnt`` starts odd and the clk_h gate's latch open, so
+  the first clk_1x edge passes a clk_h pulse before the counter is reset.
+* ``q_edge`` and ``hold_valid`` of the delay line start high, so that pulse
+  compares a random ``read_word`` with the symbol count.
+
+The clk_q synchronizer ``u_sync_q`` can start released in the same way. clk_q
+does not run while the divide counter is held, so rst_q_n then stays high
+through the whole power-on reset, and the first clk_q edge after rst_n rises
+runs that domain from its start values. That edge fires ``queue_bound`` and
+``delta_room`` in the level tracker, or the testbench's idle check when the
+output FIFO starts with pairs in it.
+
+This is neither a reset hole in the RTL nor an assertion left enabled in
+reset. Every synchronizer flop holds QN at its reset value for as long as
+its asynchronous set or reset input is low, in the cell and in the library's
+model. The testbench's own model of DFFASRHQNx1 (``tb/models/cells``) acted
+only on a falling edge of SETN or RESETN. rst_n is low from time 0, so that
+edge never came, and a start value that read released stayed until the
+flop's next clock edge. An enable in the delay line cannot mask the result,
+because every register of the clk_h domain starts just as random at that
+edge.
+
+The model now also applies a set or reset that is low at time 0, in the same
+priority as its always block. The table gives the runs before and after that
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - model acting on edges only
+     - model applying a low SETN or RESETN at time 0
+   * - ``make random-init`` (reset test)
+     - 1 to 8
+     - 3 fail: ``queue_bound`` and ``delta_room`` (1, 2), fmt_valid high
+       while the port must be idle (3)
+     - 8 pass
+   * - ring test, two-state random start
+     - 1 to 40
+     - 9 fail, seed 31 with ``older_aligned`` at 0.5 ns
+     - 40 pass
+   * - ring test, Verilator with ``--x-initial unique`` and
+       ``+verilator+rand+reset+2``
+     - 1 to 40
+     - 7 fail: ``older_aligned`` or ``newer_aligned`` (1, 10, 18, 19, 37),
+       fmt_valid high at formatter edge 5 (14, 16)
+     - 40 pass
+   * - all twelve tests, two-state random start
+     - 1 to 4
+     -
+     - 48 pass
+
+The four-state ``+test=reset`` also passes with the changed model.
+``make random-init`` runs in CI.

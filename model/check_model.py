@@ -112,33 +112,46 @@ def acs_last_tie(metrics, branch):
     return new, 7 - decisions, best, margin
 
 
-def check_tracker(window=32, lag=None):
+def check_tracker(window=32, lag=None, first_edge=198):
     timing = Timing()
     lag = timing.track_lag if lag is None else lag
     symbols, adc = adc_samples(Stimulus(symbols=3000, seed=305, pattern=STEERING, noise=2.0))
     cfg = Config(loop_en=False, lms_en=False)
     result = run(adc, cfg, timing, trace_every=2)
     nominal = nominal_levels(cfg.h0, cfg.h1)
-    arrivals = result.tracker.arrivals
+
+    # the pairs that the tracker must take, rebuilt from the decisions
+    decided = result.decided
+    first = timing.fill_start + first_edge - 1
+    samples = [[] for _ in range(64)]
+    tracked = 0
+    for cycle in range(first, result.level_trace[-1][0] + 1):
+        older = 2 * (cycle - timing.pair_arrival())
+        if older < 0 or older + 1 >= len(decided):
+            continue
+        before = int(decided[older - 1]) if older > 0 else 0
+        for previous, index in ((before, older), (int(decided[older]), older + 1)):
+            samples[8 * previous + int(decided[index])].append((cycle, int(result.y[index])))
+            tracked += 1
+
     checked = 0
     wrong = 0
     for cycle, levels in result.level_trace:
         for branch in range(64):
+            value = int(levels[branch // 8, branch % 8])
+            checked += 1
             if cycle < timing.fill_start + 2 * branch:
-                wrong += int(levels[branch // 8, branch % 8] != 0)
-                checked += 1
+                wrong += int(value != 0)
                 continue
             fill = [int(nominal[branch // 8, branch % 8])] * 32
-            seen = [y for (arrived, b, y) in arrivals if b == branch and arrived <= cycle - lag]
+            seen = [y for (arrived, y) in samples[branch] if arrived <= cycle - lag]
             total = sum((fill + seen)[-window:])
             if window != 32:
                 total = total * 32 // window
-            if levels[branch // 8, branch % 8] != total >> 3:
-                wrong += 1
-            checked += 1
-    ok = wrong == 0 and len(arrivals) > 2000
-    return ok, "tracker window on the steering pattern: %d of %d level values wrong, %d samples tracked" % (
-        wrong, checked, len(arrivals))
+            wrong += int(value != total >> 3)
+    ok = wrong == 0 and tracked > 2000
+    return ok, "tracker window on the steering pattern from the pair of clk_q edge %d: %d of %d level values wrong, %d samples tracked" % (
+        first_edge, wrong, checked, tracked)
 
 
 CHECKS = [
@@ -148,6 +161,8 @@ CHECKS = [
     ("acs", check_acs, dict(step=acs_last_tie)),
     ("tracker", check_tracker, dict(window=31)),
     ("tracker lag", check_tracker, dict(lag=Timing().track_lag - 1)),
+    ("tracker start", check_tracker, dict(first_edge=197)),
+    ("tracker start late", check_tracker, dict(first_edge=199)),
 ]
 
 

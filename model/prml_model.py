@@ -56,7 +56,12 @@ class Timing:
     lms_lag: int = 3
     coef_offset: int = 14
     fill_start: int = -8
+    start_edge: int = 198
     pair_lag: int = None
+
+    def start_cycle(self):
+        # the fill starts on clk_q edge 1, and the tracker and the engine take pairs from start_edge on
+        return self.fill_start + self.start_edge - 1
 
     def pair_arrival(self):
         if self.pair_lag is not None:
@@ -149,7 +154,7 @@ class LevelTracker:
         return np.array([s >> 3 for s in self.sums], dtype=np.int64).reshape(8, 8)
 
     def arrive(self, cycle, samples):
-        if not self.enabled or cycle < self.timing.fill_start + 128 or cycle < self.start:
+        if not self.enabled or cycle < self.timing.start_cycle() or cycle < self.start:
             return
         for branch, y in samples:
             self.arrivals.append((cycle, branch, y))
@@ -180,8 +185,7 @@ class CoefficientEngine:
         self.updates = 0
 
     def adapt(self, cycle, y, branch, window):
-        # the first update after reset is on the pair of clk_q edge 198, the first decided with filled levels
-        if cycle < self.timing.fill_start + 197:
+        if cycle < self.timing.start_cycle():
             return
         self.waiting.append((cycle + self.timing.lms_level_lag, cycle + self.timing.lms_lag, y, branch, window))
 

@@ -21,7 +21,7 @@ module coef_engine #(
   localparam int MAIN_TAP = EQ_TAPS / 2;
   localparam int SAMPLE_LEN = EQ_TAPS + 7;
   localparam int SYMBOL_LEN = (EQ_TAPS + 6) / 2 + 1;
-  localparam int START_WAIT = 199;
+  localparam int START_EDGE = 198;
 
   // pair capture
   logic [2:0] in_u_old;
@@ -100,8 +100,7 @@ module coef_engine #(
     tap_neg <= tap_sel;
   end
 
-  // the fill writes the last level on edge 128 and a pair carries decisions made with levels 69 edges
-  // older, so the first update is on the pair of edge 198, whose u[k-1] came on edge 197
+  // first update on the pair of edge START_EDGE, whose window is checked two edges after it arrives
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_count <= '0;
@@ -110,7 +109,7 @@ module coef_engine #(
     end
   end
 
-  assign started = start_count == 8'(START_WAIT);
+  assign started = start_count == 8'(START_EDGE + 1);
 
   // every sample in the window must be valid
   always_ff @(posedge clk) begin

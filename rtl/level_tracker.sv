@@ -11,6 +11,7 @@ module level_tracker (
 );
 
   localparam int TRACK_LAG = 37;
+  localparam int START_EDGE = 198;
 
   // queue entry: {word, byte, y}
   localparam int ENTRY_W = 18;
@@ -25,7 +26,9 @@ module level_tracker (
   logic [2:0] prev_u;
   logic       prev_ok;
 
-  // fill
+  // fill and start
+  logic [7:0]  start_count;
+  logic        started;
   logic        fill_busy;
   logic [6:0]  fill_addr;
   logic [5:0]  fill_level;
@@ -99,23 +102,23 @@ module level_tracker (
       prev_ok  <= 1'b0;
     end else begin
       in_valid <= pair_valid;
-      in_track <= cfg_track_en && !fill_busy;
+      in_track <= cfg_track_en && started;
       prev_ok  <= in_valid[1];
     end
   end
 
-  // fill after reset
+  // fill on edges 1 to 128, tracking from the pair of edge START_EDGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_busy <= 1'b1;
-      fill_addr <= '0;
-    end else if (fill_busy) begin
-      fill_addr <= fill_addr + 7'd1;
-      if (fill_addr == 7'd127) begin
-        fill_busy <= 1'b0;
-      end
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 8'd1;
     end
   end
+
+  assign started   = start_count == 8'(START_EDGE - 1);
+  assign fill_busy = !start_count[7];
+  assign fill_addr = start_count[6:0];
 
   assign fill_level  = fill_addr[6:1];
   assign amp_new     = signed'({2'b00, fill_level[2:0]}) * 5'sd2 - 5'sd7;

@@ -4,6 +4,7 @@ module adapt_tb;
 
   localparam int TRACK_LAG = 37;
   localparam int FILL_EDGES = 128;
+  localparam int START_EDGE = 198;
   localparam int CW = 10 * EQ_TAPS;
   localparam int MAIN_TAP = EQ_TAPS / 2;
   localparam int WINDOW_SYMBOLS = (EQ_TAPS + 6) / 2;
@@ -128,6 +129,7 @@ module adapt_tb;
   int level_checks;
   int coef_checks;
   int fill_checks;
+  int first_checks;
   int queue_peak;
 
   function automatic int window_ok(input int arrival);
@@ -247,7 +249,7 @@ module adapt_tb;
         end
         slot[l] = 0;
         visible[l] = 32 * nominal;
-      end else if (cfg_track_en) begin
+      end else if (edge_n >= START_EDGE && cfg_track_en) begin
         if (pair_valid[0] && prev_ok != 0) begin
           track_symbol(8 * prev_sym + int'(pair_u[2:0]), int'(signed'(pair_y[7:0])), 0, edge_n + TRACK_LAG);
         end
@@ -273,8 +275,7 @@ module adapt_tb;
         for (int i = 0; i < EQ_TAPS; i++) begin
           acc[i] = init_of(i) * 4096;
         end
-      // the first update after reset is on the pair of edge 198, the first decided with filled levels
-      end else if (edge_n % 2 == 1 && edge_n - 3 >= 198 && window_ok(edge_n - 3) != 0) begin
+      end else if (edge_n % 2 == 1 && edge_n - 3 >= START_EDGE && window_ok(edge_n - 3) != 0) begin
         lms_update(edge_n - 3);
       end
     end
@@ -416,6 +417,34 @@ module adapt_tb;
     end
   endtask
 
+  // random pairs until the next one arrives on the given edge
+  task automatic random_until(input int arrival);
+    while (edge_n + 2 < arrival) begin
+      random_pairs(1);
+    end
+  endtask
+
+  // the pair of START_EDGE - 1 must leave its level at the fill, the pair of START_EDGE must move its own
+  task automatic first_pair_check;
+    int saved_noise;
+    saved_noise = noise;
+    random_until(START_EDGE - 2);
+    noise = 0;
+    send_pair(rnd(8), 6, 3);
+    y_offset[8 * 6 + 6] = 24;
+    send_pair(6, 6, 3);
+    y_offset[8 * 6 + 6] = 0;
+    y_offset[8 * 5 + 5] = 24;
+    send_pair(5, 5, 3);
+    y_offset[8 * 5 + 5] = 0;
+    noise = saved_noise;
+    random_until(START_EDGE + TRACK_LAG + 1);
+    @(negedge clk);
+    expect_level(8 * 6 + 6, 4 * nominal_of(8 * 6 + 6, int'(cfg_h0), int'(cfg_h1)), "pair before the first");
+    expect_level(8 * 5 + 5, (32 * nominal_of(8 * 5 + 5, int'(cfg_h0), int'(cfg_h1)) + 24) >>> 3, "first pair");
+    first_checks++;
+  endtask
+
   task automatic repeat_pairs(input int older, input int newer, input int count);
     for (int n = 0; n < count; n++) begin
       send_pair(older, newer, 3);
@@ -461,6 +490,7 @@ module adapt_tb;
     level_checks = 0;
     coef_checks = 0;
     fill_checks = 0;
+    first_checks = 0;
     queue_peak = 0;
     updates = 0;
     saturated_high = 0;
@@ -600,15 +630,16 @@ module adapt_tb;
     cfg_mu = 4'd5;
     random_pairs(100);
 
-    // reset alone, then a short run
+    // reset alone, the first tracked pair, then a short run
     pulse_reset(1);
-    random_pairs(FILL_EDGES + 200);
+    first_pair_check();
+    random_pairs(100);
     repeat (TRACK_LAG + 4) @(negedge clk);
 
-    $display("levels checked on %0d edges, coefficients on %0d loads, %0d LMS updates, %0d fills, queue peak %0d",
-             level_checks, coef_checks, updates, fill_checks, queue_peak);
+    $display("levels checked on %0d edges, coefficients on %0d loads, %0d LMS updates, %0d fills, %0d first pairs, queue peak %0d",
+             level_checks, coef_checks, updates, fill_checks, first_checks, queue_peak);
     $display("tap updates at the upper limit %0d, at the lower limit %0d", saturated_high, saturated_low);
-    if (errors == 0 && fill_checks == 3 && updates > 500 && saturated_high > 0 && saturated_low > 0) begin
+    if (errors == 0 && fill_checks == 3 && first_checks == 1 && updates > 500 && saturated_high > 0 && saturated_low > 0) begin
       $display("UNIT PASS");
       $finish;
     end else begin
