@@ -219,3 +219,63 @@ $(VIEWS) &: $(VIEWS_DB) flow/views.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 $(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	DB=$(VIEWS_DB) CORNER=$* SPEF=$< $(PNR) -threads $(THREADS) -no_splash \
 	  -log $(VIEWS_DIR)/logs/crossing_table_$*.log -exit scripts/crossing_table.tcl || { rm -f $@; exit 1; }
+
+# div_sync phase and formatter port on the RTL and the routed netlist, each run ends on DIV_SYNC PASS
+# netlist_SS and netlist_FF take SDF written from the routed SPEF, the other runs are at zero delay
+DIV_SYNC_DIR ?= build/div_sync
+DIV_SYNC_RTL ?= rtl
+DIV_SYNC_NETLIST ?= $(BUILD)/6_final.v
+DIV_SYNC_SPEF ?= $(BUILD)/6_final.spef
+DIV_SYNC_RUNS ?= rtl netlist netlist_SS netlist_FF
+DIV_SYNC_RAMS := $(sort $(wildcard tb/models/fakeregfile_*.v))
+DIV_SYNC_SDF := $(patsubst netlist_%,$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf,$(filter netlist_%,$(DIV_SYNC_RUNS)))
+# timing checks are counted from the bench's rst_n release on, since the netlist starts from X
+DIV_SYNC_RELEASE_PS := 100000
+
+.PHONY: div-sync
+
+$(DIV_SYNC_DIR)/cells/asap7_sl_cells.v: scripts/sim_cells.sh $(RTL)
+	sh scripts/sim_cells.sh $(@D) > /dev/null
+
+$(DIV_SYNC_DIR)/netlist/cells.v: $(DIV_SYNC_NETLIST) tests/div_sync/netlist_cells.py scripts/scan_shift.py
+	python3 tests/div_sync/netlist_cells.py $(DIV_SYNC_NETLIST) $@
+
+$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div_sync/write_sdf.tcl
+	@mkdir -p $(@D)
+	CORNER=$* NETLIST=$(DIV_SYNC_NETLIST) SPEF=$(DIV_SYNC_SPEF) SDF=$@ \
+	  sta -no_splash -threads $(THREADS) -exit tests/div_sync/write_sdf.tcl > $(@D)/write_sdf_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_sdf_$*.log; rm -f $@; exit 1; }
+	grep -E "^write_sdf" $(@D)/write_sdf_$*.log
+
+div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cells.v) \
+  $(if $(filter netlist%,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/netlist/cells.v) $(DIV_SYNC_SDF) tests/div_sync/div_sync_tb.sv
+	@failed=0; for run in $(DIV_SYNC_RUNS); do \
+	  case $$run in \
+	    rtl) design="$(patsubst rtl/%,$(DIV_SYNC_RTL)/%,$(RTL)) $(DIV_SYNC_RAMS) $(DIV_SYNC_DIR)/cells/asap7_sl_cells.v"; \
+	      options="+design=rtl:$(DIV_SYNC_RTL)";; \
+	    netlist) design="$(DIV_SYNC_DIR)/netlist/cells.v $(DIV_SYNC_RAMS) $(DIV_SYNC_NETLIST)"; \
+	      options="+define+NETLIST -nospecify +design=netlist:$(DIV_SYNC_NETLIST)";; \
+	    netlist_SS|netlist_FF) corner=$${run#netlist_}; mtm=$$([ $$corner = SS ] && echo max || echo min); \
+	      design="$(DIV_SYNC_DIR)/netlist/cells.v $(DIV_SYNC_RAMS) $(DIV_SYNC_NETLIST)"; \
+	      options="+define+NETLIST +design=netlist:$(DIV_SYNC_NETLIST) +sdf=$$corner-$$mtm \
+	        -sdf $$mtm:div_sync_tb.dut=$(DIV_SYNC_DIR)/sdf/$(TOP)_$$corner.sdf -tchk_report $(DIV_SYNC_DIR)/$$run.tchk";; \
+	    *) echo "div-sync: no run $$run"; exit 1;; \
+	  esac; \
+	  rm -f $(DIV_SYNC_DIR)/$$run.tchk; \
+	  $(SIM) sim $$design tests/div_sync/div_sync_tb.sv --top div_sync_tb --seed 1 --threads $(THREADS) \
+	    --cache $(DIV_SYNC_DIR)/cache $$options > $(DIV_SYNC_DIR)/$$run.log 2>&1; status=$$?; \
+	  grep -E "^(div_sync|DIV_SYNC)| MISS " $(DIV_SYNC_DIR)/$$run.log; \
+	  late=0; \
+	  if [ -n "$${corner:-}" ]; then \
+	    sdf=$$(grep -E "^\[sdf\]" $(DIV_SYNC_DIR)/$$run.log); \
+	    echo "sdf: $$(echo "$$sdf" | grep -oE "cells [0-9]+/[0-9]+ matched|IOPATH [0-9]+ \([0-9]+ applied\)|parse errors [0-9]+" | paste -sd,)"; \
+	    echo "$$sdf" | grep -qE "cells ([0-9]+)/\1 matched.*parse errors 0;" || { echo "div-sync $$run: SDF not applied whole"; status=1; }; \
+	    if [ -f $(DIV_SYNC_DIR)/$$run.tchk ]; then \
+	      late=$$(awk -v from=$(DIV_SYNC_RELEASE_PS) 'NR > 1 && $$1 >= from' $(DIV_SYNC_DIR)/$$run.tchk | wc -l); \
+	      echo "timing checks: $$(($$(wc -l < $(DIV_SYNC_DIR)/$$run.tchk) - 1 - late)) violations before the rst_n release, $$late after"; \
+	    else echo "div-sync $$run: no timing check report"; status=1; fi; \
+	  fi; \
+	  tail -n 3 $(DIV_SYNC_DIR)/$$run.log | grep -q "^DIV_SYNC PASS" && [ $$status -eq 0 ] && [ $$late -eq 0 ] \
+	    && echo "div-sync $$run: pass" || { echo "div-sync $$run: FAIL ($(DIV_SYNC_DIR)/$$run.log)"; failed=1; }; \
+	  corner=; \
+	done; exit $$failed
