@@ -28,7 +28,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 
 all: gds views check-floorplan
 
@@ -126,6 +126,31 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory random-init
+	$(MAKE) --no-print-directory div-sync
+	$(MAKE) --no-print-directory soc-port
+
+# the formatter port's constraints at a test top on the SS and FF models, with the flat block's own port slacks
+SOC_PORT_DIR ?= build/soc_port
+SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
+SOC_PORT_FILES := $(wildcard tests/soc/*)
+
+soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_func_$(corner).sdc) $(SOC_PORT_FILES)
+	@mkdir -p $(SOC_PORT_DIR)
+	@failed=0; for corner in SS FF; do \
+	  for top in soc_port_top soc_port_budget; do \
+	    CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
+	      > $(SOC_PORT_DIR)/$${top}_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^soc_port" $(SOC_PORT_DIR)/$${top}_$$corner.log; \
+	    [ $$status -eq 0 ] && grep -q "^soc_port $$corner $$top: pass" $(SOC_PORT_DIR)/$${top}_$$corner.log \
+	      || { echo "soc-port $$corner $$top: FAIL ($(SOC_PORT_DIR)/$${top}_$$corner.log)"; failed=1; }; \
+	  done; \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
+	    sta -no_splash -threads $(THREADS) -exit tests/soc/block_ports.tcl > $(SOC_PORT_DIR)/block_ports_$$corner.log 2>&1 \
+	    || { echo "soc-port $$corner block: FAIL ($(SOC_PORT_DIR)/block_ports_$$corner.log)"; failed=1; }; \
+	  [ $$(grep -c "^block_ports" $(SOC_PORT_DIR)/block_ports_$$corner.log) -eq 3 ] \
+	    || { echo "soc-port $$corner block: no slacks"; failed=1; }; \
+	  grep -E "^block_ports" $(SOC_PORT_DIR)/block_ports_$$corner.log; \
+	done; exit $$failed
 
 clean:
 	rm -rf $(BUILD)

@@ -171,6 +171,117 @@ edge (every fourth edge, in the phase that div_sync sets). The SoC must time
 the formatter port against that edge. A timer that pairs these arcs with the
 nearest clk_1x edge takes a 1 ns window where the port has 4 ns.
 
+Formatter port
+--------------
+
+fmt_data, fmt_valid and fmt_ready are clk_q signals inside the block, and the
+formatter's quarter-rate clock runs in clk_q's phase.
+
+Phase
+~~~~~
+
+With ``k_s`` the clk_1x edge on which the block's div_sync port register first
+captures 1, clk_q rises on clk_1x edge ``k_s + 8`` and on every fourth edge
+after it. The clk_q edges are therefore the clk_1x edges congruent to ``k_s``
+modulo 4, and the formatter's clock must rise on exactly those. The SoC gets
+this by launching the rising edge of div_sync from a clk_1x register on the
+clk_1x edge before a rising edge of the formatter clock, within the 0.45 ns
+input budget, so that ``k_s`` is itself a formatter edge. A div_sync launched
+by the formatter clock is captured one clk_1x edge after a formatter edge and
+puts clk_q one clk_1x period late. Once the phase is set, every later div_sync
+launched the same way finds it aligned and changes nothing.
+
+The phase is shown by ``make div-sync`` (``runs/div_sync.rst``, run
+``div-sync-1``) on the RTL and on the routed netlist, at zero delay and with
+the routed delays at SS and FF. For each of the four counter values after
+``k_s``, the first clk_q rise of the new phase is on ``k_s + 8`` and the next
+100 follow on every fourth edge. Every change of fmt_data and fmt_valid comes
+at most 0.452 ns (SS) after the clk_1x edge of a clk_q rise, before the next
+clk_1x edge.
+
+Constraints
+~~~~~~~~~~~
+
+The SoC times the port with four multicycle lines, written here for the
+block's instance ``u_prml`` and a formatter clock ``clk_fmt`` that is
+generated from clk_1x with its rising edges on the clk_q edges. The SoC puts
+in its own names. The multicycle lines are kept in
+``tests/soc/formatter_port.sdc``, and the clock of the test top in
+``tests/soc/soc_clocks.sdc``::
+
+    create_generated_clock -name clk_fmt -source [get_ports clk_1x] -edges {1 2 9} [get_pins u_fmt_gate/GCLK]
+
+    set_multicycle_path -setup -start 4 -from [get_clocks clk_1x] -through [get_pins {u_prml/fmt_data[*] u_prml/fmt_valid}] -to [get_clocks clk_fmt]
+    set_multicycle_path -hold -start 3 -from [get_clocks clk_1x] -through [get_pins {u_prml/fmt_data[*] u_prml/fmt_valid}] -to [get_clocks clk_fmt]
+    set_multicycle_path -setup -end 4 -from [get_clocks clk_fmt] -through [get_pins u_prml/fmt_ready] -to [get_clocks clk_1x]
+    set_multicycle_path -hold -end 3 -from [get_clocks clk_fmt] -through [get_pins u_prml/fmt_ready] -to [get_clocks clk_1x]
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - setup window / hold relation
+     - reason
+   * - ``-setup -start 4``, fmt_data and fmt_valid
+     - 4 ns
+     - The block launches them only on clk_1x edges that are clk_q edges.
+       The multiplier counts launch periods, so the launch moves from the
+       clk_1x edge 1 ns before the capturing clk_fmt edge back to the clk_fmt
+       edge 4 ns before it.
+   * - ``-hold -start 3``, fmt_data and fmt_valid
+     - 0 ns
+     - Without it the hold check follows the setup launch and takes the
+       clk_1x edge after it, 3 ns before the capture. The next launch is four
+       clk_1x edges later, so hold is checked at the launching edge itself.
+   * - ``-setup -end 4``, fmt_ready
+     - 4 ns
+     - The block takes fmt_ready only on clk_q edges. The multiplier counts
+       capture periods, so the capture moves from the clk_1x edge 1 ns after
+       the launching clk_fmt edge to the clk_q edge 4 ns after it.
+   * - ``-hold -end 3``, fmt_ready
+     - 0 ns
+     - The block takes nothing on the three clk_1x edges between, so hold
+       returns from 3 ns to the clk_1x edge of the launch.
+
+The two setup lines need their hold lines. With the setup lines alone every
+port fails hold by 2.8 to 2.9 ns, and with ``-end`` in place of ``-start`` on
+the first line the window is 13 ns (``runs/soc_port.rst``).
+
+Timing through the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make soc-port`` reads the SS and FF models, one corner a session, at two
+test tops in ``tests/soc/``. One takes the port into clk_fmt registers, the
+other puts the block's formatter budgets on its own pins, and both make
+clk_fmt from clk_1x with a counter and a clock gate. With the four lines every
+port is timed over 4 ns for setup and 0 ns for hold at both corners, with
+positive slack. The lowest are fmt_ready hold, +56.5 ps at FF, and fmt_ready
+setup, +1342.6 ps at SS, both at the budget top (run ``soc-port-1``).
+
+The model's arcs allow every line. All port arcs are rising-edge arcs of
+clk_1x (clock-to-output on fmt_data and fmt_valid, setup and hold on
+fmt_ready), so the clocks and the ``-through`` pins select them and nothing
+else. Three properties of the model bear on the port:
+
+* The late clock-to-output arc of fmt_valid (760 ps at SS, at the smallest
+  slew and load) is about twice the early one (392 ps). Its path starts at the
+  clk_q reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs through
+  the reset tree to the gate that forms fmt_valid. It is launched on a clk_q
+  edge too, so the lines hold for it.
+* fmt_valid also falls as soon as rst_n is asserted, at no clock edge. The
+  model has no arc from rst_n to fmt_valid, so the SoC's timing does not see
+  that fall, and the formatter must not take the port while rst_n is low.
+* At an ideal clock OpenSTA treats the model's clock tree path arcs as the
+  block's clock network. It takes them off the clock-to-output arcs and moves
+  the fmt_ready checks by them, so the block's port registers are clocked at
+  the clk_1x pin time. The test tops therefore stand for an SoC whose clk_fmt
+  tree is balanced against the block's insertion delay.
+
+Against the flat block under the same budgets, the model reads more slack at
+every port. The most is 55.5 ps for fmt_valid setup and 30.6 ps for fmt_ready
+hold, both at SS. The SoC must keep that much margin on the port, or time it
+flat with the block's netlist and SPEF.
+
 Clock insertion
 ---------------
 
