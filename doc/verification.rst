@@ -194,19 +194,23 @@ random draws and the formatter phase, ``N mod 4``.
      - Loop filter and NCO, SLIPS
    * - ring
      - none
-     - Reset values of every configuration register, the tap count from
-       COEF_INIT, write and read back of each, reply done for command 0 and
-       error for command 3, a read-only register, an unmapped address and a
-       COEF_INIT past the last tap. Frames with hop counts 1 to 7 pass with
-       the count decremented and nothing else changed, and writes addressed to
-       other channels change nothing. With lms_en and track_en low, COEF
-       follows COEF_INIT and LEVEL keeps the fill. TARGET, COEF_INIT[3] and
-       ADAPT written twice keep their last values through a clk_q soft reset,
-       and the fill that follows uses the new TARGET. Last, TRIM 0x4000, LOOP
-       0x0042 (an even kp) and loop_en after a clk_1x soft reset, with the ADC
-       at 0: ``e`` is 0, so 2,000 cycles later PHASE reads PHASE_INIT and
-       INTEG and SLIPS read 0.
-     - Register ring, R4, Loop filter and NCO
+     - Reset values of every configuration register and the tap count from
+       COEF_INIT. Then a clk_q soft reset while branch (0, 0) alone is
+       tracked (CTRL 0x0040), on ADC samples that fall from -90 by one LSB
+       every 32 samples, so that every update in the tracker is negative. It
+       is released with tracking off, and LEVEL[0] must read the fill of
+       -336 exactly. Write and read back of each register, reply done for
+       command 0 and error for command 3, a read-only register, an unmapped
+       address and a COEF_INIT past the last tap. Frames with hop counts 1
+       to 7 pass with the count decremented and nothing else changed, and
+       writes addressed to other channels change nothing. With lms_en and
+       track_en low, COEF follows COEF_INIT and LEVEL keeps the fill. TARGET,
+       COEF_INIT[3] and ADAPT written twice keep their last values through a
+       clk_q soft reset, and the fill that follows uses the new TARGET. Last,
+       TRIM 0x4000, LOOP 0x0042 (an even kp) and loop_en after a clk_1x soft
+       reset, with the ADC at 0: ``e`` is 0, so 2,000 cycles later PHASE
+       reads PHASE_INIT and INTEG and SLIPS read 0.
+     - Register ring, R4, Loop filter and NCO, Level tracker
 
 Running
 -------
@@ -321,18 +325,23 @@ checks). The Verilator times in the table are from the second of them.
      - no slip, no error in 12,000 symbols. slip SLIPS 74
    * - ring
      - pass
-     - 26 us
-     - 26,417
-     - 0.85 s
-     - 0.45 s
-     -
+     - 29 us
+     - 28,531
+     - 0.87 s
+     - 0.69 s
+     - LEVEL[0] -336 after the clk_q reset with branch (0, 0) tracked
 
 The four-state times are wall times of one run each, six at a time. The
 jitter row is from later runs with the slip case, one at a time while the
 machine carried another job. In that Verilator run the twelve tests took
-25.3 s together, of which the jitter test took 2.28 s. The
-clk_h reset of soft_h lasts longer than the others because the FIFO is
-drained to one pair before it is released.
+25.3 s together, of which the jitter test took 2.28 s. The ring row is from
+the runs with the LEVEL[0] case. Its Verilator time is from the bench check
+of a sign-off run of the function checks (``--out build/signoff_mut``), in
+which the twelve runs took 18.7 s together on four jobs. Its four-state time
+is from one run alone, and all twelve tests passed again in that simulator.
+The case adds 2,114 clk_1x cycles to the ring test, about 0.2 s in
+Verilator. The clk_h reset of soft_h lasts longer than the others because
+the FIFO is drained to one pair before it is released.
 
 With seeds 2 to 4, which move the formatter phase, every test passes in the
 Verilator build of the RTL. In the sign-off's mutant build, which simulates
@@ -397,7 +406,11 @@ The checks added for the mutant check were each seen to fail on the mutant
 that they answer, in a build of the bench against the sign-off's mutated
 design (table under Mutants). The SLIPS check of the slip case was seen to
 fail in a Verilator build against a copy of the RTL whose ``nco.sv`` has
-mutant 27's change.
+mutant 27's change. The LEVEL[0] check of the ring test was seen to fail in
+a Verilator build against a copy whose ``level_tracker.sv`` leaves stage 30
+of ``arrival_ram`` out of the reset (mutant 92), run with assertions off as
+in the mutant check. With assertions on, the delta queue's
+``delta_present`` assertion stops that run first.
 
 Not covered
 -----------
@@ -441,12 +454,21 @@ the same before and after the checks for the survivors were added.
    * - control logic
      - 14 of 20
      - 14
-     - 17
+     - 18
 
 A later draw, after the coefficient engine's change, left mutant 27 (bit 6
 of the slip counter) alive, with 25 of 30 caught over all modules. With the
 slip case the mutant check caught 26 of 30 over all modules and 17 of 20 in
-control logic (sign-off run ``signoff-4``).
+control logic (sign-off run ``signoff-4``). With the LEVEL[0] case of the
+ring test it caught 26 of 30 and 18 of 20, mutant 92 through the ring test.
+
+The draw follows the RTL. After the tracker's start rule moved to edge 198,
+the draw kept mutants 9, 13, 15, 21, 24, 27, 28, 92 and 105 of the tables
+below under the same numbers. The read-register mutant is now 101 and the
+former 101 and 109 are no longer drawn. That draw caught 26 of 30 over all
+modules and 18 of 20 in control logic, and left 3, 18, 20, 29, 90 and 101
+alive (``make function`` on the RTL of commit ``0b23772``, and the sign-off
+runs from ``signoff-6`` on).
 
 .. list-table:: Survivors answered by a check
    :header-rows: 1
@@ -483,12 +505,28 @@ control logic (sign-off run ``signoff-4``).
      - bit 6 of the incremented slip count stuck at 0 (``rtl/nco.sv``)
      - jitter, slip case. SLIPS falls from 58 to 2 at sample 21,600 and
        reads 10 at the end, expected at least 64
+   * - 92
+     - stage 30 of the tracker's 36-stage arrival pipeline not reset
+       (``rtl/level_tracker.sv``)
+     - ring, LEVEL[0] after the clk_q reset with branch (0, 0) tracked reads
+       0x2AF (-337), expected 0x2B0 (-336)
+
+The arrival that mutant 92 keeps over a clk_q reset reaches the sums on the
+sixth clk_q edge after the release. It pops up to two stale updates from the
+delta queues, each with the level of the update that left it there before
+the reset. The fill has then written only levels 0 and 1 and rewrites every
+other level later, so a stale update stays only in those two levels, which
+random data seldom gives. The ring test therefore tracks branch (0, 0)
+alone, on a falling ramp, so that every stale update is negative and lowers
+LEVEL[0]. The stale pops also leave each queue's read pointer ahead of its
+write pointer, which the ``delta_present`` assertion reports in a build
+with assertions.
 
 Mutant 21 (the second delta of one queue index taken from the next entry)
 was caught by soft_1x before and still is, through symbol errors after the
 soft reset. That catch rests on noise in the lock case, not on a check
 aimed at the level sums. The remaining survivors cannot be seen at the
-ports, or are not tested:
+ports:
 
 .. list-table::
    :header-rows: 1
@@ -498,40 +536,56 @@ ports, or are not tested:
      - reason
    * - 3
      - ACS comparison threshold 514 instead of 512
-     - differs only for candidate differences of 512 and 513, and the
-       candidates stay within 510 of each other
+     - differs only when side b's candidate is 511 or 512 below side a's
+       (a difference of 512 or 513 modulo 1024). The path metrics stay
+       within 255 of each other and the branch metrics are at most 255, so
+       the candidates stay within 510 of each other
    * - 18
      - FIR also loads coefficients when ``cnt`` is 2
      - the coefficients and strobe come from clk_q registers that change only
        on clk_q edges, so the second load takes the same words. It differs
-       only when the clk_1x reset is released between the two edges, and the
-       specification does not fix the coefficients before the first load
+       when the first clk_1x edge out of reset comes after the load edge of
+       a strobe cycle and no later than its edge with ``cnt`` 2. The mutant
+       then takes the coefficients six clk_1x edges before the design does,
+       which changes only the first samples after the release. The design
+       forms those partly with the coefficients of 0 that the reset leaves,
+       and the specification fixes no coefficient before the first load
        after that reset
    * - 20
      - in-reset flag of clk_1x back to the ring stuck at 0
-     - the CTRL bit refuses writes by itself, and the flag only extends the
-       refusal for about two clk_ring cycles after the bit clears. The next
-       frame's byte 3 comes at least six cycles after the clearing write
+     - the CTRL bit refuses writes by itself. The flag only keeps the
+       refusal up to the second clk_ring edge after the edge that takes the
+       clearing byte 3, because the clk_1x domain is released within a few
+       nanoseconds. A later frame samples a read on its byte 2 and takes a
+       write on its byte 3, at least five and six clk_ring edges after that
+       edge, and finds the flag low in both cases
    * - 29
-     - reset value of the clk_1x configuration toggle inverted
-     - the copy then loads once after the clk_1x release, while the ring is
-       still in reset and holds the copy's own reset values
+     - next value of the clk_1x copy's ``toggle_seen`` inverted outside
+       reset, so the copy loads on every clk_1x edge
+     - the copy follows the ring registers one clk_1x edge behind instead of
+       loading them on the third edge after the toggle flips. Those registers
+       change only by a write, which flips the toggle, or by rst_n, which
+       also resets the copy to the same values. The copy therefore takes the
+       same values, two clk_1x edges earlier, and the interface bounds the
+       transfer only from above (within four edges)
    * - 90
-     - fill of LEVEL[61] no longer takes priority over an update
-     - no update reaches the sums during the fill, because tracking is off
-       until the fill ends and the arrival pipeline is reset
-   * - 92
-     - arrival pipeline of the level tracker not reset
-     - not tested. After a clk_q reset in traffic with tracking on, stale
-       arrivals are applied during the fill. Reading all 64 levels after such
-       a reset with tracking off would catch it, but takes 64 frames (8 us)
-       in a run that must stay short
-   * - 102
-     - delay-line read register loaded during the clk_h reset
-     - the register is reloaded within two clk_q cycles after the release,
-       more than 60 clk_q cycles before a valid decision uses it
+     - fill of LEVEL[61] no longer takes priority over an update from the
+       newer symbol of a pair
+     - no update reaches the sums during the fill. The arrival pipeline is
+       reset, no pair is tracked before the fill ends, and an update reaches
+       the sums ``TRACK_LAG`` (37 clk_q cycles) after its pair arrives
+   * - 101 (102 in the earlier draw)
+     - delay-line read register loaded on every clk_h edge, not only on the
+       edge after a read
+     - the RAM's read port holds its output between reads, so every extra
+       load takes the word that the register already holds. Only after
+       power-up, before the first read, can the two differ, and no valid pair
+       uses them then. The mutant check's proof cuts the RAM out and so
+       cannot use this
 
-A sign-off run of the bench and mutant checks takes about 6.5 minutes with
+A sign-off run of the lock, design, bench, coverage and mutant checks took
+8.0 minutes with four jobs, nearly all of it in the mutant check (478 s).
+An earlier run of the bench and mutant checks took about 6.5 minutes with
 six jobs.
 
 Scan and four-state checks
