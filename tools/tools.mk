@@ -105,12 +105,12 @@ $(GROUTE_HOLD_DB): $(GROUTE_DB) flow/hold.tcl flow/stage_report.tcl scripts/cloc
 	for log in 5_2_func_ff 5_2_shift_ss 5_2_groute_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
 	DB=$@ CORNER=SS $(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/5_2_groute_hold_SS.log -exit scripts/clock_report.tcl
 
-# clock insertion, skew and slack of a saved stage at one corner
+# clock insertion, skew and slack of a saved stage at one corner, on REPORT_SPEF if given
 REPORT_CORNER ?= SS
 REPORT_DB ?= $(GROUTE_HOLD_DB)
 clock-report:
 	@mkdir -p $(BUILD)/logs
-	DB=$(REPORT_DB) CORNER=$(REPORT_CORNER) $(PNR) -threads $(THREADS) -no_splash \
+	DB=$(REPORT_DB) CORNER=$(REPORT_CORNER) $(if $(REPORT_SPEF),SPEF=$(REPORT_SPEF)) $(PNR) -threads $(THREADS) -no_splash \
 	  -log $(BUILD)/logs/clock_$(notdir $(basename $(REPORT_DB)))_$(REPORT_CORNER).log -exit scripts/clock_report.tcl
 
 # scan shift through every chain of the placed netlist, ends on SCAN PASS
@@ -279,3 +279,12 @@ div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cel
 	    && echo "div-sync $$run: pass" || { echo "div-sync $$run: FAIL ($(DIV_SYNC_DIR)/$$run.log)"; failed=1; }; \
 	  corner=; \
 	done; exit $$failed
+
+# any Tcl script on a saved database, named by SCRIPT and SCRIPT_DB
+SCRIPT_DB ?= $(FINAL_DB)
+
+.PHONY: db-script
+
+db-script:
+	@[ -n "$(SCRIPT)" ] || { echo "db-script: no SCRIPT given"; exit 1; }
+	DB=$(SCRIPT_DB) $(PNR) -threads $(THREADS) -no_splash -exit $(SCRIPT)
