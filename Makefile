@@ -121,8 +121,8 @@ ci: function unit random-init place check-floorplan equiv early
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
 	signoff run signoff/$(TOP).toml -j $(PLACE_THREADS)
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_CORNER=SS
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_CORNER=FF
+	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=SS
+	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=FF
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory four-state
 	$(MAKE) --no-print-directory random-init

@@ -94,3 +94,47 @@ reason = "soft reset bits from clk_ring, each into a two-flop synchronizer of it
 scheme = "synchroniser"
 from = ["u_rstgen.in_reset_1x", "u_rstgen.in_reset_h", "u_rstgen.in_reset_q"]
 reason = "each domain's reset state, registered in its own domain, goes back to clk_ring as a busy flag through a two-flop synchronizer"
+
+# a fault's copy holds only the large built files that it needs, so -o keeps make from
+# rebuilding the layout behind a check
+
+[[fault]]
+name = "late_clock_leaf"
+build = "make db-script SCRIPT=tests/faults/late_clock_leaf.tcl SCRIPT_DB=build/flow/6_final.odb THREADS=1"
+command = "make clock-report REPORT_DB=build/flow/6_final.odb REPORT_CORNER=SS THREADS=1"
+says = "clk_h to clk_q skew"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "crossing_multicycle"
+patch = "tests/faults/crossing_multicycle.patch"
+command = "make crossing-table THREADS=1 -o build/flow/views/zanzibar_prml_SS.spef -o build/flow/views/zanzibar_prml_FF.spef"
+says = "clk_h to clk_q: set_multicycle_path at func.sdc line 20 applies"
+needs = ["build/flow/6_final.odb", "build/flow/views/zanzibar_prml_SS.spef", "build/flow/views/zanzibar_prml_FF.spef"]
+
+[[fault]]
+name = "lifted_macro"
+build = "python3 tests/faults/lift_macro.py"
+command = "make check-floorplan -o build/flow/3_3_place.odb"
+says = "FAIL macro u_delay.u_dly_ram0.u_macro: not flush with a core edge"
+needs = ["build/flow/3_3_place.def"]
+
+[[fault]]
+name = "swapped_scan_inputs"
+build = "python3 tests/faults/swap_scan_inputs.py"
+command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v THREADS=1 -o build/flow/3_3_place.odb"
+says = "scan_shift: FAIL scan_in[0] arrives at scan_out[7]"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "unreset_out_valid"
+patch = "tests/faults/unreset_out_valid.patch"
+command = "make four-state THREADS=1"
+says = 'failed checks of the kind "fmt_valid unknown"'
+
+[[fault]]
+name = "views_scan_budget"
+build = "sh tests/faults/views_scan_budget.sh"
+command = "make check-views"
+says = "zanzibar_prml_shift_FF.sdc: scan_in[3] has no min input delay"
+needs = ["build/flow/6_final.odb", "build/flow/views/zanzibar_prml.lef", "build/flow/views/zanzibar_prml.v", "build/flow/views/zanzibar_prml_SS.spef", "build/flow/views/zanzibar_prml_FF.spef", "build/flow/views/zanzibar_prml.gds"]
