@@ -193,3 +193,36 @@ passes at SS and FF (insertion at most 241 ps, skew at most 28.1 ps within a
 domain and 18.6 ps between domains at SS), ``make crossing-table`` passes at
 SS and FF, ``make scan-shift`` on the final netlist passes on all eight
 chains, and ``make four-state`` passes.
+
+signoff-5
+---------
+
+``make signoff`` in a fresh clone of commit ``918945e`` (the locked outline
+goal added to signoff-4's commit), with ``build/`` linked to an empty cache
+folder and without ``--record``. Every stage from synthesis to the GDS and the
+views was rebuilt, in 27 min 20 s of wall time for the flow, the sign-off run
+and the project's own checks. Lines of its log::
+
+    PASS  slack        45 of 45 items passed, 328 s
+    PASS  mutants      2 of 2 items passed, 1325 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_report: pass, insertion and skew within the limits
+    check_floorplan: all passed
+    scan-shift: pass
+    four-state: pass
+
+The synthesized netlist, the placed, clock-tree and global-route DEF files,
+the final DEF, netlist and SPEF were each equal to those of signoff-4's build
+(compared with the tools' header and date lines taken out), and every figure
+of report.json equalled signoff-4's: setup +36.2 ps, hold +8.1 ps, 44.08 mW,
+2.12% drop, die 18,475.8 um² against the goal of 18,476. No result of
+signoff-4 depended on a file or state outside the checkout.
+
+The flow scripts were then rearranged: the channel closing, the marker checks
+and the re-routes became procs in ``flow/procs.tcl``, and the router's own
+commands moved behind ``tools/hooks.tcl``. ``make gds`` on that commit
+(``8626c0a``, same RTL) gave the same synthesized netlist, the same DEF at
+every saved stage, the same routed database, final DEF, netlist and SPEF,
+and a byte-identical GDS.
