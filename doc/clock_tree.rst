@@ -3,7 +3,7 @@ Clock tree
 
 All three synchronous clocks of Zanzibar-PRML start at one root at the core
 centre. clk_1x enters on the west edge, where a buffer at the pin drives a
-trunk of about 97 um to the clk_1x test mux (``u_clkgen.u_mux_1x``, an AO22
+trunk of about 95 um to the clk_1x test mux (``u_clkgen.u_mux_1x``, an AO22
 cell). The mux output feeds the clk_1x tree and the two clock gates of clk_h
 and clk_q (``u_clkgen.u_gate_h`` and ``u_gate_q``), which stand beside it in
 the middle row. The floorplan fixes these three cells there. The outputs of
@@ -18,9 +18,12 @@ repaired and routed globally. ``make cts`` and ``make groute`` run these stages
 Structure
 ---------
 
-Every clock cell is SLVT. The tree builder takes buffers of x4 to x16 drive and
-uses BUFx12f for almost every level. The test muxes and clock gates are never
-copied, so the constraints find each of them by name.
+Every clock cell is SLVT, apart from the RVT BUFx2 port buffer of clk_scan.
+The tree builder takes buffers of x4 to x16 drive.
+The test muxes and clock gates are never copied, so the constraints find each
+of them by name. The table gives the trees of the released netlist
+(``6_final.v`` of ``signoff-6``). In it 30 of the 37 buffers above the leaves
+are BUFx12f, and 266 of the 315 leaf buffers are BUFx6f.
 
 .. list-table::
    :header-rows: 1
@@ -33,31 +36,33 @@ copied, so the constraints find each of them by name.
    * - clk_1x
      - mux output
      - 1,263 flops
-     - 37
+     - 55
      - 4
    * - clk_h
      - clock gate output
      - 1,959 flops, 6 register files
-     - 57, and 6 for the register files
+     - 82, and 6 for the register files
      - 4
    * - clk_q
      - clock gate output
-     - 5,306 flops, 3 register files
-     - 133, and 3 for the register files
+     - 5,314 flops, 3 register files
+     - 201, and 3 for the register files
      - 4
    * - clk_ring
      - ring test mux output
      - 255 flops
-     - 9
+     - 14
      - 2
    * - all
      -
      -
-     - 247 with the port buffers
+     - 363 with the two port buffers
      -
 
-The delay of the shared part sets the budget of every tree. Along one clk_h
-path at the slow corner (late, after global routing) the figures are:
+The delay of the shared part sets the budget of every tree. Along the clock
+path of one clk_h flop (``u_detector.u_acs.pm[30]``) of the released build,
+late at the slow corner with the extracted parasitics of ``signoff-6``, the
+figures are:
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +71,25 @@ path at the slow corner (late, after global routing) the figures are:
      - delay (ps)
      - arrival (ps)
    * - clk_1x port, driving cell
-     - 10
-     - 10
+     - 9.5
+     - 9.5
    * - buffer at the pin
-     - 24
-     - 34
+     - 22.3
+     - 31.8
    * - trunk and test mux
-     - 44
-     - 78
+     - 41.7
+     - 73.5
    * - clock gate
-     - 22
-     - 100
+     - 22.8
+     - 96.3
    * - four buffer levels to the flop
-     - 134
-     - 234
+     - 120.6
+     - 216.9
 
-The root of clk_1x is therefore at about 78 ps and that of clk_h and clk_q at
-about 100 ps, within the budget of 105 to 125 ps for the root. The four levels of each tree add 135 to 155 ps, which leaves at least
-100 ps of margin to the insertion limits.
+The root of clk_1x is therefore at about 74 ps and that of clk_h and clk_q at
+about 96 ps, within the budget of 105 to 125 ps for the root. The latest
+sinks arrive at 225.5 ps on clk_1x and 243.1 ps on clk_q (Results), which
+leaves at least 124 ps of margin to the insertion limits.
 
 Clock wires are estimated with the resistance of M5 in place of the
 platform's clock figure, which is about 2.5 times higher. The trunk and the
@@ -100,13 +106,16 @@ Afterwards each register file gets a BUFx12f of its own beside its pins. This
 buffer is fed from the net that feeds the flop leaf nearest to the pins, so
 the register file sits one level below that net like any flop. A leaf of its
 own is needed because each clock pin loads the tree with 25 fF, as much as
-some fifty flops. Hung directly on the nearest flop leaf, the register files of
-clk_h arrived up to 80 ps after the mean of their domain, and the clk_h skew
-was 92 ps.
+some fifty flops. Hung directly on the nearest flop leaf in run
+``cts-12taps``, the register files of clk_h arrived up to 80 ps after the mean
+of their domain, and the clk_h skew was 92 ps.
 
-The register files still arrive 10 to 20 ps after the mean of their domain.
-That costs hold margin on their inputs (their view asks for 50 ps of hold),
-and the hold repair at the fast corner covers it.
+In the released build the register files still arrive 12 to 22 ps after the
+mean of their domain at SS and 8 to 17 ps at FF (``make clock-report`` on
+``signoff-6``). That costs hold margin on their inputs (their view asks for
+50 ps of hold), and the hold repair at the fast corner covers it. The worst
+hold into a register file at FF in ``signoff-6`` is +13.6 ps
+(``u_delay.u_dly_ram0.u_macro/wen_in`` from ``u_delay.write_pair[0]``).
 
 Settings
 --------
@@ -153,24 +162,31 @@ sequence runs twice, first on the tree with placement estimates
 so that the buffers of the second round go onto real routes. Functional mode
 at SS is then timed again on the result.
 
-A single fast round before global routing was not enough. Even with a 15 ps
-margin there, the path from ``u_levels.fill_busy`` into
-``u_levels.u_hist_ram0`` came out of global routing and its repair with
--0.2 ps of hold at FF.
+A single fast round before global routing was not enough. In run
+``cts-12taps``, even with a 15 ps margin there, the path from
+``u_levels.fill_busy`` into ``u_levels.u_hist_ram0`` came out of global
+routing and its repair with -0.2 ps of hold at FF. ``fill_busy`` was a
+register in that RTL. It is now decoded from the tracker's start count
+(``u_levels.start_count[7]``), and no path from that count is the worst into
+either history RAM. In ``signoff-6`` the worst hold at FF into the history
+RAMs is +16.3 ps (``u_levels.u_hist_ram1.u_macro/wdata_in[4]``, from
+``u_levels.g_port[1].u_queue.serve_data[4]``), and +16.8 ps into
+``u_hist_ram0`` on the same bit of the other port.
 
 Shift mode needs its own hold repair because every domain then runs on
-clk_scan, and the clk_ring tree (about 130 ps) is about 100 ps shorter than the
-others. Paths from clk_ring registers into the synchronizers of the other
-domains, which functional mode exempts from hold, and the scan inputs at the
-chain heads missed hold by up to 59 ps at SS before this repair.
+clk_scan, and the clk_ring branch is about 90 ps shorter than the others
+(Shift mode). Paths from clk_ring registers into the synchronizers of the
+other domains, which functional mode exempts from hold, and the scan inputs at
+the chain heads missed hold by up to 59 ps at SS before this repair, in run
+``cts-12taps``.
 
 Measurement
 -----------
 
 ``scripts/clock_report.tcl`` measures insertion delay and skew. Each flow
 stage runs it on its own design. Run alone (``make clock-report`` with
-``REPORT_DB`` and ``REPORT_CORNER``) it loads a database at SS or FF, with a
-SPEF file where one is given, else the global routes saved beside the
+``REPORT_DB`` and ``REPORT_CORNER``) it loads a database at SS or FF, with the
+SPEF file that ``REPORT_SPEF`` names, else the global routes saved beside the
 database, else placement estimates.
 
 Insertion delay is the late arrival of the rising edge at a sink's clock pin,
@@ -197,14 +213,164 @@ register's. The limits are those of the specification:
 
 A figure over its limit makes the script print ``clock_report: FAIL``. Run
 alone, it then exits with 1. The placed database, which has no tree, fails it
-on every figure (clk_1x arrives at up to 2.7 ns there).
+on every figure. On the placed database of ``signoff-6``'s build, with
+placement estimates, clk_1x arrives at up to 2.95 ns.
+
+Shift mode
+----------
+
+In shift mode clk_scan enters through the test muxes of clk_1x and clk_ring
+and, with scan_en high, passes the clock gates, so every register runs on it.
+The clk_ring branch has its own mux and two levels of buffers, against the
+mux, the gate of clk_h or clk_q and four levels of the others, so its
+registers are clocked earlier. Sign-off's shift-mode timing of ``signoff-6``
+gives these arrivals at SS (the sink lines of its
+``timing/shift/SS/sta.tsv``), grouped by the functional clock of each
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+   * - clk_1x
+     - 1,263
+     - 231.2
+     - 234.3
+     - 236.4
+   * - clk_h
+     - 1,959
+     - 226.0
+     - 229.8
+     - 244.1
+   * - clk_q
+     - 5,314
+     - 224.5
+     - 230.8
+     - 247.1
+   * - clk_ring
+     - 255
+     - 140.7
+     - 142.3
+     - 144.0
+
+Sign-off's ``clock_skew_ns`` (0.10646 ns in ``signoff-6``) is the spread of
+clk_scan over all these registers. The earliest is
+``u_ring.u_node.data_high[6]$_DFFE_PP_/CLK`` on the clk_ring branch at
+140.68 ps, and the latest
+``u_levels.g_wait[0].u_deltas.store[16][14]$_DFFE_PP_/CLK`` on the clk_q
+branch at 247.14 ps. The same spread is 80.7 ps at TT and 66.7 ps
+at FF. The two registers exchange no data in shift mode, because scan_en
+selects the scan input of every scan flop and each chain stays on one
+functional clock branch, which the floorplan check and the scan shift check
+enforce (chain 7 holds the clk_ring flops). Sign-off still times the data
+paths in shift mode, and its worst shift-mode hold slack is +28.5 ps at SS and
++9.1 ps at FF. The spread also shows in sign-off's port skew of clk_scan
+(``port_skew_ns``, 87.3 ps). ``u_ring.snap_request[0]``, which drives
+``scan_out[7]``, is clocked at 141.2 ps against a mean of 228.5 ps over the 16
+scan port registers (limit 500 ps).
+
+In functional mode the spreads in the same run are far smaller: 5.3 ps on
+clk_1x, 18.1 ps on clk_h, 22.7 ps on clk_q and 3.3 ps on clk_ring at SS,
+over the registers alone.
 
 Results
 -------
 
+Routed block
+~~~~~~~~~~~~
+
+``make clock-report`` on the routed database of ``signoff-6``
+(``REPORT_DB=build/flow/6_final.odb``, ``REPORT_SPEF=build/flow/6_final.spef``)
+measures the released trees with extracted parasitics. Without
+``REPORT_SPEF`` the report takes placement estimates for this database, since
+no global routes are saved beside it. Both corners pass.
+
+Insertion delay, late, in ps (minimum, mean and maximum, register files
+included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - limit
+     - sinks
+     - SS
+     - FF
+   * - clk_1x
+     - 350
+     - 1,263
+     - 218.9 / 222.9 / 225.5
+     - 135.7 / 138.8 / 141.6
+   * - clk_h
+     - 420
+     - 1,965
+     - 214.4 / 219.1 / 240.6
+     - 132.4 / 137.5 / 154.1
+   * - clk_q
+     - 420
+     - 5,317
+     - 216.0 / 222.4 / 243.1
+     - 133.8 / 138.7 / 154.8
+
+Skew in ps, within each domain and as the largest capture-minus-launch
+difference of each crossing (limit 80 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain or crossing
+     - paths
+     - SS
+     - FF
+   * - clk_1x
+     -
+     - 6.6
+     - 5.9
+   * - clk_h
+     -
+     - 26.2
+     - 21.7
+   * - clk_q
+     -
+     - 27.1
+     - 21.0
+   * - clk_1x to clk_h
+     - 41
+     - 11.8
+     - 9.8
+   * - clk_1x to clk_q
+     - 3
+     - 3.4
+     - 0.9
+   * - clk_h to clk_q
+     - 148
+     - 17.9
+     - 11.4
+   * - clk_q to clk_1x
+     - 122
+     - 5.1
+     - 5.6
+   * - clk_q to clk_h
+     - 640
+     - 12.8
+     - 9.9
+
+clk_h to clk_1x has no path. The mean gap between launch and capture is at
+most 8.3 ps on every crossing. The register files set the largest spread in
+clk_h and clk_q (Register files). The routed database holds 54,944 instances
+besides fill and taps, 3,301 of them SLVT (6.0%, limit 35%).
+
+Run cts-12taps
+~~~~~~~~~~~~~~
+
 Run cts-12taps takes the placed database of the flow at ``EQ_TAPS`` = 12
-through both stages. The figures come from estimated parasitics (placement
-after the tree, global routes after global routing), not from extraction. The
+through the tree and global routing. The figures come from estimated
+parasitics (placement after the tree, global routes after global routing),
+not from extraction, and record the trees before detailed routing. The
 register files have a typical view only, so every figure on them is an
 estimate.
 
@@ -287,7 +453,7 @@ difference of each crossing:
      - 7.1
 
 clk_h to clk_1x has no path. The mean gap between launch and capture is under
-10 ps on every crossing. The tree builder reports a larger clk_h skew (50 ps)
+10 ps on every crossing. The tree builder reported a larger clk_h skew (50 ps)
 because it takes early against late arrivals, with the 5% derates between
 them.
 
@@ -360,12 +526,11 @@ fullest gcell, at (73.0, 88.9) um over ``u_detector.u_surv_ram0``, asks for
 After the hold buffers of the second round, a routability check on
 ``5_2_groute_hold.odb`` found that it routes, with the same fullest gcell.
 
-Not checked
------------
-
-* Detailed routing, extraction and sign-off timing have not been run on these
-  trees.
-* The flow does not check equivalence after the tree. For this run the
-  netlist of ``5_2_groute_hold.odb`` was written out and put through the
-  equivalence check of the placed netlist (functional mode, ``scan_en`` at 0),
-  which found it equal to the RTL.
+The trees of cts-12taps were not routed in detail, extracted or signed off.
+The flow does not check equivalence after the tree. For that run the netlist
+of ``5_2_groute_hold.odb`` was written out and put through the equivalence
+check of the placed netlist (functional mode, ``scan_en`` at 0), which found
+it equal to the RTL. The released trees are routed, extracted and timed by
+sign-off, whose equivalence checks compare the routed netlist with the
+synthesized one and with the RTL, with ``scan_en`` at 0 (``signoff-6``). Part
+of the comparison with the RTL rests on random cycles rather than proof.

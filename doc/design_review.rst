@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by
 readers who took no part in it and worked concrete cases through it. A
 second review of the plan followed. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. "Status" says whether that test exists and what it gave at the last
-recorded run (``runs/``).
+it. "Status" says whether that test exists and what it gave. Bench runs and
+sign-off checks are those of sign-off run ``signoff-6``, the released build,
+unless another run is named.
 
 First review
 ------------
@@ -48,8 +49,9 @@ First review
        after clk_q; ``fmt_valid`` is cleared by the clk_q reset; the port is
        idle until the first div_sync.
      - bench run ``reset`` (passes); ``make four-state`` (passes, no unknown
-       control output after reset); sign-off's gate-level runs from random
-       starts and all ones (pass, run ``signoff-4``)
+       control output after reset); sign-off's gate-level runs of the
+       synthesized and the routed netlist from random starts and all ones
+       (pass)
    * - R4
      - high
      - A soft reset also reset configuration copies and crossing toggles, so
@@ -68,8 +70,9 @@ First review
        the coefficient crossing saw 104 ps of skew.
      - clk_h and clk_q are ICG outputs at one clock root at the core centre;
        one test mux on the clk_1x root; SLVT clock cells.
-     - insertion and skew script on the routed design (passes at SS and FF:
-       insertion at most 241 ps, crossing skew at most 18.6 ps)
+     - insertion and skew script on the routed design with its extracted
+       parasitics, ``make clock-report`` on ``signoff-6`` (passes at SS and
+       FF: insertion at most 243.1 ps, crossing skew at most 17.9 ps)
    * - R6
      - high
      - Divider registers on the trunk sat 130 to 165 ps before the clk_1x
@@ -78,8 +81,8 @@ First review
      - div_sync has an ordinary port register; the divide counter is an
        ordinary sink of the clk_1x tree; only the ICG clock pins sit at the
        root.
-     - skew script (passes); sign-off's port check (passes, run
-       ``signoff-4``)
+     - skew script (passes); sign-off's port check (passes, the nine clk_1x
+       port registers within 1.2 ps of their mean at SS)
    * - R7
      - high
      - A plain 8-level slicer decides 42 of 64 branches of the (1, 0.5)
@@ -92,15 +95,16 @@ First review
      - The centre band held 19,800 cells and six RAMs at 75 to 80%.
      - Bands sized from unit areas; delay-line RAMs and coefficient engine
        moved east; no band above 60%.
-     - floorplan check in CI (passes: 55.9, 53.8 and 43.1%)
+     - floorplan check of ``signoff-6``'s build (passes: 55.7, 53.8 and
+       43.5%)
    * - R9
      - medium
      - Macro pins were placed on a short side; a rotated macro puts its M4
        pins on a horizontal edge and its supply stripes along the M5 straps.
      - R0 or MY only, mirrored pairs facing across channels, straps across
        every macro's M4 stripes.
-     - floorplan check in CI (passes); sign-off macro and grid checks (pass,
-       run ``signoff-4``)
+     - floorplan check of ``signoff-6``'s build (passes); sign-off macro and
+       grid checks (pass)
    * - R10
      - medium
      - Traceback had no start state for the decode, and a LIFO that pushes and

@@ -12,7 +12,8 @@ Outline
 
 The outline is a rectangle of about 2:1, sized from the synthesized netlist for
 a starting utilization of 54%. The figures are those of the synthesis at the
-slow corner with ``EQ_TAPS`` = 12.
+slow corner with ``EQ_TAPS`` = 12 in run ``place-12taps`` (``runs/place.rst``),
+from which the outline was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +43,8 @@ number of sites (0.054 um).
    * - item
      - value
    * - core
-     - 185.76 x 92.88 um (3,440 sites x 344 rows), 17,254 um²
-   * - starting utilization
+     - 185.76 x 92.88 um (3,440 sites x 344 rows), 17,253 um²
+   * - starting utilization (``place-12taps``)
      - 53.5% with scan flops, 49.8% without
    * - die
      - 190.08 x 97.20 um
@@ -54,7 +55,9 @@ The margin carries no power ring, because the block's supply pins are its M8
 straps (see below).
 
 The outline is fixed at RTL freeze. Until then it is derived again whenever the
-synthesized area moves by more than a few percent from the figures above.
+synthesized area moves by more than a few percent from the figures above. The
+released build (``signoff-6``) synthesizes to 49,750 cells, and its chains
+hold 8,757 scan flops.
 
 Bands
 -----
@@ -87,7 +90,8 @@ it from the west pin over half the core width.
 
 No band may be fuller than 60% after placement. The bands are not fenced: the
 placer puts each unit where its connections pull it, and the check below
-measures the result.
+measures the result. On the placed design of ``signoff-6`` it reads 55.7%
+(west), 53.8% (centre) and 43.5% (east).
 
 Macros
 ------
@@ -219,16 +223,20 @@ vias down to their M4 stripes. Signal routing stays on M1 to M7.
 
 M8 has no resistance in the kit's layer data, so a static drop analysis
 needs its resistance set first (8.4e-3 ohm per square for M8, 8.9e-3 for
-M9, from the extraction rules).
+M9, from the extraction rules). Sign-off's analysis sets its own figures,
+0.401 ohm per square on M7, M8 and M9 in ``signoff-6``.
 
-With M7 and M8 at a 21.6 um pitch, sign-off's static analysis, fed at the
-M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at the survivor RAMs on
-the north edge (their 1.5 mW each enters there) and up to 3.1% in the
-standard cells between them, above the last M8 strap. Halving the M8 pitch
-alone left VDD at 5.8%, because the drop lies between a RAM's M4 stripes and
-the nearest M7 strap. Halving M7 as well brought it to 3.3%, and M7 was then
-set to 5.4 um, a VDD and a VSS strap over every register file
-(``runs/signoff.rst``).
+In run ``signoff-1``, with M7 and M8 at a 21.6 um pitch, sign-off's static
+analysis, fed at the M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at
+the survivor RAMs on the north edge (their 1.5 mW each enters there) and up
+to 3.1% in the standard cells between them, above the last M8 strap. Halving
+the M8 pitch alone left VDD at 5.8%, because the drop lies between a RAM's M4
+stripes and the nearest M7 strap. Halving M7 as well brought it to 3.3%, and
+M7 was then set to 5.4 um, a VDD and a VSS strap over every register file
+(``runs/signoff.rst``). On this grid ``signoff-6`` measured 2.12% on VDD and
+1.24% on VSS, with each register file drawing its Liberty power and its
+stated figure (4.25 mW on clk_h, 2.44 mW on clk_q, integration notes,
+section Power).
 
 Scan
 ----

@@ -446,7 +446,7 @@ on its own clock:
 
    * - reset
      - released
-     - after rst_n rises, in the unit testbench
+     - after rst_n rises, in the control unit testbench
    * - clock generator
      - second clk_1x edge after rst_n rises
      - 1.3 ns
@@ -462,6 +462,9 @@ on its own clock:
    * - clk_ring domain
      - second clk_ring edge after the clk_h release
      - 50.1 ns
+
+The times are those of the control unit testbench (``tests/unit/ctl_tb.sv``)
+on the RTL of ``signoff-6``, with clk_1x at 1 ns and clk_ring at 20 ns.
 
 The clk_1x domain is released after the clk_q domain, so the equalizer never
 loads coefficients from an unreset clk_q register. rst_n must stay low for at

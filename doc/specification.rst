@@ -377,9 +377,10 @@ Outline and RTL freeze
 The RTL is frozen at ``EQ_TAPS`` = 12. The outline is fixed from the
 synthesized area at that size with scan flops, at 54% starting utilization
 and 2:1 east-west: the core is 185.76 x 92.88 um (17,253 um²) and the die
-190.08 x 97.20 um (18,476 um²), with a starting utilization of 53.5%
-(``floorplan.rst``). A later change of the RTL needs a reason from a report,
-a review or a failing test, and is recorded with it.
+190.08 x 97.20 um (18,476 um²), with a starting utilization of 53.5% at the
+synthesis of run ``place-12taps`` (``floorplan.rst``). A later change of the
+RTL needs a reason from a report, a review or a failing test, and is recorded
+with it.
 
 The block is one flat level, so timing across a hierarchy does not apply: the
 sign-off timing of the block is its flat timing.

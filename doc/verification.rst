@@ -228,10 +228,11 @@ The four-state simulator takes the same file list (see ``tools/``).
 Results
 -------
 
-All twelve tests pass in both simulators with seed 1. The Verilator build
-takes about 50 s on four threads, and the twelve runs take about 21 s
-together (20.4 s and 22.2 s, summed over the runs of two sign-off bench
-checks). The Verilator times in the table are from the second of them.
+All twelve tests pass in both simulators with seed 1 on the RTL of
+``signoff-6``. The Verilator figures and times in the table are those of the
+bench check of ``signoff-6``, whose twelve runs took 19.4 s together
+(``rtl_simulation_s``). The four-state runs printed the same lines as the
+Verilator runs.
 
 .. list-table::
    :header-rows: 1
@@ -247,72 +248,72 @@ checks). The Verilator times in the table are from the second of them.
      - pass
      - 45 us
      - 44,957
-     - 1.66 s
-     - 1.20 s
+     - 1.32 s
+     - 0.60 s
      - 1000 symbols per 1,000 clk_h cycles, 2 errors in 15,998 symbols, COEF
        -1 1 0 -6 -7 -3 256 -1 0 -6 -5 2
    * - openloop
      - pass
      - 18 us
      - 18,441
-     - 0.79 s
-     - 0.92 s
+     - 0.63 s
+     - 0.52 s
      - 7,424 of 7,424 equal
    * - reset
      - pass
      - 27 us
      - 26,583
-     - 1.51 s
-     - 1.61 s
+     - 0.96 s
+     - 0.92 s
      - FIFO_HIGH 4 after div_sync, 124 pairs held
    * - soft_1x
      - pass
      - 32 us
      - 31,562
-     - 1.62 s
-     - 1.59 s
+     - 1.33 s
+     - 1.03 s
      - held pairs drained, then 628 symbols lost
    * - soft_h
      - pass
      - 27 us
      - 26,583
-     - 1.63 s
-     - 1.25 s
+     - 1.27 s
+     - 1.11 s
      - held pairs drained, then 1,434 symbols lost
    * - soft_q
      - pass
      - 27 us
      - 26,583
-     - 1.51 s
-     - 1.48 s
+     - 1.36 s
+     - 1.04 s
      - 1,461 symbols lost at once, FIFO flushed
    * - div_sync
      - pass
      - 33 us
      - 32,501
-     - 1.78 s
-     - 1.74 s
+     - 1.43 s
+     - 1.11 s
      - first port change on ``k_s + 28``
    * - backpressure
      - pass
      - 27 us
      - 26,583
-     - 1.41 s
-     - 1.29 s
+     - 1.30 s
+     - 0.87 s
      - N 649, O 4, FIFO_DROPS 141
    * - levels
      - pass
      - 67 us
      - 66,979
-     - 2.36 s
-     - 0.67 s
+     - 1.91 s
+     - 0.58 s
      - 192 levels within 1
    * - lock
      - pass
      - 116 us
      - 116,479
-     - 5.61 s
-     - 2.19 s
+     - 5.01 s
+     - 2.10 s
      - PHASE 0x0A2C. lms_late COEF -1 2 1 -6 -8 -3 256 -1 0 -6 -5 1, no
        error. lms_isi COEF -1 4 1 -12 -14 -5 256 -1 0 -5 -4 1, 5 errors in
        11,995 symbols
@@ -320,35 +321,32 @@ checks). The Verilator times in the table are from the second of them.
      - pass
      - 63 us
      - 63,295
-     - 2.28 s
-     - 0.66 s
+     - 2.07 s
+     - 0.63 s
      - no slip, no error in 12,000 symbols. slip SLIPS 74
    * - ring
      - pass
      - 29 us
      - 28,531
-     - 0.87 s
-     - 0.69 s
+     - 0.89 s
+     - 0.38 s
      - LEVEL[0] -336 after the clk_q reset with branch (0, 0) tracked
 
-The four-state times are wall times of one run each, six at a time. The
-jitter row is from later runs with the slip case, one at a time while the
-machine carried another job. In that Verilator run the twelve tests took
-25.3 s together, of which the jitter test took 2.28 s. The ring row is from
-the runs with the LEVEL[0] case. Its Verilator time is from the bench check
-of a sign-off run of the function checks (``--out build/signoff_mut``), in
-which the twelve runs took 18.7 s together on four jobs. Its four-state time
-is from one run alone, and all twelve tests passed again in that simulator.
-The case adds 2,114 clk_1x cycles to the ring test, about 0.2 s in
-Verilator. The clk_h reset of soft_h lasts longer than the others because
-the FIFO is drained to one pair before it is released.
+The four-state times are wall times of single runs on the same RTL, one after
+another on four threads, with the simulator's cache already filled by
+``make four-state``. The LEVEL[0] case adds 2,114 clk_1x cycles to the ring
+test. The clk_h reset of soft_h lasts longer than the others because the FIFO
+is drained to one pair before it is released.
 
 With seeds 2 to 4, which move the formatter phase, every test passes in the
-Verilator build of the RTL. In the sign-off's mutant build, which simulates
-its own reading of the RTL with no mutant on, soft_q fails with seeds 2 and 3.
-There one symbol after the clk_q release is decided wrongly. The model gives
-no figure for a clk_q soft reset in traffic, so the limit of no error after
-3,000 symbols is the testbench's own. The cause is open.
+Verilator build of the RTL of ``signoff-6`` (36 runs). The Verilator build
+with the command above took 80 s on four threads. In the sign-off's mutant
+build, which simulates its own reading of the RTL with no mutant on, soft_q
+failed with seeds 2 and 3 in the runs recorded with commit ``e0fc590``. There
+one symbol after the clk_q release was decided wrongly. The model gives no
+figure for a clk_q soft reset in traffic, so the limit of no error after
+3,000 symbols is the testbench's own. The cause is open, and the mutant
+build has not been run with those seeds on the released RTL.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -583,16 +581,19 @@ ports:
        uses them then. The mutant check's proof cuts the RAM out and so
        cannot use this
 
-A sign-off run of the lock, design, bench, coverage and mutant checks took
-8.0 minutes with four jobs, nearly all of it in the mutant check (478 s).
-An earlier run of the bench and mutant checks took about 6.5 minutes with
-six jobs.
+A sign-off run of the lock, design, bench, coverage and mutant checks,
+recorded with commit ``2891061``, took 8.0 minutes with four jobs, nearly all
+of it in the mutant check (478 s). An earlier run of the bench and mutant
+checks, recorded with commit ``e0fc590``, took about 6.5 minutes with six
+jobs.
 
 Scan and four-state checks
 --------------------------
 
 ``make scan-shift`` shifts a pseudo-random sequence through every scan chain
-of the placed netlist (``build/flow/3_3_place.v``). ``scripts/scan_shift.py``
+of the placed netlist (``build/flow/3_3_place.v``), or of the netlist that
+``SCAN_NETLIST`` names. ``make signoff`` runs it on the routed netlist
+(``SCAN_NETLIST=build/flow/6_final.v``). ``scripts/scan_shift.py``
 traces each chain in the netlist from ``scan_in[i]`` through the SI pins,
 buffers and inverters to ``scan_out[i]``. It fails on a scan path through any
 other cell, a flop on no chain or on two, a chain whose flops have more than
@@ -632,7 +633,7 @@ bit counts as wrong. On a failing chain the bench reports the lag, if any, at
 which the sequence comes back true or inverted. The run passes on SCAN PASS
 with exit code 0.
 
-.. list-table:: Chains of the placed netlist
+.. list-table:: Chains of the routed netlist of ``signoff-6``
    :header-rows: 1
 
    * - chain
@@ -643,62 +644,68 @@ with exit code 0.
      - bits checked
    * - 0
      - 1253
-     - 210
+     - 166
      - inverted
      - u_clkgen.u_mux_1x.u_ao22
-     - 1461
+     - 1465
    * - 1
      - 978
-     - 74
+     - 72
      - true
      - u_clkgen.u_gate_h.u_icg
-     - 1736
+     - 1740
    * - 2
      - 977
-     - 80
+     - 74
      - inverted
      - u_clkgen.u_gate_h.u_icg
-     - 1737
+     - 1741
    * - 3
-     - 1325
-     - 18
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1389
-   * - 4
-     - 1325
-     - 56
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1389
-   * - 5
-     - 1325
-     - 20
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1389
-   * - 6
-     - 1323
-     - 4
+     - 1327
+     - 44
      - inverted
      - u_clkgen.u_gate_q.u_icg
      - 1391
+   * - 4
+     - 1327
+     - 36
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1391
+   * - 5
+     - 1327
+     - 2
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1391
+   * - 6
+     - 1325
+     - 8
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+     - 1393
    * - 7
      - 243
-     - 6
+     - 4
      - inverted
      - u_clkgen.u_mux_ring.u_ao22
-     - 2471
+     - 2475
 
-The 8,749 flops shift correctly and the lengths equal the floorplan report.
-The trace takes about 5 s and the simulation about 4 s.
+The 8,757 flops shift correctly on the placed and on the routed netlist of
+``signoff-6``'s build, and the lengths equal the floorplan report. The placed
+netlist has the same chains and polarities with up to 42 more inverters (208
+on chain 0). The trace and the simulation take about 6 s together on either
+netlist.
 
 ``make four-state`` runs the top-level testbench's ``+test=reset`` on the RTL
 in four states and passes only on BENCH PASS with exit code 0. The testbench
 fails when a control output is unknown after reset. ``FOUR_STATE_RTL`` names
-another copy of the RTL to run instead. The run takes about 2 s.
+another copy of the RTL to run instead. On the RTL of ``signoff-6`` it passes
+in 1.5 s, the simulator's compile included.
 
-Each check was seen to fail on a faulty copy in ``build/scan/faults``:
+Each check was seen to fail on a faulty copy in ``build/scan/faults``. The
+copies were made from the placed netlist of the build recorded with commit
+``e0fc590``, in which chain 3 held 1,325 flops:
 
 .. list-table::
    :header-rows: 1
@@ -716,10 +723,11 @@ Each check was seen to fail on a faulty copy in ``build/scan/faults``:
    * - RTL copy without the reset of ``out_valid`` in ``output_port.sv``
      - four-state fails with six checks, among them "fmt_valid unknown"
 
-Only the shift is checked. Capture, the shift timing, chains after the clock
-tree and routing, and a netlist run in Verilator, which rejects the kit's
-table primitives, are not covered. The scan bench builds and runs in Verilator
-against the RTL, where scan_out is tied low and every chain fails.
+Only the shift is checked. Capture, the shift timing and a netlist run in
+Verilator, which rejects the kit's table primitives, are not covered. The
+chains after the clock tree and routing are covered by the run on
+``6_final.v``. The scan bench builds and runs in Verilator against the RTL,
+where scan_out is tied low and every chain fails.
 
 Random start state
 ------------------
@@ -728,7 +736,8 @@ Random start state
 two states, every register and memory of ``zanzibar_prml`` starting from a
 random value, once for each of the simulator's random seeds 1 to 8. A seed
 passes only on BENCH PASS with exit code 0, so an assertion of the design
-that fires also fails it. The eight runs take 9 to 17 s together.
+that fires also fails it. On the RTL of ``signoff-6`` all eight pass, in
+11 s together.
 
 In such runs the delay line's alignment assertions (``older_aligned`` and
 ``newer_aligned``) fired during the power-on reset. Start values reach them
@@ -760,7 +769,7 @@ edge.
 
 The model now also applies a set or reset that is low at time 0, in the same
 priority as its always block. The table gives the runs before and after that
-change.
+change, recorded with commit ``0b23772``.
 
 .. list-table::
    :header-rows: 1
