@@ -89,3 +89,59 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (38,083 stock markers)
      - 8,064
      - ``signoff.rst``
+   * - signoff-5
+     - ``918945e``
+     - ``make signoff`` from an empty build in a fresh clone: SIGNOFF PASS, record passed, figures equal to signoff-4
+     - +36.2 (func SS)
+     - 0
+     - +8.1 ps at FF
+     - 0
+     - 0 (38,083 stock markers)
+     - 8,064
+     - ``signoff.rst``
+   * - signoff-6
+     - ``0b23772`` (RTL, flow), bench of ``2891061``
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +32.1 (func SS)
+     - 0
+     - +9.1 ps at FF
+     - 0
+     - 0 (37,915 stock markers)
+     - 8,067
+     - ``signoff.rst``
+   * - signoff-7
+     - ``32d8eaf``
+     - ``make signoff`` from an empty build in a fresh clone: SIGNOFF PASS, record and faults passed
+     - +32.1 (func SS)
+     - 0
+     - +9.1 ps at FF
+     - 0
+     - 0 (37,915 stock markers)
+     - 8,067
+     - ``signoff.rst``
+
+The simulation and timing runs beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build
+     - result
+     - record
+   * - div-sync-1
+     - signoff-4's build (commit ``918945e``)
+     - pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
+     - ``div_sync.rst``
+   * - div-sync-2
+     - signoff-7's build (commit ``32d8eaf``)
+     - pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
+     - ``div_sync.rst``
+   * - soc-port-1
+     - signoff-4's build
+     - every formatter port slack positive at SS and FF
+     - ``soc_port.rst``
+   * - soc-port-2
+     - signoff-7's build
+     - every formatter port slack positive at SS and FF
+     - ``soc_port.rst``

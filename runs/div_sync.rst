@@ -144,6 +144,24 @@ Lines of the first::
     DIV_SYNC FAIL (rtl:build/div_sync/bad_rtl, zero delay): 409 misses
     div-sync rtl: FAIL (build/div_sync/bad_rtl/run/rtl.log)
 
+Run ``div-sync-2``: the released build, made by ``make signoff`` in run
+``signoff-7`` (commit ``32d8eaf``), on its routed netlist and SPEF. The SDF
+files covered all 54,680 cells of the netlist with no parse error. Every run
+passed. At SS the timing checks reported 346 violations, all before the rst_n
+release, and none after; at FF none. Lines of the SS run::
+
+    write_sdf: SS delays of 54944 instances in build/div_sync/sdf/zanzibar_prml_SS.sdf
+    div_sync run: netlist:build/flow/6_final.v, SDF delays SS-max
+    div_sync counter 0: clk_q rises on k_s+4 (old phase) and k_s+8, 100 rises in the next 400 ns, 400 port changes at most 0.430 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 1: clk_q rises on k_s+4 (old phase) and k_s+8, 100 rises in the next 400 ns, 431 port changes at most 0.393 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 2: clk_q rises on k_s+2 (old phase) and k_s+8, 100 rises in the next 400 ns, 426 port changes at most 0.393 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 3: clk_q rises on k_s+1 (old phase) and k_s+8, 100 rises in the next 400 ns, 427 port changes at most 0.393 ns after the clk_1x edge of a clk_q rise: pass
+    DIV_SYNC PASS (netlist:build/flow/6_final.v, SDF delays SS-max)
+    timing checks: 346 violations before the rst_n release, 0 after
+
+At FF the latest port change came 0.219 ns after its clk_1x edge, and at zero
+delay 0.000 ns.
+
 Not checked
 -----------
 

@@ -226,3 +226,87 @@ commands moved behind ``tools/hooks.tcl``. ``make gds`` on that commit
 (``8626c0a``, same RTL) gave the same synthesized netlist, the same DEF at
 every saved stage, the same routed database, final DEF, netlist and SPEF,
 and a byte-identical GDS.
+
+signoff-6
+---------
+
+The block rebuilt after two RTL changes: the level tracker takes its first
+pair on clk_q edge 198 after a clk_q reset, as the coefficient engine does,
+and the bench's ring test gained the LEVEL[0] check after a clk_q reset.
+Synthesis gave 40 cells more, and every stage closed at its first run. The
+run was made with ``--record`` on the build of commit ``0b23772`` (RTL and
+flow) with the bench of ``2891061``, and ``runs/signoff.csv`` holds its
+figures (commit ``32d8eaf``)::
+
+    PASS  slack        45 of 45 items passed, 342 s
+    PASS  drc          3 of 3 items passed, 980 s
+            note: 37915 markers lie in 19 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 1056 s
+    PASS  mutants      2 of 2 items passed, 1172 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_symbols_per_kcycle=1000 bench_cycles=44957 synth_cells=49750 die_area_um2=18476 core_area_um2=17253 cell_area_um2=8066.6 wire_length_um=3.3432e+05 power_mw=44.065 period_ns=1 setup_slack_ns=0.032054 hold_slack_ns=0.009051 timed_endpoints=36981 exceptions=28 excepted_endpoints=580 max_delays_ns=12
+    SIGNOFF PASS zanzibar_prml: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-4
+     - signoff-6
+   * - setup slack, func SS
+     - +36.2 ps
+     - +32.1 ps
+   * - hold slack, worst (shift FF)
+     - +8.1 ps
+     - +9.1 ps
+   * - static drop, worst rail
+     - 2.12%
+     - 2.12%
+   * - mutants, all and control
+     - 26/30, 17/20
+     - 26/30, 18/20
+   * - line and branch coverage
+     - 96.5%, 96.2%
+     - 96.3%, 95.9%
+   * - cells synthesized, placed (fill and taps aside)
+     - 49,710, 54,825
+     - 49,750, 54,935
+   * - power, TT workload
+     - 44.08 mW
+     - 44.06 mW
+   * - sign-off skew figure (clk_scan, shift SS)
+     - 101.8 ps
+     - 106.5 ps
+
+The faults check had no entries yet in this run.
+
+.. figure:: signoff-6/layout.png
+
+   The routed block of this run, drawn by ``make image-final`` and reduced
+   to 800 pixels with ImageMagick's ``convert -resize 800x -colors 64``.
+
+signoff-7
+---------
+
+``make signoff`` in a fresh clone of commit ``32d8eaf``, with ``build/``
+linked to an empty cache folder and without ``--record``, in 31 min 32 s for
+the flow, the sign-off run and the project's own checks. The planted faults
+of the project's own checks ran for the first time in a whole run::
+
+    PASS  slack        45 of 45 items passed, 261 s
+    PASS  mutants      2 of 2 items passed, 1229 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 53 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    clock_report: pass, insertion and skew within the limits
+    check_floorplan: all passed
+    scan-shift: pass
+    four-state: pass
+    random-init seed 8: pass
+    div-sync netlist_FF: pass
+    soc_port FF soc_port_budget: pass
+
+Its figures equal signoff-6's, and the synthesized netlist, placed DEF, final
+DEF, netlist and SPEF equal those of signoff-6's build (header and date lines
+aside), with a byte-identical GDS.

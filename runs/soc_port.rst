@@ -89,6 +89,78 @@ fmt_data is its worst bit: bit 7 (SS) and 3 (FF) for setup at
 ``soc_port_top``, bit 3 for setup at ``soc_port_budget``, bit 5 for hold at
 both.
 
+Run ``soc-port-2``: the released build, made by ``make signoff`` in run
+``signoff-7`` (commit ``32d8eaf``), with its SS and FF models and the flat
+block beside them. With all four lines every slack is positive (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test top
+     - port
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - soc_port_top
+     - fmt_data
+     - 3687.2
+     - 139.3
+     - 3799.1
+     - 61.3
+   * - soc_port_top
+     - fmt_valid
+     - 3404.6
+     - 185.7
+     - 3659.7
+     - 83.9
+   * - soc_port_top
+     - fmt_ready
+     - 2820.4
+     - 174.6
+     - 3365.8
+     - 81.1
+   * - soc_port_budget
+     - fmt_data
+     - 2120.1
+     - 149.8
+     - 2212.2
+     - 68.1
+   * - soc_port_budget
+     - fmt_valid
+     - 1832.0
+     - 196.2
+     - 2072.8
+     - 90.4
+   * - soc_port_budget
+     - fmt_ready
+     - 1093.8
+     - 105.1
+     - 1599.0
+     - 47.8
+   * - flat block, its own budgets
+     - fmt_data
+     - 2094.6
+     - 133.1
+     - 2195.3
+     - 57.3
+   * - flat block, its own budgets
+     - fmt_valid
+     - 1778.6
+     - 177.2
+     - 2040.7
+     - 78.5
+   * - flat block, its own budgets
+     - fmt_ready
+     - 1073.9
+     - 78.3
+     - 1586.3
+     - 29.3
+
+The model reads up to 53.4 ps more setup slack (fmt_valid, SS) and 26.8 ps
+more hold slack (fmt_ready, SS) than the flat block under the same budgets,
+and 18.5 ps more hold on fmt_ready at FF.
+
 Before and after
 ----------------
 
