@@ -119,6 +119,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (37,915 stock markers)
      - 8,067
      - ``signoff.rst``
+   * - release-1
+     - ``32d8eaf``
+     - ``--release`` on signoff-7's build: SIGNOFF PASS, nothing open
+     - +32.1 (func SS)
+     - 0
+     - +9.1 ps at FF
+     - 0
+     - 0 (37,915 stock markers)
+     - 8,067
+     - ``signoff.rst``
 
 The simulation and timing runs beside them:
 

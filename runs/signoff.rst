@@ -310,3 +310,22 @@ of the project's own checks ran for the first time in a whole run::
 Its figures equal signoff-6's, and the synthesized netlist, placed DEF, final
 DEF, netlist and SPEF equal those of signoff-6's build (header and date lines
 aside), with a byte-identical GDS.
+
+release-1
+---------
+
+``signoff run signoff/zanzibar_prml.toml --release`` on signoff-7's build
+(commit ``32d8eaf``), 22 min 19 s with eight jobs. Every check ran and nothing
+was open::
+
+    PASS  slack        45 of 45 items passed, 325 s
+    PASS  drc          3 of 3 items passed, 948 s
+            note: the deck ran on 40 of the die's 200 windows; --seed draws others
+            note: 37915 markers lie in 19 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1190 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 42 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run checks DRC on the same share of the die as the other runs.
