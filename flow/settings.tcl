@@ -59,5 +59,7 @@ set place_density 0.60
 set place_seed 1
 
 # routing
-set min_routing_layer M1
+# M1 holds the cells' pins only, because router wires and patches on M1 beside a pin's V0
+# make the metal wider than the via there (V0.M1.AUX.3)
+set min_routing_layer M2
 set max_routing_layer M7
