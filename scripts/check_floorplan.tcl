@@ -292,7 +292,7 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
       return [$inst getName]
     }
     set input ""
@@ -330,7 +330,7 @@ proc scan_source {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
       return [list cell $inst]
     }
     foreach iterm [$inst getITerms] {

@@ -129,8 +129,9 @@ def is_buffer(cell):
     return re.match(r"(BUF|HB\d)", cell) is not None
 
 
+# repair also takes the clock inverters (CKINVDC) for data
 def is_inverter(cell):
-    return cell.startswith("INV")
+    return re.match(r"(INV|CKINVDC)", cell) is not None
 
 
 def main():
