@@ -329,3 +329,49 @@ was open::
     SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The release run checks DRC on the same share of the die as the other runs.
+
+DRC draw with seed 2
+--------------------
+
+Sign-off checks DRC on 40 of the die's 200 windows of 10 um, and ``--seed``
+draws others. ``signoff run signoff/zanzibar_prml.toml --only drc --seed 2``
+on signoff-7's build (the layout of release-1) failed::
+
+    FAIL  drc          3 of 4 items passed, 1089 s
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (118.24, 46.04) in zanzibar_prml, (102.50, 17.14) in zanzibar_prml, (103.04, 17.41) in zanzibar_prml; stock blocks have none
+
+The three places lie in the pins of an OAI21x1 (``_070120_``) and two OR2x2
+cells (``_077413_``, ``_078076_``). The routed DEF shows the cause: the
+router, free to use M1, had reached each pin with two VIA12 a track apart and
+an M1 jog between them, or with M1 patches a few nanometres wide beside the
+pin, so the M1 around the pin's V0 was wider than the via. The layout held
+10,661 M1 wire segments and 8,736 M1 patches. The signal routing now starts
+at M2 (``flow/settings.tcl``), as in stock blocks, and the rebuilt layout has
+no M1 wire or patch; its router check, wiring and antenna checks stayed at 0.
+Release-1's verdict therefore stands only for the windows that it drew, and
+the release runs are repeated on the new layout (signoff-8 and on).
+
+signoff-8
+---------
+
+The layout with signal routing from M2, recorded with ``--record`` on the
+build of commit ``9dfb885`` (RTL unchanged since signoff-6).
+Every check of the layout passed, and the DRC draws with seeds 2 and 3 passed
+too, seed 2 on the windows that had failed before. The run failed on its
+planted faults, whose clean runs must pass first::
+
+    PASS  drc          3 of 3 items passed, 1028 s
+    PASS  mutants      2 of 2 items passed, 1238 s
+    ERROR faults       4 of 6 items passed, 56 s
+            error swapped_scan_inputs: the command fails without the fault: make: *** [tools/tools.mk:126: scan-shift] Error 1
+            error lifted_macro: the command fails without the fault: || { grep -E "^FAIL|Error" build/flow/reports/check_floorplan.txt; exit 1; }
+    figures: bench_symbols_per_kcycle=1000 bench_cycles=44957 synth_cells=49750 die_area_um2=18476 core_area_um2=17253 cell_area_um2=8061.1 wire_length_um=3.3618e+05 power_mw=43.972 period_ns=1 setup_slack_ns=0.032655 hold_slack_ns=0.010657 timed_endpoints=36981 exceptions=28 excepted_endpoints=580 max_delays_ns=12
+    SIGNOFF FAIL zanzibar_prml (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+Placement repair had put a CKINVDCx16 (``rebuffer1415``) into scan chain 2,
+and the floorplan check and the scan shift check followed only cells named
+BUF, HB and INV, so both stopped at it. A CKINVDC cell is an inverter, and
+both checks now follow it as one. On the same build ``make check-floorplan``
+then passed with all 8,757 scan flops chained, ``make scan-shift`` passed on
+the placed and the routed netlist, and the fault check caught all six faults
+(``--only faults``). The figures of this run stand in ``runs/signoff.csv``.
