@@ -21,9 +21,9 @@ Structure
 Every clock cell is SLVT, apart from the RVT BUFx2 port buffer of clk_scan.
 The tree builder takes buffers of x4 to x16 drive.
 The test muxes and clock gates are never copied, so the constraints find each
-of them by name. The table gives the trees of the released netlist
-(``6_final.v`` of ``signoff-6``). In it 30 of the 37 buffers above the leaves
-are BUFx12f, and 266 of the 315 leaf buffers are BUFx6f.
+of them by name. The table gives the trees of the routed netlist
+(``6_final.v`` of ``signoff-8``). In it 11 of the 26 buffers above the leaves
+are BUFx12f, and 132 of the 233 leaf buffers are BUFx6f.
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +36,17 @@ are BUFx12f, and 266 of the 315 leaf buffers are BUFx6f.
    * - clk_1x
      - mux output
      - 1,263 flops
-     - 55
+     - 46
      - 4
    * - clk_h
      - clock gate output
      - 1,959 flops, 6 register files
-     - 82, and 6 for the register files
+     - 45, and 6 for the register files
      - 4
    * - clk_q
      - clock gate output
      - 5,314 flops, 3 register files
-     - 201, and 3 for the register files
+     - 154, and 3 for the register files
      - 4
    * - clk_ring
      - ring test mux output
@@ -56,12 +56,12 @@ are BUFx12f, and 266 of the 315 leaf buffers are BUFx6f.
    * - all
      -
      -
-     - 363 with the two port buffers
+     - 270 with the two port buffers
      -
 
 The delay of the shared part sets the budget of every tree. Along the clock
-path of one clk_h flop (``u_detector.u_acs.pm[30]``) of the released build,
-late at the slow corner with the extracted parasitics of ``signoff-6``, the
+path of one clk_h flop (``u_detector.u_acs.pm[30]``) of the routed build,
+late at the slow corner with the extracted parasitics of ``signoff-8``, the
 figures are:
 
 .. list-table::
@@ -71,25 +71,25 @@ figures are:
      - delay (ps)
      - arrival (ps)
    * - clk_1x port, driving cell
-     - 9.5
-     - 9.5
+     - 10.0
+     - 10.0
    * - buffer at the pin
-     - 22.3
-     - 31.8
+     - 22.7
+     - 32.7
    * - trunk and test mux
-     - 41.7
-     - 73.5
+     - 42.1
+     - 74.8
    * - clock gate
-     - 22.8
-     - 96.3
+     - 27.0
+     - 101.8
    * - four buffer levels to the flop
-     - 120.6
-     - 216.9
+     - 122.0
+     - 223.8
 
-The root of clk_1x is therefore at about 74 ps and that of clk_h and clk_q at
-about 96 ps, within the budget of 105 to 125 ps for the root. The latest
-sinks arrive at 225.5 ps on clk_1x and 243.1 ps on clk_q (Results), which
-leaves at least 124 ps of margin to the insertion limits.
+The root of clk_1x is therefore at about 75 ps and that of clk_h and clk_q at
+about 102 ps, within the budget of 105 to 125 ps for the root. The latest
+sinks arrive at 229.4 ps on clk_1x and 245.1 ps on clk_q (Results), which
+leaves at least 120 ps of margin to the insertion limits.
 
 Clock wires are estimated with the resistance of M5 in place of the
 platform's clock figure, which is about 2.5 times higher. The trunk and the
@@ -110,12 +110,13 @@ some fifty flops. Hung directly on the nearest flop leaf in run
 ``cts-12taps``, the register files of clk_h arrived up to 80 ps after the mean
 of their domain, and the clk_h skew was 92 ps.
 
-In the released build the register files still arrive 12 to 22 ps after the
-mean of their domain at SS and 8 to 17 ps at FF (``make clock-report`` on
-``signoff-6``). That costs hold margin on their inputs (their view asks for
-50 ps of hold), and the hold repair at the fast corner covers it. The worst
-hold into a register file at FF in ``signoff-6`` is +13.6 ps
-(``u_delay.u_dly_ram0.u_macro/wen_in`` from ``u_delay.write_pair[0]``).
+In the build of ``signoff-8`` the register files still arrive 3 to 17 ps
+after the mean of their domain at SS and 3 to 13 ps at FF
+(``make clock-report`` on its routed database). That costs hold margin on
+their inputs (their view asks for 50 ps of hold), and the hold repair at the
+fast corner covers it. The worst hold into a register file at FF in
+``signoff-8`` is +17.6 ps (``u_levels.u_hist_ram0.u_macro/wdata_in[3]`` from
+``u_levels.g_port[0].u_queue.serve_data[3]``).
 
 Settings
 --------
@@ -143,7 +144,7 @@ Settings
      - 10 ps
    * - global route
      - layers
-     - M1 to M7
+     - M2 to M7
    * - repair on the global routes, functional mode, SS
      - setup and hold, hold margin
      - 5 ps
@@ -168,10 +169,10 @@ A single fast round before global routing was not enough. In run
 routing and its repair with -0.2 ps of hold at FF. ``fill_busy`` was a
 register in that RTL. It is now decoded from the tracker's start count
 (``u_levels.start_count[7]``), and no path from that count is the worst into
-either history RAM. In ``signoff-6`` the worst hold at FF into the history
-RAMs is +16.3 ps (``u_levels.u_hist_ram1.u_macro/wdata_in[4]``, from
-``u_levels.g_port[1].u_queue.serve_data[4]``), and +16.8 ps into
-``u_hist_ram0`` on the same bit of the other port.
+either history RAM. In ``signoff-8`` the worst hold at FF into the history
+RAMs is +17.6 ps (``u_levels.u_hist_ram0.u_macro/wdata_in[3]``, from
+``u_levels.g_port[0].u_queue.serve_data[3]``), and +29.3 ps into
+``u_hist_ram1`` (``raddr_in[0]``, from ``serve_data[11]`` of port 1).
 
 Shift mode needs its own hold repair because every domain then runs on
 clk_scan, and the clk_ring branch is about 90 ps shorter than the others
@@ -213,8 +214,8 @@ register's. The limits are those of the specification:
 
 A figure over its limit makes the script print ``clock_report: FAIL``. Run
 alone, it then exits with 1. The placed database, which has no tree, fails it
-on every figure. On the placed database of ``signoff-6``'s build, with
-placement estimates, clk_1x arrives at up to 2.95 ns.
+on every figure. On the placed database of ``signoff-8``'s build, with
+placement estimates, clk_1x arrives at up to 3.11 ns.
 
 Shift mode
 ----------
@@ -223,7 +224,7 @@ In shift mode clk_scan enters through the test muxes of clk_1x and clk_ring
 and, with scan_en high, passes the clock gates, so every register runs on it.
 The clk_ring branch has its own mux and two levels of buffers, against the
 mux, the gate of clk_h or clk_q and four levels of the others, so its
-registers are clocked earlier. Sign-off's shift-mode timing of ``signoff-6``
+registers are clocked earlier. Sign-off's shift-mode timing of ``signoff-8``
 gives these arrivals at SS (the sink lines of its
 ``timing/shift/SS/sta.tsv``), grouped by the functional clock of each
 register:
@@ -238,43 +239,42 @@ register:
      - latest (ps)
    * - clk_1x
      - 1,263
-     - 231.2
-     - 234.3
-     - 236.4
+     - 236.2
+     - 239.7
+     - 245.2
    * - clk_h
      - 1,959
-     - 226.0
-     - 229.8
-     - 244.1
+     - 233.2
+     - 238.6
+     - 244.4
    * - clk_q
      - 5,314
-     - 224.5
-     - 230.8
-     - 247.1
+     - 234.8
+     - 243.9
+     - 255.4
    * - clk_ring
      - 255
-     - 140.7
-     - 142.3
-     - 144.0
+     - 148.3
+     - 149.6
+     - 151.7
 
-Sign-off's ``clock_skew_ns`` (0.10646 ns in ``signoff-6``) is the spread of
+Sign-off's ``clock_skew_ns`` (0.10711 ns in ``signoff-8``) is the spread of
 clk_scan over all these registers. The earliest is
-``u_ring.u_node.data_high[6]$_DFFE_PP_/CLK`` on the clk_ring branch at
-140.68 ps, and the latest
-``u_levels.g_wait[0].u_deltas.store[16][14]$_DFFE_PP_/CLK`` on the clk_q
-branch at 247.14 ps. The same spread is 80.7 ps at TT and 66.7 ps
-at FF. The two registers exchange no data in shift mode, because scan_en
-selects the scan input of every scan flop and each chain stays on one
-functional clock branch, which the floorplan check and the scan shift check
-enforce (chain 7 holds the clk_ring flops). Sign-off still times the data
-paths in shift mode, and its worst shift-mode hold slack is +28.5 ps at SS and
-+9.1 ps at FF. The spread also shows in sign-off's port skew of clk_scan
-(``port_skew_ns``, 87.3 ps). ``u_ring.snap_request[0]``, which drives
-``scan_out[7]``, is clocked at 141.2 ps against a mean of 228.5 ps over the 16
+``u_ring.snap_hit[0]$_DFFE_PP_/CLK`` on the clk_ring branch at 148.27 ps,
+and the latest ``u_levels.level_sum[24][10]$_DFFE_PP_/CLK`` on the clk_q
+branch at 255.38 ps. The same spread is 81.0 ps at TT and 68.2 ps at FF.
+The two registers exchange no data in shift mode, because scan_en selects the
+scan input of every scan flop and each chain stays on one functional clock
+branch, which the floorplan check and the scan shift check enforce (chain 7
+holds the clk_ring flops). Sign-off still times the data paths in shift
+mode, and its worst shift-mode hold slack is +29.5 ps at SS and +10.7 ps at
+FF. The spread also shows in sign-off's port skew of clk_scan
+(``port_skew_ns``, 91.1 ps). ``u_ring.snap_request[0]``, which drives
+``scan_out[7]``, is clocked at 148.3 ps against a mean of 239.4 ps over the 16
 scan port registers (limit 500 ps).
 
-In functional mode the spreads in the same run are far smaller: 5.3 ps on
-clk_1x, 18.1 ps on clk_h, 22.7 ps on clk_q and 3.3 ps on clk_ring at SS,
+In functional mode the spreads in the same run are far smaller: 9.0 ps on
+clk_1x, 11.3 ps on clk_h, 20.6 ps on clk_q and 3.4 ps on clk_ring at SS,
 over the registers alone.
 
 Results
@@ -283,9 +283,9 @@ Results
 Routed block
 ~~~~~~~~~~~~
 
-``make clock-report`` on the routed database of ``signoff-6``
+``make clock-report`` on the routed database of ``signoff-8``
 (``REPORT_DB=build/flow/6_final.odb``, ``REPORT_SPEF=build/flow/6_final.spef``)
-measures the released trees with extracted parasitics. Without
+measures the routed trees with extracted parasitics. Without
 ``REPORT_SPEF`` the report takes placement estimates for this database, since
 no global routes are saved beside it. Both corners pass.
 
@@ -303,18 +303,18 @@ included):
    * - clk_1x
      - 350
      - 1,263
-     - 218.9 / 222.9 / 225.5
-     - 135.7 / 138.8 / 141.6
+     - 219.9 / 224.1 / 229.4
+     - 135.7 / 139.2 / 143.5
    * - clk_h
      - 420
      - 1,965
-     - 214.4 / 219.1 / 240.6
-     - 132.4 / 137.5 / 154.1
+     - 220.7 / 226.5 / 243.3
+     - 136.4 / 143.5 / 156.9
    * - clk_q
      - 420
      - 5,317
-     - 216.0 / 222.4 / 243.1
-     - 133.8 / 138.7 / 154.8
+     - 222.3 / 232.9 / 245.1
+     - 139.4 / 145.8 / 158.3
 
 Skew in ps, within each domain and as the largest capture-minus-launch
 difference of each crossing (limit 80 ps):
@@ -328,41 +328,42 @@ difference of each crossing (limit 80 ps):
      - FF
    * - clk_1x
      -
-     - 6.6
-     - 5.9
+     - 9.5
+     - 7.7
    * - clk_h
      -
-     - 26.2
-     - 21.7
+     - 22.6
+     - 20.5
    * - clk_q
      -
-     - 27.1
-     - 21.0
+     - 22.8
+     - 18.9
    * - clk_1x to clk_h
      - 41
-     - 11.8
-     - 9.8
+     - 9.0
+     - 10.7
    * - clk_1x to clk_q
      - 3
-     - 3.4
-     - 0.9
+     - 12.8
+     - 9.6
    * - clk_h to clk_q
      - 148
-     - 17.9
-     - 11.4
+     - 19.9
+     - 12.2
    * - clk_q to clk_1x
      - 122
-     - 5.1
-     - 5.6
+     - 13.1
+     - 7.8
    * - clk_q to clk_h
      - 640
-     - 12.8
-     - 9.9
+     - 21.7
+     - 10.9
 
 clk_h to clk_1x has no path. The mean gap between launch and capture is at
-most 8.3 ps on every crossing. The register files set the largest spread in
-clk_h and clk_q (Register files). The routed database holds 54,944 instances
-besides fill and taps, 3,301 of them SLVT (6.0%, limit 35%).
+most 11.4 ps on every crossing. The register files are the latest sinks of
+clk_h at both corners and of clk_q at FF (Register files). The routed
+database holds 54,799 instances besides fill and taps, 3,687 of them SLVT
+(6.7%, limit 35%).
 
 Run cts-12taps
 ~~~~~~~~~~~~~~
@@ -530,7 +531,8 @@ The trees of cts-12taps were not routed in detail, extracted or signed off.
 The flow does not check equivalence after the tree. For that run the netlist
 of ``5_2_groute_hold.odb`` was written out and put through the equivalence
 check of the placed netlist (functional mode, ``scan_en`` at 0), which found
-it equal to the RTL. The released trees are routed, extracted and timed by
-sign-off, whose equivalence checks compare the routed netlist with the
-synthesized one and with the RTL, with ``scan_en`` at 0 (``signoff-6``). Part
-of the comparison with the RTL rests on random cycles rather than proof.
+it equal to the RTL. The trees of the current build are routed, extracted
+and timed by sign-off, whose equivalence checks compare the routed netlist
+with the synthesized one and with the RTL, with ``scan_en`` at 0
+(``signoff-8``). Part of the comparison with the RTL rests on random cycles
+rather than proof.

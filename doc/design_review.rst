@@ -6,8 +6,9 @@ readers who took no part in it and worked concrete cases through it. A
 second review of the plan followed. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. "Status" says whether that test exists and what it gave. Bench runs and
-sign-off checks are those of sign-off run ``signoff-6``, the released build,
-unless another run is named.
+sign-off checks are those of sign-off run ``signoff-8``, on the layout with
+signal routing from M2, unless another run is named. Run ``signoff-9``
+rebuilt that layout from a clean checkout and signed it off.
 
 First review
 ------------
@@ -71,8 +72,8 @@ First review
      - clk_h and clk_q are ICG outputs at one clock root at the core centre;
        one test mux on the clk_1x root; SLVT clock cells.
      - insertion and skew script on the routed design with its extracted
-       parasitics, ``make clock-report`` on ``signoff-6`` (passes at SS and
-       FF: insertion at most 243.1 ps, crossing skew at most 17.9 ps)
+       parasitics, ``make clock-report`` on ``signoff-8`` (passes at SS and
+       FF: insertion at most 245.1 ps, crossing skew at most 21.7 ps)
    * - R6
      - high
      - Divider registers on the trunk sat 130 to 165 ps before the clk_1x
@@ -82,7 +83,7 @@ First review
        ordinary sink of the clk_1x tree; only the ICG clock pins sit at the
        root.
      - skew script (passes); sign-off's port check (passes, the nine clk_1x
-       port registers within 1.2 ps of their mean at SS)
+       port registers within 0.9 ps of their mean at SS)
    * - R7
      - high
      - A plain 8-level slicer decides 42 of 64 branches of the (1, 0.5)
@@ -95,16 +96,16 @@ First review
      - The centre band held 19,800 cells and six RAMs at 75 to 80%.
      - Bands sized from unit areas; delay-line RAMs and coefficient engine
        moved east; no band above 60%.
-     - floorplan check of ``signoff-6``'s build (passes: 55.7, 53.8 and
-       43.5%)
+     - floorplan check of ``signoff-8``'s build (the bands pass at 55.9,
+       53.7 and 43.4%, and all 8,757 scan flops are chained)
    * - R9
      - medium
      - Macro pins were placed on a short side; a rotated macro puts its M4
        pins on a horizontal edge and its supply stripes along the M5 straps.
      - R0 or MY only, mirrored pairs facing across channels, straps across
        every macro's M4 stripes.
-     - floorplan check of ``signoff-6``'s build (passes); sign-off macro and
-       grid checks (pass)
+     - floorplan check of ``signoff-8``'s build (macro, channel and halo
+       checks pass); sign-off macro and grid checks (pass)
    * - R10
      - medium
      - Traceback had no start state for the decode, and a LIFO that pushes and

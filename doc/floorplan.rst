@@ -56,8 +56,8 @@ straps (see below).
 
 The outline is fixed at RTL freeze. Until then it is derived again whenever the
 synthesized area moves by more than a few percent from the figures above. The
-released build (``signoff-6``) synthesizes to 49,750 cells, and its chains
-hold 8,757 scan flops.
+build of ``signoff-8`` synthesizes to 49,750 cells, and the chains of its
+routed netlist hold 8,757 scan flops.
 
 Bands
 -----
@@ -90,8 +90,8 @@ it from the west pin over half the core width.
 
 No band may be fuller than 60% after placement. The bands are not fenced: the
 placer puts each unit where its connections pull it, and the check below
-measures the result. On the placed design of ``signoff-6`` it reads 55.7%
-(west), 53.8% (centre) and 43.5% (east).
+measures the result. On the placed design of ``signoff-8`` it reads 55.9%
+(west), 53.7% (centre) and 43.4% (east).
 
 Macros
 ------
@@ -219,12 +219,18 @@ Each pitch holds one VDD and one VSS strap, on M7 and M8 half a pitch
 apart. The vias from M6 to M7 and from M7 to M8 are set 0.078 um apart,
 because the default arrays break the cut spacing of V6 and V7. The
 register files have a grid of their own with M5 straps every 2.16 um and
-vias down to their M4 stripes. Signal routing stays on M1 to M7.
+vias down to their M4 stripes.
+
+Signal routing uses M2 to M7 and draws nothing on M1, because router wires
+and patches on M1 beside a cell pin's V0 made the metal there wider than the
+via and broke the rule V0.M1.AUX.3. Sign-off run ``signoff-8`` finds no
+routed wire on M1 (``wire_length_M1_um`` 0, against 270.8 um in
+``signoff-6``).
 
 M8 has no resistance in the kit's layer data, so a static drop analysis
 needs its resistance set first (8.4e-3 ohm per square for M8, 8.9e-3 for
 M9, from the extraction rules). Sign-off's analysis sets its own figures,
-0.401 ohm per square on M7, M8 and M9 in ``signoff-6``.
+0.401 ohm per square on M7, M8 and M9 in ``signoff-8``.
 
 In run ``signoff-1``, with M7 and M8 at a 21.6 um pitch, sign-off's static
 analysis, fed at the M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at
@@ -233,7 +239,7 @@ to 3.1% in the standard cells between them, above the last M8 strap. Halving
 the M8 pitch alone left VDD at 5.8%, because the drop lies between a RAM's M4
 stripes and the nearest M7 strap. Halving M7 as well brought it to 3.3%, and
 M7 was then set to 5.4 um, a VDD and a VSS strap over every register file
-(``runs/signoff.rst``). On this grid ``signoff-6`` measured 2.12% on VDD and
+(``runs/signoff.rst``). On this grid ``signoff-8`` measured 2.12% on VDD and
 1.24% on VSS, with each register file drawing its Liberty power and its
 stated figure (4.25 mW on clk_h, 2.44 mW on clk_q, integration notes,
 section Power).
@@ -263,7 +269,8 @@ and fails on any of the following.
    * - check
      - rule
    * - routing
-     - signal layers M1 to M7 in the settings, and no signal pin above M7
+     - top signal layer M7 and bottom signal layer within M1 to M7 in the
+       settings, and no signal pin above M7
    * - macros
      - orientation R0 or MY, signal pins (from the LEF, as placed) on the side
        that the orientation gives and not against the core edge, flush with a
@@ -292,3 +299,10 @@ moved into the delay-line channel and one into the FIFO RAM's halo, and one
 scan input cut from its chain, read with settings whose top routing layer was
 M8 and whose band limit was 50%. Each fault gave its own failure, and the
 script exited with 1.
+
+On the placed DEF of ``signoff-8``'s build the check first failed on the
+chains. Repair had put a CKINVDCx16_ASAP7_75t_R (``rebuffer1415``) into the
+scan path of chain 2, and the trace passed only BUF, INV and HB cells, so it
+stopped there after 846 flops. A CKINVDC cell is an inverter, and the trace
+now follows it as one. The check then passed on the same DEF with all 8,757
+scan flops chained.

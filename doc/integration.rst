@@ -33,45 +33,45 @@ into the folder with their own times.
      - abstract: outline, signal pins, M8 supply straps, blockages
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
      - timing model
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
      - parasitics extracted with the platform's RC rules, for flat timing
      - SS and FF
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
      - the shift constraints (clk_scan, the scan port budgets, the case
        analysis), resolved in the same way
      - SS and FF, shift
      - ``make views``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
      - the crossing table (section Crossings)
      - SS and FF, functional
      - ``make crossing-table``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
    * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
      - every corner and mode
      - ``make gds``
-     - routed database of ``signoff-6``
+     - routed database of ``signoff-8``
 
 The constraints of both modes are read without their ``set_driving_cell``
 lines. A model counts the driving cell into every arc, the clock ports' too,
@@ -95,10 +95,11 @@ check then fails the hand-off on any of the following:
 - a crossing table that is not the passing table of its corner and database
 
 ``make check-views`` runs the check on the folder as it stands, without
-rebuilding anything. On the views of ``signoff-6`` the check of
+rebuilding anything. On the views of ``signoff-8`` the check of
 ``make views`` passed at SS and FF: the models and the abstract match the 67
 port bits of the top, and all 16 scan port bits have shift budgets on
-clk_scan.
+clk_scan. The same layout, rebuilt from a clean checkout, was signed off in
+run ``signoff-9`` and in the release run ``release-2``.
 
 The same rules run on any saved database. For the global-routed database of
 run ``cts-12taps`` they were run as::
@@ -196,11 +197,12 @@ launched the same way finds it aligned and changes nothing.
 
 ``make div-sync`` shows the phase on the RTL and on the routed netlist, at
 zero delay and with the routed delays at SS and FF (``runs/div_sync.rst``).
-On the build of ``signoff-6`` it passes for each of the four counter values
+On the build of ``signoff-8`` it passes for each of the four counter values
 after ``k_s``: the first clk_q rise of the new phase is on ``k_s + 8`` and the
 next 100 follow on every fourth edge. Every change of fmt_data and fmt_valid
-comes at most 0.430 ns (SS) and 0.219 ns (FF) after the clk_1x edge of a
-clk_q rise, before the next clk_1x edge. Run ``div-sync-1`` on the build of
+comes at most 0.429 ns (SS) and 0.218 ns (FF) after the clk_1x edge of a
+clk_q rise, before the next clk_1x edge. On the build of ``signoff-6`` the
+same runs gave 0.430 ns and 0.219 ns, and run ``div-sync-1`` on the build of
 ``signoff-4`` gave 0.452 ns at SS.
 
 Constraints
@@ -248,8 +250,8 @@ in its own names. The multicycle lines are kept in
        returns from 3 ns to the clk_1x edge of the launch.
 
 The two setup lines need their hold lines. With the setup lines alone every
-port fails hold by 2.80 to 2.95 ns (``make soc-port`` on the views of
-``signoff-6``). With ``-end`` in place of ``-start`` on the first line the
+port fails hold by 2.81 to 2.94 ns (``make soc-port`` on the views of
+``signoff-8``). With ``-end`` in place of ``-start`` on the first line the
 window is 13 ns (run ``soc-port-1``, ``runs/soc_port.rst``).
 
 Timing through the models
@@ -260,19 +262,20 @@ test tops in ``tests/soc/``. One takes the port into clk_fmt registers, the
 other puts the block's formatter budgets on its own pins, and both make
 clk_fmt from clk_1x with a counter and a clock gate. With the four lines every
 port is timed over 4 ns for setup and 0 ns for hold at both corners, with
-positive slack. On the views of ``signoff-6`` the lowest are fmt_ready hold,
-+47.8 ps at FF, and fmt_ready setup, +1093.8 ps at SS, both at the budget top.
-Run ``soc-port-1``, on the views of ``signoff-4``, gave +56.5 ps and
-+1342.6 ps.
+positive slack. On the views of ``signoff-8`` the lowest are fmt_data hold,
++60.1 ps at FF at the top with the clk_fmt registers, and fmt_ready setup,
++1121.1 ps at SS at the budget top. The lowest were +47.8 ps (fmt_ready hold)
+and +1093.8 ps on the views of ``signoff-6``, and +56.5 ps and +1342.6 ps in
+run ``soc-port-1``, on the views of ``signoff-4``.
 
 The model's arcs allow every line. All port arcs are rising-edge arcs of
 clk_1x (clock-to-output on fmt_data and fmt_valid, setup and hold on
 fmt_ready), so the clocks and the ``-through`` pins select them and nothing
 else. Three properties of the model bear on the port:
 
-* The late clock-to-output arc of fmt_valid (642 ps rising and 650 ps
-  falling at SS, at the smallest slew and load) is about 1.8 times the early
-  one (369 ps), in the SS model of ``signoff-6``. Its path starts at the clk_q
+* The late clock-to-output arc of fmt_valid (589 ps rising and 584 ps
+  falling at SS, at the smallest slew and load) is about 1.6 times the early
+  one (367 ps), in the SS model of ``signoff-8``. Its path starts at the clk_q
   reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs through the
   reset tree to the gate that forms fmt_valid. It is launched on a clk_q edge
   too, so the lines hold for it.
@@ -286,8 +289,8 @@ else. Three properties of the model bear on the port:
   tree is balanced against the block's insertion delay.
 
 Against the flat block under the same budgets (``6_final.v`` and
-``6_final.spef`` of ``signoff-6``), the model reads more slack at every port.
-The most is 53.4 ps for fmt_valid setup and 26.8 ps for fmt_ready hold, both
+``6_final.spef`` of ``signoff-8``), the model reads more slack at every port.
+The most is 45.5 ps for fmt_valid setup and 22.5 ps for fmt_valid hold, both
 at SS. The SoC must keep that much margin on the port, or time it flat with
 the block's netlist and SPEF.
 
@@ -298,7 +301,7 @@ The SoC balances the AFE's and the formatter's clocks against the block's
 insertion delay, from the clk_1x pin to the registers. The requirements limit
 it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
 late arrivals of the rising edge from ``make clock-report`` on the routed
-database of ``signoff-6`` with its extracted SPEF (``6_final.odb``,
+database of ``signoff-8`` with its extracted SPEF (``6_final.odb``,
 ``6_final.spef``). They count from the clk_1x port with the driving cell of
 the constraints, and the sinks include the register files.
 
@@ -311,21 +314,21 @@ the constraints, and the sinks include the register files.
      - FF min / mean / max (ps)
    * - clk_1x
      - 1,263
-     - 218.9 / 222.9 / 225.5
-     - 135.7 / 138.8 / 141.6
+     - 219.9 / 224.1 / 229.4
+     - 135.7 / 139.2 / 143.5
    * - clk_h
      - 1,965
-     - 214.4 / 219.1 / 240.6
-     - 132.4 / 137.5 / 154.1
+     - 220.7 / 226.5 / 243.3
+     - 136.4 / 143.5 / 156.9
    * - clk_q
      - 5,317
-     - 216.0 / 222.4 / 243.1
-     - 133.8 / 138.7 / 154.8
+     - 222.3 / 232.9 / 245.1
+     - 139.4 / 145.8 / 158.3
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
 without a driving cell, and are not the arrivals above. For a rising edge at
-an input transition of 0 to 40 ps the views of ``signoff-6`` give:
+an input transition of 0 to 40 ps the views of ``signoff-8`` give:
 
 .. list-table::
    :header-rows: 1
@@ -334,19 +337,19 @@ an input transition of 0 to 40 ps the views of ``signoff-6`` give:
      - SS min / max (ps)
      - FF min / max (ps)
    * - clk_1x
-     - 177.7 to 186.0 / 217.0 to 225.4
-     - 113.3 to 118.9 / 140.6 to 146.1
+     - 182.4 to 190.7 / 218.3 to 226.6
+     - 116.6 to 122.1 / 143.7 to 149.1
    * - clk_ring
-     - 96.1 to 104.4 / 105.7 to 114.0
-     - 64.2 to 69.6 / 70.6 to 76.0
+     - 100.1 to 108.4 / 109.5 to 117.8
+     - 66.0 to 71.4 / 71.8 to 77.1
 
-The falling-edge arcs are up to 7 ps longer over the same range.
+The falling-edge arcs are up to 8 ps longer over the same range.
 
-Sign-off's figure ``clock_skew_ns`` (106.5 ps in ``signoff-6``) is not a skew
+Sign-off's figure ``clock_skew_ns`` (107.1 ps in ``signoff-8``) is not a skew
 between registers that exchange data. It is the spread of clk_scan over every
 register in shift mode at SS, from a clk_ring register to a clk_q register
 (Clock tree, Shift mode). In functional mode the spread of each clock over
-its registers is at most 22.7 ps (clk_q, SS) in sign-off's timing of the same
+its registers is at most 20.6 ps (clk_q, SS) in sign-off's timing of the same
 run.
 
 Crossings
@@ -362,7 +365,7 @@ period of the faster clock, or when a slack is negative. Setup counts
 recovery and hold counts removal, so the reset synchronizers are included.
 
 The figures below are from ``make crossing-table`` on the routed database of
-``signoff-6``, with the extracted parasitics of each corner's view
+``signoff-8``, with the extracted parasitics of each corner's view
 (``crossing_table_SS.rst`` and ``crossing_table_FF.rst``).
 
 .. list-table::
@@ -379,15 +382,15 @@ The figures below are from ``make crossing-table`` on the routed database of
      - clk_h
      - 41
      - 1
-     - 595.9 / 58.5
-     - 761.3 / 18.8
+     - 586.7 / 59.0
+     - 760.9 / 17.3
      - none
    * - clk_1x
      - clk_q
      - 3
      - 1
-     - 650.3 / 50.3
-     - 770.5 / 23.6
+     - 663.7 / 46.2
+     - 778.3 / 22.9
      - none
    * - clk_h
      - clk_1x
@@ -400,22 +403,22 @@ The figures below are from ``make crossing-table`` on the routed database of
      - clk_q
      - 148
      - 2
-     - 907.3 / 57.8
-     - 1410.6 / 16.4
+     - 937.7 / 54.2
+     - 1426.0 / 17.4
      - none
    * - clk_q
      - clk_1x
      - 122
      - 1
-     - 484.3 / 114.9
-     - 730.3 / 49.8
+     - 501.2 / 129.7
+     - 743.1 / 56.0
      - none
    * - clk_q
      - clk_h
      - 640
      - 2
-     - 1510.3 / 115.3
-     - 1739.0 / 46.4
+     - 1498.6 / 121.4
+     - 1737.2 / 46.6
      - none
 
 Modes
@@ -445,7 +448,7 @@ Power
 The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
 width of the core (x = 2.16 to 187.92 um). Each net has a strap every
 10.8 um, VDD and VSS alternate 5.4 um apart, and the SoC grid lands on them
-from above. The abstract of ``signoff-6`` holds these pins:
+from above. The abstract of ``signoff-8`` holds these pins:
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +463,8 @@ from above. The abstract of ``signoff-6`` holds these pins:
      - 9
      - 5.36, 16.16, 26.96, 37.76, 48.56, 59.36, 70.16, 80.96, 91.76
 
-Sign-off gives the block 44.06 mW at TT on the activity of the workload test
-(``power_mw``, ``signoff-6``). The activity comes from a run without cell
+Sign-off gives the block 43.97 mW at TT on the activity of the workload test
+(``power_mw``, ``signoff-8``). The activity comes from a run without cell
 delays, so glitch power is left out. The register files' power is only what
 their Liberty views and the limits (``[power.macro_mw]``) state, and sign-off
 adds the stated figures on top of the Liberty power, so both parts are
@@ -474,10 +477,10 @@ estimates.
      - power (mW)
      - basis
    * - standard cells
-     - 11.24
+     - 11.15
      - Liberty at TT, workload activity
    * - register files, Liberty
-     - 20.82
+     - 20.83
      - the register files' own Liberty at TT, workload activity: 2.75 for
        each of the six on clk_h and 1.44 for each of the three on clk_q,
        nearly all of it internal power of the clock pins
@@ -486,8 +489,8 @@ estimates.
      - ``[power.macro_mw]``: 1.5 for each of the six on clk_h and 1.0 for
        each of the three on clk_q
    * - total
-     - 44.06
-     - of which 32.82 in the register files (``macro_power_mw``)
+     - 43.97
+     - of which 32.83 in the register files (``macro_power_mw``)
 
 The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
@@ -497,7 +500,7 @@ must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
 parts (4.25 mW on clk_h, 2.44 mW on clk_q) and each standard cell its
-workload power. In ``signoff-6`` it measured these drops:
+workload power. In ``signoff-8`` it measured these drops:
 
 .. list-table::
    :header-rows: 1

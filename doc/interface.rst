@@ -464,7 +464,7 @@ on its own clock:
      - 50.1 ns
 
 The times are those of the control unit testbench (``tests/unit/ctl_tb.sv``)
-on the RTL of ``signoff-6``, with clk_1x at 1 ns and clk_ring at 20 ns.
+on the RTL of ``signoff-8``, with clk_1x at 1 ns and clk_ring at 20 ns.
 
 The clk_1x domain is released after the clk_q domain, so the equalizer never
 loads coefficients from an unreset clk_q register. rst_n must stay low for at

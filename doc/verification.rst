@@ -229,8 +229,8 @@ Results
 -------
 
 All twelve tests pass in both simulators with seed 1 on the RTL of
-``signoff-6``. The Verilator figures and times in the table are those of the
-bench check of ``signoff-6``, whose twelve runs took 19.4 s together
+``signoff-8``. The Verilator figures and times in the table are those of the
+bench check of ``signoff-8``, whose twelve runs took 19.4 s together
 (``rtl_simulation_s``). The four-state runs printed the same lines as the
 Verilator runs.
 
@@ -248,72 +248,72 @@ Verilator runs.
      - pass
      - 45 us
      - 44,957
-     - 1.32 s
-     - 0.60 s
+     - 1.45 s
+     - 0.52 s
      - 1000 symbols per 1,000 clk_h cycles, 2 errors in 15,998 symbols, COEF
        -1 1 0 -6 -7 -3 256 -1 0 -6 -5 2
    * - openloop
      - pass
      - 18 us
      - 18,441
-     - 0.63 s
-     - 0.52 s
+     - 0.71 s
+     - 0.47 s
      - 7,424 of 7,424 equal
    * - reset
      - pass
      - 27 us
      - 26,583
-     - 0.96 s
-     - 0.92 s
+     - 1.28 s
+     - 0.97 s
      - FIFO_HIGH 4 after div_sync, 124 pairs held
    * - soft_1x
      - pass
      - 32 us
      - 31,562
-     - 1.33 s
+     - 1.52 s
      - 1.03 s
      - held pairs drained, then 628 symbols lost
    * - soft_h
      - pass
      - 27 us
      - 26,583
-     - 1.27 s
-     - 1.11 s
+     - 1.30 s
+     - 0.95 s
      - held pairs drained, then 1,434 symbols lost
    * - soft_q
      - pass
      - 27 us
      - 26,583
-     - 1.36 s
-     - 1.04 s
+     - 1.29 s
+     - 0.97 s
      - 1,461 symbols lost at once, FIFO flushed
    * - div_sync
      - pass
      - 33 us
      - 32,501
-     - 1.43 s
-     - 1.11 s
+     - 1.47 s
+     - 0.89 s
      - first port change on ``k_s + 28``
    * - backpressure
      - pass
      - 27 us
      - 26,583
-     - 1.30 s
-     - 0.87 s
+     - 1.13 s
+     - 0.93 s
      - N 649, O 4, FIFO_DROPS 141
    * - levels
      - pass
      - 67 us
      - 66,979
-     - 1.91 s
-     - 0.58 s
+     - 1.95 s
+     - 0.59 s
      - 192 levels within 1
    * - lock
      - pass
      - 116 us
      - 116,479
-     - 5.01 s
-     - 2.10 s
+     - 4.86 s
+     - 1.82 s
      - PHASE 0x0A2C. lms_late COEF -1 2 1 -6 -8 -3 256 -1 0 -6 -5 1, no
        error. lms_isi COEF -1 4 1 -12 -14 -5 256 -1 0 -5 -4 1, 5 errors in
        11,995 symbols
@@ -321,14 +321,14 @@ Verilator runs.
      - pass
      - 63 us
      - 63,295
-     - 2.07 s
-     - 0.63 s
+     - 1.74 s
+     - 0.56 s
      - no slip, no error in 12,000 symbols. slip SLIPS 74
    * - ring
      - pass
      - 29 us
      - 28,531
-     - 0.89 s
+     - 0.86 s
      - 0.38 s
      - LEVEL[0] -336 after the clk_q reset with branch (0, 0) tracked
 
@@ -339,8 +339,8 @@ test. The clk_h reset of soft_h lasts longer than the others because the FIFO
 is drained to one pair before it is released.
 
 With seeds 2 to 4, which move the formatter phase, every test passes in the
-Verilator build of the RTL of ``signoff-6`` (36 runs). The Verilator build
-with the command above took 80 s on four threads. In the sign-off's mutant
+Verilator build of the RTL of ``signoff-8`` (36 runs). The Verilator build
+with the command above took 71 s on four threads. In the sign-off's mutant
 build, which simulates its own reading of the RTL with no mutant on, soft_q
 failed with seeds 2 and 3 in the runs recorded with commit ``e0fc590``. There
 one symbol after the clk_q release was decided wrongly. The model gives no
@@ -633,7 +633,7 @@ bit counts as wrong. On a failing chain the bench reports the lag, if any, at
 which the sequence comes back true or inverted. The run passes on SCAN PASS
 with exit code 0.
 
-.. list-table:: Chains of the routed netlist of ``signoff-6``
+.. list-table:: Chains of the routed netlist of ``signoff-8``, as traced
    :header-rows: 1
 
    * - chain
@@ -641,67 +641,60 @@ with exit code 0.
      - inverters
      - scan_out
      - clock root
-     - bits checked
    * - 0
      - 1253
-     - 166
+     - 142
      - inverted
      - u_clkgen.u_mux_1x.u_ao22
-     - 1465
    * - 1
      - 978
-     - 72
+     - 74
      - true
      - u_clkgen.u_gate_h.u_icg
-     - 1740
    * - 2
      - 977
-     - 74
+     - 60
      - inverted
      - u_clkgen.u_gate_h.u_icg
-     - 1741
    * - 3
+     - 1327
+     - 42
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+   * - 4
      - 1327
      - 44
      - inverted
      - u_clkgen.u_gate_q.u_icg
-     - 1391
-   * - 4
-     - 1327
-     - 36
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1391
    * - 5
      - 1327
-     - 2
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1391
-   * - 6
-     - 1325
-     - 8
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-     - 1393
-   * - 7
-     - 243
      - 4
      - inverted
+     - u_clkgen.u_gate_q.u_icg
+   * - 6
+     - 1325
+     - 6
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+   * - 7
+     - 243
+     - 6
+     - inverted
      - u_clkgen.u_mux_ring.u_ao22
-     - 2475
 
-The 8,757 flops shift correctly on the placed and on the routed netlist of
-``signoff-6``'s build, and the lengths equal the floorplan report. The placed
-netlist has the same chains and polarities with up to 42 more inverters (208
-on chain 0). The trace and the simulation take about 6 s together on either
+On the build of ``signoff-8`` the trace of the placed netlist first stopped
+at ``rebuffer1415`` on chain 2, a CKINVDCx16 that it took as neither buffer
+nor inverter, and the floorplan report gave no length for chain 2. The trace
+and the floorplan check now follow a CKINVDC cell as an inverter. The 8,757
+flops then shifted correctly on the placed and on the routed netlist of that
+build, with 1,391 to 2,475 bits checked on a chain, in about 7 s on either
 netlist.
 
 ``make four-state`` runs the top-level testbench's ``+test=reset`` on the RTL
 in four states and passes only on BENCH PASS with exit code 0. The testbench
 fails when a control output is unknown after reset. ``FOUR_STATE_RTL`` names
-another copy of the RTL to run instead. On the RTL of ``signoff-6`` it passes
-in 1.5 s, the simulator's compile included.
+another copy of the RTL to run instead. On the RTL of ``signoff-8`` it passes
+in 1.6 s, the simulator's compile included.
 
 Each check was seen to fail on a faulty copy in ``build/scan/faults``. The
 copies were made from the placed netlist of the build recorded with commit
@@ -726,8 +719,9 @@ copies were made from the placed netlist of the build recorded with commit
 Only the shift is checked. Capture, the shift timing and a netlist run in
 Verilator, which rejects the kit's table primitives, are not covered. The
 chains after the clock tree and routing are covered by the run on
-``6_final.v``. The scan bench builds and runs in Verilator against the RTL,
-where scan_out is tied low and every chain fails.
+``6_final.v``, which passed on the builds of ``signoff-6`` and
+``signoff-8``. The scan bench builds and runs in
+Verilator against the RTL, where scan_out is tied low and every chain fails.
 
 Random start state
 ------------------
@@ -736,8 +730,8 @@ Random start state
 two states, every register and memory of ``zanzibar_prml`` starting from a
 random value, once for each of the simulator's random seeds 1 to 8. A seed
 passes only on BENCH PASS with exit code 0, so an assertion of the design
-that fires also fails it. On the RTL of ``signoff-6`` all eight pass, in
-11 s together.
+that fires also fails it. On the RTL of ``signoff-8`` all eight pass, in
+10 s together.
 
 In such runs the delay line's alignment assertions (``older_aligned`` and
 ``newer_aligned``) fired during the power-on reset. Start values reach them
