@@ -121,13 +121,33 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - ``signoff.rst``
    * - release-1
      - ``32d8eaf``
-     - ``--release`` on signoff-7's build: SIGNOFF PASS, nothing open
+     - ``--release`` on signoff-7's build: SIGNOFF PASS, nothing open; a later DRC draw (seed 2) found 3 violations of V0.M1.AUX.3 in this layout
      - +32.1 (func SS)
      - 0
      - +9.1 ps at FF
      - 0
      - 0 (37,915 stock markers)
      - 8,067
+     - ``signoff.rst``
+   * - signoff-8
+     - ``9dfb885`` (signal routing from M2)
+     - whole sign-off with ``--record``: layout checks passed, the fault check failed on two clean runs (scan trace stopped at a CKINVDC cell, fixed in ``a109211``)
+     - +32.7 (func SS)
+     - 0
+     - +10.7 ps at FF
+     - 0
+     - 0 (37,954 stock markers); seeds 2 and 3 also 0
+     - 8,061
+     - ``signoff.rst``
+   * - signoff-9
+     - ``e6168d1``
+     - ``make signoff`` from an empty build in a fresh clone: SIGNOFF PASS, record and faults passed
+     - +32.7 (func SS)
+     - 0
+     - +10.7 ps at FF
+     - 0
+     - 0 (37,954 stock markers)
+     - 8,061
      - ``signoff.rst``
 
 The simulation and timing runs beside them:
@@ -153,5 +173,13 @@ The simulation and timing runs beside them:
      - ``soc_port.rst``
    * - soc-port-2
      - signoff-7's build
+     - every formatter port slack positive at SS and FF
+     - ``soc_port.rst``
+   * - div-sync-3
+     - signoff-9's build (commit ``e6168d1``)
+     - pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
+     - ``div_sync.rst``
+   * - soc-port-3
+     - signoff-9's build
      - every formatter port slack positive at SS and FF
      - ``soc_port.rst``

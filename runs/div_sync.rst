@@ -162,6 +162,22 @@ release, and none after; at FF none. Lines of the SS run::
 At FF the latest port change came 0.219 ns after its clk_1x edge, and at zero
 delay 0.000 ns.
 
+Run ``div-sync-3``: the build of the layout routed from M2, made by ``make
+signoff`` in run ``signoff-9`` (commit ``e6168d1``). The SDF files covered
+all 54,535 cells of the netlist with no parse error, and every run passed.
+The timing checks reported 527 violations at SS and 38 at FF, all before the
+rst_n release, and none after. Lines of the SS run::
+
+    write_sdf: SS delays of 54799 instances in build/div_sync/sdf/zanzibar_prml_SS.sdf
+    div_sync counter 0: clk_q rises on k_s+4 (old phase) and k_s+8, 100 rises in the next 400 ns, 405 port changes at most 0.429 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 1: clk_q rises on k_s+4 (old phase) and k_s+8, 100 rises in the next 400 ns, 414 port changes at most 0.398 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 2: clk_q rises on k_s+2 (old phase) and k_s+8, 100 rises in the next 400 ns, 408 port changes at most 0.398 ns after the clk_1x edge of a clk_q rise: pass
+    div_sync counter 3: clk_q rises on k_s+1 (old phase) and k_s+8, 100 rises in the next 400 ns, 409 port changes at most 0.398 ns after the clk_1x edge of a clk_q rise: pass
+    DIV_SYNC PASS (netlist:build/flow/6_final.v, SDF delays SS-max)
+    timing checks: 527 violations before the rst_n release, 0 after
+
+At FF the latest port change came 0.218 ns after its clk_1x edge.
+
 Not checked
 -----------
 

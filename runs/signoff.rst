@@ -375,3 +375,32 @@ both checks now follow it as one. On the same build ``make check-floorplan``
 then passed with all 8,757 scan flops chained, ``make scan-shift`` passed on
 the placed and the routed netlist, and the fault check caught all six faults
 (``--only faults``). The figures of this run stand in ``runs/signoff.csv``.
+
+signoff-9
+---------
+
+``make signoff`` in a fresh clone of commit ``e6168d1``, with ``build/``
+linked to an empty cache folder and without ``--record``, in 28 min 19 s for
+the flow, the sign-off run and the project's own checks::
+
+    PASS  drc          3 of 3 items passed, 865 s
+            note: 37954 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1097 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 60 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_symbols_per_kcycle=1000 bench_cycles=44957 synth_cells=49750 die_area_um2=18476 core_area_um2=17253 cell_area_um2=8061.1 wire_length_um=3.3618e+05 power_mw=43.972 period_ns=1 setup_slack_ns=0.032655 hold_slack_ns=0.010657 timed_endpoints=36981 exceptions=28 excepted_endpoints=580 max_delays_ns=12
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    check_floorplan: all passed
+    clock_report: pass, insertion and skew within the limits
+    scan-shift: pass
+    four-state: pass
+    random-init seed 8: pass
+    div-sync netlist_FF: pass
+    soc_port FF soc_port_budget: pass
+
+The synthesized netlist, placed DEF, final DEF, netlist and SPEF equal those
+of signoff-8's build (header and date lines aside), and the GDS is
+byte-identical. DRC draws with seeds 2 and 3 on signoff-8's build, hence on
+this layout, passed (40,520 and 39,162 markers in rules that stock blocks
+break, none judged).

@@ -161,6 +161,77 @@ The model reads up to 53.4 ps more setup slack (fmt_valid, SS) and 26.8 ps
 more hold slack (fmt_ready, SS) than the flat block under the same budgets,
 and 18.5 ps more hold on fmt_ready at FF.
 
+Run ``soc-port-3``: the build of the layout routed from M2, made by ``make
+signoff`` in run ``signoff-9`` (commit ``e6168d1``). With all four lines
+every slack is positive (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test top
+     - port
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - soc_port_top
+     - fmt_data
+     - 3683.3
+     - 136.3
+     - 3799.1
+     - 60.1
+   * - soc_port_top
+     - fmt_valid
+     - 3459.0
+     - 179.1
+     - 3687.1
+     - 80.5
+   * - soc_port_top
+     - fmt_ready
+     - 2849.4
+     - 193.6
+     - 3378.9
+     - 94.4
+   * - soc_port_budget
+     - fmt_data
+     - 2116.0
+     - 146.7
+     - 2212.3
+     - 66.9
+   * - soc_port_budget
+     - fmt_valid
+     - 1891.8
+     - 189.6
+     - 2100.3
+     - 87.3
+   * - soc_port_budget
+     - fmt_ready
+     - 1121.1
+     - 124.0
+     - 1613.0
+     - 61.1
+   * - flat block, its own budgets
+     - fmt_data
+     - 2099.9
+     - 126.4
+     - 2196.1
+     - 56.1
+   * - flat block, its own budgets
+     - fmt_valid
+     - 1846.3
+     - 167.1
+     - 2071.0
+     - 75.5
+   * - flat block, its own budgets
+     - fmt_ready
+     - 1095.1
+     - 104.0
+     - 1599.4
+     - 42.6
+
+Against the flat block under the same budgets the model reads up to 45.5 ps
+more setup slack (fmt_valid, SS) and 22.5 ps more hold slack (fmt_valid, SS).
+
 Before and after
 ----------------
 
