@@ -149,6 +149,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (37,954 stock markers)
      - 8,061
      - ``signoff.rst``
+   * - release-2
+     - ``e6168d1``
+     - ``--release`` on signoff-9's build: SIGNOFF PASS, nothing open
+     - +32.7 (func SS)
+     - 0
+     - +10.7 ps at FF
+     - 0
+     - 0 (37,954 stock markers)
+     - 8,061
+     - ``signoff.rst``
 
 The simulation and timing runs beside them:
 

@@ -404,3 +404,22 @@ of signoff-8's build (header and date lines aside), and the GDS is
 byte-identical. DRC draws with seeds 2 and 3 on signoff-8's build, hence on
 this layout, passed (40,520 and 39,162 markers in rules that stock blocks
 break, none judged).
+
+release-2
+---------
+
+``signoff run signoff/zanzibar_prml.toml --release`` on signoff-9's build
+(commit ``e6168d1``), 17 min 47 s with eight jobs. Every check ran and
+nothing was open::
+
+    PASS  slack        45 of 45 items passed, 266 s
+    PASS  drc          3 of 3 items passed, 862 s
+            note: 37954 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1023 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 30 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal signoff-8 and signoff-9. This is the run that signs off
+release 1.0.
