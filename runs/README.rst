@@ -136,7 +136,7 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0
      - +10.7 ps at FF
      - 0
-     - 0 (37,954 stock markers); seeds 2 and 3 also 0
+     - 0 (37,954 stock markers); seeds 2 to 9 also 0
      - 8,061
      - ``signoff.rst``
    * - signoff-9

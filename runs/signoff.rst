@@ -401,9 +401,10 @@ the flow, the sign-off run and the project's own checks::
 
 The synthesized netlist, placed DEF, final DEF, netlist and SPEF equal those
 of signoff-8's build (header and date lines aside), and the GDS is
-byte-identical. DRC draws with seeds 2 and 3 on signoff-8's build, hence on
-this layout, passed (40,520 and 39,162 markers in rules that stock blocks
-break, none judged).
+byte-identical. DRC draws with seeds 2 to 9 on signoff-8's build, hence on
+this layout, passed (``--only drc --seed N``, 38,216 to 41,279 markers each in
+rules that stock blocks break, none judged). The draws overlap, and the
+share of the die that they cover together was not counted.
 
 release-2
 ---------

@@ -76,7 +76,7 @@ checks ran on the same build, and again in `signoff-9`.
 | SLVT share | at most 35% of instances | 6.7% (3,687 of 54,799, fill and taps aside) | `signoff-8` build, stage report |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-8` |
 | crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +501.2 ps (SS), worst hold +17.3 ps (FF) | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in each run's draw of 40 of 200 windows, and in the draws of seeds 2 and 3 (37,954 markers of the default draw in rules that stock blocks break, not judged); LVS passed | `signoff-8`, seeds 2 and 3 on its build |
+| DRC, LVS | clean | 0 violations in each run's draw of 40 of 200 windows, and in the draws of seeds 2 to 9 (37,954 markers of the default draw in rules that stock blocks break, not judged); LVS passed | `signoff-8`, seeds 2 to 9 on its build |
 | line and branch coverage | 90% | 96.3% and 95.9% | `signoff-8` |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-8` |
 | placed instances | about 50,000 | 54,790 placed cells, fill and taps aside (49,750 synthesized; EQ_TAPS 12, the minimum) | `signoff-8` |
@@ -123,7 +123,8 @@ the project's script gives the requirement's figures above.
 - Power and IR rest on the stated register-file figures.
 - DRC is judged on sampled windows: each sign-off run draws 40 of the
   die's 200, and the layout passed the default draw and the draws of seeds 2
-  and 3, which overlap. The whole die has not been checked in one run.
+  to 9, which overlap. How much of the die they cover together was not
+  counted, and the whole die has not been checked in one run.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
