@@ -240,7 +240,7 @@ $(DIV_SYNC_DIR)/cells/asap7_sl_cells.v: scripts/sim_cells.sh $(RTL)
 $(DIV_SYNC_DIR)/netlist/cells.v: $(DIV_SYNC_NETLIST) tests/div_sync/netlist_cells.py scripts/scan_shift.py
 	python3 tests/div_sync/netlist_cells.py $(DIV_SYNC_NETLIST) $@
 
-$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div_sync/write_sdf.tcl
+$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div_sync/write_sdf.tcl tests/corner_libs.tcl
 	@mkdir -p $(@D)
 	CORNER=$* NETLIST=$(DIV_SYNC_NETLIST) SPEF=$(DIV_SYNC_SPEF) SDF=$@ \
 	  sta -no_splash -threads $(THREADS) -exit tests/div_sync/write_sdf.tcl > $(@D)/write_sdf_$*.log 2>&1 \
