@@ -132,7 +132,7 @@ signoff: gds views crossing-table check-floorplan
 # the formatter port's constraints at a test top on the SS and FF models, with the flat block's own port slacks
 SOC_PORT_DIR ?= build/soc_port
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
-SOC_PORT_FILES := $(wildcard tests/soc/*)
+SOC_PORT_FILES := $(wildcard tests/soc/*) tests/corner_libs.tcl
 
 soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_func_$(corner).sdc) $(SOC_PORT_FILES)
 	@mkdir -p $(SOC_PORT_DIR)

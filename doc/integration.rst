@@ -215,7 +215,7 @@ in its own names. The multicycle lines are kept in
 ``tests/soc/formatter_port.sdc``, and the clock of the test top in
 ``tests/soc/soc_clocks.sdc``::
 
-    create_generated_clock -name clk_fmt -source [get_ports clk_1x] -edges {1 2 9} [get_pins u_fmt_gate/GCLK]
+    create_generated_clock -name clk_fmt -source [get_ports clk_1x] -edges {1 2 9} [get_pins u_fmt_clock/u_fmt_gate/GCLK]
 
     set_multicycle_path -setup -start 4 -from [get_clocks clk_1x] -through [get_pins {u_prml/fmt_data[*] u_prml/fmt_valid}] -to [get_clocks clk_fmt]
     set_multicycle_path -hold -start 3 -from [get_clocks clk_1x] -through [get_pins {u_prml/fmt_data[*] u_prml/fmt_valid}] -to [get_clocks clk_fmt]

@@ -1,16 +1,4 @@
-set corner $::env(CORNER)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$ram.lib
-}
+source [file join [file dirname [file normalize [info script]]] .. corner_libs.tcl]
 
 read_verilog $::env(NETLIST)
 link_design zanzibar_prml

@@ -17,10 +17,6 @@ module soc_port_top (
   wire fmt_valid;
   wire fmt_ready;
   wire clk_fmt;
-  wire count0_n;
-  wire count1_n;
-  wire count1_next;
-  wire fmt_enable;
   wire tie_low;
 
   zanzibar_prml u_prml (
@@ -42,12 +38,7 @@ module soc_port_top (
 
   TIELOx1_ASAP7_75t_R u_tie_low (.L(tie_low));
 
-  // formatter clock, clk_1x divided by four with an enable at count 3
-  DFFHQNx1_ASAP7_75t_R u_count0 (.CLK(clk_1x), .D(count0_n), .QN(count0_n));
-  XOR2xp5_ASAP7_75t_R u_count1_next (.A(count1_n), .B(count0_n), .Y(count1_next));
-  DFFHQNx1_ASAP7_75t_R u_count1 (.CLK(clk_1x), .D(count1_next), .QN(count1_n));
-  NOR2x1_ASAP7_75t_R u_count3 (.A(count1_n), .B(count0_n), .Y(fmt_enable));
-  ICGx2_ASAP7_75t_R u_fmt_gate (.CLK(clk_1x), .ENA(fmt_enable), .SE(tie_low), .GCLK(clk_fmt));
+  soc_fmt_clock u_fmt_clock (.clk_1x(clk_1x), .tie_low(tie_low), .clk_fmt(clk_fmt));
 
   // formatter port registers
   DFFHQNx1_ASAP7_75t_R u_take_data0(.CLK(clk_fmt), .D(fmt_data[0]), .QN());
@@ -90,10 +81,6 @@ module soc_port_budget (
   input fmt_ready;
 
   wire clk_fmt;
-  wire count0_n;
-  wire count1_n;
-  wire count1_next;
-  wire fmt_enable;
   wire tie_low;
 
   zanzibar_prml u_prml (
@@ -114,6 +101,24 @@ module soc_port_budget (
   );
 
   TIELOx1_ASAP7_75t_R u_tie_low (.L(tie_low));
+
+  soc_fmt_clock u_fmt_clock (.clk_1x(clk_1x), .tie_low(tie_low), .clk_fmt(clk_fmt));
+endmodule
+
+// formatter clock, clk_1x divided by four with an enable at count 3
+module soc_fmt_clock (
+  clk_1x,
+  tie_low,
+  clk_fmt
+);
+  input clk_1x;
+  input tie_low;
+  output clk_fmt;
+
+  wire count0_n;
+  wire count1_n;
+  wire count1_next;
+  wire fmt_enable;
 
   DFFHQNx1_ASAP7_75t_R u_count0 (.CLK(clk_1x), .D(count0_n), .QN(count0_n));
   XOR2xp5_ASAP7_75t_R u_count1_next (.A(count1_n), .B(count0_n), .Y(count1_next));
