@@ -129,6 +129,26 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (37,915 stock markers)
      - 8,067
      - ``signoff.rst``
+   * - refactor-gds
+     - ``8626c0a`` (flow procs and router hooks)
+     - ``make gds`` against signoff-5's build: every saved DEF, the final netlist and SPEF equal, GDS byte-identical
+     - as signoff-5 (same layout)
+     - as signoff-5
+     - not run
+     - as signoff-5
+     - not run
+     - as signoff-5
+     - ``signoff.rst`` (signoff-5)
+   * - drc-seed2-old
+     - ``32d8eaf``
+     - ``--only drc --seed 2`` on signoff-7's build: FAIL, 3 violations of V0.M1.AUX.3
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3 violations
+     - 8,067
+     - ``signoff.rst`` (DRC draw with seed 2)
    * - signoff-8
      - ``9dfb885`` (signal routing from M2)
      - whole sign-off with ``--record``: layout checks passed, the fault check failed on two clean runs (scan trace stopped at a CKINVDC cell, fixed in ``a109211``)

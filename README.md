@@ -63,7 +63,7 @@ checks ran on the same build, and again in `signoff-9`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release`: SIGNOFF PASS, nothing open | `signoff-9`, `release-2` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release`: SIGNOFF PASS, nothing open | `signoff-9`, `release-2` (`e6168d1`) |
 | outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-8` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-8` (bench) |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +32.7 ps (func), +959.1 ps (shift) | `signoff-8` |
@@ -76,18 +76,18 @@ checks ran on the same build, and again in `signoff-9`.
 | SLVT share | at most 35% of instances | 6.7% (3,687 of 54,799, fill and taps aside) | `signoff-8` build, stage report |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-8` |
 | crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +501.2 ps (SS), worst hold +17.3 ps (FF) | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in each run's draw of 40 of 200 windows, and in the draws of seeds 2 to 9 (37,954 markers of the default draw in rules that stock blocks break, not judged); LVS passed | `signoff-8`, seeds 2 to 9 on its build |
+| DRC, LVS | clean | 0 violations in each run's draw of 40 of 200 windows, and in the draws of seeds 2 to 9 (37,954 markers of the default draw in rules that stock blocks break, not judged); LVS passed | `signoff-8`, and `--only drc --seed 2` to `9` on its build (`9dfb885`) |
 | line and branch coverage | 90% | 96.3% and 95.9% | `signoff-8` |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-8` |
-| placed instances | about 50,000 | 54,790 placed cells, fill and taps aside (49,750 synthesized; EQ_TAPS 12, the minimum) | `signoff-8` |
-| starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` |
+| placed instances | about 50,000 | 54,790 placed cells, fill and taps aside (49,750 synthesized; EQ_TAPS 12, the minimum); 9.6% over, open | `signoff-8` |
+| starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
 | power on the workload, TT | (no limit) | 43.97 mW on the basis below | `signoff-8` |
 | scan shift through every chain | passes | 8 chains, 8,757 flops, pass on the final netlist | `make scan-shift` |
 | no control output unknown after reset (four states) | passes | pass | `make four-state` |
 | reset from random register values | passes | seeds 1 to 8 pass | `make random-init` |
 | clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `make div-sync` |
 | formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops | `make soc-port` |
-| planted faults of the project's own checks | each caught | 6 of 6 | `signoff-9`, `release-2` |
+| planted faults of the project's own checks | each caught | 6 of 6 | `signoff-9`, `release-2` (`e6168d1`) |
 
 **Power and IR basis.** The 43.97 mW are 11.1 mW of standard cells and
 32.8 mW of register files. The register files' share is their own Liberty
@@ -111,7 +111,14 @@ functional mode the same report gives spreads of 9.0 ps (clk_1x), 11.3 ps
 (clk_h), 20.6 ps (clk_q) and 3.4 ps (clk_ring) at SS over the registers, and
 the project's script gives the requirement's figures above.
 
-## Open
+## Closed and open
+
+Every target of the table is met on the released build but the planned
+size, which is 9.6% over (open, below), and signoff/pending
+holds no row of the sign-off configuration. Two items of the project's own
+stand there, with their figures, under the name `plan`, which the sign-off
+command does not read: the block's size against the plan and the DRC window
+coverage.
 
 - Size: 54,790 placed instances against the planned 50,000, at the smallest
   accepted EQ_TAPS of 12. The level tracker's exact 32-sample window costs
