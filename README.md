@@ -22,8 +22,9 @@ east, ring, scan and reset pins south.
 ## Release 1.0
 
 Release 1.0 gives the figures of commit `e6168d1`, whose RTL, constraints,
-layout scripts, checks and sign-off configuration it releases; later commits
-change only documents and run records. Sign-off run `signoff-8` recorded
+layout scripts, checks and sign-off configuration it releases. Later commits
+change only documents, run records, the project's own open items and two
+test scripts of the SoC and div_sync runs, whose outputs stayed the same. Sign-off run `signoff-8` recorded
 those figures on the layout of commit `9dfb885` (the same layout inputs).
 Run `signoff-9` rebuilt every stage from an empty build folder in a fresh
 checkout of `e6168d1` and gave SIGNOFF PASS, with the record check passing
