@@ -36,7 +36,12 @@ $(STITCH_DB): $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/3_2_stitch.log -exit flow/scan_stitch.tcl
 	tools/check_log.sh $(BUILD)/logs/3_2_stitch.log || { rm -f $@; exit 1; }
 
-$(PLACE_DB): $(STITCH_DB) flow/repair.tcl $(FLOW_SETTINGS)
+$(SPARES_DB): $(STITCH_DB) flow/spares.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(BUILD)/logs
+	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/3_2_spares.log -exit flow/spares.tcl
+	tools/check_log.sh $(BUILD)/logs/3_2_spares.log || { rm -f $@; exit 1; }
+
+$(PLACE_DB): $(SPARES_DB) flow/repair.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/3_3_place.log -exit flow/repair.tcl
 	tools/check_log.sh $(BUILD)/logs/3_3_place.log || { rm -f $@; exit 1; }
@@ -56,7 +61,7 @@ equiv: $(PLACE_DB)
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r",\s*scan_out\b", "", s, count=1); s=re.sub(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", s); open(sys.argv[2],"w").write(s)' \
 	  $(BUILD)/3_3_place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
 	sed "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
