@@ -17,6 +17,7 @@ PDN_DB := $(BUILD)/2_2_pdn.odb
 SCAN_DB := $(BUILD)/2_3_scan.odb
 GLOBAL_DB := $(BUILD)/3_1_global.odb
 STITCH_DB := $(BUILD)/3_2_stitch.odb
+SPARES_DB := $(BUILD)/3_2_spares.odb
 PLACE_DB := $(BUILD)/3_3_place.odb
 CTS_DB := $(BUILD)/4_1_cts.odb
 CTS_HOLD_DB := $(BUILD)/4_2_cts_hold.odb
@@ -88,6 +89,30 @@ $(VIEWS_DIR)/crossing_table_%.rst: $(BUILD)/reports/crossing_table_%.rst
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp -p $< $@
+
+# worst setup path of each path group at SS and worst hold path at FF, on the routed
+# netlist and the views' parasitics, one session a mode and corner
+.PHONY: worst-paths
+
+WORST_PATHS_RUNS := func_SS shift_SS func_FF shift_FF
+
+worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+  scripts/worst_paths.tcl $(SDC_ALL) flow/settings.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -f $(BUILD)/reports/worst_paths*
+	@for run in $(WORST_PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/logs/worst_paths_$$run.log; \
+	  SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(worst_paths|Error)" $$log; \
+	  [ $$status -eq 0 ] && grep -q "^worst_paths $$mode $$corner:" $$log \
+	    || { echo "worst-paths $$run: FAIL ($$log)"; exit 1; }; \
+	done
+	@TABLE=$(BUILD)/reports/worst_paths.rst NETLIST=$(BUILD)/6_final.v \
+	  SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef \
+	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths_table.log 2>&1 \
+	  || { cat $(BUILD)/logs/worst_paths_table.log; echo "worst-paths: FAIL, no table"; exit 1; }
+	@cat $(BUILD)/reports/worst_paths.rst
 
 include tools/tools.mk
 

@@ -263,15 +263,18 @@ clk_scan over all these registers. The earliest is
 ``u_ring.snap_hit[0]$_DFFE_PP_/CLK`` on the clk_ring branch at 148.27 ps,
 and the latest ``u_levels.level_sum[24][10]$_DFFE_PP_/CLK`` on the clk_q
 branch at 255.38 ps. The same spread is 81.0 ps at TT and 68.2 ps at FF.
-The two registers exchange no data in shift mode, because scan_en selects the
-scan input of every scan flop and each chain stays on one functional clock
-branch, which the floorplan check and the scan shift check enforce (chain 7
-holds the clk_ring flops). Sign-off still times the data paths in shift
-mode, and its worst shift-mode hold slack is +29.5 ps at SS and +10.7 ps at
-FF. The spread also shows in sign-off's port skew of clk_scan
-(``port_skew_ns``, 91.1 ps). ``u_ring.snap_request[0]``, which drives
-``scan_out[7]``, is clocked at 148.3 ps against a mean of 239.4 ps over the 16
-scan port registers (limit 500 ps).
+In shift mode scan_en selects the scan input of every scan flop, so between
+scan flops data passes from one branch to another only where a scan chain goes
+on into the next branch. A lock-up latch on the launching branch stands at each such place and
+holds the bit until the launching clock falls, which leaves half a shift
+period of hold margin against this spread (``floorplan.rst``, Scan). The
+floorplan check and the scan shift check fail a change of branch without one.
+Sign-off still times the data paths in shift mode. In ``signoff-8``, whose
+chains each held one branch, its worst shift-mode hold slack was +29.5 ps at
+SS and +10.7 ps at FF. The spread also shows in sign-off's port skew of
+clk_scan (``port_skew_ns``, 91.1 ps). ``u_ring.snap_request[0]``, which drove
+``scan_out[7]`` in that build, is clocked at 148.3 ps against a mean of
+239.4 ps over the 16 scan port registers (limit 500 ps).
 
 In functional mode the spreads in the same run are far smaller: 9.0 ps on
 clk_1x, 11.3 ps on clk_h, 20.6 ps on clk_q and 3.4 ps on clk_ring at SS,

@@ -250,12 +250,166 @@ Scan
 After the floorplan every plain flop is replaced by its scan twin (SDFH) under
 its own name, with SE on ``scan_en``. The asynchronous flops of the
 synchronizers have no scan twin and stay out of the chains. After global
-placement the flops are stitched into eight chains by location. Each chain
-holds the flops of one clock domain, and the chains are shared out among the
-domains by flop count, at least one each. Within a domain the flops are cut
-into columns, one a chain, and each column is walked in rows of 2.7 um,
-alternating direction. Because SDFH has only QN, each chain inverts between
-neighbours.
+placement the flops are stitched into eight chains by location. The chains
+are of equal length, at most one flop apart (``scan_chain_spread``), so the
+shift takes as few cycles as the flop count allows. Because SDFH has only QN,
+each chain inverts between neighbours.
+
+The flops are first grouped by clock branch. A flop's branch is found by
+tracing its clock pin back through buffers, inverters and any clock gate
+outside the clock generator, up to the generator's test mux of clk_1x or
+clk_ring or its gate of clk_h or clk_q. Clock gates that synthesis puts in
+front of a few registers therefore leave those registers on their branch. The
+branches are laid end to end from west to east by the mean x of their flops,
+and the sequence is cut into the eight chains. The flops of one branch that
+fall to one chain form a column by x, and each column is walked in rows of
+2.7 um, alternating direction. Where a chain goes on into the next branch, its
+column there starts from the end nearer the last flop.
+
+Where a chain passes from one branch to another, a lock-up latch
+(``DLLx1_ASAP7_75t_R``, transparent while its clock is low) stands between the
+last flop of the one branch and the first flop of the next. It is clocked from
+the launching flop's clock net and holds the shifted bit until that clock
+falls, so the capturing flop has half a shift period of hold margin whatever
+the difference between the branches' arrivals in shift mode
+(``clock_tree.rst``, Shift mode). A lock-up latch adds no shift cycle. The
+latches are named ``scan_lockup_<chain>_<n>``.
+
+With the synthesized netlist and global placement of release 1.0, the 8,757
+scan flops give five chains of 1,095 flops and three of 1,094, where chains of
+one clock domain each had ranged from 243 to 1,327. Chain 1 holds the
+easternmost 158 clk_1x flops, the 243 clk_ring flops and the westernmost 694
+clk_h flops, with two lock-up latches, and chain 3 holds 166 clk_h and 929
+clk_q flops, with one. Every other chain stays on one branch.
+
+Spare cells
+-----------
+
+The block carries 42 groups of spare gates for later changes in metal only,
+504 gates in all, which is 0.9% of the 54,799 instances of release 1.0 (fill
+and taps aside). Each group holds the gates below with one TIELO and one
+TIEHI, and fills a block of two abutting rows 2.05 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - instance names
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_nand2_0``, ``_1``
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_nor2_0``, ``_1``
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_inv_0``, ``_1``
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_buf_0``
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_ao21_0``
+   * - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_oa21_0``
+   * - ``AO22x1_ASAP7_75t_R`` (a 2:1 multiplexer with an inverter for the select)
+     - 1
+     - ``spare_gNN_ao22_0``
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_and2_0``
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_or2_0``
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - ``spare_gNN_tielo``, ``spare_gNN_tiehi``
+
+The inputs of a group take its two tie cells in turn, so each tie net
+(``spare_gNN_lo``, ``spare_gNN_hi``) has 12 or 13 loads within its own block,
+and both constants lie at hand for a change. Outputs are left unconnected.
+Every gate is the smallest size that the ``dont_use`` list leaves, in the
+threshold voltage of the tie cells. All names begin with ``spare``, so that a
+frozen configuration for a later change can except them by one pattern.
+
+The groups are added by ``flow/spares.tcl`` between chain stitching and
+repair, on the placement that global placement left. They are shared among
+the bands by the settings' ``spare_band_share``, which follows the cell area
+that each band held in the placed design of release 1.0. Within a band the
+logic is cut into one part for each group, of equal cell area, by halving
+along the longer side. Each group goes to the nearest free block of sites to
+the cell nearest its part's centroid, inside the band and clear of taps, the
+clock root cells, the register files, their halos and the channel blockages.
+The cells are fixed (FIRM), so timing-driven placement and legalization move
+the logic around them and no later stage moves them. The cells, tie cells and
+tie nets are ``dont_touch``, so that tie fanout repair, design and timing
+repair, hold repair and the clock tree leave them as they are. Repair
+therefore reports the 84 spare tie cells as constants with several loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - logic area (release 1.0)
+     - ``spare_band_share``
+     - groups
+     - gates
+     - tie cells
+     - group centres, x (um)
+     - group centres, y (um)
+   * - west
+     - 33.8%
+     - 0.34
+     - 14 (``spare_g00`` to ``g13``)
+     - 168
+     - 28
+     - 13 to 48
+     - 11 to 86
+   * - centre
+     - 43.7%
+     - 0.44
+     - 19 (``spare_g14`` to ``g32``)
+     - 228
+     - 38
+     - 60 to 121
+     - 9 to 82
+   * - east
+     - 22.5%
+     - 0.22
+     - 9 (``spare_g33`` to ``g41``)
+     - 108
+     - 18
+     - 145 to 178
+     - 14 to 85
+   * - total
+     -
+     -
+     - 42
+     - 504
+     - 84
+     -
+     -
+
+The places are those found on release 1.0's global placement. A new
+placement moves them, and the stage's log and the floorplan check's report
+give the place of every group. On that build the spares were unchanged in
+name, cell, place and connection from ``3_2_spares.odb`` to the final DEF and
+netlist, and every one of them stood as the same cell at its place in the
+GDS.
+
+The groups hold no flip-flop, for three reasons:
+
+- The spare cells keep to the ``dont_use`` list, which bars the scan flops,
+  and every other flop but the synchronizer stages must be scanned: the check
+  below fails on a plain flop outside the chains.
+- A flop under ``dont_touch`` stops the clock tree builder, and a flop
+  without it is free for repair to resize or remove.
+- A flop with its clock pin tied is an unclocked register, which the
+  constraint check of every layout stage reports and which then stops the
+  stage. A scratch flop with its clock pin tied, added to the stitched
+  database, was reported there as one unclocked register pin.
 
 Checks
 ------
@@ -285,9 +439,23 @@ and fails on any of the following.
    * - pins
      - every port on its edge
    * - chains
-     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, each on one clock
-       root, every scan flop in exactly one chain, and no plain flop left but
-       the synchronizers
+     - eight chains from ``scan_in[i]`` to ``scan_out[i]``, every scan flop in
+       exactly one chain, lengths at most ``scan_chain_spread`` apart, exactly
+       one lock-up latch on the launching branch wherever two neighbouring
+       flops are on different clock branches and none elsewhere, every
+       negative-level latch in a chain, and no plain flop left but the
+       synchronizers
+   * - spares
+     - every group of the settings present with each of its cells, of the
+       cell that the settings name; every gate input on a tie net of its own
+       group, each tie net driven by its tie cell alone and reaching no cell
+       outside the group, every gate output unconnected; no spare cell on a
+       register file, its halo or a blockage; each band holding the number of
+       groups that its share gives
+
+The spares check prints the groups, gates and tie cells of each band beside
+the band's share of the logic area, and lists every group's centre in the
+report.
 
 The place-and-route stages also stop on a macro outside the core, rotated or
 overlapping another, on an unconnected supply pin, on a constraint that
@@ -300,9 +468,31 @@ scan input cut from its chain, read with settings whose top routing layer was
 M8 and whose band limit was 50%. Each fault gave its own failure, and the
 script exited with 1.
 
+The spares check was seen to fail on a copy of the placed DEF without
+``spare_g05`` (``tests/faults/drop_spare_group.py``, the fault
+``missing_spare_group`` of the sign-off configuration), which gave::
+
+   FAIL spares: group spare_g05 is missing
+   FAIL spares: band west 13 groups, 156 gates and 26 ties, 31.0% of the groups for 34.1% of the logic area, the settings give 14 groups
+
+A second scratch copy, with one gate taken out of a group, one gate of
+another cell, one input cut from its tie net, one gate output put on a tie net
+and one gate moved into the delay-line channel, gave a failure of the spares
+check for each, and the gate in the channel one of the channel check as well.
+
 On the placed DEF of ``signoff-8``'s build the check first failed on the
 chains. Repair had put a CKINVDCx16_ASAP7_75t_R (``rebuffer1415``) into the
 scan path of chain 2, and the trace passed only BUF, INV and HB cells, so it
 stopped there after 846 flops. A CKINVDC cell is an inverter, and the trace
 now follows it as one. The check then passed on the same DEF with all 8,757
 scan flops chained.
+
+The chain rules were seen to fail on copies of the placed DEF with balanced
+chains. With the first lock-up latch taken out and its scan path joined
+(``tests/faults/bypass_lockup.py``), the check reported that
+``u_timing.u_slicer.h1_x3[10]`` on the clk_1x mux feeds
+``u_ring.snap_request[0]`` on the clk_ring mux without a lock-up latch. With
+the latch of chain 3 clocked from the clk_q gate, it reported a latch that is
+not on the launching branch, and with ``scan_chain_spread`` at 0 it reported
+chains of 1,094 to 1,095 flops. With three flops of chain 5 moved behind an
+added clock gate (``ICGx1``, outside the clock generator), it passed.

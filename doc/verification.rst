@@ -595,11 +595,17 @@ of the placed netlist (``build/flow/3_3_place.v``), or of the netlist that
 ``SCAN_NETLIST`` names. ``make signoff`` runs it on the routed netlist
 (``SCAN_NETLIST=build/flow/6_final.v``). ``scripts/scan_shift.py``
 traces each chain in the netlist from ``scan_in[i]`` through the SI pins,
-buffers and inverters to ``scan_out[i]``. It fails on a scan path through any
-other cell, a flop on no chain or on two, a chain whose flops have more than
-one clock root, and a length that differs from the floorplan check's report
-(``build/flow/reports/check_floorplan.txt``). Every scan flop has only QN, so
-the polarity of a chain is the parity of its flops and inverters. The script
+lock-up latches, buffers and inverters to ``scan_out[i]``, and finds the clock
+branch of each flop and latch as the floorplan check does (``floorplan.rst``,
+Scan). It fails on a scan path through any other cell, a flop or latch on no
+chain or on two, two neighbouring flops on different branches without exactly
+one lock-up latch between them on the launching branch, a lock-up latch
+between flops of one branch or at a chain's end, and a length that differs
+from the floorplan check's report
+(``build/flow/reports/check_floorplan.txt``). Every scan flop has only QN and
+the lock-up latches do not invert, so the polarity of a chain is the parity of
+its flops and inverters. A lock-up latch is transparent in the low phase and
+adds no shift cycle, so a chain's length is its flop count. The script
 writes the cell models, the chain table, the chain order and the file list
 into ``build/scan``. The cell models are the kit's RVT models, renamed for the
 LVT and SLVT cells, with an empty tap cell. The macros use
@@ -682,6 +688,77 @@ with exit code 0.
      - inverted
      - u_clkgen.u_mux_ring.u_ao22
 
+With the balanced chains (``floorplan.rst``, Scan), stitched again from the
+synthesized netlist and global placement of release 1.0 and taken through
+routing, the chains of the routed netlist are as below. All eight shifted
+correctly, with 1,159 or 1,160 bits checked on a chain, and the lock-up
+latches added no shift cycle.
+
+.. list-table:: Chains of the routed netlist with balanced chains, as traced
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lock-up latches
+     - inverters
+     - scan_out
+     - clock branches, in shift order
+   * - 0
+     - 1095
+     - 0
+     - 152
+     - inverted
+     - u_clkgen.u_mux_1x.u_ao22
+   * - 1
+     - 1095
+     - 2
+     - 82
+     - inverted
+     - u_clkgen.u_mux_1x.u_ao22, u_clkgen.u_mux_ring.u_ao22,
+       u_clkgen.u_gate_h.u_icg
+   * - 2
+     - 1095
+     - 0
+     - 112
+     - inverted
+     - u_clkgen.u_gate_h.u_icg
+   * - 3
+     - 1095
+     - 1
+     - 38
+     - inverted
+     - u_clkgen.u_gate_h.u_icg, u_clkgen.u_gate_q.u_icg
+   * - 4
+     - 1095
+     - 0
+     - 26
+     - inverted
+     - u_clkgen.u_gate_q.u_icg
+   * - 5
+     - 1094
+     - 0
+     - 28
+     - true
+     - u_clkgen.u_gate_q.u_icg
+   * - 6
+     - 1094
+     - 0
+     - 4
+     - true
+     - u_clkgen.u_gate_q.u_icg
+   * - 7
+     - 1094
+     - 0
+     - 12
+     - true
+     - u_clkgen.u_gate_q.u_icg
+
+In shift mode on the routed database with its extracted parasitics, the
+lock-up latches' worst hold slack is +82.9 ps at SS and +32.3 ps at FF, on the
+paths from the launching flop into the latch. The paths from a latch to the
+next branch's flop have at least 4.9 ns of hold slack and 4.4 ns of setup
+slack at either corner.
+
 On the build of ``signoff-8`` the trace of the placed netlist first stopped
 at ``rebuffer1415`` on chain 2, a CKINVDCx16 that it took as neither buffer
 nor inverter, and the floorplan report gave no length for chain 2. The trace
@@ -715,6 +792,14 @@ copies were made from the placed netlist of the build recorded with commit
      - the trace fails on the length of chain 7
    * - RTL copy without the reset of ``out_valid`` in ``output_port.sv``
      - four-state fails with six checks, among them "fmt_valid unknown"
+
+On the routed netlist with balanced chains, the trace failed when the first
+lock-up latch was taken out and its scan path joined
+(``tests/faults/bypass_lockup.py``): chain 1 then passed from
+``u_timing.u_slicer.h1_x3[10]`` on the clk_1x mux to
+``u_ring.snap_request[0]`` on the clk_ring mux without a lock-up latch. Both
+this fault and the same one in the placed DEF, which the floorplan check
+fails, are among the sign-off command's planted faults.
 
 Only the shift is checked. Capture, the shift timing and a netlist run in
 Verilator, which rejects the kit's table primitives, are not covered. The

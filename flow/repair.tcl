@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/checks.tcl
 source flow/procs.tcl
-read_db $results/3_2_stitch.odb
+read_db $results/3_2_spares.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -35,12 +35,19 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    # kept as placed, because repair otherwise takes the buffer out again
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    # kept as placed, because repair otherwise takes the buffer out again; the scan
+    # clock's buffer is the first cell of its tree, so it takes the tree's threshold
+    set cell BUFx2_ASAP7_75t_R
+    if {[$bterm getName] in $test_clock_ports} {
+      set cell $test_clock_buffer
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
   }
 }
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+# timing-driven placement only weights nets here; its buffers would stay in the
+# netlist although repair below finds most of them unneeded
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 global_connect
 
 # repair at the slow corner

@@ -40,6 +40,26 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan_swap: $swapped flops swapped"
+
+# clock gates that synthesis put in front of enabled registers come with their test
+# enable tied low; in shift mode they must pass clk_scan, as the wrappers' gates do
+set tied_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  incr tied_gates
+}
+puts "scan_swap: $tied_gates clock gates take their test enable from scan_en"
 global_connect
 check_supplies $block
 

@@ -42,6 +42,9 @@ set m8_strap_pitch 10.8
 
 # scan
 set scan_chains 8
+set scan_chain_spread 1
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set clock_generator u_clkgen
 set scan_flop_map {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
@@ -57,6 +60,28 @@ set scan_flop_map {
 # placement
 set place_density 0.60
 set place_seed 1
+
+# port buffers
+set test_clock_ports {clk_scan}
+set test_clock_buffer BUFx4_ASAP7_75t_SL
+
+# spare cells
+# about 1% of the placed instances, in groups of 12 gates with a TIELO and a TIEHI each;
+# the band shares follow each band's cell area in the placed design of release 1.0
+set spare_groups 42
+set spare_group_rows 2
+set spare_band_share {0.34 0.44 0.22}
+set spare_cells {
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+}
 
 # routing
 # M1 holds the cells' pins only, because router wires and patches on M1 beside a pin's V0

@@ -279,7 +279,10 @@ if {!$misplaced} {
 }
 
 # scan chains
+# the clock branch of a register, traced through buffers, inverters and the clock gates
+# outside the clock generator to the generator's test mux or gate
 proc clock_root {net} {
+  global clock_generator
   while 1 {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -292,6 +295,10 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master] && ![string match $clock_generator.* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
       return [$inst getName]
     }
@@ -305,7 +312,17 @@ proc clock_root {net} {
   }
 }
 
-# the flop or port that drives a scan input, through the buffers and inverters of repair
+proc branch_of {inst} {
+  global root_of
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $root_of [$net getName]]} {
+    dict set root_of [$net getName] [clock_root $net]
+  }
+  dict get $root_of [$net getName]
+}
+
+# the flop, lock-up latch or port that drives a scan input, through the buffers and
+# inverters of repair
 proc scan_source {net} {
   while 1 {
     if {$net eq "NULL"} {
@@ -330,6 +347,9 @@ proc scan_source {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
+    if {[string match DLL* $master]} {
+      return [list latch $inst]
+    }
     if {![regexp {^(BUF|INV|CKINVDC|HB)} $master]} {
       return [list cell $inst]
     }
@@ -343,52 +363,288 @@ proc scan_source {net} {
 
 set chained {}
 set root_of {}
+set lengths {}
+set chained_flops 0
+set chained_latches 0
 set scan_flops 0
+set latches 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
     incr scan_flops
+  } elseif {[string match DLL* $master]} {
+    incr latches
   }
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set source [scan_source [$port getNet]]
-  set roots {}
-  set length 0
+  set path {}
   set broken 0
-  while {[lindex $source 0] eq "flop"} {
-    set flop [lindex $source 1]
-    if {[dict exists $chained [$flop getName]]} {
-      fail "chain $chain: [$flop getName] is in two chains"
+  while {[lindex $source 0] in {flop latch}} {
+    lassign $source kind inst
+    if {[dict exists $chained [$inst getName]]} {
+      fail "chain $chain: [$inst getName] is in two chains"
       set broken 1
       break
     }
-    dict set chained [$flop getName] $chain
-    set clock_net [[$flop findITerm CLK] getNet]
-    if {![dict exists $root_of [$clock_net getName]]} {
-      dict set root_of [$clock_net getName] [clock_root $clock_net]
-    }
-    dict set roots [dict get $root_of [$clock_net getName]] 1
-    incr length
-    set source [scan_source [[$flop findITerm SI] getNet]]
+    dict set chained [$inst getName] $chain
+    lappend path $source
+    set pin [expr {$kind eq "flop" ? "SI" : "D"}]
+    set source [scan_source [[$inst findITerm $pin] getNet]]
   }
   if {$broken} continue
   if {$source ne [list port "scan_in\[$chain\]"]} {
-    fail "chain $chain: traced back $length flops from scan_out\[$chain\] to $source, not scan_in\[$chain\]"
-  } elseif {[dict size $roots] != 1} {
-    fail "chain $chain: flops on [dict size $roots] clocks ([dict keys $roots])"
-  } else {
-    pass "chain $chain: $length flops on [dict keys $roots]"
+    fail "chain $chain: traced back [llength $path] flops and latches from scan_out\[$chain\] to $source, not scan_in\[$chain\]"
+    continue
+  }
+
+  # every change of branch passes one lock-up latch on the launching branch
+  set before $failures
+  set length 0
+  set lockups 0
+  set previous ""
+  set pending {}
+  set roots {}
+  foreach item [lreverse $path] {
+    lassign $item kind inst
+    if {$kind eq "latch"} {
+      lappend pending $inst
+      incr lockups
+      continue
+    }
+    incr length
+    set root [branch_of $inst]
+    if {$previous eq ""} {
+      foreach latch $pending {
+        fail "chain $chain: lock-up latch [$latch getName] ahead of the first flop"
+      }
+    } elseif {$root eq [branch_of $previous]} {
+      foreach latch $pending {
+        fail "chain $chain: lock-up latch [$latch getName] between two flops on $root"
+      }
+    } elseif {[llength $pending] == 0} {
+      fail "chain $chain: [$previous getName] on [branch_of $previous] feeds [$inst getName] on $root without a lock-up latch"
+    } elseif {[llength $pending] > 1} {
+      fail "chain $chain: [$previous getName] feeds [$inst getName] through [llength $pending] lock-up latches"
+    } elseif {[branch_of [lindex $pending 0]] ne [branch_of $previous]} {
+      fail "chain $chain: lock-up latch [[lindex $pending 0] getName] is on [branch_of [lindex $pending 0]], not on the launching branch [branch_of $previous]"
+    }
+    if {$root ni $roots} {
+      lappend roots $root
+    }
+    set previous $inst
+    set pending {}
+  }
+  foreach latch $pending {
+    fail "chain $chain: lock-up latch [$latch getName] after the last flop"
+  }
+  incr chained_flops $length
+  incr chained_latches $lockups
+  if {$failures == $before} {
+    pass "chain $chain: $length flops on [join $roots {, }], $lockups lock-up [expr {$lockups == 1 ? "latch" : "latches"}]"
+    dict set lengths $chain $length
   }
 }
-if {[dict size $chained] != $scan_flops} {
-  fail "chains: [dict size $chained] of $scan_flops scan flops are chained"
+if {[dict size $lengths] == $scan_chains} {
+  set sorted [lsort -integer [dict values $lengths]]
+  set line "chains: [lindex $sorted 0] to [lindex $sorted end] flops a chain"
+  if {[lindex $sorted end] - [lindex $sorted 0] > $scan_chain_spread} {
+    fail "$line, more than $scan_chain_spread apart"
+  } else {
+    pass $line
+  }
+}
+if {$chained_flops != $scan_flops} {
+  fail "chains: $chained_flops of $scan_flops scan flops are chained"
 } else {
   pass "chains: all $scan_flops scan flops chained"
+}
+if {$chained_latches != $latches} {
+  fail "chains: $chained_latches of $latches negative-level latches are lock-up latches of a chain"
 }
 foreach inst $cells {
   if {[string match DFF* [[$inst getMaster] getName]] && ![string match *u_stage? [$inst getName]]} {
     fail "chains: [$inst getName] is a flop without scan"
   }
+}
+
+# spare groups: whole, inputs on their own tie cells, outputs free, clear of macros and blockages
+set contents {}
+set kinds {}
+foreach {master count} $spare_cells {
+  regexp {^([A-Z]+[0-9]*)x} $master match kind
+  set kind [string tolower $kind]
+  for {set index 0} {$index < $count} {incr index} {
+    dict incr kinds $kind
+    lappend contents ${kind}_[expr {[dict get $kinds $kind] - 1}] $master
+  }
+}
+set ties [list tielo [lindex $tie_low 0] tiehi [lindex $tie_high 0]]
+
+set keep_out {}
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  lappend keep_out "[$inst getName] or its halo" \
+    [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  lappend keep_out [expr {[$blockage isSoft] ? "a channel" : "a blockage"}] [box_of $blockage]
+}
+
+set spares {}
+foreach inst $cells {
+  if {[string match spare* [$inst getName]]} {
+    dict set spares [$inst getName] $inst
+  }
+}
+
+proc band_of {x} {
+  global band_names band_edges core_x0 core_width
+  for {set band 0} {$band < [llength $band_names] - 1} {incr band} {
+    if {$x < $core_x0 + round([lindex $band_edges $band+1] * $core_width)} break
+  }
+  return $band
+}
+
+set before $failures
+set known {}
+set band_groups [lrepeat [llength $band_names] 0]
+set band_gates [lrepeat [llength $band_names] 0]
+set band_ties [lrepeat [llength $band_names] 0]
+set places {}
+for {set group 0} {$group < $spare_groups} {incr group} {
+  set prefix [format spare_g%02d $group]
+  set found {}
+  set missing {}
+  foreach {name master} [concat $contents $ties] {
+    dict set known ${prefix}_$name 1
+    if {![dict exists $spares ${prefix}_$name]} {
+      lappend missing ${prefix}_$name
+      continue
+    }
+    set inst [dict get $spares ${prefix}_$name]
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "spares: ${prefix}_$name is a [[$inst getMaster] getName], not a $master"
+    }
+    lappend found $name $inst
+  }
+  if {[dict size $found] == 0} {
+    fail "spares: group $prefix is missing"
+    continue
+  }
+  if {[llength $missing] > 0} {
+    fail "spares: group $prefix is incomplete, without [join $missing {, }]"
+  }
+
+  # tie nets: driven by their tie cell alone, and reaching no cell outside the group
+  set tie_nets {}
+  foreach name {tielo tiehi} {
+    if {![dict exists $found $name]} continue
+    foreach iterm [[dict get $found $name] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      lappend tie_nets [$net getName]
+      set drivers [lmap port [$net getBTerms] {$port getName}]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [[$other getInst] getName]
+        }
+        if {![string match ${prefix}_* [[$other getInst] getName]]} {
+          fail "spares: tie net [$net getName] of $prefix reaches [[$other getInst] getName]"
+        }
+      }
+      if {[llength $drivers] != 1} {
+        fail "spares: tie net [$net getName] of $prefix is driven by [join $drivers {, }]"
+      }
+    }
+  }
+
+  # gates: each input on a tie net of the group, each output unconnected
+  foreach {name inst} $found {
+    if {$name in {tielo tiehi}} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          fail "spares: output $pin drives [$net getName]"
+        }
+      } elseif {$net eq "NULL"} {
+        fail "spares: input $pin is open"
+      } elseif {[$net getName] ni $tie_nets} {
+        fail "spares: input $pin is on [$net getName], not on a tie net of $prefix"
+      }
+    }
+  }
+
+  # place
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {name inst} $found {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+    if {![$inst isPlaced]} {
+      fail "spares: [$inst getName] is not placed"
+      continue
+    }
+    foreach {what box} $keep_out {
+      if {[overlap [box_of $inst] $box] > 0} {
+        fail [format "spares: %s at %.3f %.3f um lies on %s" [$inst getName] [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] $what]
+      }
+    }
+  }
+  set x [expr {$sum_x / [dict size $found]}]
+  set y [expr {$sum_y / [dict size $found]}]
+  set band [band_of $x]
+  lset band_groups $band [expr {[lindex $band_groups $band] + 1}]
+  foreach {name inst} $found {
+    if {$name in {tielo tiehi}} {
+      lset band_ties $band [expr {[lindex $band_ties $band] + 1}]
+    } else {
+      lset band_gates $band [expr {[lindex $band_gates $band] + 1}]
+    }
+  }
+  lappend places [format "%s %-6s %8.3f %8.3f" $prefix [lindex $band_names $band] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+foreach name [dict keys $spares] {
+  if {![dict exists $known $name]} {
+    fail "spares: $name belongs to no group of the settings"
+  }
+}
+
+# groups by band against the settings, beside each band's share of the logic area
+set logic_area [lrepeat [llength $band_names] 0.0]
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare* [$inst getName]] || [$master getName] eq $tap_cell} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  set band [band_of [expr {($x0 + $x1) / 2.0}]]
+  lset logic_area $band [expr {[lindex $logic_area $band] + double($x1 - $x0) * ($y1 - $y0)}]
+}
+set total_area [tcl::mathop::+ {*}$logic_area]
+set share_sum 0.0
+for {set band 0} {$band < [llength $band_names]} {incr band} {
+  set name [lindex $band_names $band]
+  set wanted [expr {round($spare_groups * ($share_sum + [lindex $spare_band_share $band])) - round($spare_groups * $share_sum)}]
+  set share_sum [expr {$share_sum + [lindex $spare_band_share $band]}]
+  set line [format "spares: band %s %d groups, %d gates and %d ties, %.1f%% of the groups for %.1f%% of the logic area" \
+    $name [lindex $band_groups $band] [lindex $band_gates $band] [lindex $band_ties $band] \
+    [expr {100.0 * [lindex $band_groups $band] / $spare_groups}] [expr {100.0 * [lindex $logic_area $band] / $total_area}]]
+  if {[lindex $band_groups $band] != $wanted} {
+    fail "$line, the settings give $wanted groups"
+  } else {
+    pass $line
+  }
+}
+if {$failures == $before} {
+  pass "spares: $spare_groups groups whole, tied and clear, [dict size $spares] cells"
+}
+puts "spare group places (centre, um):"
+foreach line $places {
+  puts "  $line"
 }
 
 if {$failures} {

@@ -208,9 +208,9 @@ proc exception_checks {exception} {
   expr {[llength $checks] ? [join $checks /] : "setup/hold"}
 }
 
-# launch and capture edges of the worst path, in ps
-proc setup_window {from to} {
-  with_output_to_variable text {report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 1}
+# launch and capture edges of the worst path into one endpoint, in ps
+proc setup_window {from endpoint} {
+  with_output_to_variable text {report_checks -from [get_clocks $from] -to $endpoint -path_delay max -group_path_count 1}
   set edges [regexp -all -inline {[-0-9.]+\s+([-0-9.]+)\s+clock (\S+) \((?:rise|fall) edge\)} $text]
   if {[llength $edges] < 6} {
     return ""
@@ -223,19 +223,35 @@ proc setup_window {from to} {
 set clocks {clk_1x clk_h clk_q}
 set windows {clk_1x,clk_h 1000 clk_1x,clk_q 1000 clk_h,clk_1x 1000 clk_h,clk_q 2000 clk_q,clk_1x 1000 clk_q,clk_h 2000}
 set rows {}
+set lockup_rows {}
 set faults {}
 foreach from $clocks {
   foreach to $clocks {
     if {$from eq $to} continue
     set relation "$from to $to"
     foreach delay {max min} {
-      set ends($delay) [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+      set found [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+
+      # a scan chain that changes clock branch does so through a lock-up latch, which
+      # opens half a cycle late; such a path only ever carries scan data, so it is
+      # listed apart and held to its slack alone
+      set ends($delay) {}
+      set lockups($delay) {}
+      foreach end $found {
+        if {[string match scan_lockup_* [get_full_name [get_property $end startpoint]]]} {
+          lappend lockups($delay) $end
+        } else {
+          lappend ends($delay) $end
+        }
+      }
       set worst($delay) ""
+      set worst_end($delay) ""
       foreach end $ends($delay) {
         set slack [get_property $end slack]
         if {$worst($delay) eq "" || $slack < $worst($delay)} {
           set worst($delay) $slack
+          set worst_end($delay) $end
         }
         if {[$end is_path_delay] || [$end is_unconstrained]} {
           lappend faults "$relation: [get_full_name [get_property $end endpoint]] is timed by a path delay, not by its clocks"
@@ -252,9 +268,27 @@ foreach from $clocks {
     if {$count > 0 && $worst(min) < 0} {
       lappend faults "$relation: hold slack $worst(min) ps"
     }
+    if {[llength $lockups(max)] || [llength $lockups(min)]} {
+      set lockup_slack {}
+      foreach delay {max min} {
+        set least ""
+        foreach end $lockups($delay) {
+          set slack [get_property $end slack]
+          if {$least eq "" || $slack < $least} {
+            set least $slack
+          }
+        }
+        if {$least ne "" && $least < 0} {
+          lappend faults "$relation: lock-up latch [expr {$delay eq "max" ? "setup" : "hold"}] slack $least ps"
+        }
+        lappend lockup_slack [expr {$least eq "" ? "-" : [format %.1f $least]}]
+      }
+      lappend lockup_rows [list $from $to [llength $lockups(max)] {*}$lockup_slack]
+    }
+
     set window ""
     if {$count > 0} {
-      set window [setup_window $from $to]
+      set window [setup_window $from [get_property $worst_end(max) endpoint]]
       if {$window ne [dict get $windows $from,$to]} {
         lappend faults "$relation: setup window $window ps, not [dict get $windows $from,$to] ps"
       }
@@ -305,6 +339,27 @@ foreach cells $rows {
 }
 puts $report [rule $widths]
 puts $report ""
+if {[llength $lockup_rows]} {
+  set lockup_header [list from to endpoints "setup (ps)" "hold (ps)"]
+  set lockup_widths {}
+  foreach column [lsearch -all $lockup_header *] {
+    set width [string length [lindex $lockup_header $column]]
+    foreach cells $lockup_rows {
+      set width [expr {max($width, [string length [lindex $cells $column]])}]
+    }
+    lappend lockup_widths $width
+  }
+  puts $report "Scan paths from lock-up latches to the next clock branch, also in functional mode:"
+  puts $report ""
+  puts $report [rule $lockup_widths]
+  puts $report [row $lockup_widths $lockup_header]
+  puts $report [rule $lockup_widths]
+  foreach cells $lockup_rows {
+    puts $report [row $lockup_widths $cells]
+  }
+  puts $report [rule $lockup_widths]
+  puts $report ""
+}
 foreach fault $faults {
   puts $report "crossing_table: FAIL, $fault"
 }

@@ -9,6 +9,7 @@ import sys
 KIT = os.environ.get("ASAP7_VERILOG", "/opt/orfs/flow/platforms/asap7/verilog/stdcell")
 RAM_MODELS = sorted(glob.glob(os.path.join("tb", "models", "fakeregfile_*.v")))
 CHAINS = 8
+CLOCK_GENERATOR = "u_clkgen"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\[\s*\d+\s*:\s*\d+\s*\]|[(){},;.=]|\S")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -134,6 +135,11 @@ def is_inverter(cell):
     return re.match(r"(INV|CKINVDC)", cell) is not None
 
 
+# the negative-level latches of the kit
+def is_lockup(cell):
+    return cell.startswith("DLL")
+
+
 def main():
     if len(sys.argv) != 4:
         print(__doc__.strip())
@@ -173,6 +179,8 @@ def main():
             cell, pins = instances[name]
             if cell.startswith("SDFH") and pin == "QN":
                 return ("flop", name), inversions + 1, None
+            if is_lockup(cell) and pin == "Q":
+                return ("latch", name), inversions, None
             if is_buffer(cell) or is_inverter(cell):
                 inversions += is_inverter(cell)
                 net = pins["A"][0]
@@ -180,9 +188,11 @@ def main():
             return None, inversions, f"{cell} {name}"
 
     flops = sorted(name for name, (cell, _) in instances.items() if cell.startswith("SDFH"))
+    latches = sorted(name for name, (cell, _) in instances.items() if is_lockup(cell))
     successor = {}
     faults = []
     sinks = [("flop", name, instances[name][1]["SI"][0]) for name in flops]
+    sinks += [("latch", name, instances[name][1]["D"][0]) for name in latches]
     sinks += [("port", f"scan_out[{chain}]", f"scan_out[{chain}]") for chain in range(CHAINS)]
     for kind, name, net in sinks:
         start, inversions, problem = source(net)
@@ -198,7 +208,8 @@ def main():
     if faults:
         fail(f"{len(faults)} broken scan connections")
 
-    # clock root of a flop, past the clock buffers
+    # clock branch of a register, past the clock buffers and the clock gates outside
+    # the clock generator
     def clock_root(name):
         net = instances[name][1]["CLK"][0]
         while True:
@@ -206,6 +217,9 @@ def main():
             if driver in ("port", "?"):
                 return net
             cell, pins = instances[driver]
+            if cell.startswith("ICG") and not driver.lstrip("\\").startswith(CLOCK_GENERATOR + "."):
+                net = pins["CLK"][0]
+                continue
             if not is_buffer(cell) and not is_inverter(cell):
                 return driver.lstrip("\\")
             net = pins["A"][0]
@@ -220,7 +234,7 @@ def main():
         inversions = 0
         while True:
             if node not in successor:
-                fail(f"chain {chain} stops after {len(members)} flops at {node[1]}")
+                fail(f"chain {chain} stops after {len(members)} flops and latches at {node[1]}")
             node, extra = successor[node]
             inversions += extra
             if node[0] == "port":
@@ -228,17 +242,44 @@ def main():
             if node[1] in chained:
                 fail(f"chain {chain} loops at {node[1]}")
             chained.add(node[1])
-            members.append(node[1])
+            members.append(node)
         if node[1] != f"scan_out[{chain}]":
             fail(f"scan_in[{chain}] arrives at {node[1]}")
-        roots = sorted({clock_root(name) for name in members})
-        if len(roots) != 1:
-            fail(f"chain {chain} has {len(roots)} clock roots: {' '.join(roots[:4])}")
-        chains.append((len(members), inversions, roots[0]))
+
+        # a change of branch passes exactly one lock-up latch, clocked on the launching branch
+        roots = []
+        previous = None
+        pending = []
+        for kind, name in members:
+            if kind == "latch":
+                pending.append(name)
+                continue
+            root = clock_root(name)
+            if previous is None:
+                if pending:
+                    fail(f"chain {chain}: lock-up latch {pending[0]} ahead of the first flop")
+            elif root == clock_root(previous):
+                if pending:
+                    fail(f"chain {chain}: lock-up latch {pending[0]} between two flops on {root}")
+            elif not pending:
+                fail(f"chain {chain}: {previous} on {clock_root(previous)} feeds {name} on {root} without a lock-up latch")
+            elif len(pending) > 1:
+                fail(f"chain {chain}: {previous} feeds {name} through {len(pending)} lock-up latches")
+            elif clock_root(pending[0]) != clock_root(previous):
+                fail(f"chain {chain}: lock-up latch {pending[0]} is on {clock_root(pending[0])}, "
+                     f"not on the launching branch {clock_root(previous)}")
+            if root not in roots:
+                roots.append(root)
+            previous = name
+            pending = []
+        if pending:
+            fail(f"chain {chain}: lock-up latch {pending[0]} after the last flop")
+        length = sum(kind == "flop" for kind, _ in members)
+        chains.append((length, len(members) - length, inversions, roots))
         orders.append(members)
-    unchained = [name for name in flops if name not in chained]
+    unchained = [name for name in flops + latches if name not in chained]
     if unchained:
-        fail(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
+        fail(f"{len(unchained)} scan flops or lock-up latches on no chain, first {unchained[0]}")
 
     # lengths against the floorplan check
     if not os.path.isfile(report):
@@ -249,14 +290,19 @@ def main():
     mismatches = [chain for chain in range(CHAINS) if reported.get(chain) != chains[chain][0]]
 
     with open(os.path.join(out_dir, "chains.txt"), "w") as table:
-        table.write("chain  flops  inversions  scan_out   clock\n")
-        for chain, (length, inversions, root) in enumerate(chains):
+        table.write("chain  flops  lock-ups  inversions  scan_out   clock branches\n")
+        for chain, (length, lockups, inversions, roots) in enumerate(chains):
             polarity = "inverted" if inversions % 2 else "true"
-            table.write(f"{chain:5d}  {length:5d}  {inversions:10d}  {polarity:9s}  {root}\n")
+            table.write(f"{chain:5d}  {length:5d}  {lockups:8d}  {inversions:10d}  {polarity:9s}  {' '.join(roots)}\n")
     with open(os.path.join(out_dir, "chain_order.txt"), "w") as order:
         for chain, members in enumerate(orders):
-            for position, name in enumerate(members):
-                order.write(f"{chain} {position} {name}\n")
+            position = 0
+            for kind, name in members:
+                if kind == "latch":
+                    order.write(f"{chain} lock-up {name}\n")
+                else:
+                    order.write(f"{chain} {position} {name}\n")
+                    position += 1
     print(open(os.path.join(out_dir, "chains.txt")).read(), end="")
     for chain in mismatches:
         print(f"scan_shift: chain {chain} traced {chains[chain][0]} flops, report {reported.get(chain)}")
@@ -271,9 +317,9 @@ def main():
             files.write(path + "\n")
         files.write(netlist + "\n")
         files.write(os.path.join("tests", "scan", "scan_shift_tb.sv") + "\n")
-        for chain, (length, inversions, _) in enumerate(chains):
+        for chain, (length, _, inversions, _) in enumerate(chains):
             files.write(f"+length{chain}={length}\n+invert{chain}={inversions % 2}\n")
-    print(f"scan_shift: {len(chained)} flops on {CHAINS} chains, lengths match {report}")
+    print(f"scan_shift: {len(flops)} flops and {len(latches)} lock-up latches on {CHAINS} chains, lengths match {report}")
 
 
 if __name__ == "__main__":

@@ -40,7 +40,12 @@ model = ["tb/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains by location after global placement; scan_out is tied low in the RTL"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains by location after global placement, with a lock-up latch wherever a chain passes to another clock branch; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock branch to another, added at stitching; each holds the shifted bit until its launching clock falls and feeds only a scan input"
 
 [[crossing]]
 scheme = "reset"
@@ -120,10 +125,31 @@ says = "FAIL macro u_delay.u_dly_ram0.u_macro: not flush with a core edge"
 needs = ["build/flow/3_3_place.def"]
 
 [[fault]]
+name = "missing_spare_group"
+build = "python3 tests/faults/drop_spare_group.py"
+command = "make check-floorplan -o build/flow/3_3_place.odb"
+says = "FAIL spares: group spare_g05 is missing"
+needs = ["build/flow/3_3_place.def"]
+
+[[fault]]
 name = "swapped_scan_inputs"
 build = "python3 tests/faults/swap_scan_inputs.py"
 command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v THREADS=1 -o build/flow/3_3_place.odb"
-says = "scan_shift: FAIL scan_in[0] arrives at scan_out[7]"
+says = "scan_shift: FAIL scan_in[2] arrives at scan_out[7]"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "bypassed_lockup_floorplan"
+build = "python3 tests/faults/bypass_lockup.py build/flow/3_3_place.def"
+command = "make check-floorplan -o build/flow/3_3_place.odb"
+says = "without a lock-up latch"
+needs = ["build/flow/3_3_place.def"]
+
+[[fault]]
+name = "bypassed_lockup_shift"
+build = "python3 tests/faults/bypass_lockup.py build/flow/6_final.v"
+command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v THREADS=1 -o build/flow/3_3_place.odb"
+says = "without a lock-up latch"
 needs = ["build/flow/6_final.v"]
 
 [[fault]]

@@ -2,8 +2,8 @@ import re
 import sys
 
 path = "build/flow/6_final.v"
-# flop 100 of chain 0 (clk_1x) and flop 100 of chain 7 (clk_ring)
-flops = [r"\u_frontend.u_fir.partial[2][14]$_DFF_P_", r"\u_ring.coef_init[63]$_DFFE_PP_"]
+# a clk_1x flop of chain 2 and a clk_q flop of chain 7
+flops = [r"\u_timing.u_filter.e_q[8]$_DFFE_PP_", r"\u_levels.g_port[0].u_queue.store[17][12]$_DFFE_PP_"]
 
 text = open(path).read()
 spans = []

@@ -72,7 +72,7 @@ checks ran on the same build, and again in `signoff-9`.
 | insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 219.9-229.4 ps, clk_h 220.7-243.3 ps, clk_q 222.3-245.1 ps (FF: 135.7-158.3 ps) | `make clock-report` on the final SPEF |
 | skew within each domain, SS | 80 ps | clk_1x 9.5, clk_h 22.6, clk_q 22.8 ps | `make clock-report` on the final SPEF |
 | skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 21.7 ps (clk_q to clk_h, 640 paths) | `make clock-report` on the final SPEF |
-| skew, sign-off figure | (no bar) | 107.1 ps, clk_scan in shift mode between branches that exchange no data (see below) | `signoff-8` |
+| skew, sign-off figure | (no bar) | 107.1 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-8` |
 | port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 91.1 ps | `signoff-8` |
 | SLVT share | at most 35% of instances | 6.7% (3,687 of 54,799, fill and taps aside) | `signoff-8` build, stage report |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-8` |
@@ -105,9 +105,11 @@ drop are estimates.
 **Sign-off skew figure.** `clock_skew_ns` is the spread of clk_scan's
 arrival over every sink in shift mode at SS: 148.3 ps at
 `u_ring.snap_hit[0]` on the clk_ring branch against 255.4 ps at
-`u_levels.level_sum[24][10]` on the clk_q branch. In shift mode each chain
-stays on one functional clock branch (the scan shift check fails otherwise)
-and scan_en selects the scan input, so the two branches exchange no data. In
+`u_levels.level_sum[24][10]` on the clk_q branch. In shift mode scan_en
+selects the scan input, and a chain passes from one branch to another only
+through a lock-up latch on the launching branch, which holds the bit for half
+a shift period (the floorplan and scan shift checks fail a change of branch
+without one), so the spread takes no hold margin from the chains. In
 functional mode the same report gives spreads of 9.0 ps (clk_1x), 11.3 ps
 (clk_h), 20.6 ps (clk_q) and 3.4 ps (clk_ring) at SS over the registers, and
 the project's script gives the requirement's figures above.
@@ -145,11 +147,12 @@ runs against.
 | target | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner |
-| `make place` | floorplan, power grid, scan swap, global placement, chain stitching, repair |
+| `make place` | floorplan, power grid, scan swap, global placement, chain stitching, spare cells, repair |
 | `make cts`, `make groute` | clock tree, hold at SS and FF, global routing |
 | `make route`, `make finish`, `make gds` | detailed routing with its repairs, fill, final netlist and SPEF, GDS |
-| `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner, the crossing tables and the GDS, then its check (`make check-views` alone) |
+| `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner, the crossing tables and the GDS, then its check, which also holds each model's port slacks against the flat block's (`make check-views` alone) |
 | `make crossing-table`, `make clock-report` | the crossing table and the insertion and skew figures |
+| `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`) |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
 | `make equiv`, `make early` | the placed netlist against the RTL; sign-off's early checks |
