@@ -80,6 +80,76 @@ exceptions that end on ports (the bounds on ``scan_out``), so ``scan_out``
 carries clock-to-output arcs from clk_1x that mean nothing in functional
 mode. Shift mode has no model, and its SDC files are the only shift views.
 
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in the functional session of
+its corner, on the parasitics extracted there, and ``flow/views.tcl`` then
+corrects its port arcs. The writer puts the derates of the constraints into the
+setup and hold arcs but not into the clock-to-output arcs, and it gives the
+clock tree arcs the nominal insertion of the clock pin. A top at an ideal
+clock takes that insertion off the port arcs, the least of it for setup and
+the most for hold. The port budgets, however, count from a register that may
+arrive anywhere between the earliest and the latest derated insertion. A
+model as written therefore reads more slack than the flat block at every
+port, up to 44.3 ps of hold (adc_data, SS), 45.6 ps of setup on fmt_valid
+(SS) and 182.2 ps of setup on rst_n (SS). The corrections are listed
+below, with the insertion taken from the model's own clock tree arcs at a
+rising edge and the smallest slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - correction
+   * - clock-to-output, late
+     - times the late derate, plus the most insertion less the earliest
+       derated one
+   * - clock-to-output, early
+     - times the early derate, less the latest derated insertion over the
+       least one
+   * - setup
+     - plus the latest derated insertion over the least one
+   * - hold
+     - plus the most insertion less the earliest derated one
+   * - setup of an input bounded only by a maximum delay without clock
+       latency (rst_n)
+     - plus the whole latest derated insertion, since the top takes nothing
+       off at such a path
+
+The derated insertions are counted two points past the derates (1.07 and
+0.93 for 1.05 and 0.95), because OpenSTA reads the late arrivals behind the
+clock muxes up to 1.8% later than the place-and-route timer.
+
+The check of ``make views`` times the model against the flat block in OpenSTA
+at each corner. The view netlist with the SPEF of the corner, and the model
+at a test top with the block's ports, are both read under the functional SDC
+of the corner. At the test top the clocks are ideal, the clocks generated in
+the block start at the clk_1x port and the derates are left off, since the
+model's arcs carry them. The worst setup and hold slack of every port bit are
+paired by the clock at the register end, and the check fails if the model
+reads more than 0.01 ps (the resolution of its tables) above the flat block,
+or has no path where the flat block has one. On the views of ``signoff-8``
+the model reads at least this much less slack than the flat block at every
+port, at the ports named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - 1.25 (ring_in_data[2])
+     - 1.67 (ring_in_valid)
+   * - FF
+     - 1.96 (ring_in_data[6])
+     - 2.25 (ring_in_data[2])
+
+Elsewhere the model reads up to 51.6 ps less (fmt_data setup at SS), and
+51.4 ps less on rst_n at SS, which is the cost of a model that holds for any
+reference register.
+
 After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
 every port bit has a pin of the right direction in each, every data port of
@@ -93,6 +163,8 @@ check then fails the hand-off on any of the following:
 - a bit of ``scan_in`` or ``scan_out`` without a minimum and a maximum input
   or output delay on clk_scan in the shift SDC of its corner
 - a crossing table that is not the passing table of its corner and database
+- a port bit at which the model of the corner reads more setup or hold slack
+  than the flat block (section Timing models)
 
 ``make check-views`` runs the check on the folder as it stands, without
 rebuilding anything. On the views of ``signoff-8`` the check of
@@ -262,20 +334,21 @@ test tops in ``tests/soc/``. One takes the port into clk_fmt registers, the
 other puts the block's formatter budgets on its own pins, and both make
 clk_fmt from clk_1x with a counter and a clock gate. With the four lines every
 port is timed over 4 ns for setup and 0 ns for hold at both corners, with
-positive slack. On the views of ``signoff-8`` the lowest are fmt_data hold,
-+60.1 ps at FF at the top with the clk_fmt registers, and fmt_ready setup,
-+1121.1 ps at SS at the budget top. The lowest were +47.8 ps (fmt_ready hold)
-and +1093.8 ps on the views of ``signoff-6``, and +56.5 ps and +1342.6 ps in
-run ``soc-port-1``, on the views of ``signoff-4``.
+positive slack. On the corrected views of ``signoff-8`` the lowest are
+fmt_data hold, +13.2 ps at FF at the top with the clk_fmt registers, and
+fmt_ready setup, +1070.0 ps at SS at the budget top. The views as first
+written for ``signoff-8`` gave +60.1 ps and +1121.1 ps, those of
+``signoff-6`` +47.8 ps (fmt_ready hold) and +1093.8 ps, and run
+``soc-port-1`` +56.5 ps and +1342.6 ps on the views of ``signoff-4``.
 
 The model's arcs allow every line. All port arcs are rising-edge arcs of
 clk_1x (clock-to-output on fmt_data and fmt_valid, setup and hold on
 fmt_ready), so the clocks and the ``-through`` pins select them and nothing
 else. Three properties of the model bear on the port:
 
-* The late clock-to-output arc of fmt_valid (589 ps rising and 584 ps
-  falling at SS, at the smallest slew and load) is about 1.6 times the early
-  one (367 ps), in the SS model of ``signoff-8``. Its path starts at the clk_q
+* The late clock-to-output arc of fmt_valid (667 ps rising and 662 ps
+  falling at SS, at the smallest slew and load) is about 2.2 times the early
+  one (297 ps), in the SS model of ``signoff-8``. Its path starts at the clk_q
   reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs through the
   reset tree to the gate that forms fmt_valid. It is launched on a clk_q edge
   too, so the lines hold for it.
@@ -288,11 +361,9 @@ else. Three properties of the model bear on the port:
   the clk_1x pin time. The test tops therefore stand for an SoC whose clk_fmt
   tree is balanced against the block's insertion delay.
 
-Against the flat block under the same budgets (``6_final.v`` and
-``6_final.spef`` of ``signoff-8``), the model reads more slack at every port.
-The most is 45.5 ps for fmt_valid setup and 22.5 ps for fmt_valid hold, both
-at SS. The SoC must keep that much margin on the port, or time it flat with
-the block's netlist and SPEF.
+Under the same budgets the model reads less slack than the flat block at
+every formatter port, at SS 33.4 ps less for fmt_valid setup and 47.8 ps less
+for fmt_valid hold (section Timing models).
 
 Clock insertion
 ---------------
@@ -327,8 +398,9 @@ the constraints, and the sinks include the register files.
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
-without a driving cell, and are not the arrivals above. For a rising edge at
-an input transition of 0 to 40 ps the views of ``signoff-8`` give:
+without a driving cell and without the derates, and are not the arrivals
+above. For a rising edge at an input transition of 0 to 40 ps the views of
+``signoff-8`` give:
 
 .. list-table::
    :header-rows: 1

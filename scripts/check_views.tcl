@@ -313,6 +313,65 @@ if {[file isfile $views/$name]} {
   }
 }
 
+# port slacks of the model against the flat block
+# OpenSTA times the view netlist with its SPEF and the model at a test top, both under the
+# functional SDC of the corner, and pairs each port bit's worst setup and hold slack by the
+# clock at the register end; the model may read less slack, never more, and 0.01 ps is
+# allowed because its tables are written to that
+set tolerance 0.01
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set slacks [dict create flat {} model {}]
+foreach design {flat model} {
+  set log $views/logs/port_slacks_${design}_$corner.log
+  set ::env(PORT_DESIGN) $design
+  set ::env(PORT_WORK) $views/logs
+  set ::env(LIB) $lib_file
+  if {[catch {exec sta -no_splash -threads $threads -exit [file join [file dirname [info script]] port_slacks.tcl] >& $log}]} {
+    lappend faults "ports: the $design timing did not finish ($log)"
+    continue
+  }
+  set source [open $log]
+  set finished 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^port_slacks (\S+) (setup|hold) (\S+) (\S+)$} $line -> port check clock slack]} {
+      dict set slacks $design [list $port $check $clock] $slack
+    } elseif {[regexp {^port_slacks: } $line]} {
+      set finished 1
+    }
+  }
+  close $source
+  if {!$finished} {
+    lappend faults "ports: the $design timing has no end line ($log)"
+  }
+}
+if {[dict size [dict get $slacks flat]] == 0} {
+  lappend faults "ports: no port slack on the flat block"
+}
+set worst [dict create]
+dict for {key flat} [dict get $slacks flat] {
+  lassign $key port check clock
+  if {![dict exists $slacks model $key]} {
+    lappend faults [format "ports: %s %s on %s is not timed on the model, %.2f ps flat" $port $check $clock $flat]
+    continue
+  }
+  set model [dict get $slacks model $key]
+  set difference [expr {$model - $flat}]
+  puts [format "ports %s %-16s %-5s %-8s model %10.2f flat %10.2f difference %+8.2f" $corner $port $check $clock $model $flat $difference]
+  if {$difference > $tolerance} {
+    lappend faults [format "ports: %s %s on %s reads %.2f ps on the model, %.2f ps flat (%+.2f ps)" \
+      $port $check $clock $model $flat $difference]
+  }
+  if {![dict exists $worst $check] || $difference > [lindex [dict get $worst $check] 0]} {
+    dict set worst $check [list $difference $port $clock $model $flat]
+  }
+}
+foreach check {setup hold} {
+  if {[dict exists $worst $check]} {
+    puts [format "check_views: %s model minus flat slack, %s: %+.2f ps at %s on %s (model %.2f, flat %.2f ps)" \
+      $corner $check {*}[dict get $worst $check]]
+  }
+}
+
 # result
 set count [dict size $ports]
 if {[llength $faults] > 0} {
@@ -324,3 +383,5 @@ if {[llength $faults] > 0} {
 puts "check_views: pass, $corner liberty and lef match the $count port bits of the top, arcs and sides as expected"
 puts "check_views: pass, $corner hand-off of [llength $names] files no older than [file tail $database],\
   SDC of both modes standing alone, $scan_bits scan port bits with shift budgets on clk_scan"
+puts "check_views: pass, $corner model reads no more slack than the flat block at any of\
+  [dict size [dict get $slacks flat]] port slacks"
