@@ -134,6 +134,27 @@ image-final: $(FINAL_DB)
 	DEF=$(BUILD)/6_final.def IMAGE=$(BUILD)/supply.png VIEW=supply QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image_supply.log 2>&1
 
+# cell count and area by unit, kind and origin of the synthesized, placed and final netlists
+BREAKDOWN_LIBS := $(wildcard $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/fakeregfile_*.lib)
+BREAKDOWN_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
+BREAKDOWNS := $(foreach stage,synth place final,$(BUILD)/reports/breakdown_$(stage).rst)
+
+.PHONY: breakdown
+
+breakdown: $(BREAKDOWNS)
+
+# the placed and final netlists are written with their databases (make place, make finish)
+$(BUILD)/reports/breakdown_synth.rst: $(NETLIST)
+$(BUILD)/reports/breakdown_place.rst: $(BUILD)/3_3_place.v
+$(BUILD)/reports/breakdown_final.rst: $(BUILD)/6_final.v
+$(BREAKDOWNS): scripts/breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/breakdown.py $(filter %.v,$^) --liberty $(BREAKDOWN_LIBS) --lef $(BREAKDOWN_LEFS) > $@.tmp \
+	  || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E "^(instances|placed instances|standard cells) " $@ | sed "s|^|$(notdir $@): |"
+
 early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_place.def
 

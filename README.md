@@ -156,6 +156,7 @@ runs against.
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
 | `make equiv`, `make early` | the placed netlist against the RTL; sign-off's early checks |
+| `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | rebuilds what changed, runs the block through the sign-off command, then the project's own checks |
 | `make ci` | what CI runs |
