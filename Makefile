@@ -95,9 +95,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 .PHONY: worst-paths
 
 WORST_PATHS_RUNS := func_SS shift_SS func_FF shift_FF
+WORST_PATHS_SEQ := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(BUILD)/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-  scripts/worst_paths.tcl $(SDC_ALL) flow/settings.tcl
+  $(WORST_PATHS_SEQ) scripts/worst_paths.tcl $(SDC_ALL) flow/settings.tcl
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/worst_paths*
 	@for run in $(WORST_PATHS_RUNS); do \
@@ -113,6 +114,11 @@ worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(cor
 	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths_table.log 2>&1 \
 	  || { cat $(BUILD)/logs/worst_paths_table.log; echo "worst-paths: FAIL, no table"; exit 1; }
 	@cat $(BUILD)/reports/worst_paths.rst
+
+# SEQ libraries whose clock gates pass the clock with SE at 1, written from the kit's files
+$(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	@python3 scripts/icg_liberty.py $< $@
 
 include tools/tools.mk
 

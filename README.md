@@ -152,7 +152,7 @@ runs against.
 | `make route`, `make finish`, `make gds` | detailed routing with its repairs, fill, final netlist and SPEF, GDS |
 | `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner, the crossing tables and the GDS, then its check, which also holds each model's port slacks against the flat block's (`make check-views` alone) |
 | `make crossing-table`, `make clock-report` | the crossing table and the insertion and skew figures |
-| `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`) |
+| `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`); it stops when a register sees no clock |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
 | `make equiv`, `make early` | the placed netlist against the RTL; sign-off's early checks |
