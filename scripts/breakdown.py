@@ -328,6 +328,8 @@ ORIGINS = [
     ("remap", "timing repair, rebuilt logic (remap*)"),
     ("hold", "hold repair (hold*)"),
     ("clock", "clock tree (clkbuf*, clkload*)"),
+    ("lockup", "scan lock-up latches (scan_lockup_*)"),
+    ("spare", "spare cells with their ties (spare_*)"),
     ("tie", "ties added in layout"),
     ("fill", "fill"),
     ("tap", "taps"),
@@ -342,8 +344,10 @@ ORIGIN_NAMES = [
     (re.compile(r"remap\d+$"), "remap"),
     (re.compile(r"hold\d+$"), "hold"),
     (re.compile(r"clkbuf_|clkload\d+"), "clock"),
+    (re.compile(r"scan_lockup_"), "lockup"),
+    (re.compile(r"spare_"), "spare"),
 ]
-SYNTH_NAME = re.compile(r"_\d+_$")
+SYNTH_NAME = re.compile(r"_\d+_$|clockgate\$_\d+$")
 
 
 def origin_of(name, cell):
@@ -719,6 +723,8 @@ def report(design):
     physical_area = sum(design.model[index].area for index in physical)
     placed = design.count - len(physical)
     added = sum(1 for origin in design.origin if origin != "synthesis")
+    spares = [index for index in range(design.count) if design.origin[index] == "spare"]
+    spare_area = sum(design.model[index].area for index in spares)
 
     out.append(heading("Totals", "-"))
     rows = [
@@ -728,6 +734,9 @@ def report(design):
         ["macros", count(len(macros)), area(macro_area)],
         ["standard cells (placed, macros excluded)", count(placed - len(macros)),
          area(total_area - physical_area - macro_area)],
+        ["spare cells with their ties", count(len(spares)), area(spare_area)],
+        ["placed instances, spare cells and macros excluded", count(placed - len(macros) - len(spares)),
+         area(total_area - physical_area - macro_area - spare_area)],
         ["added in layout (fill, taps, endcaps excluded)", count(added - len(physical)),
          area(sum(design.model[index].area for index in range(design.count)
                   if design.origin[index] != "synthesis" and design.kind[index] != "physical"))],
