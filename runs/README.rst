@@ -179,6 +179,66 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (37,954 stock markers)
      - 8,061
      - ``signoff.rst``
+   * - area-1
+     - ``e6168d1`` databases, repair without rebuilt cones
+     - placement and repair
+     - -34.7 (after placement)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - area-2
+     - ``e6168d1``, the small ``xp`` sizes freed in synthesis
+     - synthesis (not placed)
+     - -577 (synthesis estimate)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - area-3
+     - ``e6168d1`` RTL, clock gates in place of hold multiplexers (434 ICGx1)
+     - placement and repair
+     - +19.4 (after placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - area-4
+     - as area-3, timing-driven placement keeping none of its buffers
+     - placement and repair
+     - +17.5 (after placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``area_recovery.rst``
+   * - signoff-10
+     - ``623755d`` (release 1.1 layout)
+     - whole sign-off: record failed on release 1.0's figures, and two planted faults (the clean run of views_scan_budget, the message of swapped_scan_inputs), mended in ``623755d``
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0 (40,872 stock markers)
+     - 7,645
+     - ``signoff.rst``
+   * - signoff-11
+     - ``75255f6`` (layout of ``623755d``)
+     - whole sign-off with ``--record`` on signoff-10's build: SIGNOFF PASS, faults passed
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0 (40,872 stock markers)
+     - 7,645
+     - ``signoff.rst``
 
 The simulation and timing runs beside them:
 
@@ -213,3 +273,15 @@ The simulation and timing runs beside them:
      - signoff-9's build
      - every formatter port slack positive at SS and FF
      - ``soc_port.rst``
+   * - breakdown-1.1
+     - signoff-11's build (layout of ``623755d``)
+     - ``make breakdown``: the synthesized, placed and final netlists by unit, kind and origin (49,610 final instances)
+     - ``breakdown-1.1.rst``
+   * - worst-paths-1
+     - the 1.0 build (commit ``e6168d1``)
+     - worst func setup +29.1 ps (clk_1x) and shift setup +7198.5 ps at SS, hold +10.9 ps in both modes at FF, all 8,800 registers timed in both modes
+     - ``worst_paths.rst``
+   * - breakdown-1.0
+     - the release 1.0 build (commit ``e6168d1``)
+     - 49,759 synthesized and 54,799 final cells by unit, kind and origin; 7,379 cells added in layout
+     - ``breakdown-1.0.rst``

@@ -424,3 +424,116 @@ nothing was open::
 
 Its figures equal signoff-8 and signoff-9. This is the run that signs off
 release 1.0.
+
+signoff-10
+----------
+
+The first whole run on the layout of release 1.1 (commit ``623755d``, RTL
+unchanged): clock gates from synthesis in place of hold multiplexers,
+timing-driven placement that keeps none of its buffers, the SLVT port buffer
+of clk_scan, 42 spare-cell groups and eight balanced scan chains with three
+lock-up latches. It ran without ``--record``, in 22 min 32 s. Every check of
+the design and the layout passed, and the run failed on the record and on two
+planted faults::
+
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  drc          3 of 3 items passed, 999 s
+            note: 40872 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1302 s
+    FAIL  faults       7 of 9 items passed, 49 s
+            error views_scan_budget: the command fails without the fault: make: *** [Makefile:81: check-views] Error 1; see /var/cache/zanzibar_prml/r2/signoff/r2full/faults/clean-c39795c1.log
+            fail swapped_scan_inputs: the command exited with 2 and did not print 'scan_shift: FAIL scan_in[0] arrives at scan_out[7]'
+    FAIL  record       12 of 17 items passed, 0 s
+            fail cell_area_um2: 7645.4, recorded as 8061.1 (within 161)
+            fail excepted_endpoints: 584, recorded as 580 (within 0.02)
+            fail power_mw: 42.816, recorded as 43.972 (within 0.879)
+            fail synth_cells: 44921, recorded as 49750 (within 995)
+            fail wire_length_um: 3.1565e+05, recorded as 3.3618e+05 (within 6.72e+03)
+    SIGNOFF FAIL zanzibar_prml (not signed off): 28 passed; failed: faults, record; not applicable: frozen, antenna, rebuilt, levels
+
+``record``: ``runs/signoff.csv`` held the figures of release 1.0, and
+synthesis and layout had changed them as intended. The run with
+``--record`` (signoff-11) writes the new ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``signoff-8``)
+     - ``signoff-10``
+   * - synthesized cells
+     - 49,750
+     - 44,921
+   * - placed cells, fill and taps aside
+     - 54,790
+     - 49,601, the 588 spare cells included
+   * - standard-cell area
+     - 8,061.1 um²
+     - 7,645.4 um²
+   * - wire length
+     - 336,185 um
+     - 315,649 um
+   * - power on the workload, TT
+     - 43.97 mW
+     - 42.82 mW
+   * - excepted endpoints
+     - 580
+     - 584
+   * - worst setup (func, SS)
+     - +32.7 ps
+     - +25.5 ps
+   * - worst hold
+     - +10.7 ps (FF)
+     - +4.6 ps (shift, FF, ``scan_in[7]`` to ``u_levels.arrival_ram[15][2]``)
+   * - DRC, default draw
+     - 0 (37,954 stock markers)
+     - 0 (40,872 stock markers)
+
+``views_scan_budget``: the fault's clean run, ``make check-views`` on an
+untouched copy of the hand-off, failed with ``check_views: FAIL, hand-off:
+zanzibar_prml.gds is missing``. That build's ``make views`` had stopped at
+the crossing table before it copied the GDS, because the table took the scan
+path from the lock-up latch of chain 1 to the first clk_1x flop of the chain
+for a crossing (``crossing_table: FAIL, clk_h to clk_1x: setup window 500 ps,
+not 1000 ps``). The crossing table now lists the paths from lock-up latches
+apart and holds them to their slack alone, ``make views`` then wrote the whole
+hand-off, and its check passed at SS and FF.
+
+``swapped_scan_inputs``: the fault swaps the scan inputs of a clk_1x flop and
+a clk_q flop in the routed netlist. Its expected message still named chain 0,
+which held the clk_1x flops in release 1.0. With the balanced chains the
+clk_1x flop lies in chain 2, and the scan shift check caught the fault with
+``scan_shift: FAIL scan_in[2] arrives at scan_out[7]``. The configuration
+now expects that message. Both faults are mended in commit ``623755d``.
+
+On the same build ``make clock-report`` passed at SS and FF,
+``make check-floorplan``, ``make scan-shift`` on the routed netlist,
+``make four-state``, ``make random-init``, ``make div-sync`` and
+``make soc-port`` passed.
+
+signoff-11
+----------
+
+``signoff run signoff/zanzibar_prml.toml --record`` on signoff-10's build
+from a checkout of commit ``75255f6``, after the crossing table and
+``make views`` had run again, in 27 min 51 s::
+
+    PASS  slack        45 of 45 items passed, 366 s
+    PASS  rtl          7 of 7 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 1086 s
+            note: 40872 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 1390 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 280 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbols_per_kcycle=1000 bench_cycles=44957 synth_cells=44921 die_area_um2=18476 core_area_um2=17253 cell_area_um2=7645.4 wire_length_um=3.1565e+05 power_mw=42.816 period_ns=1 setup_slack_ns=0.02547 hold_slack_ns=0.004586 timed_endpoints=37605 exceptions=28 excepted_endpoints=584 max_delays_ns=12
+    SIGNOFF PASS zanzibar_prml: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+All nine planted faults were caught, ``views_scan_budget`` with
+``zanzibar_prml_shift_FF.sdc: scan_in[3] has no min input delay`` and
+``swapped_scan_inputs`` with ``scan_in[2] arrives at scan_out[7]``. Every
+figure of the report equals signoff-10's but the bench's simulation time
+(11.7 s against 12.1 s), and so do the sink and slack lines of its timing at
+every mode and corner. The run wrote its figures to ``runs/signoff.csv``, and
+they are those of release 1.1. No clean-checkout rebuild and no
+``--release`` run of this layout is recorded here.
