@@ -11,6 +11,14 @@ the clock gates start the clk_h and clk_q trees, so each divided clock shares
 only the port buffer, the trunk and the mux with clk_1x. clk_ring has its own
 test mux and a small tree of its own.
 
+Below the roots, synthesis puts a clock gate (``ICGx2_ASAP7_75t_SL``, named
+``clockgate$_N``) in front of each set of enabled registers in place of their
+hold multiplexers: 309 gates for 3,625 register bits, about a dozen each. They
+come out of synthesis with the test enable tied low, and the scan swap puts it
+on ``scan_en`` (``flow/scan_swap.tcl``), so in shift mode they pass clk_scan
+as the generator's gates do. The tree builder takes each gate as a sink of its
+domain's tree and builds a small tree below it.
+
 The trees are built by ``flow/cts.tcl`` on the placed database and are then
 repaired and routed globally. ``make cts`` and ``make groute`` run these stages
 (see ``tools/``).
@@ -18,12 +26,14 @@ repaired and routed globally. ``make cts`` and ``make groute`` run these stages
 Structure
 ---------
 
-Every clock cell is SLVT, apart from the RVT BUFx2 port buffer of clk_scan.
-The tree builder takes buffers of x4 to x16 drive.
-The test muxes and clock gates are never copied, so the constraints find each
-of them by name. The table gives the trees of the routed netlist
-(``6_final.v`` of ``signoff-8``). In it 11 of the 26 buffers above the leaves
-are BUFx12f, and 132 of the 233 leaf buffers are BUFx6f.
+Every clock cell is SLVT, the port buffer of clk_scan included
+(``BUFx4_ASAP7_75t_SL``, ``test_clock_buffer`` in ``flow/settings.tcl``),
+since that buffer is the first cell of the shift-mode tree. The tree builder
+takes buffers of x4 to x16 drive. The test muxes and clock gates are never
+copied, so the constraints find each of them by name. The table gives the
+trees of the routed netlist (``6_final.v`` of ``signoff-11``'s build).
+Levels count the buffers from the root to the sink, and on a gated branch
+those above and below the synthesis clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -31,38 +41,52 @@ are BUFx12f, and 132 of the 233 leaf buffers are BUFx6f.
    * - clock
      - root
      - sinks
+     - synthesis clock gates
      - buffers
      - levels below the root
    * - clk_1x
      - mux output
-     - 1,263 flops
-     - 46
-     - 4
+     - 1,263 flops, 1 lock-up latch
+     - 17, for 246 flops
+     - 70, 17 of them below the gates
+     - 5; 4 above a gate and 1 below it
    * - clk_h
      - clock gate output
-     - 1,959 flops, 6 register files
-     - 45, and 6 for the register files
-     - 4
+     - 1,959 flops, 6 register files, 1 lock-up latch
+     - 90, for 1,117 flops and the lock-up latch
+     - 141, 57 of them below the gates, and 6 for the register files
+     - 5; 2 to 4 above a gate and 0 to 2 below it; 3 to 5 to a register
+       file
    * - clk_q
      - clock gate output
      - 5,314 flops, 3 register files
-     - 154, and 3 for the register files
-     - 4
+     - 202, for 2,262 flops
+     - 212, 74 of them below the gates, and 3 for the register files
+     - 4 or 5; 3 or 4 above a gate and 0 or 1 below it; 3 or 5 to a
+       register file
    * - clk_ring
      - ring test mux output
-     - 255 flops
+     - 255 flops, 1 lock-up latch
+     - none
      - 14
      - 2
    * - all
      -
      -
-     - 270 with the two port buffers
+     - 309 (311 ICGx2 with the generator's two)
+     - 448 with the two port buffers
      -
 
+In it 20 of the 108 buffers above the leaves are BUFx12f. Of the 329 leaf
+buffers 190 are BUFx6f and 92 BUFx4, most of those below the clock gates,
+where a leaf drives a dozen registers or fewer. Release 1.0
+(``signoff-8``) had 270 clock buffers and every flop four levels below its
+root, without gates.
+
 The delay of the shared part sets the budget of every tree. Along the clock
-path of one clk_h flop (``u_detector.u_acs.pm[30]``) of the routed build,
-late at the slow corner with the extracted parasitics of ``signoff-8``, the
-figures are:
+path of one clk_h flop (``u_detector.u_acs.pm[30]``, on an ungated branch) of
+the routed build, late at the slow corner with the extracted parasitics of
+``signoff-11``'s build (``6_final.spef``, timed in OpenSTA), the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -71,25 +95,30 @@ figures are:
      - delay (ps)
      - arrival (ps)
    * - clk_1x port, driving cell
-     - 10.0
-     - 10.0
+     - 9.8
+     - 9.8
    * - buffer at the pin
-     - 22.7
-     - 32.7
+     - 22.1
+     - 31.9
    * - trunk and test mux
-     - 42.1
-     - 74.8
+     - 41.4
+     - 73.3
    * - clock gate
-     - 27.0
-     - 101.8
-   * - four buffer levels to the flop
-     - 122.0
-     - 223.8
+     - 22.9
+     - 96.2
+   * - five buffer levels to the flop
+     - 133.2
+     - 229.4
 
-The root of clk_1x is therefore at about 75 ps and that of clk_h and clk_q at
-about 102 ps, within the budget of 105 to 125 ps for the root. The latest
-sinks arrive at 229.4 ps on clk_1x and 245.1 ps on clk_q (Results), which
-leaves at least 120 ps of margin to the insertion limits.
+The root of clk_1x is therefore at about 73 ps and that of clk_h and clk_q at
+about 96 ps, within the budget of 105 to 125 ps for the root. On most gated
+branches of clk_h the synthesis clock gate takes the place of a buffer level.
+For
+``u_detector.level_copy[0]``, behind ``clockgate$_270``, three buffers bring
+the clock to the gate at 184.5 ps, the gate adds 17.2 ps and a BUFx4 below it
+35.0 ps, and the flop is clocked at 238.6 ps. The latest sinks arrive at
+244.8 ps on clk_1x and 254.9 ps on clk_h (Results), which leaves at least
+105 ps of margin to the insertion limits.
 
 Clock wires are estimated with the resistance of M5 in place of the
 platform's clock figure, which is about 2.5 times higher. The trunk and the
@@ -110,13 +139,37 @@ some fifty flops. Hung directly on the nearest flop leaf in run
 ``cts-12taps``, the register files of clk_h arrived up to 80 ps after the mean
 of their domain, and the clk_h skew was 92 ps.
 
-In the build of ``signoff-8`` the register files still arrive 3 to 17 ps
-after the mean of their domain at SS and 3 to 13 ps at FF
-(``make clock-report`` on its routed database). That costs hold margin on
-their inputs (their view asks for 50 ps of hold), and the hold repair at the
-fast corner covers it. The worst hold into a register file at FF in
-``signoff-8`` is +17.6 ps (``u_levels.u_hist_ram0.u_macro/wdata_in[3]`` from
-``u_levels.g_port[0].u_queue.serve_data[3]``).
+Where the flop leaf nearest a register file is a synthesis clock gate, the
+buffer is fed from the net that feeds the gate, ahead of it. The gates stand
+two to four levels below the root, so the register files now sit three to
+five levels deep, where all sat at four in release 1.0. In the build of
+``signoff-11`` they are the earliest and the latest sinks of both clk_h and
+clk_q at both corners (``make clock-report`` on its routed database, and
+OpenSTA on the same SPEF for the names):
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - register files, SS (ps)
+     - domain mean, SS (ps)
+     - register files, FF (ps)
+     - domain mean, FF (ps)
+   * - clk_h
+     - 207.0 (``u_surv_ram1``) to 254.9 (``u_surv_ram3``)
+     - 236.2
+     - 131.2 to 159.5
+     - 145.9
+   * - clk_q
+     - 211.0 (``u_hist_ram0``) to 250.8 (``u_hist_ram1``)
+     - 237.3
+     - 131.1 to 160.7
+     - 147.1
+
+A late register file costs hold margin on its inputs (their view asks for
+50 ps of hold), and the hold repair at the fast corner covers it. The worst
+hold into a register file at FF in ``signoff-11`` is +18.4 ps
+(``u_delay.u_dly_ram1.u_macro/wdata_in[20]`` from ``u_delay.cap_t1[4]``).
 
 Settings
 --------
@@ -169,13 +222,13 @@ A single fast round before global routing was not enough. In run
 routing and its repair with -0.2 ps of hold at FF. ``fill_busy`` was a
 register in that RTL. It is now decoded from the tracker's start count
 (``u_levels.start_count[7]``), and no path from that count is the worst into
-either history RAM. In ``signoff-8`` the worst hold at FF into the history
-RAMs is +17.6 ps (``u_levels.u_hist_ram0.u_macro/wdata_in[3]``, from
-``u_levels.g_port[0].u_queue.serve_data[3]``), and +29.3 ps into
-``u_hist_ram1`` (``raddr_in[0]``, from ``serve_data[11]`` of port 1).
+either history RAM. In ``signoff-11`` the worst hold at FF into the history
+RAMs is +21.5 ps (``u_levels.u_hist_ram0.u_macro/raddr_in[0]``, from
+``u_levels.g_port[0].u_queue.serve_data[11]``), and +29.0 ps into
+``u_hist_ram1`` (``raddr_in[3]``, from ``serve_data[14]`` of port 1).
 
 Shift mode needs its own hold repair because every domain then runs on
-clk_scan, and the clk_ring branch is about 90 ps shorter than the others
+clk_scan, and the clk_ring branch is about 100 ps shorter than the others
 (Shift mode). Paths from clk_ring registers into the synchronizers of the
 other domains, which functional mode exempts from hold, and the scan inputs at
 the chain heads missed hold by up to 59 ps at SS before this repair, in run
@@ -192,11 +245,12 @@ database, else placement estimates.
 
 Insertion delay is the late arrival of the rising edge at a sink's clock pin,
 counted from the edge at the clk_1x port. Skew within a domain is the spread of
-these arrivals over all its flops and register files. The clock gates are
-left out, because they sit at the root by design. For the skew between clocks
-the script takes the worst setup path into every endpoint of each directed
-crossing, and reports the capture register's arrival minus the launch
-register's. The limits are those of the specification:
+these arrivals over all its flops, lock-up latches and register files. The
+clock gates are left out: those of the generator sit at the root by design,
+and each gate of synthesis is only a stage on the way to its registers. For
+the skew between clocks the script takes the worst setup path into every
+endpoint of each directed crossing, and reports the capture register's
+arrival minus the launch register's. The limits are those of the specification:
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +274,14 @@ placement estimates, clk_1x arrives at up to 3.11 ns.
 Shift mode
 ----------
 
-In shift mode clk_scan enters through the test muxes of clk_1x and clk_ring
-and, with scan_en high, passes the clock gates, so every register runs on it.
-The clk_ring branch has its own mux and two levels of buffers, against the
-mux, the gate of clk_h or clk_q and four levels of the others, so its
-registers are clocked earlier. Sign-off's shift-mode timing of ``signoff-8``
-gives these arrivals at SS (the sink lines of its
-``timing/shift/SS/sta.tsv``), grouped by the functional clock of each
-register:
+In shift mode clk_scan enters through its port buffer and the test muxes of
+clk_1x and clk_ring and, with scan_en high, passes the clock gates of the
+generator and of synthesis, so every register runs on it. The clk_ring branch
+has its own mux and two levels of buffers, against the mux, the gate of clk_h
+or clk_q and four or five levels of the others, so its registers are clocked
+earlier. Sign-off's shift-mode timing of ``signoff-11`` gives these arrivals
+at SS (the sink lines of its ``timing/shift/SS/sta.tsv``), grouped by the
+functional clock of each register, the lock-up latches included:
 
 .. list-table::
    :header-rows: 1
@@ -238,47 +292,75 @@ register:
      - mean (ps)
      - latest (ps)
    * - clk_1x
-     - 1,263
-     - 236.2
-     - 239.7
-     - 245.2
+     - 1,264
+     - 203.8
+     - 213.1
+     - 224.7
    * - clk_h
-     - 1,959
-     - 233.2
-     - 238.6
-     - 244.4
+     - 1,960
+     - 207.9
+     - 217.2
+     - 231.2
    * - clk_q
      - 5,314
-     - 234.8
-     - 243.9
-     - 255.4
+     - 204.6
+     - 216.8
+     - 228.7
    * - clk_ring
-     - 255
-     - 148.3
-     - 149.6
-     - 151.7
+     - 256
+     - 114.1
+     - 115.2
+     - 116.2
 
-Sign-off's ``clock_skew_ns`` (0.10711 ns in ``signoff-8``) is the spread of
+Sign-off's ``clock_skew_ns`` (0.11705 ns in ``signoff-11``) is the spread of
 clk_scan over all these registers. The earliest is
-``u_ring.snap_hit[0]$_DFFE_PP_/CLK`` on the clk_ring branch at 148.27 ps,
-and the latest ``u_levels.level_sum[24][10]$_DFFE_PP_/CLK`` on the clk_q
-branch at 255.38 ps. The same spread is 81.0 ps at TT and 68.2 ps at FF.
+``u_ring.target[13]$_DFFE_PP_/CLK`` on the clk_ring branch at 114.13 ps, and
+the latest ``u_detector.u_traceback.read_word[1][11]$_DFFE_PP_/CLK`` on the
+clk_h branch at 231.18 ps. The same spread is 87.5 ps at TT and 71.7 ps at FF.
+
 In shift mode scan_en selects the scan input of every scan flop, so between
 scan flops data passes from one branch to another only where a scan chain goes
-on into the next branch. A lock-up latch on the launching branch stands at each such place and
-holds the bit until the launching clock falls, which leaves half a shift
-period of hold margin against this spread (``floorplan.rst``, Scan). The
-floorplan check and the scan shift check fail a change of branch without one.
-Sign-off still times the data paths in shift mode. In ``signoff-8``, whose
-chains each held one branch, its worst shift-mode hold slack was +29.5 ps at
-SS and +10.7 ps at FF. The spread also shows in sign-off's port skew of
-clk_scan (``port_skew_ns``, 91.1 ps). ``u_ring.snap_request[0]``, which drove
-``scan_out[7]`` in that build, is clocked at 148.3 ps against a mean of
-239.4 ps over the 16 scan port registers (limit 500 ps).
+on into the next branch. A lock-up latch on the launching branch stands at
+each such place and holds the bit until the launching clock falls, which
+leaves half a shift period of hold margin against this spread
+(``floorplan.rst``, Scan). The floorplan check and the scan shift check fail a
+change of branch without one. The build of ``signoff-11`` has three:
 
-In functional mode the spreads in the same run are far smaller: 9.0 ps on
-clk_1x, 11.3 ps on clk_h, 20.6 ps on clk_q and 3.4 ps on clk_ring at SS,
-over the registers alone.
+.. list-table::
+   :header-rows: 1
+
+   * - latch
+     - chain
+     - from
+     - to
+   * - ``scan_lockup_1_1``
+     - 1
+     - clk_h
+     - clk_1x
+   * - ``scan_lockup_2_1``
+     - 2
+     - clk_1x
+     - clk_ring
+   * - ``scan_lockup_3_1``
+     - 3
+     - clk_ring
+     - clk_q
+
+The latch of chain 1 takes the clock net of its launching flop, which lies
+behind a synthesis clock gate (``clockgate$_239``), and scan_en opens that
+gate in shift mode. Sign-off still times the data paths in shift mode. In
+``signoff-11`` the paths into the latches have at least +68.2 ps of hold at SS
+and +24.4 ps at FF, and the paths out of them at least 4.9 ns of hold and
+4.4 ns of setup at either corner. The worst shift-mode hold slack, +19.9 ps at
+SS and +4.6 ps at FF, is on the scan input path from ``scan_in[7]`` to
+``u_levels.arrival_ram[15][2]``. The spread also shows in sign-off's port
+skew of clk_scan (``port_skew_ns``, 97.9 ps). ``u_ring.u_node.out_valid``,
+the first flop of chain 3, is clocked at 115.5 ps against a mean of 213.4 ps
+over the 16 scan port registers (limit 500 ps).
+
+In functional mode the spreads in the same run are far smaller: 21.0 ps on
+clk_1x, 23.3 ps on clk_h, 24.1 ps on clk_q and 3.8 ps on clk_ring at SS, over
+the registers and lock-up latches alone.
 
 Results
 -------
@@ -286,14 +368,14 @@ Results
 Routed block
 ~~~~~~~~~~~~
 
-``make clock-report`` on the routed database of ``signoff-8``
+``make clock-report`` on the routed database of ``signoff-11``'s build
 (``REPORT_DB=build/flow/6_final.odb``, ``REPORT_SPEF=build/flow/6_final.spef``)
 measures the routed trees with extracted parasitics. Without
 ``REPORT_SPEF`` the report takes placement estimates for this database, since
 no global routes are saved beside it. Both corners pass.
 
-Insertion delay, late, in ps (minimum, mean and maximum, register files
-included):
+Insertion delay, late, in ps (minimum, mean and maximum, register files and
+lock-up latches included):
 
 .. list-table::
    :header-rows: 1
@@ -305,19 +387,19 @@ included):
      - FF
    * - clk_1x
      - 350
-     - 1,263
-     - 219.9 / 224.1 / 229.4
-     - 135.7 / 139.2 / 143.5
+     - 1,264
+     - 222.0 / 231.9 / 244.8
+     - 137.7 / 144.3 / 153.1
    * - clk_h
      - 420
-     - 1,965
-     - 220.7 / 226.5 / 243.3
-     - 136.4 / 143.5 / 156.9
+     - 1,966
+     - 207.0 / 236.2 / 254.9
+     - 131.2 / 145.9 / 159.5
    * - clk_q
      - 420
      - 5,317
-     - 222.3 / 232.9 / 245.1
-     - 139.4 / 145.8 / 158.3
+     - 211.0 / 237.3 / 250.8
+     - 131.1 / 147.1 / 160.7
 
 Skew in ps, within each domain and as the largest capture-minus-launch
 difference of each crossing (limit 80 ps):
@@ -331,42 +413,58 @@ difference of each crossing (limit 80 ps):
      - FF
    * - clk_1x
      -
-     - 9.5
-     - 7.7
+     - 22.8
+     - 15.4
    * - clk_h
      -
-     - 22.6
-     - 20.5
+     - 47.9
+     - 28.4
    * - clk_q
      -
-     - 22.8
-     - 18.9
+     - 39.8
+     - 29.6
    * - clk_1x to clk_h
      - 41
-     - 9.0
-     - 10.7
+     - 13.7
+     - 6.7
    * - clk_1x to clk_q
      - 3
-     - 12.8
-     - 9.6
+     - 4.3
+     - 2.7
+   * - clk_h to clk_1x
+     - 1
+     - 0.2
+     - 3.5
    * - clk_h to clk_q
      - 148
-     - 19.9
-     - 12.2
+     - 17.4
+     - 14.9
    * - clk_q to clk_1x
      - 122
-     - 13.1
-     - 7.8
+     - 4.9
+     - 5.1
    * - clk_q to clk_h
      - 640
-     - 21.7
-     - 10.9
+     - 17.1
+     - 10.8
 
-clk_h to clk_1x has no path. The mean gap between launch and capture is at
-most 11.4 ps on every crossing. The register files are the latest sinks of
-clk_h at both corners and of clk_q at FF (Register files). The routed
-database holds 54,799 instances besides fill and taps, 3,687 of them SLVT
-(6.7%, limit 35%).
+The one path from clk_h to clk_1x is the scan path from the lock-up latch of
+chain 1 to the next flop of its chain, which functional mode times as well
+and the crossing table lists apart (integration notes, Crossings). The mean
+gap between launch and capture is at most 6.3 ps on every crossing.
+
+The skew within clk_h and clk_q grew from 22.6 and 22.8 ps at SS in release
+1.0 (``signoff-8``). The register files set both ends of each domain
+(Register files). Over the flops and lock-up latches alone the spread is
+29.4 ps on clk_h and 26.7 ps on clk_q at SS (OpenSTA on the same SPEF). The
+rest comes from the gated branches. A synthesis clock gate adds a stage of its
+own to the path, and below each gate the tree builder balances only that
+gate's registers. On clk_h the gated flops spread over
+29.4 ps against 21.8 ps for the ungated ones, and on average the gated
+registers arrive 2.1 ps later on clk_h, 2.2 ps on clk_q and 9.7 ps on clk_1x.
+
+The routed database holds 49,610 instances besides fill and taps, 4,636 of
+them SLVT (9.3%, limit 35%).
 
 Run cts-12taps
 ~~~~~~~~~~~~~~
@@ -537,5 +635,6 @@ check of the placed netlist (functional mode, ``scan_en`` at 0), which found
 it equal to the RTL. The trees of the current build are routed, extracted
 and timed by sign-off, whose equivalence checks compare the routed netlist
 with the synthesized one and with the RTL, with ``scan_en`` at 0
-(``signoff-8``). Part of the comparison with the RTL rests on random cycles
-rather than proof.
+(``signoff-11``). Both prove the clock and edge of every register equal, the
+3,625 behind the synthesis clock gates included. Part of the comparison with
+the RTL rests on random cycles rather than proof.

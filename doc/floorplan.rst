@@ -55,9 +55,11 @@ The margin carries no power ring, because the block's supply pins are its M8
 straps (see below).
 
 The outline is fixed at RTL freeze. Until then it is derived again whenever the
-synthesized area moves by more than a few percent from the figures above. The
-build of ``signoff-8`` synthesizes to 49,750 cells, and the chains of its
-routed netlist hold 8,757 scan flops.
+synthesized area moves by more than a few percent from the figures above.
+Release 1.1 changes no RTL and keeps the outline. Its build (``signoff-11``)
+synthesizes to 44,921 cells against 49,750 in release 1.0, because clock
+gates take the place of hold multiplexers (``runs/area_recovery.rst``), and
+its chains hold the same 8,757 scan flops.
 
 Bands
 -----
@@ -90,8 +92,8 @@ it from the west pin over half the core width.
 
 No band may be fuller than 60% after placement. The bands are not fenced: the
 placer puts each unit where its connections pull it, and the check below
-measures the result. On the placed design of ``signoff-8`` it reads 55.9%
-(west), 53.7% (centre) and 43.4% (east).
+measures the result. On the placed design of ``signoff-11``'s build it reads
+52.5% (west), 51.6% (centre) and 39.4% (east) (``make check-floorplan``).
 
 Macros
 ------
@@ -223,14 +225,14 @@ vias down to their M4 stripes.
 
 Signal routing uses M2 to M7 and draws nothing on M1, because router wires
 and patches on M1 beside a cell pin's V0 made the metal there wider than the
-via and broke the rule V0.M1.AUX.3. Sign-off run ``signoff-8`` finds no
+via and broke the rule V0.M1.AUX.3. Sign-off run ``signoff-11`` finds no
 routed wire on M1 (``wire_length_M1_um`` 0, against 270.8 um in
 ``signoff-6``).
 
 M8 has no resistance in the kit's layer data, so a static drop analysis
 needs its resistance set first (8.4e-3 ohm per square for M8, 8.9e-3 for
 M9, from the extraction rules). Sign-off's analysis sets its own figures,
-0.401 ohm per square on M7, M8 and M9 in ``signoff-8``.
+0.401 ohm per square on M7, M8 and M9 in ``signoff-11``.
 
 In run ``signoff-1``, with M7 and M8 at a 21.6 um pitch, sign-off's static
 analysis, fed at the M8 pins, found 5.8% of drop on VDD and 4.8% on VSS at
@@ -239,7 +241,7 @@ to 3.1% in the standard cells between them, above the last M8 strap. Halving
 the M8 pitch alone left VDD at 5.8%, because the drop lies between a RAM's M4
 stripes and the nearest M7 strap. Halving M7 as well brought it to 3.3%, and
 M7 was then set to 5.4 um, a VDD and a VSS strap over every register file
-(``runs/signoff.rst``). On this grid ``signoff-8`` measured 2.12% on VDD and
+(``runs/signoff.rst``). On this grid ``signoff-11`` measured 2.12% on VDD and
 1.24% on VSS, with each register file drawing its Liberty power and its
 stated figure (4.25 mW on clk_h, 2.44 mW on clk_q, integration notes,
 section Power).
@@ -248,12 +250,14 @@ Scan
 ----
 
 After the floorplan every plain flop is replaced by its scan twin (SDFH) under
-its own name, with SE on ``scan_en``. The asynchronous flops of the
-synchronizers have no scan twin and stay out of the chains. After global
-placement the flops are stitched into eight chains by location. The chains
-are of equal length, at most one flop apart (``scan_chain_spread``), so the
-shift takes as few cycles as the flop count allows. Because SDFH has only QN,
-each chain inverts between neighbours.
+its own name, with SE on ``scan_en``. The same step moves the test enable of
+every clock gate from synthesis off its tie cell and onto ``scan_en``, so that
+the gated registers shift. The asynchronous flops of the synchronizers have
+no scan twin and stay out of the chains. After global placement the flops are
+stitched into eight chains by location. The chains are of equal length, at
+most one flop apart (``scan_chain_spread``), so the shift takes as few cycles
+as the flop count allows. Because SDFH has only QN, each chain inverts
+between neighbours.
 
 The flops are first grouped by clock branch. A flop's branch is found by
 tracing its clock pin back through buffers, inverters and any clock gate
@@ -275,18 +279,43 @@ the difference between the branches' arrivals in shift mode
 (``clock_tree.rst``, Shift mode). A lock-up latch adds no shift cycle. The
 latches are named ``scan_lockup_<chain>_<n>``.
 
-With the synthesized netlist and global placement of release 1.0, the 8,757
-scan flops give five chains of 1,095 flops and three of 1,094, where chains of
-one clock domain each had ranged from 243 to 1,327. Chain 1 holds the
-easternmost 158 clk_1x flops, the 243 clk_ring flops and the westernmost 694
-clk_h flops, with two lock-up latches, and chain 3 holds 166 clk_h and 929
-clk_q flops, with one. Every other chain stays on one branch.
+In the build of ``signoff-11`` the 8,757 scan flops give five chains of
+1,095 flops and three of 1,094, where chains of one clock domain each ranged
+from 243 to 1,327 in release 1.0. Global placement put the branches in the
+order clk_h (1,955 scan flops), clk_1x (1,253), clk_ring (243) and clk_q
+(5,306) from west to east, and three chains change branch
+(``build/flow/logs/3_2_stitch.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops, in shift order
+     - lock-up latch
+   * - 0
+     - 1,095 clk_h
+     -
+   * - 1
+     - 860 clk_h, 235 clk_1x
+     - ``scan_lockup_1_1``
+   * - 2
+     - 1,018 clk_1x, 77 clk_ring
+     - ``scan_lockup_2_1``
+   * - 3
+     - 166 clk_ring, 929 clk_q
+     - ``scan_lockup_3_1``
+   * - 4
+     - 1,095 clk_q
+     -
+   * - 5 to 7
+     - 1,094 clk_q each
+     -
 
 Spare cells
 -----------
 
 The block carries 42 groups of spare gates for later changes in metal only,
-504 gates in all, which is 0.9% of the 54,799 instances of release 1.0 (fill
+504 gates in all, which is 1.0% of the 49,610 instances of release 1.1 (fill
 and taps aside). Each group holds the gates below with one TIELO and one
 TIEHI, and fills a block of two abutting rows 2.05 um long.
 
@@ -348,12 +377,17 @@ tie nets are ``dont_touch``, so that tie fanout repair, design and timing
 repair, hold repair and the clock tree leave them as they are. Repair
 therefore reports the 84 spare tie cells as constants with several loads.
 
+The table gives the groups of the build of ``signoff-11``
+(``build/flow/logs/3_2_spares.log``, and ``make check-floorplan`` for the
+shares and the group centres).
+
 .. list-table::
    :header-rows: 1
 
    * - band
      - logic area (release 1.0)
      - ``spare_band_share``
+     - logic area (release 1.1)
      - groups
      - gates
      - tie cells
@@ -362,28 +396,32 @@ therefore reports the 84 spare tie cells as constants with several loads.
    * - west
      - 33.8%
      - 0.34
+     - 33.8%
      - 14 (``spare_g00`` to ``g13``)
      - 168
      - 28
-     - 13 to 48
-     - 11 to 86
+     - 11 to 48
+     - 9 to 84
    * - centre
      - 43.7%
      - 0.44
+     - 44.6%
      - 19 (``spare_g14`` to ``g32``)
      - 228
      - 38
      - 60 to 121
-     - 9 to 82
+     - 12 to 79
    * - east
      - 22.5%
      - 0.22
+     - 21.7%
      - 9 (``spare_g33`` to ``g41``)
      - 108
      - 18
-     - 145 to 178
-     - 14 to 85
+     - 147 to 179
+     - 19 to 84
    * - total
+     -
      -
      -
      - 42
@@ -392,12 +430,12 @@ therefore reports the 84 spare tie cells as constants with several loads.
      -
      -
 
-The places are those found on release 1.0's global placement. A new
-placement moves them, and the stage's log and the floorplan check's report
-give the place of every group. On that build the spares were unchanged in
-name, cell, place and connection from ``3_2_spares.odb`` to the final DEF and
-netlist, and every one of them stood as the same cell at its place in the
-GDS.
+A new placement moves the groups, and the stage's log and the floorplan
+check's report give the place of every group. On the build of ``signoff-11``
+all 588 spare cells stand at the same place, fixed, with the same
+connections in the placed and the final DEF and netlist. On release 1.0's
+build, where the groups were first tried, every one of them also stood as the
+same cell at its place in the GDS.
 
 The groups hold no flip-flop, for three reasons:
 
@@ -470,10 +508,11 @@ script exited with 1.
 
 The spares check was seen to fail on a copy of the placed DEF without
 ``spare_g05`` (``tests/faults/drop_spare_group.py``, the fault
-``missing_spare_group`` of the sign-off configuration), which gave::
+``missing_spare_group`` of the sign-off configuration). On the build of
+``signoff-11`` it gives::
 
    FAIL spares: group spare_g05 is missing
-   FAIL spares: band west 13 groups, 156 gates and 26 ties, 31.0% of the groups for 34.1% of the logic area, the settings give 14 groups
+   FAIL spares: band west 13 groups, 156 gates and 26 ties, 31.0% of the groups for 33.8% of the logic area, the settings give 14 groups
 
 A second scratch copy, with one gate taken out of a group, one gate of
 another cell, one input cut from its tie net, one gate output put on a tie net
@@ -489,10 +528,13 @@ scan flops chained.
 
 The chain rules were seen to fail on copies of the placed DEF with balanced
 chains. With the first lock-up latch taken out and its scan path joined
-(``tests/faults/bypass_lockup.py``), the check reported that
-``u_timing.u_slicer.h1_x3[10]`` on the clk_1x mux feeds
-``u_ring.snap_request[0]`` on the clk_ring mux without a lock-up latch. With
-the latch of chain 3 clocked from the clk_q gate, it reported a latch that is
-not on the launching branch, and with ``scan_chain_spread`` at 0 it reported
-chains of 1,094 to 1,095 flops. With three flops of chain 5 moved behind an
-added clock gate (``ICGx1``, outside the clock generator), it passed.
+(``tests/faults/bypass_lockup.py``, the fault ``bypassed_lockup_floorplan``),
+the check reports on the build of ``signoff-11``::
+
+   FAIL chain 1: u_detector.u_reverse.entry\[13\]\[7\]$_DFFE_PP_ on u_clkgen.u_gate_h.u_icg feeds u_frontend.u_fir.product\[11\]\[3\]$_DFF_P_ on u_clkgen.u_mux_1x.u_ao22 without a lock-up latch
+
+On chains stitched from release 1.0's placement, with the latch of chain 3
+clocked from the clk_q gate, the check reported a latch that is not on the
+launching branch, and with ``scan_chain_spread`` at 0 it reported chains of
+1,094 to 1,095 flops. With three flops of chain 5 moved behind an added clock
+gate (``ICGx1``, outside the clock generator), it passed.

@@ -33,45 +33,45 @@ into the folder with their own times.
      - abstract: outline, signal pins, M8 supply straps, blockages
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
      - timing model
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
      - parasitics extracted with the platform's RC rules, for flat timing
      - SS and FF
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
      - the shift constraints (clk_scan, the scan port budgets, the case
        analysis), resolved in the same way
      - SS and FF, shift
      - ``make views``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
      - the crossing table (section Crossings)
      - SS and FF, functional
      - ``make crossing-table``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
    * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
      - every corner and mode
      - ``make gds``
-     - routed database of ``signoff-8``
+     - routed database of ``signoff-11``
 
 The constraints of both modes are read without their ``set_driving_cell``
 lines. A model counts the driving cell into every arc, the clock ports' too,
@@ -92,10 +92,11 @@ clock takes that insertion off the port arcs, the least of it for setup and
 the most for hold. The port budgets, however, count from a register that may
 arrive anywhere between the earliest and the latest derated insertion. A
 model as written therefore reads more slack than the flat block at every
-port, up to 44.3 ps of hold (adc_data, SS), 45.6 ps of setup on fmt_valid
-(SS) and 182.2 ps of setup on rst_n (SS). The corrections are listed
-below, with the insertion taken from the model's own clock tree arcs at a
-rising edge and the smallest slew.
+port. On the views of release 1.0 (``signoff-8``) the excess reached 44.3 ps
+of hold (adc_data, SS), 45.6 ps of setup on fmt_valid (SS) and 182.2 ps of
+setup on rst_n (SS). The corrections are listed below, with the insertion
+taken from the model's own clock tree arcs at a rising edge and the smallest
+slew.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,8 @@ the block start at the clk_1x port and the derates are left off, since the
 model's arcs carry them. The worst setup and hold slack of every port bit are
 paired by the clock at the register end, and the check fails if the model
 reads more than 0.01 ps (the resolution of its tables) above the flat block,
-or has no path where the flat block has one. On the views of ``signoff-8``
+or has no path where the flat block has one. On the views of
+``signoff-11``'s build (``views/logs/check_views_SS.log`` and ``_FF.log``)
 the model reads at least this much less slack than the flat block at every
 port, at the ports named:
 
@@ -140,15 +142,17 @@ port, at the ports named:
      - setup (ps)
      - hold (ps)
    * - SS
-     - 1.25 (ring_in_data[2])
-     - 1.67 (ring_in_valid)
+     - 2.07 (ring_in_data[5])
+     - 7.19 (ring_in_data[4])
    * - FF
-     - 1.96 (ring_in_data[6])
-     - 2.25 (ring_in_data[2])
+     - 1.66 (ring_in_data[7])
+     - 4.73 (ring_in_data[3])
 
-Elsewhere the model reads up to 51.6 ps less (fmt_data setup at SS), and
-51.4 ps less on rst_n at SS, which is the cost of a model that holds for any
-reference register.
+Elsewhere the model reads up to 59.2 ps less at the formatter port (fmt_valid
+hold at SS) and 62.6 ps less on rst_n at SS, which is the cost of a model
+that holds for any reference register. The setup of ``scan_out`` reads up to
+63.8 ps less (``scan_out[4]``, SS), on the clk_1x arcs that mean nothing in
+functional mode.
 
 After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
@@ -167,11 +171,11 @@ check then fails the hand-off on any of the following:
   than the flat block (section Timing models)
 
 ``make check-views`` runs the check on the folder as it stands, without
-rebuilding anything. On the views of ``signoff-8`` the check of
+rebuilding anything. On the views of ``signoff-11``'s build the check of
 ``make views`` passed at SS and FF: the models and the abstract match the 67
-port bits of the top, and all 16 scan port bits have shift budgets on
-clk_scan. The same layout, rebuilt from a clean checkout, was signed off in
-run ``signoff-9`` and in the release run ``release-2``.
+port bits of the top, all 16 scan port bits have shift budgets on clk_scan,
+and the model reads no more slack than the flat block at any of the 99 port
+slacks.
 
 The same rules run on any saved database. For the global-routed database of
 run ``cts-12taps`` they were run as::
@@ -269,13 +273,13 @@ launched the same way finds it aligned and changes nothing.
 
 ``make div-sync`` shows the phase on the RTL and on the routed netlist, at
 zero delay and with the routed delays at SS and FF (``runs/div_sync.rst``).
-On the build of ``signoff-8`` it passes for each of the four counter values
+On the build of ``signoff-11`` it passes for each of the four counter values
 after ``k_s``: the first clk_q rise of the new phase is on ``k_s + 8`` and the
 next 100 follow on every fourth edge. Every change of fmt_data and fmt_valid
-comes at most 0.429 ns (SS) and 0.218 ns (FF) after the clk_1x edge of a
-clk_q rise, before the next clk_1x edge. On the build of ``signoff-6`` the
-same runs gave 0.430 ns and 0.219 ns, and run ``div-sync-1`` on the build of
-``signoff-4`` gave 0.452 ns at SS.
+comes at most 0.446 ns (SS) and 0.228 ns (FF) after the clk_1x edge of a
+clk_q rise, before the next clk_1x edge. On the build of ``signoff-8``
+(release 1.0) the same runs gave 0.429 ns and 0.218 ns, and run
+``div-sync-1`` on the build of ``signoff-4`` gave 0.452 ns at SS.
 
 Constraints
 ~~~~~~~~~~~
@@ -322,9 +326,9 @@ in its own names. The multicycle lines are kept in
        returns from 3 ns to the clk_1x edge of the launch.
 
 The two setup lines need their hold lines. With the setup lines alone every
-port fails hold by 2.81 to 2.94 ns (``make soc-port`` on the views of
-``signoff-8``). With ``-end`` in place of ``-start`` on the first line the
-window is 13 ns (run ``soc-port-1``, ``runs/soc_port.rst``).
+port fails hold by 2.87 to 2.99 ns (``make soc-port`` on the views of
+``signoff-11``'s build). With ``-end`` in place of ``-start`` on the first
+line the window is 13 ns (run ``soc-port-1``, ``runs/soc_port.rst``).
 
 Timing through the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,24 +338,23 @@ test tops in ``tests/soc/``. One takes the port into clk_fmt registers, the
 other puts the block's formatter budgets on its own pins, and both make
 clk_fmt from clk_1x with a counter and a clock gate. With the four lines every
 port is timed over 4 ns for setup and 0 ns for hold at both corners, with
-positive slack. On the corrected views of ``signoff-8`` the lowest are
-fmt_data hold, +13.2 ps at FF at the top with the clk_fmt registers, and
-fmt_ready setup, +1070.0 ps at SS at the budget top. The views as first
-written for ``signoff-8`` gave +60.1 ps and +1121.1 ps, those of
-``signoff-6`` +47.8 ps (fmt_ready hold) and +1093.8 ps, and run
-``soc-port-1`` +56.5 ps and +1342.6 ps on the views of ``signoff-4``.
+positive slack. On the views of ``signoff-11``'s build the lowest are
+fmt_ready hold, +10.7 ps at FF at the budget top, fmt_data hold, +13.8 ps at
+FF at the top with the clk_fmt registers, and fmt_ready setup, +984.6 ps at
+SS at the budget top. The corrected views of release 1.0 (``signoff-8``)
+gave +13.2 ps for fmt_data hold and +1070.0 ps for fmt_ready setup.
 
 The model's arcs allow every line. All port arcs are rising-edge arcs of
 clk_1x (clock-to-output on fmt_data and fmt_valid, setup and hold on
 fmt_ready), so the clocks and the ``-through`` pins select them and nothing
 else. Three properties of the model bear on the port:
 
-* The late clock-to-output arc of fmt_valid (667 ps rising and 662 ps
-  falling at SS, at the smallest slew and load) is about 2.2 times the early
-  one (297 ps), in the SS model of ``signoff-8``. Its path starts at the clk_q
-  reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs through the
-  reset tree to the gate that forms fmt_valid. It is launched on a clk_q edge
-  too, so the lines hold for it.
+* The late clock-to-output arc of fmt_valid (921 ps rising and 884 ps
+  falling at SS, at the smallest slew and load) is about 3.1 times the early
+  one (297 ps), in the SS model of ``signoff-11``'s build. Its path starts at
+  the clk_q reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs
+  through the reset tree to the gate that forms fmt_valid. It is launched on a
+  clk_q edge too, so the lines hold for it.
 * fmt_valid also falls as soon as rst_n is asserted, at no clock edge. The
   model has no arc from rst_n to fmt_valid, so the SoC's timing does not see
   that fall, and the formatter must not take the port while rst_n is low.
@@ -362,7 +365,7 @@ else. Three properties of the model bear on the port:
   tree is balanced against the block's insertion delay.
 
 Under the same budgets the model reads less slack than the flat block at
-every formatter port, at SS 33.4 ps less for fmt_valid setup and 47.8 ps less
+every formatter port, at SS 52.0 ps less for fmt_valid setup and 59.2 ps less
 for fmt_valid hold (section Timing models).
 
 Clock insertion
@@ -372,9 +375,10 @@ The SoC balances the AFE's and the formatter's clocks against the block's
 insertion delay, from the clk_1x pin to the registers. The requirements limit
 it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
 late arrivals of the rising edge from ``make clock-report`` on the routed
-database of ``signoff-8`` with its extracted SPEF (``6_final.odb``,
+database of ``signoff-11``'s build with its extracted SPEF (``6_final.odb``,
 ``6_final.spef``). They count from the clk_1x port with the driving cell of
-the constraints, and the sinks include the register files.
+the constraints, and the sinks include the register files and the lock-up
+latches.
 
 .. list-table::
    :header-rows: 1
@@ -384,23 +388,26 @@ the constraints, and the sinks include the register files.
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - clk_1x
-     - 1,263
-     - 219.9 / 224.1 / 229.4
-     - 135.7 / 139.2 / 143.5
+     - 1,264
+     - 222.0 / 231.9 / 244.8
+     - 137.7 / 144.3 / 153.1
    * - clk_h
-     - 1,965
-     - 220.7 / 226.5 / 243.3
-     - 136.4 / 143.5 / 156.9
+     - 1,966
+     - 207.0 / 236.2 / 254.9
+     - 131.2 / 145.9 / 159.5
    * - clk_q
      - 5,317
-     - 222.3 / 232.9 / 245.1
-     - 139.4 / 145.8 / 158.3
+     - 211.0 / 237.3 / 250.8
+     - 131.1 / 147.1 / 160.7
+
+The earliest and the latest sinks of clk_h and clk_q are register files
+(Clock tree, Register files).
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
 without a driving cell and without the derates, and are not the arrivals
 above. For a rising edge at an input transition of 0 to 40 ps the views of
-``signoff-8`` give:
+``signoff-11``'s build give:
 
 .. list-table::
    :header-rows: 1
@@ -409,19 +416,19 @@ above. For a rising edge at an input transition of 0 to 40 ps the views of
      - SS min / max (ps)
      - FF min / max (ps)
    * - clk_1x
-     - 182.4 to 190.7 / 218.3 to 226.6
-     - 116.6 to 122.1 / 143.7 to 149.1
+     - 173.6 to 181.9 / 228.3 to 236.6
+     - 113.3 to 118.8 / 146.2 to 151.7
    * - clk_ring
-     - 100.1 to 108.4 / 109.5 to 117.8
-     - 66.0 to 71.4 / 71.8 to 77.1
+     - 93.4 to 101.7 / 107.3 to 115.6
+     - 63.1 to 68.6 / 70.9 to 76.4
 
-The falling-edge arcs are up to 8 ps longer over the same range.
+The falling-edge arcs are up to 7 ps longer over the same range.
 
-Sign-off's figure ``clock_skew_ns`` (107.1 ps in ``signoff-8``) is not a skew
+Sign-off's figure ``clock_skew_ns`` (117.1 ps in ``signoff-11``) is not a skew
 between registers that exchange data. It is the spread of clk_scan over every
-register in shift mode at SS, from a clk_ring register to a clk_q register
+register in shift mode at SS, from a clk_ring register to a clk_h register
 (Clock tree, Shift mode). In functional mode the spread of each clock over
-its registers is at most 20.6 ps (clk_q, SS) in sign-off's timing of the same
+its registers is at most 24.1 ps (clk_q, SS) in sign-off's timing of the same
 run.
 
 Crossings
@@ -436,8 +443,14 @@ relation. It fails when an exception reaches one, when a window is not one
 period of the faster clock, or when a slack is negative. Setup counts
 recovery and hold counts removal, so the reset synchronizers are included.
 
+A scan chain that changes clock branch does so through a lock-up latch
+(Clock tree, Shift mode), and functional mode times the path from the latch
+to the next flop as well. That path opens half a cycle late and only ever
+carries scan data, so the table lists it apart and holds it to its slack
+alone.
+
 The figures below are from ``make crossing-table`` on the routed database of
-``signoff-8``, with the extracted parasitics of each corner's view
+``signoff-11``'s build, with the extracted parasitics of each corner's view
 (``crossing_table_SS.rst`` and ``crossing_table_FF.rst``).
 
 .. list-table::
@@ -454,15 +467,15 @@ The figures below are from ``make crossing-table`` on the routed database of
      - clk_h
      - 41
      - 1
-     - 586.7 / 59.0
-     - 760.9 / 17.3
+     - 692.6 / 59.5
+     - 823.4 / 21.2
      - none
    * - clk_1x
      - clk_q
      - 3
      - 1
-     - 663.7 / 46.2
-     - 778.3 / 22.9
+     - 676.4 / 41.2
+     - 783.4 / 16.1
      - none
    * - clk_h
      - clk_1x
@@ -475,23 +488,27 @@ The figures below are from ``make crossing-table`` on the routed database of
      - clk_q
      - 148
      - 2
-     - 937.7 / 54.2
-     - 1426.0 / 17.4
+     - 918.4 / 64.0
+     - 1413.0 / 21.7
      - none
    * - clk_q
      - clk_1x
      - 122
      - 1
-     - 501.2 / 129.7
-     - 743.1 / 56.0
+     - 420.0 / 112.5
+     - 699.7 / 42.8
      - none
    * - clk_q
      - clk_h
      - 640
      - 2
-     - 1498.6 / 121.4
-     - 1737.2 / 46.6
+     - 1568.4 / 95.2
+     - 1767.5 / 36.4
      - none
+
+The one lock-up path among these clocks, from ``scan_lockup_1_1`` (clk_h) to
+``u_frontend.u_fir.product[11][3]`` (clk_1x), has +223.5 ps of setup and
++614.5 ps of hold at SS, and +336.7 ps and +555.0 ps at FF.
 
 Modes
 -----
@@ -520,7 +537,7 @@ Power
 The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
 width of the core (x = 2.16 to 187.92 um). Each net has a strap every
 10.8 um, VDD and VSS alternate 5.4 um apart, and the SoC grid lands on them
-from above. The abstract of ``signoff-8`` holds these pins:
+from above. The abstract of ``signoff-11``'s build holds these pins:
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +552,10 @@ from above. The abstract of ``signoff-8`` holds these pins:
      - 9
      - 5.36, 16.16, 26.96, 37.76, 48.56, 59.36, 70.16, 80.96, 91.76
 
-Sign-off gives the block 43.97 mW at TT on the activity of the workload test
-(``power_mw``, ``signoff-8``). The activity comes from a run without cell
-delays, so glitch power is left out. The register files' power is only what
+Sign-off gives the block 42.82 mW at TT on the activity of the workload test
+(``power_mw``, ``signoff-11``), against 43.97 mW in release 1.0
+(``signoff-8``). The activity comes from a run without cell delays, so
+glitch power is left out. The register files' power is only what
 their Liberty views and the limits (``[power.macro_mw]``) state, and sign-off
 adds the stated figures on top of the Liberty power, so both parts are
 estimates.
@@ -549,10 +567,10 @@ estimates.
      - power (mW)
      - basis
    * - standard cells
-     - 11.15
+     - 9.99
      - Liberty at TT, workload activity
    * - register files, Liberty
-     - 20.83
+     - 20.82
      - the register files' own Liberty at TT, workload activity: 2.75 for
        each of the six on clk_h and 1.44 for each of the three on clk_q,
        nearly all of it internal power of the clock pins
@@ -561,8 +579,8 @@ estimates.
      - ``[power.macro_mw]``: 1.5 for each of the six on clk_h and 1.0 for
        each of the three on clk_q
    * - total
-     - 43.97
-     - of which 32.83 in the register files (``macro_power_mw``)
+     - 42.82
+     - of which 32.82 in the register files (``macro_power_mw``)
 
 The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
@@ -572,7 +590,7 @@ must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
 parts (4.25 mW on clk_h, 2.44 mW on clk_q) and each standard cell its
-workload power. In ``signoff-8`` it measured these drops:
+workload power. In ``signoff-11`` it measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -581,13 +599,27 @@ workload power. In ``signoff-8`` it measured these drops:
      - drop
      - worst point
    * - VDD
-     - 2.12% (14.9 mV)
+     - 2.12% (14.8 mV)
      - ``u_detector.u_surv_ram1.u_macro`` (92.00, 86.78)
    * - VSS
      - 1.24% (8.7 mV)
      - ``u_detector.u_surv_ram2.u_macro`` (98.08, 86.02)
 
-The worst rail leaves the SoC 0.88% (6.1 mV at 0.7 V) at the straps.
+The worst rail leaves the SoC 0.88% (6.2 mV at 0.7 V) at the straps.
+
+Spare cells
+-----------
+
+The block carries 42 groups of spare gates for changes in metal only, 504
+gates and 84 tie cells placed across the three bands (Floorplan, Spare
+cells). Every instance name begins with ``spare``
+(``spare_gNN_<cell>_<n>``, ``spare_gNN_tielo``, ``spare_gNN_tiehi``), and so
+does every net of theirs (``spare_gNN_lo``, ``spare_gNN_hi``). The gates'
+inputs are tied within their group and their outputs are left open, so the
+hand-off netlist holds 504 cells with an unconnected output. Checks at the SoC
+that report such cells, or tie cells with many loads, can except them by the
+one pattern ``spare*``, and a flow that reads the netlist must not remove
+them.
 
 Hierarchy
 ---------

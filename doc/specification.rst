@@ -382,5 +382,10 @@ synthesis of run ``place-12taps`` (``floorplan.rst``). A later change of the
 RTL needs a reason from a report, a review or a failing test, and is recorded
 with it.
 
+Release 1.1 changes no RTL. The size that release 1.0 placed over the plan is
+recovered in synthesis, where clock gates take the place of the hold
+multiplexers of enabled registers, and in placement, where timing-driven
+placement keeps none of its buffers (``runs/area_recovery.rst``).
+
 The block is one flat level, so timing across a hierarchy does not apply: the
 sign-off timing of the block is its flat timing.

@@ -232,7 +232,9 @@ All twelve tests pass in both simulators with seed 1 on the RTL of
 ``signoff-8``. The Verilator figures and times in the table are those of the
 bench check of ``signoff-8``, whose twelve runs took 19.4 s together
 (``rtl_simulation_s``). The four-state runs printed the same lines as the
-Verilator runs.
+Verilator runs. Release 1.1 changes no RTL, and the bench check of
+``signoff-11`` printed the same lines in every test, apart from the
+simulator's own times.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +589,30 @@ of it in the mutant check (478 s). An earlier run of the bench and mutant
 checks, recorded with commit ``e0fc590``, took about 6.5 minutes with six
 jobs.
 
+Netlist checks
+--------------
+
+Sign-off simulates the synthesized and the routed netlist with the twelve
+tests, each from three random start states and from all ones (its gate-level
+check), and compares the routed netlist with the synthesized one and with the
+RTL, all with ``scan_en`` at 0. From release 1.1 both netlists hold the 309
+clock gates that synthesis puts in front of enabled registers in place of
+their hold multiplexers (Clock tree). A gated register holds by a stopped
+clock where the RTL holds it by its enable, and these checks cover that
+change. In ``signoff-11`` all 24 netlist runs passed. The clock and edge of
+all 8,791 registers were proved equal to those of the synthesized netlist and
+of the RTL, and the next states of all 8,794 registers to the synthesized
+netlist and of 7,614 of 8,793 to the RTL. The rest of the comparison with the
+RTL, 1,307 of 27,551 compare points, rests on 64 random runs of 20,000 cycles,
+which found no difference.
+
+.. equivalence status
+
+``make equiv`` compares the placed netlist with the RTL in functional mode
+(``scan_en`` at 0), and ``make ci`` runs it. Synthesis writes hints beside its
+netlist that name each clock gate and the registers behind it, and the job
+reads every gate as the enable of those registers (see ``tools/``).
+
 Scan and four-state checks
 --------------------------
 
@@ -639,125 +665,80 @@ bit counts as wrong. On a failing chain the bench reports the lag, if any, at
 which the sequence comes back true or inverted. The run passes on SCAN PASS
 with exit code 0.
 
-.. list-table:: Chains of the routed netlist of ``signoff-8``, as traced
-   :header-rows: 1
-
-   * - chain
-     - flops
-     - inverters
-     - scan_out
-     - clock root
-   * - 0
-     - 1253
-     - 142
-     - inverted
-     - u_clkgen.u_mux_1x.u_ao22
-   * - 1
-     - 978
-     - 74
-     - true
-     - u_clkgen.u_gate_h.u_icg
-   * - 2
-     - 977
-     - 60
-     - inverted
-     - u_clkgen.u_gate_h.u_icg
-   * - 3
-     - 1327
-     - 42
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-   * - 4
-     - 1327
-     - 44
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-   * - 5
-     - 1327
-     - 4
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-   * - 6
-     - 1325
-     - 6
-     - inverted
-     - u_clkgen.u_gate_q.u_icg
-   * - 7
-     - 243
-     - 6
-     - inverted
-     - u_clkgen.u_mux_ring.u_ao22
-
-With the balanced chains (``floorplan.rst``, Scan), stitched again from the
-synthesized netlist and global placement of release 1.0 and taken through
-routing, the chains of the routed netlist are as below. All eight shifted
-correctly, with 1,159 or 1,160 bits checked on a chain, and the lock-up
-latches added no shift cycle.
-
-.. list-table:: Chains of the routed netlist with balanced chains, as traced
+.. list-table:: Chains of the routed netlist of ``signoff-11``'s build, as traced
    :header-rows: 1
 
    * - chain
      - flops
      - lock-up latches
-     - inverters
+     - inversions
      - scan_out
      - clock branches, in shift order
    * - 0
      - 1095
      - 0
-     - 152
-     - inverted
-     - u_clkgen.u_mux_1x.u_ao22
-   * - 1
-     - 1095
-     - 2
-     - 82
-     - inverted
-     - u_clkgen.u_mux_1x.u_ao22, u_clkgen.u_mux_ring.u_ao22,
-       u_clkgen.u_gate_h.u_icg
-   * - 2
-     - 1095
-     - 0
-     - 112
+     - 1153
      - inverted
      - u_clkgen.u_gate_h.u_icg
+   * - 1
+     - 1095
+     - 1
+     - 1143
+     - inverted
+     - u_clkgen.u_gate_h.u_icg, u_clkgen.u_mux_1x.u_ao22
+   * - 2
+     - 1095
+     - 1
+     - 1177
+     - inverted
+     - u_clkgen.u_mux_1x.u_ao22, u_clkgen.u_mux_ring.u_ao22
    * - 3
      - 1095
      - 1
-     - 38
+     - 1095
      - inverted
-     - u_clkgen.u_gate_h.u_icg, u_clkgen.u_gate_q.u_icg
+     - u_clkgen.u_mux_ring.u_ao22, u_clkgen.u_gate_q.u_icg
    * - 4
      - 1095
      - 0
-     - 26
+     - 1097
      - inverted
      - u_clkgen.u_gate_q.u_icg
    * - 5
      - 1094
      - 0
-     - 28
+     - 1110
      - true
      - u_clkgen.u_gate_q.u_icg
    * - 6
      - 1094
      - 0
-     - 4
+     - 1102
      - true
      - u_clkgen.u_gate_q.u_icg
    * - 7
      - 1094
      - 0
-     - 12
+     - 1098
      - true
      - u_clkgen.u_gate_q.u_icg
 
-In shift mode on the routed database with its extracted parasitics, the
-lock-up latches' worst hold slack is +82.9 ps at SS and +32.3 ps at FF, on the
-paths from the launching flop into the latch. The paths from a latch to the
-next branch's flop have at least 4.9 ns of hold slack and 4.4 ns of setup
-slack at either corner.
+The inversions count the flops and the inverters of a chain. All eight
+chains shifted correctly, with 1,159 or 1,160 bits checked on a chain, and the
+lock-up latches added no shift cycle (``make scan-shift
+SCAN_NETLIST=build/flow/6_final.v``). Flops behind a synthesis clock gate are
+traced to the branch of the generator's mux or gate above it, and in the
+simulation scan_en opens every gate.
+
+In shift mode on the routed database with its extracted parasitics
+(``signoff-11``), the lock-up latches' worst hold slack is +68.2 ps at SS and
++24.4 ps at FF, on the paths from the launching flop into the latch. The paths
+from a latch to the next branch's flop have at least 4.9 ns of hold slack and
+4.4 ns of setup slack at either corner.
+
+In release 1.0 (``signoff-8``) each chain held the flops of one clock domain,
+from 243 flops (chain 7, clk_ring) to 1,327 (three clk_q chains), with no
+lock-up latch.
 
 On the build of ``signoff-8`` the trace of the placed netlist first stopped
 at ``rebuffer1415`` on chain 2, a CKINVDCx16 that it took as neither buffer
@@ -771,7 +752,8 @@ netlist.
 in four states and passes only on BENCH PASS with exit code 0. The testbench
 fails when a control output is unknown after reset. ``FOUR_STATE_RTL`` names
 another copy of the RTL to run instead. On the RTL of ``signoff-8`` it passes
-in 1.6 s, the simulator's compile included.
+in 1.6 s, the simulator's compile included, and it passes again on the
+unchanged RTL of ``signoff-11``'s build.
 
 Each check was seen to fail on a faulty copy in ``build/scan/faults``. The
 copies were made from the placed netlist of the build recorded with commit
@@ -793,19 +775,24 @@ copies were made from the placed netlist of the build recorded with commit
    * - RTL copy without the reset of ``out_valid`` in ``output_port.sv``
      - four-state fails with six checks, among them "fmt_valid unknown"
 
-On the routed netlist with balanced chains, the trace failed when the first
-lock-up latch was taken out and its scan path joined
-(``tests/faults/bypass_lockup.py``): chain 1 then passed from
-``u_timing.u_slicer.h1_x3[10]`` on the clk_1x mux to
-``u_ring.snap_request[0]`` on the clk_ring mux without a lock-up latch. Both
-this fault and the same one in the placed DEF, which the floorplan check
-fails, are among the sign-off command's planted faults.
+On the routed netlist with balanced chains, the trace fails when the first
+lock-up latch is taken out and its scan path joined
+(``tests/faults/bypass_lockup.py``). On the build of ``signoff-11`` it
+reports::
+
+   scan_shift: FAIL chain 1: \u_detector.u_reverse.entry[13][7]$_DFFE_PP_ on u_clkgen.u_gate_h.u_icg feeds \u_frontend.u_fir.product[11][3]$_DFF_P_ on u_clkgen.u_mux_1x.u_ao22 without a lock-up latch
+
+Both this fault and the same one in the placed DEF, which the floorplan check
+fails, are among the sign-off command's planted faults. The swapped scan
+inputs of the table above are planted as well, on the routed netlist, where
+the two flops now lie in chains 2 and 7 (``scan_in[2]`` arrives at
+``scan_out[7]``).
 
 Only the shift is checked. Capture, the shift timing and a netlist run in
 Verilator, which rejects the kit's table primitives, are not covered. The
 chains after the clock tree and routing are covered by the run on
-``6_final.v``, which passed on the builds of ``signoff-6`` and
-``signoff-8``. The scan bench builds and runs in
+``6_final.v``, which passed on the builds of ``signoff-6``, ``signoff-8`` and
+``signoff-11``. The scan bench builds and runs in
 Verilator against the RTL, where scan_out is tied low and every chain fails.
 
 Random start state
@@ -816,7 +803,7 @@ two states, every register and memory of ``zanzibar_prml`` starting from a
 random value, once for each of the simulator's random seeds 1 to 8. A seed
 passes only on BENCH PASS with exit code 0, so an assertion of the design
 that fires also fails it. On the RTL of ``signoff-8`` all eight pass, in
-10 s together.
+10 s together, and again on ``signoff-11``'s build.
 
 In such runs the delay line's alignment assertions (``older_aligned`` and
 ``newer_aligned``) fired during the power-on reset. Start values reach them
