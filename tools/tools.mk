@@ -53,17 +53,35 @@ comma := ,
 space := $(subst ,, )
 EQUIV_PARAMETERS = $(if $(EQ_TAPS),--parameter EQ_TAPS=$(EQ_TAPS))
 
-# the placed netlist against the RTL, in functional mode with scan_out taken off both
-equiv: $(PLACE_DB)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+# equivalence in functional mode, scan_out taken off both sides: the synthesized netlist
+# against the RTL, with the synthesized clock gates read as enables, and the placed netlist
+# against the synthesized one
+drop_scan_out = python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r",\s*scan_out\b", "", s, count=1); s=re.sub(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", s); open(sys.argv[2],"w").write(s)'
+equiv_job = sed "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|" $(1) > $(2)/job.yaml
+
+.PHONY: equiv equiv-rtl equiv-layout
+
+equiv: equiv-rtl equiv-layout
+
+equiv-rtl: $(NETLIST)
+	rm -rf $(EQUIV_DIR)/rtl
+	mkdir -p $(EQUIV_DIR)/rtl/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(EQUIV_PARAMETERS) \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r",\s*scan_out\b", "", s, count=1); s=re.sub(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", s); open(sys.argv[2],"w").write(s)' \
-	  $(BUILD)/3_3_place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
-	sed "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+	  -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL) > $(EQUIV_DIR)/rtl/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+	$(drop_scan_out) $(NETLIST) $(EQUIV_DIR)/rtl/in/net.v
+	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/rtl/in/hints
+	$(call equiv_job,tools/equiv.yaml,$(EQUIV_DIR)/rtl)
+	cd $(EQUIV_DIR)/rtl && eqcheck --config job.yaml
+
+equiv-layout: $(PLACE_DB)
+	rm -rf $(EQUIV_DIR)/layout
+	mkdir -p $(EQUIV_DIR)/layout/in
+	$(drop_scan_out) $(NETLIST) $(EQUIV_DIR)/layout/in/synth.v
+	$(drop_scan_out) $(BUILD)/3_3_place.v $(EQUIV_DIR)/layout/in/net.v
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(EQUIV_PARAMETERS) \
+	  -o $(EQUIV_DIR)/layout/in/ref.v $(RTL) > $(EQUIV_DIR)/layout/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/layout/ref.log; exit 1; }
+	$(call equiv_job,tools/equiv_layout.yaml,$(EQUIV_DIR)/layout)
+	cd $(EQUIV_DIR)/layout && eqcheck --config job.yaml
 
 SIM := poppy
 
