@@ -168,7 +168,7 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-ci: function unit random-init place check-floorplan equiv early
+ci: function unit random-init place check-floorplan equiv-layout early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
