@@ -75,11 +75,17 @@ foreach entry $macro_clocks {
   if {$best eq ""} {
     error "cts: no clock leaf found for [$inst getName]"
   }
+  # the clock input of the leaf's driver: a buffer's only input, or a clock gate's
+  # CLK, never its enables
   set parent ""
   foreach iterm [[$best getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK}} {
       set parent [$iterm getNet]
     }
+  }
+  if {$parent eq ""} {
+    error "cts: no clock input on [[$best getInst] getName] for [$inst getName]"
   }
 
   set name clkbuf_macro_[string map {. _} [$inst getName]]
