@@ -606,12 +606,18 @@ netlist and of 7,614 of 8,793 to the RTL. The rest of the comparison with the
 RTL, 1,307 of 27,551 compare points, rests on 64 random runs of 20,000 cycles,
 which found no difference.
 
-.. equivalence status
-
-``make equiv`` compares the placed netlist with the RTL in functional mode
-(``scan_en`` at 0), and ``make ci`` runs it. Synthesis writes hints beside its
-netlist that name each clock gate and the registers behind it, and the job
-reads every gate as the enable of those registers (see ``tools/``).
+Equivalence runs in functional mode (``scan_en`` at 0) in two jobs.
+``make equiv-layout`` proves the placed netlist against the synthesized one,
+which holds the same clock gates, and ``make ci`` runs it. ``make equiv-rtl``
+compares the synthesized netlist with the RTL and reads every clock gate as
+the enable of the registers behind it, as the hints that synthesis writes
+beside its netlist ask. With the 309 gates of release 1.1 this job ends
+undecided in every register mode tried, so it is a listed miss
+(``runs/equivalence.rst``), and ``make equiv``, which runs both, fails. The
+gated netlist's function rests meanwhile on sign-off's ``rtl`` check (a proof
+of 26,244 of 27,551 compare points, random cycles for the rest), its
+``equiv`` check (final against synthesized netlist) and the testbench on both
+netlists (``gatesim``).
 
 Scan and four-state checks
 --------------------------
