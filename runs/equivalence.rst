@@ -72,6 +72,11 @@ gates) unless the row says otherwise.
      - stopped after 4 min
      - not decided by then; the synthesis missed its estimate by 57 ps and
        was not kept
+   * - equiv-rtl
+     - RTL, synthesized netlist of the release (``make equiv-rtl``)
+     - free (mode replace), copies allowed, with the hints
+     - 17 min
+     - undecided: no relation between the registers found
    * - equiv-9
      - synthesized netlist, placed netlist
      - free (mode replace)

@@ -203,6 +203,119 @@ holds 60.49 pF of wire capacitance against sign-off's 55.15 pF, 9.7% more.
 The extra load slows the cells (901.4 against 897.2 ps on the clk_1x path)
 while the wire delays stay within 1 ps.
 
+Release 1.1
+-----------
+
+Run ``worst-paths-2``: ``make worst-paths`` on the build of ``signoff-12``
+(fresh checkout of ``31be9a9``, the release layout), 3 min 28 s. A rising
+clock edge reaches all 8,803 register clock pins (8,800 flip-flops and the
+three lock-up latches) in both modes at both corners. Sign-off's figures are
+those of ``signoff-12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - start
+     - end
+     - depth
+     - cell
+     - wire
+     - skew
+     - slack
+     - sign-off
+   * - func, SS, setup clk_1x
+     - ``u_timing.u_detect.cross_old[1]``
+     - ``u_timing.u_filter.integ[22]``
+     - 39
+     - 886.7
+     - 3.8
+     - -27.8
+     - 20.6
+     - 25.5
+   * - func, SS, setup clk_h
+     - ``u_detector.u_acs.pm[11]``
+     - ``u_detector.u_surv_ram1.u_macro/wdata_in[33]``
+     - 47
+     - 1599.7
+     - 27.3
+     - -34.9
+     - 223.1
+     - 241.3
+   * - func, SS, setup clk_q
+     - ``u_clkgen.phase_set``
+     - ``u_output.phase_seen``
+     - 2
+     - 150.5
+     - 0.1
+     - -22.4
+     - 675.5
+     - 677.4
+   * - func, SS, setup clk_ring
+     - ``ring_in_data[0]``
+     - ``u_ring.coef_init[109]``
+     - 12
+     - 786.9
+     - 14.4
+     - -21.8
+     - 8527.2
+     - 8543.7
+   * - shift, SS, setup clk_scan
+     - ``scan_lockup_2_1/Q``
+     - ``u_ring.u_node.access_addr[6]/SI``
+     - 0
+     - 95.3
+     - 2.2
+     - -128.7
+     - 4444.9
+     - 4446.6
+   * - func, FF, hold
+     - ``adc_data[7]``
+     - ``u_frontend.u_trim.adc_q[7]``
+     - 2
+     - 42.3
+     - 7.3
+     - 26.8
+     - 7.4
+     - 8.5
+   * - shift, FF, hold
+     - ``scan_in[7]``
+     - ``u_levels.arrival_ram[15][2]/SI``
+     - 1
+     - 22.9
+     - 11.8
+     - 21.3
+     - 2.2
+     - 4.6
+
+What limits each path, and what would be tried next:
+
+- func setup clk_1x: the phase detector's crossing flag into the loop
+  filter's integrator, an add and saturate of 39 cells within one clk_1x
+  cycle, with the capture clock 27.8 ps ahead of the launch. The loop's 16
+  cycles are fixed by the specification, so a stage cannot be added; next
+  would be useful skew on the integrator's leaf (a later capture clock) or
+  SLVT cells on the adder.
+- func setup clk_h: the ACS compare tree into the survivor register file's
+  write data, within the 2 ns of clk_h. It has 223 ps in hand and needs
+  nothing.
+- func setup clk_q and clk_ring: short paths with hundreds of ps (clk_q) and
+  the ring's 20 ns period (clk_ring) in hand.
+- shift setup clk_scan: the half cycle from a lock-up latch, which opens on
+  the falling edge, into the next branch; 4.4 ns in hand at a 10 ns shift
+  period.
+- func hold: the ADC input port against its minimum input delay, at a
+  register whose clock arrives 26.8 ps late; next would be a larger hold
+  margin on the port inputs in the layout's hold repair.
+- shift hold: ``scan_in[7]`` into a register of the clk_q branch, with 2.2 ps
+  here and 4.6 ps at sign-off. The layout's shift-mode sessions time with the
+  kit's clock gate models, so they see no register behind the clk_q gate and
+  do not repair this path. Next would be to time those sessions on the same
+  library copies as this report, so that hold repair pads the path.
+
+The views SPEF holds more wire capacitance than sign-off's extraction, as on
+release 1.0, so the report reads up to 18 ps less setup slack than sign-off.
+
 Checks of the script
 --------------------
 
