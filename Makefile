@@ -181,6 +181,30 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory div-sync
 	$(MAKE) --no-print-directory soc-port
 
+# the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
+DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)
+
+.PHONY: drc-windows
+drc-windows:
+	@mkdir -p build/signoff
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; status=$$?; \
+	  cat build/signoff/drc_windows.rst; exit $$status
+
+# the kit deck on the windows that no draw checked; stock rules come from the passing draws and DRC_LEARN
+PYTHON_EXE ?= python3
+DRC_LEARN ?=
+
+.PHONY: drc-rest
+drc-rest:
+	@mkdir -p build/signoff
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; covered=$$?; \
+	  if [ $$covered -gt 1 ]; then exit $$covered; fi; \
+	  $(PYTHON_EXE) scripts/drc_rest.py -j $(THREADS) --gds $(FINAL_GDS) --def $(BUILD)/6_final.def \
+	    --coverage build/signoff/drc_windows.rst --work build/signoff/drc_rest $(DRC_DRAWS) $(DRC_LEARN) \
+	    > build/signoff/drc_rest.rst; status=$$?; \
+	  cat build/signoff/drc_rest.rst; \
+	  if [ $$status -eq 0 ] && [ $$covered -ne 0 ]; then status=$$covered; fi; exit $$status
+
 # the formatter port's constraints at a test top on the SS and FF models, with the flat block's own port slacks
 SOC_PORT_DIR ?= build/soc_port
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
