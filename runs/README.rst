@@ -239,6 +239,36 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (40,872 stock markers)
      - 7,645
      - ``signoff.rst``
+   * - signoff-12
+     - ``31be9a9``, fresh checkout, empty build
+     - ``make signoff``: every stage rebuilt, SIGNOFF PASS with the record check, nine faults caught, layout files equal to signoff-11's
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0 (40,872 stock markers)
+     - 7,645
+     - ``signoff.rst``
+   * - release-3
+     - ``31be9a9``, signoff-12's build
+     - ``--release``: SIGNOFF PASS, nothing open
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0
+     - 7,645
+     - ``signoff.rst``
+   * - drc-1.1
+     - signoff-11's build
+     - ``--only drc --seed N`` for N = 1 to 20, and ``make drc-rest`` on the 33 windows that no draw reached
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 in every draw (167 windows), no judged marker in the other 33
+     - 7,645
+     - ``drc_windows.rst``
 
 The simulation and timing runs beside them:
 
@@ -285,3 +315,11 @@ The simulation and timing runs beside them:
      - the release 1.0 build (commit ``e6168d1``)
      - 49,759 synthesized and 54,799 final cells by unit, kind and origin; 7,379 cells added in layout
      - ``breakdown-1.0.rst``
+   * - worst-paths-2
+     - signoff-12's build (commit ``31be9a9``)
+     - worst func setup +20.6 ps (clk_1x) at SS and hold +2.2 ps (shift) and +7.4 ps (func) at FF on the views SPEF, all 8,803 register clock pins timed in both modes
+     - ``worst_paths.rst``
+   * - equiv-1 to equiv-10, equiv-rtl
+     - the release 1.1 synthesis
+     - placed against synthesized netlist proved; synthesized netlist against the RTL undecided in every register mode tried
+     - ``equivalence.rst``

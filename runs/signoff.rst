@@ -535,5 +535,40 @@ All nine planted faults were caught, ``views_scan_budget`` with
 figure of the report equals signoff-10's but the bench's simulation time
 (11.7 s against 12.1 s), and so do the sink and slack lines of its timing at
 every mode and corner. The run wrote its figures to ``runs/signoff.csv``, and
-they are those of release 1.1. No clean-checkout rebuild and no
-``--release`` run of this layout is recorded here.
+they are those of release 1.1.
+
+signoff-12
+----------
+
+``make signoff`` in a fresh clone of commit ``31be9a9`` with an empty build
+folder (26 min 28 s): every stage from synthesis to the GDS, the views and
+crossing tables, the floorplan check, the sign-off run with the record check,
+and the project's own checks after it::
+
+    PASS  faults       9 of 9 items passed, 241 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    scan-shift: pass
+    four-state: pass
+    div-sync netlist_FF: pass
+    soc_port FF soc_port_budget: pass
+
+``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds`` and
+``3_3_place.def`` are byte for byte those of signoff-11's build, so the DRC
+draws of that build (``drc_windows.rst``) hold for this one. The view check
+passed at both corners, with every model port at least 1.66 ps (setup) and
+4.73 ps (hold) below the flat block.
+
+release-3
+---------
+
+``signoff run signoff/zanzibar_prml.toml --release -j 8`` on signoff-12's
+build::
+
+    PASS  faults       9 of 9 items passed, 207 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing was open. Its copies of the project lacked 81 built files of over
+1 MB, as the run notes, and the faults' ``needs`` brought the ones they use.
+

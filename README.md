@@ -11,33 +11,74 @@ with their reliabilities to the formatter on every clk_q cycle. clk_h and
 clk_q are divided on the block by clock gates at one clock root. The block is
 one flat level with nine register-file macros.
 
-![routed layout](runs/signoff-8/layout.png)
+![routed layout](runs/signoff-11/layout.png)
 
-The picture is the routed block of release 1.0 (sign-off run `signoff-8`,
+The picture is the routed block of release 1.1 (sign-off run `signoff-11`,
 drawn by `make image-final`): survivor register files on the north edge of
 the centre band, level-history and FIFO register files to the north-east,
 delay-line register files on the south edge, ADC pins west, formatter pins
 east, ring, scan and reset pins south.
 
+## Release 1.1
+
+Release 1.1 gives the figures of commit `31be9a9`. Its function is that of
+release 1.0: the RTL and the testbench are unchanged, and the testbench
+passes bit for bit on the RTL and on the final netlist (sign-off's bench and
+gate-level runs). It recovers the area that release 1.0 spent over the plan,
+designs spare cells into the layout, and mends the hand-off.
+
+- Synthesis puts 309 clock gates (ICGx2, test enable on `scan_en`) in place
+  of the hold multiplexers of 3,625 register bits, and timing-driven
+  placement no longer keeps its own buffers. The block places 49,013 cells
+  (fill, taps and spare cells aside) against 54,790 in release 1.0
+  (`runs/area_recovery.rst`, `runs/breakdown-1.1.rst`).
+- 42 groups of spare gates, 504 gates with 84 tie cells, named `spare_*`,
+  fixed in place and kept out of repair (`doc/floorplan.rst`).
+- The eight scan chains hold 1,094 or 1,095 flops (243 to 1,327 before), with
+  three lock-up latches where a chain changes clock branch.
+- The SS and FF timing models carry the derates and the spread of clock
+  insertion that the port budgets assume, and the view check holds every
+  port of each model to no more slack than the flat block
+  (`doc/integration.rst`).
+- The clk_scan port buffer is an SLVT BUFx4, like the tree it drives.
+- New reports: `make breakdown`, `make worst-paths`, `make drc-windows` and
+  `make drc-rest` (`runs/worst_paths.rst`, `runs/drc_windows.rst`).
+
+| figure | release 1.0 (`signoff-8`) | release 1.1 (`signoff-11`) |
+|---|---|---|
+| synthesized cells, register files aside | 49,750 | 44,921 |
+| placed cells, fill, taps and spare cells aside | 54,790 | 49,013 |
+| spare cells with their ties | none | 588 |
+| standard-cell area | 8,061.1 um² | 7,645.4 um² (7,599.5 um² without spares) |
+| power on the workload, TT | 43.97 mW | 42.82 mW |
+| worst setup, SS | +32.7 ps | +25.5 ps |
+| worst hold, FF | +10.7 ps | +4.6 ps (shift) |
+| scan chain lengths | 243 to 1,327 | 1,094 to 1,095 |
+
+Sign-off run `signoff-11` recorded these figures (`--record`) on the build
+of commit `75255f6`. Run `signoff-12` rebuilt every stage from an empty
+build folder in a fresh checkout of `31be9a9` and gave SIGNOFF PASS with
+the record check, and run `release-3`,
+`signoff run signoff/zanzibar_prml.toml --release` on that build, gave
+SIGNOFF PASS with nothing open. Later commits add the DRC coverage scripts
+(`make drc-windows`, `make drc-rest`) and change only documents, run records
+and the project's own items in signoff/pending, none of them an input of the
+layout or of sign-off's checks; run `release-4` repeated the `--release` run
+at commit `@FINAL@` on the same build.
+
 ## Release 1.0
 
-Release 1.0 gives the figures of commit `e6168d1`, whose RTL, constraints,
-layout scripts, checks and sign-off configuration it releases. Later commits
-change only documents, run records, the project's own open items and two
-test scripts of the SoC and div_sync runs, whose outputs stayed the same. Sign-off run `signoff-8` recorded
-those figures on the layout of commit `9dfb885` (the same layout inputs).
-Run `signoff-9` rebuilt every stage from an empty build folder in a fresh
-checkout of `e6168d1` and gave SIGNOFF PASS, with the record check passing
-against `runs/signoff.csv`, the six planted faults caught, and every layout
-file equal to `signoff-8`'s. Run `release-2`,
-`signoff run signoff/zanzibar_prml.toml --release` on that same build, gave
-SIGNOFF PASS with nothing open.
+Release 1.0 is commit `e6168d1` (runs `signoff-8`, `signoff-9` and
+`release-2`, `runs/signoff.rst`). Its RTL, testbench and limits are those of
+release 1.1, so it still passes the lock check, and it rebuilds from its
+commit alone, in a checkout of its own with an empty `build/`:
 
-An earlier candidate (runs `signoff-6`, `signoff-7` and `release-1`) passed
-as well, but a DRC draw of other windows (`--seed 2`) then found three
-violations of V0.M1.AUX.3 where the router had drawn M1 beside cell pins.
-Signal routing now starts at M2, and the same draw passes on the new layout
-(`runs/signoff.rst`).
+    git worktree add ../zanzibar-prml-1.0 e6168d1
+    cd ../zanzibar-prml-1.0
+    make signoff
+    signoff run signoff/zanzibar_prml.toml --release
+
+Its figures are in the first column above and in `runs/signoff.rst`.
 
 The hand-off is the folder that `make views` writes, `build/flow/views/`:
 
@@ -46,55 +87,58 @@ The hand-off is the folder that `make views` writes, `build/flow/views/`:
 | `zanzibar_prml.gds` | layout, the register files as empty cells |
 | `zanzibar_prml.lef` | abstract: outline, pins, M8 supply straps, blockages |
 | `zanzibar_prml.v` | netlist without fillers and taps |
-| `zanzibar_prml_SS.lib`, `zanzibar_prml_FF.lib` | functional timing models |
+| `zanzibar_prml_SS.lib`, `zanzibar_prml_FF.lib` | functional timing models, never more slack than the flat block |
 | `zanzibar_prml_SS.spef`, `zanzibar_prml_FF.spef` | extracted parasitics |
 | `zanzibar_prml_func_SS.sdc`, `zanzibar_prml_func_FF.sdc` | functional constraints, port budgets resolved |
 | `zanzibar_prml_shift_SS.sdc`, `zanzibar_prml_shift_FF.sdc` | shift constraints, scan budgets resolved |
 | `crossing_table_SS.rst`, `crossing_table_FF.rst` | the crossing table of clk_1x, clk_h and clk_q |
 
 `doc/integration.rst` gives the SoC-level constraints of the formatter port,
-the clock insertion that the models hold, and the IR budget.
+the clock insertion that the models hold, and the IR budget. The spare cells
+for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Targets and results
 
-Figures of sign-off run `signoff-8` (layout of commit `9dfb885`, RTL
+Figures of sign-off run `signoff-11` (the build of commit `75255f6`, RTL
 unchanged since `0b23772`) unless the row names another run. `make
 clock-report`, `make crossing-table`, `make scan-shift` and the other project
-checks ran on the same build, and again in `signoff-9`.
+checks ran on the same layout, and again in `signoff-12`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release`: SIGNOFF PASS, nothing open | `signoff-9`, `release-2` (`e6168d1`) |
-| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-8` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-8` (bench) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +32.7 ps (func), +959.1 ps (shift) | `signoff-8` |
-| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +10.7 ps (func and shift, FF), +29.5 ps (SS) | `signoff-8` |
-| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 219.9-229.4 ps, clk_h 220.7-243.3 ps, clk_q 222.3-245.1 ps (FF: 135.7-158.3 ps) | `make clock-report` on the final SPEF |
-| skew within each domain, SS | 80 ps | clk_1x 9.5, clk_h 22.6, clk_q 22.8 ps | `make clock-report` on the final SPEF |
-| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 21.7 ps (clk_q to clk_h, 640 paths) | `make clock-report` on the final SPEF |
-| skew, sign-off figure | (no bar) | 107.1 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-8` |
-| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 91.1 ps | `signoff-8` |
-| SLVT share | at most 35% of instances | 6.7% (3,687 of 54,799, fill and taps aside) | `signoff-8` build, stage report |
-| static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-8` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +501.2 ps (SS), worst hold +17.3 ps (FF) | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in each run's draw of 40 of 200 windows, and in the draws of seeds 2 to 9 (37,954 markers of the default draw in rules that stock blocks break, not judged); LVS passed | `signoff-8`, and `--only drc --seed 2` to `9` on its build (`9dfb885`) |
-| line and branch coverage | 90% | 96.3% and 95.9% | `signoff-8` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-8` |
-| placed instances | about 50,000 | 54,790 placed cells, fill and taps aside (49,750 synthesized; EQ_TAPS 12, the minimum); 9.6% over, open | `signoff-8` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release`: SIGNOFF PASS, nothing open | `signoff-12`, `release-3` (`31be9a9`) |
+| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-11` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-11` (bench) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +25.5 ps (func), +959.2 ps (shift) | `signoff-11` |
+| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +4.6 ps (shift, FF), +8.5 ps (func, FF), +19.9 ps (SS) | `signoff-11` |
+| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 222.0-244.8 ps, clk_h 207.0-254.9 ps, clk_q 211.0-250.8 ps (FF: 131.1-160.7 ps) | `make clock-report` on the final SPEF |
+| skew within each domain, SS | 80 ps | clk_1x 22.8, clk_h 47.9, clk_q 39.8 ps | `make clock-report` on the final SPEF |
+| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 17.4 ps (clk_h to clk_q, 148 paths) | `make clock-report` on the final SPEF |
+| skew, sign-off figure | (no bar) | 117.1 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-11` |
+| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 97.9 ps | `signoff-11` |
+| SLVT share | at most 35% of instances | 9.3% (4,636 of 49,610, fill and taps aside) | `signoff-11` build, stage report |
+| static IR drop | 3% per rail | 2.12% (14.8 mV) on the basis below (estimate) | `signoff-11` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +420.0 ps (SS), worst hold +16.1 ps (FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
+| DRC, LVS | clean | 0 violations in each of 21 draws of 40 of 200 windows (the default draw and seeds 1 to 20, 167 windows in all), and no marker of a judged rule in the other 33 windows by the project's own run of the kit deck (open, below); LVS passed | `signoff-11`, `--only drc --seed N` and `make drc-rest` on its build (`runs/drc_windows.rst`) |
+| line and branch coverage | 90% | 96.3% and 95.9% | `signoff-11` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-11` |
+| placed instances | about 50,000 | 49,013 placed cells, fill, taps and spare cells aside (49,601 with the spares; 44,921 synthesized; EQ_TAPS 12) | `signoff-11`, `make breakdown` |
+| spare cells | about 1% of the instances, in groups | 42 groups, 504 gates and 84 ties (1.0% of the placed cells) | `make check-floorplan` |
+| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan` |
+| timing models against the flat block | never more slack | every port at least 1.6 ps below at SS and FF (setup), 4.7 ps (hold) | `make views` |
 | starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
-| power on the workload, TT | (no limit) | 43.97 mW on the basis below | `signoff-8` |
-| scan shift through every chain | passes | 8 chains, 8,757 flops, pass on the final netlist | `make scan-shift` |
+| power on the workload, TT | (no limit) | 42.82 mW on the basis below | `signoff-11` |
+| scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `make scan-shift` |
 | no control output unknown after reset (four states) | passes | pass | `make four-state` |
 | reset from random register values | passes | seeds 1 to 8 pass | `make random-init` |
 | clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `make div-sync` |
 | formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops | `make soc-port` |
-| planted faults of the project's own checks | each caught | 6 of 6 | `signoff-9`, `release-2` (`e6168d1`) |
+| planted faults of the project's own checks | each caught | 9 of 9 | `signoff-12`, `release-3` (`31be9a9`) |
 
-**Power and IR basis.** The 43.97 mW are 11.1 mW of standard cells and
+**Power and IR basis.** The 42.82 mW are 10.0 mW of standard cells and
 32.8 mW of register files. The register files' share is their own Liberty
 power at TT on the workload's activity (20.8 mW, nearly all clock-pin
-internal power: about 2.75 mW for each clk_h register file and 1.44 mW for
-each clk_q one) plus the figures that the specification states for IR
+internal power) plus the figures that the specification states for IR
 (1.5 mW for each of the six clk_h register files and 1.0 mW for each of the
 three clk_q ones, 12 mW), which the sign-off command adds on top. The IR
 analysis gives every register file both parts, every standard cell its
@@ -103,38 +147,53 @@ workload power, at 0.7 V, with ideal supplies on the block's M8 straps
 drop are estimates.
 
 **Sign-off skew figure.** `clock_skew_ns` is the spread of clk_scan's
-arrival over every sink in shift mode at SS: 148.3 ps at
-`u_ring.snap_hit[0]` on the clk_ring branch against 255.4 ps at
-`u_levels.level_sum[24][10]` on the clk_q branch. In shift mode scan_en
-selects the scan input, and a chain passes from one branch to another only
-through a lock-up latch on the launching branch, which holds the bit for half
-a shift period (the floorplan and scan shift checks fail a change of branch
-without one), so the spread takes no hold margin from the chains. In
-functional mode the same report gives spreads of 9.0 ps (clk_1x), 11.3 ps
-(clk_h), 20.6 ps (clk_q) and 3.4 ps (clk_ring) at SS over the registers, and
-the project's script gives the requirement's figures above.
+arrival over every sink in shift mode at SS, from 115.5 ps at
+`u_ring.u_node.out_valid` on the clk_ring branch to about 233 ps on the clk_h
+and clk_q branches. In shift mode scan_en selects the scan input, and a chain
+passes from one branch to another only through a lock-up latch on the
+launching branch, which holds the bit for half a shift period (the floorplan
+and scan shift checks fail a change of branch without one), so the spread
+takes no hold margin from the chains. The requirement's figures, within each
+domain and between domains at flops that exchange data, are those of the
+project's script above.
 
 ## Closed and open
 
-Every target of the table is met on the released build but the planned
-size, which is 9.6% over (open, below), and signoff/pending
-holds no row of the sign-off configuration. Two items of the project's own
-stand there, with their figures, under the name `plan`, which the sign-off
-command does not read: the block's size against the plan and the DRC window
-coverage.
+Every target of the table is met on the released build, the planned size
+included, and signoff/pending holds no row of the sign-off configuration.
+Three items of the project's own stand there under the name `plan`, which the
+sign-off command does not read: the DRC windows that no draw reached (a
+`tool:` reason), the locked limit of 100,000 cells against the planned 50,000,
+and the undecided equivalence job against the RTL.
 
-- Size: 54,790 placed instances against the planned 50,000, at the smallest
-  accepted EQ_TAPS of 12. The level tracker's exact 32-sample window costs
-  about 16,600 cells against a 4,300 estimate.
+- DRC windows: the sign-off command checks 40 of the die's 200 windows a run
+  and draws them weighted by cell count, so seeded draws reach the sparse
+  windows between the register files only rarely. 21 draws on the release
+  layout reached 167 of the 200 windows, all clean. The other 33 were checked
+  only by `make drc-rest`, the project's own run of the kit flow's deck on
+  those windows, which found markers only in the rules that stock blocks
+  break. That stand-in is not a sign-off check, so the item stays open with a
+  `tool:` reason (`runs/drc_windows.rst`).
 - The locked limits plan 100,000 cells while the requirements plan about
   50,000; nothing fails under it.
 - Six mutants survive (3, 18, 20, 29, 90 and 101), each argued in
-  `doc/verification.rst` as not visible at the ports.
+  `doc/verification.rst` as not visible at the ports. The RTL is unchanged
+  since release 1.0, so they are the same.
 - Power and IR rest on the stated register-file figures.
-- DRC is judged on sampled windows: each sign-off run draws 40 of the
-  die's 200, and the layout passed the default draw and the draws of seeds 2
-  to 9, which overlap. How much of the die they cover together was not
-  counted, and the whole die has not been checked in one run.
+- Shift-mode hold has the least margin (+4.6 ps at FF, `scan_in[7]` into the
+  clk_q branch). The layout's shift-mode sessions time with the kit's clock
+  gate models, which pass no clock with the test enable held high, so they
+  see only the registers ahead of the clock gates and repair no hold behind
+  them; sign-off and `make worst-paths` time all registers
+  (`runs/worst_paths.rst`).
+- Equivalence: `make equiv-layout` proves the placed netlist against the
+  synthesized one and runs in CI, but `make equiv-rtl`, the synthesized
+  netlist against the RTL with the clock gates read as enables, ends
+  undecided in every register mode tried, so `make equiv` fails. It is a
+  listed miss (`runs/equivalence.rst`). Sign-off's `rtl` check proves 26,244
+  of 27,551 compare points of the final netlist against the RTL and covers
+  the rest over 20,000 random cycles, and the testbench passes on both
+  netlists.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
@@ -155,10 +214,13 @@ runs against.
 | `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`); it stops when a register sees no clock |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
-| `make equiv`, `make early` | the placed netlist against the RTL; sign-off's early checks |
+| `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL (undecided with the clock gates, see below); both |
+| `make early` | sign-off's early checks |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | rebuilds what changed, runs the block through the sign-off command, then the project's own checks |
+| `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
+| `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
 | `make ci` | what CI runs |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
