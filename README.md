@@ -183,8 +183,8 @@ and the undecided equivalence job against the RTL.
 - Shift-mode hold has the least margin (+4.6 ps at FF, `scan_in[7]` into the
   clk_q branch). The layout's shift-mode sessions time with the kit's clock
   gate models, which pass no clock with the test enable held high, so they
-  see only the registers ahead of the clock gates and repair no hold behind
-  them; sign-off and `make worst-paths` time all registers
+  see only the registers whose clock passes no gate and repair no hold
+  behind the gates; sign-off and `make worst-paths` time all registers
   (`runs/worst_paths.rst`).
 - Equivalence: `make equiv-layout` proves the placed netlist against the
   synthesized one and runs in CI, but `make equiv-rtl`, the synthesized
