@@ -8,7 +8,9 @@ severity, the fix now in the specification, and the test or run that covers
 it. "Status" says whether that test exists and what it gave. Bench runs and
 sign-off checks are those of sign-off run ``signoff-8``, on the layout with
 signal routing from M2, unless another run is named. Run ``signoff-9``
-rebuilt that layout from a clean checkout and signed it off.
+rebuilt that layout from a clean checkout and signed it off. Release 1.1
+keeps the RTL and the testbench, and its runs ``signoff-11`` and
+``signoff-12`` pass the same bench runs and checks on its own layout.
 
 First review
 ------------
