@@ -259,6 +259,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0
      - 7,645
      - ``signoff.rst``
+   * - release-4
+     - ``7c15dc3``, signoff-12's build
+     - ``--release``: SIGNOFF PASS, nothing open
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0
+     - 7,645
+     - ``signoff.rst``
    * - drc-1.1
      - signoff-11's build
      - ``--only drc --seed N`` for N = 1 to 20, and ``make drc-rest`` on the 33 windows that no draw reached

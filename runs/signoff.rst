@@ -572,3 +572,17 @@ build::
 Nothing was open. Its copies of the project lacked 81 built files of over
 1 MB, as the run notes, and the faults' ``needs`` brought the ones they use.
 
+release-4
+---------
+
+The same ``--release`` run at commit ``7c15dc3``, whose later commits change
+documents, run records, the DRC coverage scripts and the project's own rows
+in signoff/pending, on signoff-12's build (the layout files unchanged)::
+
+    PASS  faults       9 of 9 items passed, 226 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+CI (``bash .ci/run``) on a fresh clone of ``7c15dc3`` with an empty HOME
+passed in 8 min 44 s.
+

@@ -64,7 +64,8 @@ SIGNOFF PASS with nothing open. Later commits add the DRC coverage scripts
 (`make drc-windows`, `make drc-rest`) and change only documents, run records
 and the project's own items in signoff/pending, none of them an input of the
 layout or of sign-off's checks; run `release-4` repeated the `--release` run
-at commit `@FINAL@` on the same build.
+at commit `7c15dc3` on the same build (SIGNOFF PASS, nothing open), and CI
+(`bash .ci/run`) passed on a fresh clone of that commit with an empty HOME.
 
 ## Release 1.0
 
