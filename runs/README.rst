@@ -269,6 +269,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0
      - 7,645
      - ``signoff.rst``
+   * - rebuild-1.0
+     - ``e6168d1``, fresh worktree, empty build
+     - ``make signoff``, then ``--release``: SIGNOFF PASS, nothing open; layout and GDS equal to release 1.0's
+     - +32.7 (func SS)
+     - 0
+     - +10.7 ps at FF
+     - 0
+     - 0
+     - 8,061
+     - ``signoff.rst``
    * - drc-1.1
      - signoff-11's build
      - ``--only drc --seed N`` for N = 1 to 20, and ``make drc-rest`` on the 33 windows that no draw reached

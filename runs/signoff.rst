@@ -586,3 +586,18 @@ in signoff/pending, on signoff-12's build (the layout files unchanged)::
 CI (``bash .ci/run``) on a fresh clone of ``7c15dc3`` with an empty HOME
 passed in 8 min 44 s.
 
+rebuild-1.0
+-----------
+
+Release 1.0 rebuilt from its own commit: ``make signoff`` in a fresh worktree
+of ``e6168d1`` with an empty build folder (18 min 36 s), then
+``signoff run signoff/zanzibar_prml.toml --release`` on that build (13 min
+54 s). ``6_final.def``, ``6_final.v`` and ``6_final.gds`` are byte for byte
+those of release 1.0 (``signoff-9``). In the ``make signoff`` run every
+check passed but ``faults``, whose nine copies of the project could not be
+made because the disk had filled (``No space left on device``); the
+``--release`` run, with space freed, passed all 30 checks, the faults
+included::
+
+    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+

@@ -79,7 +79,10 @@ commit alone, in a checkout of its own with an empty `build/`:
     make signoff
     signoff run signoff/zanzibar_prml.toml --release
 
-Its figures are in the first column above and in `runs/signoff.rst`.
+Run `rebuild-1.0` did so in a fresh worktree of `e6168d1`: every layout file
+and the GDS came out equal to release 1.0's, and the `--release` run gave
+SIGNOFF PASS with nothing open (`runs/signoff.rst`). Its figures are in the
+first column above.
 
 The hand-off is the folder that `make views` writes, `build/flow/views/`:
 
