@@ -98,7 +98,7 @@ WORST_PATHS_RUNS := func_SS shift_SS func_FF shift_FF
 WORST_PATHS_SEQ := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(BUILD)/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-  $(WORST_PATHS_SEQ) scripts/worst_paths.tcl $(SDC_ALL) flow/settings.tcl
+  $(WORST_PATHS_SEQ) scripts/worst_paths.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/worst_paths*
 	@for run in $(WORST_PATHS_RUNS); do \

@@ -310,54 +310,20 @@ foreach from $clocks {
 }
 
 # table
-proc rule {widths} {
-  join [lmap width $widths {string repeat = $width}] "  "
-}
-proc row {widths cells} {
-  string trimright [join [lmap width $widths cell $cells {format "%-${width}s" $cell}] "  "]
-}
+source scripts/rst_table.tcl
 set header [list from to endpoints "setup (ps)" "hold (ps)" "window (ps)" exceptions]
-set widths {}
-foreach column [lsearch -all $header *] {
-  set width [string length [lindex $header $column]]
-  foreach cells $rows {
-    set width [expr {max($width, [string length [lindex $cells $column]])}]
-  }
-  lappend widths $width
-}
 file mkdir $results/reports
 set report [open $results/reports/crossing_table_$corner.rst w]
 puts $report "Crossings at $corner on [file tail $::env(DB)], parasitics from the $parasitics."
 puts $report "Slack is the worst over setup and recovery, and over hold and removal, in functional mode."
 puts $report "The constraints make [llength $::exceptions] exceptions, and the last column lists those that can reach each relation."
 puts $report ""
-puts $report [rule $widths]
-puts $report [row $widths $header]
-puts $report [rule $widths]
-foreach cells $rows {
-  puts $report [row $widths $cells]
-}
-puts $report [rule $widths]
+puts $report [rst_table $header $rows]
 puts $report ""
 if {[llength $lockup_rows]} {
-  set lockup_header [list from to endpoints "setup (ps)" "hold (ps)"]
-  set lockup_widths {}
-  foreach column [lsearch -all $lockup_header *] {
-    set width [string length [lindex $lockup_header $column]]
-    foreach cells $lockup_rows {
-      set width [expr {max($width, [string length [lindex $cells $column]])}]
-    }
-    lappend lockup_widths $width
-  }
   puts $report "Scan paths from lock-up latches to the next clock branch, also in functional mode:"
   puts $report ""
-  puts $report [rule $lockup_widths]
-  puts $report [row $lockup_widths $lockup_header]
-  puts $report [rule $lockup_widths]
-  foreach cells $lockup_rows {
-    puts $report [row $lockup_widths $cells]
-  }
-  puts $report [rule $lockup_widths]
+  puts $report [rst_table [list from to endpoints "setup (ps)" "hold (ps)"] $lockup_rows]
   puts $report ""
 }
 foreach fault $faults {

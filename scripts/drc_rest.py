@@ -15,7 +15,7 @@ import time
 import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from drc_windows import Grid, InputError, die_from_def, ranges, table  # noqa: E402
+from drc_windows import Grid, InputError, die_from_def, ranges, read_violations, table  # noqa: E402
 
 DECK = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "drc", "asap7.lydrc")
 RULE_COUNT = re.compile(r"\bran (\d+) rules\b")
@@ -90,18 +90,8 @@ def read_runs(folders):
             skipped.append((folder, status))
             continue
 
-        markers = os.path.join(folder, "drc", "violations.txt")
-        try:
-            lines = open(markers).read().splitlines()
-        except OSError:
-            raise InputError(f"{markers}: missing")
-        for number, line in enumerate(lines, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 5 or not all(re.fullmatch(r"-?[\d.]+(e-?\d+)?", word) for word in words[1:]):
-                raise InputError(f"{markers}:{number}: not a rule and a box: {line!r}")
-            stock[words[0]] += 1
+        for _, _, _, rule, _ in read_violations(os.path.join(folder, "drc")):
+            stock[rule] += 1
         learned.append(folder)
 
     if not learned:

@@ -26,6 +26,28 @@ class InputError(Exception):
     pass
 
 
+def read_violations(drc_folder):
+    """rule and box in um of each marker in a sign-off run's drc/violations.txt"""
+    markers = os.path.join(drc_folder, "violations.txt")
+    try:
+        lines = open(markers).read().splitlines()
+    except OSError:
+        raise InputError(f"{markers}: missing")
+    found = []
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError
+            box = tuple(float(word) for word in words[1:])
+        except ValueError:
+            raise InputError(f"{markers}:{number}: not a rule and a box: {line!r}")
+        found.append((markers, number, line, words[0], box))
+    return found
+
+
 def gds_real(data):
     exponent = (data[0] & 0x7F) - 64
     mantissa = int.from_bytes(data[1:8], "big") / float(1 << 56)
@@ -220,22 +242,12 @@ def read_draw(folder, grid_for, layers, pool):
     judged = {item["name"][5:] for item in drc.get("items", [])
               if item.get("name", "").startswith("rule/") and item.get("status") != "pass"}
     markers = os.path.join(drc_folder, "violations.txt")
-    try:
-        lines = open(markers).read().splitlines()
-    except OSError:
-        raise InputError(f"{markers}: missing")
-    for number, line in enumerate(lines, 1):
-        words = line.split()
-        if not words:
-            continue
-        try:
-            x0, y0, x1, y1 = (float(word) * 1000 for word in words[1:])
-        except ValueError:
-            raise InputError(f"{markers}:{number}: not a rule and a box: {line!r}")
+    for markers, number, line, rule, box in read_violations(drc_folder):
+        x0, y0, x1, y1 = (value * 1000 for value in box)
         index = grid.window_of((x0 + x1) / 2, (y0 + y1) / 2, draw.windows)
         if index is None:
             raise InputError(f"{markers}:{number}: marker outside every checked window: {line!r}")
-        draw.windows[index]["violations" if words[0] in judged else "stock"] += 1
+        draw.windows[index]["violations" if rule in judged else "stock"] += 1
 
     draw.violations = sum(window["violations"] for window in draw.windows.values())
     draw.stock = sum(window["stock"] for window in draw.windows.values())

@@ -7,12 +7,7 @@ proc rows_file {mode corner} {
 }
 
 # table of the four sessions' rows
-proc rule {widths} {
-  join [lmap width $widths {string repeat = $width}] "  "
-}
-proc row {widths cells} {
-  string trimright [join [lmap width $widths cell $cells {format "%-${width}s" $cell}] "  "]
-}
+source scripts/rst_table.tcl
 
 if {[info exists ::env(TABLE)]} {
   set header {mode corner check group start end depth cell wire skew slack}
@@ -50,14 +45,6 @@ if {[info exists ::env(TABLE)]} {
   if {[llength $coverage] != [llength $runs] / 2} {
     error "worst_paths: clock pin counts of [llength $coverage] sessions, not [expr {[llength $runs] / 2}]"
   }
-  set widths {}
-  foreach column [lsearch -all $header *] {
-    set width [string length [lindex $header $column]]
-    foreach cells $rows {
-      set width [expr {max($width, [string length [lindex $cells $column]])}]
-    }
-    lappend widths $width
-  }
   set report [open $::env(TABLE) w]
   puts $report "Worst paths of $top on [file tail $::env(NETLIST)] and the extracted parasitics of each corner\
     ([file tail $::env(SPEF_SS)], [file tail $::env(SPEF_FF)]), with times in ps."
@@ -68,13 +55,7 @@ if {[info exists ::env(TABLE)]} {
   puts $report "Skew is the capture clock arrival minus the launch clock arrival plus the reconvergence credit,\
     and is a dash where the check ignores clock latency or one side has no clock pin."
   puts $report ""
-  puts $report [rule $widths]
-  puts $report [row $widths $header]
-  puts $report [rule $widths]
-  foreach cells $rows {
-    puts $report [row $widths $cells]
-  }
-  puts $report [rule $widths]
+  puts $report [rst_table $header $rows]
   puts $report ""
   puts $report "A rising clock edge reaches every register clock pin, latches included:\
     [join [lrange $coverage 0 end-1] {, }] and [lindex $coverage end]."
@@ -99,23 +80,8 @@ foreach file [list $netlist $spef $sdc_file] {
 # libraries of one corner
 # the SEQ libraries are the run's copies, in which the clock gates pass the
 # rising clock edge with SE at 1 (scripts/icg_liberty.py)
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  set seq $results/libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  if {![file exists $seq]} {
-    error "worst_paths: $seq is missing"
-  }
-  read_liberty $seq
-}
-# the register files have a typical view only, which the constraints derate by 10%
-set rams {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
-foreach ram $rams {
-  read_liberty $lib_dir/$ram.lib
-}
+set seq_dir $results/libs
+source tests/corner_libs.tcl
 read_verilog $netlist
 link_design $top
 

@@ -8,8 +8,18 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+
+  # a script may name a folder of its own SEQ copies
+  set seq $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {[info exists seq_dir]} {
+    set seq $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    if {![file exists $seq]} {
+      error "corner_libs: $seq is missing"
+    }
+  }
+  read_liberty $seq
 }
-foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+set rams {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
+foreach ram $rams {
   read_liberty $lib_dir/$ram.lib
 }
