@@ -343,3 +343,12 @@ The simulation and timing runs beside them:
      - the release 1.1 synthesis
      - placed against synthesized netlist proved; synthesized netlist against the RTL undecided in every register mode tried
      - ``equivalence.rst``
+   * - views-1 to views-3
+     - release 1.0 views, corrected views on the 1.0 layout, release 1.1 views (signoff-12's build)
+     - the model check fails on 1.0's views at 99 port slacks (rst_n +182.17 ps setup at SS) and passes on the corrected ones
+     - ``views.rst``
+   * - refactor-2
+     - signoff-12's build, commit ``f618f4a``
+     - report scripts sharing their table, library and marker code: crossing tables, worst paths, soc-port and drc-windows unchanged, drc-rest unchanged but its run times, nine faults caught
+     - this row and the commit message
+

@@ -39,7 +39,7 @@ designs spare cells into the layout, and mends the hand-off.
 - The SS and FF timing models carry the derates and the spread of clock
   insertion that the port budgets assume, and the view check holds every
   port of each model to no more slack than the flat block
-  (`doc/integration.rst`).
+  (`doc/integration.rst`, `runs/views.rst`).
 - The clk_scan port buffer is an SLVT BUFx4, like the tree it drives.
 - New reports: `make breakdown`, `make worst-paths`, `make drc-windows` and
   `make drc-rest` (`runs/worst_paths.rst`, `runs/drc_windows.rst`).
@@ -129,7 +129,7 @@ checks ran on the same layout, and again in `signoff-12`.
 | placed instances | about 50,000 | 49,013 placed cells, fill, taps and spare cells aside (49,601 with the spares; 44,921 synthesized; EQ_TAPS 12) | `signoff-11`, `make breakdown` |
 | spare cells | about 1% of the instances, in groups | 42 groups, 504 gates and 84 ties (1.0% of the placed cells) | `make check-floorplan` |
 | scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan` |
-| timing models against the flat block | never more slack | every port at least 1.6 ps below at SS and FF (setup), 4.7 ps (hold) | `make views` |
+| timing models against the flat block | never more slack | every port at least 1.6 ps below at SS and FF (setup), 4.7 ps (hold) | `make views` on `signoff-12`'s build (`runs/views.rst`) |
 | starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
 | power on the workload, TT | (no limit) | 42.82 mW on the basis below | `signoff-11` |
 | scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `make scan-shift` |
