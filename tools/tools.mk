@@ -239,7 +239,7 @@ $(VIEWS) &: $(VIEWS_DB) flow/views.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	done
 
 # the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session a corner
-$(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl scripts/rst_table.tcl $(SDC_ALL) $(FLOW_SETTINGS)
+$(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	DB=$(VIEWS_DB) CORNER=$* SPEF=$< $(PNR) -threads $(THREADS) -no_splash \
 	  -log $(VIEWS_DIR)/logs/crossing_table_$*.log -exit scripts/crossing_table.tcl || { rm -f $@; exit 1; }
 
