@@ -2,18 +2,7 @@ source flow/settings.tcl
 
 # libraries of one corner
 # one corner a session, because a generated clock's latency mixes the corners otherwise
-set corner $::env(CORNER)
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$ram.lib
-}
+source tests/corner_libs.tcl
 read_db $::env(DB)
 
 # exceptions as the constraints make them
