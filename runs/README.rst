@@ -348,7 +348,7 @@ The simulation and timing runs beside them:
      - the model check fails on 1.0's views at 99 port slacks (rst_n +182.17 ps setup at SS) and passes on the corrected ones
      - ``views.rst``
    * - refactor-2
-     - signoff-12's build, commit ``f618f4a``
+     - signoff-12's build, commits ``f618f4a`` to ``bbb2793``
      - report scripts sharing their table, library and marker code: crossing tables, worst paths, soc-port and drc-windows unchanged, drc-rest unchanged but its run times, nine faults caught
      - this row and the commit message
 
