@@ -122,6 +122,30 @@ $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.
 
 include tools/tools.mk
 
+# release 1.2: a metal-only change on release 1.1's routed database
+# the change's RTL and bench are patches applied to copies, so that rtl/ and tb/ still build release 1.1
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/.patched
+
+# design.json: the patched RTL with the patched bench; design_base.json: release 1.1's RTL with the patched bench
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/*) design.json scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --rtl $(ECO_SRC)/rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py design.json --rtl rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design_base.json
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/.patched
+
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(BUILD)/reports
 	DEF=$(BUILD)/3_3_place.def SETTINGS=flow/settings.tcl \
