@@ -155,12 +155,13 @@ scan-shift: $(PLACE_DB) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 
 # the bench's reset test on the RTL in four states, ends on BENCH PASS
 FOUR_STATE_RTL ?= rtl
+FOUR_STATE_BENCH ?= tb
 
-four-state: tb/bench.f tb/zanzibar_prml_tb.sv
+four-state: $(FOUR_STATE_BENCH)/bench.f $(FOUR_STATE_BENCH)/zanzibar_prml_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	sh scripts/sim_cells.sh $(SCAN_DIR)/cells > /dev/null
 	sed -e 's|^build/bench/cells/|$(SCAN_DIR)/cells/|' -e 's|^-y rtl$$|-y $(FOUR_STATE_RTL)|' -e 's|^rtl/|$(FOUR_STATE_RTL)/|' \
-	  tb/bench.f > $(SCAN_DIR)/four_state.f
+	  -e 's|^tb/|$(FOUR_STATE_BENCH)/|' $(FOUR_STATE_BENCH)/bench.f > $(SCAN_DIR)/four_state.f
 	$(SIM) sim -f $(SCAN_DIR)/four_state.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
 	  --cache $(SCAN_DIR)/cache +test=reset > $(SCAN_DIR)/four_state.log 2>&1; status=$$?; \
 	  grep -q "^BENCH PASS" $(SCAN_DIR)/four_state.log && [ $$status -eq 0 ] \
@@ -170,13 +171,16 @@ four-state: tb/bench.f tb/zanzibar_prml_tb.sv
 # the bench's reset test from random register values in the design, one run a seed, each ends on BENCH PASS
 RANDOM_INIT_DIR ?= build/random_init
 RANDOM_INIT_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_INIT_RTL ?= rtl
+RANDOM_INIT_BENCH ?= tb
 
 .PHONY: random-init
 
-random-init: tb/bench.f tb/zanzibar_prml_tb.sv
+random-init: $(RANDOM_INIT_BENCH)/bench.f $(RANDOM_INIT_BENCH)/zanzibar_prml_tb.sv
 	@mkdir -p $(RANDOM_INIT_DIR)
 	sh scripts/sim_cells.sh $(RANDOM_INIT_DIR)/cells > /dev/null
-	sed -e 's|^build/bench/cells/|$(RANDOM_INIT_DIR)/cells/|' tb/bench.f > $(RANDOM_INIT_DIR)/bench.f
+	sed -e 's|^build/bench/cells/|$(RANDOM_INIT_DIR)/cells/|' -e 's|^-y rtl$$|-y $(RANDOM_INIT_RTL)|' -e 's|^rtl/|$(RANDOM_INIT_RTL)/|' \
+	  -e 's|^tb/|$(RANDOM_INIT_BENCH)/|' $(RANDOM_INIT_BENCH)/bench.f > $(RANDOM_INIT_DIR)/bench.f
 	@failed=0; for seed in $(RANDOM_INIT_SEEDS); do \
 	  log=$(RANDOM_INIT_DIR)/reset_seed$$seed.log; \
 	  $(SIM) sim -f $(RANDOM_INIT_DIR)/bench.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
@@ -311,3 +315,19 @@ SCRIPT_DB ?= $(FINAL_DB)
 db-script:
 	@[ -n "$(SCRIPT)" ] || { echo "db-script: no SCRIPT given"; exit 1; }
 	DB=$(SCRIPT_DB) $(PNR) -threads $(THREADS) -no_splash -exit $(SCRIPT)
+
+# release 1.2: the patched RTL through the release's synthesis script, and the metal-only change
+$(ECO_NETLIST): $(ECO_SRC)/.patched $(SDC_ALL) tools/synth.tcl
+	mkdir -p $(@D)/stages
+	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $(@D) $(ECO_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
+
+# with BUILD set to the change's folder, its database is the final one and is not remade here
+ifneq ($(ECO_DB),$(FINAL_DB))
+$(ECO_DB): $(FINAL_DB) eco/metal.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(ECO_DIR)/flow/logs
+	ECO_START_DB=$(FINAL_DB) RESULTS=$(ECO_DIR)/flow \
+	  $(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(ECO_DIR)/flow/logs/6_eco.log -exit eco/metal.tcl || { rm -f $@; exit 1; }
+	tools/check_log.sh $(ECO_DIR)/flow/logs/6_eco.log || { rm -f $@; exit 1; }
+endif
