@@ -120,8 +120,6 @@ $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.
 	@mkdir -p $(@D)
 	@python3 scripts/icg_liberty.py $< $@
 
-include tools/tools.mk
-
 # release 1.2: a metal-only change on release 1.1's routed database
 # the change's RTL and bench are patches applied to copies, so that rtl/ and tb/ still build release 1.1
 ECO_DIR := build/eco
@@ -129,6 +127,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_DB := $(ECO_DIR)/flow/6_final.odb
+ECO_GDS := $(ECO_DIR)/flow/6_final.gds
+
+include tools/tools.mk
 
 .PHONY: eco-src
 
@@ -145,6 +147,51 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/*
 	touch $@
 
 $(ECO_RTL): $(ECO_SRC)/.patched
+
+
+.PHONY: eco
+
+eco: $(ECO_GDS) $(ECO_NETLIST)
+
+# the project's checks on the changed layout; the views, tables and reports of a stage run with BUILD
+# pointing at the change's folder, and the layout itself is never remade there
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR)/flow -o $(ECO_DB) -o $(ECO_GDS)
+
+.PHONY: check-floorplan-eco eco-views signoff-eco eco-checks
+
+check-floorplan-eco: $(ECO_DB)
+	@mkdir -p $(ECO_DIR)/flow/reports
+	DEF=$(ECO_DIR)/flow/6_final.def FINAL_LAYOUT=1 SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_DIR)/flow/reports/check_floorplan.txt 2>&1 \
+	  || { grep -E "^FAIL|Error" $(ECO_DIR)/flow/reports/check_floorplan.txt; exit 1; }
+	grep -E "^(pass|note|check_floorplan|spares in use)" $(ECO_DIR)/flow/reports/check_floorplan.txt
+
+eco-views: $(ECO_DB) $(ECO_GDS)
+	$(ECO_MAKE) views crossing-table
+
+eco-checks: eco-views check-floorplan-eco $(ECO_NETLIST)
+	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=SS
+	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=FF
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/flow/6_final.v SCAN_DIR=$(ECO_DIR)/scan \
+	  SCAN_REPORT=$(ECO_DIR)/flow/reports/check_floorplan.txt
+	$(MAKE) --no-print-directory four-state SCAN_DIR=$(ECO_DIR)/scan FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_BENCH=$(ECO_SRC)/tb
+	$(MAKE) --no-print-directory random-init RANDOM_INIT_DIR=$(ECO_DIR)/random_init RANDOM_INIT_RTL=$(ECO_SRC)/rtl \
+	  RANDOM_INIT_BENCH=$(ECO_SRC)/tb
+	$(MAKE) --no-print-directory div-sync DIV_SYNC_DIR=$(ECO_DIR)/div_sync DIV_SYNC_RTL=$(ECO_SRC)/rtl \
+	  DIV_SYNC_NETLIST=$(ECO_DIR)/flow/6_final.v DIV_SYNC_SPEF=$(ECO_DIR)/flow/6_final.spef
+	$(ECO_MAKE) soc-port SOC_PORT_DIR=$(ECO_DIR)/soc_port
+
+# the change through the sign-off command, then the checks that it does not make
+signoff-eco: eco eco-views check-floorplan-eco
+	signoff run signoff/$(TOP)_eco.toml -j $(PLACE_THREADS)
+	$(MAKE) --no-print-directory eco-checks
+
+ifneq ($(ECO_GDS),$(FINAL_GDS))
+$(ECO_GDS): $(ECO_DB) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd in_def=$(ECO_DIR)/flow/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
+	  > $(ECO_DIR)/flow/logs/6_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/flow/logs/6_gds.log; rm -f $@; exit 1; }
+	grep -E "^stream_gds" $(ECO_DIR)/flow/logs/6_gds.log
+endif
 
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(BUILD)/reports
@@ -204,6 +251,7 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory random-init
 	$(MAKE) --no-print-directory div-sync
 	$(MAKE) --no-print-directory soc-port
+	$(MAKE) --no-print-directory signoff-eco
 
 # the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
 DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)

@@ -8,6 +8,10 @@ foreach name {RESULTS SDC_FILE} {
 }
 source $settings
 
+# a routed layout: fillers take no part, the band bar of the placed database is reported only,
+# and spare gates may be in use, each with its output driving logic and no input open
+set final_layout [expr {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT) eq "1"}]
+
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
   read_lef $lef
@@ -230,11 +234,14 @@ for {set band 0} {$band < [llength $band_names]} {incr band} {
   }
   set used 0.0
   foreach inst $cells {
+    if {$final_layout && [string match FILLER* [[$inst getMaster] getName]]} continue
     set used [expr {$used + [overlap [box_of $inst] $box]}]
   }
   set utilization [expr {$used / $free}]
   set line [format "band %s: utilization %.1f%%" $name [expr {100 * $utilization}]]
-  if {$utilization > $band_max_utilization} {
+  if {$final_layout} {
+    puts "note $line in the routed layout, fillers aside; the [expr {100 * $band_max_utilization}]% bar is for the placed database"
+  } elseif {$utilization > $band_max_utilization} {
     fail "$line, above [expr {100 * $band_max_utilization}]%"
   } else {
     pass $line
@@ -493,6 +500,8 @@ foreach blockage [$block getBlockages] {
 }
 
 set spares {}
+set used_spares {}
+set spares_left 0
 foreach inst $cells {
   if {[string match spare* [$inst getName]]} {
     dict set spares [$inst getName] $inst
@@ -569,13 +578,27 @@ for {set group 0} {$group < $spare_groups} {incr group} {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-          fail "spares: output $pin drives [$net getName]"
+          if {$final_layout} {
+            lappend used_spares [$inst getName]
+          } else {
+            fail "spares: output $pin drives [$net getName]"
+          }
         }
-      } elseif {$net eq "NULL"} {
+      }
+    }
+    set in_use [expr {[$inst getName] in $used_spares}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
         fail "spares: input $pin is open"
-      } elseif {[$net getName] ni $tie_nets} {
+      } elseif {!$in_use && [$net getName] ni $tie_nets} {
         fail "spares: input $pin is on [$net getName], not on a tie net of $prefix"
       }
+    }
+    if {!$in_use} {
+      incr spares_left
     }
   }
 
@@ -641,6 +664,12 @@ for {set band 0} {$band < [llength $band_names]} {incr band} {
 }
 if {$failures == $before} {
   pass "spares: $spare_groups groups whole, tied and clear, [dict size $spares] cells"
+}
+if {$final_layout} {
+  puts "spares in use: [llength $used_spares], left: $spares_left"
+  foreach name [lsort $used_spares] {
+    puts "  in use: $name"
+  }
 }
 puts "spare group places (centre, um):"
 foreach line $places {
