@@ -169,7 +169,17 @@ check-floorplan-eco: $(ECO_DB)
 eco-views: $(ECO_DB) $(ECO_GDS)
 	$(ECO_MAKE) views crossing-table
 
-eco-checks: eco-views check-floorplan-eco $(ECO_NETLIST)
+# the change's own timing: every register of both modes at SS and FF, shift mode on the SEQ copies
+# whose clock gates pass the clock with the test enable high, and no negative slack in any session
+.PHONY: eco-timing
+
+eco-timing: eco-views
+	$(ECO_MAKE) worst-paths
+	@awk -F '\t' '$$1 == "path" && $$12 + 0 < 0 { print "eco-timing: negative slack:", $$0; bad = 1 } \
+	  END { exit bad }' $(foreach run,$(WORST_PATHS_RUNS),$(ECO_DIR)/flow/reports/worst_paths_$(run).tsv)
+	@echo "eco-timing: pass, no negative slack in $(words $(WORST_PATHS_RUNS)) sessions"
+
+eco-checks: eco-views eco-timing check-floorplan-eco $(ECO_NETLIST)
 	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=SS
 	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=FF
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/flow/6_final.v SCAN_DIR=$(ECO_DIR)/scan \

@@ -107,3 +107,10 @@ reason = "soft reset bits from clk_ring, each into a two-flop synchronizer of it
 scheme = "synchroniser"
 from = ["u_rstgen.in_reset_1x", "u_rstgen.in_reset_h", "u_rstgen.in_reset_q"]
 reason = "each domain's reset state, registered in its own domain, goes back to clk_ring as a busy flag through a two-flop synchronizer"
+
+[[fault]]
+name = "open_spare_input"
+build = "python3 tests/faults/open_spare_input.py"
+command = "make check-floorplan-eco -o build/eco/flow/6_final.odb"
+says = "FAIL spares: input spare_g21_ao21_0/B is open"
+needs = ["build/eco/flow/6_final.def"]
