@@ -204,9 +204,10 @@ def read_draw(folder, grid_for, layers, pool):
     draw.folder = folder.rstrip("/")
     report, drc, figures, (ran, total) = read_report(folder)
     draw.status = drc.get("status")
-    draw.layout = report.get("inputs", {}).get("build/flow/6_final.gds")
-    if draw.layout is None:
-        raise InputError(f"{folder}/report.json: no 6_final.gds among the inputs")
+    layouts = [digest for path, digest in report.get("inputs", {}).items() if path.endswith("/6_final.gds")]
+    if len(layouts) != 1:
+        raise InputError(f"{folder}/report.json: not one 6_final.gds among the inputs")
+    draw.layout = layouts[0]
     seed = report.get("seed")
     match = SEED_NAME.search(os.path.basename(draw.folder))
     draw.seed = str(seed) if seed is not None else match.group(1) if match else "not known"
@@ -333,6 +334,7 @@ def main():
     parser.add_argument("--border", type=float, default=3.0, help="die border in um that may hold no vias (default 3)")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="clips read at once (default 4)")
     parser.add_argument("--via-layers", default=VIA_LAYERS, help=f"GDS layers of the cuts (default {VIA_LAYERS})")
+    parser.add_argument("--need", help="file of named boxes in um (NAME X0 Y0 X1 Y1) whose windows must all be checked")
     options = parser.parse_args()
 
     layers = {int(layer) for layer in options.via_layers.split(",")}
@@ -372,7 +374,48 @@ def main():
     for draw in failed:
         print(f"drc_windows: FAIL {draw.folder}: drc {draw.status}, windows with violations: "
               f"{ranges(draw.failed)}", file=sys.stderr)
+    if options.need:
+        try:
+            needed = needed_windows(options.need, grid)
+        except InputError as error:
+            print(f"drc_windows: FAIL {error}", file=sys.stderr)
+            return 2
+        checked = {index for draw in draws for index in draw.windows}
+        unchecked = sorted(set(needed) - checked)
+        print(f"Needed windows ({len(needed)}, from {options.need}): {ranges(sorted(needed))}; "
+              f"not checked by any draw ({len(unchecked)}): {ranges(unchecked)}.")
+        if unchecked:
+            names = sorted({name for index in unchecked for name in needed[index]})
+            print(f"drc_windows: FAIL {len(unchecked)} needed windows unchecked, holding {', '.join(names[:8])}"
+                  + (f" and {len(names) - 8} more" if len(names) > 8 else ""), file=sys.stderr)
+            return 1
     return 1 if failed else 0
+
+
+def needed_windows(path, grid):
+    """index of each window that a named box of the file overlaps, with the names"""
+    needed = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        raise InputError(f"{path}: missing")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError
+            x0, y0, x1, y1 = (float(word) * 1000 for word in words[1:])
+        except ValueError:
+            raise InputError(f"{path}:{number}: not a name and a box: {line!r}")
+        for index in range(grid.count):
+            box = grid.box(index)
+            if x0 <= box[2] and box[0] <= x1 and y0 <= box[3] and box[1] <= y1:
+                needed.setdefault(index, set()).add(words[0])
+    if not needed:
+        raise InputError(f"{path}: no box")
+    return needed
 
 
 if __name__ == "__main__":

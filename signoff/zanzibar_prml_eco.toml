@@ -14,6 +14,23 @@ layers = ["V0", "V7", "M8", "V8", "M9"]
 except = ["spare*"]
 reason = "the change takes its gates from the spare cells placed in release 1.1, each taken off its tie nets; no spare is moved or resized, and the rest of the netlist changes only in its connections"
 
+# a metal-only change: every gate comes from the spare cells already in place
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
