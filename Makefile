@@ -29,7 +29,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco unit ci signoff soc-port clean
 
 all: gds views check-floorplan
 
@@ -191,6 +191,28 @@ eco-checks: eco-views eco-timing check-floorplan-eco $(ECO_NETLIST)
 	  DIV_SYNC_NETLIST=$(ECO_DIR)/flow/6_final.v DIV_SYNC_SPEF=$(ECO_DIR)/flow/6_final.spef
 	$(ECO_MAKE) soc-port SOC_PORT_DIR=$(ECO_DIR)/soc_port
 
+# the nets whose wiring the change touched, with a box for each shape added or taken away
+ECO_WIRING := $(ECO_DIR)/flow/reports/changed_wiring.txt
+
+$(ECO_WIRING): $(ECO_DB) scripts/changed_wiring.py
+	@mkdir -p $(@D)
+	python3 scripts/changed_wiring.py $(BUILD)/6_final.def $(ECO_DIR)/flow/6_final.def \
+	  --boxes $(ECO_DIR)/flow/reports/changed_wiring_boxes.txt > $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@head -n 1 $@
+
+# the DRC windows that hold the change's wiring, against the change's sign-off run and its seeded
+# draws (--seed N --out build/signoff/eco_drc_seedN)
+ECO_DRC_DRAWS = build/signoff/$(TOP)_eco $(shell ls -dv build/signoff/eco_drc_seed* 2>/dev/null)
+
+.PHONY: eco-wiring drc-windows-eco
+
+eco-wiring: $(ECO_WIRING)
+
+drc-windows-eco: $(ECO_WIRING)
+	@python3 scripts/drc_windows.py -j $(THREADS) --need $(ECO_DIR)/flow/reports/changed_wiring_boxes.txt $(ECO_DRC_DRAWS) \
+	  > build/signoff/drc_windows_eco.rst; status=$$?; cat build/signoff/drc_windows_eco.rst; exit $$status
+
 # the change through the sign-off command, then the checks that it does not make
 signoff-eco: eco eco-views check-floorplan-eco
 	signoff run signoff/$(TOP)_eco.toml -j $(PLACE_THREADS)
@@ -249,7 +271,11 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-ci: function unit random-init place check-floorplan equiv-layout early
+# the same for the change: its patched RTL with its patched bench
+function-eco: $(ECO_SRC)/.patched
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function_eco
+
+ci: function function-eco unit random-init place check-floorplan equiv-layout early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
