@@ -101,6 +101,18 @@ unit: $(UNIT_CELLS)
 	    && echo "unit $$bench: pass" || { echo "unit $$bench: FAIL (build/unit/$$bench.log)"; exit 1; }; \
 	done
 
+# the same benches on the change's patched RTL and patched unit benches
+unit-eco: $(UNIT_CELLS) $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_DIR)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tests/unit/|$(ECO_SRC)/tests/unit/|' $(ECO_SRC)/tests/unit/$$bench.f \
+	    > $(ECO_DIR)/unit/$$bench.f; \
+	  $(SIM) sim -f $(ECO_DIR)/unit/$$bench.f $(UNIT_CELLS) --top $${bench}_tb --seed 1 --cache $(ECO_DIR)/unit/cache \
+	    > $(ECO_DIR)/unit/$$bench.log 2>&1; status=$$?; \
+	  tail -n 3 $(ECO_DIR)/unit/$$bench.log | grep -q "UNIT PASS" && [ $$status -eq 0 ] \
+	    && echo "unit-eco $$bench: pass" || { echo "unit-eco $$bench: FAIL ($(ECO_DIR)/unit/$$bench.log)"; exit 1; }; \
+	done
+
 $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/4_1_cts.log -exit flow/cts.tcl
