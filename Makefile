@@ -29,7 +29,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco unit ci signoff soc-port clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco unit unit-eco ci signoff soc-port clean
 
 all: gds views check-floorplan
 
@@ -137,10 +137,11 @@ include tools/tools.mk
 eco-src: $(ECO_SRC)/.patched
 
 # design.json: the patched RTL with the patched bench; design_base.json: release 1.1's RTL with the patched bench
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/*) design.json scripts/eco_design.py
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/* tests/unit/*) design.json scripts/eco_design.py
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json --rtl $(ECO_SRC)/rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design.json
 	python3 scripts/eco_design.py design.json --rtl rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design_base.json
@@ -179,7 +180,7 @@ eco-timing: eco-views
 	  END { exit bad }' $(foreach run,$(WORST_PATHS_RUNS),$(ECO_DIR)/flow/reports/worst_paths_$(run).tsv)
 	@echo "eco-timing: pass, no negative slack in $(words $(WORST_PATHS_RUNS)) sessions"
 
-eco-checks: eco-views eco-timing check-floorplan-eco $(ECO_NETLIST)
+eco-checks: eco-views eco-timing check-floorplan-eco unit-eco $(ECO_NETLIST)
 	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=SS
 	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=FF
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/flow/6_final.v SCAN_DIR=$(ECO_DIR)/scan \
@@ -275,7 +276,7 @@ function:
 function-eco: $(ECO_SRC)/.patched
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function_eco
 
-ci: function function-eco unit random-init place check-floorplan equiv-layout early
+ci: function function-eco unit unit-eco random-init place check-floorplan equiv-layout early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan

@@ -1,4 +1,8 @@
 include = "signoff/zanzibar_prml_eco.limits.toml"
+design = "$design"
+
+# the patched RTL with the patched bench; -D design=build/eco/design_base.json runs the same bench on release 1.1's RTL
+[vars]
 design = "build/eco/design.json"
 
 # release 1.1's routed block with the metal-only change, and the patched RTL synthesized by the release's own script
