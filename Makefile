@@ -29,7 +29,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco unit unit-eco ci signoff soc-port clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco eco-bench-base unit unit-eco ci signoff soc-port clean
 
 all: gds views check-floorplan
 
@@ -271,6 +271,18 @@ early: $(PLACE_DB)
 # bench, coverage and mutants on the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
+
+# the change's bench on release 1.1's RTL, synthesized netlist and routed netlist: it must fail in the runs
+# that check the findings and only there
+ECO_BENCH_BASE_FAILS := ring soft_q div_sync
+
+.PHONY: eco-bench-base
+
+eco-bench-base: $(ECO_SRC)/.patched $(NETLIST) $(FINAL_GDS)
+	-signoff run signoff/$(TOP)_eco.toml -D design=$(ECO_DIR)/design_base.json -D synth=$(NETLIST) -D layout=$(BUILD) \
+	  --only design,bench,gatesim -j $(PLACE_THREADS) --out build/signoff/eco_bench_base
+	python3 scripts/expected_fails.py build/signoff/eco_bench_base/report.json --checks bench gatesim \
+	  --runs $(ECO_BENCH_BASE_FAILS)
 
 # the same for the change: its patched RTL with its patched bench
 function-eco: $(ECO_SRC)/.patched

@@ -190,3 +190,78 @@ Second review
      - Pairs are discarded until the first div_sync, so the FIFO starts empty.
      - bench run ``div_sync`` with div_sync more than 1,000 clk_q cycles after
        reset (passes, FIFO starts empty)
+
+Review of release 1.1
+---------------------
+
+A functional review read the RTL, the top-level testbench and the interface
+document of release 1.1 against each other and ran the cases in small
+testbenches. Release 1.2 fixes F1 to F4 by a change in metal alone on release
+1.1's base layers (``eco/``), and F5 in the interface document. Each test is
+a check in the release 1.2 testbench (``eco/tb.patch``), which fails on
+release 1.1's RTL and netlists and passes on release 1.2's
+(``runs/eco_bench.rst``, ``runs/eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - F1
+     - high
+     - TARGET written during the level fill. The first ring frame after the
+       ring release writes TARGET 0x0810 and gets done while the tracker is
+       still filling its levels (clk_q edges 1 to 128), which read the
+       target as they go. The table holds the reset target in its first
+       levels and the new one in the rest (L[0] = -336, L[63] = 508), and
+       with tracking off it stays mixed until the next clk_q reset. The same
+       after a clk_q soft reset.
+     - The clk_q busy flag to the ring stays set until the fill has ended
+       (``in_reset_q`` registers the fill as reset), so clk_q writes, TARGET
+       and clk_q snapshots are refused until then.
+     - run ``ring``: refused TARGET and snapshot, SNAP[10] set, retry until
+       done, all 64 levels from one TARGET, after rst_n and after a clk_q
+       soft reset (fails on 1.1, passes on 1.2)
+   * - F2
+     - high
+     - Symbols decided against cleared levels reach the port. After a clk_q
+       soft reset the output port offers pairs from the second clk_q edge
+       after the release, about 195 pairs before the tracker takes its
+       first pair, and the ``soft_q`` run let 383 wrong symbols through
+       before its error count started.
+     - Pairs are offered only once the tracker has started (clk_q edge 198
+       after the release). The discarded pairs are not drops.
+     - run ``soft_q``: first ``fmt_valid`` on the stated edge after rst_n and
+       after the soft reset, errors counted from the first symbol (fails on
+       1.1, passes on 1.2)
+   * - F3
+     - medium
+     - A frame whose byte 0 is taken on the last clk_ring edge of the ring
+       reset is parsed from byte 1: a read of LEVEL[32] (C0 A0 00 00 00)
+       becomes a write of 0x0000 to CTRL, which turns off the timing loop
+       and leakage, and the host gets a four-byte fragment back.
+     - The ring node sets its byte position to a skip state when a byte is
+       valid on a reset edge, and holds it to the end of the frame, which is
+       neither parsed nor passed on.
+     - run ``ring``: the straddling frame leaves nothing on ``ring_out`` and
+       CTRL reads 0x0090 (fails on 1.1, passes on 1.2)
+   * - F4
+     - low
+     - FIFO_HIGH below FIFO_LEVEL. With ``fmt_ready`` low for 300 cycles a
+       snapshot reads FIFO_HIGH 323 and FIFO_LEVEL 324, because the
+       high-water mark compared the registered occupancy.
+     - The high-water mark compares and loads the occupancy after the edge.
+     - run ``div_sync``: FIFO_HIGH at least FIFO_LEVEL in every snapshot,
+       equal after 300 cycles (fails on 1.1, passes on 1.2)
+   * - F5
+     - low
+     - The interface stated 512 clk_q cycles of ``fmt_ready`` low, while the
+       FIFO absorbs 508, because its occupancy counts the prefetch registers.
+     - The interface document gives 508 and the reason.
+     - run ``backpressure`` computes drops from the occupancy that it reads
+       (passes on both releases)
+

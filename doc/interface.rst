@@ -168,12 +168,16 @@ before clk_q has an edge. The formatter's quarter-rate clock has clk_q's phase
 because div_sync sets it, so the port carries no clock.
 
 The output FIFO holds 512 pairs. A pair from the detector is written on a
-clk_q edge when both of its symbols are valid and the clk_q domain has seen
-``phase_set``. Every pair detected before that is discarded, so the port stays
-idle after rst_n until the first div_sync, and the FIFO starts empty. The
-first pair can be written on the second clk_q edge after ``k_s + 8``. When the FIFO
-is empty, a pair written on clk_q edge ``t`` raises ``fmt_valid`` with edge
-``t + 3``.
+clk_q edge when both of its symbols are valid, the clk_q domain has seen
+``phase_set`` and the level tracker has started. Every pair detected before
+that is discarded and not counted as dropped, so the port stays idle after
+rst_n until the first div_sync, and the FIFO starts empty. The tracker starts
+with the pair of clk_q edge 198 after the release of the clk_q reset, the
+first pair whose decisions were all made against filled levels. The first
+pair after rst_n is therefore written on the second clk_q edge after
+``k_s + 8`` or on clk_q edge 198 after the clk_q release, whichever is later.
+When the FIFO is empty, a pair written on clk_q edge ``t`` raises
+``fmt_valid`` with edge ``t + 3``.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +196,10 @@ is empty, a pair written on clk_q edge ``t`` raises ``fmt_valid`` with edge
 The occupancy counts every pair written and not yet moved, including the
 pairs in the read prefetch registers. The channel writes one pair a clk_q
 cycle and the port moves at most one, so the FIFO fills only while
-``fmt_ready`` is low. It absorbs 512 clk_q cycles of ``fmt_ready`` low in all,
-counted from the first div_sync, and drains only while the channel has no
-output.
+``fmt_ready`` is low. It absorbs 508 clk_q cycles of ``fmt_ready`` low in all,
+counted from the first div_sync, because four of its 512 places are taken by
+pairs on their way to the port (the occupancy counts the prefetch
+registers). It drains only while the channel has no output.
 
 Register ring
 -------------
@@ -248,7 +253,11 @@ node decrements the hop count and passes the frame on unchanged. Four
 channels therefore need no strap: the frame for the third channel leaves the
 SoC with a hop count of 2 and comes back with 7 minus the channels after it.
 A byte 0 with bit 7 low is passed unchanged. A frame that ends before byte 3
-writes nothing, and bytes after byte 4 pass unchanged.
+writes nothing, and bytes after byte 4 pass unchanged. A frame whose first
+byte arrives while the ring is still in reset is skipped to its end: none of
+its bytes is taken as a header, nothing is written or read, and none of them
+is passed on, so ``ring_out_valid`` stays low until ``ring_in_valid`` falls.
+The next frame is handled normally.
 
 The reply is ``done`` for a command of 0, ``error`` for a command of 3, for
 an address that is not in the register map and for a write to a read-only
@@ -350,7 +359,8 @@ Registers are 16 bits wide. Unused bits read 0 and are ignored on writes.
      - r
      - clk_q
      - 0
-     - [9:0] highest FIFO occupancy in pairs
+     - [9:0] highest FIFO occupancy in pairs, counted with the occupancy
+       after each clk_q edge, so never below FIFO_LEVEL of the same snapshot
    * - 0x4A
      - FIFO_LEVEL
      - r
@@ -398,7 +408,12 @@ soft reset with the configuration that the ring reads back.
 
 Writes to a domain's registers are refused from the frame that sets the
 domain's soft reset bit until the domain's release has come back through a
-synchronizer, which SNAP[10:8] shows. TARGET is refused while either clk_1x or
+synchronizer, which SNAP[10:8] shows. The clk_q domain also counts as in
+reset while the level tracker fills its levels after a release (clk_q edges
+1 to 128), because the fill reads TARGET as it goes. After rst_n and after a
+clk_q soft reset, clk_q writes and clk_q snapshots are therefore refused
+until the end of the fill has come back through the synchronizer, within
+600 ns of the clk_q release. TARGET is refused while either clk_1x or
 clk_q is refused. CTRL is never refused, so a soft reset can always be
 cleared. A refused write changes nothing and flips no toggle.
 
@@ -512,8 +527,10 @@ held status.
        After the release the tracker fills every level with its nominal value
        from the current configuration (128 clk_q cycles), the coefficients
        restart from COEF_INIT and reach the equalizer on the next load.
-     - pairs from the second clk_q edge after the release, offered on the
-       port three edges later
+     - pairs from clk_q edge 198 after the release, when the tracker takes its
+       first pair, offered on the port three edges later; clk_q writes and
+       snapshots once the fill has ended (clk_q edge 128) and that has come
+       back to the ring
 
 Every soft reset also refuses ring writes to its domain, as given under
 Configuration transfer. The ring itself and its frames are never reset by a
@@ -535,8 +552,25 @@ Requests that meet
      - ends with the interrupted bit, done stays low
    * - frame in flight when rst_n is asserted
      - lost, ring_out_valid is low until the clk_ring release
+   * - frame whose byte 0 arrives before the clk_ring release and whose
+       other bytes arrive after it
+     - skipped to its end, nothing written or passed on
+   * - ring write to TARGET or another clk_q register, or a clk_q snapshot,
+       during the level fill after rst_n or a clk_q reset
+     - refused
    * - div_sync while a load is in progress
      - a new load from the counter value after its own capture edge
    * - FIFO write and a pair moving on one clk_q edge, FIFO full with
        fmt_ready high
      - see the table under Formatter port
+
+Release 1.1
+-----------
+
+This document describes release 1.2. Release 1.1, on the same base layers,
+differs in four places: it accepts clk_q writes and snapshots as soon as the
+clk_q reset is released, so a TARGET write during the fill leaves levels from
+two targets; it offers pairs from the second clk_q edge after a clk_q
+release, before the tracker has started; it parses a frame whose byte 0
+arrived during the ring reset from its second byte; and its FIFO_HIGH lags
+the occupancy by one edge, so it can read one below FIFO_LEVEL.

@@ -316,7 +316,9 @@ before.
 After every release of the clk_q reset the tracker writes the nominal level
 ``h0 * A(a) + h1 * A(s)`` (saturated to 8 bits) into every history entry and
 sets ``S[l]`` to 32 times it. The fill takes clk_q edges 1 to 128, counted
-from the release. With ``track_en`` low the history and sums hold.
+from the release, and reads TARGET as it goes, so the ring refuses clk_q
+writes until the fill has ended. With ``track_en`` low the history and sums
+hold.
 
 **The first pair that the tracker and the coefficient engine take after a
 release of the clk_q reset is the one that arrives on clk_q edge 198.**
@@ -365,7 +367,8 @@ one clk_1x edge (the edge after that clk_q edge).
 Output
 ~~~~~~
 
-Pairs are written into the output FIFO (512 pairs) while ``phase_set`` is 1
+Pairs are written into the output FIFO (512 pairs) while ``phase_set`` is 1,
+the tracker has started (from the pair of clk_q edge 198 after the release)
 and both symbols of the pair are valid. A pair that finds the FIFO full is
 dropped and counted. ``fmt_valid`` is high while the FIFO holds a pair, and a
 pair leaves on a clk_q cycle with ``fmt_valid`` and ``fmt_ready`` high. Each

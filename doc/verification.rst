@@ -427,11 +427,11 @@ Not covered
 * R5, R6, R8 and R9, which are layout and timing findings, and R11, whose
   long model run has no port-level counterpart.
 
-The interface document states that the FIFO absorbs 512 clk_q cycles of
-fmt_ready low in all, and the cases' description gives FIFO_DROPS as
-``N - 511``. With the occupancy counting the read prefetch registers, as the
-Formatter port section states, the design drops from ``N - 508``, and the
-testbench computes the figure from the occupancy that it reads.
+The cases' description gives FIFO_DROPS as ``N - 511``. With the occupancy
+counting the read prefetch registers, as the Formatter port section states,
+the FIFO absorbs 508 clk_q cycles of fmt_ready low and drops from
+``N - 508``, and the testbench computes the figure from the occupancy that it
+reads.
 
 Mutants
 -------
@@ -872,3 +872,28 @@ change, recorded with commit ``0b23772``.
 
 The four-state ``+test=reset`` also passes with the changed model.
 ``make random-init`` runs in CI.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2 is tested by the same testbench with ``eco/tb.patch`` applied to
+a copy (``make eco-src``). The patch adds the checks of findings F1 to F4 of
+the review of release 1.1 (``doc/design_review.rst``) to the runs whose
+subject they are, a generated levels case, and the bring-up that the F1 fix
+needs: ADAPT and the other clk_q registers are written once a SNAP read
+shows clk_q free. It changes two expectations of ``soft_q``, which release
+1.1 met only because its port offered pairs before the tracker had started.
+``runs/eco_bench.rst`` lists each check, each changed expectation with its
+reason, and the runs on both releases.
+
+The generated levels case sends every branch in de Bruijn order with 2 LSB
+of noise, then clean data, after which all 64 levels must read the nominal
+fill exactly. It catches mutant 21, which release 1.1's testbench caught
+only through the noise of ``soft_1x``.
+
+``make eco-bench-base`` runs the patched testbench on release 1.1's RTL,
+synthesized netlist and routed netlist, and passes only when the ring,
+soft_q and div_sync runs fail there and every other run passes.
+``make unit-eco`` runs the unit testbenches on the patched RTL, with the
+control unit testbench taking the tracker's fill as ended and its start as
+done (``eco/unit.patch``).

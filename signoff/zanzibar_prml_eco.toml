@@ -1,15 +1,17 @@
 include = "signoff/zanzibar_prml_eco.limits.toml"
 design = "$design"
 
-# the patched RTL with the patched bench; -D design=build/eco/design_base.json runs the same bench on release 1.1's RTL
+# release 1.1's routed block with the metal-only change, the patched RTL synthesized by the release's own script,
+# and the patched RTL with the patched bench; make eco-bench-base points them at release 1.1
 [vars]
 design = "build/eco/design.json"
-
-# release 1.1's routed block with the metal-only change, and the patched RTL synthesized by the release's own script
-[files]
 synth = "build/eco/synth/zanzibar_prml.v"
-def = "build/eco/flow/6_final.def"
-gds = "build/eco/flow/6_final.gds"
+layout = "build/eco/flow"
+
+[files]
+synth = "$synth"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.def"
