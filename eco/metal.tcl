@@ -195,15 +195,14 @@ if {[llength [$block getInsts]] != $cells_before} {
 }
 
 # routes
-# only the nets whose pins changed are routed again, the rest keep their wires
+# Every net keeps its wires. The incremental global route finds the nets whose wires no longer
+# match their pins, takes off the parts that led to a pin that a net has lost and guides a branch to
+# each new pin, on M2 to M4. The long nets that the change touches (ring_in_valid and the clk_q
+# reset) so keep their M5 to M7 trunks; routed again whole, they took M6 and M7 (runs/eco.rst).
+set_routing_layers -signal $min_routing_layer-M4
 global_route -start_incremental
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # keep M5 off the strip along each register file's pin side, as the first routing did
 set unit [$block getDbUnitsPerMicron]

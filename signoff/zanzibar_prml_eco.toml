@@ -15,10 +15,20 @@ gds = "$layout/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "V7", "M8", "V8", "M9"]
-except = ["spare*"]
-reason = "the change takes its gates from the spare cells placed in release 1.1, each taken off its tie nets; no spare is moved or resized, and the rest of the netlist changes only in its connections"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = [
+  "spare*",
+  "u_rstgen.in_reset_q$_SDFF_PP0_",
+  "_050539_",
+  "u_ring.u_node.position[0]$_SDFFE_PP0P_",
+  "u_ring.u_node.position[1]$_SDFFE_PP0P_",
+  "u_ring.u_node.position[2]$_SDFFE_PP0P_",
+  "u_ring.u_node.out_valid$_SDFF_PP0_",
+  "_056243_", "_056244_", "_056245_", "_056246_", "_056247_", "_056248_", "_056249_", "_056250_", "_056251_", "_056252_",
+  "_056254_", "_056255_", "_056256_", "_056257_", "_056258_", "_056259_", "_056260_", "_056261_", "_056262_", "_056263_",
+]
+reason = "the change takes its gates from the spare cells placed in release 1.1, each taken off its tie nets, and moves the inputs of the other listed cells onto them: the clk_q busy register (F1), the pair-offer gate (F2), the ring node's byte position and output valid registers (F3), and the 20 gates of the FIFO high-water comparator and its load data, which now read the occupancy's next value (F4); no other connection changes, and no cell moves or changes size"
 
 # a metal-only change: every gate comes from the spare cells already in place
 [[goal]]
@@ -137,3 +147,23 @@ build = "python3 tests/faults/open_spare_input.py"
 command = "make check-floorplan-eco -o build/eco/flow/6_final.odb"
 says = "FAIL spares: input spare_g21_ao21_0/B is open"
 needs = ["build/eco/flow/6_final.def"]
+
+[[fault]]
+name = "eco_without_F1"
+build = "python3 tests/faults/eco_revert.py F1"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "eco_without_F2"
+build = "python3 tests/faults/eco_revert.py F2"
+fails = "bench:run/test=soft_q"
+
+[[fault]]
+name = "eco_without_F3"
+build = "python3 tests/faults/eco_revert.py F3"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "eco_without_F4"
+build = "python3 tests/faults/eco_revert.py F4"
+fails = "bench:run/test=div_sync"
