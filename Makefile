@@ -156,7 +156,7 @@ eco: $(ECO_GDS) $(ECO_NETLIST)
 
 # the project's checks on the changed layout; the views, tables and reports of a stage run with BUILD
 # pointing at the change's folder, and the layout itself is never remade there
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR)/flow -o $(ECO_DB) -o $(ECO_GDS)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR)/flow LAYOUT_READY=1
 
 .PHONY: check-floorplan-eco eco-views signoff-eco eco-checks
 
