@@ -225,6 +225,8 @@ $(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/stage_report.tcl $(FLOW_S
 	for log in 6_2_func_ff 6_2_shift_ss 6_2_route_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
 
 # fillers and final timing at SS, then hold at FF on the same extraction
+# LAYOUT_READY=1 takes a finished layout in BUILD as given, as the change's checks do
+ifneq ($(LAYOUT_READY),1)
 $(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/6_final.log -exit flow/finish.tcl || { rm -f $@; exit 1; }
@@ -236,6 +238,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	grep -E "^stream_gds" $(BUILD)/logs/6_gds.log
+endif
 
 # timing views and abstract of VIEWS_DB, one session a corner and mode
 # every SDC of the folder is written here, and the old ones go first, so that none
