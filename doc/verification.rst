@@ -606,18 +606,21 @@ netlist and of 7,614 of 8,793 to the RTL. The rest of the comparison with the
 RTL, 1,307 of 27,551 compare points, rests on 64 random runs of 20,000 cycles,
 which found no difference.
 
-Equivalence runs in functional mode (``scan_en`` at 0) in two jobs.
-``make equiv-layout`` proves the placed netlist against the synthesized one,
-which holds the same clock gates, and ``make ci`` runs it. ``make equiv-rtl``
-compares the synthesized netlist with the RTL and reads every clock gate as
-the enable of the registers behind it, as the hints that synthesis writes
-beside its netlist ask. With the 309 gates of release 1.1 this job ends
-undecided in every register mode tried, so it is a listed miss
-(``runs/equivalence.rst``), and ``make equiv``, which runs both, fails. The
-gated netlist's function rests meanwhile on sign-off's ``rtl`` check (a proof
-of 26,244 of 27,551 compare points, random cycles for the rest), its
-``equiv`` check (final against synthesized netlist) and the testbench on both
-netlists (``gatesim``).
+Equivalence runs in functional mode in two jobs. ``make equiv-layout``
+proves the placed netlist against the synthesized one, which holds the same
+clock gates, with ``scan_en`` at 0, and ``make ci`` runs it.
+``make equiv-rtl`` proves the synthesized netlist against the RTL with
+``scan_en`` and ``scan_mode`` at 0, and reads every clock gate as the enable
+of the registers behind it, as the hints that synthesis writes beside its
+netlist ask. The equivalence checker reads a gate so only where its clock
+comes from a clock input through buffers, inverters and clock gates, and the
+test clock muxes of ``clock_gen`` stand in front of all 309 gates of release
+1.1. The job therefore replaces each mux by a buffer from its functional
+clock on both sides, after checking that it selects on ``scan_mode`` and its
+complement, and proves release 1.1 in about 20 s
+(``runs/equivalence_gate.rst``). ``make equiv-eco`` runs the same job on the
+synthesis of the patched RTL of release 1.2. Scan mode is not part of these
+jobs. It rests on the scan shift below and on sign-off's checks.
 
 Scan and four-state checks
 --------------------------

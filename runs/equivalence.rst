@@ -97,3 +97,8 @@ and runs the other 1,307 over 20,000 random cycles, its ``equiv`` check
 proves the final netlist against the synthesized one, and its ``gatesim``
 check runs the whole testbench on both netlists from three random starts and
 from all ones (``signoff-11``).
+
+The cause was found later. The test clock muxes of ``clock_gen`` in front of
+the gates keep the checker from reading them as enables, and the job now
+replaces the muxes by their functional clock on both sides
+(``runs/equivalence_gate.rst``).

@@ -59,19 +59,31 @@ EQUIV_PARAMETERS = $(if $(EQ_TAPS),--parameter EQ_TAPS=$(EQ_TAPS))
 drop_scan_out = python3 -c 'import re,sys; s=open(sys.argv[1]).read(); s=re.sub(r",\s*scan_out\b", "", s, count=1); s=re.sub(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", s); open(sys.argv[2],"w").write(s)'
 equiv_job = sed "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|" $(1) > $(2)/job.yaml
 
-.PHONY: equiv equiv-rtl equiv-layout
+# netlist $(1) of RTL files $(2), with the hints $(3), checked in folder $(4)
+# the job holds scan_mode at 0, and the checker reads the synthesized clock gates behind
+# the test clock muxes as enables only once these are folded into buffers on both sides
+define equiv_rtl_run
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(EQUIV_PARAMETERS) \
+	  -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 || { tail -n 20 $(4)/ref.log; exit 1; }
+	$(drop_scan_out) $(1) $(4)/in/net.v
+	python3 tools/fold_test_mux.py $(4)/in/ref.v $(4)/in/net.v
+	cp -r $(3) $(4)/in/hints
+	$(call equiv_job,tools/equiv.yaml,$(4))
+	cd $(4) && eqcheck --config job.yaml
+endef
+
+.PHONY: equiv equiv-rtl equiv-eco equiv-layout
 
 equiv: equiv-rtl equiv-layout
 
-equiv-rtl: $(NETLIST)
-	rm -rf $(EQUIV_DIR)/rtl
-	mkdir -p $(EQUIV_DIR)/rtl/in
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(EQUIV_PARAMETERS) \
-	  -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL) > $(EQUIV_DIR)/rtl/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
-	$(drop_scan_out) $(NETLIST) $(EQUIV_DIR)/rtl/in/net.v
-	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/rtl/in/hints
-	$(call equiv_job,tools/equiv.yaml,$(EQUIV_DIR)/rtl)
-	cd $(EQUIV_DIR)/rtl && eqcheck --config job.yaml
+equiv-rtl: $(NETLIST) tools/equiv.yaml tools/fold_test_mux.py
+	$(call equiv_rtl_run,$(NETLIST),$(RTL),$(BUILD)/synth/hints,$(EQUIV_DIR)/rtl)
+
+# release 1.2: the synthesis of the patched RTL against the patched RTL
+equiv-eco: $(ECO_NETLIST) tools/equiv.yaml tools/fold_test_mux.py
+	$(call equiv_rtl_run,$(ECO_NETLIST),$(ECO_RTL),$(ECO_DIR)/synth/hints,$(EQUIV_DIR)/eco)
 
 equiv-layout: $(PLACE_DB)
 	rm -rf $(EQUIV_DIR)/layout
@@ -346,3 +358,35 @@ $(ECO_DB): $(FINAL_DB) eco/metal.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
 	  $(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(ECO_DIR)/flow/logs/6_eco.log -exit eco/metal.tcl || { rm -f $@; exit 1; }
 	tools/check_log.sh $(ECO_DIR)/flow/logs/6_eco.log || { rm -f $@; exit 1; }
 endif
+
+# the smallest case of the checker's limit on clock gates: a synthesized gate behind the project's
+# test clock mux and RTL clock gate, left undecided by release 1.1's job and proved by the job of
+# make equiv-rtl, which holds scan_mode at 0 and folds the mux
+EQUIV_GATE_DIR = $(realpath build)/equiv_gate
+EQUIV_GATE_RTL := tests/equiv_gate/gate_nest.sv rtl/clock_mux.sv rtl/clock_gate.sv rtl/reset_sync.sv
+
+.PHONY: equiv-gate-case
+
+equiv-gate-case: $(EQUIV_GATE_RTL) tests/equiv_gate/gate_nest.sdc tools/equiv_gate_case.tcl tools/equiv_gate.yaml tools/fold_test_mux.py
+	@mkdir -p build
+	rm -rf $(EQUIV_GATE_DIR)
+	mkdir -p $(EQUIV_GATE_DIR)/syn/stages
+	$(SYNTH) tools/equiv_gate_case.tcl $(EQUIV_GATE_DIR)/syn $(EQUIV_GATE_RTL) > $(EQUIV_GATE_DIR)/syn/synth.log 2>&1 \
+	  || { tail -n 20 $(EQUIV_GATE_DIR)/syn/synth.log; exit 1; }
+	@for run in as_synthesized folded; do \
+	  dir=$(EQUIV_GATE_DIR)/$$run; mkdir -p $$dir/in; \
+	  $(SYNTH) ref --top gate_nest $(addprefix --lib ,$(EQUIV_LIBS)) -o $$dir/in/ref.v $(EQUIV_GATE_RTL) > $$dir/ref.log 2>&1 \
+	    || { tail -n 20 $$dir/ref.log; exit 1; }; \
+	  cp $(EQUIV_GATE_DIR)/syn/gate_nest.v $$dir/in/net.v; \
+	  cp -r $(EQUIV_GATE_DIR)/syn/hints $$dir/in/hints; \
+	  $(call equiv_job,tools/equiv_gate.yaml,$$dir); \
+	  if [ $$run = folded ]; then \
+	    python3 tools/fold_test_mux.py --mux u_mux.u_ao22 $$dir/in/ref.v $$dir/in/net.v || exit 1; \
+	    sed -i 's/^constants: {scan_en: 0}$$/constants: {scan_en: 0, scan_mode: 0}/' $$dir/job.yaml; \
+	  fi; \
+	  (cd $$dir && eqcheck --config job.yaml > run.out 2>&1); echo $$? > $$dir/status; \
+	  echo "equiv-gate-case $$run: exit $$(cat $$dir/status), $$(grep -o 'Verdict: [A-Z]*' $$dir/run.out | tail -n 1)"; \
+	done
+	@[ $$(cat $(EQUIV_GATE_DIR)/as_synthesized/status) = 2 ] && [ $$(cat $(EQUIV_GATE_DIR)/folded/status) = 0 ] \
+	  && echo "equiv-gate-case: as stated, undecided by release 1.1's job and proved with the test mux folded" \
+	  || { echo "equiv-gate-case: the checker no longer behaves as stated in runs/equivalence_gate.rst"; exit 1; }
