@@ -288,7 +288,7 @@ eco-bench-base: $(ECO_SRC)/.patched $(NETLIST) $(FINAL_GDS)
 function-eco: $(ECO_SRC)/.patched
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function_eco
 
-ci: function function-eco unit unit-eco random-init place check-floorplan equiv-layout early
+ci: function function-eco unit unit-eco random-init place check-floorplan equiv-layout equiv-rtl equiv-eco early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
