@@ -14,3 +14,18 @@ zanzibar_prml,setup_slack_ns,0.02547
 zanzibar_prml,synth_cells,44921
 zanzibar_prml,timed_endpoints,37605
 zanzibar_prml,wire_length_um,315649
+zanzibar_prml_eco,bench_cycles,46084
+zanzibar_prml_eco,bench_symbols_per_kcycle,1000
+zanzibar_prml_eco,cell_area_um2,7645.4
+zanzibar_prml_eco,core_area_um2,17253.4
+zanzibar_prml_eco,die_area_um2,18475.8
+zanzibar_prml_eco,excepted_endpoints,584
+zanzibar_prml_eco,exceptions,28
+zanzibar_prml_eco,hold_slack_ns,0.004585
+zanzibar_prml_eco,max_delays_ns,12
+zanzibar_prml_eco,period_ns,1
+zanzibar_prml_eco,power_mw,42.7196
+zanzibar_prml_eco,setup_slack_ns,0.025559
+zanzibar_prml_eco,synth_cells,44560
+zanzibar_prml_eco,timed_endpoints,37606
+zanzibar_prml_eco,wire_length_um,315848

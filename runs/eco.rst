@@ -1,0 +1,120 @@
+Release 1.2: the metal-only change
+==================================
+
+Release 1.2 fixes findings F1 to F4 of the review of release 1.1
+(``doc/design_review.rst``) on release 1.1's routed database, with the spare
+cells that release 1.1 placed and with no cell added, removed, moved or
+resized. ``eco/rtl.patch`` is the change in RTL, which ``make eco-src``
+applies to a copy and ``tools/synth.tcl`` synthesizes into
+``build/eco/synth`` (sign-off's ``files.synth``). ``eco/metal.tcl`` makes the
+same change on ``build/flow/6_final.odb`` and routes it.
+
+The change in gates
+-------------------
+
+The gates were read off release 1.1's final netlist, and each fix was
+written against the nets that already carry its inputs. Every register
+keeps its name and its cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - new function
+     - gates (spare cells)
+     - cells whose inputs move
+   * - F1
+     - ``in_reset_q`` takes the clk_q reset or the fill (``start_count[7]``
+       low)
+     - OA21 as an OR of the reset net and the counter bit's QN, third input
+       on the group's TIEHI (``spare_g23``)
+     - ``u_rstgen.in_reset_q`` (D)
+   * - F2
+     - the pair is offered only with the tracker started and the clk_q
+       reset released
+     - OR2 of ``phase_seen``'s QN and the tracker's existing
+       ``~(started & rst_q_n)`` net (``spare_g23``)
+     - the OR3 that forms ``~pair_offered`` (input C)
+   * - F3
+     - position 7 (skip) on a reset edge with ``ring_in_valid`` high, held
+       to the end of the frame, and no output valid for its bytes
+     - NOR2 (position is 7), OR2 (reset or skip), NAND2 and INV (byte
+       skipped), AO21, AO22 and OA21 (position bits), AND2 (output valid),
+       eight gates of ``spare_g21``
+     - the three position registers and ``out_valid`` (D)
+   * - F4
+     - the high-water mark compares and loads the occupancy after the edge
+     - none: the 29 comparator and load-data pins that read the registered
+       occupancy through its inverters move to the occupancy registers' D
+       nets, which carry the next value with the reset term
+     - 20 gates of the comparator and its data multiplexer
+
+Ten spare gates are in use and 494 are left, with every group whole
+(``make check-floorplan-eco``). No cell is left without function: the
+inverters that the comparator no longer reads still feed the occupancy
+adder.
+
+Routing
+-------
+
+The router's incremental mode made the connections in each trial in under
+ten seconds on eight threads, with no router violation, wiring fault or
+antenna violation. The trials differ in how the wires of the 47 nets whose
+pins changed were handled. The masks are counted as sign-off's frozen check
+counts them: a via belongs to its cut layer and to the metal layers above and
+below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - wires of the changed nets
+     - nets rerouted
+     - masks changed
+   * - 1
+     - taken off, each net routed again on M2 to M7
+     - 50
+     - M1 to M7, V1 to V6
+   * - 2
+     - as 1, global routing of the new branches held to M2 to M4
+     - 48
+     - M1 to M7, V1 to V6 (the router still took M5 and M6 for new branches)
+   * - 3
+     - as 1, detailed routing held to M2 to M4
+     - not finished
+     - 66,630 markers against the M5 to M7 wires of the other nets
+   * - 4
+     - kept for ``ring_in_valid`` and the clk_q reset net, taken off for the
+       others, guided on M2 to M4
+     - 48
+     - M1 to M6 and V1 to V5 (a new M6 wire of one branch)
+   * - 5, kept
+     - kept; the router takes off the parts that led to lost pins and adds
+       branches to new pins, guided on M2 to M4
+     - 54
+     - M1 to M5 and V1 to V4, and V5 and M6 at one via
+
+In trials 1 and 2, ``ring_in_valid`` (from the port buffer on the south edge
+to the ring node) and the clk_q reset net, which ``in_reset_q`` leaves, were
+routed again whole, and both run on M2 to M7. In trials 4 and 5 both keep their
+trunks. The reset net loses the branch that led to ``in_reset_q``, and with
+it one VIA56 at (90.972, 48.080) um, which is why V5 and M6 change at all.
+The router removes a branch that leads to no pin, so that via cannot stay.
+
+Unchanged: every base layer (the same cells in the same places, fill too),
+V0, V6, M7, V7, M8, V8 and M9, the pins, the pin order, the outline, the
+clock tree, and the netlist outside the ten spare gates and the 26 cells of
+the table above. Sign-off's frozen check holds all of these
+(``signoff/zanzibar_prml_eco.toml``). ``make eco-wiring`` lists each changed
+net with the layers that it changed.
+
+Timing
+------
+
+The flow's timer read the changed layout at SS as release 1.1 within
+0.1 ps on every clock but clk_q, whose worst setup path is now the FIFO
+high-water comparator (+631.2 ps, against +676.4 ps). ``make eco-timing``
+times both modes at SS and FF on every register, shift mode on the SEQ
+copies whose clock gates pass the clock with the test enable high, and found
+no negative slack, so no repair was needed and no spare gate was spent on
+it.
