@@ -281,6 +281,7 @@ DIV_SYNC_RTL ?= rtl
 DIV_SYNC_NETLIST ?= $(BUILD)/6_final.v
 DIV_SYNC_SPEF ?= $(BUILD)/6_final.spef
 DIV_SYNC_RUNS ?= rtl netlist netlist_SS netlist_FF
+DIV_SYNC_BENCH ?= tests/div_sync/div_sync_tb.sv
 DIV_SYNC_RAMS := $(sort $(wildcard tb/models/fakeregfile_*.v))
 DIV_SYNC_SDF := $(patsubst netlist_%,$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf,$(filter netlist_%,$(DIV_SYNC_RUNS)))
 # timing checks are counted from the bench's rst_n release on, since the netlist starts from X
@@ -302,7 +303,7 @@ $(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div
 	grep -E "^write_sdf" $(@D)/write_sdf_$*.log
 
 div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cells.v) \
-  $(if $(filter netlist%,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/netlist/cells.v) $(DIV_SYNC_SDF) tests/div_sync/div_sync_tb.sv
+  $(if $(filter netlist%,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/netlist/cells.v) $(DIV_SYNC_SDF) $(DIV_SYNC_BENCH)
 	@failed=0; for run in $(DIV_SYNC_RUNS); do \
 	  case $$run in \
 	    rtl) design="$(patsubst rtl/%,$(DIV_SYNC_RTL)/%,$(RTL)) $(DIV_SYNC_RAMS) $(DIV_SYNC_DIR)/cells/asap7_sl_cells.v"; \
@@ -316,7 +317,7 @@ div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cel
 	    *) echo "div-sync: no run $$run"; exit 1;; \
 	  esac; \
 	  rm -f $(DIV_SYNC_DIR)/$$run.tchk; \
-	  $(SIM) sim $$design tests/div_sync/div_sync_tb.sv --top div_sync_tb --seed 1 --threads $(THREADS) \
+	  $(SIM) sim $$design $(DIV_SYNC_BENCH) --top div_sync_tb --seed 1 --threads $(THREADS) \
 	    --cache $(DIV_SYNC_DIR)/cache $$options > $(DIV_SYNC_DIR)/$$run.log 2>&1; status=$$?; \
 	  grep -E "^(div_sync|DIV_SYNC)| MISS " $(DIV_SYNC_DIR)/$$run.log; \
 	  late=0; \
