@@ -137,11 +137,11 @@ include tools/tools.mk
 eco-src: $(ECO_SRC)/.patched
 
 # design.json: the patched RTL with the patched bench; design_base.json: release 1.1's RTL with the patched bench
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/* tests/unit/*) design.json scripts/eco_design.py
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/* tests/unit/* tests/div_sync/*) design.json scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
+	cp -r tests/unit tests/div_sync $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json --rtl $(ECO_SRC)/rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design.json
 	python3 scripts/eco_design.py design.json --rtl rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design_base.json
@@ -189,7 +189,8 @@ eco-checks: eco-views eco-timing check-floorplan-eco unit-eco $(ECO_NETLIST)
 	$(MAKE) --no-print-directory random-init RANDOM_INIT_DIR=$(ECO_DIR)/random_init RANDOM_INIT_RTL=$(ECO_SRC)/rtl \
 	  RANDOM_INIT_BENCH=$(ECO_SRC)/tb
 	$(MAKE) --no-print-directory div-sync DIV_SYNC_DIR=$(ECO_DIR)/div_sync DIV_SYNC_RTL=$(ECO_SRC)/rtl \
-	  DIV_SYNC_NETLIST=$(ECO_DIR)/flow/6_final.v DIV_SYNC_SPEF=$(ECO_DIR)/flow/6_final.spef
+	  DIV_SYNC_NETLIST=$(ECO_DIR)/flow/6_final.v DIV_SYNC_SPEF=$(ECO_DIR)/flow/6_final.spef \
+	  DIV_SYNC_BENCH=$(ECO_SRC)/tests/div_sync/div_sync_tb.sv
 	$(ECO_MAKE) soc-port SOC_PORT_DIR=$(ECO_DIR)/soc_port
 
 # the nets whose wiring the change touched, with a box for each shape added or taken away
