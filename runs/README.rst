@@ -289,6 +289,26 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 in every draw (167 windows), no judged marker in the other 33
      - 7,645
      - ``drc_windows.rst``
+   * - eco-trial-1 to eco-trial-5
+     - release 1.1's routed database (``signoff-12``'s layout)
+     - the metal-only change routed five ways: 50, 48, not finished (66,630 markers), 48 and 54 nets rerouted; the fifth, kept, changes M1 to M5 and V1 to V4 and one V5 via
+     - +20.4 (clk_1x, flow timer)
+     - 0
+     - +28.2 ps at SS (flow timer)
+     - 0
+     - 0 router violations
+     - 7,645
+     - ``eco.rst``
+   * - eco-1
+     - release 1.2's layout (commit ``e6bea9d``)
+     - ``signoff run signoff/zanzibar_prml_eco.toml --record``: SIGNOFF PASS, 30 checks, frozen check passed, five faults caught
+     - +25.6 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0 (40,872 stock markers)
+     - 7,645
+     - ``eco.rst``
 
 The simulation and timing runs beside them:
 
@@ -351,4 +371,12 @@ The simulation and timing runs beside them:
      - signoff-12's build, commits ``f618f4a`` to ``bbb2793``
      - report scripts sharing their table, library and marker code: crossing tables, worst paths, soc-port and drc-windows unchanged, drc-rest unchanged but its run times, nine faults caught
      - this row and the commit message
+   * - eco-bench, eco-bench-base
+     - ``make eco-src`` with ``eco/tb.patch`` (commit ``a8f39a3``)
+     - the release 1.2 testbench passes all twelve runs on the patched RTL in 13.8 s; on release 1.1's RTL, synthesized and routed netlists it fails in ring, soft_q and div_sync only (``make eco-bench-base``)
+     - ``eco_bench.rst``
+   * - gate-1 to gate-11, equiv-11 to equiv-19, equiv-gate-case
+     - a one-gate case, release 1.1's synthesis (``r2``'s build) and release 1.2's synthesis
+     - the test clock mux hides the synthesized clock gates from the checker; with the muxes folded and scan_mode at 0, release 1.1's synthesized netlist is proved against the RTL in 18 s (equiv-15) and release 1.2's against the patched RTL in 17 s (equiv-18), a changed gate and a changed mux are refused; ``make equiv-gate-case`` undecided with release 1.1's job and proved with the fold
+     - ``equivalence_gate.rst``
 

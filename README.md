@@ -11,13 +11,65 @@ with their reliabilities to the formatter on every clk_q cycle. clk_h and
 clk_q are divided on the block by clock gates at one clock root. The block is
 one flat level with nine register-file macros.
 
-![routed layout](runs/signoff-11/layout.png)
+![routed layout](runs/release-1.2/layout.png)
 
-The picture is the routed block of release 1.1 (sign-off run `signoff-11`,
-drawn by `make image-final`): survivor register files on the north edge of
-the centre band, level-history and FIFO register files to the north-east,
-delay-line register files on the south edge, ADC pins west, formatter pins
-east, ring, scan and reset pins south.
+The picture is the routed block of release 1.2 (`make image-final` on the
+layout of sign-off run `eco-1`), which has the cells and placement of release
+1.1: survivor register files on the north edge of the centre band,
+level-history and FIFO register files to the north-east, delay-line register
+files on the south edge, ADC pins west, formatter pins east, ring, scan and
+reset pins south.
+
+## Release 1.2
+
+Release 1.2 is release 1.1's routed block with a functional change made in
+metal alone, on release 1.1's base layers and with its spare cells. A
+functional review of release 1.1 found five cases, F1 to F5 in
+`doc/design_review.rst`. The change fixes F1 to F4, and F5 is a correction of
+`doc/interface.rst`. Release 1.1's RTL, testbench and layout scripts stay as
+they are, so `make` still rebuilds release 1.1's routed database exactly. The
+change is a script on that database (`eco/metal.tcl`), and its RTL and test
+changes are patches in `eco/` that `make eco-src` applies to copies.
+
+| finding | failing case in release 1.1 | release 1.2 | test |
+|---|---|---|---|
+| F1 | A TARGET write in the first ring frame after reset lands during the level fill, so the first levels keep the old target and the rest take the new one | clk_q writes, TARGET and clk_q snapshots are refused until the fill has ended | `ring` run |
+| F2 | After a clk_q reset the port offers about 195 pairs decided against cleared levels (383 wrong symbols in the `soft_q` run) | pairs are offered from the tracker's first pair on (clk_q edge 198 after the release) | `soft_q` run |
+| F3 | A frame whose byte 0 arrives on the last edge of the ring reset is parsed from byte 1, and a read of LEVEL[32] writes 0x0000 to CTRL | that frame is skipped to its end and not passed on | `ring` run |
+| F4 | FIFO_HIGH reads 323 beside FIFO_LEVEL 324 | the high-water mark takes the occupancy after the edge | `div_sync` run |
+| F5 | the interface states 512 cycles of `fmt_ready` low | 508 cycles, with the reason | document only |
+
+The checks of the release 1.2 testbench (`eco/tb.patch`) fail on release
+1.1's RTL, synthesized netlist and routed netlist in exactly the `ring`,
+`soft_q` and `div_sync` runs (`make eco-bench-base`), and pass on release
+1.2 (`runs/eco_bench.rst`). Each of the four fixes taken out of the patched
+RTL is caught by the bench (planted faults of `signoff/zanzibar_prml_eco.toml`).
+
+The change uses ten spare gates, eight of group `spare_g21` for F3 and two of
+`spare_g23` for F1 and F2, and moves 29 pins of the FIFO high-water
+comparator onto the occupancy's next value for F4. 494 spare gates are left,
+in 42 whole groups. Masks changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5, and
+V5 and M6 at one via that the clk_q reset net loses. Unchanged: every base
+layer, V0, V6, M7, V7, M8, V8 and M9 (`runs/eco.rst`).
+
+| figure | release 1.1 (`signoff-11`) | release 1.2 (`eco-1`) |
+|---|---|---|
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets rerouted | | 54 |
+| placed cells, fill, taps and spare cells aside | 49,013 | 49,013 |
+| standard-cell area | 7,645.4 um² | 7,645.4 um² |
+| synthesized cells (`files.synth`) | 44,921 | 44,560, the patched RTL through the same script |
+| power on the workload, TT | 42.82 mW | 42.72 mW |
+| worst setup, SS | +25.5 ps | +25.6 ps |
+| worst hold | +4.6 ps (shift, FF) | +4.6 ps (shift, FF) |
+| wire length | 315,649 um | 315,848 um |
+| coverage, lines and branches | 96.3%, 95.9% | 97.7%, 97.7% |
+| mutants caught | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+
+Sign-off run `eco-1` (`signoff run signoff/zanzibar_prml_eco.toml --record`
+on the layout of commit `e6bea9d`) gave SIGNOFF PASS with 30 checks, the
+frozen check included, and caught its five planted faults. The project's
+checks ran on the changed layout with `make eco-checks`.
 
 ## Release 1.1
 
@@ -163,41 +215,49 @@ project's script above.
 
 ## Closed and open
 
-Every target of the table is met on the released build, the planned size
-included, and signoff/pending holds no row of the sign-off configuration.
-Three items of the project's own stand there under the name `plan`, which the
-sign-off command does not read: the DRC windows that no draw reached (a
-`tool:` reason), the locked limit of 100,000 cells against the planned 50,000,
-and the undecided equivalence job against the RTL.
+Every target of the table is met on release 1.2's layout, and signoff/pending
+holds no row of either sign-off configuration. Two items of the project's own
+stand there under the name `plan`, which the sign-off command does not read,
+each with a `tool:` reason.
 
 - DRC windows: the sign-off command checks 40 of the die's 200 windows a run
   and draws them weighted by cell count, so seeded draws reach the sparse
-  windows between the register files only rarely. 21 draws on the release
-  layout reached 167 of the 200 windows, all clean. The other 33 were checked
-  only by `make drc-rest`, the project's own run of the kit flow's deck on
-  those windows, which found markers only in the rules that stock blocks
-  break. That stand-in is not a sign-off check, so the item stays open with a
-  `tool:` reason (`runs/drc_windows.rst`).
-- The locked limits plan 100,000 cells while the requirements plan about
-  50,000; nothing fails under it.
-- Six mutants survive (3, 18, 20, 29, 90 and 101), each argued in
-  `doc/verification.rst` as not visible at the ports. The RTL is unchanged
-  since release 1.0, so they are the same.
-- Power and IR rest on the stated register-file figures.
+  windows between the register files only rarely. On release 1.1, 21 draws
+  reached 167 of the 200 windows, all clean, and the other 33 were checked
+  only by `make drc-rest`, the project's own run of the kit flow's deck
+  (`runs/drc_windows.rst`). The change itself touches 12 windows, which
+  `make drc-windows-eco` lists against the draws on release 1.2
+  (`runs/eco.rst`).
+- Equivalence against the RTL: the equivalence checker reads a synthesized
+  clock gate as an enable only where its clock comes from a clock input
+  through buffers, inverters and clock gates, and traces that before it
+  applies the job's constants, so the test clock mux in front of every gate
+  left the job undecided. `make equiv-gate-case` shows it on a one-gate case
+  (`tests/equiv_gate`). `make equiv-rtl` and `make equiv-eco` hold
+  `scan_mode` at 0 and fold the two muxes into buffers of their functional
+  clocks, and prove both releases' synthesized netlists against their RTL in
+  about 16 s (`runs/equivalence_gate.rst`). Scan mode rests on
+  `make equiv-layout`, the scan shift and sign-off.
+- F1 changes what software sees: after rst_n and after a clk_q soft reset,
+  clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
+  level fill has ended, and software reads SNAP[10] or retries on a refused
+  reply (`doc/interface.rst`). The release 1.2 testbench writes ADAPT once
+  SNAP shows clk_q free.
 - Shift-mode hold has the least margin (+4.6 ps at FF, `scan_in[7]` into the
-  clk_q branch). The layout's shift-mode sessions time with the kit's clock
-  gate models, which pass no clock with the test enable held high, so they
-  see only the registers whose clock passes no gate and repair no hold
-  behind the gates; sign-off and `make worst-paths` time all registers
-  (`runs/worst_paths.rst`).
-- Equivalence: `make equiv-layout` proves the placed netlist against the
-  synthesized one and runs in CI, but `make equiv-rtl`, the synthesized
-  netlist against the RTL with the clock gates read as enables, ends
-  undecided in every register mode tried, so `make equiv` fails. It is a
-  listed miss (`runs/equivalence.rst`). Sign-off's `rtl` check proves 26,244
-  of 27,551 compare points of the final netlist against the RTL and covers
-  the rest over 20,000 random cycles, and the testbench passes on both
-  netlists.
+  clk_q branch). The layout stages of release 1.1 time shift mode with the
+  kit's clock gate models, which pass no clock with the test enable held
+  high, so they repair no hold behind the gates. The change's own timing
+  (`make eco-timing`) sees every register in both modes and found no
+  violation. Running release 1.1's shift sessions on the SEQ copies of
+  `make worst-paths` is left for the next base-layer release, because that
+  release's layout must still rebuild exactly.
+- Six mutants survive on release 1.2's RTL (3, 18, 20, 29, 90 and 100 of its
+  draw), the same changes as on release 1.1, each argued in
+  `doc/verification.rst`. No mutant of the draw lies in the changed lines;
+  the planted faults that take each fix out show that the bench catches it.
+- The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
+  and `make breakdown` measures the planned size, so that row is closed.
+- Power and IR rest on the stated register-file figures.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
@@ -218,11 +278,17 @@ runs against.
 | `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`); it stops when a register sees no clock |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
-| `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL (undecided with the clock gates, see below); both |
+| `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL; both |
 | `make early` | sign-off's early checks |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | rebuilds what changed, runs the block through the sign-off command, then the project's own checks |
+| `make signoff` | rebuilds what changed, runs release 1.1 through the sign-off command and the project's own checks, then does the same for release 1.2 (`make signoff-eco`) |
+| `make eco-src`, `make eco` | the patched RTL and testbench in copies, their synthesis, and the metal-only change on release 1.1's routed database (`build/eco/`) |
+| `make signoff-eco`, `make eco-checks` | release 1.2 through the sign-off command (`signoff/zanzibar_prml_eco.toml`), then its views, floorplan, timing, scan, reset, div_sync, formatter port and unit checks |
+| `make eco-timing`, `make check-floorplan-eco` | the change's own timing on every register in both modes at SS and FF; the floorplan check on the routed layout, with the spare cells in use and left |
+| `make eco-wiring`, `make drc-windows-eco` | the nets whose wiring the change touched, and the DRC windows that hold it against the draws on release 1.2 |
+| `make eco-bench-base`, `make function-eco`, `make unit-eco`, `make equiv-eco` | the release 1.2 testbench on release 1.1 (it must fail in exactly the runs of F1 to F4); its bench, coverage and mutants; the unit benches; the equivalence of the patched RTL and its synthesis |
+| `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
 | `make ci` | what CI runs |
