@@ -377,6 +377,9 @@ tie nets are ``dont_touch``, so that tie fanout repair, design and timing
 repair, hold repair and the clock tree leave them as they are. Repair
 therefore reports the 84 spare tie cells as constants with several loads.
 
+Release 1.2 takes ten gates of groups ``spare_g21`` and ``spare_g23`` for
+its change in metal, which ``runs/eco.rst`` lists, and leaves 494.
+
 The table gives the groups of the build of ``signoff-11``
 (``build/flow/logs/3_2_spares.log``, and ``make check-floorplan`` for the
 shares and the group centres).

@@ -621,6 +621,12 @@ that report such cells, or tie cells with many loads, can except them by the
 one pattern ``spare*``, and a flow that reads the netlist must not remove
 them.
 
+Release 1.2 uses ten of them, eight of group ``spare_g21`` and two of
+``spare_g23``, whose outputs now drive logic and some of whose inputs leave
+their tie nets (``runs/eco.rst``), so its netlist holds 494 spare gates with
+an unconnected output. The nets that those ten gates drive are named
+``eco_*``.
+
 Hierarchy
 ---------
 

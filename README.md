@@ -71,6 +71,21 @@ on the layout of commit `e6bea9d`) gave SIGNOFF PASS with 30 checks, the
 frozen check included, and caught its five planted faults. The project's
 checks ran on the changed layout with `make eco-checks`.
 
+Both releases rebuild from a checkout of this commit with an empty `build/`:
+`make signoff` rebuilds release 1.1 and signs it off against its record,
+applies the change and signs release 1.2 off against its own, and runs the
+project's checks on both layouts.
+
+    make signoff
+    signoff run signoff/zanzibar_prml.toml --release
+    signoff run signoff/zanzibar_prml_eco.toml --release
+
+Release 1.1 alone rebuilds from its own commit in the same way
+(`git worktree add ../zanzibar-prml-1.1 31be9a9`, then `make signoff` and the
+first `--release` line there), and release 1.0 as its section below says. The
+hand-off of release 1.2 is `build/eco/flow/views/`, with the files of the
+table under Hand-off.
+
 ## Release 1.1
 
 Release 1.1 gives the figures of commit `31be9a9`. Its function is that of
@@ -136,7 +151,11 @@ and the GDS came out equal to release 1.0's, and the `--release` run gave
 SIGNOFF PASS with nothing open (`runs/signoff.rst`). Its figures are in the
 first column above.
 
-The hand-off is the folder that `make views` writes, `build/flow/views/`:
+## Hand-off
+
+The hand-off of release 1.2 is the folder that `make eco-views` writes,
+`build/eco/flow/views/`, and that of release 1.1 is `build/flow/views/`
+(`make views`). Each holds:
 
 | file | content |
 |---|---|
@@ -155,43 +174,45 @@ for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Targets and results
 
-Figures of sign-off run `signoff-11` (the build of commit `75255f6`, RTL
-unchanged since `0b23772`) unless the row names another run. `make
-clock-report`, `make crossing-table`, `make scan-shift` and the other project
-checks ran on the same layout, and again in `signoff-12`.
+Figures of release 1.2: sign-off run `eco-1` on the layout of commit
+`e6bea9d`, and the project's checks on the same layout (`make eco-checks`,
+`make check-floorplan-eco`), unless the row names another run. Release 1.1's
+figures are in `runs/signoff.rst` and in its section above.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release`: SIGNOFF PASS, nothing open | `signoff-12`, `release-3` (`31be9a9`) |
-| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-11` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-11` (bench) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +25.5 ps (func), +959.2 ps (shift) | `signoff-11` |
-| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +4.6 ps (shift, FF), +8.5 ps (func, FF), +19.9 ps (SS) | `signoff-11` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included | `eco-1` |
+| metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, V0, V6 to M9, pins, outline, clock tree and the netlist outside the change unchanged; 54 nets rerouted | `eco-1` (frozen check) |
+| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `eco-1` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `eco-1` (bench) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +25.6 ps (func), +959.2 ps (shift) | `eco-1` |
+| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +4.6 ps (shift, FF), +8.4 ps (func, FF), +17.1 ps (SS) | `eco-1` |
 | insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 222.0-244.8 ps, clk_h 207.0-254.9 ps, clk_q 211.0-250.8 ps (FF: 131.1-160.7 ps) | `make clock-report` on the final SPEF |
 | skew within each domain, SS | 80 ps | clk_1x 22.8, clk_h 47.9, clk_q 39.8 ps | `make clock-report` on the final SPEF |
-| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 17.4 ps (clk_h to clk_q, 148 paths) | `make clock-report` on the final SPEF |
-| skew, sign-off figure | (no bar) | 117.1 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-11` |
-| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 97.9 ps | `signoff-11` |
-| SLVT share | at most 35% of instances | 9.3% (4,636 of 49,610, fill and taps aside) | `signoff-11` build, stage report |
-| static IR drop | 3% per rail | 2.12% (14.8 mV) on the basis below (estimate) | `signoff-11` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +420.0 ps (SS), worst hold +16.1 ps (FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in each of 21 draws of 40 of 200 windows (the default draw and seeds 1 to 20, 167 windows in all), and no marker of a judged rule in the other 33 windows by the project's own run of the kit deck (open, below); LVS passed | `signoff-11`, `--only drc --seed N` and `make drc-rest` on its build (`runs/drc_windows.rst`) |
-| line and branch coverage | 90% | 96.3% and 95.9% | `signoff-11` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-11` |
-| placed instances | about 50,000 | 49,013 placed cells, fill, taps and spare cells aside (49,601 with the spares; 44,921 synthesized; EQ_TAPS 12) | `signoff-11`, `make breakdown` |
-| spare cells | about 1% of the instances, in groups | 42 groups, 504 gates and 84 ties (1.0% of the placed cells) | `make check-floorplan` |
-| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan` |
-| timing models against the flat block | never more slack | every port at least 1.6 ps below at SS and FF (setup), 4.7 ps (hold) | `make views` on `signoff-12`'s build (`runs/views.rst`) |
+| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 17.4 ps (clk_h to clk_q, 158 paths) | `make clock-report` on the final SPEF |
+| skew, sign-off figure | (no bar) | 117.0 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `eco-1` |
+| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 97.8 ps | `eco-1` |
+| SLVT share | at most 35% of instances | 9.3% (4,636 of 49,610, fill and taps aside) | the change's stage report |
+| static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `eco-1` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +419.9 ps (SS), worst hold +16.2 ps (FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
+| DRC, LVS | clean | 0 violations in the default draw; the 12 windows that hold the change's wiring, against seeded draws, in `runs/eco.rst`; LVS passed | `eco-1`, `--only drc --seed N` |
+| equivalence | the final netlist equals the patched RTL | sign-off's `equiv` (against the patched RTL's synthesis) and `rtl` checks passed; `make equiv-eco` proved the synthesis against the patched RTL | `eco-1`, `equiv-18` |
+| line and branch coverage | 90% | 97.7% and 97.7% | `eco-1` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `eco-1` |
+| placed instances | about 50,000 | 49,013 placed cells, fill, taps and spare cells aside, as in release 1.1 (44,560 synthesized from the patched RTL; EQ_TAPS 12) | `eco-1`, `make breakdown` |
+| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties; 10 gates in use, 494 left | `make check-floorplan-eco` |
+| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan-eco` |
+| timing models against the flat block | never more slack | every port at least 1.68 ps below at SS and FF (setup), 4.73 ps (hold) | `make eco-views` |
 | starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
-| power on the workload, TT | (no limit) | 42.82 mW on the basis below | `signoff-11` |
+| power on the workload, TT | (no limit) | 42.72 mW on the basis below | `eco-1` |
 | scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `make scan-shift` |
-| no control output unknown after reset (four states) | passes | pass | `make four-state` |
-| reset from random register values | passes | seeds 1 to 8 pass | `make random-init` |
-| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `make div-sync` |
+| no control output unknown after reset (four states) | passes | pass (release 1.2 testbench) | `make four-state` |
+| reset from random register values | passes | seeds 1 to 8 pass (release 1.2 testbench) | `make random-init` |
+| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF (the test's release 1.2 copy) | `make div-sync` |
 | formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops | `make soc-port` |
-| planted faults of the project's own checks | each caught | 9 of 9 | `signoff-12`, `release-3` (`31be9a9`) |
+| planted faults of the project's own checks | each caught | 5 of 5 for release 1.2, 9 of 9 for release 1.1 | `eco-1`, `signoff-12` |
 
-**Power and IR basis.** The 42.82 mW are 10.0 mW of standard cells and
+**Power and IR basis.** The 42.72 mW are 9.9 mW of standard cells and
 32.8 mW of register files. The register files' share is their own Liberty
 power at TT on the workload's activity (20.8 mW, nearly all clock-pin
 internal power) plus the figures that the specification states for IR
@@ -203,7 +224,7 @@ workload power, at 0.7 V, with ideal supplies on the block's M8 straps
 drop are estimates.
 
 **Sign-off skew figure.** `clock_skew_ns` is the spread of clk_scan's
-arrival over every sink in shift mode at SS, from 115.5 ps at
+arrival over every sink in shift mode at SS, from 115.6 ps at
 `u_ring.u_node.out_valid` on the clk_ring branch to about 233 ps on the clk_h
 and clk_q branches. In shift mode scan_en selects the scan input, and a chain
 passes from one branch to another only through a lock-up latch on the
