@@ -262,16 +262,37 @@ The control unit testbench (``tests/unit/ctl_tb.sv``) instantiates
 ``reset_ctrl`` and ``output_port`` with release 1.1's ports. On the patched
 RTL it leaves ``fill_busy_q`` and ``tracker_started`` unconnected and fails
 with 9 errors, the first ``control output unknown or wrong after reset``. It
-passes on release 1.1's RTL and was not changed.
+passes on release 1.1's RTL and is not changed. ``eco/unit.patch`` connects
+the two inputs in the copy that ``make unit-eco`` runs (fill ended, tracker
+started), and the four unit testbenches pass there.
 
-Not run: the gate-level simulation of the change's netlists, the four-state
-and random-start runs of the other eight tests, and seeds other than 1 in
-the sign-off's mutant check.
+Netlists
+--------
+
+``make eco-bench-base`` runs the patched testbench through sign-off's bench
+and gate-level checks on release 1.1: its RTL, its synthesized netlist and
+its routed netlist, each netlist from three random starts and from all ones.
+The runs ring, soft_q and div_sync fail on all three, with the same first
+failing line as on the RTL, and the other nine runs pass. The target checks
+exactly that from sign-off's report (``scripts/expected_fails.py``), and was
+seen to fail on a report where those runs pass and on one where div_sync was
+left out of the expected list.
+
+On release 1.2, sign-off run ``eco-1`` passed all twelve runs on the patched
+RTL and, from three random starts and from all ones, on the synthesized
+netlist of the patched RTL and on the final netlist of the changed layout
+(``gatesim``, 24 items). Its planted faults take each fix out of a patched
+RTL copy, and the bench fails each: F1 and F3 in ring, F2 in soft_q and F4 in
+div_sync.
+
+Not run: the four-state and random-start runs of the other eight tests, and
+seeds other than 1 in the sign-off's mutant check.
 
 Interface
 ---------
 
-The patched RTL differs from ``doc/interface.rst`` in these statements:
+The patched RTL differed from ``doc/interface.rst`` of release 1.1 in these
+statements, which the interface document now gives for release 1.2:
 
 * a pair is written only once the tracker has started, so after rst_n the
   first pair can be written no earlier than clk_q edge 198 after the clk_q
