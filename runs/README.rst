@@ -309,6 +309,26 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (40,872 stock markers)
      - 7,645
      - ``eco.rst``
+   * - signoff-13, eco-2
+     - ``2a88b35``, fresh checkout, empty build
+     - ``make signoff`` in 47 min 18 s: release 1.1 rebuilt with every layout file equal to signoff-12's, SIGNOFF PASS with the record check and nine faults; the change applied with its layout equal to eco-1's, SIGNOFF PASS with 31 checks, its record included, and five faults; the project's checks passed on both layouts
+     - +25.5 and +25.6 (func SS)
+     - 0
+     - +4.6 ps at FF (shift), both
+     - 0
+     - 0 (40,872 stock markers), both
+     - 7,645
+     - ``eco.rst``
+   * - eco-drc
+     - eco-2's layout
+     - ``--only drc --seed N`` for N = 1 to 12: no violation, and with eco-1's draw all 12 windows that hold the change's wiring checked
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 in every draw (158 windows)
+     - 7,645
+     - ``drc_windows_eco.rst``
 
 The simulation and timing runs beside them:
 

@@ -23,7 +23,8 @@ reset pins south.
 ## Release 1.2
 
 Release 1.2 is release 1.1's routed block with a functional change made in
-metal alone, on release 1.1's base layers and with its spare cells. A
+metal alone, on release 1.1's base layers and with its spare cells. It gives
+the figures of commit `2a88b35`. A
 functional review of release 1.1 found five cases, F1 to F5 in
 `doc/design_review.rst`. The change fixes F1 to F4, and F5 is a correction of
 `doc/interface.rst`. Release 1.1's RTL, testbench and layout scripts stay as
@@ -68,8 +69,16 @@ layer, V0, V6, M7, V7, M8, V8 and M9 (`runs/eco.rst`).
 
 Sign-off run `eco-1` (`signoff run signoff/zanzibar_prml_eco.toml --record`
 on the layout of commit `e6bea9d`) gave SIGNOFF PASS with 30 checks, the
-frozen check included, and caught its five planted faults. The project's
-checks ran on the changed layout with `make eco-checks`.
+frozen check included, and caught its five planted faults. Run `signoff-13`
+was `make signoff` in a fresh checkout of `2a88b35` with an empty build
+(47 minutes): it rebuilt release 1.1 with every layout file equal to
+`signoff-12`'s and signed it off with the record check (SIGNOFF PASS, nine
+faults), applied the change with every layout file equal to `eco-1`'s and
+signed it off with its own record (`eco-2`: SIGNOFF PASS, 31 checks), and
+passed the project's checks on both layouts. The default DRC draw and seeds 1
+to 12 checked all 12 windows that hold the change's wiring, with no violation
+(`runs/drc_windows_eco.rst`). Later commits change documents, run records,
+the project's own pending rows and CI's package list.
 
 Both releases rebuild from a checkout of this commit with an empty `build/`:
 `make signoff` rebuilds release 1.1 and signs it off against its record,
@@ -181,7 +190,7 @@ figures are in `runs/signoff.rst` and in its section above.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included | `eco-1` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included; 31 with the record check | `eco-1`, `eco-2` (`2a88b35`) |
 | metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, V0, V6 to M9, pins, outline, clock tree and the netlist outside the change unchanged; 54 nets rerouted | `eco-1` (frozen check) |
 | outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `eco-1` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `eco-1` (bench) |
@@ -195,7 +204,7 @@ figures are in `runs/signoff.rst` and in its section above.
 | SLVT share | at most 35% of instances | 9.3% (4,636 of 49,610, fill and taps aside) | the change's stage report |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `eco-1` |
 | crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +419.9 ps (SS), worst hold +16.2 ps (FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in the default draw; the 12 windows that hold the change's wiring, against seeded draws, in `runs/eco.rst`; LVS passed | `eco-1`, `--only drc --seed N` |
+| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 12 (158 of 200 windows), which checked all 12 windows that hold the change's wiring; every other window is release 1.1's (below); LVS passed | `eco-1`, `eco-drc` (`runs/drc_windows_eco.rst`) |
 | equivalence | the final netlist equals the patched RTL | sign-off's `equiv` (against the patched RTL's synthesis) and `rtl` checks passed; `make equiv-eco` proved the synthesis against the patched RTL | `eco-1`, `equiv-18` |
 | line and branch coverage | 90% | 97.7% and 97.7% | `eco-1` |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `eco-1` |
@@ -210,7 +219,7 @@ figures are in `runs/signoff.rst` and in its section above.
 | reset from random register values | passes | seeds 1 to 8 pass (release 1.2 testbench) | `make random-init` |
 | clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF (the test's release 1.2 copy) | `make div-sync` |
 | formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops | `make soc-port` |
-| planted faults of the project's own checks | each caught | 5 of 5 for release 1.2, 9 of 9 for release 1.1 | `eco-1`, `signoff-12` |
+| planted faults of the project's own checks | each caught | 5 of 5 for release 1.2, 9 of 9 for release 1.1 | `eco-2`, `signoff-13` |
 
 **Power and IR basis.** The 42.72 mW are 9.9 mW of standard cells and
 32.8 mW of register files. The register files' share is their own Liberty
