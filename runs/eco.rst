@@ -118,3 +118,62 @@ times both modes at SS and FF on every register, shift mode on the SEQ
 copies whose clock gates pass the clock with the test enable high, and found
 no negative slack, so no repair was needed and no spare gate was spent on
 it.
+
+Sign-off
+--------
+
+``eco-1`` recorded the change's figures (``--record``), and ``eco-2``, part of
+``make signoff`` in a fresh checkout of ``2a88b35`` (run ``signoff-13``),
+rebuilt the same layout byte for byte and passed with the record check.
+``runs/release-1.2/`` holds both runs' verdict lines.
+
+::
+
+   PASS  frozen       16 of 16 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 229 s
+   PASS  rtl          7 of 7 items passed, 698 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 116 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zanzibar_prml_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``signoff-13``)
+     - release 1.2 (``eco-2``)
+   * - worst setup, SS (func)
+     - +25.5 ps
+     - +25.6 ps
+   * - worst hold (shift, FF)
+     - +4.6 ps
+     - +4.6 ps
+   * - power on the workload, TT
+     - 42.82 mW
+     - 42.72 mW
+   * - standard-cell area
+     - 7,645.4 um²
+     - 7,645.4 um²
+   * - wire length
+     - 315,649 um
+     - 315,848 um
+   * - timed endpoints
+     - 37,605
+     - 37,606
+   * - synthesized cells (``files.synth``)
+     - 44,921
+     - 44,560
+
+The synthesized netlist is the patched RTL through release 1.1's synthesis
+script, and sign-off's ``equiv`` check proves the changed layout's netlist
+equal to it. It has 361 cells fewer than release 1.1's, from synthesis
+alone; the layout keeps release 1.1's cells. Sign-off times one endpoint
+more on release 1.2; which one was not traced.
+
+The default DRC draw and seeds 1 to 12 checked all 12 windows that hold the
+change's wiring with no violation (``drc_windows_eco.rst``).
+
+Not checked: the change's effect on the release's DRC windows that no draw
+reached is nil by construction (the layouts differ only inside the 12
+windows), but those windows themselves keep the status of release 1.1.
