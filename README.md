@@ -77,8 +77,11 @@ faults), applied the change with every layout file equal to `eco-1`'s and
 signed it off with its own record (`eco-2`: SIGNOFF PASS, 31 checks), and
 passed the project's checks on both layouts. The default DRC draw and seeds 1
 to 12 checked all 12 windows that hold the change's wiring, with no violation
-(`runs/drc_windows_eco.rst`). Later commits change documents, run records,
-the project's own pending rows and CI's package list.
+(`runs/drc_windows_eco.rst`). Run `release-5`,
+`signoff run signoff/zanzibar_prml_eco.toml --release` on that build, gave
+SIGNOFF PASS with nothing open, and CI (`bash .ci/run`, empty HOME, fresh
+clone) passed at commit `81d3ff7` in 10 min 51 s. Later commits change
+documents, run records, the project's own pending rows and CI's package list.
 
 Both releases rebuild from a checkout of this commit with an empty `build/`:
 `make signoff` rebuilds release 1.1 and signs it off against its record,
@@ -190,7 +193,7 @@ figures are in `runs/signoff.rst` and in its section above.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included; 31 with the record check | `eco-1`, `eco-2` (`2a88b35`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included; 31 with the record check; `--release`: SIGNOFF PASS, nothing open | `eco-1`, `eco-2`, `release-5` (`2a88b35`) |
 | metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, V0, V6 to M9, pins, outline, clock tree and the netlist outside the change unchanged; 54 nets rerouted | `eco-1` (frozen check) |
 | outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `eco-1` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `eco-1` (bench) |
