@@ -9,6 +9,25 @@ are made on the block from the clk_1x port. Each copy therefore needs one
 clk_1x, one clk_ring, its ADC and formatter ports and its place on the
 register ring.
 
+Release 1.2
+-----------
+
+Release 1.2 replaces release 1.1 with the same outline, pins, pin order,
+cells and placement, and a change in metal (``runs/eco.rst``). Its hand-off is
+the same set of files, written by ``make eco-views`` into
+``build/eco/flow/views/`` from the changed database. The LEF's blockages,
+the timing models and the parasitics follow the changed wiring. The models
+hold no more slack than the flat block at any port, at least 1.68 ps less
+(setup) and 4.73 ps less (hold) at SS and FF (``make eco-views``). The SoC's own
+constraints of this document are unchanged.
+
+One change reaches the software that configures the block. After rst_n and
+after each clk_q soft reset, writes to clk_q registers, TARGET and clk_q
+snapshots are refused until the level fill has ended, within 600 ns of the
+clk_q release (``doc/interface.rst``, Configuration transfer). Bring-up
+software reads SNAP until bit 10 is clear, or repeats a write whose reply is
+refused.
+
 Views
 -----
 
