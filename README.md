@@ -24,9 +24,8 @@ reset pins south.
 
 Release 1.2 is release 1.1's routed block with a functional change made in
 metal alone, on release 1.1's base layers and with its spare cells. It gives
-the figures of commit `2a88b35`. A
-functional review of release 1.1 found five cases, F1 to F5 in
-`doc/design_review.rst`. The change fixes F1 to F4, and F5 is a correction of
+the figures of commit `2a88b35`. A functional review of release 1.1 found
+five cases, F1 to F5 in `doc/design_review.rst`. The change fixes F1 to F4, and F5 is a correction of
 `doc/interface.rst`. Release 1.1's RTL, testbench and layout scripts stay as
 they are, so `make` still rebuilds release 1.1's routed database exactly. The
 change is a script on that database (`eco/metal.tcl`), and its RTL and test
@@ -55,8 +54,8 @@ layer, V0, V6, M7, V7, M8, V8 and M9 (`runs/eco.rst`).
 
 | figure | release 1.1 (`signoff-11`) | release 1.2 (`eco-1`) |
 |---|---|---|
-| cells added, removed, resized, moved | | 0, 0, 0, 0 |
-| nets rerouted | | 54 |
+| cells added, removed, resized, moved | (the start) | 0, 0, 0, 0 |
+| nets rerouted | (the start) | 54 |
 | placed cells, fill, taps and spare cells aside | 49,013 | 49,013 |
 | standard-cell area | 7,645.4 um² | 7,645.4 um² |
 | synthesized cells (`files.synth`) | 44,921 | 44,560, the patched RTL through the same script |
