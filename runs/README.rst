@@ -329,6 +329,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (40,872 stock markers)
      - 7,645
      - ``release-1.2/release-5.txt``
+   * - release-6
+     - signoff-13's build
+     - ``signoff run signoff/zanzibar_prml.toml --release``: release 1.1 rebuilt by commit ``2a88b35``, SIGNOFF PASS, 30 checks, nothing open
+     - +25.5 (func SS)
+     - 0
+     - +4.6 ps at FF (shift)
+     - 0
+     - 0 (40,872 stock markers)
+     - 7,645
+     - this row
    * - eco-drc
      - eco-2's layout
      - ``--only drc --seed N`` for N = 1 to 12: no violation, and with eco-1's draw all 12 windows that hold the change's wiring checked

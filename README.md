@@ -78,7 +78,8 @@ passed the project's checks on both layouts. The default DRC draw and seeds 1
 to 12 checked all 12 windows that hold the change's wiring, with no violation
 (`runs/drc_windows_eco.rst`). Run `release-5`,
 `signoff run signoff/zanzibar_prml_eco.toml --release` on that build, gave
-SIGNOFF PASS with nothing open, and CI (`bash .ci/run`, empty HOME, fresh
+SIGNOFF PASS with nothing open, as did run `release-6` for release 1.1
+(`signoff run signoff/zanzibar_prml.toml --release`), and CI (`bash .ci/run`, empty HOME, fresh
 clone) passed at commit `81d3ff7` in 10 min 51 s. Later commits change
 documents, run records, the project's own pending rows and CI's package list.
 
