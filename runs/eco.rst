@@ -99,7 +99,12 @@ to the ring node) and the clk_q reset net, which ``in_reset_q`` leaves, were
 routed again whole, and both run on M2 to M7. In trials 4 and 5 both keep their
 trunks. The reset net loses the branch that led to ``in_reset_q``, and with
 it one VIA56 at (90.972, 48.080) um, which is why V5 and M6 change at all.
-The router removes a branch that leads to no pin, so that via cannot stay.
+The router removes a branch that leads to no pin, so that via cannot stay:
+in two more trials the layout was written as DEF after the edits, the via
+that landed on ``in_reset_q``'s D pin (or that via and the M3 wire above it)
+was cut out of the reset net's wiring, and the router, started from that DEF,
+still took the rest of the stub off down to the M6 trunk. New branches also
+took M5 where the M2 to M4 guides were full, so M5 changes in any case.
 
 Unchanged: every base layer (the same cells in the same places, fill too),
 V0, V6, M7, V7, M8, V8 and M9, the pins, the pin order, the outline, the
