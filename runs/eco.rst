@@ -104,7 +104,8 @@ in two more trials the layout was written as DEF after the edits, the via
 that landed on ``in_reset_q``'s D pin (or that via and the M3 wire above it)
 was cut out of the reset net's wiring, and the router, started from that DEF,
 still took the rest of the stub off down to the M6 trunk. New branches also
-took M5 where the M2 to M4 guides were full, so M5 changes in any case.
+took M5 although their guides were on M2 to M4 (the cause was not traced),
+so M5 changes in any case.
 
 Unchanged: every base layer (the same cells in the same places, fill too),
 V0, V6, M7, V7, M8, V8 and M9, the pins, the pin order, the outline, the
