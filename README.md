@@ -80,7 +80,8 @@ to 12 checked all 12 windows that hold the change's wiring, with no violation
 `signoff run signoff/zanzibar_prml_eco.toml --release` on that build, gave
 SIGNOFF PASS with nothing open, as did run `release-6` for release 1.1
 (`signoff run signoff/zanzibar_prml.toml --release`), and CI (`bash .ci/run`, empty HOME, fresh
-clone) passed at commit `81d3ff7` in 10 min 51 s. Later commits change
+clone) passed at commit `81d3ff7` in 10 min 51 s and at `5841fe6` in
+10 min 11 s. Later commits change
 documents, run records, the project's own pending rows and CI's package list.
 
 Both releases rebuild from a checkout of this commit with an empty `build/`:
