@@ -348,5 +348,10 @@ names those four tools is in `tools/`.
   power grid and the clock structure.
 - `doc/integration.rst`: the hand-off views, clock insertion, the crossing
   table and the IR budget for chip integration.
-- `doc/design_review.rst`: the review findings and the test or run for each.
-- `doc/verification.rst`: the testbench's runs and what each covers.
+- `doc/design_review.rst`: the review findings, those of the review of
+  release 1.1 included, and the test or run for each.
+- `doc/verification.rst`: the testbench's runs and what each covers, and the
+  release 1.2 testbench.
+- `eco/`: release 1.2's change: the script on the routed database
+  (`metal.tcl`) and the patches to the RTL, the testbench and two of the
+  project's tests. `runs/eco.rst` records the change and its routing trials.
