@@ -183,3 +183,35 @@ change's wiring with no violation (``drc_windows_eco.rst``).
 Not checked: the change's effect on the release's DRC windows that no draw
 reached is nil by construction (the layouts differ only inside the 12
 windows), but those windows themselves keep the status of release 1.1.
+
+Found on the way
+----------------
+
+The project's div_sync test failed on release 1.2 as written for release
+1.1, on the patched RTL and on the changed netlist alike::
+
+   914400 MISS counter 0: only 1 port changes on the new phase
+   DIV_SYNC FAIL (rtl:build/eco/src/rtl, zero delay): 1 misses
+
+Its first div_sync comes 400 ns after rst_n, before the tracker's first pair
+(clk_q edge 198, about 800 ns), and release 1.2 offers no pair before that
+(F2), so the port is idle through the 400 ns that the test watches. The test's
+release 1.2 copy (``eco/div_sync.patch``) waits 1,000 ns instead; it then
+passes on the RTL and on the netlist at zero delay and with SDF at SS and FF.
+Nothing else in it changed.
+
+The change's views were first made with the layout marked old (``make -o``),
+so a changed layout left them as they were, and the view check failed them::
+
+   check_views: FAIL, hand-off: zanzibar_prml.lef is older than 6_final.odb
+
+The change's checks now take the finished layout as given
+(``LAYOUT_READY=1``), which keeps its own timestamp, and the views were made
+again and passed.
+
+Repeated code left as it is: the M5 strips along the register files' pin
+sides and the list of filler cells in ``eco/metal.tcl`` repeat
+``flow/route.tcl`` and ``flow/finish.tcl``, and the one-gate case's synthesis
+script repeats the library and ``dont_use`` lines of ``tools/synth.tcl``.
+Those three are inputs of release 1.1's layout or synthesis, which must
+rebuild exactly, so they were not changed to share the lines.

@@ -26,13 +26,12 @@ class InputError(Exception):
     pass
 
 
-def read_violations(drc_folder):
-    """rule and box in um of each marker in a sign-off run's drc/violations.txt"""
-    markers = os.path.join(drc_folder, "violations.txt")
+def read_named_boxes(path, what):
+    """(line number, line, name, box in um) of each line NAME X0 Y0 X1 Y1 of a file"""
     try:
-        lines = open(markers).read().splitlines()
+        lines = open(path).read().splitlines()
     except OSError:
-        raise InputError(f"{markers}: missing")
+        raise InputError(f"{path}: missing")
     found = []
     for number, line in enumerate(lines, 1):
         words = line.split()
@@ -43,9 +42,15 @@ def read_violations(drc_folder):
                 raise ValueError
             box = tuple(float(word) for word in words[1:])
         except ValueError:
-            raise InputError(f"{markers}:{number}: not a rule and a box: {line!r}")
-        found.append((markers, number, line, words[0], box))
+            raise InputError(f"{path}:{number}: not {what} and a box: {line!r}")
+        found.append((number, line, words[0], box))
     return found
+
+
+def read_violations(drc_folder):
+    """rule and box in um of each marker in a sign-off run's drc/violations.txt"""
+    markers = os.path.join(drc_folder, "violations.txt")
+    return [(markers, number, line, rule, box) for number, line, rule, box in read_named_boxes(markers, "a rule")]
 
 
 def gds_real(data):
@@ -395,24 +400,12 @@ def main():
 def needed_windows(path, grid):
     """index of each window that a named box of the file overlaps, with the names"""
     needed = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError:
-        raise InputError(f"{path}: missing")
-    for number, line in enumerate(lines, 1):
-        words = line.split()
-        if not words:
-            continue
-        try:
-            if len(words) != 5:
-                raise ValueError
-            x0, y0, x1, y1 = (float(word) * 1000 for word in words[1:])
-        except ValueError:
-            raise InputError(f"{path}:{number}: not a name and a box: {line!r}")
+    for _, _, name, box_um in read_named_boxes(path, "a name"):
+        x0, y0, x1, y1 = (value * 1000 for value in box_um)
         for index in range(grid.count):
             box = grid.box(index)
             if x0 <= box[2] and box[0] <= x1 and y0 <= box[3] and box[1] <= y1:
-                needed.setdefault(index, set()).add(words[0])
+                needed.setdefault(index, set()).add(name)
     if not needed:
         raise InputError(f"{path}: no box")
     return needed
