@@ -29,7 +29,7 @@ export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function function-eco eco-bench-base unit unit-eco ci signoff soc-port clean
+.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 
 all: gds views check-floorplan
 
@@ -120,112 +120,7 @@ $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.
 	@mkdir -p $(@D)
 	@python3 scripts/icg_liberty.py $< $@
 
-# release 1.2: a metal-only change on release 1.1's routed database
-# the change's RTL and bench are patches applied to copies, so that rtl/ and tb/ still build release 1.1
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-ECO_DB := $(ECO_DIR)/flow/6_final.odb
-ECO_GDS := $(ECO_DIR)/flow/6_final.gds
-
 include tools/tools.mk
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/.patched
-
-# design.json: the patched RTL with the patched bench; design_base.json: release 1.1's RTL with the patched bench
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*.f tb/models/* tests/unit/* tests/div_sync/*) design.json scripts/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/unit tests/div_sync $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json --rtl $(ECO_SRC)/rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design.json
-	python3 scripts/eco_design.py design.json --rtl rtl --bench $(ECO_SRC)/tb > $(ECO_DIR)/design_base.json
-	touch $@
-
-$(ECO_RTL): $(ECO_SRC)/.patched
-
-
-.PHONY: eco
-
-eco: $(ECO_GDS) $(ECO_NETLIST)
-
-# the project's checks on the changed layout; the views, tables and reports of a stage run with BUILD
-# pointing at the change's folder, and the layout itself is never remade there
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR)/flow LAYOUT_READY=1
-
-.PHONY: check-floorplan-eco eco-views signoff-eco eco-checks
-
-check-floorplan-eco: $(ECO_DB)
-	@mkdir -p $(ECO_DIR)/flow/reports
-	DEF=$(ECO_DIR)/flow/6_final.def FINAL_LAYOUT=1 SETTINGS=flow/settings.tcl \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_DIR)/flow/reports/check_floorplan.txt 2>&1 \
-	  || { grep -E "^FAIL|Error" $(ECO_DIR)/flow/reports/check_floorplan.txt; exit 1; }
-	grep -E "^(pass|note|check_floorplan|spares in use)" $(ECO_DIR)/flow/reports/check_floorplan.txt
-
-eco-views: $(ECO_DB) $(ECO_GDS)
-	$(ECO_MAKE) views crossing-table
-
-# the change's own timing: every register of both modes at SS and FF, shift mode on the SEQ copies
-# whose clock gates pass the clock with the test enable high, and no negative slack in any session
-.PHONY: eco-timing
-
-eco-timing: eco-views
-	$(ECO_MAKE) worst-paths
-	@awk -F '\t' '$$1 == "path" && $$12 + 0 < 0 { print "eco-timing: negative slack:", $$0; bad = 1 } \
-	  END { exit bad }' $(foreach run,$(WORST_PATHS_RUNS),$(ECO_DIR)/flow/reports/worst_paths_$(run).tsv)
-	@echo "eco-timing: pass, no negative slack in $(words $(WORST_PATHS_RUNS)) sessions"
-
-eco-checks: eco-views eco-timing check-floorplan-eco unit-eco $(ECO_NETLIST)
-	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=SS
-	$(ECO_MAKE) clock-report REPORT_DB=$(ECO_DB) REPORT_SPEF=$(ECO_DIR)/flow/6_final.spef REPORT_CORNER=FF
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/flow/6_final.v SCAN_DIR=$(ECO_DIR)/scan \
-	  SCAN_REPORT=$(ECO_DIR)/flow/reports/check_floorplan.txt
-	$(MAKE) --no-print-directory four-state SCAN_DIR=$(ECO_DIR)/scan FOUR_STATE_RTL=$(ECO_SRC)/rtl FOUR_STATE_BENCH=$(ECO_SRC)/tb
-	$(MAKE) --no-print-directory random-init RANDOM_INIT_DIR=$(ECO_DIR)/random_init RANDOM_INIT_RTL=$(ECO_SRC)/rtl \
-	  RANDOM_INIT_BENCH=$(ECO_SRC)/tb
-	$(MAKE) --no-print-directory div-sync DIV_SYNC_DIR=$(ECO_DIR)/div_sync DIV_SYNC_RTL=$(ECO_SRC)/rtl \
-	  DIV_SYNC_NETLIST=$(ECO_DIR)/flow/6_final.v DIV_SYNC_SPEF=$(ECO_DIR)/flow/6_final.spef \
-	  DIV_SYNC_BENCH=$(ECO_SRC)/tests/div_sync/div_sync_tb.sv
-	$(ECO_MAKE) soc-port SOC_PORT_DIR=$(ECO_DIR)/soc_port
-
-# the nets whose wiring the change touched, with a box for each shape added or taken away
-ECO_WIRING := $(ECO_DIR)/flow/reports/changed_wiring.txt
-
-$(ECO_WIRING): $(ECO_DB) scripts/changed_wiring.py
-	@mkdir -p $(@D)
-	python3 scripts/changed_wiring.py $(BUILD)/6_final.def $(ECO_DIR)/flow/6_final.def \
-	  --boxes $(ECO_DIR)/flow/reports/changed_wiring_boxes.txt > $@.tmp || { rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-	@head -n 1 $@
-
-# the DRC windows that hold the change's wiring, against the change's sign-off run and its seeded
-# draws (--seed N --out build/signoff/eco_drc_seedN)
-ECO_DRC_DRAWS = build/signoff/$(TOP)_eco $(shell ls -dv build/signoff/eco_drc_seed* 2>/dev/null)
-
-.PHONY: eco-wiring drc-windows-eco
-
-eco-wiring: $(ECO_WIRING)
-
-drc-windows-eco: $(ECO_WIRING)
-	@python3 scripts/drc_windows.py -j $(THREADS) --need $(ECO_DIR)/flow/reports/changed_wiring_boxes.txt $(ECO_DRC_DRAWS) \
-	  > build/signoff/drc_windows_eco.rst; status=$$?; cat build/signoff/drc_windows_eco.rst; exit $$status
-
-# the change through the sign-off command, then the checks that it does not make
-signoff-eco: eco eco-views check-floorplan-eco
-	signoff run signoff/$(TOP)_eco.toml -j $(PLACE_THREADS)
-	$(MAKE) --no-print-directory eco-checks
-
-ifneq ($(ECO_GDS),$(FINAL_GDS))
-$(ECO_GDS): $(ECO_DB) scripts/stream_gds.py
-	klayout -zz -r scripts/stream_gds.py -rd in_def=$(ECO_DIR)/flow/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
-	  > $(ECO_DIR)/flow/logs/6_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/flow/logs/6_gds.log; rm -f $@; exit 1; }
-	grep -E "^stream_gds" $(ECO_DIR)/flow/logs/6_gds.log
-endif
 
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(BUILD)/reports
@@ -273,23 +168,7 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-# the change's bench on release 1.1's RTL, synthesized netlist and routed netlist: it must fail in the runs
-# that check the findings and only there
-ECO_BENCH_BASE_FAILS := ring soft_q div_sync
-
-.PHONY: eco-bench-base
-
-eco-bench-base: $(ECO_SRC)/.patched $(NETLIST) $(FINAL_GDS)
-	-signoff run signoff/$(TOP)_eco.toml -D design=$(ECO_DIR)/design_base.json -D synth=$(NETLIST) -D layout=$(BUILD) \
-	  --only design,bench,gatesim -j $(PLACE_THREADS) --out build/signoff/eco_bench_base
-	python3 scripts/expected_fails.py build/signoff/eco_bench_base/report.json --checks bench gatesim \
-	  --runs $(ECO_BENCH_BASE_FAILS)
-
-# the same for the change: its patched RTL with its patched bench
-function-eco: $(ECO_SRC)/.patched
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function_eco
-
-ci: function function-eco unit unit-eco random-init place check-floorplan equiv-layout equiv-rtl equiv-eco early
+ci: function unit random-init place check-floorplan equiv-layout equiv-rtl early
 
 # the routed block through the sign-off command, then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
@@ -301,7 +180,6 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory random-init
 	$(MAKE) --no-print-directory div-sync
 	$(MAKE) --no-print-directory soc-port
-	$(MAKE) --no-print-directory signoff-eco
 
 # the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
 DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)

@@ -7,7 +7,9 @@ module level_tracker (
   input  logic [5:0]   pair_u,
   input  logic [15:0]  pair_y,
   input  logic [1:0]   pair_valid,
-  output logic [639:0] levels
+  output logic [639:0] levels,
+  output logic         fill_busy,
+  output logic         started
 );
 
   localparam int TRACK_LAG = 37;
@@ -28,8 +30,6 @@ module level_tracker (
 
   // fill and start
   logic [7:0]  start_count;
-  logic        started;
-  logic        fill_busy;
   logic [6:0]  fill_addr;
   logic [5:0]  fill_level;
   logic signed [4:0]  amp_new;

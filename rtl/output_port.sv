@@ -2,6 +2,7 @@ module output_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        phase_set,
+  input  logic        tracker_started,
   input  logic [5:0]  pair_u,
   input  logic [9:0]  pair_rel,
   input  logic [1:0]  pair_valid,
@@ -23,6 +24,7 @@ module output_port (
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
   logic [9:0]  occupancy;
+  logic [9:0]  occupancy_next;
   logic        ram_empty;
 
   logic        issue;
@@ -46,7 +48,7 @@ module output_port (
 
   // write side
   assign pair_word    = {pair_rel[9:5], pair_u[5:3], pair_rel[4:0], pair_u[2:0]};
-  assign pair_offered = phase_seen & (pair_valid == 2'b11);
+  assign pair_offered = rst_n & phase_seen & tracker_started & (pair_valid == 2'b11);
   assign take         = out_valid & fmt_ready;
   assign write_ok     = pair_offered & ((occupancy != DEPTH) | take);
 
@@ -85,7 +87,7 @@ module output_port (
         write_pointer <= write_pointer + 10'd1;
       if (issue)
         read_pointer <= read_pointer + 10'd1;
-      occupancy <= occupancy + 10'(write_ok) - 10'(take);
+      occupancy <= occupancy_next;
 
       if (ram_out_accept) begin
         ram_out_valid <= issue;
@@ -105,6 +107,8 @@ module output_port (
     end
   end
 
+  assign occupancy_next = occupancy + 10'(write_ok) - 10'(take);
+
   // the register alone would show its power-up value until clk_q runs
   assign fmt_valid = out_valid & rst_n;
 
@@ -116,8 +120,8 @@ module output_port (
     end else begin
       if (pair_offered && !write_ok && st_fifo_drops != 16'hFFFF)
         st_fifo_drops <= st_fifo_drops + 16'd1;
-      if (occupancy > st_fifo_high)
-        st_fifo_high <= occupancy;
+      if (occupancy_next > st_fifo_high)
+        st_fifo_high <= occupancy_next;
     end
   end
 

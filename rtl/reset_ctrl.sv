@@ -8,6 +8,7 @@ module reset_ctrl (
   input  logic       soft_rst_1x,
   input  logic       soft_rst_h,
   input  logic       soft_rst_q,
+  input  logic       fill_busy_q,
   output logic       rst_gen_n,
   output logic       rst_1x_n,
   output logic       rst_h_n,
@@ -106,7 +107,7 @@ module reset_ctrl (
   end
 
   always_ff @(posedge clk_q) begin
-    in_reset_q <= ~rst_q_n;
+    in_reset_q <= ~rst_q_n | fill_busy_q;
   end
 
   sync_2ff u_busy_1x (

@@ -17,6 +17,8 @@ module ring_node (
   localparam logic [1:0] CMD_WRITE = 2'd1;
   localparam logic [1:0] CMD_READ  = 2'd2;
 
+  localparam logic [2:0] SKIP = 3'd7;
+
   localparam logic [1:0] REPLY_DONE  = 2'd1;
   localparam logic [1:0] REPLY_ERROR = 2'd3;
 
@@ -33,12 +35,13 @@ module ring_node (
   logic [7:0] next_out;
 
   // byte position in the frame, 5 for bytes past the reply
+  // a frame that is already running at the release is skipped to its end
   always_ff @(posedge clk) begin
     if (!rst_n)
-      position <= 3'd0;
+      position <= in_valid ? SKIP : 3'd0;
     else if (!in_valid)
       position <= 3'd0;
-    else if (position != 3'd5)
+    else if (position != 3'd5 && position != SKIP)
       position <= position + 3'd1;
   end
 
@@ -117,7 +120,7 @@ module ring_node (
       out_valid <= 1'b0;
     end else begin
       out_data  <= next_out;
-      out_valid <= in_valid;
+      out_valid <= in_valid & (position != SKIP);
     end
   end
 

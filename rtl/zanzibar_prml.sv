@@ -105,6 +105,10 @@ module zanzibar_prml #(
   logic [9:0]  st_fifo_high;
   logic [9:0]  st_fifo_level;
 
+  // level fill and tracking start
+  logic        level_fill_busy;
+  logic        level_started;
+
   clock_gen u_clkgen (
     .clk_1x        (clk_1x),
     .clk_ring      (clk_ring),
@@ -133,6 +137,7 @@ module zanzibar_prml #(
     .soft_rst_1x  (soft_rst_1x),
     .soft_rst_h   (soft_rst_h),
     .soft_rst_q   (soft_rst_q),
+    .fill_busy_q  (level_fill_busy),
     .rst_gen_n    (rst_gen_n),
     .rst_1x_n     (rst_1x_n),
     .rst_h_n      (rst_h_n),
@@ -221,7 +226,9 @@ module zanzibar_prml #(
     .pair_u       (pair_u),
     .pair_y       (pair_y),
     .pair_valid   (pair_valid),
-    .levels       (levels)
+    .levels       (levels),
+    .fill_busy    (level_fill_busy),
+    .started      (level_started)
   );
 
   coef_engine #(.EQ_TAPS(EQ_TAPS)) u_coef (
@@ -243,18 +250,19 @@ module zanzibar_prml #(
   );
 
   output_port u_output (
-    .clk           (clk_q),
-    .rst_n         (rst_q_n),
-    .phase_set     (phase_set),
-    .pair_u        (pair_u),
-    .pair_rel      (pair_rel),
-    .pair_valid    (pair_valid),
-    .fmt_ready     (fmt_ready),
-    .fmt_data      (fmt_data),
-    .fmt_valid     (fmt_valid),
-    .st_fifo_drops (st_fifo_drops),
-    .st_fifo_high  (st_fifo_high),
-    .st_fifo_level (st_fifo_level)
+    .clk             (clk_q),
+    .rst_n           (rst_q_n),
+    .phase_set       (phase_set),
+    .tracker_started (level_started),
+    .pair_u          (pair_u),
+    .pair_rel        (pair_rel),
+    .pair_valid      (pair_valid),
+    .fmt_ready       (fmt_ready),
+    .fmt_data        (fmt_data),
+    .fmt_valid       (fmt_valid),
+    .st_fifo_drops   (st_fifo_drops),
+    .st_fifo_high    (st_fifo_high),
+    .st_fifo_level   (st_fifo_level)
   );
 
   register_ring #(.EQ_TAPS(EQ_TAPS)) u_ring (
