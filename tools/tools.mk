@@ -74,16 +74,12 @@ define equiv_rtl_run
 	cd $(4) && eqcheck --config job.yaml
 endef
 
-.PHONY: equiv equiv-rtl equiv-eco equiv-layout
+.PHONY: equiv equiv-rtl equiv-layout
 
 equiv: equiv-rtl equiv-layout
 
 equiv-rtl: $(NETLIST) tools/equiv.yaml tools/fold_test_mux.py
 	$(call equiv_rtl_run,$(NETLIST),$(RTL),$(BUILD)/synth/hints,$(EQUIV_DIR)/rtl)
-
-# release 1.2: the synthesis of the patched RTL against the patched RTL
-equiv-eco: $(ECO_NETLIST) tools/equiv.yaml tools/fold_test_mux.py
-	$(call equiv_rtl_run,$(ECO_NETLIST),$(ECO_RTL),$(ECO_DIR)/synth/hints,$(EQUIV_DIR)/eco)
 
 equiv-layout: $(PLACE_DB)
 	rm -rf $(EQUIV_DIR)/layout
@@ -111,18 +107,6 @@ unit: $(UNIT_CELLS)
 	    > build/unit/$$bench.log 2>&1; status=$$?; \
 	  tail -n 3 build/unit/$$bench.log | grep -q "UNIT PASS" && [ $$status -eq 0 ] \
 	    && echo "unit $$bench: pass" || { echo "unit $$bench: FAIL (build/unit/$$bench.log)"; exit 1; }; \
-	done
-
-# the same benches on the change's patched RTL and patched unit benches
-unit-eco: $(UNIT_CELLS) $(ECO_SRC)/.patched
-	@mkdir -p $(ECO_DIR)/unit
-	@for bench in $(UNIT_BENCHES); do \
-	  sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tests/unit/|$(ECO_SRC)/tests/unit/|' $(ECO_SRC)/tests/unit/$$bench.f \
-	    > $(ECO_DIR)/unit/$$bench.f; \
-	  $(SIM) sim -f $(ECO_DIR)/unit/$$bench.f $(UNIT_CELLS) --top $${bench}_tb --seed 1 --cache $(ECO_DIR)/unit/cache \
-	    > $(ECO_DIR)/unit/$$bench.log 2>&1; status=$$?; \
-	  tail -n 3 $(ECO_DIR)/unit/$$bench.log | grep -q "UNIT PASS" && [ $$status -eq 0 ] \
-	    && echo "unit-eco $$bench: pass" || { echo "unit-eco $$bench: FAIL ($(ECO_DIR)/unit/$$bench.log)"; exit 1; }; \
 	done
 
 $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
@@ -237,8 +221,6 @@ $(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/stage_report.tcl $(FLOW_S
 	for log in 6_2_func_ff 6_2_shift_ss 6_2_route_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
 
 # fillers and final timing at SS, then hold at FF on the same extraction
-# LAYOUT_READY=1 takes a finished layout in BUILD as given, as the change's checks do
-ifneq ($(LAYOUT_READY),1)
 $(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/6_final.log -exit flow/finish.tcl || { rm -f $@; exit 1; }
@@ -250,7 +232,6 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	grep -E "^stream_gds" $(BUILD)/logs/6_gds.log
-endif
 
 # timing views and abstract of VIEWS_DB, one session a corner and mode
 # every SDC of the folder is written here, and the old ones go first, so that none
@@ -343,22 +324,6 @@ SCRIPT_DB ?= $(FINAL_DB)
 db-script:
 	@[ -n "$(SCRIPT)" ] || { echo "db-script: no SCRIPT given"; exit 1; }
 	DB=$(SCRIPT_DB) $(PNR) -threads $(THREADS) -no_splash -exit $(SCRIPT)
-
-# release 1.2: the patched RTL through the release's synthesis script, and the metal-only change
-$(ECO_NETLIST): $(ECO_SRC)/.patched $(SDC_ALL) tools/synth.tcl
-	mkdir -p $(@D)/stages
-	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl $(@D) $(ECO_RTL) > $(@D)/synth.log 2>&1 \
-	  || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(@D)/synth.log || true
-
-# with BUILD set to the change's folder, its database is the final one and is not remade here
-ifneq ($(ECO_DB),$(FINAL_DB))
-$(ECO_DB): $(FINAL_DB) eco/metal.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
-	@mkdir -p $(ECO_DIR)/flow/logs
-	ECO_START_DB=$(FINAL_DB) RESULTS=$(ECO_DIR)/flow \
-	  $(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(ECO_DIR)/flow/logs/6_eco.log -exit eco/metal.tcl || { rm -f $@; exit 1; }
-	tools/check_log.sh $(ECO_DIR)/flow/logs/6_eco.log || { rm -f $@; exit 1; }
-endif
 
 # the smallest case of the checker's limit on clock gates: a synthesized gate behind the project's
 # test clock mux and RTL clock gate, left undecided by release 1.1's job and proved by the job of
