@@ -96,6 +96,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 
 WORST_PATHS_RUNS := func_SS shift_SS func_FF shift_FF
 WORST_PATHS_SEQ := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(BUILD)/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+# the flow's shift-mode sessions read the same copies
+SHIFT_SEQ_LIBS := $(WORST_PATHS_SEQ)
 
 worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
   $(WORST_PATHS_SEQ) scripts/worst_paths.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl

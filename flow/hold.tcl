@@ -2,20 +2,11 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/procs.tcl
 
-# libraries of one corner
-# the register files have a typical view only, which serves both corners
+# libraries of one corner in the session's mode
+source flow/libs.tcl
 set corner $::env(HOLD_CORNER)
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$ram.lib
-}
+set mode [session_mode $sdc_file]
+read_corner_libs $corner $mode
 
 set stage_in $results/$::env(HOLD_IN)
 set stage_out $results/$::env(HOLD_OUT)

@@ -35,6 +35,11 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
+# endpoints timed for hold in this session's mode and corner, one path each
+set timed [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint]]
+puts $summary [format "endpoints %d timed for hold" $timed]
+
 # instances and threshold voltage mix, fill and taps aside
 set instances 0
 set slvt 0
