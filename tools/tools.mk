@@ -117,7 +117,7 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/stage_report.tcl scripts/clock_report.t
 # hold in each session of one mode and corner: functional at FF, then shift at SS and FF
 hold_run = $(PNR) -threads $(PLACE_THREADS) -no_splash -log $(BUILD)/logs/$(1).log -exit flow/hold.tcl
 
-$(CTS_HOLD_DB): $(CTS_DB) flow/hold.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+$(CTS_HOLD_DB): $(CTS_DB) flow/hold.tcl flow/libs.tcl flow/stage_report.tcl $(SHIFT_SEQ_LIBS) $(FLOW_SETTINGS)
 	HOLD_IN=4_1_cts HOLD_OUT=4_2_func_ff HOLD_CORNER=FF $(call hold_run,4_2_func_ff)
 	HOLD_IN=4_2_func_ff HOLD_OUT=4_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call hold_run,4_2_shift_ss)
 	HOLD_IN=4_2_shift_ss HOLD_OUT=4_2_cts_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call hold_run,4_2_cts_hold)
@@ -129,7 +129,7 @@ $(GROUTE_DB): $(CTS_HOLD_DB) flow/groute.tcl flow/stage_report.tcl scripts/clock
 	tools/check_log.sh $(BUILD)/logs/5_1_groute.log || { rm -f $@; exit 1; }
 
 # hold on the global routes, then the slow corner again in functional mode
-$(GROUTE_HOLD_DB): $(GROUTE_DB) flow/hold.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+$(GROUTE_HOLD_DB): $(GROUTE_DB) flow/hold.tcl flow/libs.tcl flow/stage_report.tcl scripts/clock_report.tcl $(SHIFT_SEQ_LIBS) $(FLOW_SETTINGS)
 	HOLD_IN=5_1_groute HOLD_OUT=5_2_func_ff HOLD_CORNER=FF $(call hold_run,5_2_func_ff)
 	HOLD_IN=5_2_func_ff HOLD_OUT=5_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call hold_run,5_2_shift_ss)
 	HOLD_IN=5_2_shift_ss HOLD_OUT=5_2_groute_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call hold_run,5_2_groute_hold)
@@ -214,19 +214,26 @@ $(ROUTE_DB): $(GROUTE_HOLD_DB) flow/route.tcl flow/stage_report.tcl $(FLOW_SETTI
 # hold on the detailed routes, in the order of the global route's hold sessions
 route_hold_run = $(PNR) -threads $(ROUTE_THREADS) -no_splash -log $(BUILD)/logs/$(1).log -exit flow/route_hold.tcl
 
-$(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
+$(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/libs.tcl flow/stage_report.tcl $(SHIFT_SEQ_LIBS) $(FLOW_SETTINGS)
 	HOLD_IN=6_1_route HOLD_OUT=6_2_func_ff HOLD_CORNER=FF $(call route_hold_run,6_2_func_ff)
 	HOLD_IN=6_2_func_ff HOLD_OUT=6_2_shift_ss HOLD_CORNER=SS SDC_FILE=$(SDC_SHIFT) $(call route_hold_run,6_2_shift_ss)
 	HOLD_IN=6_2_shift_ss HOLD_OUT=6_2_route_hold HOLD_CORNER=FF SDC_FILE=$(SDC_SHIFT) $(call route_hold_run,6_2_route_hold)
 	for log in 6_2_func_ff 6_2_shift_ss 6_2_route_hold; do tools/check_log.sh $(BUILD)/logs/$$log.log || { rm -f $@; exit 1; }; done
 
 # fillers and final timing at SS, then hold at FF on the same extraction
-$(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/stage_report.tcl scripts/clock_report.tcl $(FLOW_SETTINGS)
+# the final timing in the other modes and corners, one session each
+final_report_run = REPORT_CORNER=$(1) SDC_FILE=constraints/$(2).sdc $(PNR) -threads $(THREADS) -no_splash \
+  -log $(BUILD)/logs/6_final_$(2)_$(1).log -exit flow/final_report.tcl
+
+$(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/final_report.tcl flow/libs.tcl flow/stage_report.tcl scripts/clock_report.tcl $(SHIFT_SEQ_LIBS) $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
 	$(PNR) -threads $(THREADS) -no_splash -log $(BUILD)/logs/6_final.log -exit flow/finish.tcl || { rm -f $@; exit 1; }
 	tools/check_log.sh $(BUILD)/logs/6_final.log || { rm -f $@; exit 1; }
 	DB=$@ CORNER=FF SPEF=$(BUILD)/6_final.spef $(PNR) -threads $(THREADS) -no_splash \
 	  -log $(BUILD)/logs/6_final_FF.log -exit scripts/clock_report.tcl || { rm -f $@; exit 1; }
+	$(call final_report_run,FF,func) || { rm -f $@; exit 1; }
+	$(call final_report_run,SS,shift) || { rm -f $@; exit 1; }
+	$(call final_report_run,FF,shift) || { rm -f $@; exit 1; }
 
 $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
