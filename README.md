@@ -11,6 +11,20 @@ with their reliabilities to the formatter on every clk_q cycle. clk_h and
 clk_q are divided on the block by clock gates at one clock root. The block is
 one flat level with nine register-file macros.
 
+## Release 2.0 (in progress, not signed off)
+
+Release 2.0 is the next base-layer release. On main, `rtl/` already carries the
+fixes of findings F1 to F4 (formerly release 1.2's patch), with the testbench
+that checks them (`tb/`), and release 1.2's metal-only change has left main
+(rebuild it from commit `fc01c28`). Bench, coverage and mutants pass on this RTL
+(`make function`, survivors 3, 18, 20, 29, 90, 100), and CI passed at `0247082`.
+The flow's shift-mode hold sessions now read the clock gate timing that passes
+clk_scan with the test enable high (`flow/libs.tcl`), and the final stage times
+the routed block in both modes at SS and FF; these changes have not yet been
+run. No release 2.0 layout has been signed off: the figures and sections below
+are those of releases 1.1 and 1.2.
+
+
 ![routed layout](runs/release-1.2/layout.png)
 
 The picture is the routed block of release 1.2 (`make image-final` on the
