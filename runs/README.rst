@@ -350,6 +350,17 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 7,645
      - ``drc_windows_eco.rst``
 
+   * - layout-20-base
+     - ``0247082`` (release 2.0 RTL, release 1.1's flow sessions)
+     - final database, not signed off
+     - +39.8 (clk_1x)
+     - 0
+     - +8.9 ps at FF (flow timer); shift mode without the gated registers
+     - 0 after the router
+     - 0 router violations
+     - 7,758
+     - ``release-2.0.rst``
+
 The simulation and timing runs beside them:
 
 .. list-table::
@@ -419,4 +430,7 @@ The simulation and timing runs beside them:
      - a one-gate case, release 1.1's synthesis (``r2``'s build) and release 1.2's synthesis
      - the test clock mux hides the synthesized clock gates from the checker; with the muxes folded and scan_mode at 0, release 1.1's synthesized netlist is proved against the RTL in 18 s (equiv-15) and release 1.2's against the patched RTL in 17 s (equiv-18), a changed gate and a changed mux are refused; ``make equiv-gate-case`` undecided with release 1.1's job and proved with the fold
      - ``equivalence_gate.rst``
-
+   * - function-20, ci-20
+     - ``d9c45cd`` and ``0247082``
+     - lock, design, bench, coverage and mutants pass on the release 2.0 RTL (survivors 3, 18, 20, 29, 90, 100); CI exit 0
+     - ``release-2.0.rst``

@@ -17,12 +17,16 @@ Release 2.0 is the next base-layer release. On main, `rtl/` already carries the
 fixes of findings F1 to F4 (formerly release 1.2's patch), with the testbench
 that checks them (`tb/`), and release 1.2's metal-only change has left main
 (rebuild it from commit `fc01c28`). Bench, coverage and mutants pass on this RTL
-(`make function`, survivors 3, 18, 20, 29, 90, 100), and CI passed at `0247082`.
+(run function-20 at `d9c45cd`, survivors 3, 18, 20, 29, 90, 100), and CI passed
+at `0247082` (run ci-20); `runs/release-2.0.rst` has both and layout-20-base, a
+layout of this RTL through release 1.1's flow sessions that is not signed off.
 The flow's shift-mode hold sessions now read the clock gate timing that passes
 clk_scan with the test enable high (`flow/libs.tcl`), and the final stage times
 the routed block in both modes at SS and FF; these changes have not yet been
 run. No release 2.0 layout has been signed off: the figures and sections below
-are those of releases 1.1 and 1.2.
+are those of releases 1.1 and 1.2. Open items of release 2.0 stand in
+`signoff/pending` (plan:release_2_0_layout, plan:clock_plan, plan:shift_flow);
+the documents in `doc/` still describe F1 to F4 as release 1.2's patch.
 
 
 ![routed layout](runs/release-1.2/layout.png)
