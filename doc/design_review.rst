@@ -196,11 +196,16 @@ Review of release 1.1
 
 A functional review read the RTL, the top-level testbench and the interface
 document of release 1.1 against each other and ran the cases in small
-testbenches. Release 1.2 fixes F1 to F4 by a change in metal alone on release
-1.1's base layers (``eco/``), and F5 in the interface document. Each test is
-a check in the release 1.2 testbench (``eco/tb.patch``), which fails on
-release 1.1's RTL and netlists and passes on release 1.2's
-(``runs/eco_bench.rst``, ``runs/eco.rst``).
+testbenches. It found F1 to F5. The fixes of F1 to F4 are in ``rtl/`` from
+release 2.0, and F5 is corrected in the interface document. Each test is a
+check of the top-level testbench (``tb/zanzibar_prml_tb.sv``) in the run
+named, which fails on release 1.1's RTL and netlists
+(``runs/eco_bench.rst``) and passes on release 2.0's RTL (run
+``function-20``, ``runs/release-2.0.rst``).
+
+Release 1.2 made the same four fixes in metal alone on release 1.1's base
+layers, with ten of its spare gates, and passed the same checks
+(``runs/eco.rst``). It is rebuilt from commit ``fc01c28``.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +213,9 @@ release 1.1's RTL and netlists and passes on release 1.2's
 
    * - id
      - severity
-     - failing case
+     - failing case in release 1.1
      - fix
-     - test or run, status
+     - test, status
    * - F1
      - high
      - TARGET written during the level fill. The first ring frame after the
@@ -220,12 +225,13 @@ release 1.1's RTL and netlists and passes on release 1.2's
        levels and the new one in the rest (L[0] = -336, L[63] = 508), and
        with tracking off it stays mixed until the next clk_q reset. The same
        after a clk_q soft reset.
-     - The clk_q busy flag to the ring stays set until the fill has ended
-       (``in_reset_q`` registers the fill as reset), so clk_q writes, TARGET
-       and clk_q snapshots are refused until then.
+     - In ``rtl/`` from release 2.0. The clk_q busy flag to the ring stays
+       set until the fill has ended (``in_reset_q`` in ``reset_ctrl.sv``
+       takes the tracker's ``fill_busy``), so clk_q writes, TARGET and clk_q
+       snapshots are refused until then.
      - run ``ring``: refused TARGET and snapshot, SNAP[10] set, retry until
        done, all 64 levels from one TARGET, after rst_n and after a clk_q
-       soft reset (fails on 1.1, passes on 1.2)
+       soft reset (fails on 1.1, passes on 1.2 and 2.0)
    * - F2
      - high
      - Symbols decided against cleared levels reach the port. After a clk_q
@@ -233,35 +239,45 @@ release 1.1's RTL and netlists and passes on release 1.2's
        after the release, about 195 pairs before the tracker takes its
        first pair, and the ``soft_q`` run let 383 wrong symbols through
        before its error count started.
-     - Pairs are offered only once the tracker has started (clk_q edge 198
-       after the release). The discarded pairs are not drops.
+     - In ``rtl/`` from release 2.0. ``output_port.sv`` writes pairs only
+       once the tracker has started (clk_q edge 198 after the release). The
+       discarded pairs are not drops.
      - run ``soft_q``: first ``fmt_valid`` on the stated edge after rst_n and
        after the soft reset, errors counted from the first symbol (fails on
-       1.1, passes on 1.2)
+       1.1, passes on 1.2 and 2.0)
    * - F3
      - medium
      - A frame whose byte 0 is taken on the last clk_ring edge of the ring
        reset is parsed from byte 1: a read of LEVEL[32] (C0 A0 00 00 00)
        becomes a write of 0x0000 to CTRL, which turns off the timing loop
        and leakage, and the host gets a four-byte fragment back.
-     - The ring node sets its byte position to a skip state when a byte is
-       valid on a reset edge, and holds it to the end of the frame, which is
-       neither parsed nor passed on.
+     - In ``rtl/`` from release 2.0. ``ring_node.sv`` sets its byte position
+       to a skip state when a byte is valid on a reset edge, and holds it to
+       the end of the frame, which is neither parsed nor passed on.
      - run ``ring``: the straddling frame leaves nothing on ``ring_out`` and
-       CTRL reads 0x0090 (fails on 1.1, passes on 1.2)
+       CTRL reads 0x0090 (fails on 1.1, passes on 1.2 and 2.0)
    * - F4
      - low
      - FIFO_HIGH below FIFO_LEVEL. With ``fmt_ready`` low for 300 cycles a
        snapshot reads FIFO_HIGH 323 and FIFO_LEVEL 324, because the
        high-water mark compared the registered occupancy.
-     - The high-water mark compares and loads the occupancy after the edge.
+     - In ``rtl/`` from release 2.0. The high-water mark in
+       ``output_port.sv`` compares and loads the occupancy after the edge.
      - run ``div_sync``: FIFO_HIGH at least FIFO_LEVEL in every snapshot,
-       equal after 300 cycles (fails on 1.1, passes on 1.2)
+       equal after 300 cycles (fails on 1.1, passes on 1.2 and 2.0)
    * - F5
      - low
      - The interface stated 512 clk_q cycles of ``fmt_ready`` low, while the
        FIFO absorbs 508, because its occupancy counts the prefetch registers.
      - The interface document gives 508 and the reason.
-     - run ``backpressure`` computes drops from the occupancy that it reads
-       (passes on both releases)
+     - document only. Run ``backpressure`` computes drops from the occupancy
+       that it reads (passes on every release)
 
+The unit and div_sync testbenches do not check the findings. The control
+unit testbench (``tests/unit/ctl_tb.sv``) holds the reset controller, the
+ring and the output port without the level tracker, so it ties the fill flag
+low and the tracker's start high. The div_sync testbench
+(``tests/div_sync/div_sync_tb.sv``) checks the clk_q phase and the formatter
+port after div_sync. Because of F2's fix it sends its first div_sync
+1,000 ns after rst_n, after the tracker's first pair, so that pairs move in
+the window that it watches.

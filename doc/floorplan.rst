@@ -59,7 +59,10 @@ synthesized area moves by more than a few percent from the figures above.
 Release 1.1 changes no RTL and keeps the outline. Its build (``signoff-11``)
 synthesizes to 44,921 cells against 49,750 in release 1.0, because clock
 gates take the place of hold multiplexers (``runs/area_recovery.rst``), and
-its chains hold the same 8,757 scan flops.
+its chains hold the same 8,757 scan flops. Release 2.0 changes the RTL for
+findings F1 to F4 (``design_review.rst``) and keeps the outline. None of its
+layouts has been signed off, so the figures in this document are those of
+release 1.1 unless another run is named.
 
 Bands
 -----
@@ -377,8 +380,8 @@ tie nets are ``dont_touch``, so that tie fanout repair, design and timing
 repair, hold repair and the clock tree leave them as they are. Repair
 therefore reports the 84 spare tie cells as constants with several loads.
 
-Release 1.2 takes ten gates of groups ``spare_g21`` and ``spare_g23`` for
-its change in metal, which ``runs/eco.rst`` lists, and leaves 494.
+Release 1.2 took ten gates of groups ``spare_g21`` and ``spare_g23`` for
+its change in metal, which ``runs/eco.rst`` lists, and left 494.
 
 The table gives the groups of the build of ``signoff-11``
 (``build/flow/logs/3_2_spares.log``, and ``make check-floorplan`` for the

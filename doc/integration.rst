@@ -9,24 +9,27 @@ are made on the block from the clk_1x port. Each copy therefore needs one
 clk_1x, one clk_ring, its ADC and formatter ports and its place on the
 register ring.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 replaces release 1.1 with the same outline, pins, pin order,
-cells and placement, and a change in metal (``runs/eco.rst``). Its hand-off is
-the same set of files, written by ``make eco-views`` into
-``build/eco/flow/views/`` from the changed database. The LEF's blockages,
-the timing models and the parasitics follow the changed wiring. The models
-hold no more slack than the flat block at any port, at least 1.68 ps less
-(setup) and 4.73 ps less (hold) at SS and FF (``make eco-views``). The SoC's own
-constraints of this document are unchanged.
+Release 2.0 contains the fixes of findings F1 to F4 in its RTL
+(``design_review.rst``). No layout of it has been signed off, so the views,
+timing, power and spare cell figures in this document are those of release
+1.1 (``signoff-11``) unless a run says otherwise.
 
-One change reaches the software that configures the block. After rst_n and
-after each clk_q soft reset, writes to clk_q registers, TARGET and clk_q
-snapshots are refused until the level fill has ended, within 600 ns of the
-clk_q release (``doc/interface.rst``, Configuration transfer). Bring-up
-software reads SNAP until bit 10 is clear, or repeats a write whose reply is
-refused.
+One change of release 2.0 reaches the software that configures the block.
+After rst_n and after each clk_q soft reset, writes to clk_q registers,
+TARGET and clk_q snapshots are refused until the level fill has ended,
+within 600 ns of the clk_q release (``interface.rst``, Configuration
+transfer). Bring-up software reads SNAP until bit 10 is clear, or repeats a
+write whose reply is refused. Release 1.1 took these writes during the fill.
+
+Release 1.2 made the same fixes in metal alone on release 1.1's block, with
+the same outline, pins, pin order, cells and placement (``runs/eco.rst``).
+Its hand-off was the same set of files, with the LEF's blockages, the timing
+models and the parasitics following the changed wiring. Its models held no
+more slack than the flat block at any port, at least 1.68 ps less (setup)
+and 4.73 ps less (hold) at SS and FF. It is rebuilt from commit ``fc01c28``.
 
 Views
 -----
@@ -640,11 +643,10 @@ that report such cells, or tie cells with many loads, can except them by the
 one pattern ``spare*``, and a flow that reads the netlist must not remove
 them.
 
-Release 1.2 uses ten of them, eight of group ``spare_g21`` and two of
-``spare_g23``, whose outputs now drive logic and some of whose inputs leave
-their tie nets (``runs/eco.rst``), so its netlist holds 494 spare gates with
-an unconnected output. The nets that those ten gates drive are named
-``eco_*``.
+Release 1.2 used ten of them, eight of group ``spare_g21`` and two of
+``spare_g23``, whose outputs drove logic and some of whose inputs left their
+tie nets (``runs/eco.rst``), so its netlist held 494 spare gates with an
+unconnected output and named the nets of those ten gates ``eco_*``.
 
 Hierarchy
 ---------

@@ -564,13 +564,22 @@ Requests that meet
        fmt_ready high
      - see the table under Formatter port
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-This document describes release 1.2. Release 1.1, on the same base layers,
-differs in four places: it accepts clk_q writes and snapshots as soon as the
-clk_q reset is released, so a TARGET write during the fill leaves levels from
-two targets; it offers pairs from the second clk_q edge after a clk_q
-release, before the tracker has started; it parses a frame whose byte 0
-arrived during the ring reset from its second byte; and its FIFO_HIGH lags
-the occupancy by one edge, so it can read one below FIFO_LEVEL.
+This document describes the RTL of release 2.0. Release 1.2 made the same
+changes in metal on release 1.1's base layers and behaves the same at the
+ports. Release 1.1 differs in four places (``design_review.rst``):
+
+* It accepts clk_q writes and snapshots as soon as the clk_q reset is
+  released, so a TARGET write during the fill leaves levels from two targets
+  (F1).
+* It offers pairs from the second clk_q edge after a clk_q release, before
+  the tracker has started (F2).
+* It parses a frame whose byte 0 arrived during the ring reset from its
+  second byte (F3).
+* Its FIFO_HIGH lags the occupancy by one edge, so it can read one below
+  FIFO_LEVEL (F4).
+
+Release 1.1's FIFO also absorbs 508 clk_q cycles of ``fmt_ready`` low, and
+only its interface document gave 512 (F5).

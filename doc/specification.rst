@@ -390,5 +390,15 @@ recovered in synthesis, where clock gates take the place of the hold
 multiplexers of enabled registers, and in placement, where timing-driven
 placement keeps none of its buffers (``runs/area_recovery.rst``).
 
+Release 2.0 changes the RTL for findings F1 to F4 of the review of release
+1.1 (``design_review.rst``). The tracker's level fill keeps the clk_q domain
+busy to the ring (``level_tracker.sv``, ``reset_ctrl.sv``), the output port
+writes pairs only once the tracker has started (``output_port.sv``), a ring
+node skips a frame that is already running at the ring release
+(``ring_node.sv``), and the FIFO high-water mark takes the occupancy after
+each clk_q edge (``output_port.sv``). The sections above describe that RTL.
+Release 1.2 made the same four changes in metal alone, on release 1.1's base
+layers.
+
 The block is one flat level, so timing across a hierarchy does not apply: the
 sign-off timing of the block is its flat timing.

@@ -68,7 +68,9 @@ Stimulus and alignment
 Every test with traffic takes its samples and transmitted symbols from one
 case of ``tests/cases`` and follows the sequence of the cases' description
 (Sequence and alignment): rst_n, div_sync, LOOP 0x0043 and, for cases with
-LMS, ADAPT 0x0E06, then CTRL with bits [2:0] set and cleared. After SNAP shows
+LMS, ADAPT 0x0E06, then CTRL with bits [2:0] set and cleared. ADAPT is
+written once a SNAP read shows clk_q free (bit 10 clear), because clk_q
+registers are refused until the level fill has ended. After SNAP shows
 every domain out of reset, line 0 of the sample file is applied so that the
 ADC port register takes it on a clk_1x edge of the same parity as the clk_q
 edges. The sym_en edges are the odd edges after a clk_q edge, so ``E_0 - 9``
@@ -139,12 +141,13 @@ random draws and the formatter phase, ``N mod 4``.
        fmt_valid low during the clk_q reset. The FIFO drains its held pairs
        before the lost symbols (clk_1x, clk_h) or is flushed and its status
        cleared (clk_q). Traffic clean again from 3,000 symbols after the
-       release. In soft_h, and in a second clk_1x reset after the file in
+       release (soft_1x, soft_h) or from the first symbol delivered after it
+       (soft_q). In soft_h, and in a second clk_1x reset after the file in
        soft_1x, the stopped FIFO is drained to 1 pair (soft_h) or 2 pairs
        (soft_1x), which FIFO_LEVEL must show, and fmt_ready is held low over
        the restart for 800 clk_1x cycles. Once it rises, fmt_valid must be high
        at 64 formatter edges in a row, because the FIFO holds pairs.
-     - Soft resets, Configuration transfer, R2, R4, R13
+     - Soft resets, Configuration transfer, R2, R4, R13, F2 (soft_q)
    * - div_sync
      - lock
      - No pair and an empty FIFO over more than 1,000 clk_q cycles without
@@ -156,7 +159,7 @@ random draws and the formatter phase, ``N mod 4``.
        A second div_sync two clk_1x cycles later in phase moves every port
        change to the new grid from its ``k_s + 8``, with one symbol jump
        allowed.
-     - Divide counter, Formatter port, R13
+     - Divide counter, Formatter port, R13, F4
    * - backpressure
      - lock
      - fmt_ready low one cycle in ten, a stall of 450 clk_q cycles, then one
@@ -167,11 +170,13 @@ random draws and the formatter phase, ``N mod 4``.
        whole pairs, with no error or repeat.
      - Formatter port, R12
    * - levels
-     - levels_p2, levels_p4, then levels_p3
+     - levels_p2, levels_p4, levels_p3, then a generated case
      - CTRL 0x0000, then 0x0040. All 64 LEVEL registers within 1 of the case's
        level file, read from one snapshot 800 samples before the end of the
        file. The period-3 case puts every branch in both symbols of a pair.
-     - Level tracker, R1
+       The generated case must leave every level at the nominal fill
+       exactly (Level sums).
+     - Level tracker, R1, mutant 21
    * - lock
      - lock, lms_late, lms_isi
      - Lock from a 0.3-symbol offset: no error from symbol 3,000, no slip,
@@ -210,7 +215,7 @@ random draws and the formatter phase, ``N mod 4``.
        TRIM 0x4000, LOOP 0x0042 (an even kp) and loop_en after a clk_1x soft
        reset, with the ADC at 0: ``e`` is 0, so 2,000 cycles later PHASE
        reads PHASE_INIT and INTEG and SLIPS read 0.
-     - Register ring, R4, Loop filter and NCO, Level tracker
+     - Register ring, R4, Loop filter and NCO, Level tracker, F1, F3
 
 Running
 -------
@@ -227,6 +232,13 @@ The four-state simulator takes the same file list (see ``tools/``).
 
 Results
 -------
+
+On the RTL of release 2.0 the sign-off command's bench, coverage and mutant
+checks pass (run ``function-20``, ``runs/release-2.0.rst``). The table below
+is older. It gives the testbench before the checks of findings F1 to F4 were
+added, on the RTL of ``signoff-8``. With those checks the ring run takes
+51,499 clk_1x cycles and the levels run 91,659 (``runs/eco_bench.rst``, on
+release 1.2's RTL).
 
 All twelve tests pass in both simulators with seed 1 on the RTL of
 ``signoff-8``. The Verilator figures and times in the table are those of the
@@ -468,7 +480,9 @@ below under the same numbers. The read-register mutant is now 101 and the
 former 101 and 109 are no longer drawn. That draw caught 26 of 30 over all
 modules and 18 of 20 in control logic, and left 3, 18, 20, 29, 90 and 101
 alive (``make function`` on the RTL of commit ``0b23772``, and the sign-off
-runs from ``signoff-6`` on).
+runs from ``signoff-6`` on). On the RTL of release 2.0 the draw leaves the
+same six changes alive, with the read-register mutant numbered 100 (run
+``function-20``).
 
 .. list-table:: Survivors answered by a check
    :header-rows: 1
@@ -523,9 +537,10 @@ write pointer, which the ``delta_present`` assertion reports in a build
 with assertions.
 
 Mutant 21 (the second delta of one queue index taken from the next entry)
-was caught by soft_1x before and still is, through symbol errors after the
-soft reset. That catch rests on noise in the lock case, not on a check
-aimed at the level sums. The remaining survivors cannot be seen at the
+was caught by soft_1x in release 1.1's testbench, through symbol errors after
+the soft reset, which rested on noise in the lock case. Since ADAPT waits for
+the level fill, soft_1x passes with it, and the generated levels case
+catches it (Level sums). The remaining survivors cannot be seen at the
 ports:
 
 .. list-table::
@@ -606,9 +621,9 @@ netlist and of 7,614 of 8,793 to the RTL. The rest of the comparison with the
 RTL, 1,307 of 27,551 compare points, rests on 64 random runs of 20,000 cycles,
 which found no difference.
 
-Equivalence runs in functional mode in two jobs. ``make equiv-layout``
-proves the placed netlist against the synthesized one, which holds the same
-clock gates, with ``scan_en`` at 0, and ``make ci`` runs it.
+Equivalence runs in functional mode in two jobs, and ``make ci`` runs both.
+``make equiv-layout`` proves the placed netlist against the synthesized one,
+which holds the same clock gates, with ``scan_en`` at 0.
 ``make equiv-rtl`` proves the synthesized netlist against the RTL with
 ``scan_en`` and ``scan_mode`` at 0, and reads every clock gate as the enable
 of the registers behind it, as the hints that synthesis writes beside its
@@ -618,8 +633,8 @@ test clock muxes of ``clock_gen`` stand in front of all 309 gates of release
 1.1. The job therefore replaces each mux by a buffer from its functional
 clock on both sides, after checking that it selects on ``scan_mode`` and its
 complement, and proves release 1.1 in about 20 s
-(``runs/equivalence_gate.rst``). ``make equiv-eco`` runs the same job on the
-synthesis of the patched RTL of release 1.2. Scan mode is not part of these
+(``runs/equivalence_gate.rst``). Both jobs passed on the RTL of release 2.0
+in CI at commit ``0247082`` (run ``ci-20``). Scan mode is not part of these
 jobs. It rests on the scan shift below and on sign-off's checks.
 
 Scan and four-state checks
@@ -876,27 +891,69 @@ change, recorded with commit ``0b23772``.
 The four-state ``+test=reset`` also passes with the changed model.
 ``make random-init`` runs in CI.
 
-Release 1.2 testbench
----------------------
+Checks of findings F1 to F4
+---------------------------
 
-Release 1.2 is tested by the same testbench with ``eco/tb.patch`` applied to
-a copy (``make eco-src``). The patch adds the checks of findings F1 to F4 of
-the review of release 1.1 (``doc/design_review.rst``) to the runs whose
-subject they are, a generated levels case, and the bring-up that the F1 fix
-needs: ADAPT and the other clk_q registers are written once a SNAP read
-shows clk_q free. It changes two expectations of ``soft_q``, which release
-1.1 met only because its port offered pairs before the tracker had started.
-``runs/eco_bench.rst`` lists each check, each changed expectation with its
-reason, and the runs on both releases.
+The testbench checks the fixes of findings F1 to F4 (``design_review.rst``)
+in the runs whose subject they are. They were written as release 1.2's
+testbench and fail on release 1.1's RTL, synthesized netlist and routed
+netlist in exactly the ring, soft_q and div_sync runs, with every other run
+passing (``runs/eco_bench.rst``). On the RTL of release 2.0 every run passes
+(``function-20``).
 
-The generated levels case sends every branch in de Bruijn order with 2 LSB
-of noise, then clean data, after which all 64 levels must read the nominal
-fill exactly. It catches mutant 21, which release 1.1's testbench caught
-only through the noise of ``soft_1x``.
+.. list-table::
+   :header-rows: 1
 
-``make eco-bench-base`` runs the patched testbench on release 1.1's RTL,
-synthesized netlist and routed netlist, and passes only when the ring,
-soft_q and div_sync runs fail there and every other run passes.
-``make unit-eco`` runs the unit testbenches on the patched RTL, with the
-control unit testbench taking the tracker's fill as ended and its start as
-done (``eco/unit.patch``).
+   * - finding
+     - run
+     - check
+   * - F1
+     - ring
+     - At the end of the run rst_n is asserted for 200 ns. The first frame
+       after the ring release writes TARGET 0x0810 and must be refused, the
+       second requests a clk_q snapshot and must be refused, and the third
+       must read SNAP with bit 10 set. TARGET is then written again after
+       each SNAP read until the reply is done, and a refusal that follows a
+       SNAP read with bit 10 clear fails. 512 clk_1x cycles later a snapshot
+       must show all 64 levels at the nominal fill of one TARGET. The same
+       sequence follows a clk_q soft reset, with TARGET 0x0408 written over
+       a fill from 0x0810.
+   * - F2
+     - soft_q
+     - ``fmt_valid`` first rises 814 to 817 clk_1x edges after rst_n. After
+       the clk_q soft reset the port stays idle until the 203rd clk_q edge
+       after the clk_ring edge that takes byte 3 of the clearing CTRL write,
+       and ``fmt_valid`` rises exactly there. Errors count from the first
+       symbol delivered after the reset, and no symbol may come before the
+       first 32-symbol match.
+   * - F3
+     - ring
+     - After a second 200 ns rst_n, byte 0 of a read of LEVEL[32] (0xC0) is
+       taken on the last clk_ring edge with the ring in reset, and A0 00 00
+       00 follow. No byte of it may leave on ``ring_out``, and the next frame
+       must read CTRL as 0x0090.
+   * - F4
+     - div_sync
+     - Every clk_q snapshot after the first div_sync reads FIFO_HIGH at
+       least FIFO_LEVEL. After 300 clk_q cycles of ``fmt_ready`` low the two
+       are equal, with FIFO_LEVEL at least 300.
+
+The soft_q window of 814 to 817 edges follows from the clk_q release on
+clk_1x edge 10, the tracker's first pair on clk_q edge 198 after it, the three
+edges to the port and a stretch of up to three edges by the div_sync load.
+The F3 frame is timed from rst_n (16 clk_1x edges to the clk_h release, then
+two clk_ring edges).
+
+Level sums
+~~~~~~~~~~
+
+The levels run ends with a generated case. Its symbols follow the 64-symbol
+de Bruijn order, in which every (previous, current) pair occurs once, at the
+nominal levels of TARGET 0x0408, two equal samples a symbol. Samples 2,000
+to 5,999 carry uniform noise of up to 2 LSB, drawn from the testbench's
+seed, and tracking is on from sample 1,900. The snapshot at sample 11,300
+comes about 2,500 clean symbols after the noise has reached the tracker, so
+every level has taken at least 32 clean entries, and it must read the
+nominal fill exactly. The case catches mutant 21. In the other level cases,
+which have no noise, every delta is 0 once a window holds the case's own
+values, so the mutant's misplaced delta changes nothing.
