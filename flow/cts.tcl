@@ -113,6 +113,112 @@ set_propagated_clock [all_clocks]
 # repair at the slow corner
 estimate_parasitics -placement
 even_clock_tree
+
+# sinks brought to their domain's mean
+# the register file leaves hang where the tree builder never saw them, and the
+# builder balances gated branches against each other only coarsely, so the
+# earliest and latest sinks lie at the ends of a domain; each register file
+# leaf takes the tree level and buffer size that meet its domain's mean, and a
+# flop leaf whose sinks lie far from that mean takes the buffer size nearest it
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set domains {clk_1x clk_h clk_q}
+set domain_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[llength [get_pins -of_objects $cell -filter "direction == output && is_clock"]] > 0} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name $clocks] ni $domains} continue
+  dict lappend domain_pins [get_name $clocks] $pin
+}
+foreach entry $macro_clocks {
+  lassign $entry inst pins neighbours
+  set pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
+  dict lappend domain_pins [get_name [get_property $pin clocks]] $pin
+}
+
+# earliest, mean and latest late arrival over a set of clock pins
+proc arrivals {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]
+}
+# farthest sink from the domain's mean
+proc domain_miss {pins} {
+  lassign [arrivals $pins] low mean high
+  tcl::mathfunc::max [expr {$mean - $low}] [expr {$high - $mean}]
+}
+
+foreach entry $macro_clocks {
+  lassign $entry inst pins neighbours
+  set buffer [$block findInst clkbuf_macro_[string map {. _} [$inst getName]]]
+  set input [$buffer findITerm A]
+  set sink [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
+  set domain [get_name [get_property $sink clocks]]
+
+  # the nearest flop leaf, and the two buffered levels above it
+  set candidates [list [[lindex $neighbours 0] getNet]]
+  set net [$input getNet]
+  while {[llength $candidates] < 3} {
+    lappend candidates $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set best ""
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    foreach size $leaf_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set miss [domain_miss [dict get $domain_pins $domain]]
+      lassign [arrivals [dict get $domain_pins $domain]] low mean high
+      set offset [expr {abs([get_property $sink arrival_max_rise] - $mean)}]
+      if {$best eq "" || $miss < [lindex $best 0] - 0.05 || ($miss < [lindex $best 0] + 0.05 && $offset < [lindex $best 1])} {
+        set best [list $miss $offset $net $size]
+      }
+    }
+  }
+  lassign $best miss offset net size
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  estimate_parasitics -placement
+  puts [format "cts: %s on %s through %s, %.1f ps from the %s mean, domain within %.1f ps" \
+    [$inst getName] [$net getName] $size $offset $domain $miss]
+}
+
+set outlying 15.0
+foreach domain $domains {
+  set pins [dict get $domain_pins $domain]
+  lassign [arrivals $pins] low mean high
+  set leaves [dict create]
+  foreach pin $pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend leaves [get_full_name $driver] $pin
+  }
+  dict for {driver sinks} $leaves {
+    set master [get_property [get_cells $driver] ref_name]
+    if {$master ni $leaf_sizes} continue
+    lassign [arrivals $sinks] low - high
+    if {$low >= $mean - $outlying && $high <= $mean + $outlying} continue
+    set inst [$block findInst $driver]
+    set best ""
+    foreach size $leaf_sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      lassign [arrivals $sinks] low - high
+      set miss [tcl::mathfunc::max [expr {$mean - $low}] [expr {$high - $mean}]]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $size]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    puts [format "cts: %s %s to %s, sinks within %.1f ps of the %s mean" $driver $master [lindex $best 1] [lindex $best 0] $domain]
+  }
+  puts [format "cts: %s sinks within %.1f ps of their mean" $domain [domain_miss $pins]]
+}
+
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 5

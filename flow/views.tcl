@@ -4,17 +4,8 @@ source flow/settings.tcl
 # one corner a session, because with several loaded every view takes the slow corner's
 # clock-to-output, which hides hold at the top
 set corner $::env(VIEWS_CORNER)
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $lib_dir/$ram.lib
-}
+source flow/libs.tcl
+read_corner_libs $corner func
 set database $::env(VIEWS_DB)
 read_db $database
 

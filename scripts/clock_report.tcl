@@ -4,18 +4,8 @@
 if {[info commands ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} {
   source flow/settings.tcl
   set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-  set lib_dir $platform_dir/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  # the register files have a typical view only, which serves every corner
-  foreach ram {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
-    read_liberty $lib_dir/$ram.lib
-  }
+  source flow/libs.tcl
+  read_corner_libs $corner func
   read_db $::env(DB)
   set ::clock_tree_built 1
   read_sdc $sdc_file
@@ -49,6 +39,8 @@ set domains {clk_1x clk_h clk_q}
 set arrival [dict create]
 set domain_of [dict create]
 set macro_sinks [dict create]
+set sinks_of [dict create]
+set exchanging [dict create]
 foreach domain $domains {
   dict set arrival $domain {}
   dict set macro_sinks $domain {}
@@ -70,6 +62,7 @@ foreach pin [all_registers -clock_pins] {
   set time [get_property $pin arrival_max_rise]
   dict lappend arrival $domain $time
   dict set domain_of [get_full_name $cell] [list $domain $time]
+  dict lappend sinks_of $domain [list $time [get_full_name $cell]]
   if {[get_property $cell is_memory]} {
     dict lappend macro_sinks $domain $time
   }
@@ -131,6 +124,8 @@ foreach from $domains {
       lassign [dict get $domain_of $capture] capture_domain capture_time
       if {$launch_domain ne $from || $capture_domain ne $to} continue
       lappend skews [expr {$capture_time - $launch_time}]
+      dict set exchanging $from $launch $launch_time
+      dict set exchanging $to $capture $capture_time
     }
     if {[llength $skews] == 0} {
       puts $report [format "%-8s %-8s %6d" $from $to 0]
@@ -144,7 +139,61 @@ foreach from $domains {
     }
   }
 }
+
+# clock plan: each domain within 20 ps of its own mean, and the domains' means
+# at the registers that exchange data within 40 ps of one another
+set plan_spread 20
+set plan_offset 40
+set plan_missed {}
 puts $report ""
+puts $report "clock plan, sinks about their domain's mean and means at exchanging registers (ps)"
+puts $report [format "%-8s %8s %8s %8s %10s %14s" domain mean below above limit "exchange mean"]
+set exchange_mean [dict create]
+foreach domain $domains {
+  lassign [spread [dict get $arrival $domain]] low mean high
+  set below [expr {$low - $mean}]
+  set above [expr {$high - $mean}]
+  set registers [expr {[dict exists $exchanging $domain] ? [dict values [dict get $exchanging $domain]] : {}}]
+  if {[llength $registers] > 0} {
+    dict set exchange_mean $domain [lindex [spread $registers] 1]
+    set shown [format "%.1f (%d)" [dict get $exchange_mean $domain] [llength $registers]]
+  } else {
+    set shown "none"
+  }
+  puts $report [format "%-8s %8.1f %+8.1f %+8.1f %10s %14s" $domain $mean $below $above "+/-$plan_spread" $shown]
+  if {-$below > $plan_spread || $above > $plan_spread} {
+    lappend plan_missed "$domain [format %+.1f/%+.1f $above $below]"
+  }
+}
+set means [dict keys $exchange_mean]
+foreach first $means {
+  foreach second $means {
+    if {[string compare $first $second] >= 0} continue
+    set offset [expr {abs([dict get $exchange_mean $first] - [dict get $exchange_mean $second])}]
+    puts $report [format "means %s and %s at exchanging registers differ by %.1f (limit %d)" \
+      $first $second $offset $plan_offset]
+    if {$offset > $plan_offset} {
+      lappend plan_missed "$first to $second means [format %.1f $offset]"
+    }
+  }
+}
+
+# earliest and latest sinks, for tracing a spread
+puts $report ""
+puts $report "earliest and latest sinks (ps)"
+foreach domain $domains {
+  set sorted [lsort -real -index 0 [dict get $sinks_of $domain]]
+  foreach entry [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
+    lassign $entry time name
+    puts $report [format "%-8s %8.1f  %s" $domain $time $name]
+  }
+}
+puts $report ""
+if {[llength $plan_missed] > 0} {
+  puts $report "clock_plan: miss, outside the plan: [join $plan_missed {, }]"
+} else {
+  puts $report "clock_plan: met"
+}
 if {[llength $missed] > 0} {
   puts $report "clock_report: FAIL, over the limits: [join $missed {, }]"
 } else {
