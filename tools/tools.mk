@@ -246,7 +246,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 views_run = VIEWS_CORNER=$(1) SDC_FILE=constraints/$(2).sdc VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
   $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views_$(2)_$(1).log -exit flow/views.tcl
 
-$(VIEWS) &: $(VIEWS_DB) flow/views.tcl $(SDC_ALL) $(FLOW_SETTINGS)
+$(VIEWS) &: $(VIEWS_DB) flow/views.tcl flow/libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	rm -f $(VIEWS_DIR)/*.sdc
 	$(call views_run,SS,func) || { rm -f $(VIEWS); exit 1; }
