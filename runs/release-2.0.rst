@@ -28,15 +28,16 @@ layout-20-base
 --------------
 
 The release 2.0 RTL through the flow scripts of ``0247082`` (release 1.1's
-sessions: the shift-mode sessions read the kit's SEQ libraries, in which a
-clock gate with SE at 1 passes no rising edge, so the registers behind the 309
-gates are not timed there), to the final database. Not signed off. The build
-was not kept in the repository.
+sessions, whose shift-mode sessions read the kit's SEQ libraries), to the
+final database. Not signed off. The build was not kept in the repository.
+The same database came out of run layout-20-shift below, which shows that the
+flow's timer times the registers behind the clock gates with the kit's SEQ
+libraries too; the note on this run that they were left out was wrong.
 
 Flow figures: setup +39.8 ps (clk_1x, SS, final extraction), functional hold
 at FF +8.9 ps (clk_h, detailed routes), shift hold clk_scan +10.1, +10.0 and
-+8.9 ps after the tree, global route and detailed route (the registers behind
-the clock gates left out), 49,489 instances, 9.6% SLVT, global route first
++8.9 ps after the tree, global route and detailed route (every register timed, see
+layout-20-shift), 49,489 instances, 9.6% SLVT, global route first
 pass short of 427 tracks on 288 gcell edges and cleared, no router violation
 after fill.
 
@@ -59,3 +60,128 @@ register file clock pin, and its six register files spread from 209.4 to
 by ``flow/cts.tcl`` on the net above the nearest flop leaf, after the tree is
 built and balanced. The earliest flop sinks have not been traced. Between
 domains, skew at crossing registers stays within 30.8 ps.
+
+layout-20-shift
+---------------
+
+The flow of ``4c0d348``, whose shift-mode sessions read the SEQ copies of
+``scripts/icg_liberty.py`` and whose final stage times the routed block in
+both modes at SS and FF, one session each, from an empty build. Every stage
+report counts the endpoints that its session times for hold. The routed
+database came out byte for byte as layout-20-base's (49,489 instances,
+setup +39.8 ps), so the copies changed no repair decision.
+
+To show the sessions as before, the final database was timed once more in
+shift mode with the kit's own SEQ libraries (the library set of release 1.1's
+sessions), at SS and FF. Sign-off's counts are its one path per endpoint in
+``timing/<mode>/<corner>/sta.tsv`` (run so-slack-20, ``signoff run
+--only slack,clocks`` on this layout).
+
+========================  ==========  ==========  ==========  ==========
+shift mode, final         kit SEQ     SEQ copies  sign-off    sign-off
+extraction                libraries                           (func)
+========================  ==========  ==========  ==========  ==========
+endpoints timed for hold  18,755      18,755      18,755      18,797
+worst hold, SS            +28.1 ps    +28.1 ps    +27.7 ps
+worst hold, FF            +8.9 ps     +8.9 ps     +9.2 ps
+========================  ==========  ==========  ==========  ==========
+
+Every stage that times shift mode (4_2, 5_2 and 6_2 at SS and FF, and the
+final reports) counts 18,755 endpoints, and every functional session 18,797,
+both equal to sign-off's. The flow's timer passes the rising clock edge
+through a clock gate with SE at 1 with the kit's libraries as well, so the
+registers behind the 309 gates were already timed in release 1.1's shift
+sessions; sign-off's timer needs the copies, and the flow keeps them so that
+both read the same models. The 42 endpoints that shift mode lacks are the
+functional outputs, which have no hold check in that mode.
+
+clock-20
+--------
+
+Trials on the clock tree stage, each from layout-20-shift's placement, with
+the plan's measure (``scripts/clock_report.tcl`` on the final extraction, SS,
+each domain's earliest and latest sink against its mean).
+
+The CTS log of layout-20-shift says that the tree builder kept back 44 ps for
+what legalizing and routing may add, which took up the whole ``-max_skew``
+of 30 ps (CTS-0911). Tracing clk_h's ends showed two causes. The earliest
+flops (``u_detector.level_copy``, 209.2 ps) sit behind a clock gate fed from
+the second level of the tree and a BUFx16f, and the latest
+(``u_delay.pair_y``, 247.8 ps) behind a gate two BUFx6f levels down and a
+BUFx8. The register file leaves, which ``flow/cts.tcl`` hangs on the net above
+the nearest flop leaf after the tree is built, ended anywhere from 209.4 to
+248.9 ps.
+
+=======================================  ==============  ==============  ===============
+trial                                    clk_h           clk_q           setup SS, flow
+=======================================  ==============  ==============  ===============
+layout-20-shift (``-max_skew 30``)       +19.0 / -20.8   +15.5 / -14.6   +39.8 ps
+tree built with ``-no_timing``           +26.1 / -37.1   +22.7 / -12.5   +33.0 ps
+``-max_skew 52`` (CTS-0911's room)       +20.3 / -19.9   +13.6 / -15.8   +23.9 ps
+``-max_skew 20``                         skew 81.6 ps, over the 80 ps limit at global route
+tree evened with ``-max_skew 20``,       +19.0 / -20.8   +15.5 / -14.6   +39.8 ps
+four rounds, judged by skew
+register file leaves and outlying        +16.7 / -16.4   +15.4 / -18.6   +29.4 ps
+flop leaves balanced to the mean
+=======================================  ==============  ==============  ===============
+
+The settings alone moved the ends about, or cost setup, and the evening-out
+command found nothing to change. The kept change (commit ``edde348``) works on
+the causes: after the tree is evened out, each register file leaf takes the
+level (nearest flop leaf, one or two buffered levels above) and buffer size
+that keep its domain's sinks closest to their mean, and a flop leaf with sinks
+more than 15 ps from the mean takes the buffer size nearest it (five clk_h flop
+leaves, one clk_h register file leaf and one clk_1x leaf changed size; four
+more outlying leaves kept theirs). From the CTS
+log::
+
+   cts: clk_1x sinks within 15.5 ps of their mean
+   cts: clk_h sinks within 19.4 ps of their mean
+   cts: clk_q sinks within 16.2 ps of their mean
+
+On the final extraction (run layout-20, the build of ``bc27e92``)::
+
+   domain       mean    below    above      limit  exchange mean
+   clk_1x      223.2     -8.3    +13.0      +/-20    223.0 (154)
+   clk_h       234.6    -16.4    +16.7      +/-20    240.2 (723)
+   clk_q       228.9    -18.6    +15.4      +/-20    228.8 (738)
+   means clk_1x and clk_h at exchanging registers differ by 17.2 (limit 40)
+   means clk_1x and clk_q at exchanging registers differ by 5.8 (limit 40)
+   means clk_h and clk_q at exchanging registers differ by 11.4 (limit 40)
+   clock_plan: met
+
+At FF: clk_1x +8.5/-6.3, clk_h +13.0/-13.8, clk_q +10.2/-9.1 ps, means at
+exchanging registers within 16.0 ps. The register file leaves level the
+register files against the domain as a whole, not each against its own
+neighbours: on the final extraction they spread 218.1 to 251.2 ps (clk_h) and
+210.3 to 241.7 ps (clk_q), and the earliest clk_h and clk_q sinks are now
+register files. The flow's setup at SS fell from +39.8 to
++29.4 ps (clk_1x), above release 1.1's +25.5 ps, and 115 more instances were
+placed (49,604).
+
+signoff-20
+----------
+
+``signoff run signoff/zanzibar_prml.toml --record -j 8`` on the build of
+commit ``bc27e92`` (the layout of clock-20): SIGNOFF PASS, 29 checks passed,
+the nine planted faults caught; not applicable: frozen, antenna, rebuilt,
+levels, and record, whose figures were written to ``runs/signoff.csv``. The
+whole output is in ``release-2.0/signoff-20.txt``.
+
+=========================================  ===============  ===============
+figure                                     release 1.1      release 2.0
+=========================================  ===============  ===============
+worst setup, SS (func)                     +25.5 ps         +36.4 ps
+worst hold (func FF / shift FF)            +4.6 ps (shift)  +9.4 / +9.5 ps
+power on the workload, TT                  42.82 mW         42.77 mW
+standard-cell area                         7,645.4 um²      7,676.0 um²
+synthesized cells                          44,921           44,560
+wire length                                315,649 um       310,727 um
+static IR drop                             2.12%            2.12% (14.9 mV)
+lines, branches                            96.3%, 95.9%     97.7%, 97.7%
+mutants caught                             26/30, 18/20     26/30, 18/20
+=========================================  ===============  ===============
+
+Power is 0.1% above release 1.2's 42.72 mW. Sign-off's worst shift hold at
+FF (+9.5 ps) is 0.3 ps above the flow's final report (+9.2 ps), and at SS
+(+27.2 ps) 0.2 ps below it (+27.4 ps).
