@@ -202,6 +202,6 @@ if {[llength $missed] > 0} {
 close $report
 puts [read [set file [open $results/reports/clock_${stage}_${corner}.txt]]]
 close $file
-if {$alone && [llength $missed] > 0} {
+if {$alone && ([llength $missed] > 0 || [llength $plan_missed] > 0)} {
   exit 1
 }
