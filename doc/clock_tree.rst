@@ -19,8 +19,9 @@ on ``scan_en`` (``flow/scan_swap.tcl``), so in shift mode they pass clk_scan
 as the generator's gates do. The tree builder takes each gate as a sink of its
 domain's tree and builds a small tree below it.
 
-The trees are built by ``flow/cts.tcl`` on the placed database and are then
-repaired and routed globally. ``make cts`` and ``make groute`` run these stages
+The trees are built by ``flow/cts.tcl`` on the placed database, evened out,
+brought to each domain's mean (Register files), and then repaired and routed
+globally. ``make cts`` and ``make groute`` run these stages
 (see ``tools/``).
 
 Structure
@@ -31,9 +32,11 @@ Every clock cell is SLVT, the port buffer of clk_scan included
 since that buffer is the first cell of the shift-mode tree. The tree builder
 takes buffers of x4 to x16 drive. The test muxes and clock gates are never
 copied, so the constraints find each of them by name. The table gives the
-trees of the routed netlist (``6_final.v`` of ``signoff-11``'s build).
+trees of the routed netlist of release 2.0 (``6_final.v`` of ``layout-20``'s
+build, signed off as ``signoff-20``), traced from every sink back to its root.
 Levels count the buffers from the root to the sink, and on a gated branch
-those above and below the synthesis clock gate.
+those above and below the synthesis clock gate. The levels to a register file
+include its own leaf buffer.
 
 .. list-table::
    :header-rows: 1
@@ -48,45 +51,50 @@ those above and below the synthesis clock gate.
      - mux output
      - 1,263 flops, 1 lock-up latch
      - 17, for 246 flops
-     - 70, 17 of them below the gates
-     - 5; 4 above a gate and 1 below it
+     - 74, 25 of them below the gates
+     - 4; 3 above a gate and 1 below it, or 2 and 2
    * - clk_h
      - clock gate output
      - 1,959 flops, 6 register files, 1 lock-up latch
      - 90, for 1,117 flops and the lock-up latch
-     - 141, 57 of them below the gates, and 6 for the register files
-     - 5; 2 to 4 above a gate and 0 to 2 below it; 3 to 5 to a register
-       file
+     - 125, 58 of them below the gates, and 6 for the register files
+     - 3 or 4; 2 or 3 above a gate and 0 to 2 below it; 2 to 4 to a
+       register file
    * - clk_q
      - clock gate output
      - 5,314 flops, 3 register files
      - 202, for 2,262 flops
-     - 212, 74 of them below the gates, and 3 for the register files
-     - 4 or 5; 3 or 4 above a gate and 0 or 1 below it; 3 or 5 to a
-       register file
+     - 253, 74 of them below the gates, and 3 for the register files
+     - 3 or 4; 3 above a gate and 0 or 1 below it; 3 or 4 to a register
+       file
    * - clk_ring
      - ring test mux output
      - 255 flops, 1 lock-up latch
      - none
-     - 14
+     - 13
      - 2
    * - all
      -
      -
      - 309 (311 ICGx2 with the generator's two)
-     - 448 with the two port buffers
+     - 465 below the roots
      -
 
-In it 20 of the 108 buffers above the leaves are BUFx12f. Of the 329 leaf
-buffers 190 are BUFx6f and 92 BUFx4, most of those below the clock gates,
-where a leaf drives a dozen registers or fewer. Release 1.0
-(``signoff-8``) had 270 clock buffers and every flop four levels below its
-root, without gates.
+Of the 378 leaf buffers, those that drive sinks, 194 are BUFx6f, 146 BUFx8
+and 21 BUFx4, and 13 of the 87 buffers above the leaves are BUFx12f.
+Release 1.1 (``signoff-11``) had 448 clock buffers with the two port buffers,
+329 of them leaves, and its flops sat up to five levels below the root.
+Release 1.0 (``signoff-8``) had 270 clock buffers and every flop four levels
+below its root, without gates.
 
-The delay of the shared part sets the budget of every tree. Along the clock
-path of one clk_h flop (``u_detector.u_acs.pm[30]``, on an ungated branch) of
-the routed build, late at the slow corner with the extracted parasitics of
-``signoff-11``'s build (``6_final.spef``, timed in OpenSTA), the figures are:
+The delay of the shared part sets the budget of every tree. In release 2.0
+the root of clk_1x (the mux output) is clocked at 73.2 ps and those of clk_h
+and clk_q (the clock gate outputs) at 95.6 and 95.1 ps, late at the slow
+corner on the extracted parasitics of ``layout-20``'s build
+(``6_final.spef``). This is within the budget of 105 to 125 ps for the root.
+The stages along the clock path of one ungated clk_h flop
+(``u_detector.u_acs.pm[30]``) were traced in release 1.1 (``signoff-11``'s
+build, timed in OpenSTA):
 
 .. list-table::
    :header-rows: 1
@@ -110,15 +118,12 @@ the routed build, late at the slow corner with the extracted parasitics of
      - 133.2
      - 229.4
 
-The root of clk_1x is therefore at about 73 ps and that of clk_h and clk_q at
-about 96 ps, within the budget of 105 to 125 ps for the root. On most gated
-branches of clk_h the synthesis clock gate takes the place of a buffer level.
-For
-``u_detector.level_copy[0]``, behind ``clockgate$_270``, three buffers bring
-the clock to the gate at 184.5 ps, the gate adds 17.2 ps and a BUFx4 below it
-35.0 ps, and the flop is clocked at 238.6 ps. The latest sinks arrive at
-244.8 ps on clk_1x and 254.9 ps on clk_h (Results), which leaves at least
-105 ps of margin to the insertion limits.
+In release 2.0 the same flop sits four buffers below the gate of clk_h and is
+clocked at 227.7 ps. On most gated branches of clk_h the synthesis clock gate
+takes the place of a buffer level. ``u_detector.level_copy[0]`` is clocked
+through three buffers, ``clockgate$_270`` and a BUFx8 below it, at 249.0 ps.
+The latest sinks arrive at 236.2 ps on clk_1x and 251.2 ps on clk_h (Results),
+which leaves at least 113 ps of margin to the insertion limits.
 
 Clock wires are estimated with the resistance of M5 in place of the
 platform's clock figure, which is about 2.5 times higher. The trunk and the
@@ -129,46 +134,130 @@ Register files
 --------------
 
 The tree builder would put the nine register files on a tree of their own,
-balanced apart from the flops that exchange data with them. Their clock pins
-(``rclk`` and ``wclk``) are therefore disconnected before the tree is built.
-Afterwards each register file gets a BUFx12f of its own beside its pins. This
-buffer is fed from the net that feeds the flop leaf nearest to the pins, so
-the register file sits one level below that net like any flop. A leaf of its
-own is needed because each clock pin loads the tree with 25 fF, as much as
-some fifty flops. Hung directly on the nearest flop leaf in run
-``cts-12taps``, the register files of clk_h arrived up to 80 ps after the mean
-of their domain, and the clk_h skew was 92 ps.
+which arrives well ahead of the flops that exchange data with them. Their
+clock pins (``rclk`` and ``wclk``) are therefore disconnected before the tree
+is built. Afterwards each register file gets a leaf buffer of its own beside
+its pins, at first a BUFx12f fed from the net that feeds the flop leaf nearest
+to the pins. Where that flop leaf is a synthesis clock gate, the buffer is fed
+from the net ahead of the gate. A leaf of its own is needed because each clock
+pin loads the tree with 25 fF, as much as some fifty flops. Hung directly on
+the nearest flop leaf in run ``cts-12taps``, the register files of clk_h
+arrived up to 80 ps after the mean of their domain, and the clk_h skew was
+92 ps.
 
-Where the flop leaf nearest a register file is a synthesis clock gate, the
-buffer is fed from the net that feeds the gate, ahead of it. The gates stand
-two to four levels below the root, so the register files now sit three to
-five levels deep, where all sat at four in release 1.0. In the build of
-``signoff-11`` they are the earliest and the latest sinks of both clk_h and
-clk_q at both corners (``make clock-report`` on its routed database, and
-OpenSTA on the same SPEF for the names):
+In release 1.1 the leaves stayed there, and the register files were the
+earliest and the latest sinks of clk_h and clk_q at both corners. At SS those
+of clk_h spread from 207.0 ps (``u_surv_ram1``) to 254.9 ps (``u_surv_ram3``)
+about a domain mean of 236.2 ps, and those of clk_q from 211.0 ps
+(``u_hist_ram0``) to 250.8 ps (``u_hist_ram1``) about 237.3 ps
+(``signoff-11``). The gated branches also end at different depths. In the
+first release 2.0 layout (run ``layout-20-shift``) the earliest clk_h flops
+(``u_detector.level_copy``, 209.2 ps) sat behind a clock gate fed from the
+second level of the tree and a BUFx16f, and the latest (``u_delay.pair_y``,
+247.8 ps) behind a gate two BUFx6f levels down and a BUFx8. The register file
+leaves of clk_h ended anywhere from 209.4 to 248.9 ps, and clk_h lay +19.0 and
+-20.8 ps about its mean, outside the clock plan (Measurement).
+
+The tree is therefore evened out and its sinks are then brought to their
+domain's mean, at SS on placement estimates:
+
+#. Each register file leaf in turn is tried on three nets (the net of the
+   nearest flop leaf, and the one or two buffered levels above it) and in
+   five sizes (BUFx4, BUFx6f, BUFx8, BUFx12f and
+   BUFx16f). It keeps the net and size that leave its domain's sinks closest
+   to the domain's mean. Between choices within 0.05 ps of each other, the one
+   that puts the register file nearer the mean is kept.
+#. Every leaf of clk_1x, clk_h and clk_q whose sinks lie more than 15 ps from
+   the domain's mean takes the buffer size that brings them nearest to it.
+
+Each choice is printed in the stage log as a line starting ``cts:``. In the
+build of ``layout-20`` the second step resized five clk_h flop leaves, the
+leaf of ``u_dly_ram1`` (BUFx12f to BUFx8) and one clk_1x leaf, and four more
+outlying leaves kept their size. The log then gives clk_1x within 15.5 ps of
+its mean, clk_h within 19.4 ps and clk_q within 16.2 ps. The register file
+leaves came out as follows (arrivals on the final extraction, by the timer on
+``6_final.odb`` and ``6_final.spef``):
 
 .. list-table::
    :header-rows: 1
 
-   * - domain
-     - register files, SS (ps)
-     - domain mean, SS (ps)
-     - register files, FF (ps)
-     - domain mean, FF (ps)
-   * - clk_h
-     - 207.0 (``u_surv_ram1``) to 254.9 (``u_surv_ram3``)
-     - 236.2
-     - 131.2 to 159.5
-     - 145.9
-   * - clk_q
-     - 211.0 (``u_hist_ram0``) to 250.8 (``u_hist_ram1``)
-     - 237.3
-     - 131.1 to 160.7
-     - 147.1
+   * - register file
+     - domain
+     - levels
+     - leaf buffer
+     - SS (ps)
+     - FF (ps)
+   * - ``u_delay.u_dly_ram0``
+     - clk_h
+     - 4
+     - BUFx16f
+     - 251.2
+     - 158.0
+   * - ``u_delay.u_dly_ram1``
+     - clk_h
+     - 3
+     - BUFx8
+     - 232.5
+     - 141.5
+   * - ``u_detector.u_surv_ram0``
+     - clk_h
+     - 2
+     - BUFx4
+     - 221.6
+     - 133.4
+   * - ``u_detector.u_surv_ram1``
+     - clk_h
+     - 3
+     - BUFx16f
+     - 218.1
+     - 141.5
+   * - ``u_detector.u_surv_ram2``
+     - clk_h
+     - 3
+     - BUFx16f
+     - 220.6
+     - 144.1
+   * - ``u_detector.u_surv_ram3``
+     - clk_h
+     - 3
+     - BUFx16f
+     - 219.1
+     - 141.8
+   * - ``u_levels.u_hist_ram0``
+     - clk_q
+     - 4
+     - BUFx16f
+     - 239.1
+     - 151.8
+   * - ``u_levels.u_hist_ram1``
+     - clk_q
+     - 4
+     - BUFx12f
+     - 241.7
+     - 153.1
+   * - ``u_output.u_fifo_ram``
+     - clk_q
+     - 3
+     - BUFx12f
+     - 210.3
+     - 134.9
+
+The domain means are 234.6 ps (clk_h) and 228.9 ps (clk_q) at SS, and
+147.1 ps and 142.9 ps at FF. Note that the leaves level the register files
+against the domain as a whole, not each against its own neighbours. At SS the
+earliest sinks of clk_h and clk_q and the latest of clk_h are still register
+files, but every domain now lies within 20 ps of its mean (Results).
+
+Settings alone did not bring clk_h inside the plan (run ``clock-20``). A tree
+built without timing, skew limits of 52 or 20 ps for the tree builder, and
+evening out to a 20 ps limit either left clk_h more than 20 ps from its mean
+or took its skew over 80 ps. Bringing the sinks to the mean costs some setup.
+The flow's worst setup at SS fell from +39.8 to +29.4 ps (clk_1x), and 115
+more instances were placed.
 
 A late register file costs hold margin on its inputs (their view asks for
 50 ps of hold), and the hold repair at the fast corner covers it. The worst
-hold into a register file at FF in ``signoff-11`` is +18.4 ps
+hold into a register file at FF in release 1.1 (``signoff-11``) was +18.4 ps
 (``u_delay.u_dly_ram1.u_macro/wdata_in[20]`` from ``u_delay.cap_t1[4]``).
 
 Settings
@@ -189,6 +278,15 @@ Settings
    * - tree
      - clock wire estimate
      - M5
+   * - sinks to the mean
+     - register file leaf nets
+     - nearest flop leaf's net, one or two levels above
+   * - sinks to the mean
+     - leaf buffer sizes
+     - BUFx4 to BUFx16f
+   * - sinks to the mean
+     - flop leaves resized, sinks from the domain's mean
+     - over 15 ps
    * - repair after the tree, functional mode, SS
      - setup and hold, hold margin
      - 5 ps
@@ -204,7 +302,8 @@ Settings
 
 After the tree the constraints are read again with the tree marked as built,
 so that the port budgets count from the mean arrival at the port registers.
-Repair then runs in functional mode at the slow corner (SS) in the same
+The tree is then evened out and its sinks brought to the mean (Register
+files). Repair then runs in functional mode at the slow corner (SS) in the same
 session.
 
 Hold in the other mode and corner combinations is repaired in sessions of
@@ -222,8 +321,9 @@ A single fast round before global routing was not enough. In run
 routing and its repair with -0.2 ps of hold at FF. ``fill_busy`` was a
 register in that RTL. It is now decoded from the tracker's start count
 (``u_levels.start_count[7]``), and no path from that count is the worst into
-either history RAM. In ``signoff-11`` the worst hold at FF into the history
-RAMs is +21.5 ps (``u_levels.u_hist_ram0.u_macro/raddr_in[0]``, from
+either history RAM. In release 1.1 (``signoff-11``) the worst hold at FF
+into the history RAMs was +21.5 ps
+(``u_levels.u_hist_ram0.u_macro/raddr_in[0]``, from
 ``u_levels.g_port[0].u_queue.serve_data[11]``), and +29.0 ps into
 ``u_hist_ram1`` (``raddr_in[3]``, from ``serve_data[14]`` of port 1).
 
@@ -250,25 +350,49 @@ clock gates are left out: those of the generator sit at the root by design,
 and each gate of synthesis is only a stage on the way to its registers. For
 the skew between clocks the script takes the worst setup path into every
 endpoint of each directed crossing, and reports the capture register's
-arrival minus the launch register's. The limits are those of the specification:
+arrival minus the launch register's.
+
+The script also checks the clock plan, which is tighter than the
+requirements. Every sink of a domain must lie within 20 ps of the domain's
+mean. For each domain the mean is also taken over its registers that exchange
+data with another domain (the launch and capture registers of the paths
+above), and these means must lie within 40 ps of one another. The report
+prints the earliest and the latest three sinks of each domain by name, for
+tracing a spread. The limits are:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
+     - source
    * - insertion delay, port to sink, clk_1x
      - 350 ps
+     - requirements
    * - insertion delay, port to sink, clk_h and clk_q
      - 420 ps
+     - requirements
    * - skew within each domain
      - 80 ps
+     - requirements
    * - skew between clk_1x, clk_h and clk_q at registers that exchange data
      - 80 ps
+     - requirements
+   * - sinks about their domain's mean
+     - within 20 ps
+     - clock plan
+   * - means of two domains at registers that exchange data
+     - within 40 ps
+     - clock plan
 
-A figure over its limit makes the script print ``clock_report: FAIL``. Run
-alone, it then exits with 1. The placed database, which has no tree, fails it
-on every figure. On the placed database of ``signoff-8``'s build, with
+A figure over a limit of the requirements makes the script print
+``clock_report: FAIL``, and a layout outside the plan makes it print
+``clock_plan: miss`` with the domains and figures that missed. A flow stage
+only prints the report. Run alone, the script exits with 1 on either. The
+placed database, which has no tree, fails it on every figure. Release 1.1's
+routed block (rebuilt from ``31be9a9``, run ``rebuild-1.1``) fails on the
+plan, with clk_h +18.7/-29.2 ps and clk_q +13.5/-26.4 ps about their means,
+and release 2.0's passes. On the placed database of ``signoff-8``'s build, with
 placement estimates, clk_1x arrives at up to 3.11 ns.
 
 Shift mode
@@ -278,10 +402,11 @@ In shift mode clk_scan enters through its port buffer and the test muxes of
 clk_1x and clk_ring and, with scan_en high, passes the clock gates of the
 generator and of synthesis, so every register runs on it. The clk_ring branch
 has its own mux and two levels of buffers, against the mux, the gate of clk_h
-or clk_q and four or five levels of the others, so its registers are clocked
-earlier. Sign-off's shift-mode timing of ``signoff-11`` gives these arrivals
-at SS (the sink lines of its ``timing/shift/SS/sta.tsv``), grouped by the
-functional clock of each register, the lock-up latches included:
+or clk_q and three or four levels of the others, so its registers are clocked
+earlier. Sign-off's shift-mode timing of release 1.1 (``signoff-11``) gives
+these arrivals at SS (the sink lines of its ``timing/shift/SS/sta.tsv``),
+grouped by the functional clock of each register, the lock-up latches
+included:
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +493,12 @@ Results
 Routed block
 ~~~~~~~~~~~~
 
-``make clock-report`` on the routed database of ``signoff-11``'s build
-(``REPORT_DB=build/flow/6_final.odb``, ``REPORT_SPEF=build/flow/6_final.spef``)
-measures the routed trees with extracted parasitics. Without
-``REPORT_SPEF`` the report takes placement estimates for this database, since
-no global routes are saved beside it. Both corners pass.
+``make clock-report`` on the routed database of release 2.0 (``layout-20``'s
+build, signed off as ``signoff-20``, ``REPORT_DB=build/flow/6_final.odb``,
+``REPORT_SPEF=build/flow/6_final.spef``) measures the routed trees with
+extracted parasitics. Without ``REPORT_SPEF`` the report takes placement
+estimates for this database, since no global routes are saved beside it. Both
+corners pass the limits and meet the plan.
 
 Insertion delay, late, in ps (minimum, mean and maximum, register files and
 lock-up latches included):
@@ -388,18 +514,18 @@ lock-up latches included):
    * - clk_1x
      - 350
      - 1,264
-     - 222.0 / 231.9 / 244.8
-     - 137.7 / 144.3 / 153.1
+     - 214.9 / 223.2 / 236.2
+     - 129.5 / 135.7 / 144.2
    * - clk_h
      - 420
      - 1,966
-     - 207.0 / 236.2 / 254.9
-     - 131.2 / 145.9 / 159.5
+     - 218.1 / 234.6 / 251.2
+     - 133.4 / 147.1 / 160.2
    * - clk_q
      - 420
      - 5,317
-     - 211.0 / 237.3 / 250.8
-     - 131.1 / 147.1 / 160.7
+     - 210.3 / 228.9 / 244.4
+     - 133.8 / 142.9 / 153.1
 
 Skew in ps, within each domain and as the largest capture-minus-launch
 difference of each crossing (limit 80 ps):
@@ -413,58 +539,113 @@ difference of each crossing (limit 80 ps):
      - FF
    * - clk_1x
      -
-     - 22.8
-     - 15.4
+     - 21.3
+     - 14.7
    * - clk_h
      -
-     - 47.9
-     - 28.4
+     - 33.1
+     - 26.8
    * - clk_q
      -
-     - 39.8
-     - 29.6
+     - 34.1
+     - 19.3
    * - clk_1x to clk_h
      - 41
-     - 13.7
-     - 6.7
+     - 17.8
+     - 16.7
    * - clk_1x to clk_q
      - 3
-     - 4.3
-     - 2.7
+     - 1.5
+     - 5.1
    * - clk_h to clk_1x
      - 1
-     - 0.2
-     - 3.5
+     - 13.8
+     - 8.6
    * - clk_h to clk_q
-     - 148
-     - 17.4
-     - 14.9
+     - 158
+     - 35.5
+     - 16.9
    * - clk_q to clk_1x
      - 122
-     - 4.9
-     - 5.1
+     - 6.4
+     - 3.7
    * - clk_q to clk_h
      - 640
-     - 17.1
-     - 10.8
+     - 27.0
+     - 21.4
 
 The one path from clk_h to clk_1x is the scan path from the lock-up latch of
 chain 1 to the next flop of its chain, which functional mode times as well
 and the crossing table lists apart (integration notes, Crossings). The mean
-gap between launch and capture is at most 6.3 ps on every crossing.
+gap between launch and capture is at most 17.8 ps, on clk_h to clk_q at SS,
+where the capture register is clocked earlier.
 
-The skew within clk_h and clk_q grew from 22.6 and 22.8 ps at SS in release
-1.0 (``signoff-8``). The register files set both ends of each domain
-(Register files). Over the flops and lock-up latches alone the spread is
-29.4 ps on clk_h and 26.7 ps on clk_q at SS (OpenSTA on the same SPEF). The
-rest comes from the gated branches. A synthesis clock gate adds a stage of its
-own to the path, and below each gate the tree builder balances only that
-gate's registers. On clk_h the gated flops spread over
-29.4 ps against 21.8 ps for the ungated ones, and on average the gated
-registers arrive 2.1 ps later on clk_h, 2.2 ps on clk_q and 9.7 ps on clk_1x.
+Clock plan, in ps (earliest and latest sink about the domain's mean, limit
+20 ps, and the domain's mean over its registers that exchange data, with
+their number):
 
-The routed database holds 49,610 instances besides fill and taps, 4,636 of
-them SLVT (9.3%, limit 35%).
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - SS, about the mean
+     - SS, exchange mean
+     - FF, about the mean
+     - FF, exchange mean
+   * - clk_1x
+     - -8.3 / +13.0
+     - 223.0 (154)
+     - -6.3 / +8.5
+     - 135.9 (154)
+   * - clk_h
+     - -16.4 / +16.7
+     - 240.2 (723)
+     - -13.8 / +13.0
+     - 151.8 (723)
+   * - clk_q
+     - -18.6 / +15.4
+     - 228.8 (738)
+     - -9.1 / +10.2
+     - 141.9 (738)
+
+The exchange means differ by at most 17.2 ps at SS (clk_1x and clk_h) and
+16.0 ps at FF (limit 40 ps).
+
+Against release 1.1 (run ``rebuild-1.1``, which gives the figures of
+``signoff-11``) the domains compare at SS as follows, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - skew, release 1.1
+     - about the mean, release 1.1
+     - skew, release 2.0
+     - about the mean, release 2.0
+   * - clk_1x
+     - 22.8
+     - -9.9 / +12.9
+     - 21.3
+     - -8.3 / +13.0
+   * - clk_h
+     - 47.9
+     - -29.2 / +18.7
+     - 33.1
+     - -16.4 / +16.7
+   * - clk_q
+     - 39.8
+     - -26.4 / +13.5
+     - 34.1
+     - -18.6 / +15.4
+
+Over the flops and lock-up latches alone the spread at SS is 28.3 ps on clk_h
+(221.5 to 249.8 ps) and 30.8 ps on clk_q (213.5 to 244.4 ps), by the timer on
+the same database and SPEF. The register files still set the earliest end of
+both domains and the latest end of clk_h (Register files), and in release 1.1
+the flops alone spread 29.4 ps on clk_h and 26.7 ps on clk_q.
+
+The routed database holds 49,604 instances besides fill and taps, 4,476 of
+them SLVT (9.0%, limit 35%).
 
 Run cts-12taps
 ~~~~~~~~~~~~~~
@@ -635,6 +816,6 @@ check of the placed netlist (functional mode, ``scan_en`` at 0), which found
 it equal to the RTL. The trees of the current build are routed, extracted
 and timed by sign-off, whose equivalence checks compare the routed netlist
 with the synthesized one and with the RTL, with ``scan_en`` at 0
-(``signoff-11``). Both prove the clock and edge of every register equal, the
+(``signoff-20``). Both prove the clock and edge of every register equal, the
 3,625 behind the synthesis clock gates included. Part of the comparison with
 the RTL rests on random cycles rather than proof.

@@ -397,10 +397,10 @@ The SoC balances the AFE's and the formatter's clocks against the block's
 insertion delay, from the clk_1x pin to the registers. The requirements limit
 it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
 late arrivals of the rising edge from ``make clock-report`` on the routed
-database of ``signoff-11``'s build with its extracted SPEF (``6_final.odb``,
-``6_final.spef``). They count from the clk_1x port with the driving cell of
-the constraints, and the sinks include the register files and the lock-up
-latches.
+database of release 2.0 (``signoff-20``'s build) with its extracted SPEF
+(``6_final.odb``, ``6_final.spef``). They count from the clk_1x port with the
+driving cell of the constraints, and the sinks include the register files and
+the lock-up latches.
 
 .. list-table::
    :header-rows: 1
@@ -411,19 +411,20 @@ latches.
      - FF min / mean / max (ps)
    * - clk_1x
      - 1,264
-     - 222.0 / 231.9 / 244.8
-     - 137.7 / 144.3 / 153.1
+     - 214.9 / 223.2 / 236.2
+     - 129.5 / 135.7 / 144.2
    * - clk_h
      - 1,966
-     - 207.0 / 236.2 / 254.9
-     - 131.2 / 145.9 / 159.5
+     - 218.1 / 234.6 / 251.2
+     - 133.4 / 147.1 / 160.2
    * - clk_q
      - 5,317
-     - 211.0 / 237.3 / 250.8
-     - 131.1 / 147.1 / 160.7
+     - 210.3 / 228.9 / 244.4
+     - 133.8 / 142.9 / 153.1
 
-The earliest and the latest sinks of clk_h and clk_q are register files
-(Clock tree, Register files).
+At SS the earliest sinks of clk_h and clk_q and the latest of clk_h are
+register files (Clock tree, Register files). Every sink lies within 20 ps of
+its domain's mean at both corners.
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
