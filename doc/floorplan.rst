@@ -60,9 +60,10 @@ Release 1.1 changes no RTL and keeps the outline. Its build (``signoff-11``)
 synthesizes to 44,921 cells against 49,750 in release 1.0, because clock
 gates take the place of hold multiplexers (``runs/area_recovery.rst``), and
 its chains hold the same 8,757 scan flops. Release 2.0 changes the RTL for
-findings F1 to F4 (``design_review.rst``) and keeps the outline. None of its
-layouts has been signed off, so the figures in this document are those of
-release 1.1 unless another run is named.
+findings F1 to F4 (``design_review.rst``) and keeps the outline, the pins,
+the macro places, the power grid and the spare cells. It synthesizes to
+44,560 cells and places 49,595 with the spares (``signoff-20``). The figures
+in this document are those of release 1.1 unless another run is named.
 
 Bands
 -----

@@ -355,10 +355,50 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - final database, not signed off
      - +39.8 (clk_1x)
      - 0
-     - +8.9 ps at FF (flow timer); shift mode without the gated registers
+     - +8.9 ps at FF (flow timer), every register timed in shift mode (see layout-20-shift)
      - 0 after the router
      - 0 router violations
      - 7,758
+     - ``release-2.0.rst``
+   * - layout-20-shift
+     - ``4c0d348``
+     - final database, both modes timed at SS and FF
+     - +39.8 (clk_1x)
+     - 0
+     - shift FF +8.9 ps, 18,755 endpoints at every stage (sign-off's count); the database equals layout-20-base's
+     - 0 after the router
+     - 0 router violations
+     - 7,758
+     - ``release-2.0.rst``
+   * - clock-20 trials
+     - ``4c0d348`` with one clock tree setting changed each
+     - final database
+     - +33.0 (``-no_timing``), +23.9 (``-max_skew 52``), stopped at global route (``-max_skew 20``, clk_h skew 81.6), +39.8 (evening out at 20 ps)
+     - 0
+     - not compared
+     - 0 after the router
+     - not run
+     - not kept
+     - ``release-2.0.rst``
+   * - signoff-20
+     - ``bc27e92`` (register file and outlying leaves balanced to the domain mean)
+     - sign-off with ``--record``: SIGNOFF PASS, 29 checks, nine faults caught
+     - +36.4 (sign-off, func SS); flow +29.4
+     - 0
+     - +9.4 ps func FF, +9.5 ps shift FF (sign-off); flow shift FF +9.2 ps
+     - 0 after the router
+     - 0 violations in the default draw
+     - 7,676
+     - ``release-2.0.rst``, ``release-2.0/signoff-20.txt``
+   * - rebuild-1.1
+     - worktree of ``31be9a9`` (release 1.1)
+     - final database and GDS, equal to signoff-11's (GDS ``c03387488fd4``); sign-off ``--only power,ir`` and ``--only slack``; the current clock report on it
+     - +25.5 (sign-off)
+     - 0
+     - +4.6 ps shift FF
+     - not compared
+     - not run
+     - 7,645
      - ``release-2.0.rst``
 
 The simulation and timing runs beside them:

@@ -185,3 +185,63 @@ mutants caught                             26/30, 18/20     26/30, 18/20
 Power is 0.1% above release 1.2's 42.72 mW. Sign-off's worst shift hold at
 FF (+9.5 ps) is 0.3 ps above the flow's final report (+9.2 ps), and at SS
 (+27.2 ps) 0.2 ps below it (+27.4 ps).
+
+rebuild-1.1 and the older releases' lock check
+----------------------------------------------
+
+Release 1.1 was rebuilt to its GDS with ``make finish`` and ``make gds`` in a
+worktree of ``31be9a9`` with an empty build: ``6_final.gds`` has SHA-256
+``c03387488fd4``, release 1.1's. On that build sign-off ``--only power,ir``
+gave 42.82 mW and 2.12% (14.8 mV) of static drop, and ``--only slack`` gave
+setup +25.5 ps (func SS) and +959.2 ps (shift SS), hold +4.6 ps (shift FF),
++8.5 ps (func FF) and +19.9 ps (shift SS). The clock report of ``bec0aa4``
+on it::
+
+   domain       mean    below    above      limit  exchange mean
+   clk_1x      231.9     -9.9    +12.9      +/-20    232.4 (154)
+   clk_h       236.2    -29.2    +18.7      +/-20    236.7 (723)
+   clk_q       237.3    -26.4    +13.5      +/-20    238.7 (728)
+   clock_plan: miss, outside the plan: clk_h +18.7/-29.2, clk_q +13.5/-26.4
+
+and it exits 1 there, which is the clock plan check failing on a layout
+outside the plan. At FF the same layout is within 16.0 ps of each mean.
+
+``signoff run signoff/zanzibar_prml.toml --only lock`` in worktrees of
+``31be9a9`` (release 1.1), ``fc01c28`` (release 1.2) and ``e6168d1``
+(release 1.0)::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv
+
+and ``signoff run signoff/zanzibar_prml_eco.toml --only lock`` at
+``fc01c28``::
+
+   FAIL  lock         1 of 2 items passed, 0 s
+           fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv
+           note: this configuration includes no locked *.limits.toml, so its limits are its own
+
+The lock now holds release 1.2's testbench, which release 1.2 kept as a
+patch (``eco/tb.patch``) on release 1.1's file, so only that file differs.
+
+signoff-21
+----------
+
+``make signoff`` in a fresh clone of ``bec0aa4`` with an empty build folder
+(26 min 34 s at make's default job count): every stage from synthesis to the
+GDS, the views and crossing tables, the floorplan check, the sign-off run
+with the record check, the clock report at SS and FF and the project's checks
+after it. ``6_final.def``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
+and ``3_3_place.def`` are byte for byte those of signoff-20's build::
+
+   PASS  faults       9 of 9 items passed, 272 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   clock_plan: met
+   scan-shift: pass
+   four-state: pass
+   div-sync netlist_FF: pass
+   soc_port FF soc_port_budget: pass
+
+The view check passed at both corners, with every model port at least
+2.99 ps (setup) and 4.40 ps (hold) below the flat block. The verdict lines of
+every check are in ``release-2.0/signoff-21.txt``.

@@ -11,45 +11,130 @@ with their reliabilities to the formatter on every clk_q cycle. clk_h and
 clk_q are divided on the block by clock gates at one clock root. The block is
 one flat level with nine register-file macros.
 
-## Release 2.0 (in progress, not signed off)
+![routed layout](runs/release-2.0/layout.png)
 
-Release 2.0 is the next base-layer release. On main, `rtl/` already carries the
-fixes of findings F1 to F4 (formerly release 1.2's patch), with the testbench
-that checks them (`tb/`), and release 1.2's metal-only change has left main
-(rebuild it from commit `fc01c28`). Bench, coverage and mutants pass on this RTL
-(run function-20 at `d9c45cd`, survivors 3, 18, 20, 29, 90, 100), and CI passed
-at `0247082` (run ci-20); `runs/release-2.0.rst` has both and layout-20-base, a
-layout of this RTL through release 1.1's flow sessions that is not signed off.
-The flow's shift-mode hold sessions now read the clock gate timing that passes
-clk_scan with the test enable high (`flow/libs.tcl`), and the final stage times
-the routed block in both modes at SS and FF; these changes have not yet been
-run. No release 2.0 layout has been signed off: the figures and sections below
-are those of releases 1.1 and 1.2. Open items of release 2.0 stand in
-`signoff/pending` (plan:release_2_0_layout, plan:clock_plan, plan:shift_flow);
-the documents in `doc/` still describe F1 to F4 as release 1.2's patch.
+The picture is the routed block of release 2.0 (`make image-final` on the
+layout of sign-off run `signoff-20`): survivor register files on the north
+edge of the centre band, level-history and FIFO register files to the
+north-east, delay-line register files on the south edge, ADC pins west,
+formatter pins east, ring, scan and reset pins south. Outline, pins and macro
+places are those of release 1.1.
 
+## Release 2.0
 
-![routed layout](runs/release-1.2/layout.png)
+Release 2.0 is the block's next base-layer release, at commit `bec0aa4`. Its
+figures are those of sign-off run `signoff-20` on the layout of commit
+`bc27e92`, which `make signoff` rebuilt from an empty build in a fresh
+checkout of `bec0aa4` (run `signoff-21`). The RTL in `rtl/` carries the fixes
+of findings F1 to F4 of the review of release 1.1 (`doc/design_review.rst`),
+which release 1.2 made in metal on release 1.1's base layers, and `tb/` is
+the testbench that checks them (its `ring`, `soft_q` and `div_sync` runs).
+Against release 1.1 the layout flow changes in two places.
 
-The picture is the routed block of release 1.2 (`make image-final` on the
-layout of sign-off run `eco-1`), which has the cells and placement of release
-1.1: survivor register files on the north edge of the centre band,
-level-history and FIFO register files to the north-east, delay-line register
-files on the south edge, ADC pins west, formatter pins east, ring, scan and
-reset pins south.
+- Shift-mode timing. The sessions that time or repair shift mode (hold after
+  the tree, after global routing and after detailed routing, and the final
+  reports) read the SEQ libraries through `flow/libs.tcl`, with the clock
+  gate copies of `scripts/icg_liberty.py` that sign-off and
+  `make worst-paths` time with. Every stage report counts the endpoints that
+  its session times for hold: 18,755 in shift mode and 18,797 in functional
+  mode at every stage, sign-off's counts. The flow's timer passed the clock
+  through a gate with its test enable high with the kit's libraries too, so
+  release 1.1's sessions already timed the registers behind the 309 gates,
+  and the copies changed no repair (run `layout-20-shift`,
+  `runs/release-2.0.rst`). The flow's worst shift hold at FF on the routed
+  block is +9.2 ps, sign-off's +9.5 ps.
+- Clock trees inside the clock plan. After the tree is built, each register
+  file leaf takes the tree level and buffer size that keep its domain closest
+  to its mean, and a flop leaf more than 15 ps from the mean takes the buffer
+  size nearest it (`flow/cts.tcl`). Every domain now lies within 20 ps of its
+  mean at SS and FF, where release 1.1 had clk_h 29.2 ps and clk_q 26.4 ps
+  below theirs, and `make clock-report` fails a layout outside the plan
+  (run `clock-20`).
+
+The outline, the pins and their order, the macro places, the constraints,
+the scan plan, the power grid and the spare cells (`flow/spares.tcl`) are
+release 1.1's. Release 1.2's metal-only change (`eco/`,
+`signoff/zanzibar_prml_eco.toml`) belongs to release 1.1's base layers and is
+no longer on main; it rebuilds from its own commit.
+
+| figure | release 2.0 | release 1.2 | release 1.1 |
+|---|---|---|---|
+| runs, commit of the layout | `signoff-20`, `signoff-21`, `release-7` (`bc27e92`) | `eco-1`, `eco-2`, `release-5` (`e6bea9d`) | `signoff-11`, `signoff-12`, `release-3` (`75255f6`) |
+| sign-off | SIGNOFF PASS, record included; `--release` nothing open | SIGNOFF PASS; `--release` nothing open | SIGNOFF PASS; `--release` nothing open |
+| worst setup, SS, func / shift | +36.4 ps / +960.2 ps | +25.6 ps / +959.2 ps | +25.5 ps / +959.2 ps |
+| worst hold, func FF / shift FF | +9.4 ps / +9.5 ps | +8.4 ps / +4.6 ps | +8.5 ps / +4.6 ps |
+| worst hold, SS (both modes) | +27.2 ps | +17.1 ps | +19.9 ps (shift) |
+| clk_1x insertion SS, min / mean / max, skew | 214.9 / 223.2 / 236.2, 21.3 ps | as release 1.1 (tree unchanged) | 222.0 / 231.9 / 244.8, 22.8 ps |
+| clk_h insertion SS | 218.1 / 234.6 / 251.2, 33.1 ps | as release 1.1 | 207.0 / 236.2 / 254.9, 47.9 ps |
+| clk_q insertion SS | 210.3 / 228.9 / 244.4, 34.1 ps | as release 1.1 | 211.0 / 237.3 / 250.8, 39.8 ps |
+| clk_1x insertion FF | 129.5 / 135.7 / 144.2, 14.7 ps | as release 1.1 | 137.7 / 144.3 / 153.1, 15.4 ps |
+| clk_h insertion FF | 133.4 / 147.1 / 160.2, 26.8 ps | as release 1.1 | 131.2 / 145.9 / 159.5, 28.4 ps |
+| clk_q insertion FF | 133.8 / 142.9 / 153.1, 19.3 ps | as release 1.1 | 131.1 / 147.1 / 160.7, 29.6 ps |
+| farthest sink from its domain's mean, SS (plan 20 ps) | clk_h +16.7 / -16.4, clk_q +15.4 / -18.6, clk_1x +13.0 / -8.3 ps | as release 1.1 | clk_h +18.7 / -29.2, clk_q +13.5 / -26.4, clk_1x +12.9 / -9.9 ps |
+| domains' means at exchanging registers, SS (plan 40 ps) | within 17.2 ps | as release 1.1 | within 6.3 ps |
+| power on the workload, TT | 42.77 mW | 42.72 mW | 42.82 mW |
+| standard-cell area | 7,676.0 um² | 7,645.4 um² | 7,645.4 um² |
+| placed cells, spares included (fill, taps aside) | 49,595 | 49,601 | 49,601 |
+| synthesized cells | 44,560 | 44,560 | 44,921 |
+| spare cells | 42 groups, 504 gates and 84 ties, all free | 10 gates in use, 494 free | 42 groups, 504 gates and 84 ties |
+| wire length | 310,727 um | 315,848 um | 315,649 um |
+| SLVT share (fill and taps aside) | 9.0% (4,476 of 49,604) | 9.3% | 9.3% (4,636 of 49,610) |
+| static IR drop | 2.12% (14.9 mV) | 2.12% (14.9 mV) | 2.12% (14.8 mV) |
+| lines, branches covered | 97.7%, 97.7% | 97.7%, 97.7% | 96.3%, 95.9% |
+| mutants caught, all / control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+
+Release 2.0's clock figures are `make clock-report` on the final SPEF, and
+its SLVT share is the final stage report. Release 1.1's clock figures, IR drop
+and slack in both modes come from run `rebuild-1.1`, which rebuilt release 1.1 in a
+worktree of `31be9a9` (GDS `c03387488fd4`, equal to `signoff-11`'s) and ran
+the current clock report and sign-off's power, IR and slack checks on it.
+Release 1.2 changed no clock net or cell of release 1.1, so its tree's figures
+are release 1.1's. Power is 0.1% above release 1.2's. The worst paths of each mode and corner
+are in `runs/release-2.0/signoff-20.txt` and `make worst-paths`.
+
+## Rebuilding a release
+
+Every release rebuilds from its own commit, in a checkout of its own with an
+empty `build/`:
+
+| release | commit | rebuild |
+|---|---|---|
+| 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+| 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
+| 1.1 | `31be9a9` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+| 1.0 | `e6168d1` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+
+For example:
+
+    git worktree add ../zanzibar-prml-1.1 31be9a9
+    cd ../zanzibar-prml-1.1
+    make signoff
+
+The locked testbench is now release 1.2's (release 1.1's with the checks of
+F1 to F4), so the sign-off command's lock check fails in the checkouts of the
+older releases. `signoff run signoff/zanzibar_prml.toml --only lock` reports
+`FAIL lock 2 of 3 items passed` with
+`fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv`
+at `31be9a9` and at `fc01c28` (at `fc01c28`,
+`signoff/zanzibar_prml_eco.toml` reports `1 of 2 items passed` with the same
+file, and that its limits are its own), and the same at `e6168d1`. Every other
+check of those releases is as their records give (`runs/signoff.rst`,
+`runs/eco.rst`); run `rebuild-1.1` rebuilt release 1.1's GDS byte for byte on
+the current machine.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1's routed block with a functional change made in
-metal alone, on release 1.1's base layers and with its spare cells. It gives
-the figures of commit `2a88b35`. A functional review of release 1.1 found
-five cases, F1 to F5 in `doc/design_review.rst`. The change fixes F1 to F4, and F5 is a correction of
-`doc/interface.rst`. Release 1.1's RTL, testbench and layout scripts stay as
-they are, so `make` still rebuilds release 1.1's routed database exactly. The
-change is a script on that database (`eco/metal.tcl`), and its RTL and test
-changes are patches in `eco/` that `make eco-src` applies to copies.
+Release 1.2 (commit `fc01c28`, figures of `2a88b35`) was release 1.1's
+routed block with a functional change made in metal alone, on release 1.1's
+base layers and with its spare cells. A functional review of release 1.1
+found five cases, F1 to F5 in `doc/design_review.rst`. The change fixed F1 to
+F4, and F5 was a correction of `doc/interface.rst`. At that commit release
+1.1's RTL, testbench and layout scripts stayed as they were, the change was a
+script on the routed database (`eco/metal.tcl`), and its RTL and test
+changes were patches in `eco/` that `make eco-src` applied to copies.
+Release 2.0 carries the same RTL change in `rtl/`.
 
-| finding | failing case in release 1.1 | release 1.2 | test |
+| finding | failing case in release 1.1 | fix | test |
 |---|---|---|---|
 | F1 | A TARGET write in the first ring frame after reset lands during the level fill, so the first levels keep the old target and the rest take the new one | clk_q writes, TARGET and clk_q snapshots are refused until the fill has ended | `ring` run |
 | F2 | After a clk_q reset the port offers about 195 pairs decided against cleared levels (383 wrong symbols in the `soft_q` run) | pairs are offered from the tracker's first pair on (clk_q edge 198 after the release) | `soft_q` run |
@@ -57,65 +142,28 @@ changes are patches in `eco/` that `make eco-src` applies to copies.
 | F4 | FIFO_HIGH reads 323 beside FIFO_LEVEL 324 | the high-water mark takes the occupancy after the edge | `div_sync` run |
 | F5 | the interface states 512 cycles of `fmt_ready` low | 508 cycles, with the reason | document only |
 
-The checks of the release 1.2 testbench (`eco/tb.patch`) fail on release
+The release 1.2 testbench, which is now the locked one, failed on release
 1.1's RTL, synthesized netlist and routed netlist in exactly the `ring`,
-`soft_q` and `div_sync` runs (`make eco-bench-base`), and pass on release
-1.2 (`runs/eco_bench.rst`). Each of the four fixes taken out of the patched
-RTL is caught by the bench (planted faults of `signoff/zanzibar_prml_eco.toml`).
-
-The change uses ten spare gates, eight of group `spare_g21` for F3 and two of
-`spare_g23` for F1 and F2, and moves 29 pins of the FIFO high-water
-comparator onto the occupancy's next value for F4. 494 spare gates are left,
-in 42 whole groups. Masks changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5, and
-V5 and M6 at one via that the clk_q reset net loses. Unchanged: every base
-layer, V0, V6, M7, V7, M8, V8 and M9 (`runs/eco.rst`).
-
-| figure | release 1.1 (`signoff-11`) | release 1.2 (`eco-1`) |
-|---|---|---|
-| cells added, removed, resized, moved | (the start) | 0, 0, 0, 0 |
-| nets rerouted | (the start) | 54 |
-| placed cells, fill, taps and spare cells aside | 49,013 | 49,013 |
-| standard-cell area | 7,645.4 um² | 7,645.4 um² |
-| synthesized cells (`files.synth`) | 44,921 | 44,560, the patched RTL through the same script |
-| power on the workload, TT | 42.82 mW | 42.72 mW |
-| worst setup, SS | +25.5 ps | +25.6 ps |
-| worst hold | +4.6 ps (shift, FF) | +4.6 ps (shift, FF) |
-| wire length | 315,649 um | 315,848 um |
-| coverage, lines and branches | 96.3%, 95.9% | 97.7%, 97.7% |
-| mutants caught | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+`soft_q` and `div_sync` runs and passed on release 1.2
+(`runs/eco_bench.rst`). The change used ten spare gates, eight of group
+`spare_g21` for F3 and two of `spare_g23` for F1 and F2, and moved 29 pins of
+the FIFO high-water comparator onto the occupancy's next value for F4.
+Masks changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5, and V5 and M6 at one
+via that the clk_q reset net lost. Unchanged: every base layer, V0, V6, M7,
+V7, M8, V8 and M9 (`runs/eco.rst`).
 
 Sign-off run `eco-1` (`signoff run signoff/zanzibar_prml_eco.toml --record`
 on the layout of commit `e6bea9d`) gave SIGNOFF PASS with 30 checks, the
-frozen check included, and caught its five planted faults. Run `signoff-13`
-was `make signoff` in a fresh checkout of `2a88b35` with an empty build
-(47 minutes): it rebuilt release 1.1 with every layout file equal to
-`signoff-12`'s and signed it off with the record check (SIGNOFF PASS, nine
-faults), applied the change with every layout file equal to `eco-1`'s and
-signed it off with its own record (`eco-2`: SIGNOFF PASS, 31 checks), and
-passed the project's checks on both layouts. The default DRC draw and seeds 1
-to 12 checked all 12 windows that hold the change's wiring, with no violation
-(`runs/drc_windows_eco.rst`). Run `release-5`,
-`signoff run signoff/zanzibar_prml_eco.toml --release` on that build, gave
-SIGNOFF PASS with nothing open, as did run `release-6` for release 1.1
-(`signoff run signoff/zanzibar_prml.toml --release`), and CI (`bash .ci/run`, empty HOME, fresh
-clone) passed at commit `81d3ff7` in 10 min 51 s and at `5841fe6` in
-10 min 11 s. Later commits change
-documents, run records, the project's own pending rows and CI's package list.
-
-Both releases rebuild from a checkout of this commit with an empty `build/`:
-`make signoff` rebuilds release 1.1 and signs it off against its record,
-applies the change and signs release 1.2 off against its own, and runs the
-project's checks on both layouts.
-
-    make signoff
-    signoff run signoff/zanzibar_prml.toml --release
-    signoff run signoff/zanzibar_prml_eco.toml --release
-
-Release 1.1 alone rebuilds from its own commit in the same way
-(`git worktree add ../zanzibar-prml-1.1 31be9a9`, then `make signoff` and the
-first `--release` line there), and release 1.0 as its section below says. The
-hand-off of release 1.2 is `build/eco/flow/views/`, with the files of the
-table under Hand-off.
+frozen check included (cells added, removed, resized and moved 0, 54 nets
+rerouted), and caught its five planted faults. Run `signoff-13` was
+`make signoff` in a fresh checkout of `2a88b35` with an empty build: it
+rebuilt release 1.1 and signed it off with the record check, applied the
+change and signed it off with its own record (`eco-2`: SIGNOFF PASS, 31
+checks), and passed the project's checks on both layouts. The default DRC
+draw and seeds 1 to 12 checked all 12 windows that held the change's wiring,
+with no violation (`runs/drc_windows_eco.rst`). Runs `release-5` and
+`release-6` (`--release` for release 1.2 and release 1.1) gave SIGNOFF PASS
+with nothing open.
 
 ## Release 1.1
 
@@ -168,9 +216,10 @@ at commit `7c15dc3` on the same build (SIGNOFF PASS, nothing open), and CI
 ## Release 1.0
 
 Release 1.0 is commit `e6168d1` (runs `signoff-8`, `signoff-9` and
-`release-2`, `runs/signoff.rst`). Its RTL, testbench and limits are those of
-release 1.1, so it still passes the lock check, and it rebuilds from its
-commit alone, in a checkout of its own with an empty `build/`:
+`release-2`, `runs/signoff.rst`). Its RTL, testbench and limits were those of
+release 1.1, and it rebuilds from its commit alone, in a checkout of its own
+with an empty `build/` (the lock check there fails on the testbench file, as
+under Rebuilding a release):
 
     git worktree add ../zanzibar-prml-1.0 e6168d1
     cd ../zanzibar-prml-1.0
@@ -184,9 +233,8 @@ first column above.
 
 ## Hand-off
 
-The hand-off of release 1.2 is the folder that `make eco-views` writes,
-`build/eco/flow/views/`, and that of release 1.1 is `build/flow/views/`
-(`make views`). Each holds:
+The hand-off of release 2.0 is the folder that `make views` writes,
+`build/flow/views/`. It holds:
 
 | file | content |
 |---|---|
@@ -205,45 +253,47 @@ for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Targets and results
 
-Figures of release 1.2: sign-off run `eco-1` on the layout of commit
-`e6bea9d`, and the project's checks on the same layout (`make eco-checks`,
-`make check-floorplan-eco`), unless the row names another run. Release 1.1's
-figures are in `runs/signoff.rst` and in its section above.
+Figures of release 2.0: sign-off run `signoff-20` on the layout of commit
+`bc27e92`, and the project's checks in run `signoff-21` (`make signoff` in a
+fresh checkout of `bec0aa4`, which rebuilt the same layout), unless the row
+names another run. Releases 1.1 and 1.2 are in their sections above and in
+`runs/signoff.rst` and `runs/eco.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the frozen check included; 31 with the record check; `--release`: SIGNOFF PASS, nothing open | `eco-1`, `eco-2`, `release-5` (`2a88b35`) |
-| metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, V0, V6 to M9, pins, outline, clock tree and the netlist outside the change unchanged; 54 nets rerouted | `eco-1` (frozen check) |
-| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `eco-1` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `eco-1` (bench) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +25.6 ps (func), +959.2 ps (shift) | `eco-1` |
-| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +4.6 ps (shift, FF), +8.4 ps (func, FF), +17.1 ps (SS) | `eco-1` |
-| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 222.0-244.8 ps, clk_h 207.0-254.9 ps, clk_q 211.0-250.8 ps (FF: 131.1-160.7 ps) | `make clock-report` on the final SPEF |
-| skew within each domain, SS | 80 ps | clk_1x 22.8, clk_h 47.9, clk_q 39.8 ps | `make clock-report` on the final SPEF |
-| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps | at most 17.4 ps (clk_h to clk_q, 158 paths) | `make clock-report` on the final SPEF |
-| skew, sign-off figure | (no bar) | 117.0 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `eco-1` |
-| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 97.8 ps | `eco-1` |
-| SLVT share | at most 35% of instances | 9.3% (4,636 of 49,610, fill and taps aside) | the change's stage report |
-| static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `eco-1` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | all six relations single-cycle, no exception; worst setup +419.9 ps (SS), worst hold +16.2 ps (FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
-| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 12 (158 of 200 windows), which checked all 12 windows that hold the change's wiring; every other window is release 1.1's (below); LVS passed | `eco-1`, `eco-drc` (`runs/drc_windows_eco.rst`) |
-| equivalence | the final netlist equals the patched RTL | sign-off's `equiv` (against the patched RTL's synthesis) and `rtl` checks passed; `make equiv-eco` proved the synthesis against the patched RTL | `eco-1`, `equiv-18` |
-| line and branch coverage | 90% | 97.7% and 97.7% | `eco-1` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `eco-1` |
-| placed instances | about 50,000 | 49,013 placed cells, fill, taps and spare cells aside, as in release 1.1 (44,560 synthesized from the patched RTL; EQ_TAPS 12) | `eco-1`, `make breakdown` |
-| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties; 10 gates in use, 494 left | `make check-floorplan-eco` |
-| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan-eco` |
-| timing models against the flat block | never more slack | every port at least 1.68 ps below at SS and FF (setup), 4.73 ps (hold) | `make eco-views` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the record check; `--release`: @RELEASE@ | `signoff-20`, `signoff-21`, `release-7` |
+| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-20` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-20` (bench) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +36.4 ps (func), +960.2 ps (shift) | `signoff-20` |
+| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +9.4 ps (func, FF), +9.5 ps (shift, FF), +27.2 ps (SS) | `signoff-20` |
+| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 214.9-236.2 ps, clk_h 218.1-251.2 ps, clk_q 210.3-244.4 ps (FF: 129.5-160.2 ps) | `make clock-report` on the final SPEF |
+| skew within each domain, SS | 80 ps | clk_1x 21.3, clk_h 33.1, clk_q 34.1 ps | `make clock-report` |
+| clock plan: each domain about its mean, SS and FF | 20 ps | SS: clk_1x +13.0/-8.3, clk_h +16.7/-16.4, clk_q +15.4/-18.6 ps; FF: at most 13.8 ps | `make clock-report` |
+| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps; plan: means within 40 ps | at most 35.5 ps on any path (clk_h to clk_q); means within 17.2 ps | `make clock-report` |
+| skew, sign-off figure | (no bar) | 113.8 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-20` |
+| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 90.6 ps | `signoff-20` |
+| SLVT share | at most 35% of instances | 9.0% (4,476 of 49,604, fill and taps aside) | final stage report |
+| static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-20` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +400.6 ps (clk_q to clk_1x, SS), worst hold +17.7 ps (clk_1x to clk_q, FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
+| DRC, LVS | clean | @DRC@; LVS passed | `signoff-20`, `drc-20` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | `signoff-20`, `ci-21` |
+| line and branch coverage | 90% | 97.7% and 97.7% | `signoff-20` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-20` |
+| placed instances | about 50,000 | 49,595 placed cells with the 588 spare cells, fill and taps aside (44,560 synthesized; EQ_TAPS 12) | `signoff-20` |
+| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties, 588 cells, in the three bands in proportion to their logic | `make check-floorplan` |
+| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan` |
+| timing models against the flat block | never more slack | every port at least 2.99 ps below at SS and FF (setup), 4.40 ps (hold) | `make views` |
 | starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
-| power on the workload, TT | (no limit) | 42.72 mW on the basis below | `eco-1` |
+| power on the workload, TT | within 2% of release 1.2's 42.72 mW | 42.77 mW on the basis below | `signoff-20` |
 | scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `make scan-shift` |
-| no control output unknown after reset (four states) | passes | pass (release 1.2 testbench) | `make four-state` |
-| reset from random register values | passes | seeds 1 to 8 pass (release 1.2 testbench) | `make random-init` |
-| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF (the test's release 1.2 copy) | `make div-sync` |
-| formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops | `make soc-port` |
-| planted faults of the project's own checks | each caught | 5 of 5 for release 1.2, 9 of 9 for release 1.1 | `eco-2`, `signoff-13` |
+| no control output unknown after reset (four states) | passes | pass | `make four-state` |
+| reset from random register values | passes | seeds 1 to 8 pass | `make random-init` |
+| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `make div-sync` |
+| formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | `make soc-port` |
+| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | `make worst-paths` |
+| planted faults of the project's own checks | each caught | 9 of 9 | `signoff-20` |
 
-**Power and IR basis.** The 42.72 mW are 9.9 mW of standard cells and
+**Power and IR basis.** The 42.77 mW are 9.9 mW of standard cells and
 32.8 mW of register files. The register files' share is their own Liberty
 power at TT on the workload's activity (20.8 mW, nearly all clock-pin
 internal power) plus the figures that the specification states for IR
@@ -255,65 +305,54 @@ workload power, at 0.7 V, with ideal supplies on the block's M8 straps
 drop are estimates.
 
 **Sign-off skew figure.** `clock_skew_ns` is the spread of clk_scan's
-arrival over every sink in shift mode at SS, from 115.6 ps at
-`u_ring.u_node.out_valid` on the clk_ring branch to about 233 ps on the clk_h
-and clk_q branches. In shift mode scan_en selects the scan input, and a chain
+arrival over every sink in shift mode at SS, 113.8 ps, from 116.3 ps at
+`u_ring.u_node.read_low[3]` on the clk_ring branch to about 230 ps at the
+latest sink. In shift mode scan_en selects the scan input, and a chain
 passes from one branch to another only through a lock-up latch on the
 launching branch, which holds the bit for half a shift period (the floorplan
 and scan shift checks fail a change of branch without one), so the spread
 takes no hold margin from the chains. The requirement's figures, within each
-domain and between domains at flops that exchange data, are those of the
-project's script above.
+domain and between domains at flops that exchange data, and the clock plan's
+are those of `make clock-report`.
 
 ## Closed and open
 
-Every target of the table is met on release 1.2's layout, and signoff/pending
-holds no row of either sign-off configuration. Two items of the project's own
-stand there under the name `plan`, which the sign-off command does not read,
-each with a `tool:` reason.
+Every target of the table is met on release 2.0's layout, and signoff/pending
+holds no row of the sign-off configuration. Items of the project's own stand
+there under the name `plan`, which the sign-off command does not read.
 
-- DRC windows: the sign-off command checks 40 of the die's 200 windows a run
-  and draws them weighted by cell count, so seeded draws reach the sparse
-  windows between the register files only rarely. On release 1.1, 21 draws
-  reached 167 of the 200 windows, all clean, and the other 33 were checked
-  only by `make drc-rest`, the project's own run of the kit flow's deck
-  (`runs/drc_windows.rst`). The change itself touches 12 windows, which
-  `make drc-windows-eco` lists against the draws on release 1.2
-  (`runs/eco.rst`).
-- Equivalence against the RTL: the equivalence checker reads a synthesized
-  clock gate as an enable only where its clock comes from a clock input
-  through buffers, inverters and clock gates, and traces that before it
-  applies the job's constants, so the test clock mux in front of every gate
-  left the job undecided. `make equiv-gate-case` shows it on a one-gate case
-  (`tests/equiv_gate`). `make equiv-rtl` and `make equiv-eco` hold
-  `scan_mode` at 0 and fold the two muxes into buffers of their functional
-  clocks, and prove both releases' synthesized netlists against their RTL in
-  about 16 s (`runs/equivalence_gate.rst`). Scan mode rests on
-  `make equiv-layout`, the scan shift and sign-off.
+- DRC windows (`tool:`): the sign-off command checks 40 of the die's 200
+  windows a run and draws them weighted by cell count, so seeded draws reach
+  the sparse windows between the register files only rarely. @DRCTEXT@
+- Equivalence against the RTL (`tool:`): the equivalence checker reads a
+  synthesized clock gate as an enable only where its clock comes from a
+  clock input through buffers, inverters and clock gates, and traces that
+  before it applies the job's constants, so the test clock mux in front of
+  every gate left the job undecided. `make equiv-gate-case` shows it on a
+  one-gate case (`tests/equiv_gate`). `make equiv-rtl` holds `scan_mode` at
+  0, folds the two muxes into buffers of their functional clocks and proves
+  the synthesized netlist against the RTL (`runs/equivalence_gate.rst`).
+  Scan mode rests on `make equiv-layout`, the scan shift and sign-off.
 - F1 changes what software sees: after rst_n and after a clk_q soft reset,
   clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
   level fill has ended, and software reads SNAP[10] or retries on a refused
-  reply (`doc/interface.rst`). The release 1.2 testbench writes ADAPT once
-  SNAP shows clk_q free.
-- Shift-mode hold has the least margin (+4.6 ps at FF, `scan_in[7]` into the
-  clk_q branch). The layout stages of release 1.1 time shift mode with the
-  kit's clock gate models, which pass no clock with the test enable held
-  high, so they repair no hold behind the gates. The change's own timing
-  (`make eco-timing`) sees every register in both modes and found no
-  violation. Running release 1.1's shift sessions on the SEQ copies of
-  `make worst-paths` is left for the next base-layer release, because that
-  release's layout must still rebuild exactly.
-- Six mutants survive on release 1.2's RTL (3, 18, 20, 29, 90 and 100 of its
-  draw), the same changes as on release 1.1, each argued in
-  `doc/verification.rst`. No mutant of the draw lies in the changed lines;
-  the planted faults that take each fix out show that the bench catches it.
+  reply (`doc/interface.rst`).
+- The register-file leaves are balanced against their whole domain, so the
+  earliest clk_h and clk_q sinks are now register files (218.1 and 210.3 ps
+  at SS), and the spread between domains at exchanging registers grew to
+  35.5 ps on one clk_h to clk_q path (17.4 ps in release 1.1), within the
+  80 ps limit and with the domains' means 11.4 ps apart.
+- Six mutants survive on release 2.0's RTL (3, 18, 20, 29, 90 and 100 of its
+  draw), the same changes as on releases 1.1 and 1.2, each argued in
+  `doc/verification.rst`.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
-  and `make breakdown` measures the planned size, so that row is closed.
+  and `make breakdown` measures the planned size.
 - Power and IR rest on the stated register-file figures.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against.
+runs against (release 2.0's; the `zanzibar_prml_eco` rows are release 1.2's
+record, which no configuration on main reads).
 
 ## Building
 
@@ -334,12 +373,7 @@ runs against.
 | `make early` | sign-off's early checks |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | rebuilds what changed, runs release 1.1 through the sign-off command and the project's own checks, then does the same for release 1.2 (`make signoff-eco`) |
-| `make eco-src`, `make eco` | the patched RTL and testbench in copies, their synthesis, and the metal-only change on release 1.1's routed database (`build/eco/`) |
-| `make signoff-eco`, `make eco-checks` | release 1.2 through the sign-off command (`signoff/zanzibar_prml_eco.toml`), then its views, floorplan, timing, scan, reset, div_sync, formatter port and unit checks |
-| `make eco-timing`, `make check-floorplan-eco` | the change's own timing on every register in both modes at SS and FF; the floorplan check on the routed layout, with the spare cells in use and left |
-| `make eco-wiring`, `make drc-windows-eco` | the nets whose wiring the change touched, and the DRC windows that hold it against the draws on release 1.2 |
-| `make eco-bench-base`, `make function-eco`, `make unit-eco`, `make equiv-eco` | the release 1.2 testbench on release 1.1 (it must fail in exactly the runs of F1 to F4); its bench, coverage and mutants; the unit benches; the equivalence of the patched RTL and its synthesis |
+| `make signoff` | rebuilds what changed, runs the routed block through the sign-off command, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync and formatter port checks |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
@@ -368,8 +402,5 @@ names those four tools is in `tools/`.
   table and the IR budget for chip integration.
 - `doc/design_review.rst`: the review findings, those of the review of
   release 1.1 included, and the test or run for each.
-- `doc/verification.rst`: the testbench's runs and what each covers, and the
-  release 1.2 testbench.
-- `eco/`: release 1.2's change: the script on the routed database
-  (`metal.tcl`) and the patches to the RTL, the testbench and two of the
-  project's tests. `runs/eco.rst` records the change and its routing trials.
+- `doc/verification.rst`: the testbench's runs and what each covers, the
+  checks of F1 to F4 among them.
