@@ -44,7 +44,9 @@ session of its own, with only that corner's libraries loaded, so that the fast
 view keeps the fast clock-to-output. The two modes cannot share a session
 because they hold the test ports in opposite states. The crossing tables and
 the layout are made by ``make crossing-table`` and ``make gds`` and copied
-into the folder with their own times.
+into the folder with their own times. Release 2.0's folder was written by
+``make signoff`` in run ``signoff-21``, whose layout files are byte for byte
+those of the signed-off run ``signoff-20``.
 
 .. list-table::
    :header-rows: 1
@@ -58,45 +60,45 @@ into the folder with their own times.
      - abstract: outline, signal pins, M8 supply straps, blockages
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
      - timing model
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
      - parasitics extracted with the platform's RC rules, for flat timing
      - SS and FF
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
      - the shift constraints (clk_scan, the scan port budgets, the case
        analysis), resolved in the same way
      - SS and FF, shift
      - ``make views``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
      - the crossing table (section Crossings)
      - SS and FF, functional
      - ``make crossing-table``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
    * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
      - every corner and mode
      - ``make gds``
-     - routed database of ``signoff-11``
+     - routed database of ``signoff-21``
 
 The constraints of both modes are read without their ``set_driving_cell``
 lines. A model counts the driving cell into every arc, the clock ports' too,
@@ -145,20 +147,21 @@ slew.
 
 The derated insertions are counted two points past the derates (1.07 and
 0.93 for 1.05 and 0.95), because OpenSTA reads the late arrivals behind the
-clock muxes up to 1.8% later than the place-and-route timer.
+clock muxes up to 1.8% later than the place-and-route timer. That allowance
+was found on the database of release 1.0 (``runs/views.rst``).
 
 The check of ``make views`` times the model against the flat block in OpenSTA
-at each corner. The view netlist with the SPEF of the corner, and the model
-at a test top with the block's ports, are both read under the functional SDC
-of the corner. At the test top the clocks are ideal, the clocks generated in
-the block start at the clk_1x port and the derates are left off, since the
-model's arcs carry them. The worst setup and hold slack of every port bit are
-paired by the clock at the register end, and the check fails if the model
-reads more than 0.01 ps (the resolution of its tables) above the flat block,
-or has no path where the flat block has one. On the views of
-``signoff-11``'s build (``views/logs/check_views_SS.log`` and ``_FF.log``)
-the model reads at least this much less slack than the flat block at every
-port, at the ports named:
+at each corner. The view netlist with the SPEF of the corner, and the model at
+a test top with the block's ports, are both read under the functional SDC of
+the corner. At the test top the clocks are ideal, the clocks generated in the
+block start at the clk_1x port and the derates are left off, since the model's
+arcs carry them. The worst setup and hold slack of every port bit are paired
+by the clock at the register end, and the check fails if the model reads more
+than 0.01 ps (the resolution of its tables) above the flat block, or has no
+path where the flat block has one. On release 2.0's views (``signoff-21``'s
+build, ``views/logs/check_views_SS.log`` and ``_FF.log``) the model reads at
+least this much less slack than the flat block at every port, at the ports
+named:
 
 .. list-table::
    :header-rows: 1
@@ -167,17 +170,17 @@ port, at the ports named:
      - setup (ps)
      - hold (ps)
    * - SS
-     - 2.07 (ring_in_data[5])
-     - 7.19 (ring_in_data[4])
+     - 2.99 (ring_in_data[6])
+     - 6.71 (ring_in_valid)
    * - FF
-     - 1.66 (ring_in_data[7])
-     - 4.73 (ring_in_data[3])
+     - 3.42 (ring_in_data[6])
+     - 4.40 (ring_in_data[3])
 
-Elsewhere the model reads up to 59.2 ps less at the formatter port (fmt_valid
-hold at SS) and 62.6 ps less on rst_n at SS, which is the cost of a model
-that holds for any reference register. The setup of ``scan_out`` reads up to
-63.8 ps less (``scan_out[4]``, SS), on the clk_1x arcs that mean nothing in
-functional mode.
+Elsewhere in the same logs the model reads up to 63.0 ps less at the
+formatter port (fmt_data and fmt_valid hold at SS) and 70.6 ps less on rst_n
+at SS, which is the cost of a model that holds for any reference register.
+The setup of ``scan_out`` reads up to 56.2 ps less (``scan_out[4]``, SS), on
+the clk_1x arcs that mean nothing in functional mode.
 
 After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
@@ -196,7 +199,7 @@ check then fails the hand-off on any of the following:
   than the flat block (section Timing models)
 
 ``make check-views`` runs the check on the folder as it stands, without
-rebuilding anything. On the views of ``signoff-11``'s build the check of
+rebuilding anything. On release 2.0's views (``signoff-21``) the check of
 ``make views`` passed at SS and FF: the models and the abstract match the 67
 port bits of the top, all 16 scan port bits have shift budgets on clk_scan,
 and the model reads no more slack than the flat block at any of the 99 port
@@ -297,14 +300,14 @@ puts clk_q one clk_1x period late. Once the phase is set, every later div_sync
 launched the same way finds it aligned and changes nothing.
 
 ``make div-sync`` shows the phase on the RTL and on the routed netlist, at
-zero delay and with the routed delays at SS and FF (``runs/div_sync.rst``).
-On the build of ``signoff-11`` it passes for each of the four counter values
+zero delay and with the routed delays at SS and FF (``runs/div_sync.rst``). On
+the build of ``signoff-21`` it passes for each of the four counter values
 after ``k_s``: the first clk_q rise of the new phase is on ``k_s + 8`` and the
 next 100 follow on every fourth edge. Every change of fmt_data and fmt_valid
-comes at most 0.446 ns (SS) and 0.228 ns (FF) after the clk_1x edge of a
-clk_q rise, before the next clk_1x edge. On the build of ``signoff-8``
-(release 1.0) the same runs gave 0.429 ns and 0.218 ns, and run
-``div-sync-1`` on the build of ``signoff-4`` gave 0.452 ns at SS.
+comes at most 0.454 ns (SS) and 0.231 ns (FF) after the clk_1x edge of a clk_q
+rise, before the next clk_1x edge. On the build of ``signoff-8`` (release 1.0)
+the same runs gave 0.429 ns and 0.218 ns, and run ``div-sync-1`` on the build
+of ``signoff-4`` gave 0.452 ns at SS.
 
 Constraints
 ~~~~~~~~~~~
@@ -351,8 +354,8 @@ in its own names. The multicycle lines are kept in
        returns from 3 ns to the clk_1x edge of the launch.
 
 The two setup lines need their hold lines. With the setup lines alone every
-port fails hold by 2.87 to 2.99 ns (``make soc-port`` on the views of
-``signoff-11``'s build). With ``-end`` in place of ``-start`` on the first
+port fails hold by 2.87 to 2.99 ns (``make soc-port`` on release 2.0's
+views, ``signoff-21``). With ``-end`` in place of ``-start`` on the first
 line the window is 13 ns (run ``soc-port-1``, ``runs/soc_port.rst``).
 
 Timing through the models
@@ -363,23 +366,24 @@ test tops in ``tests/soc/``. One takes the port into clk_fmt registers, the
 other puts the block's formatter budgets on its own pins, and both make
 clk_fmt from clk_1x with a counter and a clock gate. With the four lines every
 port is timed over 4 ns for setup and 0 ns for hold at both corners, with
-positive slack. On the views of ``signoff-11``'s build the lowest are
-fmt_ready hold, +10.7 ps at FF at the budget top, fmt_data hold, +13.8 ps at
-FF at the top with the clk_fmt registers, and fmt_ready setup, +984.6 ps at
-SS at the budget top. The corrected views of release 1.0 (``signoff-8``)
-gave +13.2 ps for fmt_data hold and +1070.0 ps for fmt_ready setup.
+positive slack. On release 2.0's views (``signoff-21``) the lowest are
+fmt_data hold, +12.4 ps at FF at the top with the clk_fmt registers, fmt_ready
+hold, +13.6 ps at FF at the budget top, and fmt_ready setup, +643.7 ps at SS
+at the budget top. The corrected views of release 1.0 (``signoff-8``) gave
++13.2 ps for fmt_data hold and +1070.0 ps for fmt_ready setup.
 
 The model's arcs allow every line. All port arcs are rising-edge arcs of
 clk_1x (clock-to-output on fmt_data and fmt_valid, setup and hold on
 fmt_ready), so the clocks and the ``-through`` pins select them and nothing
 else. Three properties of the model bear on the port:
 
-* The late clock-to-output arc of fmt_valid (921 ps rising and 884 ps
-  falling at SS, at the smallest slew and load) is about 3.1 times the early
-  one (297 ps), in the SS model of ``signoff-11``'s build. Its path starts at
-  the clk_q reset synchronizer (``u_rstgen.u_sync_q.u_stage2``) and runs
-  through the reset tree to the gate that forms fmt_valid. It is launched on a
-  clk_q edge too, so the lines hold for it.
+* The late clock-to-output arc of fmt_valid (628 ps rising and 637 ps falling
+  at SS, at the smallest slew and load) is about 2.1 times the early one (308
+  ps rising, 302 ps falling), in the SS model of release 2.0's views
+  (``signoff-21``). Its path starts at the clk_q reset synchronizer
+  (``u_rstgen.u_sync_q.u_stage2``) and runs through the reset tree to the gate
+  that forms fmt_valid. It is launched on a clk_q edge too, so the lines hold
+  for it.
 * fmt_valid also falls as soon as rst_n is asserted, at no clock edge. The
   model has no arc from rst_n to fmt_valid, so the SoC's timing does not see
   that fall, and the formatter must not take the port while rst_n is low.
@@ -390,8 +394,9 @@ else. Three properties of the model bear on the port:
   tree is balanced against the block's insertion delay.
 
 Under the same budgets the model reads less slack than the flat block at
-every formatter port, at SS 52.0 ps less for fmt_valid setup and 59.2 ps less
-for fmt_valid hold (section Timing models).
+every formatter port. On release 2.0's views (``signoff-21``) it reads, at SS,
+47.8 ps less for fmt_valid setup and 63.0 ps less for fmt_valid hold (section
+Timing models).
 
 Clock insertion
 ---------------
@@ -432,8 +437,8 @@ its domain's mean at both corners.
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
 without a driving cell and without the derates, and are not the arrivals
-above. For a rising edge at an input transition of 0 to 40 ps the views of
-``signoff-11``'s build give:
+above. For a rising edge at an input transition of 0 to 40 ps release 2.0's
+views (``signoff-21``) give:
 
 .. list-table::
    :header-rows: 1
@@ -442,20 +447,19 @@ above. For a rising edge at an input transition of 0 to 40 ps the views of
      - SS min / max (ps)
      - FF min / max (ps)
    * - clk_1x
-     - 173.6 to 181.9 / 228.3 to 236.6
-     - 113.3 to 118.8 / 146.2 to 151.7
+     - 174.9 to 183.3 / 224.8 to 233.1
+     - 109.5 to 115.0 / 145.7 to 151.2
    * - clk_ring
-     - 93.4 to 101.7 / 107.3 to 115.6
-     - 63.1 to 68.6 / 70.9 to 76.4
+     - 94.8 to 103.1 / 108.3 to 116.6
+     - 63.1 to 68.6 / 71.7 to 77.2
 
-The falling-edge arcs are up to 7 ps longer over the same range.
+The falling-edge arcs are up to 8.8 ps longer over the same range.
 
-Sign-off's figure ``clock_skew_ns`` (117.1 ps in ``signoff-11``) is not a skew
+Sign-off's figure ``clock_skew_ns`` (113.8 ps in ``signoff-20``) is not a skew
 between registers that exchange data. It is the spread of clk_scan over every
-register in shift mode at SS, from a clk_ring register to a clk_h register
-(Clock tree, Shift mode). In functional mode the spread of each clock over
-its registers is at most 24.1 ps (clk_q, SS) in sign-off's timing of the same
-run.
+register in shift mode at SS, from the clk_ring branch to the later branches
+(Clock tree, Shift mode). In functional mode each clock spreads over at most
+34.1 ps (clk_q, SS, register files included) in the clock report above.
 
 Crossings
 ---------
@@ -476,8 +480,8 @@ carries scan data, so the table lists it apart and holds it to its slack
 alone.
 
 The figures below are from ``make crossing-table`` on the routed database of
-``signoff-11``'s build, with the extracted parasitics of each corner's view
-(``crossing_table_SS.rst`` and ``crossing_table_FF.rst``).
+``signoff-21``'s build (release 2.0's views), with the extracted parasitics of
+each corner's view (``crossing_table_SS.rst`` and ``crossing_table_FF.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +497,15 @@ The figures below are from ``make crossing-table`` on the routed database of
      - clk_h
      - 41
      - 1
-     - 692.6 / 59.5
-     - 823.4 / 21.2
+     - 628.6 / 78.5
+     - 782.5 / 22.6
      - none
    * - clk_1x
      - clk_q
      - 3
      - 1
-     - 676.4 / 41.2
-     - 783.4 / 16.1
+     - 674.0 / 49.3
+     - 784.2 / 17.7
      - none
    * - clk_h
      - clk_1x
@@ -512,29 +516,29 @@ The figures below are from ``make crossing-table`` on the routed database of
      - none
    * - clk_h
      - clk_q
-     - 148
+     - 158
      - 2
-     - 918.4 / 64.0
-     - 1413.0 / 21.7
+     - 616.9 / 72.2
+     - 1271.4 / 22.5
      - none
    * - clk_q
      - clk_1x
      - 122
      - 1
-     - 420.0 / 112.5
-     - 699.7 / 42.8
+     - 400.6 / 123.5
+     - 689.4 / 54.4
      - none
    * - clk_q
      - clk_h
      - 640
      - 2
-     - 1568.4 / 95.2
-     - 1767.5 / 36.4
+     - 1578.8 / 94.1
+     - 1780.7 / 31.2
      - none
 
 The one lock-up path among these clocks, from ``scan_lockup_1_1`` (clk_h) to
-``u_frontend.u_fir.product[11][3]`` (clk_1x), has +223.5 ps of setup and
-+614.5 ps of hold at SS, and +336.7 ps and +555.0 ps at FF.
+``u_frontend.u_trim.adc_q[6]`` (clk_1x), has +204.8 ps of setup and
++634.4 ps of hold at SS, and +323.9 ps and +569.2 ps at FF.
 
 Modes
 -----
@@ -563,7 +567,8 @@ Power
 The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
 width of the core (x = 2.16 to 187.92 um). Each net has a strap every
 10.8 um, VDD and VSS alternate 5.4 um apart, and the SoC grid lands on them
-from above. The abstract of ``signoff-11``'s build holds these pins:
+from above. The abstract of release 2.0's views (``signoff-21``) holds these
+pins:
 
 .. list-table::
    :header-rows: 1
@@ -578,13 +583,16 @@ from above. The abstract of ``signoff-11``'s build holds these pins:
      - 9
      - 5.36, 16.16, 26.96, 37.76, 48.56, 59.36, 70.16, 80.96, 91.76
 
-Sign-off gives the block 42.82 mW at TT on the activity of the workload test
-(``power_mw``, ``signoff-11``), against 43.97 mW in release 1.0
-(``signoff-8``). The activity comes from a run without cell delays, so
-glitch power is left out. The register files' power is only what
-their Liberty views and the limits (``[power.macro_mw]``) state, and sign-off
-adds the stated figures on top of the Liberty power, so both parts are
-estimates.
+Sign-off gives the block 42.77 mW at TT on the activity of the workload test
+(``power_mw``, ``signoff-20``), against 42.82 mW in release 1.1
+(``signoff-11``) and 43.97 mW in release 1.0 (``signoff-8``). The activity
+comes from a run without cell delays, so glitch power is left out. The
+register files' power is only what their Liberty views and the limits
+(``[power.macro_mw]``) state, and sign-off adds the stated figures on top of
+the Liberty power, so both parts are estimates. The parts of ``signoff-20``
+are listed below, each rounded on its own. Sign-off reports the register
+files' Liberty power as one sum, and its split among them is known only from
+``signoff-11``.
 
 .. list-table::
    :header-rows: 1
@@ -593,20 +601,20 @@ estimates.
      - power (mW)
      - basis
    * - standard cells
-     - 9.99
+     - 9.93
      - Liberty at TT, workload activity
    * - register files, Liberty
-     - 20.82
-     - the register files' own Liberty at TT, workload activity: 2.75 for
-       each of the six on clk_h and 1.44 for each of the three on clk_q,
-       nearly all of it internal power of the clock pins
+     - 20.83
+     - the register files' own Liberty at TT, workload activity, nearly all
+       of it internal power of the clock pins (in ``signoff-11``, 2.75 for
+       each of the six on clk_h and 1.44 for each of the three on clk_q)
    * - register files, stated
      - 12.00
      - ``[power.macro_mw]``: 1.5 for each of the six on clk_h and 1.0 for
        each of the three on clk_q
    * - total
-     - 42.82
-     - of which 32.82 in the register files (``macro_power_mw``)
+     - 42.77
+     - of which 32.83 in the register files (``macro_power_mw``)
 
 The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
@@ -615,8 +623,8 @@ sign-off on the routed block with the straps as sources, and the SoC's grid
 must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
-parts (4.25 mW on clk_h, 2.44 mW on clk_q) and each standard cell its
-workload power. In ``signoff-11`` it measured these drops:
+parts (4.25 mW on clk_h and 2.44 mW on clk_q in ``signoff-11``) and each
+standard cell its workload power. In ``signoff-20`` it measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -625,27 +633,27 @@ workload power. In ``signoff-11`` it measured these drops:
      - drop
      - worst point
    * - VDD
-     - 2.12% (14.8 mV)
+     - 2.12% (14.9 mV)
      - ``u_detector.u_surv_ram1.u_macro`` (92.00, 86.78)
    * - VSS
      - 1.24% (8.7 mV)
      - ``u_detector.u_surv_ram2.u_macro`` (98.08, 86.02)
 
-The worst rail leaves the SoC 0.88% (6.2 mV at 0.7 V) at the straps.
+The worst rail leaves the SoC 0.88% (6.1 mV at 0.7 V) at the straps.
 
 Spare cells
 -----------
 
 The block carries 42 groups of spare gates for changes in metal only, 504
-gates and 84 tie cells placed across the three bands (Floorplan, Spare
-cells). Every instance name begins with ``spare``
-(``spare_gNN_<cell>_<n>``, ``spare_gNN_tielo``, ``spare_gNN_tiehi``), and so
-does every net of theirs (``spare_gNN_lo``, ``spare_gNN_hi``). The gates'
-inputs are tied within their group and their outputs are left open, so the
-hand-off netlist holds 504 cells with an unconnected output. Checks at the SoC
-that report such cells, or tie cells with many loads, can except them by the
-one pattern ``spare*``, and a flow that reads the netlist must not remove
-them.
+gates and 84 tie cells placed across the three bands (Floorplan, Spare cells),
+as the floorplan check of ``signoff-21`` counts them. Every instance name
+begins with ``spare`` (``spare_gNN_<cell>_<n>``, ``spare_gNN_tielo``,
+``spare_gNN_tiehi``), and so does every net of theirs (``spare_gNN_lo``,
+``spare_gNN_hi``). The gates' inputs are tied within their group and their
+outputs are left open, so the netlist of release 2.0's views (``signoff-21``)
+holds 504 cells with an unconnected output. Checks at the SoC that report such
+cells, or tie cells with many loads, can except them by the one pattern
+``spare*``, and a flow that reads the netlist must not remove them.
 
 Release 1.2 used ten of them, eight of group ``spare_g21`` and two of
 ``spare_g23``, whose outputs drove logic and some of whose inputs left their
