@@ -14,11 +14,9 @@ Releases
 
 Release 2.0 contains the fixes of findings F1 to F4 in its RTL
 (``design_review.rst``) and is signed off on its own layout (``signoff-20``,
-rebuilt in ``signoff-21``). Its clock insertion figures below are release
-2.0's. The other views, timing, power and spare cell figures in this document
-are those of release 1.1 (``signoff-11``) unless a run says otherwise, and
-release 2.0's stand in the README's table of targets (view check, formatter
-port at the SoC, crossing table, power and IR).
+rebuilt in ``signoff-21``). The figures in this document are release 2.0's
+where they name one of those runs or release 2.0's views, and release 1.1's
+(``signoff-11``) where they say so.
 
 One change of release 2.0 reaches the software that configures the block.
 After rst_n and after each clk_q soft reset, writes to clk_q registers,

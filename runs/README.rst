@@ -474,3 +474,23 @@ The simulation and timing runs beside them:
      - ``d9c45cd`` and ``0247082``
      - lock, design, bench, coverage and mutants pass on the release 2.0 RTL (survivors 3, 18, 20, 29, 90, 100); CI exit 0
      - ``release-2.0.rst``
+   * - so-slack-20
+     - layout-20-shift's build (``4c0d348``)
+     - ``--only slack,clocks``: pass; shift hold +27.7 ps (SS) and +9.2 ps (FF), 18,755 shift and 18,797 functional endpoints timed for hold, the flow's counts
+     - ``release-2.0.rst``
+   * - lock-1.0, lock-1.1, lock-1.2
+     - worktrees of ``e6168d1``, ``31be9a9`` and ``fc01c28``
+     - ``--only lock`` fails on ``tb/zanzibar_prml_tb.sv`` alone, the locked testbench being release 1.2's
+     - ``release-2.0.rst``
+   * - signoff-21
+     - fresh clone of ``bec0aa4``, empty build
+     - ``make signoff``: SIGNOFF PASS with the record check, every project check passed, layout files equal to signoff-20's
+     - ``release-2.0.rst``, ``release-2.0/signoff-21.txt``
+   * - release-7
+     - signoff-21's build
+     - ``--release``: SIGNOFF PASS, 30 checks, nothing open
+     - ``release-2.0.rst``, ``release-2.0/release-7.txt``
+   * - ci-21
+     - fresh clone of ``b6a672c``, empty HOME
+     - ``bash .ci/run``: exit 0 in 7 min 4 s (function, unit, random-init, place, floorplan check, both equivalence jobs, early checks)
+     - this row

@@ -245,3 +245,15 @@ and ``3_3_place.def`` are byte for byte those of signoff-20's build::
 The view check passed at both corners, with every model port at least
 2.99 ps (setup) and 4.40 ps (hold) below the flat block. The verdict lines of
 every check are in ``release-2.0/signoff-21.txt``.
+
+release-7
+---------
+
+``signoff run signoff/zanzibar_prml.toml --release -j 8`` on signoff-21's
+build (20 min 5 s)::
+
+   PASS  faults       9 of 9 items passed, 295 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+No pending row of the configuration was open (``release-2.0/release-7.txt``).

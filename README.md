@@ -261,7 +261,7 @@ names another run. Releases 1.1 and 1.2 are in their sections above and in
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the record check; `--release`: @RELEASE@ | `signoff-20`, `signoff-21`, `release-7` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the record check; `--release`: SIGNOFF PASS, 30 checks, nothing open | `signoff-20`, `signoff-21`, `release-7` |
 | outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-20` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-20` (bench) |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +36.4 ps (func), +960.2 ps (shift) | `signoff-20` |
@@ -365,7 +365,7 @@ record, which no configuration on main reads).
 | `make cts`, `make groute` | clock tree, hold at SS and FF, global routing |
 | `make route`, `make finish`, `make gds` | detailed routing with its repairs, fill, final netlist and SPEF, GDS |
 | `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner, the crossing tables and the GDS, then its check, which also holds each model's port slacks against the flat block's (`make check-views` alone) |
-| `make crossing-table`, `make clock-report` | the crossing table and the insertion and skew figures |
+| `make crossing-table`, `make clock-report` | the crossing table; the insertion and skew figures and the clock plan check (fails a layout outside the plan or the limits) |
 | `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`); it stops when a register sees no clock |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
