@@ -2,7 +2,7 @@
 
 module div_sync_tb;
 
-  // release 1.2 offers no pair before the level tracker's first one, clk_q edge 198 after the
+  // the output port offers no pair before the level tracker's first one, clk_q edge 198 after the
   // clk_q release (about 800 ns after rst_n), so the first div_sync comes after that
   localparam realtime SETTLE_NS = 1000.0;
   localparam realtime WATCH_NS = 400.0;
