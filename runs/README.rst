@@ -490,7 +490,11 @@ The simulation and timing runs beside them:
      - signoff-21's build
      - ``--release``: SIGNOFF PASS, 30 checks, nothing open
      - ``release-2.0.rst``, ``release-2.0/release-7.txt``
-   * - ci-21
-     - fresh clone of ``b6a672c``, empty HOME
-     - ``bash .ci/run``: exit 0 in 7 min 4 s (function, unit, random-init, place, floorplan check, both equivalence jobs, early checks)
+   * - ci-21, ci-22
+     - fresh clones of ``b6a672c`` and ``63c662a``, empty HOME
+     - ``bash .ci/run``: exit 0 in 7 min 9 s at ``63c662a`` (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks); ci-21 also exited 0 but its log was interleaved with an aborted run's in the same folder, so it is not counted
      - this row
+   * - drc-20
+     - signoff-20's build (GDS ``f14570e9ee46``)
+     - ``--only drc --seed N`` for N = 1 to 20: no violation; with the default draw 167 of 200 windows; ``make drc-rest`` on the other 33: no marker of a judged rule
+     - ``drc_windows_20.rst``

@@ -257,3 +257,11 @@ build (20 min 5 s)::
    SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 No pending row of the configuration was open (``release-2.0/release-7.txt``).
+
+drc-20
+------
+
+The default draw of signoff-20 and the seeds of release 1.1's draws (1 to 20)
+on signoff-20's build: no violation in any draw, 167 of 200 windows reached,
+and ``make drc-rest`` on the other 33 found no marker of a judged rule
+(``drc_windows_20.rst``).

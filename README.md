@@ -275,8 +275,8 @@ names another run. Releases 1.1 and 1.2 are in their sections above and in
 | SLVT share | at most 35% of instances | 9.0% (4,476 of 49,604, fill and taps aside) | final stage report |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-20` |
 | crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +400.6 ps (clk_q to clk_1x, SS), worst hold +17.7 ps (clk_1x to clk_q, FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
-| DRC, LVS | clean | @DRC@; LVS passed | `signoff-20`, `drc-20` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | `signoff-20`, `ci-21` |
+| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 20 (167 of 200 windows); the other 33 windows checked only by the project's run of the kit deck, with no marker of a judged rule (`runs/drc_windows_20.rst`); LVS passed | `signoff-20`, `drc-20` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | `signoff-20`, `ci-22` |
 | line and branch coverage | 90% | 97.7% and 97.7% | `signoff-20` |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-20` |
 | placed instances | about 50,000 | 49,595 placed cells with the 588 spare cells, fill and taps aside (44,560 synthesized; EQ_TAPS 12) | `signoff-20` |
@@ -323,7 +323,11 @@ there under the name `plan`, which the sign-off command does not read.
 
 - DRC windows (`tool:`): the sign-off command checks 40 of the die's 200
   windows a run and draws them weighted by cell count, so seeded draws reach
-  the sparse windows between the register files only rarely. @DRCTEXT@
+  the sparse windows between the register files only rarely. On release
+  2.0 the default draw and seeds 1 to 20 reached 167 of the 200 windows, all
+  clean, and the other 33 were checked only by `make drc-rest`, the
+  project's own run of the kit flow's deck, which found no marker of a
+  judged rule (`runs/drc_windows_20.rst`).
 - Equivalence against the RTL (`tool:`): the equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, and traces that
