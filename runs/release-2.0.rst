@@ -104,7 +104,7 @@ each domain's earliest and latest sink against its mean).
 
 The CTS log of layout-20-shift says that the tree builder kept back 44 ps for
 what legalizing and routing may add, which took up the whole ``-max_skew``
-of 30 ps (CTS-0911). Tracing clk_h's ends showed two causes. The earliest
+of 30 ps, and that about 52 ps would leave it room. Tracing clk_h's ends showed two causes. The earliest
 flops (``u_detector.level_copy``, 209.2 ps) sit behind a clock gate fed from
 the second level of the tree and a BUFx16f, and the latest
 (``u_delay.pair_y``, 247.8 ps) behind a gate two BUFx6f levels down and a
@@ -112,18 +112,37 @@ BUFx8. The register file leaves, which ``flow/cts.tcl`` hangs on the net above
 the nearest flop leaf after the tree is built, ended anywhere from 209.4 to
 248.9 ps.
 
-=======================================  ==============  ==============  ===============
-trial                                    clk_h           clk_q           setup SS, flow
-=======================================  ==============  ==============  ===============
-layout-20-shift (``-max_skew 30``)       +19.0 / -20.8   +15.5 / -14.6   +39.8 ps
-tree built with ``-no_timing``           +26.1 / -37.1   +22.7 / -12.5   +33.0 ps
-``-max_skew 52`` (CTS-0911's room)       +20.3 / -19.9   +13.6 / -15.8   +23.9 ps
-``-max_skew 20``                         skew 81.6 ps, over the 80 ps limit at global route
-tree evened with ``-max_skew 20``,       +19.0 / -20.8   +15.5 / -14.6   +39.8 ps
-four rounds, judged by skew
-register file leaves and outlying        +16.7 / -16.4   +15.4 / -18.6   +29.4 ps
-flop leaves balanced to the mean
-=======================================  ==============  ==============  ===============
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - clk_h
+     - clk_q
+     - setup SS, flow
+   * - layout-20-shift (``-max_skew 30``)
+     - +19.0 / -20.8
+     - +15.5 / -14.6
+     - +39.8 ps
+   * - tree built with ``-no_timing``
+     - +26.1 / -37.1
+     - +22.7 / -12.5
+     - +33.0 ps
+   * - ``-max_skew 52`` (the room that the tree builder's log names)
+     - +20.3 / -19.9
+     - +13.6 / -15.8
+     - +23.9 ps
+   * - ``-max_skew 20``
+     - skew 81.6 ps, over the 80 ps limit at global route
+     - not reached
+     - not reached
+   * - tree evened out with ``-max_skew 20``, four rounds, judged by skew
+     - +19.0 / -20.8
+     - +15.5 / -14.6
+     - +39.8 ps
+   * - register file leaves and outlying flop leaves balanced to the mean
+     - +16.7 / -16.4
+     - +15.4 / -18.6
+     - +29.4 ps
 
 The settings alone moved the ends about, or cost setup, and the evening-out
 command found nothing to change. The kept change (commit ``edde348``) works on
