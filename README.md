@@ -25,7 +25,10 @@ places are those of release 1.1.
 Release 2.0 is the block's next base-layer release, at commit `bec0aa4`. Its
 figures are those of sign-off run `signoff-20` on the layout of commit
 `bc27e92`, which `make signoff` rebuilt from an empty build in a fresh
-checkout of `bec0aa4` (run `signoff-21`). The RTL in `rtl/` carries the fixes
+checkout of `bec0aa4` (run `signoff-21`). Later commits change documents, run
+records, the project's own pending rows and one comment of the div_sync test
+(`make div-sync` passed again after it); none of them is an input of the layout
+or of sign-off's checks. The RTL in `rtl/` carries the fixes
 of findings F1 to F4 of the review of release 1.1 (`doc/design_review.rst`),
 which release 1.2 made in metal on release 1.1's base layers, and `tb/` is
 the testbench that checks them (its `ring`, `soft_q` and `div_sync` runs).
