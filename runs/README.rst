@@ -490,9 +490,9 @@ The simulation and timing runs beside them:
      - signoff-21's build
      - ``--release``: SIGNOFF PASS, 30 checks, nothing open
      - ``release-2.0.rst``, ``release-2.0/release-7.txt``
-   * - ci-21, ci-22
-     - fresh clones of ``b6a672c`` and ``63c662a``, empty HOME
-     - ``bash .ci/run``: exit 0 in 7 min 9 s at ``63c662a`` (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks); ci-21 also exited 0 but its log was interleaved with an aborted run's in the same folder, so it is not counted
+   * - ci-21, ci-22, ci-23
+     - fresh clones of ``b6a672c``, ``63c662a`` and ``6bfa747``, empty HOME
+     - ``bash .ci/run``: exit 0 in 7 min 9 s at ``63c662a`` and in 6 min 53 s at ``6bfa747`` (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks); ci-21 also exited 0 but its log was interleaved with an aborted run's in the same folder, so it is not counted
      - this row
    * - drc-20
      - signoff-20's build (GDS ``f14570e9ee46``)
