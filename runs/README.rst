@@ -498,3 +498,11 @@ The simulation and timing runs beside them:
      - signoff-20's build (GDS ``f14570e9ee46``)
      - ``--only drc --seed N`` for N = 1 to 20: no violation; with the default draw 167 of 200 windows; ``make drc-rest`` on the other 33: no marker of a judged rule
      - ``drc_windows_20.rst``
+   * - worst-paths-20
+     - signoff-20's build, scripts of ``7b6a3dc``
+     - ``make worst-paths``: a rising clock edge at all 8,803 register clock pins in both modes at SS and FF; worst setup +30.2 ps (clk_1x FIR product, SS), worst hold +9.2 ps (FF, both modes)
+     - ``release-2.0.rst``
+   * - div-sync-20
+     - signoff-20's build, ``28b52e1`` (the test's comment changed)
+     - ``make div-sync``: pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
+     - this row

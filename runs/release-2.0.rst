@@ -284,3 +284,18 @@ The default draw of signoff-20 and the seeds of release 1.1's draws (1 to 20)
 on signoff-20's build: no violation in any draw, 167 of 200 windows reached,
 and ``make drc-rest`` on the other 33 found no marker of a judged rule
 (``drc_windows_20.rst``).
+
+worst-paths-20
+--------------
+
+``make worst-paths`` on signoff-20's build (scripts of ``7b6a3dc``)::
+
+   worst_paths func SS: setup clk_1x u_frontend.u_fir.coef[6][2]$_DFFE_PP_/QN u_frontend.u_fir.product[6][16]$_DFF_P_/D 23 893.8 2.8 -6.1 30.2
+   worst_paths func FF: hold clk_h u_detector.u_reverse.entry[14][7]$_DFFE_PP_/QN u_detector.u_reverse.out_rel[3]$_DFF_P_/SI 0 36.4 0.1 10.0 9.2
+   worst_paths shift FF: hold clk_scan u_detector.u_reverse.entry[14][7]$_DFFE_PP_/QN u_detector.u_reverse.out_rel[3]$_DFF_P_/SI 0 36.4 0.1 10.0 9.2
+   A rising clock edge reaches every register clock pin, latches included: 8803 in func mode at SS, 8803 in shift mode at SS, 8803 in func mode at FF and 8803 in shift mode at FF.
+
+Its setup figure (+30.2 ps) is the script's own timing of the routed netlist
+and is below sign-off's +36.4 ps on the same layout; both clear release 1.1's
++25.5 ps. The worst hold path is a scan path inside the clk_h branch, the
+same in both modes.

@@ -27,7 +27,7 @@ figures are those of sign-off run `signoff-20` on the layout of commit
 `bc27e92`, which `make signoff` rebuilt from an empty build in a fresh
 checkout of `bec0aa4` (run `signoff-21`). Later commits change documents, run
 records, the project's own pending rows and one comment of the div_sync test
-(`make div-sync` passed again after it); none of them is an input of the layout
+(`make div-sync` passed again after it, run `div-sync-20` at `28b52e1`); none of them is an input of the layout
 or of sign-off's checks. The RTL in `rtl/` carries the fixes
 of findings F1 to F4 of the review of release 1.1 (`doc/design_review.rst`),
 which release 1.2 made in metal on release 1.1's base layers, and `tb/` is
@@ -86,8 +86,8 @@ no longer on main; it rebuilds from its own commit.
 | lines, branches covered | 97.7%, 97.7% | 97.7%, 97.7% | 96.3%, 95.9% |
 | mutants caught, all / control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 
-Release 2.0's clock figures are `make clock-report` on the final SPEF, and
-its SLVT share is the final stage report. Release 1.1's clock figures, IR drop
+Release 2.0's clock figures are `make clock-report` on the final SPEF and its
+SLVT share is the final stage report, both in run `signoff-21` (`bec0aa4`). Release 1.1's clock figures, IR drop
 and slack in both modes come from run `rebuild-1.1`, which rebuilt release 1.1 in a
 worktree of `31be9a9` (GDS `c03387488fd4`, equal to `signoff-11`'s) and ran
 the current clock report and sign-off's power, IR and slack checks on it.
@@ -269,31 +269,31 @@ names another run. Releases 1.1 and 1.2 are in their sections above and in
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-20` (bench) |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +36.4 ps (func), +960.2 ps (shift) | `signoff-20` |
 | hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +9.4 ps (func, FF), +9.5 ps (shift, FF), +27.2 ps (SS) | `signoff-20` |
-| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 214.9-236.2 ps, clk_h 218.1-251.2 ps, clk_q 210.3-244.4 ps (FF: 129.5-160.2 ps) | `make clock-report` on the final SPEF |
-| skew within each domain, SS | 80 ps | clk_1x 21.3, clk_h 33.1, clk_q 34.1 ps | `make clock-report` |
-| clock plan: each domain about its mean, SS and FF | 20 ps | SS: clk_1x +13.0/-8.3, clk_h +16.7/-16.4, clk_q +15.4/-18.6 ps; FF: at most 13.8 ps | `make clock-report` |
-| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps; plan: means within 40 ps | at most 35.5 ps on any path (clk_h to clk_q); means within 17.2 ps | `make clock-report` |
+| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 214.9-236.2 ps, clk_h 218.1-251.2 ps, clk_q 210.3-244.4 ps (FF: 129.5-160.2 ps) | `signoff-21` (`make clock-report` on the final SPEF) |
+| skew within each domain, SS | 80 ps | clk_1x 21.3, clk_h 33.1, clk_q 34.1 ps | `signoff-21` (`make clock-report`) |
+| clock plan: each domain about its mean, SS and FF | 20 ps | SS: clk_1x +13.0/-8.3, clk_h +16.7/-16.4, clk_q +15.4/-18.6 ps; FF: at most 13.8 ps | `signoff-21` (`make clock-report`) |
+| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps; plan: means within 40 ps | at most 35.5 ps on any path (clk_h to clk_q); means within 17.2 ps | `signoff-21` (`make clock-report`) |
 | skew, sign-off figure | (no bar) | 113.8 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-20` |
 | port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 90.6 ps | `signoff-20` |
-| SLVT share | at most 35% of instances | 9.0% (4,476 of 49,604, fill and taps aside) | final stage report |
+| SLVT share | at most 35% of instances | 9.0% (4,476 of 49,604, fill and taps aside) | `signoff-21` (final stage report) |
 | static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-20` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +400.6 ps (clk_q to clk_1x, SS), worst hold +17.7 ps (clk_1x to clk_q, FF); the lock-up latch path of chain 1 listed apart | `make crossing-table` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +400.6 ps (clk_q to clk_1x, SS), worst hold +17.7 ps (clk_1x to clk_q, FF); the lock-up latch path of chain 1 listed apart | `signoff-21` (`make crossing-table`) |
 | DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 20 (167 of 200 windows); the other 33 windows checked only by the project's run of the kit deck, with no marker of a judged rule (`runs/drc_windows_20.rst`); LVS passed | `signoff-20`, `drc-20` |
 | equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | `signoff-20`, `ci-22` |
 | line and branch coverage | 90% | 97.7% and 97.7% | `signoff-20` |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-20` |
 | placed instances | about 50,000 | 49,595 placed cells with the 588 spare cells, fill and taps aside (44,560 synthesized; EQ_TAPS 12) | `signoff-20` |
-| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties, 588 cells, in the three bands in proportion to their logic | `make check-floorplan` |
-| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `make check-floorplan` |
-| timing models against the flat block | never more slack | every port at least 2.99 ps below at SS and FF (setup), 4.40 ps (hold) | `make views` |
+| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties, 588 cells, in the three bands in proportion to their logic | `signoff-21` (`make check-floorplan`) |
+| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `signoff-21` (`make check-floorplan`) |
+| timing models against the flat block | never more slack | every port at least 2.99 ps below at SS and FF (setup), 4.40 ps (hold) | `signoff-21` (`make views`) |
 | starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
 | power on the workload, TT | within 2% of release 1.2's 42.72 mW | 42.77 mW on the basis below | `signoff-20` |
-| scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `make scan-shift` |
-| no control output unknown after reset (four states) | passes | pass | `make four-state` |
-| reset from random register values | passes | seeds 1 to 8 pass | `make random-init` |
-| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `make div-sync` |
-| formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | `make soc-port` |
-| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | `make worst-paths` |
+| scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `signoff-21` (`make scan-shift`) |
+| no control output unknown after reset (four states) | passes | pass | `signoff-21` (`make four-state`) |
+| reset from random register values | passes | seeds 1 to 8 pass | `signoff-21` (`make random-init`) |
+| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `signoff-21` (`make div-sync`) |
+| formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | `signoff-21` (`make soc-port`) |
+| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | `worst-paths-20` (`make worst-paths` on signoff-20's build, `7b6a3dc`) |
 | planted faults of the project's own checks | each caught | 9 of 9 | `signoff-20` |
 
 **Power and IR basis.** The 42.77 mW are 9.9 mW of standard cells and
