@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-SDC_ALL := $(wildcard constraints/*.sdc)
+SDC_ALL := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/procs.tcl flow/report.tcl
 
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -28,6 +28,18 @@ export PLATFORM_DIR THREADS EQ_TAPS
 export RESULTS := $(BUILD)
 export NETLIST
 export SDC_FILE := $(SDC_FUNC)
+
+# the speed grades, as the constraints' mode variables: clk_1x's period and setup
+# uncertainty in ps; the layout is closed at the 0.9 ns grade (fast) at every stage,
+# and the block's 1.0 ns configuration signs the same layout off
+GRADES := fast block
+GRADE_fast := 900 27
+GRADE_block := 1000 30
+FLOW_GRADE := fast
+export CLK_1X_PERIOD := $(word 1,$(GRADE_$(FLOW_GRADE)))
+export CLK_1X_SETUP_UNCERTAINTY := $(word 2,$(GRADE_$(FLOW_GRADE)))
+# the environment of a check under grade $(1)
+grade_env = CLK_1X_PERIOD=$(word 1,$(GRADE_$(1))) CLK_1X_SETUP_UNCERTAINTY=$(word 2,$(GRADE_$(1)))
 
 .PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 

@@ -1,19 +1,24 @@
 set sdc_dir [file dirname [file normalize [info script]]]
 
+# the speed grade: clk_1x's period and setup uncertainty in ps, from the mode variables
+# CLK_1X_PERIOD and CLK_1X_SETUP_UNCERTAINTY (1000 and 30 for the block, 900 and 27 for
+# the 0.9 ns grade); clk_h and clk_q follow at two and four times both
+source [file join $sdc_dir grade.tcl]
+
 # clk_1x
-create_clock -name clk_1x -period 1000 [get_ports clk_1x]
-set_clock_uncertainty -setup 30 [get_clocks clk_1x]
+create_clock -name clk_1x -period $clk_1x_period [get_ports clk_1x]
+set_clock_uncertainty -setup $clk_1x_setup_uncertainty [get_clocks clk_1x]
 set_clock_uncertainty -hold 10 [get_clocks clk_1x]
 
 # clk_h and clk_q, from the clock gates at the root
 create_generated_clock -name clk_h -source [get_ports clk_1x] -edges {1 2 5} \
   [get_pins u_clkgen.u_gate_h.u_icg/GCLK]
-set_clock_uncertainty -setup 60 [get_clocks clk_h]
+set_clock_uncertainty -setup [expr {2 * $clk_1x_setup_uncertainty}] [get_clocks clk_h]
 set_clock_uncertainty -hold 10 [get_clocks clk_h]
 
 create_generated_clock -name clk_q -source [get_ports clk_1x] -edges {1 2 9} \
   [get_pins u_clkgen.u_gate_q.u_icg/GCLK]
-set_clock_uncertainty -setup 120 [get_clocks clk_q]
+set_clock_uncertainty -setup [expr {4 * $clk_1x_setup_uncertainty}] [get_clocks clk_q]
 set_clock_uncertainty -hold 10 [get_clocks clk_q]
 
 # clk_ring
@@ -54,7 +59,7 @@ set_output_delay {*}$outside -max 10000 [get_ports {ring_out_data[*] ring_out_va
 # rst_n is asynchronous and reaches only the reset synchronizers, which take it on
 # their clear and preset pins; it is bounded so that every domain sees it within
 # one clk_1x period, and has no hold check because the synchronizers resolve it
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_1x_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
@@ -71,28 +76,28 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # after their toggle has passed a two-flop synchronizer, and soft resets and snapshot
 # toggles enter through synchronizers too; each path into clk_1x is kept within one
 # clk_1x period, so held data settles before the synchronized toggle that qualifies it
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_1x]
+set_max_delay $clk_1x_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_1x]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_1x]
 # as into clk_1x, within one clk_h period (soft reset of clk_h)
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_h]
+set_max_delay [expr {2 * $clk_1x_period}] -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_h]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_h]
 # as into clk_1x, within one clk_q period
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_q]
+set_max_delay [expr {4 * $clk_1x_period}] -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_q]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_q]
 # status snapshots are held in the domain and read by clk_ring only after the returned
 # toggle has passed a synchronizer, and busy flags and returned toggles enter through
 # synchronizers; each path is kept within one period of its source clock, the shorter one
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_1x] -to [get_clocks clk_ring]
+set_max_delay $clk_1x_period -ignore_clock_latency -from [get_clocks clk_1x] -to [get_clocks clk_ring]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_1x] -to [get_clocks clk_ring]
 # as from clk_1x, within one clk_h period (reset state of clk_h)
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks clk_ring]
+set_max_delay [expr {2 * $clk_1x_period}] -ignore_clock_latency -from [get_clocks clk_h] -to [get_clocks clk_ring]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_h] -to [get_clocks clk_ring]
 # as from clk_1x, within one clk_q period
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks clk_ring]
+set_max_delay [expr {4 * $clk_1x_period}] -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks clk_ring]
 # the synchronizers resolve the crossing, so it has no hold check
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks clk_ring]
