@@ -1,8 +1,8 @@
 source flow/settings.tcl
 source flow/libs.tcl
 
-# final timing of the routed block in one mode at one corner, on the final extraction,
-# one session each, as sign-off times it
+# final timing of the routed block in one mode at one corner and grade, on the final
+# extraction, one session each, as sign-off times it
 set corner $::env(REPORT_CORNER)
 set mode [session_mode $sdc_file]
 read_corner_libs $corner $mode
@@ -11,5 +11,5 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
-set stage 6_final_${mode}_$corner
+set stage $::env(REPORT_STAGE)
 source flow/stage_report.tcl
