@@ -222,8 +222,10 @@ $(ROUTE_HOLD_DB): $(ROUTE_DB) flow/route_hold.tcl flow/libs.tcl flow/stage_repor
 
 # fillers and final timing at SS, then hold at FF on the same extraction
 # the final timing in the other modes and corners, one session each
-final_report_run = REPORT_CORNER=$(1) SDC_FILE=constraints/$(2).sdc $(PNR) -threads $(THREADS) -no_splash \
-  -log $(BUILD)/logs/6_final_$(2)_$(1).log -exit flow/final_report.tcl
+# the block's grade in its own sessions, named 6_final_block_*; shift mode does not depend on the grade
+final_report_run = REPORT_CORNER=$(1) SDC_FILE=constraints/$(2).sdc REPORT_STAGE=6_final_$(if $(3),$(3)_)$(2)_$(1) \
+  $(if $(3),$(call grade_env,$(3))) $(PNR) -threads $(THREADS) -no_splash \
+  -log $(BUILD)/logs/6_final_$(if $(3),$(3)_)$(2)_$(1).log -exit flow/final_report.tcl
 
 $(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/final_report.tcl flow/libs.tcl flow/stage_report.tcl scripts/clock_report.tcl $(SHIFT_SEQ_LIBS) $(FLOW_SETTINGS)
 	@mkdir -p $(BUILD)/logs
@@ -234,6 +236,8 @@ $(FINAL_DB): $(ROUTE_HOLD_DB) flow/finish.tcl flow/final_report.tcl flow/libs.tc
 	$(call final_report_run,FF,func) || { rm -f $@; exit 1; }
 	$(call final_report_run,SS,shift) || { rm -f $@; exit 1; }
 	$(call final_report_run,FF,shift) || { rm -f $@; exit 1; }
+	$(call final_report_run,SS,func,block) || { rm -f $@; exit 1; }
+	$(call final_report_run,FF,func,block) || { rm -f $@; exit 1; }
 
 $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd in_def=$(BUILD)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out_gds=$@ \
