@@ -2,265 +2,39 @@
 
 Zanzibar-PRML is one read channel of an archival optical drive SoC: an
 8-level partial-response maximum-likelihood detector in ASAP7. It takes two
-8-bit ADC samples per symbol on clk_1x (1.0 GHz), trims and equalizes them
-with a 12-tap adaptive FIR, recovers symbol timing with a Farrow interpolator
-and a decision-feedback Mueller and Müller loop, detects the symbols with an
-8-state Viterbi detector on clk_h (500 MHz), tracks the 64 expected branch
-levels and adapts the equalizer on clk_q (250 MHz), and hands two symbols
-with their reliabilities to the formatter on every clk_q cycle. clk_h and
-clk_q are divided on the block by clock gates at one clock root. The block is
-one flat level with nine register-file macros.
+8-bit ADC samples per symbol on clk_1x, trims and equalizes them with a
+12-tap adaptive FIR, recovers symbol timing with a Farrow interpolator and a
+decision-feedback Mueller and Müller loop, detects the symbols with an
+8-state Viterbi detector on clk_h, tracks the 64 expected branch levels and
+adapts the equalizer on clk_q, and hands two symbols with their
+reliabilities to the formatter on every clk_q cycle. clk_1x runs at 1.0 GHz
+for the block and at 1.11 GHz for its 0.9 ns speed grade, with clk_h and
+clk_q at 500 and 250 MHz or at 556 and 278 MHz. clk_h and clk_q are divided
+on the block by clock gates at one clock root. The block is one flat level
+with nine register-file macros.
 
-![routed layout](runs/release-2.0/layout.png)
+<img src="runs/release-2.0/layout.png" alt="routed layout of release 2.0" width="600">
 
-The picture is the routed block of release 2.0 (`make image-final` on the
-layout of sign-off run `signoff-20`): survivor register files on the north
-edge of the centre band, level-history and FIFO register files to the
-north-east, delay-line register files on the south edge, ADC pins west,
-formatter pins east, ring, scan and reset pins south. Outline, pins and macro
+The picture is release 2.0's routed block (`make image-final` on the layout
+of sign-off run `signoff-20`). Survivor register files sit on the north edge
+of the centre band, level-history and FIFO register files to the north-east
+and delay-line register files on the south edge. ADC pins are west, formatter
+pins east, and ring, scan and reset pins south. Outline, pins and macro
 places are those of release 1.1.
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 is the block's next base-layer release, at commit `bec0aa4`. Its
-figures are those of sign-off run `signoff-20` on the layout of commit
-`bc27e92`, which `make signoff` rebuilt from an empty build in a fresh
-checkout of `bec0aa4` (run `signoff-21`). Later commits change documents, run
-records, the project's own pending rows and one comment of the div_sync test
-(`make div-sync` passed again after it, run `div-sync-20` at `28b52e1`); none of them is an input of the layout
-or of sign-off's checks. The RTL in `rtl/` carries the fixes
-of findings F1 to F4 of the review of release 1.1 (`doc/design_review.rst`),
-which release 1.2 made in metal on release 1.1's base layers, and `tb/` is
-the testbench that checks them (its `ring`, `soft_q` and `div_sync` runs).
-Against release 1.1 the layout flow changes in two places.
-
-- Shift-mode timing. The sessions that time or repair shift mode (hold after
-  the tree, after global routing and after detailed routing, and the final
-  reports) read the SEQ libraries through `flow/libs.tcl`, with the clock
-  gate copies of `scripts/icg_liberty.py` that sign-off and
-  `make worst-paths` time with. Every stage report counts the endpoints that
-  its session times for hold: 18,755 in shift mode and 18,797 in functional
-  mode at every stage, sign-off's counts. The flow's timer passed the clock
-  through a gate with its test enable high with the kit's libraries too, so
-  release 1.1's sessions already timed the registers behind the 309 gates,
-  and the copies changed no repair (run `layout-20-shift`,
-  `runs/release-2.0.rst`). The flow's worst shift hold at FF on the routed
-  block is +9.2 ps, sign-off's +9.5 ps.
-- Clock trees inside the clock plan. After the tree is built, each register
-  file leaf takes the tree level and buffer size that keep its domain closest
-  to its mean, and a flop leaf more than 15 ps from the mean takes the buffer
-  size nearest it (`flow/cts.tcl`). Every domain now lies within 20 ps of its
-  mean at SS and FF, where release 1.1 had clk_h 29.2 ps and clk_q 26.4 ps
-  below theirs, and `make clock-report` fails a layout outside the plan
-  (run `clock-20`).
-
-The outline, the pins and their order, the macro places, the constraints,
-the scan plan, the power grid and the spare cells (`flow/spares.tcl`) are
-release 1.1's. Release 1.2's metal-only change (`eco/`,
-`signoff/zanzibar_prml_eco.toml`) belongs to release 1.1's base layers and is
-no longer on main; it rebuilds from its own commit.
-
-| figure | release 2.0 | release 1.2 | release 1.1 |
-|---|---|---|---|
-| runs, commit of the layout | `signoff-20`, `signoff-21`, `release-7` (`bc27e92`) | `eco-1`, `eco-2`, `release-5` (`e6bea9d`) | `signoff-11`, `signoff-12`, `release-3` (`75255f6`) |
-| sign-off | SIGNOFF PASS, record included; `--release` nothing open | SIGNOFF PASS; `--release` nothing open | SIGNOFF PASS; `--release` nothing open |
-| worst setup, SS, func / shift | +36.4 ps / +960.2 ps | +25.6 ps / +959.2 ps | +25.5 ps / +959.2 ps |
-| worst hold, func FF / shift FF | +9.4 ps / +9.5 ps | +8.4 ps / +4.6 ps | +8.5 ps / +4.6 ps |
-| worst hold, SS (both modes) | +27.2 ps | +17.1 ps | +19.9 ps (shift) |
-| clk_1x insertion SS, min / mean / max, skew | 214.9 / 223.2 / 236.2, 21.3 ps | as release 1.1 (tree unchanged) | 222.0 / 231.9 / 244.8, 22.8 ps |
-| clk_h insertion SS | 218.1 / 234.6 / 251.2, 33.1 ps | as release 1.1 | 207.0 / 236.2 / 254.9, 47.9 ps |
-| clk_q insertion SS | 210.3 / 228.9 / 244.4, 34.1 ps | as release 1.1 | 211.0 / 237.3 / 250.8, 39.8 ps |
-| clk_1x insertion FF | 129.5 / 135.7 / 144.2, 14.7 ps | as release 1.1 | 137.7 / 144.3 / 153.1, 15.4 ps |
-| clk_h insertion FF | 133.4 / 147.1 / 160.2, 26.8 ps | as release 1.1 | 131.2 / 145.9 / 159.5, 28.4 ps |
-| clk_q insertion FF | 133.8 / 142.9 / 153.1, 19.3 ps | as release 1.1 | 131.1 / 147.1 / 160.7, 29.6 ps |
-| farthest sink from its domain's mean, SS (plan 20 ps) | clk_h +16.7 / -16.4, clk_q +15.4 / -18.6, clk_1x +13.0 / -8.3 ps | as release 1.1 | clk_h +18.7 / -29.2, clk_q +13.5 / -26.4, clk_1x +12.9 / -9.9 ps |
-| domains' means at exchanging registers, SS (plan 40 ps) | within 17.2 ps | as release 1.1 | within 6.3 ps |
-| power on the workload, TT | 42.77 mW | 42.72 mW | 42.82 mW |
-| standard-cell area | 7,676.0 um² | 7,645.4 um² | 7,645.4 um² |
-| placed cells, spares included (fill, taps aside) | 49,595 | 49,601 | 49,601 |
-| synthesized cells | 44,560 | 44,560 | 44,921 |
-| spare cells | 42 groups, 504 gates and 84 ties, all free | 10 gates in use, 494 free | 42 groups, 504 gates and 84 ties |
-| wire length | 310,727 um | 315,848 um | 315,649 um |
-| SLVT share (fill and taps aside) | 9.0% (4,476 of 49,604) | 9.3% | 9.3% (4,636 of 49,610) |
-| static IR drop | 2.12% (14.9 mV) | 2.12% (14.9 mV) | 2.12% (14.8 mV) |
-| lines, branches covered | 97.7%, 97.7% | 97.7%, 97.7% | 96.3%, 95.9% |
-| mutants caught, all / control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-
-Release 2.0's clock figures are `make clock-report` on the final SPEF and its
-SLVT share is the final stage report, both in run `signoff-21` (`bec0aa4`). Release 1.1's clock figures, IR drop
-and slack in both modes come from run `rebuild-1.1`, which rebuilt release 1.1 in a
-worktree of `31be9a9` (GDS `c03387488fd4`, equal to `signoff-11`'s) and ran
-the current clock report and sign-off's power, IR and slack checks on it.
-Release 1.2 changed no clock net or cell of release 1.1, so its tree's figures
-are release 1.1's. Power is 0.1% above release 1.2's. The worst paths of each mode and corner
-are in `runs/release-2.0/signoff-20.txt` and `make worst-paths`.
-
-## Rebuilding a release
-
-Every release rebuilds from its own commit, in a checkout of its own with an
-empty `build/`:
-
-| release | commit | rebuild |
-|---|---|---|
-| 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
-| 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
-| 1.1 | `31be9a9` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
-| 1.0 | `e6168d1` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
-
-For example:
-
-    git worktree add ../zanzibar-prml-1.1 31be9a9
-    cd ../zanzibar-prml-1.1
-    make signoff
-
-The locked testbench is now release 1.2's (release 1.1's with the checks of
-F1 to F4), so the sign-off command's lock check fails in the checkouts of the
-older releases. `signoff run signoff/zanzibar_prml.toml --only lock` reports
-`FAIL lock 2 of 3 items passed` with
-`fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv`
-at `31be9a9` and at `fc01c28` (at `fc01c28`,
-`signoff/zanzibar_prml_eco.toml` reports `1 of 2 items passed` with the same
-file, and that its limits are its own), and the same at `e6168d1`. Every other
-check of those releases is as their records give (`runs/signoff.rst`,
-`runs/eco.rst`); run `rebuild-1.1` rebuilt release 1.1's GDS byte for byte on
-the current machine.
-
-## Release 1.2
-
-Release 1.2 (commit `fc01c28`, figures of `2a88b35`) was release 1.1's
-routed block with a functional change made in metal alone, on release 1.1's
-base layers and with its spare cells. A functional review of release 1.1
-found five cases, F1 to F5 in `doc/design_review.rst`. The change fixed F1 to
-F4, and F5 was a correction of `doc/interface.rst`. At that commit release
-1.1's RTL, testbench and layout scripts stayed as they were, the change was a
-script on the routed database (`eco/metal.tcl`), and its RTL and test
-changes were patches in `eco/` that `make eco-src` applied to copies.
-Release 2.0 carries the same RTL change in `rtl/`.
-
-| finding | failing case in release 1.1 | fix | test |
-|---|---|---|---|
-| F1 | A TARGET write in the first ring frame after reset lands during the level fill, so the first levels keep the old target and the rest take the new one | clk_q writes, TARGET and clk_q snapshots are refused until the fill has ended | `ring` run |
-| F2 | After a clk_q reset the port offers about 195 pairs decided against cleared levels (383 wrong symbols in the `soft_q` run) | pairs are offered from the tracker's first pair on (clk_q edge 198 after the release) | `soft_q` run |
-| F3 | A frame whose byte 0 arrives on the last edge of the ring reset is parsed from byte 1, and a read of LEVEL[32] writes 0x0000 to CTRL | that frame is skipped to its end and not passed on | `ring` run |
-| F4 | FIFO_HIGH reads 323 beside FIFO_LEVEL 324 | the high-water mark takes the occupancy after the edge | `div_sync` run |
-| F5 | the interface states 512 cycles of `fmt_ready` low | 508 cycles, with the reason | document only |
-
-The release 1.2 testbench, which is now the locked one, failed on release
-1.1's RTL, synthesized netlist and routed netlist in exactly the `ring`,
-`soft_q` and `div_sync` runs and passed on release 1.2
-(`runs/eco_bench.rst`). The change used ten spare gates, eight of group
-`spare_g21` for F3 and two of `spare_g23` for F1 and F2, and moved 29 pins of
-the FIFO high-water comparator onto the occupancy's next value for F4.
-Masks changed: M1, V1, M2, V2, M3, V3, M4, V4 and M5, and V5 and M6 at one
-via that the clk_q reset net lost. Unchanged: every base layer, V0, V6, M7,
-V7, M8, V8 and M9 (`runs/eco.rst`).
-
-Sign-off run `eco-1` (`signoff run signoff/zanzibar_prml_eco.toml --record`
-on the layout of commit `e6bea9d`) gave SIGNOFF PASS with 30 checks, the
-frozen check included (cells added, removed, resized and moved 0, 54 nets
-rerouted), and caught its five planted faults. Run `signoff-13` was
-`make signoff` in a fresh checkout of `2a88b35` with an empty build: it
-rebuilt release 1.1 and signed it off with the record check, applied the
-change and signed it off with its own record (`eco-2`: SIGNOFF PASS, 31
-checks), and passed the project's checks on both layouts. The default DRC
-draw and seeds 1 to 12 checked all 12 windows that held the change's wiring,
-with no violation (`runs/drc_windows_eco.rst`). Runs `release-5` and
-`release-6` (`--release` for release 1.2 and release 1.1) gave SIGNOFF PASS
-with nothing open.
-
-## Release 1.1
-
-Release 1.1 gives the figures of commit `31be9a9`. Its function is that of
-release 1.0: the RTL and the testbench are unchanged, and the testbench
-passes bit for bit on the RTL and on the final netlist (sign-off's bench and
-gate-level runs). It recovers the area that release 1.0 spent over the plan,
-designs spare cells into the layout, and mends the hand-off.
-
-- Synthesis puts 309 clock gates (ICGx2, test enable on `scan_en`) in place
-  of the hold multiplexers of 3,625 register bits, and timing-driven
-  placement no longer keeps its own buffers. The block places 49,013 cells
-  (fill, taps and spare cells aside) against 54,790 in release 1.0
-  (`runs/area_recovery.rst`, `runs/breakdown-1.1.rst`).
-- 42 groups of spare gates, 504 gates with 84 tie cells, named `spare_*`,
-  fixed in place and kept out of repair (`doc/floorplan.rst`).
-- The eight scan chains hold 1,094 or 1,095 flops (243 to 1,327 before), with
-  three lock-up latches where a chain changes clock branch.
-- The SS and FF timing models carry the derates and the spread of clock
-  insertion that the port budgets assume, and the view check holds every
-  port of each model to no more slack than the flat block
-  (`doc/integration.rst`, `runs/views.rst`).
-- The clk_scan port buffer is an SLVT BUFx4, like the tree it drives.
-- New reports: `make breakdown`, `make worst-paths`, `make drc-windows` and
-  `make drc-rest` (`runs/worst_paths.rst`, `runs/drc_windows.rst`).
-
-| figure | release 1.0 (`signoff-8`) | release 1.1 (`signoff-11`) |
-|---|---|---|
-| synthesized cells, register files aside | 49,750 | 44,921 |
-| placed cells, fill, taps and spare cells aside | 54,790 | 49,013 |
-| spare cells with their ties | none | 588 |
-| standard-cell area | 8,061.1 um² | 7,645.4 um² (7,599.5 um² without spares) |
-| power on the workload, TT | 43.97 mW | 42.82 mW |
-| worst setup, SS | +32.7 ps | +25.5 ps |
-| worst hold, FF | +10.7 ps | +4.6 ps (shift) |
-| scan chain lengths | 243 to 1,327 | 1,094 to 1,095 |
-
-Sign-off run `signoff-11` recorded these figures (`--record`) on the build
-of commit `75255f6`. Run `signoff-12` rebuilt every stage from an empty
-build folder in a fresh checkout of `31be9a9` and gave SIGNOFF PASS with
-the record check, and run `release-3`,
-`signoff run signoff/zanzibar_prml.toml --release` on that build, gave
-SIGNOFF PASS with nothing open. Later commits add the DRC coverage scripts
-(`make drc-windows`, `make drc-rest`) and change only documents, run records
-and the project's own items in signoff/pending, none of them an input of the
-layout or of sign-off's checks; run `release-4` repeated the `--release` run
-at commit `7c15dc3` on the same build (SIGNOFF PASS, nothing open), and CI
-(`bash .ci/run`) passed on a fresh clone of that commit with an empty HOME.
-
-## Release 1.0
-
-Release 1.0 is commit `e6168d1` (runs `signoff-8`, `signoff-9` and
-`release-2`, `runs/signoff.rst`). Its RTL, testbench and limits were those of
-release 1.1, and it rebuilds from its commit alone, in a checkout of its own
-with an empty `build/` (the lock check there fails on the testbench file, as
-under Rebuilding a release):
-
-    git worktree add ../zanzibar-prml-1.0 e6168d1
-    cd ../zanzibar-prml-1.0
-    make signoff
-    signoff run signoff/zanzibar_prml.toml --release
-
-Run `rebuild-1.0` did so in a fresh worktree of `e6168d1`: every layout file
-and the GDS came out equal to release 1.0's, and the `--release` run gave
-SIGNOFF PASS with nothing open (`runs/signoff.rst`). Its figures are in the
-first column above.
-
-## Hand-off
-
-The hand-off of release 2.0 is the folder that `make views` writes,
-`build/flow/views/`. It holds:
-
-| file | content |
-|---|---|
-| `zanzibar_prml.gds` | layout, the register files as empty cells |
-| `zanzibar_prml.lef` | abstract: outline, pins, M8 supply straps, blockages |
-| `zanzibar_prml.v` | netlist without fillers and taps |
-| `zanzibar_prml_SS.lib`, `zanzibar_prml_FF.lib` | functional timing models, never more slack than the flat block |
-| `zanzibar_prml_SS.spef`, `zanzibar_prml_FF.spef` | extracted parasitics |
-| `zanzibar_prml_func_SS.sdc`, `zanzibar_prml_func_FF.sdc` | functional constraints, port budgets resolved |
-| `zanzibar_prml_shift_SS.sdc`, `zanzibar_prml_shift_FF.sdc` | shift constraints, scan budgets resolved |
-| `crossing_table_SS.rst`, `crossing_table_FF.rst` | the crossing table of clk_1x, clk_h and clk_q |
-
-`doc/integration.rst` gives the SoC-level constraints of the formatter port,
-the clock insertion that the models hold, and the IR budget. The spare cells
-for a metal-only change are listed in `doc/floorplan.rst`.
+Release 3.0 adds the 0.9 ns speed grade on one layout that is signed off
+under both configurations (`signoff/zanzibar_prml.toml` at clk_1x 1.0 ns,
+`signoff/zanzibar_prml_fast.toml` at 0.9 ns), and its results go beside
+release 2.0's in the targets table below.
 
 ## Targets and results
 
-Figures of release 2.0: sign-off run `signoff-20` on the layout of commit
-`bc27e92`, and the project's checks in run `signoff-21` (`make signoff` in a
-fresh checkout of `bec0aa4`, which rebuilt the same layout), unless the row
-names another run. Releases 1.1 and 1.2 are in their sections above and in
-`runs/signoff.rst` and `runs/eco.rst`.
+The figures are release 2.0's, from sign-off run `signoff-20` on the layout of
+commit `bc27e92` and the project's checks in run `signoff-21` (`make signoff`
+in a fresh checkout of `bec0aa4`, which rebuilt the same layout), unless the
+row names another run. Earlier releases are in `doc/releases.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -296,59 +70,95 @@ names another run. Releases 1.1 and 1.2 are in their sections above and in
 | worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | `worst-paths-20` (`make worst-paths` on signoff-20's build, `7b6a3dc`) |
 | planted faults of the project's own checks | each caught | 9 of 9 | `signoff-20` |
 
-**Power and IR basis.** The 42.77 mW are 9.9 mW of standard cells and
-32.8 mW of register files. The register files' share is their own Liberty
-power at TT on the workload's activity (20.8 mW, nearly all clock-pin
-internal power) plus the figures that the specification states for IR
-(1.5 mW for each of the six clk_h register files and 1.0 mW for each of the
-three clk_q ones, 12 mW), which the sign-off command adds on top. The IR
-analysis gives every register file both parts, every standard cell its
-workload power, at 0.7 V, with ideal supplies on the block's M8 straps
-(eight VDD and nine VSS pin shapes). No SRAM power model exists, so power and
-drop are estimates.
+Power and IR drop are estimates, because no SRAM power model exists. The
+42.77 mW are 9.9 mW of standard cells and 32.8 mW of register files (their
+Liberty power at TT on the workload, 20.8 mW, plus the 12 mW that the
+specification states for IR). The sign-off skew figure takes no hold margin,
+because a chain changes clock branch only through a lock-up latch.
+`doc/releases.rst` gives both bases in full.
 
-**Sign-off skew figure.** `clock_skew_ns` is the spread of clk_scan's
-arrival over every sink in shift mode at SS, 113.8 ps, from 116.3 ps at
-`u_ring.u_node.read_low[3]` on the clk_ring branch to about 230 ps at the
-latest sink. In shift mode scan_en selects the scan input, and a chain
-passes from one branch to another only through a lock-up latch on the
-launching branch, which holds the bit for half a shift period (the floorplan
-and scan shift checks fail a change of branch without one), so the spread
-takes no hold margin from the chains. The requirement's figures, within each
-domain and between domains at flops that exchange data, and the clock plan's
-are those of `make clock-report`.
+## Rebuilding a release
+
+Every release rebuilds from its own commit, in a checkout of its own with an
+empty `build/`:
+
+| release | commit | rebuild |
+|---|---|---|
+| 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+| 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
+| 1.1 | `31be9a9` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+| 1.0 | `e6168d1` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
+
+For example:
+
+    git worktree add ../zanzibar-prml-1.1 31be9a9
+    cd ../zanzibar-prml-1.1
+    make signoff
+
+The locked testbench is now release 1.2's (release 1.1's with the checks of
+F1 to F4), so the sign-off command's lock check fails in the checkouts of the
+older releases. `signoff run signoff/zanzibar_prml.toml --only lock` reports
+`FAIL lock 2 of 3 items passed` with
+`fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv`
+at `31be9a9`, at `fc01c28` and at `e6168d1`. At `fc01c28`,
+`signoff/zanzibar_prml_eco.toml` reports `1 of 2 items passed` with the same
+file, and that its limits are its own. Every other check of those releases is
+as their records give (`runs/signoff.rst`, `runs/eco.rst`), and run
+`rebuild-1.1` rebuilt release 1.1's GDS byte for byte on the current machine.
+
+## Hand-off
+
+The hand-off is the folder that `make views` writes, `build/flow/views/`.
+Release 2.0's holds:
+
+| file | content |
+|---|---|
+| `zanzibar_prml.gds` | layout, the register files as empty cells |
+| `zanzibar_prml.lef` | abstract: outline, pins, M8 supply straps, blockages |
+| `zanzibar_prml.v` | netlist without fillers and taps |
+| `zanzibar_prml_SS.lib`, `zanzibar_prml_FF.lib` | functional timing models, never more slack than the flat block |
+| `zanzibar_prml_SS.spef`, `zanzibar_prml_FF.spef` | extracted parasitics |
+| `zanzibar_prml_func_SS.sdc`, `zanzibar_prml_func_FF.sdc` | functional constraints, port budgets resolved |
+| `zanzibar_prml_shift_SS.sdc`, `zanzibar_prml_shift_FF.sdc` | shift constraints, scan budgets resolved |
+| `crossing_table_SS.rst`, `crossing_table_FF.rst` | the crossing table of clk_1x, clk_h and clk_q |
+
+From release 3.0 on, the SDC views and the crossing tables come in one set
+for each speed grade. `doc/integration.rst` gives the SoC-level constraints of
+the formatter port, the clock insertion that the models hold, and the IR
+budget. The spare cells for a metal-only change are listed in
+`doc/floorplan.rst`.
 
 ## Closed and open
 
-Every target of the table is met on release 2.0's layout, and signoff/pending
-holds no row of the sign-off configuration. Items of the project's own stand
-there under the name `plan`, which the sign-off command does not read.
+Every target of the table is met on release 2.0's layout, and
+`signoff/pending` holds no row of either sign-off configuration. The
+project's own items stand there under the name `plan`, which the sign-off
+command does not read.
 
-- DRC windows (`tool:`): the sign-off command checks 40 of the die's 200
-  windows a run and draws them weighted by cell count, so seeded draws reach
-  the sparse windows between the register files only rarely. On release
-  2.0 the default draw and seeds 1 to 20 reached 167 of the 200 windows, all
-  clean, and the other 33 were checked only by `make drc-rest`, the
-  project's own run of the kit flow's deck, which found no marker of a
-  judged rule (`runs/drc_windows_20.rst`).
-- Equivalence against the RTL (`tool:`): the equivalence checker reads a
+- DRC windows (`tool:`). The sign-off command checks 40 of the die's 200
+  windows a run, drawn weighted by cell count, so seeded draws rarely reach
+  the sparse windows between the register files. On release 2.0 the default
+  draw and seeds 1 to 20 reached 167 windows, all clean. The other 33 were
+  checked only by `make drc-rest`, the project's own run of the kit flow's
+  deck, which found no marker of a judged rule (`runs/drc_windows_20.rst`).
+- Equivalence against the RTL (`tool:`). The equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
-  clock input through buffers, inverters and clock gates, and traces that
-  before it applies the job's constants, so the test clock mux in front of
-  every gate left the job undecided. `make equiv-gate-case` shows it on a
-  one-gate case (`tests/equiv_gate`). `make equiv-rtl` holds `scan_mode` at
-  0, folds the two muxes into buffers of their functional clocks and proves
-  the synthesized netlist against the RTL (`runs/equivalence_gate.rst`).
-  Scan mode rests on `make equiv-layout`, the scan shift and sign-off.
-- F1 changes what software sees: after rst_n and after a clk_q soft reset,
+  clock input through buffers, inverters and clock gates, traced before the
+  job's constants apply, so the test clock mux in front of every gate left
+  the job undecided (`make equiv-gate-case`, `tests/equiv_gate`).
+  `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
+  of their functional clocks and proves the synthesized netlist against the
+  RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`,
+  the scan shift and sign-off.
+- F1 changes what software sees. After rst_n and after a clk_q soft reset,
   clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
-  level fill has ended, and software reads SNAP[10] or retries on a refused
+  level fill has ended. Software reads SNAP[10] or retries on a refused
   reply (`doc/interface.rst`).
-- The register-file leaves are balanced against their whole domain, so the
-  earliest clk_h and clk_q sinks are now register files (218.1 and 210.3 ps
-  at SS), and the spread between domains at exchanging registers grew to
-  35.5 ps on one clk_h to clk_q path (17.4 ps in release 1.1), within the
-  80 ps limit and with the domains' means 11.4 ps apart.
+- Register-file leaves are balanced against their whole domain, so the
+  earliest clk_h and clk_q sinks are register files (218.1 and 210.3 ps at
+  SS). The spread between domains at exchanging registers grew to 35.5 ps on
+  one clk_h to clk_q path (17.4 ps in release 1.1), within the 80 ps limit,
+  with the domains' means 11.4 ps apart.
 - Six mutants survive on release 2.0's RTL (3, 18, 20, 29, 90 and 100 of its
   draw), the same changes as on releases 1.1 and 1.2, each argued in
   `doc/verification.rst`.
@@ -358,12 +168,13 @@ there under the name `plan`, which the sign-off command does not read.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against (release 2.0's; the `zanzibar_prml_eco` rows are release 1.2's
-record, which no configuration on main reads).
+runs against. These are release 2.0's, and the `zanzibar_prml_eco` rows are
+release 1.2's record, which no configuration on main reads.
 
 ## Building
 
-`make` rebuilds everything from the committed files into `build/`:
+`make` rebuilds everything from the committed files into `build/`. The layout
+is closed at clk_1x 0.9 ns.
 
 | target | what it does |
 |---|---|
@@ -380,7 +191,7 @@ record, which no configuration on main reads).
 | `make early` | sign-off's early checks |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | rebuilds what changed, runs the routed block through the sign-off command, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync and formatter port checks |
+| `make signoff` | rebuilds what changed, signs the routed block off under both configurations (`signoff/zanzibar_prml.toml` at clk_1x 1.0 ns, `signoff/zanzibar_prml_fast.toml` at 0.9 ns), then runs the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync and formatter port checks |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
@@ -392,22 +203,17 @@ The test command is `bash .ci/run`, which installs what it needs and runs
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the synthesis, place-and-route, simulation and equivalence
-tools that `tools/README.rst` lists with their versions. Everything that
-names those four tools is in `tools/`.
+tools that `tools/README.rst` lists with their versions. Everything that names
+those four tools is in `tools/`.
 
 ## Documents
 
-- `doc/specification.rst`: the arithmetic, clocking, crossings, memories and
-  the RTL freeze, with the unit chapters `doc/unit_frontend.rst`,
-  `doc/unit_detector.rst`, `doc/unit_adapt.rst` and the reference model's
-  `doc/unit_model.rst`.
-- `doc/interface.rst`: ports, formatter and ADC timing, the register ring and
-  its register map, resets.
-- `doc/floorplan.rst` and `doc/clock_tree.rst`: outline, bands, macros, pins,
-  power grid and the clock structure.
-- `doc/integration.rst`: the hand-off views, clock insertion, the crossing
-  table and the IR budget for chip integration.
-- `doc/design_review.rst`: the review findings, those of the review of
-  release 1.1 included, and the test or run for each.
-- `doc/verification.rst`: the testbench's runs and what each covers, the
-  checks of F1 to F4 among them.
+- `doc/specification.rst`: arithmetic, clocking, crossings, memories and the
+  RTL freeze, with the unit chapters `doc/unit_frontend.rst`,
+  `doc/unit_detector.rst`, `doc/unit_adapt.rst` and `doc/unit_model.rst`
+- `doc/interface.rst`: ports, formatter and ADC timing, register map, resets
+- `doc/floorplan.rst`, `doc/clock_tree.rst`: outline, macros, pins, power grid, clocks
+- `doc/integration.rst`: hand-off views, clock insertion, crossings, IR budget
+- `doc/design_review.rst`: review findings with the test or run for each
+- `doc/verification.rst`: the testbench's runs and what each covers
+- `doc/releases.rst`: releases 1.0 to 2.0, their changes, figures and runs
