@@ -129,6 +129,15 @@ worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(cor
 	  || { cat $(BUILD)/logs/worst_paths_table.log; echo "worst-paths: FAIL, no table"; exit 1; }
 	@cat $(BUILD)/reports/worst_paths.rst
 
+# setup endpoints that fail in sign-off's timing table ENDPOINTS_BEFORE, by unit, with their
+# slack in ENDPOINTS_AFTER (func mode at SS of each run)
+ENDPOINTS_AFTER ?= build/signoff/$(TOP)_fast/timing/func/SS/sta.tsv
+
+.PHONY: endpoint-table
+endpoint-table: scripts/endpoint_table.py
+	@[ -n "$(ENDPOINTS_BEFORE)" ] || { echo "endpoint-table: no ENDPOINTS_BEFORE given"; exit 1; }
+	@python3 scripts/endpoint_table.py $(ENDPOINTS_BEFORE) $(ENDPOINTS_AFTER)
+
 # SEQ libraries whose clock gates pass the clock with SE at 1, written from the kit's files
 $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)
