@@ -1,11 +1,17 @@
 `timescale 1ns / 1ps
 
-module div_sync_tb;
+module div_sync_tb #(
+  parameter int CLK_1X_PS = 1000
+);
+
+  // clk_1x period of the speed grade under test, in ns
+  localparam realtime PERIOD = CLK_1X_PS / 1000.0;
 
   // the output port offers no pair before the level tracker's first one, clk_q edge 198 after the
-  // clk_q release (about 800 ns after rst_n), so the first div_sync comes after that
+  // clk_q release (about 800 ns after rst_n at 1.0 ns), so the first div_sync comes after that
   localparam realtime SETTLE_NS = 1000.0;
-  localparam realtime WATCH_NS = 400.0;
+  localparam int WATCH_Q_EDGES = 100;
+  localparam realtime WATCH_NS = WATCH_Q_EDGES * 4 * PERIOD;
   localparam int MIN_PORT_CHANGES = 20;
   localparam int MAX_MISS_LINES = 8;
 
@@ -52,20 +58,20 @@ module div_sync_tb;
 `endif
 
   // clocks
-  always #0.5 clk_1x = ~clk_1x;
+  always #(PERIOD / 2.0) clk_1x = ~clk_1x;
 
   initial begin
     #3.3;
     forever #10 clk_ring = ~clk_ring;
   end
 
-  // clk_1x edge n rises at 0.5 + n ns, and every probe lags its edge by less than 1 ns
+  // clk_1x edge n rises at (n + 0.5) periods, and every probe lags its edge by less than a period
   function automatic int edge_at(input realtime t);
-    return int'($floor(t - 0.499));
+    return int'($floor((t - PERIOD / 2.0 + 0.001) / PERIOD));
   endfunction
 
   function automatic realtime edge_time(input int n);
-    return 0.5 + n;
+    return (n + 0.5) * PERIOD;
   endfunction
 
   int    misses = 0;
@@ -108,7 +114,7 @@ module div_sync_tb;
     if (port_check) begin
       automatic realtime lag = $realtime - edge_time(last_edge);
       port_changes++;
-      if (last_edge < 0 || lag >= 1.0)
+      if (last_edge < 0 || lag >= PERIOD)
         miss($sformatf("port change %0.3f ns after the clk_q rise on edge %0d", lag, last_edge));
       if (lag > port_lag_max)
         port_lag_max = lag;
@@ -137,7 +143,7 @@ module div_sync_tb;
   end
 
   always @(posedge clk_q) begin
-    #2.0;
+    #(2 * PERIOD);
     fmt_ready = draw[12:11] != 2'b00;
   end
 
@@ -160,16 +166,16 @@ module div_sync_tb;
     grid_check = 0;
 
     // div_sync is high across edge k_s alone
-    #(edge_time(k_s - 1) + 0.7 - $realtime);
+    #(edge_time(k_s) - 0.3 * PERIOD - $realtime);
     div_sync = 1'b1;
-    #0.6;
+    #(0.6 * PERIOD);
     div_sync = 1'b0;
-    #(edge_time(k_s) + 0.9 - $realtime);
+    #(edge_time(k_s) + 0.9 * PERIOD - $realtime);
     counter_seen = cnt;
     if (counter_seen != value)
       miss($sformatf("counter %0d after edge k_s, expected %0d", counter_seen, value));
 
-    #(edge_time(k_s + 8) + 0.9 - $realtime);
+    #(edge_time(k_s + 8) + 0.9 * PERIOD - $realtime);
     seen = 0;
     first_new = -1;
     for (int e = k_s + 1; e <= k_s + 8; e++) begin
@@ -192,7 +198,7 @@ module div_sync_tb;
     changes_before = port_changes;
     edges_before = grid_edges;
     #(WATCH_NS);
-    if (grid_edges - edges_before != int'(WATCH_NS / 4.0))
+    if (grid_edges - edges_before != WATCH_Q_EDGES)
       miss($sformatf("counter %0d: %0d clk_q rises in %0.0f ns", value, grid_edges - edges_before, WATCH_NS));
     if (port_changes - changes_before < MIN_PORT_CHANGES)
       miss($sformatf("counter %0d: only %0d port changes on the new phase", value, port_changes - changes_before));
@@ -208,7 +214,7 @@ module div_sync_tb;
     void'($value$plusargs("design=%s", design_name));
     if ($value$plusargs("sdf=%s", sdf_name))
       delay_name = {"SDF delays ", sdf_name};
-    $display("div_sync run: %s, %s", design_name, delay_name);
+    $display("div_sync run: %s, %s, clk_1x at %0d ps", design_name, delay_name, CLK_1X_PS);
 
     // reset, released between clk_1x edges and away from clk_ring edges
     #100.0;
@@ -220,9 +226,9 @@ module div_sync_tb;
       sync_at(value);
 
     if (misses == 0)
-      $display("DIV_SYNC PASS (%s, %s)", design_name, delay_name);
+      $display("DIV_SYNC PASS (%s, %s, clk_1x at %0d ps)", design_name, delay_name, CLK_1X_PS);
     else begin
-      $display("DIV_SYNC FAIL (%s, %s): %0d misses", design_name, delay_name, misses);
+      $display("DIV_SYNC FAIL (%s, %s, clk_1x at %0d ps): %0d misses", design_name, delay_name, CLK_1X_PS, misses);
       $error("div_sync check failed");
     end
     $finish;
