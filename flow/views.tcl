@@ -26,11 +26,12 @@ set_propagated_clock [all_clocks]
 # needs none of the helper that the mode's constraints source
 set mode [file rootname [file tail $sdc_file]]
 set views $::env(VIEWS_DIR)
+set grade [expr {[info exists ::env(VIEWS_GRADE)] ? "_$::env(VIEWS_GRADE)" : ""}]
 file mkdir $views
-write_sdc $views/${top}_${mode}_$corner.sdc
+write_sdc $views/${top}${grade}_${mode}_$corner.sdc
 
-# shift mode has constraints only
-if {$mode ne "func"} {
+# shift mode and the other speed grades have constraints only
+if {$mode ne "func" || $grade ne ""} {
   exit
 }
 
