@@ -40,6 +40,12 @@ export CLK_1X_PERIOD := $(word 1,$(GRADE_$(FLOW_GRADE)))
 export CLK_1X_SETUP_UNCERTAINTY := $(word 2,$(GRADE_$(FLOW_GRADE)))
 # the environment of a check under grade $(1)
 grade_env = CLK_1X_PERIOD=$(word 1,$(GRADE_$(1))) CLK_1X_SETUP_UNCERTAINTY=$(word 2,$(GRADE_$(1)))
+# the block's files and sign-off configuration keep their plain names, and those of every
+# other grade take its name after the base name (zanzibar_prml_fast_func_SS.sdc)
+grade_tag = $(if $(filter block,$(1)),,_$(1))
+# checks and sign-off runs take the block's grade first
+CHECK_GRADES := block $(filter-out block,$(GRADES))
+SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(TOP)$(call grade_tag,$(grade)).toml)
 
 .PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 
@@ -66,9 +72,11 @@ gds: $(FINAL_GDS)
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_DIR := $(BUILD)/views
 VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef) \
-    $(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
-CROSSING_TABLES := $(BUILD)/reports/crossing_table_SS.rst $(BUILD)/reports/crossing_table_FF.rst
+  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef)) \
+  $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(foreach mode,func shift,\
+    $(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_$(mode)_$(corner).sdc)))
+CROSSING_TABLES := $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,\
+  $(BUILD)/reports/crossing_table$(call grade_tag,$(grade))_$(corner).rst))
 
 # the hand-off: views, crossing tables and, for the final database, the layout
 VIEWS_LAYOUT := $(if $(filter $(FINAL_DB),$(VIEWS_DB)),1,0)
@@ -77,12 +85,14 @@ HANDOFF := $(VIEWS) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING_TABLES))) \
 
 .PHONY: views check-views crossing-table
 
-check_views = for corner in SS FF; do \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_LAYOUT=$(VIEWS_LAYOUT) CORNER=$$corner \
-	    openroad -exit -no_splash scripts/check_views.tcl > $(VIEWS_DIR)/logs/check_views_$$corner.log 2>&1; status=$$?; \
-	  grep -E "^check_views" $(VIEWS_DIR)/logs/check_views_$$corner.log; \
-	  [ $$status -eq 0 ] || { echo "views: FAIL ($(VIEWS_DIR)/logs/check_views_$$corner.log)"; exit 1; }; \
-	done
+# each corner under each grade, every one checked before the verdict
+check_views = failed=0; $(foreach grade,$(CHECK_GRADES),for corner in SS FF; do \
+	  log=$(VIEWS_DIR)/logs/check_views$(call grade_tag,$(grade))_$$corner.log; \
+	  $(call grade_env,$(grade)) GRADE=$(grade) GRADES="$(GRADES)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	    VIEWS_LAYOUT=$(VIEWS_LAYOUT) CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^check_views" $$log; \
+	  [ $$status -eq 0 ] || { echo "views $(grade) $$corner: FAIL ($$log)"; failed=1; }; \
+	done;) exit $$failed
 
 views: $(HANDOFF)
 	@$(check_views)
@@ -115,19 +125,24 @@ worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(cor
   $(WORST_PATHS_SEQ) scripts/worst_paths.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/worst_paths*
-	@for run in $(WORST_PATHS_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/logs/worst_paths_$$run.log; \
-	  SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
-	    sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
+	@$(foreach grade,$(CHECK_GRADES),$(call worst_paths_grade,$(grade),$(call grade_tag,$(grade)),$(call grade_env,$(grade))))
+
+# the four sessions and the table of grade $(1), whose files take the tag $(2)
+define worst_paths_grade
+for run in $(WORST_PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/logs/worst_paths$(2)_$$run.log; \
+	  $(3) GRADE=$(1) SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v \
+	    SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(worst_paths|Error)" $$log; \
-	  [ $$status -eq 0 ] && grep -q "^worst_paths $$mode $$corner:" $$log \
-	    || { echo "worst-paths $$run: FAIL ($$log)"; exit 1; }; \
-	done
-	@TABLE=$(BUILD)/reports/worst_paths.rst NETLIST=$(BUILD)/6_final.v \
+	  [ $$status -eq 0 ] && grep -q "^worst_paths $(1) $$mode $$corner:" $$log \
+	    || { echo "worst-paths $(1) $$run: FAIL ($$log)"; exit 1; }; \
+	done; \
+	$(3) GRADE=$(1) TABLE=$(BUILD)/reports/worst_paths$(2).rst NETLIST=$(BUILD)/6_final.v \
 	  SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef \
-	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths_table.log 2>&1 \
-	  || { cat $(BUILD)/logs/worst_paths_table.log; echo "worst-paths: FAIL, no table"; exit 1; }
-	@cat $(BUILD)/reports/worst_paths.rst
+	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths$(2)_table.log 2>&1 \
+	  || { cat $(BUILD)/logs/worst_paths$(2)_table.log; echo "worst-paths $(1): FAIL, no table"; exit 1; }; \
+	cat $(BUILD)/reports/worst_paths$(2).rst;
+endef
 
 # SEQ libraries whose clock gates pass the clock with SE at 1, written from the kit's files
 $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/icg_liberty.py
@@ -175,8 +190,12 @@ $(BREAKDOWNS): scripts/breakdown.py
 	mv $@.tmp $@
 	@grep -E "^(instances|placed instances|standard cells) " $@ | sed "s|^|$(notdir $@): |"
 
+# every grade's configuration, each run to its verdict
 early: $(PLACE_DB)
-	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_place.def
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff run $$config --early $(BUILD)/3_3_place.def"; \
+	  signoff run $$config --early $(BUILD)/3_3_place.def || failed=1; \
+	done; exit $$failed
 
 # bench, coverage and mutants on the RTL
 function:
@@ -184,9 +203,13 @@ function:
 
 ci: function unit random-init place check-floorplan equiv-layout equiv-rtl early
 
-# the routed block through the sign-off command, then the checks that it does not make
+# the routed block through the sign-off command under each grade, one run at a time,
+# then the checks that it does not make
 signoff: gds views crossing-table check-floorplan
-	signoff run signoff/$(TOP).toml -j $(PLACE_THREADS)
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff run $$config -j $(PLACE_THREADS)"; \
+	  signoff run $$config -j $(PLACE_THREADS) || failed=1; \
+	done; exit $$failed
 	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=SS
 	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=FF
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
@@ -194,6 +217,7 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory random-init
 	$(MAKE) --no-print-directory div-sync
 	$(MAKE) --no-print-directory soc-port
+	$(MAKE) --no-print-directory worst-paths
 
 # the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
 DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)
@@ -224,23 +248,31 @@ SOC_PORT_DIR ?= build/soc_port
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
 SOC_PORT_FILES := $(wildcard tests/soc/*) tests/corner_libs.tcl
 
-soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_func_$(corner).sdc) $(SOC_PORT_FILES)
+soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib \
+    $(foreach grade,$(CHECK_GRADES),$(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_func_$(corner).sdc)) $(SOC_PORT_FILES)
 	@mkdir -p $(SOC_PORT_DIR)
-	@failed=0; for corner in SS FF; do \
+	@failed=0; $(foreach grade,$(CHECK_GRADES),$(call soc_port_grade,$(grade),$(call grade_tag,$(grade)),$(call grade_env,$(grade)))) exit $$failed
+
+# both test tops and the flat block at each corner under grade $(1), whose files take the tag $(2);
+# the pass line names the period that the test top's clk_1x was read with
+define soc_port_grade
+for corner in SS FF; do \
 	  for top in soc_port_top soc_port_budget; do \
-	    CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
-	      > $(SOC_PORT_DIR)/$${top}_$$corner.log 2>&1; status=$$?; \
-	    grep -E "^soc_port" $(SOC_PORT_DIR)/$${top}_$$corner.log; \
-	    [ $$status -eq 0 ] && grep -q "^soc_port $$corner $$top: pass" $(SOC_PORT_DIR)/$${top}_$$corner.log \
-	      || { echo "soc-port $$corner $$top: FAIL ($(SOC_PORT_DIR)/$${top}_$$corner.log)"; failed=1; }; \
+	    log=$(SOC_PORT_DIR)/$${top}$(2)_$$corner.log; \
+	    $(3) CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
+	      > $$log 2>&1; status=$$?; \
+	    grep -E "^soc_port" $$log; \
+	    [ $$status -eq 0 ] && grep -q "^soc_port $$corner $$top, clk_1x $(word 1,$(GRADE_$(1))) ps: pass" $$log \
+	      || { echo "soc-port $(1) $$corner $$top: FAIL ($$log)"; failed=1; }; \
 	  done; \
-	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
-	    sta -no_splash -threads $(THREADS) -exit tests/soc/block_ports.tcl > $(SOC_PORT_DIR)/block_ports_$$corner.log 2>&1 \
-	    || { echo "soc-port $$corner block: FAIL ($(SOC_PORT_DIR)/block_ports_$$corner.log)"; failed=1; }; \
-	  [ $$(grep -c "^block_ports" $(SOC_PORT_DIR)/block_ports_$$corner.log) -eq 3 ] \
-	    || { echo "soc-port $$corner block: no slacks"; failed=1; }; \
-	  grep -E "^block_ports" $(SOC_PORT_DIR)/block_ports_$$corner.log; \
-	done; exit $$failed
+	  log=$(SOC_PORT_DIR)/block_ports$(2)_$$corner.log; \
+	  $(3) GRADE=$(1) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
+	    sta -no_splash -threads $(THREADS) -exit tests/soc/block_ports.tcl > $$log 2>&1 \
+	    || { echo "soc-port $(1) $$corner block: FAIL ($$log)"; failed=1; }; \
+	  [ $$(grep -c "^block_ports" $$log) -eq 3 ] || { echo "soc-port $(1) $$corner block: no slacks"; failed=1; }; \
+	  grep -E "^block_ports" $$log; \
+	done;
+endef
 
 clean:
 	rm -rf $(BUILD)

@@ -1,9 +1,17 @@
 set top zanzibar_prml
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
+set grade $::env(GRADE)
+set grades $::env(GRADES)
+set faults {}
+
+# the block's grade keeps the plain file names, and every other grade's files carry its name
+proc grade_tag {grade} {
+  expr {$grade eq "block" ? "" : "_$grade"}
+}
+set tag [grade_tag $grade]
 set lef_file [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$views/$top.lef"}]
 set lib_file [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$views/${top}_$corner.lib"}]
-set faults {}
 
 # ports of the top level
 set source [open rtl/$top.sv]
@@ -200,16 +208,17 @@ if {$master eq "NULL"} {
 set database $::env(VIEWS_DB)
 set database_time [file mtime $database]
 set layout $::env(VIEWS_LAYOUT)
-proc handoff_files {corner} {
+proc handoff_files {corner grade} {
   global top layout
+  set tag [grade_tag $grade]
   set names [list $top.lef $top.v ${top}_$corner.lib ${top}_$corner.spef \
-    ${top}_func_$corner.sdc ${top}_shift_$corner.sdc crossing_table_$corner.rst]
+    ${top}${tag}_func_$corner.sdc ${top}${tag}_shift_$corner.sdc crossing_table${tag}_$corner.rst]
   if {$layout} {
     lappend names $top.gds
   }
   return $names
 }
-set names [handoff_files $corner]
+set names [handoff_files $corner $grade]
 foreach name $names {
   set path $views/$name
   if {![file isfile $path]} {
@@ -218,7 +227,11 @@ foreach name $names {
     lappend faults "hand-off: $name is older than [file tail $database]"
   }
 }
-set known [lsort -unique [concat [handoff_files SS] [handoff_files FF]]]
+set known {}
+foreach other $grades {
+  lappend known {*}[handoff_files SS $other] {*}[handoff_files FF $other]
+}
+set known [lsort -unique $known]
 foreach path [glob -nocomplain -types f -directory $views *] {
   if {[file tail $path] ni $known} {
     lappend faults "hand-off: [file tail $path] is no view of [file tail $database]"
@@ -235,7 +248,7 @@ proc sdc_commands {path} {
 }
 set delays [dict create]
 foreach mode {func shift} {
-  set name ${top}_${mode}_$corner.sdc
+  set name ${top}${tag}_${mode}_$corner.sdc
   if {![file isfile $views/$name]} continue
   foreach line [sdc_commands $views/$name] {
     if {[regexp {^\s*source\M} $line]} {
@@ -269,9 +282,33 @@ foreach mode {func shift} {
   }
 }
 
+# speed grade of the functional constraints
+# clk_h and clk_q take twice and four times clk_1x's setup uncertainty
+set func_sdc ${top}${tag}_func_$corner.sdc
+if {[file isfile $views/$func_sdc]} {
+  set uncertainty $::env(CLK_1X_SETUP_UNCERTAINTY)
+  set expected [dict create "period of clk_1x" $::env(CLK_1X_PERIOD) "setup uncertainty of clk_1x" $uncertainty \
+    "setup uncertainty of clk_h" [expr {2 * $uncertainty}] "setup uncertainty of clk_q" [expr {4 * $uncertainty}]]
+  set found [dict create]
+  foreach line [sdc_commands $views/$func_sdc] {
+    if {[regexp {^\s*create_clock\M.*\s-name\s+(\S+).*\s-period\s+([0-9.]+)} $line -> clock value]} {
+      dict set found "period of $clock" $value
+    } elseif {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\{?(\w+)\}?\s*$} $line -> value clock]} {
+      dict set found "setup uncertainty of $clock" $value
+    }
+  }
+  dict for {quantity value} $expected {
+    if {![dict exists $found $quantity]} {
+      lappend faults "$func_sdc: no $quantity read"
+    } elseif {abs([dict get $found $quantity] - $value) > 0.001} {
+      lappend faults "$func_sdc: $quantity is [dict get $found $quantity] ps, the $grade grade has $value ps"
+    }
+  }
+}
+
 # budgets of the scan ports in shift mode
 set scan_bits 0
-set shift_sdc ${top}_shift_$corner.sdc
+set shift_sdc ${top}${tag}_shift_$corner.sdc
 if {[file isfile $views/$shift_sdc]} {
   foreach port [dict keys $ports] {
     regsub {\[\d+\]$} $port {} base
@@ -299,14 +336,15 @@ if {[file isfile $views/$shift_sdc]} {
   }
 }
 
-# crossing table of the corner and the database
-set name crossing_table_$corner.rst
+# crossing table of the corner, the grade and the database
+set period [expr {round($::env(CLK_1X_PERIOD))}]
+set name crossing_table${tag}_$corner.rst
 if {[file isfile $views/$name]} {
   set source [open $views/$name]
   set text [read $source]
   close $source
-  if {![string match "Crossings at $corner on [file tail $database],*" $text]} {
-    lappend faults "$name: not the table of $corner on [file tail $database]"
+  if {![string match "Crossings at $corner on [file tail $database] with clk_1x at $period ps,*" $text]} {
+    lappend faults "$name: not the table of $corner at clk_1x $period ps on [file tail $database]"
   }
   if {![regexp -line {^crossing_table: pass,} $text]} {
     lappend faults "$name: has no pass line"
@@ -322,9 +360,10 @@ set tolerance 0.01
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set slacks [dict create flat {} model {}]
 foreach design {flat model} {
-  set log $views/logs/port_slacks_${design}_$corner.log
+  set log $views/logs/port_slacks${tag}_${design}_$corner.log
   set ::env(PORT_DESIGN) $design
   set ::env(PORT_WORK) $views/logs
+  set ::env(PORT_TAG) $tag
   set ::env(LIB) $lib_file
   if {[catch {exec sta -no_splash -threads $threads -exit [file join [file dirname [info script]] port_slacks.tcl] >& $log}]} {
     lappend faults "ports: the $design timing did not finish ($log)"
@@ -367,8 +406,8 @@ dict for {key flat} [dict get $slacks flat] {
 }
 foreach check {setup hold} {
   if {[dict exists $worst $check]} {
-    puts [format "check_views: %s model minus flat slack, %s: %+.2f ps at %s on %s (model %.2f, flat %.2f ps)" \
-      $corner $check {*}[dict get $worst $check]]
+    puts [format "check_views: %s %s model minus flat slack, %s: %+.2f ps at %s on %s (model %.2f, flat %.2f ps)" \
+      $grade $corner $check {*}[dict get $worst $check]]
   }
 }
 
@@ -381,7 +420,7 @@ if {[llength $faults] > 0} {
   exit 1
 }
 puts "check_views: pass, $corner liberty and lef match the $count port bits of the top, arcs and sides as expected"
-puts "check_views: pass, $corner hand-off of [llength $names] files no older than [file tail $database],\
-  SDC of both modes standing alone, $scan_bits scan port bits with shift budgets on clk_scan"
-puts "check_views: pass, $corner model reads no more slack than the flat block at any of\
+puts "check_views: pass, $grade $corner hand-off of [llength $names] files no older than [file tail $database],\
+  SDC of both modes standing alone with clk_1x at $period ps, $scan_bits scan port bits with shift budgets on clk_scan"
+puts "check_views: pass, $grade $corner model reads no more slack than the flat block at any of\
   [dict size [dict get $slacks flat]] port slacks"

@@ -210,7 +210,15 @@ proc setup_window {from endpoint} {
 # the six relations
 # the windows are one period of the faster clock of each pair
 set clocks {clk_1x clk_h clk_q}
-set windows {clk_1x,clk_h 1000 clk_1x,clk_q 1000 clk_h,clk_1x 1000 clk_h,clk_q 2000 clk_q,clk_1x 1000 clk_q,clk_h 2000}
+set period [expr {round([get_property [get_clocks clk_1x] period])}]
+set multiples {clk_1x 1 clk_h 2 clk_q 4}
+set windows [dict create]
+foreach from $clocks {
+  foreach to $clocks {
+    set faster [expr {min([dict get $multiples $from], [dict get $multiples $to])}]
+    dict set windows $from,$to [expr {$faster * $period}]
+  }
+}
 set rows {}
 set lockup_rows {}
 set faults {}
@@ -301,9 +309,10 @@ foreach from $clocks {
 # table
 source scripts/rst_table.tcl
 set header [list from to endpoints "setup (ps)" "hold (ps)" "window (ps)" exceptions]
-file mkdir $results/reports
-set report [open $results/reports/crossing_table_$corner.rst w]
-puts $report "Crossings at $corner on [file tail $::env(DB)], parasitics from the $parasitics."
+set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$results/reports/crossing_table_$corner.rst"}]
+file mkdir [file dirname $table]
+set report [open $table w]
+puts $report "Crossings at $corner on [file tail $::env(DB)] with clk_1x at $period ps, parasitics from the $parasitics."
 puts $report "Slack is the worst over setup and recovery, and over hold and removal, in functional mode."
 puts $report "The constraints make [llength $::exceptions] exceptions, and the last column lists those that can reach each relation."
 puts $report ""
@@ -322,7 +331,7 @@ if {[llength $faults] == 0} {
   puts $report "crossing_table: pass, every crossing single-cycle, no exception, no negative slack"
 }
 close $report
-puts [read [set file [open $results/reports/crossing_table_$corner.rst]]]
+puts [read [set file [open $table]]]
 close $file
 if {[llength $faults] > 0} {
   exit 1

@@ -3,7 +3,8 @@ set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set design $::env(PORT_DESIGN)
 set work $::env(PORT_WORK)
-set sdc_file $views/${top}_func_$corner.sdc
+set tag $::env(PORT_TAG)
+set sdc_file $views/${top}${tag}_func_$corner.sdc
 file mkdir $work
 
 proc sdc_lines {path} {
@@ -48,7 +49,7 @@ if {$design eq "model"} {
     lappend declarations "  $direction $range$name;"
     lappend connections ".$name\($name\)"
   }
-  set wrapper $work/${top}_model_$corner.v
+  set wrapper $work/${top}${tag}_model_$corner.v
   set file [open $wrapper w]
   puts $file "module ${top}_model ([join [dict keys $directions] {, }]);"
   puts $file [join $declarations \n]
@@ -84,10 +85,10 @@ if {$design eq "model"} {
     }
     lappend model_sdc $line
   }
-  set file [open $work/${top}_model_$corner.sdc w]
+  set file [open $work/${top}${tag}_model_$corner.sdc w]
   puts $file [join $model_sdc \n]
   close $file
-  read_sdc $work/${top}_model_$corner.sdc
+  read_sdc $work/${top}${tag}_model_$corner.sdc
 }
 
 # worst setup and hold slack of each port bit, for each clock at the register end

@@ -2,8 +2,12 @@ source flow/settings.tcl
 
 set runs {func SS shift SS func FF shift FF}
 set clocks {func {clk_1x clk_h clk_q clk_ring} shift {clk_scan}}
+
+# the speed grade, whose files other than the block's carry its name
+set grade $::env(GRADE)
+set tag [expr {$grade eq "block" ? "" : "_$grade"}]
 proc rows_file {mode corner} {
-  return $::results/reports/worst_paths_${mode}_$corner.tsv
+  return $::results/reports/worst_paths${::tag}_${mode}_$corner.tsv
 }
 
 # table of the four sessions' rows
@@ -46,8 +50,8 @@ if {[info exists ::env(TABLE)]} {
     error "worst_paths: clock pin counts of [llength $coverage] sessions, not [expr {[llength $runs] / 2}]"
   }
   set report [open $::env(TABLE) w]
-  puts $report "Worst paths of $top on [file tail $::env(NETLIST)] and the extracted parasitics of each corner\
-    ([file tail $::env(SPEF_SS)], [file tail $::env(SPEF_FF)]), with times in ps."
+  puts $report "Worst paths of $top at the $grade grade (clk_1x at $::env(CLK_1X_PERIOD) ps) on [file tail $::env(NETLIST)]\
+    and the extracted parasitics of each corner ([file tail $::env(SPEF_SS)], [file tail $::env(SPEF_FF)]), with times in ps."
   puts $report "Each path group has its worst setup path at SS, and each mode its worst hold path at FF."
   puts $report "Depth counts the cells between the launch register or latch (or input port) and the capture pin."
   puts $report "Cell and wire delay add up to the data path from the launch clock pin (or the input port) to the capture pin.\
@@ -342,5 +346,5 @@ foreach row $rows {
 }
 close $output
 foreach row $rows {
-  puts "worst_paths $mode $corner: [join $row { }]"
+  puts "worst_paths $grade $mode $corner: [join $row { }]"
 }

@@ -3,7 +3,9 @@ source [file join [file dirname [file normalize [info script]]] .. corner_libs.t
 read_verilog $::env(NETLIST)
 link_design zanzibar_prml
 read_spef $::env(SPEF)
-read_sdc $::env(VIEWS_DIR)/zanzibar_prml_func_${corner}.sdc
+set grade $::env(GRADE)
+set tag [expr {$grade eq "block" ? "" : "_$grade"}]
+read_sdc $::env(VIEWS_DIR)/zanzibar_prml${tag}_func_${corner}.sdc
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # the formatter port's own slacks in the block, for the test top to be compared with
@@ -13,7 +15,7 @@ foreach port {fmt_data fmt_valid fmt_ready} {
   } else {
     set selection [list -to [get_ports $port*]]
   }
-  set line "block_ports $corner: $port"
+  set line "block_ports $grade $corner: $port"
   foreach {check delay} {setup max hold min} {
     set path_end [lindex [find_timing_paths {*}$selection -path_delay $delay] 0]
     append line [format " %s %.1f ps" $check [expr {[$path_end slack] * 1e12}]]

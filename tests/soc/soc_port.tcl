@@ -11,6 +11,8 @@ read_liberty $::env(VIEWS_DIR)/zanzibar_prml_${corner}.lib
 read_verilog $here/soc_port_top.v
 link_design $top
 read_sdc $here/$top.sdc
+set period [expr {round([get_property [get_clocks clk_1x] period])}]
+set label "$corner $top, clk_1x $period ps"
 
 # worst setup and hold path of each formatter port, with the clock edges it is timed between
 set ports {fmt_data fmt_valid fmt_ready}
@@ -24,11 +26,11 @@ proc paths_of {port} {
 }
 
 proc port_slacks {stage} {
-  global corner top ports
+  global label ports
   set result [dict create]
   foreach port $ports {
     set selection [paths_of $port]
-    set line "soc_port $corner $top, $stage: $port"
+    set line "soc_port $label, $stage: $port"
     foreach {check delay} {setup max hold min} {
       set path_ends [find_timing_paths {*}$selection -path_delay $delay]
       if {[llength $path_ends] == 0 || [[lindex $path_ends 0] is_unconstrained]} {
@@ -42,10 +44,10 @@ proc port_slacks {stage} {
       report_checks {*}$selection -path_delay $delay -format full
       set report [sta::redirect_string_end]
       set edges [regexp -all -inline {([-0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $report]
-      set window [expr {([lindex $edges 3] - [lindex $edges 1]) / 1000.0}]
+      set window [expr {round([lindex $edges 3] - [lindex $edges 1])}]
       regexp {Startpoint: (\S+)} $report -> startpoint
       regexp {Endpoint: (\S+)} $report -> endpoint
-      append line [format " %s %.1f ps (%.0f ns window, %s to %s)" $check $slack $window $startpoint $endpoint]
+      append line [format " %s %.1f ps (%d ps window, %s to %s)" $check $slack $window $startpoint $endpoint]
       dict set result $port $check [list $slack $window]
     }
     puts $line
@@ -73,13 +75,13 @@ set final [port_slacks "all four lines"]
 
 # the final stage must time every port over one clk_fmt period with no negative slack
 foreach port $ports {
-  foreach {check window} {setup 4 hold 0} {
+  foreach {check window} [list setup [expr {4 * $period}] hold 0] {
     set found [dict get $final $port $check]
     if {$found eq ""} {
       puts "soc_port: $port $check has no path"
       set failed 1
     } elseif {[lindex $found 0] < 0 || [lindex $found 1] != $window} {
-      puts "soc_port: $port $check slack [format %.1f [lindex $found 0]] ps over [lindex $found 1] ns"
+      puts "soc_port: $port $check slack [format %.1f [lindex $found 0]] ps over [lindex $found 1] ps"
       set failed 1
     }
   }
@@ -90,7 +92,7 @@ foreach port $ports {
 }
 
 if {$failed} {
-  puts "soc_port $corner $top: FAIL"
+  puts "soc_port $label: FAIL"
   exit 1
 }
-puts "soc_port $corner $top: pass"
+puts "soc_port $label: pass"
