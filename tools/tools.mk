@@ -240,31 +240,48 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/6_gds.log; rm -f $@; exit 1; }
 	grep -E "^stream_gds" $(BUILD)/logs/6_gds.log
 
-# timing views and abstract of VIEWS_DB, one session a corner and mode
+# timing views and abstract of VIEWS_DB, one session a corner, mode and grade
 # every SDC of the folder is written here, and the old ones go first, so that none
-# of an earlier run or naming is handed off
+# of an earlier run or naming is handed off; the block's functional sessions write
+# the models, parasitics, abstract and netlist, and the other grades' only their SDC
 views_run = VIEWS_CORNER=$(1) SDC_FILE=constraints/$(2).sdc VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views_$(2)_$(1).log -exit flow/views.tcl
+  $(call grade_env,$(3)) $(if $(call grade_tag,$(3)),VIEWS_GRADE=$(3)) \
+  $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views$(call grade_tag,$(3))_$(2)_$(1).log -exit flow/views.tcl
+
+# the four sessions of grade $(1) and their logs
+# the empty line before endef ends the last recipe line, so that the next grade's starts a line of its own
+define views_grade
+	$(call views_run,SS,func,$(1)) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,FF,func,$(1)) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,SS,shift,$(1)) || { rm -f $(VIEWS); exit 1; }
+	$(call views_run,FF,shift,$(1)) || { rm -f $(VIEWS); exit 1; }
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  tools/check_log.sh $(VIEWS_DIR)/logs/views$(call grade_tag,$(1))_$$run.log || { rm -f $(VIEWS); exit 1; }; \
+	done
+
+endef
 
 $(VIEWS) &: $(VIEWS_DB) flow/views.tcl flow/libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	rm -f $(VIEWS_DIR)/*.sdc
-	$(call views_run,SS,func) || { rm -f $(VIEWS); exit 1; }
-	$(call views_run,FF,func) || { rm -f $(VIEWS); exit 1; }
-	$(call views_run,SS,shift) || { rm -f $(VIEWS); exit 1; }
-	$(call views_run,FF,shift) || { rm -f $(VIEWS); exit 1; }
-	for run in func_SS func_FF shift_SS shift_FF; do \
-	  tools/check_log.sh $(VIEWS_DIR)/logs/views_$$run.log || { rm -f $(VIEWS); exit 1; }; \
-	done
+	$(foreach grade,$(CHECK_GRADES),$(call views_grade,$(grade)))
 
-# the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session a corner
-$(BUILD)/reports/crossing_table_%.rst: $(VIEWS_DIR)/$(TOP)_%.spef scripts/crossing_table.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
-	DB=$(VIEWS_DB) CORNER=$* SPEF=$< $(PNR) -threads $(THREADS) -no_splash \
-	  -log $(VIEWS_DIR)/logs/crossing_table_$*.log -exit scripts/crossing_table.tcl || { rm -f $@; exit 1; }
+# the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session
+# a corner and grade
+define crossing_table_rule
+$(BUILD)/reports/crossing_table$(call grade_tag,$(1))_$(2).rst: $(VIEWS_DIR)/$(TOP)_$(2).spef scripts/crossing_table.tcl \
+  scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
+	DB=$(VIEWS_DB) CORNER=$(2) SPEF=$$< TABLE=$$@ $(call grade_env,$(1)) $(PNR) -threads $(THREADS) -no_splash \
+	  -log $(VIEWS_DIR)/logs/crossing_table$(call grade_tag,$(1))_$(2).log -exit scripts/crossing_table.tcl || { rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(eval $(call crossing_table_rule,$(grade),$(corner)))))
 
 # div_sync phase and formatter port on the RTL and the routed netlist, each run ends on DIV_SYNC PASS
 # netlist_SS and netlist_FF take SDF written from the routed SPEF, the other runs are at zero delay
+# every run is made at each grade's clk_1x period, and the SDF serves them all; a run of a grade
+# other than the block's takes its name after the run's first word (netlist_fast_SS)
 DIV_SYNC_DIR ?= build/div_sync
+DIV_SYNC_GRADES ?= $(CHECK_GRADES)
 DIV_SYNC_RTL ?= rtl
 DIV_SYNC_NETLIST ?= $(BUILD)/6_final.v
 DIV_SYNC_SPEF ?= $(BUILD)/6_final.spef
@@ -292,7 +309,12 @@ $(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div
 
 div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cells.v) \
   $(if $(filter netlist%,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/netlist/cells.v) $(DIV_SYNC_SDF) $(DIV_SYNC_BENCH)
-	@failed=0; for run in $(DIV_SYNC_RUNS); do \
+	@failed=0; $(foreach grade,$(DIV_SYNC_GRADES),$(call div_sync_grade,$(call grade_tag,$(grade)),$(word 1,$(GRADE_$(grade))))) exit $$failed
+
+# the runs at the grade whose files take the tag $(1), with clk_1x at $(2) ps
+define div_sync_grade
+for run in $(DIV_SYNC_RUNS); do \
+	  base=$${run%%_*}; name=$${base}$(1)$${run#$$base}; \
 	  case $$run in \
 	    rtl) design="$(patsubst rtl/%,$(DIV_SYNC_RTL)/%,$(RTL)) $(DIV_SYNC_RAMS) $(DIV_SYNC_DIR)/cells/asap7_sl_cells.v"; \
 	      options="+design=rtl:$(DIV_SYNC_RTL)";; \
@@ -301,27 +323,29 @@ div-sync: $(if $(filter rtl,$(DIV_SYNC_RUNS)),$(DIV_SYNC_DIR)/cells/asap7_sl_cel
 	    netlist_SS|netlist_FF) corner=$${run#netlist_}; mtm=$$([ $$corner = SS ] && echo max || echo min); \
 	      design="$(DIV_SYNC_DIR)/netlist/cells.v $(DIV_SYNC_RAMS) $(DIV_SYNC_NETLIST)"; \
 	      options="+define+NETLIST +design=netlist:$(DIV_SYNC_NETLIST) +sdf=$$corner-$$mtm \
-	        -sdf $$mtm:div_sync_tb.dut=$(DIV_SYNC_DIR)/sdf/$(TOP)_$$corner.sdf -tchk_report $(DIV_SYNC_DIR)/$$run.tchk";; \
+	        -sdf $$mtm:div_sync_tb.dut=$(DIV_SYNC_DIR)/sdf/$(TOP)_$$corner.sdf -tchk_report $(DIV_SYNC_DIR)/$$name.tchk";; \
 	    *) echo "div-sync: no run $$run"; exit 1;; \
 	  esac; \
-	  rm -f $(DIV_SYNC_DIR)/$$run.tchk; \
-	  $(SIM) sim $$design $(DIV_SYNC_BENCH) --top div_sync_tb --seed 1 --threads $(THREADS) \
-	    --cache $(DIV_SYNC_DIR)/cache $$options > $(DIV_SYNC_DIR)/$$run.log 2>&1; status=$$?; \
-	  grep -E "^(div_sync|DIV_SYNC)| MISS " $(DIV_SYNC_DIR)/$$run.log; \
+	  log=$(DIV_SYNC_DIR)/$$name.log; \
+	  rm -f $(DIV_SYNC_DIR)/$$name.tchk; \
+	  $(SIM) sim $$design $(DIV_SYNC_BENCH) --top div_sync_tb -G CLK_1X_PS=$(2) --seed 1 --threads $(THREADS) \
+	    --cache $(DIV_SYNC_DIR)/cache $$options > $$log 2>&1; status=$$?; \
+	  grep -E "^(div_sync|DIV_SYNC)| MISS " $$log; \
 	  late=0; \
 	  if [ -n "$${corner:-}" ]; then \
-	    sdf=$$(grep -E "^\[sdf\]" $(DIV_SYNC_DIR)/$$run.log); \
+	    sdf=$$(grep -E "^\[sdf\]" $$log); \
 	    echo "sdf: $$(echo "$$sdf" | grep -oE "cells [0-9]+/[0-9]+ matched|IOPATH [0-9]+ \([0-9]+ applied\)|parse errors [0-9]+" | paste -sd,)"; \
-	    echo "$$sdf" | grep -qE "cells ([0-9]+)/\1 matched.*parse errors 0;" || { echo "div-sync $$run: SDF not applied whole"; status=1; }; \
-	    if [ -f $(DIV_SYNC_DIR)/$$run.tchk ]; then \
-	      late=$$(awk -v from=$(DIV_SYNC_RELEASE_PS) 'NR > 1 && $$1 >= from' $(DIV_SYNC_DIR)/$$run.tchk | wc -l); \
-	      echo "timing checks: $$(($$(wc -l < $(DIV_SYNC_DIR)/$$run.tchk) - 1 - late)) violations before the rst_n release, $$late after"; \
-	    else echo "div-sync $$run: no timing check report"; status=1; fi; \
+	    echo "$$sdf" | grep -qE "cells ([0-9]+)/\1 matched.*parse errors 0;" || { echo "div-sync $$name: SDF not applied whole"; status=1; }; \
+	    if [ -f $(DIV_SYNC_DIR)/$$name.tchk ]; then \
+	      late=$$(awk -v from=$(DIV_SYNC_RELEASE_PS) 'NR > 1 && $$1 >= from' $(DIV_SYNC_DIR)/$$name.tchk | wc -l); \
+	      echo "timing checks: $$(($$(wc -l < $(DIV_SYNC_DIR)/$$name.tchk) - 1 - late)) violations before the rst_n release, $$late after"; \
+	    else echo "div-sync $$name: no timing check report"; status=1; fi; \
 	  fi; \
-	  tail -n 3 $(DIV_SYNC_DIR)/$$run.log | grep -q "^DIV_SYNC PASS" && [ $$status -eq 0 ] && [ $$late -eq 0 ] \
-	    && echo "div-sync $$run: pass" || { echo "div-sync $$run: FAIL ($(DIV_SYNC_DIR)/$$run.log)"; failed=1; }; \
+	  tail -n 3 $$log | grep -q "^DIV_SYNC PASS (.*, clk_1x at $(2) ps)" && [ $$status -eq 0 ] && [ $$late -eq 0 ] \
+	    && echo "div-sync $$name: pass" || { echo "div-sync $$name: FAIL ($$log)"; failed=1; }; \
 	  corner=; \
-	done; exit $$failed
+	done;
+endef
 
 # any Tcl script on a saved database, named by SCRIPT and SCRIPT_DB
 SCRIPT_DB ?= $(FINAL_DB)
