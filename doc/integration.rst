@@ -105,6 +105,19 @@ exceptions that end on ports (the bounds on ``scan_out``), so ``scan_out``
 carries clock-to-output arcs from clk_1x that mean nothing in functional
 mode. Shift mode has no model, and its SDC files are the only shift views.
 
+From release 3.0 the block has a second speed grade, with clk_1x at 0.9 ns
+instead of 1.0 ns, on the same layout. The files above are the block's. The
+0.9 ns grade adds its own constraints and crossing tables, written in
+sessions of their own from the same database
+(``zanzibar_prml_fast_func_SS.sdc``, ``zanzibar_prml_fast_func_FF.sdc``,
+``zanzibar_prml_fast_shift_SS.sdc``, ``zanzibar_prml_fast_shift_FF.sdc``,
+``crossing_table_fast_SS.rst`` and ``crossing_table_fast_FF.rst``). The
+layout, abstract, netlist, models and parasitics serve both grades. The view
+check runs once for each grade and corner. It holds each model to the flat
+block under that grade's functional SDC, and it fails when a grade's file is
+missing or when its SDC gives clk_1x another period or setup uncertainty
+than the grade's (clk_h and clk_q at two and four times the uncertainty).
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -468,7 +481,9 @@ reaches one. ``make crossing-table`` lists, for each of the six directed
 relations and each corner, the number of endpoints, the worst setup and hold
 slack, the setup window of the worst path, and the exceptions that reach the
 relation. It fails when an exception reaches one, when a window is not one
-period of the faster clock, or when a slack is negative. Setup counts
+period of the faster clock, or when a slack is negative. The tables are made
+for each speed grade, and the windows follow its clk_1x period (0.9 and
+1.8 ns at the 0.9 ns grade). Setup counts
 recovery and hold counts removal, so the reset synchronizers are included.
 
 A scan chain that changes clock branch does so through a lock-up latch

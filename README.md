@@ -249,6 +249,21 @@ The hand-off of release 2.0 is the folder that `make views` writes,
 | `zanzibar_prml_func_SS.sdc`, `zanzibar_prml_func_FF.sdc` | functional constraints, port budgets resolved |
 | `zanzibar_prml_shift_SS.sdc`, `zanzibar_prml_shift_FF.sdc` | shift constraints, scan budgets resolved |
 | `crossing_table_SS.rst`, `crossing_table_FF.rst` | the crossing table of clk_1x, clk_h and clk_q |
+| `zanzibar_prml_fast_func_SS.sdc`, `zanzibar_prml_fast_func_FF.sdc` | functional constraints of the 0.9 ns grade |
+| `zanzibar_prml_fast_shift_SS.sdc`, `zanzibar_prml_fast_shift_FF.sdc` | shift constraints of the 0.9 ns grade |
+| `crossing_table_fast_SS.rst`, `crossing_table_fast_FF.rst` | the crossing table of the 0.9 ns grade |
+
+Release 3.0 adds a speed grade at clk_1x 0.9 ns to the block at 1.0 ns. Both
+are one layout, closed at 0.9 ns, and each grade is signed off under its own
+configuration (`signoff/zanzibar_prml.toml` for the block,
+`signoff/zanzibar_prml_fast.toml` for the grade). The grades differ only in
+clk_1x's period and setup uncertainty, which the constraints read as the mode
+variables `CLK_1X_PERIOD` and `CLK_1X_SETUP_UNCERTAINTY` (1000 and 30 ps for
+the block, 900 and 27 ps for the grade). The layout, abstract, netlist,
+timing models and parasitics do not depend on the period and are handed off
+once. The constraints and the crossing tables are written for each grade,
+and the files of the 0.9 ns grade carry `fast` after the base name. The
+project's checks follow the same naming for their own reports and runs.
 
 `doc/integration.rst` gives the SoC-level constraints of the formatter port,
 the clock insertion that the models hold, and the IR budget. The spare cells
@@ -371,16 +386,16 @@ record, which no configuration on main reads).
 | `make place` | floorplan, power grid, scan swap, global placement, chain stitching, spare cells, repair |
 | `make cts`, `make groute` | clock tree, hold at SS and FF, global routing |
 | `make route`, `make finish`, `make gds` | detailed routing with its repairs, fill, final netlist and SPEF, GDS |
-| `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner, the crossing tables and the GDS, then its check, which also holds each model's port slacks against the flat block's (`make check-views` alone) |
-| `make crossing-table`, `make clock-report` | the crossing table; the insertion and skew figures and the clock plan check (fails a layout outside the plan or the limits) |
-| `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew (`build/flow/reports/worst_paths.rst`); it stops when a register sees no clock |
+| `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner and grade, the crossing tables and the GDS, then its check under each grade, which also holds each model's port slacks against the flat block's and the SDC to the grade's clk_1x period and uncertainty (`make check-views` alone) |
+| `make crossing-table`, `make clock-report` | the crossing tables at SS and FF under both grades; the insertion and skew figures and the clock plan check (fails a layout outside the plan or the limits) |
+| `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew, one table a grade (`build/flow/reports/worst_paths.rst`, `worst_paths_fast.rst`); it stops when a register sees no clock |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
-| `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist; the formatter port's SoC constraints at a test top |
+| `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist, at clk_1x 1.0 and 0.9 ns (runs `rtl`, `netlist`, `netlist_SS`, `netlist_FF` and `rtl_fast`, `netlist_fast`, `netlist_fast_SS`, `netlist_fast_FF`); the formatter port's SoC constraints at a test top, at both grades' clk_q periods |
 | `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL; both |
-| `make early` | sign-off's early checks |
+| `make early` | sign-off's early checks under both configurations |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | rebuilds what changed, runs the routed block through the sign-off command, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync and formatter port checks |
+| `make signoff` | rebuilds what changed, runs the routed block through the sign-off command under the block's configuration and then the grade's, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync, formatter port and worst-path checks |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
