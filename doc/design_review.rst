@@ -281,3 +281,118 @@ low and the tracker's start high. The div_sync testbench
 port after div_sync. Because of F2's fix it sends its first div_sync
 1,000 ns after rst_n, after the tracker's first pair, so that pairs move in
 the window that it watches.
+
+Review of the 0.9 ns speed grade
+--------------------------------
+
+Release 3.0 adds a speed grade with clk_1x at 0.9 ns (clk_h at 1.8 ns, clk_q
+at 3.6 ns) on release 2.0's RTL, which is unchanged. One layout is closed at
+0.9 ns (run ``layout-30``) and signed off under two configurations,
+``signoff/zanzibar_prml.toml`` for the block at 1.0 ns and
+``signoff/zanzibar_prml_fast.toml`` for the grade at 0.9 ns. The plan for the
+grade was reviewed before the change and the review found G1 to G3. The
+grade's figures are those of sign-off run ``signoff-30-fast``. The block's
+come from runs ``so-slack-30-block`` (slack) and ``power-30-block`` (power and
+static drop), which sign off the same layout under the block's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - G1
+     - high
+     - The clk_h budget was taken from release 1.0. In release 2.0 the worst
+       clk_h path is the ACS write of the best state and its margin into the
+       survivor register files, with +173 ps at 2.0 ns, and at 1.8 ns it
+       fails by 21 ps on all eight margin-bit endpoints. At 0.9 ns clk_1x
+       also fails on 143 endpoints in seven units, by up to about 61 ps, all
+       of them inside the timing loop.
+     - The budgets are taken from release 2.0's sign-off endpoints. The
+       survivor write is closed inside its stage and shares the SLVT budget
+       with the clk_1x paths. Synthesis and every layout stage run at 0.9 ns.
+       No RTL and no pipeline stage is changed.
+     - sign-off slack under the grade's configuration, and the failing
+       endpoints before and after by unit (``runs/release-3.0/endpoints.rst``).
+       Passes. Release 2.0's layout at 0.9 ns fails 151 endpoints, worst
+       -60.6 ps (``slack-30-before``). The new layout has +20.8 ps at
+       0.9 ns and SS (``signoff-30-fast``), +117.8 ps at 1.0 ns (``so-slack-30-block``) and
+       12.4% SLVT (``layout-30``, limit 35%).
+   * - G2
+     - high
+     - The sign-off command gives the testbench its clock from the
+       configuration's design file, not from the mode variables of the
+       constraints. A grade configuration that named the block's design file
+       would run the bench, the gate-level runs, the mutants and the power
+       workload at 1.0 ns, and pass.
+     - The grade's configuration names a design file of its own
+       (``design_fast.json``), with clk_1x at 0.9 ns.
+     - the grade's bench shows the 0.9 ns clock applied, and its power is
+       that of the 0.9 ns workload. Passes in ``signoff-30-fast``. The bench
+       item reports "period_ns is 0.9; the runs applied 0.9 ns", the power
+       item runs the workload test at 0.9 ns and signs it off in mode func
+       at 0.9 ns, and the power is 47.59 mW, against 42.99 mW at 1.0 ns
+       (``power-30-block``).
+   * - G3
+     - medium
+     - At 0.9 ns the block draws about 47.6 mW and its static drop rises from
+       2.12% to about 2.36%. An SoC grid sized for the 0.88% that release 2.0
+       leaves it would then reach about 3.24%.
+     - The rail limit stays at 3%. The integration notes give the block's
+       drop at each grade and the share left to the SoC grid.
+     - sign-off's IR figure under each configuration, quoted in the
+       integration notes (Power). Passes. The block has 2.12% (14.9 mV) at
+       1.0 ns (``power-30-block``), and VDD 2.35% (16.4 mV) and VSS 1.38%
+       (9.63 mV) at 0.9 ns (``signoff-30-fast``), which leaves the SoC 0.88%
+       and 0.65%.
+
+The paths of G1 were shortened by synthesis and by the layout's repair under
+the 0.9 ns constraints, through mapping, sizing and the choice of threshold
+voltage. The synthesis of ``layout-30`` estimated clk_1x 89 ps short at
+900 ps, which the layout's repair closes, and gave 45,189 cells
+(``signoff-30-fast``) against release 2.0's 44,560 (``signoff-20``). SLVT
+cells rose from 9.0% to 12.4% of the instances (``layout-30``).
+
+The table gives the worst path to the worst release 2.0 endpoint of each
+unit, read from both routed netlists at 0.9 ns and SS in a separate timing
+session (run ``paths-30``, whose slacks agree with sign-off's within about
+5 ps). Depth counts the cells of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 2.0 layout
+     - release 3.0 layout
+   * - interpolator
+     - 39 cells, 14 LVT and 25 SLVT
+     - 32 cells, 31 SLVT
+   * - FIR
+     - 31 cells, 20 LVT and 11 SLVT
+     - 28 cells, 25 SLVT
+   * - trim
+     - 36 cells
+     - 27 cells
+   * - phase detector (``u_timing.u_detect``)
+     - 36 cells
+     - 30 cells
+   * - loop filter
+     - 43 cells
+     - 46 cells, 45 SLVT
+   * - NCO
+     - 38 cells
+     - 39 cells, all SLVT
+   * - slicer
+     - 29 cells
+     - 29 cells
+   * - survivor write data (``u_detector.u_acs.pm[40]`` to ``wdata_in[27]``
+       of a survivor register file)
+     - 52 cells, 10 RVT, 12 LVT and 30 SLVT
+     - 47 cells, 43 SLVT
+
+The survivor register files keep their pins, because the survivor write
+path has +220 ps at 1.8 ns in ``paths-30``.

@@ -6,7 +6,8 @@ two 8-bit ADC samples per symbol on clk_1x (1.0 GHz), trims and equalizes them,
 recovers symbol timing, detects 8-level symbols with an 8-state Viterbi
 detector on clk_h (500 MHz), and hands two detected symbols with their
 reliabilities to the formatter on every clk_q (250 MHz) cycle. The equalizer
-coefficients and the detector's 64 expected levels adapt continuously.
+coefficients and the detector's 64 expected levels adapt continuously. A
+second speed grade runs the same design with clk_1x at 1.11 GHz (0.9 ns).
 
 The block is one flat level, ``zanzibar_prml``, in ASAP7. The ports,
 registers and the behaviour seen at them are given in ``interface.rst``. This
@@ -53,6 +54,9 @@ Clocks
      - port
      - 10 ns
      - every domain in shift mode
+
+At the 0.9 ns speed grade clk_1x, clk_h and clk_q run at 0.9, 1.8 and 3.6 ns,
+and the setup windows of the crossings below shrink in proportion.
 
 Divide counter
 ~~~~~~~~~~~~~~

@@ -233,6 +233,40 @@ The four-state simulator takes the same file list (see ``tools/``).
 Results
 -------
 
+Sign-off passes the testbench the clk_1x period of its configuration's design
+file as ``+period_ns``, and the constraints' mode variables do not reach it.
+The block's configuration (``signoff/zanzibar_prml.toml`` with
+``design.json``) therefore runs every test at 1.0 ns, and the 0.9 ns grade's
+(``signoff/zanzibar_prml_fast.toml`` with ``design_fast.json``) at 0.9 ns
+(``design_review.rst``, G2). Release 3.0 keeps the RTL and the testbench of
+release 2.0, whose sign-off gives the figures at 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - clk_1x
+     - bench
+     - line and branch coverage
+     - mutants caught, all and control
+     - run
+   * - block
+     - 1.0 ns
+     - 17 of 17 items
+     - 97.7% and 97.7%
+     - 26 of 30 and 18 of 20
+     - ``signoff-20``
+   * - 0.9 ns grade
+     - 0.9 ns
+     - 17 of 17 items
+     - 97.7% (811 of 830) and 97.7% (387 of 396)
+     - 26 of 30 and 18 of 20
+     - ``signoff-30-fast``
+
+Both runs leave mutants 3, 18, 20, 29, 90 and 100 alive (Mutants). In
+``signoff-30-fast`` the bench check reports that the runs applied 0.9 ns, and
+the power check runs the workload test at 0.9 ns.
+
 On the RTL of release 2.0 the sign-off command's bench, coverage and mutant
 checks pass (run ``function-20``, ``runs/release-2.0.rst``). The table below
 is older. It gives the testbench before the checks of findings F1 to F4 were
@@ -614,12 +648,13 @@ RTL, all with ``scan_en`` at 0. From release 1.1 both netlists hold the 309
 clock gates that synthesis puts in front of enabled registers in place of
 their hold multiplexers (Clock tree). A gated register holds by a stopped
 clock where the RTL holds it by its enable, and these checks cover that
-change. In ``signoff-11`` all 24 netlist runs passed. The clock and edge of
-all 8,791 registers were proved equal to those of the synthesized netlist and
-of the RTL, and the next states of all 8,794 registers to the synthesized
-netlist and of 7,614 of 8,793 to the RTL. The rest of the comparison with the
-RTL, 1,307 of 27,551 compare points, rests on 64 random runs of 20,000 cycles,
-which found no difference.
+change. The netlist simulations take the clk_1x period of the configuration
+and passed at 0.9 ns in ``signoff-30-fast``. In ``signoff-11`` all 24 netlist runs
+passed. The clock and edge of all 8,791 registers were proved equal to those
+of the synthesized netlist and of the RTL, and the next states of all 8,794
+registers to the synthesized netlist and of 7,614 of 8,793 to the RTL. The
+rest of the comparison with the RTL, 1,307 of 27,551 compare points, rests on
+64 random runs of 20,000 cycles, which found no difference.
 
 Equivalence runs in functional mode in two jobs, and ``make ci`` runs both.
 ``make equiv-layout`` proves the placed netlist against the synthesized one,
@@ -636,6 +671,47 @@ complement, and proves release 1.1 in about 20 s
 (``runs/equivalence_gate.rst``). Both jobs passed on the RTL of release 2.0
 in CI at commit ``0247082`` (run ``ci-20``). Scan mode is not part of these
 jobs. It rests on the scan shift below and on sign-off's checks.
+
+div_sync phase
+--------------
+
+``make div-sync`` checks the clk_q phase that div_sync sets, and the
+formatter port after it, on the RTL and on the routed netlist
+(``runs/div_sync.rst`` gives what the testbench requires). The testbench
+(``tests/div_sync/div_sync_tb.sv``) takes clk_1x's period as its parameter
+``CLK_1X_PS`` and counts every edge time, window and stimulus offset in
+clk_1x periods. Each grade has four runs, on the same netlist and the same
+SDF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run at 1.0 ns
+     - run at 0.9 ns
+     - design
+     - delays
+   * - ``rtl``
+     - ``rtl_fast``
+     - RTL, register-file models ``tb/models``
+     - zero delay
+   * - ``netlist``
+     - ``netlist_fast``
+     - ``6_final.v`` with the kit's cell models and ``tb/models``
+     - zero delay, specify blocks off
+   * - ``netlist_SS``
+     - ``netlist_fast_SS``
+     - the same
+     - SDF at SS, maximum delays
+   * - ``netlist_FF``
+     - ``netlist_fast_FF``
+     - the same
+     - SDF at FF, minimum delays
+
+A run passes when the simulator exits with 0 and its log ends on a
+``DIV_SYNC PASS`` line that names the period it ran at (``clk_1x at 1000 ps``
+or ``clk_1x at 900 ps``). A run with delays must also have every cell of its
+SDF file annotated and no timing check violation after the rst_n release.
+The results of each run are kept in its record in ``runs/``.
 
 Scan and four-state checks
 --------------------------
