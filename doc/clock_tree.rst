@@ -122,8 +122,9 @@ In release 2.0 the same flop sits four buffers below the gate of clk_h and is
 clocked at 227.7 ps. On most gated branches of clk_h the synthesis clock gate
 takes the place of a buffer level. ``u_detector.level_copy[0]`` is clocked
 through three buffers, ``clockgate$_270`` and a BUFx8 below it, at 249.0 ps.
-The latest sinks arrive at 236.2 ps on clk_1x and 251.2 ps on clk_h (Results),
-which leaves at least 113 ps of margin to the insertion limits.
+In release 3.0 the latest sinks arrive at 255.7 ps on clk_1x and 259.5 ps on
+clk_h (Results, run ``clock-30``), which leaves at least 94 ps of margin to
+the insertion limits. In release 2.0 they arrived at 236.2 and 251.2 ps.
 
 Clock wires are estimated with the resistance of M5 in place of the
 platform's clock figure, which is about 2.5 times higher. The trunk and the
@@ -246,7 +247,9 @@ The domain means are 234.6 ps (clk_h) and 228.9 ps (clk_q) at SS, and
 147.1 ps and 142.9 ps at FF. Note that the leaves level the register files
 against the domain as a whole, not each against its own neighbours. At SS the
 earliest sinks of clk_h and clk_q and the latest of clk_h are still register
-files, but every domain now lies within 20 ps of its mean (Results).
+files, but every domain now lies within 20 ps of its mean (Results). On the
+layout of release 3.0 (``clock-30``) the means of clk_h and clk_q are 247.1
+and 240.8 ps at SS, and 152.7 and 148.8 ps at FF.
 
 Settings alone did not bring clk_h inside the plan (run ``clock-20``). A tree
 built without timing, skew limits of 52 or 20 ps for the tree builder, and
@@ -392,8 +395,9 @@ only prints the report. Run alone, the script exits with 1 on either. The
 placed database, which has no tree, fails it on every figure. Release 1.1's
 routed block (rebuilt from ``31be9a9``, run ``rebuild-1.1``) fails on the
 plan, with clk_h +18.7/-29.2 ps and clk_q +13.5/-26.4 ps about their means,
-and release 2.0's passes. On the placed database of ``signoff-8``'s build, with
-placement estimates, clk_1x arrives at up to 3.11 ns.
+and those of release 2.0 and release 3.0 (``clock-30``) pass. On the placed
+database of ``signoff-8``'s build, with placement estimates, clk_1x arrives
+at up to 3.11 ns.
 
 Shift mode
 ----------
@@ -493,12 +497,116 @@ Results
 Routed block
 ~~~~~~~~~~~~
 
-``make clock-report`` on the routed database of release 2.0 (``layout-20``'s
-build, signed off as ``signoff-20``, ``REPORT_DB=build/flow/6_final.odb``,
-``REPORT_SPEF=build/flow/6_final.spef``) measures the routed trees with
-extracted parasitics. Without ``REPORT_SPEF`` the report takes placement
-estimates for this database, since no global routes are saved beside it. Both
-corners pass the limits and meet the plan.
+``make clock-report`` on the routed database of release 3.0 (``layout-30``'s
+build, ``REPORT_DB=build/flow/6_final.odb``,
+``REPORT_SPEF=build/flow/6_final.spef``, run ``clock-30``) measures the routed
+trees with extracted parasitics. Without ``REPORT_SPEF`` the report takes
+placement estimates for this database, since no global routes are saved
+beside it. The layout is closed at clk_1x 0.9 ns and serves both speed grades,
+and its clock figures are the same for either. Both corners pass the limits
+and meet the plan.
+
+Insertion delay, late, in ps (minimum, mean and maximum, register files and
+lock-up latches included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - limit
+     - sinks
+     - SS
+     - FF
+   * - clk_1x
+     - 350
+     - 1,264
+     - 238.6 / 244.3 / 255.7
+     - 144.9 / 150.1 / 158.7
+   * - clk_h
+     - 420
+     - 1,966
+     - 231.6 / 247.1 / 259.5
+     - 143.0 / 152.7 / 160.3
+   * - clk_q
+     - 420
+     - 5,317
+     - 229.9 / 240.8 / 256.5
+     - 141.4 / 148.8 / 157.0
+
+Skew within each domain (limit 80 ps) and the earliest and latest sink about
+the domain's mean at SS (limit 20 ps), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - skew, SS
+     - skew, FF
+     - SS, about the mean
+   * - clk_1x
+     - 17.2
+     - 13.8
+     - -5.8 / +11.4
+   * - clk_h
+     - 28.0
+     - 17.2
+     - -15.5 / +12.4
+   * - clk_q
+     - 26.6
+     - 15.6
+     - -10.9 / +15.8
+
+At FF every sink lies within 9.6 ps of its domain's mean. The means over the
+registers that exchange data with another domain lie within 7.4 ps of one
+another at SS and 3.6 ps at FF (limit 40 ps). The largest capture-minus-launch
+difference of a crossing is 17.9 ps at SS, on clk_h to clk_q, and 11.5 ps at
+FF (limit 80 ps).
+
+The routed database of ``layout-30`` holds 50,406 instances, 6,242 of them
+SLVT (12.4%, limit 35%).
+
+Against releases 2.0 (``signoff-20``'s build) and 1.1 (run ``rebuild-1.1``,
+which gives the figures of ``signoff-11``) the domains compare at SS as
+follows, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - skew, release 1.1
+     - about the mean, release 1.1
+     - skew, release 2.0
+     - about the mean, release 2.0
+     - skew, release 3.0
+     - about the mean, release 3.0
+   * - clk_1x
+     - 22.8
+     - -9.9 / +12.9
+     - 21.3
+     - -8.3 / +13.0
+     - 17.2
+     - -5.8 / +11.4
+   * - clk_h
+     - 47.9
+     - -29.2 / +18.7
+     - 33.1
+     - -16.4 / +16.7
+     - 28.0
+     - -15.5 / +12.4
+   * - clk_q
+     - 39.8
+     - -26.4 / +13.5
+     - 34.1
+     - -18.6 / +15.4
+     - 26.6
+     - -10.9 / +15.8
+
+Release 2.0
+~~~~~~~~~~~
+
+The same report on the routed database of release 2.0 (``layout-20``'s build,
+signed off as ``signoff-20``) passes the limits and meets the plan at both
+corners, with these figures.
 
 Insertion delay, late, in ps (minimum, mean and maximum, register files and
 lock-up latches included):
@@ -610,33 +718,6 @@ their number):
 
 The exchange means differ by at most 17.2 ps at SS (clk_1x and clk_h) and
 16.0 ps at FF (limit 40 ps).
-
-Against release 1.1 (run ``rebuild-1.1``, which gives the figures of
-``signoff-11``) the domains compare at SS as follows, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - domain
-     - skew, release 1.1
-     - about the mean, release 1.1
-     - skew, release 2.0
-     - about the mean, release 2.0
-   * - clk_1x
-     - 22.8
-     - -9.9 / +12.9
-     - 21.3
-     - -8.3 / +13.0
-   * - clk_h
-     - 47.9
-     - -29.2 / +18.7
-     - 33.1
-     - -16.4 / +16.7
-   * - clk_q
-     - 39.8
-     - -26.4 / +13.5
-     - 34.1
-     - -18.6 / +15.4
 
 Over the flops and lock-up latches alone the spread at SS is 28.3 ps on clk_h
 (221.5 to 249.8 ps) and 30.8 ps on clk_q (213.5 to 244.4 ps), by the timer on

@@ -12,11 +12,21 @@ register ring.
 Releases
 --------
 
+Release 3.0 keeps release 2.0's RTL and adds a speed grade with clk_1x at
+0.9 ns (1.11 GHz), clk_h at 1.8 ns and clk_q at 3.6 ns. One layout, closed at
+0.9 ns (run ``layout-30``), serves both grades. It is signed off at 1.0 ns
+under ``signoff/zanzibar_prml.toml`` and at 0.9 ns under
+``signoff/zanzibar_prml_fast.toml`` (run ``signoff-30-fast``). Nothing that
+configures the block changes. The grade draws more power, which leaves the
+SoC's grid a smaller share of the supply drop (Power).
+
 Release 2.0 contains the fixes of findings F1 to F4 in its RTL
 (``design_review.rst``) and is signed off on its own layout (``signoff-20``,
-rebuilt in ``signoff-21``). The figures in this document are release 2.0's
-where they name one of those runs or release 2.0's views, and release 1.1's
-(``signoff-11``) where they say so.
+rebuilt in ``signoff-21``). The figures in this document are release 3.0's
+where they name one of its runs (``layout-30``, ``clock-30``,
+``power-30-block``, ``signoff-30-fast``), release 2.0's where they name one of
+release 2.0's runs or views, and release 1.1's (``signoff-11``) where they say
+so.
 
 One change of release 2.0 reaches the software that configures the block.
 After rst_n and after each clk_q soft reset, writes to clk_q registers,
@@ -414,36 +424,48 @@ Clock insertion
 
 The SoC balances the AFE's and the formatter's clocks against the block's
 insertion delay, from the clk_1x pin to the registers. The requirements limit
-it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. The figures below are
-late arrivals of the rising edge from ``make clock-report`` on the routed
-database of release 2.0 (``signoff-20``'s build) with its extracted SPEF
-(``6_final.odb``, ``6_final.spef``). They count from the clk_1x port with the
-driving cell of the constraints, and the sinks include the register files and
-the lock-up latches.
+it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. Both speed grades share
+one layout and therefore one insertion delay. The figures below are late
+arrivals of the rising edge from ``make clock-report`` on the routed database
+with its extracted SPEF (``6_final.odb``, ``6_final.spef``), of release 3.0
+(``layout-30``'s build, run ``clock-30``) and of release 2.0
+(``signoff-20``'s build). They count from the clk_1x port with the driving
+cell of the constraints, and the sinks include the register files and the
+lock-up latches, whose numbers are the same in both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - SS min / mean / max (ps)
-     - FF min / mean / max (ps)
+     - release 3.0, SS min / mean / max (ps)
+     - release 3.0, FF min / mean / max (ps)
+     - release 2.0, SS min / mean / max (ps)
+     - release 2.0, FF min / mean / max (ps)
    * - clk_1x
      - 1,264
+     - 238.6 / 244.3 / 255.7
+     - 144.9 / 150.1 / 158.7
      - 214.9 / 223.2 / 236.2
      - 129.5 / 135.7 / 144.2
    * - clk_h
      - 1,966
+     - 231.6 / 247.1 / 259.5
+     - 143.0 / 152.7 / 160.3
      - 218.1 / 234.6 / 251.2
      - 133.4 / 147.1 / 160.2
    * - clk_q
      - 5,317
+     - 229.9 / 240.8 / 256.5
+     - 141.4 / 148.8 / 157.0
      - 210.3 / 228.9 / 244.4
      - 133.8 / 142.9 / 153.1
 
-At SS the earliest sinks of clk_h and clk_q and the latest of clk_h are
-register files (Clock tree, Register files). Every sink lies within 20 ps of
-its domain's mean at both corners.
+The domain means of release 3.0 lie 12 to 21 ps later at SS than release
+2.0's. Every sink lies within 20 ps of its domain's mean at both corners in
+both releases, and in release 3.0 within 15.8 ps at SS and 9.6 ps at FF. In
+release 2.0 the earliest sinks of clk_h and clk_q and the latest of clk_h
+were register files at SS (Clock tree, Register files).
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
@@ -470,7 +492,8 @@ Sign-off's figure ``clock_skew_ns`` (113.8 ps in ``signoff-20``) is not a skew
 between registers that exchange data. It is the spread of clk_scan over every
 register in shift mode at SS, from the clk_ring branch to the later branches
 (Clock tree, Shift mode). In functional mode each clock spreads over at most
-34.1 ps (clk_q, SS, register files included) in the clock report above.
+28.0 ps in release 3.0 (clk_h, SS, register files included, ``clock-30``)
+and 34.1 ps in release 2.0 (clk_q, SS) in the clock reports above.
 
 Crossings
 ---------
@@ -596,16 +619,18 @@ pins:
      - 9
      - 5.36, 16.16, 26.96, 37.76, 48.56, 59.36, 70.16, 80.96, 91.76
 
-Sign-off gives the block 42.77 mW at TT on the activity of the workload test
-(``power_mw``, ``signoff-20``), against 42.82 mW in release 1.1
-(``signoff-11``) and 43.97 mW in release 1.0 (``signoff-8``). The activity
-comes from a run without cell delays, so glitch power is left out. The
-register files' power is only what their Liberty views and the limits
-(``[power.macro_mw]``) state, and sign-off adds the stated figures on top of
-the Liberty power, so both parts are estimates. The parts of ``signoff-20``
-are listed below, each rounded on its own. Sign-off reports the register
-files' Liberty power as one sum, and its split among them is known only from
-``signoff-11``.
+Sign-off gives the block's power at TT on the activity of the workload test
+(``power_mw``), which runs at the clk_1x period of the configuration. Release
+3.0 draws 42.99 mW at 1.0 ns (``power-30-block``) and 47.59 mW at 0.9 ns
+(``signoff-30-fast``). At 1.0 ns release 2.0 drew 42.77 mW (``signoff-20``),
+release 1.1 42.82 mW (``signoff-11``) and release 1.0 43.97 mW
+(``signoff-8``). The activity comes from a run without cell delays, so glitch
+power is left out. The register files' power is only what their Liberty views
+and the limits (``[power.macro_mw]``) state, and sign-off adds the stated
+figures on top of the Liberty power, so both parts are estimates. The parts of
+release 2.0 (``signoff-20``) are listed below, each rounded on its own.
+Sign-off reports the register files' Liberty power as one sum, and its split
+among them is known only from ``signoff-11``.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +654,9 @@ files' Liberty power as one sum, and its split among them is known only from
      - 42.77
      - of which 32.83 in the register files (``macro_power_mw``)
 
+The grade's limits state 1.67 mW for each register file on clk_h and 1.12 mW
+for each on clk_q, the block's figures scaled with the clock.
+
 The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
 the block's share is its own drop from the M8 straps down, measured by
@@ -637,7 +665,8 @@ must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
 parts (4.25 mW on clk_h and 2.44 mW on clk_q in ``signoff-11``) and each
-standard cell its workload power. In ``signoff-20`` it measured these drops:
+standard cell its workload power. In release 2.0 (``signoff-20``) it
+measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -653,6 +682,34 @@ standard cell its workload power. In ``signoff-20`` it measured these drops:
      - ``u_detector.u_surv_ram2.u_macro`` (98.08, 86.02)
 
 The worst rail leaves the SoC 0.88% (6.1 mV at 0.7 V) at the straps.
+
+In release 3.0 the drop follows the grade, since the grade draws more power
+on the same grid. VDD is the worst rail at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power (mW)
+     - VDD drop
+     - left to the SoC
+     - run
+   * - clk_1x 1.0 ns
+     - 42.99
+     - 2.12% (14.9 mV)
+     - 0.88%
+     - ``power-30-block``
+   * - clk_1x 0.9 ns
+     - 47.59
+     - 2.35% (16.4 mV)
+     - 0.65%
+     - ``signoff-30-fast``
+
+At 0.9 ns the VSS drop is 1.38% (9.63 mV), and the worst VDD point is at
+``u_detector.u_surv_ram1`` (``signoff-30-fast``). A grid sized for the 0.88%
+of the 1.0 ns grade would take a copy at 0.9 ns to 3.23%, over the limit. The
+SoC's grid must therefore hold the drop at the straps of every copy that runs
+at 0.9 ns within 0.65%.
 
 Spare cells
 -----------
