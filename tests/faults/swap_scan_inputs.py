@@ -2,7 +2,7 @@ import re
 import sys
 
 path = "build/flow/6_final.v"
-# a clk_1x flop of chain 2 and a clk_q flop of chain 7
+# a clk_1x flop of chain 2 and a clk_q flop of chain 6
 flops = [r"\u_timing.u_filter.e_q[8]$_DFFE_PP_", r"\u_levels.g_port[0].u_queue.store[17][12]$_DFFE_PP_"]
 
 text = open(path).read()
