@@ -1,19 +1,19 @@
 name,figure,value
 zanzibar_prml,bench_cycles,46084
 zanzibar_prml,bench_symbols_per_kcycle,1000
-zanzibar_prml,cell_area_um2,7676.02
+zanzibar_prml,cell_area_um2,7779.45
 zanzibar_prml,core_area_um2,17253.4
 zanzibar_prml,die_area_um2,18475.8
 zanzibar_prml,excepted_endpoints,584
 zanzibar_prml,exceptions,28
-zanzibar_prml,hold_slack_ns,0.0094
+zanzibar_prml,hold_slack_ns,0.007646
 zanzibar_prml,max_delays_ns,12
 zanzibar_prml,period_ns,1
-zanzibar_prml,power_mw,42.7683
-zanzibar_prml,setup_slack_ns,0.036388
-zanzibar_prml,synth_cells,44560
+zanzibar_prml,power_mw,42.9922
+zanzibar_prml,setup_slack_ns,0.117844
+zanzibar_prml,synth_cells,45189
 zanzibar_prml,timed_endpoints,37606
-zanzibar_prml,wire_length_um,310727
+zanzibar_prml,wire_length_um,317575
 zanzibar_prml_eco,bench_cycles,46084
 zanzibar_prml_eco,bench_symbols_per_kcycle,1000
 zanzibar_prml_eco,cell_area_um2,7645.4
@@ -29,3 +29,18 @@ zanzibar_prml_eco,setup_slack_ns,0.025559
 zanzibar_prml_eco,synth_cells,44560
 zanzibar_prml_eco,timed_endpoints,37606
 zanzibar_prml_eco,wire_length_um,315848
+zanzibar_prml_fast,bench_cycles,46485
+zanzibar_prml_fast,bench_symbols_per_kcycle,1000
+zanzibar_prml_fast,cell_area_um2,7779.45
+zanzibar_prml_fast,core_area_um2,17253.4
+zanzibar_prml_fast,die_area_um2,18475.8
+zanzibar_prml_fast,excepted_endpoints,584
+zanzibar_prml_fast,exceptions,28
+zanzibar_prml_fast,hold_slack_ns,0.007646
+zanzibar_prml_fast,max_delays_ns,14.3
+zanzibar_prml_fast,period_ns,0.9
+zanzibar_prml_fast,power_mw,47.5924
+zanzibar_prml_fast,setup_slack_ns,0.020844
+zanzibar_prml_fast,synth_cells,45189
+zanzibar_prml_fast,timed_endpoints,37606
+zanzibar_prml_fast,wire_length_um,317575
