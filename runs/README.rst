@@ -400,6 +400,16 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - not run
      - 7,645
      - ``release-2.0.rst``
+   * - layout-30
+     - ``a981450``
+     - ``make gds`` from an empty build, every stage driven by the 0.9 ns constraints; final database and GDS ``da9ec22551f5``, rebuilt byte for byte at ``6823e3e`` and in signoff-31
+     - +15.3 (clk_1x, flow, 0.9 ns); +20.8 and +117.8 (sign-off, 0.9 and 1.0 ns)
+     - 0
+     - +7.6 ps shift FF (sign-off)
+     - first routes 479 tracks short on 394 edges, cleared
+     - 0 (router); sign-off drc pass
+     - 7,779
+     - ``release-3.0.rst``
 
 The simulation and timing runs beside them:
 
@@ -506,3 +516,47 @@ The simulation and timing runs beside them:
      - signoff-20's build, ``28b52e1`` (the test's comment changed)
      - ``make div-sync``: pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
      - this row
+   * - slack-30-before
+     - signoff-20's build (release 2.0, GDS ``f14570e9ee46``), configuration of ``a981450``
+     - ``signoff/zanzibar_prml_fast.toml --only slack``: setup -60.6 ps, 151 endpoints failing at 0.9 ns (143 clk_1x, 8 clk_h), hold +9.4 ps
+     - ``release-3.0.rst``, ``release-3.0/endpoints.rst``
+   * - so-slack-30-fast, so-slack-30-block, power-30-fast, power-30-block
+     - layout-30
+     - ``--only slack`` and ``--only power,ir`` under both configurations: setup +20.8 ps (0.9 ns) and +117.8 ps (1.0 ns), hold +7.6 ps, 47.59 mW and 2.35% at 0.9 ns, 42.99 mW and 2.12% at 1.0 ns
+     - ``release-3.0.rst``
+   * - clock-30, paths-30
+     - layout-30
+     - ``make clock-report`` at SS and FF: plan met, limits met; worst path to each unit's failing endpoint of slack-30-before on both layouts, one timing session a layout
+     - ``release-3.0.rst``
+   * - signoff-30-fast
+     - layout-30, ``6823e3e``
+     - ``signoff/zanzibar_prml_fast.toml --record``: SIGNOFF PASS, 28 checks, bench and power at 0.9 ns
+     - ``release-3.0.rst``, ``release-3.0/signoff-30-fast.txt``
+   * - signoff-30-block
+     - layout-30, ``3730e82`` then ``f0571b3``
+     - ``signoff/zanzibar_prml.toml --record``: SIGNOFF FAIL on one planted fault's expected line, corrected in ``f0571b3``; then SIGNOFF PASS, 29 checks, faults 9 of 9
+     - ``release-3.0.rst``, ``release-3.0/signoff-30-block.txt``
+   * - views-30
+     - layout-30, ``3730e82``
+     - ``make views crossing-table check-floorplan``: both grades' views and crossing tables pass
+     - ``release-3.0.rst``
+   * - drc-30
+     - layout-30 (GDS ``da9ec22551f5``)
+     - ``--only drc --seed N`` for N = 1 to 20: no violation; with the default draw 171 of 200 windows; ``make drc-rest`` on the other 29: no marker of a judged rule
+     - ``drc_windows_30.rst``
+   * - eqgate-30
+     - ``57c940e``
+     - ``make equiv-gate-case``: inconclusive as synthesized, equivalent with the test mux folded, as stated
+     - this row
+   * - lock-30
+     - worktrees of ``bec0aa4``, ``fc01c28``, ``31be9a9`` and ``e6168d1``
+     - ``--only lock``: fails on ``signoff/zanzibar_prml_fast.limits.toml`` at ``bec0aa4``, and on it and ``tb/zanzibar_prml_tb.sv`` at the others
+     - this row
+   * - signoff-31
+     - fresh clone of ``df2310e``, empty build
+     - ``make signoff``: both configurations SIGNOFF PASS with the record check, every project check passed under both grades, layout files equal to layout-30's
+     - ``release-3.0.rst``, ``release-3.0/signoff-31.txt``
+   * - release-8
+     - signoff-31's build
+     - ``--release`` under both configurations: SIGNOFF PASS, 30 checks (block) 29 checks (0.9 ns grade), nothing open
+     - ``release-3.0.rst``, ``release-3.0/release-8.txt``

@@ -13,69 +13,98 @@ clk_q at 500 and 250 MHz or at 556 and 278 MHz. clk_h and clk_q are divided
 on the block by clock gates at one clock root. The block is one flat level
 with nine register-file macros.
 
-<img src="runs/release-2.0/layout.png" alt="routed layout of release 2.0" width="600">
+<img src="runs/release-3.0/layout.png" alt="routed layout of release 3.0" width="600">
 
-The picture is release 2.0's routed block (`make image-final` on the layout
-of sign-off run `signoff-20`). Survivor register files sit on the north edge
-of the centre band, level-history and FIFO register files to the north-east
-and delay-line register files on the south edge. ADC pins are west, formatter
-pins east, and ring, scan and reset pins south. Outline, pins and macro
-places are those of release 1.1.
+The picture is the routed block (`make image-final` on the layout of run
+`signoff-30-fast`). Survivor register files sit on the north edge of the
+centre band, level-history and FIFO register files to the north-east and
+delay-line register files on the south edge. ADC pins are west, formatter
+pins east, and ring, scan and reset pins south. Outline, pins, macro places,
+power grid and scan plan are release 2.0's, and the 42 spare-cell groups are
+placed anew on the new placement.
 
 ## Release 3.0
 
-Release 3.0 adds the 0.9 ns speed grade on one layout that is signed off
-under both configurations (`signoff/zanzibar_prml.toml` at clk_1x 1.0 ns,
-`signoff/zanzibar_prml_fast.toml` at 0.9 ns), and its results go beside
-release 2.0's in the targets table below.
+Release 3.0 adds a speed grade at clk_1x 0.9 ns (1.11 GHz, 1.67 Gb/s) to the
+block at 1.0 ns. Both are one layout, closed at 0.9 ns and signed off twice:
+under `signoff/zanzibar_prml.toml` at the block's 1.0 ns and under
+`signoff/zanzibar_prml_fast.toml` at 0.9 ns, whose design file
+`design_fast.json` gives the testbench, the gate-level runs, the mutants and
+the power workload their 0.9 ns clock. The RTL and the testbench are release
+2.0's. The release is commit `df2310e`, and its layout that of commit
+`a981450` (GDS `da9ec22551f5`), which no later commit changes. The constraints read
+clk_1x's period and setup uncertainty as mode variables, and the flow is
+driven by the 0.9 ns constraints at every stage.
+
+On release 2.0's layout the grade failed 151 setup endpoints (run
+`slack-30-before`). Driving synthesis and every layout stage by the 0.9 ns
+constraints shortened them inside their stages, by shallower mapping,
+sizing and Vt choice, with no RTL change and no stage added. The
+`u_surv_ram` rows are the clk_h write data of the survivor register files,
+the others are clk_1x endpoints.
+
+| unit | failing at 0.9 ns on 2.0 | worst on 2.0 | failing on 3.0 | worst of the same endpoints on 3.0 |
+|---|---|---|---|---|
+| `u_frontend.u_fir` | 58 | -60.6 ps | 0 | +38.8 ps |
+| `u_timing.u_filter` | 24 | -52.5 ps | 0 | +25.3 ps |
+| `u_timing.u_nco` | 20 | -49.7 ps | 0 | +29.5 ps |
+| `u_timing.u_interp` | 18 | -60.6 ps | 0 | +35.7 ps |
+| `u_frontend.u_trim` | 11 | -57.3 ps | 0 | +44.0 ps |
+| `u_timing.u_detect` | 7 | -55.9 ps | 0 | +20.8 ps |
+| `u_timing.u_slicer` | 5 | -45.7 ps | 0 | +35.5 ps |
+| `u_detector.u_surv_ram0` | 2 | -10.5 ps | 0 | +248.1 ps |
+| `u_detector.u_surv_ram1` | 2 | -18.8 ps | 0 | +246.2 ps |
+| `u_detector.u_surv_ram2` | 2 | -18.8 ps | 0 | +228.5 ps |
+| `u_detector.u_surv_ram3` | 2 | -20.9 ps | 0 | +231.8 ps |
+| all | 151 | -60.6 ps | 0 | +20.8 ps |
+
+`runs/release-3.0/endpoints.rst` (`make endpoint-table`) gives the table and
+`runs/release-3.0.rst` the paths behind it.
 
 ## Targets and results
 
-The figures are release 2.0's, from sign-off run `signoff-20` on the layout of
-commit `bc27e92` and the project's checks in run `signoff-21` (`make signoff`
-in a fresh checkout of `bec0aa4`, which rebuilt the same layout), unless the
-row names another run. Earlier releases are in `doc/releases.rst`.
+Release 3.0's figures come from the sign-off runs with the record check on its
+layout, `signoff-30-block` (`signoff/zanzibar_prml.toml`, 1.0 ns) and
+`signoff-30-fast` (`signoff/zanzibar_prml_fast.toml`, 0.9 ns), and from the
+project's checks in run `signoff-31` (`make signoff` in a fresh checkout of
+`df2310e` with an empty build, which rebuilt the same layout), unless the
+row names another run. Release 2.0's are from `signoff-20` and `signoff-21`
+(`doc/releases.rst`). The limits are the block's, and the grade's differ
+only in its periods and setup uncertainty.
 
-| target | limit | result | run |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; 30 with the record check; `--release`: SIGNOFF PASS, 30 checks, nothing open | `signoff-20`, `signoff-21`, `release-7` |
-| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | `signoff-20` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | `signoff-20` (bench) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty, both modes | 0 | +36.4 ps (func), +960.2 ps (shift) | `signoff-20` |
-| hold at SS, TT and FF, 10 ps uncertainty, both modes | 0 | +9.4 ps (func, FF), +9.5 ps (shift, FF), +27.2 ps (SS) | `signoff-20` |
-| insertion delay, port to sink, SS | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 214.9-236.2 ps, clk_h 218.1-251.2 ps, clk_q 210.3-244.4 ps (FF: 129.5-160.2 ps) | `signoff-21` (`make clock-report` on the final SPEF) |
-| skew within each domain, SS | 80 ps | clk_1x 21.3, clk_h 33.1, clk_q 34.1 ps | `signoff-21` (`make clock-report`) |
-| clock plan: each domain about its mean, SS and FF | 20 ps | SS: clk_1x +13.0/-8.3, clk_h +16.7/-16.4, clk_q +15.4/-18.6 ps; FF: at most 13.8 ps | `signoff-21` (`make clock-report`) |
-| skew between clk_1x, clk_h, clk_q at flops that exchange data, SS | 80 ps; plan: means within 40 ps | at most 35.5 ps on any path (clk_h to clk_q); means within 17.2 ps | `signoff-21` (`make clock-report`) |
-| skew, sign-off figure | (no bar) | 113.8 ps, clk_scan in shift mode between clock branches, which chains cross only through lock-up latches (see below) | `signoff-20` |
-| port registers against the mean arrival | sign-off's bar | passed; `port_skew_ns` 90.6 ps | `signoff-20` |
-| SLVT share | at most 35% of instances | 9.0% (4,476 of 49,604, fill and taps aside) | `signoff-21` (final stage report) |
-| static IR drop | 3% per rail | 2.12% (14.9 mV) on the basis below (estimate) | `signoff-20` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +400.6 ps (clk_q to clk_1x, SS), worst hold +17.7 ps (clk_1x to clk_q, FF); the lock-up latch path of chain 1 listed apart | `signoff-21` (`make crossing-table`) |
-| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 20 (167 of 200 windows); the other 33 windows checked only by the project's run of the kit deck, with no marker of a judged rule (`runs/drc_windows_20.rst`); LVS passed | `signoff-20`, `drc-20` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | `signoff-20`, `ci-22` |
-| line and branch coverage | 90% | 97.7% and 97.7% | `signoff-20` |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff-20` |
-| placed instances | about 50,000 | 49,595 placed cells with the 588 spare cells, fill and taps aside (44,560 synthesized; EQ_TAPS 12) | `signoff-20` |
-| spare cells | about 1% of the instances, in groups | 42 groups of 12 gates and 2 ties, 588 cells, in the three bands in proportion to their logic | `signoff-21` (`make check-floorplan`) |
-| scan chains | balanced | 1,094 to 1,095 flops, three lock-up latches | `signoff-21` (`make check-floorplan`) |
-| timing models against the flat block | never more slack | every port at least 2.99 ps below at SS and FF (setup), 4.40 ps (hold) | `signoff-21` (`make views`) |
-| starting utilization, outline | 54%, 2:1 | 53.5%; core 185.76 x 92.88 um, die 190.08 x 97.20 um | `place-12taps` (`6d5048e`) |
-| power on the workload, TT | within 2% of release 1.2's 42.72 mW | 42.77 mW on the basis below | `signoff-20` |
-| scan shift through every chain | passes | 8 chains, 8,757 flops and 3 lock-up latches, pass on the final netlist | `signoff-21` (`make scan-shift`) |
-| no control output unknown after reset (four states) | passes | pass | `signoff-21` (`make four-state`) |
-| reset from random register values | passes | seeds 1 to 8 pass | `signoff-21` (`make random-init`) |
-| clk_q phase after div_sync, formatter port | first clk_q rise on k_s + 8 for every counter value | pass on the RTL and the routed netlist, at zero delay and with SDF at SS and FF | `signoff-21` (`make div-sync`) |
-| formatter port at the SoC with the integration notes' lines | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | `signoff-21` (`make soc-port`) |
-| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | `worst-paths-20` (`make worst-paths` on signoff-20's build, `7b6a3dc`) |
-| planted faults of the project's own checks | each caught | 9 of 9 | `signoff-20` |
-
-Power and IR drop are estimates, because no SRAM power model exists. The
-42.77 mW are 9.9 mW of standard cells and 32.8 mW of register files (their
-Liberty power at TT on the workload, 20.8 mW, plus the 12 mW that the
-specification states for IR). The sign-off skew figure takes no hold margin,
-because a chain changes clock branch only through a lock-up latch.
-`doc/releases.rst` gives both bases in full.
+| target | limit | 3.0 at 1.0 ns | 3.0 at 0.9 ns | 2.0 at 1.0 ns | run (3.0) |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check; `--release` SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, nothing open | SIGNOFF PASS; `--release` nothing open | `signoff-30-block`, `signoff-30-fast`, `signoff-31`, `release-8` |
+| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | the same | the same | `signoff-30-block` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | both (bench) |
+| setup at SS, func / shift | 0; at 1.0 ns at least release 2.0's +36.4 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | +36.4 / +960.2 ps | both |
+| hold at FF, func / shift | 0; at least +4.6 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | +9.4 / +9.5 ps | both |
+| hold at SS, both modes | 0 | +27.3 ps | +27.3 ps | +27.2 ps | both |
+| insertion, SS, min to max | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps | the same tree | clk_1x 214.9-236.2, clk_h 218.1-251.2, clk_q 210.3-244.4 ps | `signoff-31` (`make clock-report`) |
+| insertion, FF, min to max | | clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps | the same tree | clk_1x 129.5-144.2, clk_h 133.4-160.2, clk_q 133.8-153.1 ps | `signoff-31` |
+| skew within each domain, SS / FF | 80 ps | clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps | the same tree | 21.3 / 14.7, 33.1 / 26.8, 34.1 / 19.3 ps | `signoff-31` |
+| clock plan, each domain about its mean, SS / FF | 20 ps | SS clk_1x +11.4/-5.8, clk_h +12.4/-15.5, clk_q +15.8/-10.9 ps; FF within 9.6 ps | the same tree | SS within 18.6 ps, FF within 13.8 ps | `signoff-31` |
+| skew between domains at exchanging flops, SS | 80 ps; plan: means within 40 ps | at most 17.9 ps (clk_h to clk_q); means within 7.4 ps | the same tree | 35.5 ps; 17.2 ps | `signoff-31` |
+| skew, sign-off figure | (no bar) | 120.7 ps (clk_scan between branches, chains cross only through lock-up latches) | the same | 113.8 ps | `signoff-30-block` |
+| port registers against the mean arrival | sign-off's bar | passed, `port_skew_ns` 101.7 ps | passed | passed, 90.6 ps | both |
+| SLVT share | at most 35% of instances | 12.4% (6,242 of 50,406) | the same | 9.0% | `signoff-31` (final stage report) |
+| static IR drop, VDD | 3% per rail | 2.12% (14.9 mV) | 2.35% (16.4 mV) | 2.12% (14.9 mV) | both |
+| power on the workload, TT | 1.0 ns: within 5% of 42.77 mW | 42.99 mW (+0.5%) | 47.59 mW | 42.77 mW | both |
+| standard-cell area | | 7,779.5 um² | the same | 7,676.0 um² | `signoff-30-block` |
+| placed cells (fill and taps aside) / synthesized cells | about 50,000 | 50,397 with 588 spare cells / 45,189 | the same | 49,595 / 44,560 | `signoff-30-block` |
+| wire length | | 317,575 um | the same | 310,727 um | `signoff-30-block` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +483.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps (clk_1x to clk_h, FF) | the same relations; worst setup +386.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps | worst setup +400.6 ps, hold +17.7 ps | `signoff-31` (`make crossing-table`) |
+| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 20 (171 of 200 windows); the other 29 windows checked only by the project's run of the kit deck, no marker of a judged rule (`runs/drc_windows_30.rst`); LVS passed | the same layout | 0 in 167 windows, LVS passed | `signoff-30-block`, `drc-30` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | passed | passed | both, `ci-30` |
+| line and branch coverage | 90% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | both |
+| mutants, all / control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | both |
+| timing models against the flat block | never more slack | every port at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 ps and 4.75 ps for hold | the same under the grade's SDC | 2.99 ps (setup), 4.40 ps (hold) | `signoff-31` (`make views`) |
+| spare cells, scan chains | about 1% in groups; balanced | 42 groups, 588 cells, in the three bands in proportion to their logic; 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | 588 cells; 1,094 to 1,095 flops | `signoff-31` (`make check-floorplan`) |
+| scan shift, four-state reset, random start (seeds 1 to 8) | pass | pass (8 chains, 8,757 flops); pass; pass | period-independent | pass | `signoff-31` |
+| clk_q phase after div_sync, formatter port | pass at each period | pass on the RTL and the routed netlist, zero delay and SDF at SS and FF | the same at 0.9 ns | pass at 1.0 ns | `signoff-31` (`make div-sync`) |
+| formatter port at the SoC | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | the same at clk_q 3.6 ns | pass | `signoff-31` (`make soc-port`) |
+| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | the same | 8,803 pins | `signoff-31` (`make worst-paths`) |
+| planted faults of the project's own checks | each caught | 9 of 9 | (run under the block's configuration) | 9 of 9 | `signoff-30-block` |
 
 ## Rebuilding a release
 
@@ -84,6 +113,7 @@ empty `build/`:
 
 | release | commit | rebuild |
 |---|---|---|
+| 3.0 | `df2310e` | `make signoff` (both configurations), then `signoff run signoff/zanzibar_prml.toml --release` and `signoff run signoff/zanzibar_prml_fast.toml --release` |
 | 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
 | 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
 | 1.1 | `31be9a9` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
@@ -95,16 +125,20 @@ For example:
     cd ../zanzibar-prml-1.1
     make signoff
 
-The locked testbench is now release 1.2's (release 1.1's with the checks of
-F1 to F4), so the sign-off command's lock check fails in the checkouts of the
-older releases. `signoff run signoff/zanzibar_prml.toml --only lock` reports
+The lock holds the 0.9 ns grade's limits from release 3.0 on, and the
+testbench of release 1.2 (release 1.1's with the checks of F1 to F4), so the
+sign-off command's lock check fails in the checkouts of the older releases
+(run `lock-30`). `signoff run signoff/zanzibar_prml.toml --only lock` reports
 `FAIL lock 2 of 3 items passed` with
-`fail files: 1 of 38 locked files are missing or changed: tb/zanzibar_prml_tb.sv`
-at `31be9a9`, at `fc01c28` and at `e6168d1`. At `fc01c28`,
+`1 of 39 locked files are missing or changed: signoff/zanzibar_prml_fast.limits.toml`
+at `bec0aa4`, and with
+`2 of 39 locked files are missing or changed: signoff/zanzibar_prml_fast.limits.toml, tb/zanzibar_prml_tb.sv`
+at `fc01c28`, `31be9a9` and `e6168d1` (at `fc01c28`,
 `signoff/zanzibar_prml_eco.toml` reports `1 of 2 items passed` with the same
-file, and that its limits are its own. Every other check of those releases is
-as their records give (`runs/signoff.rst`, `runs/eco.rst`), and run
-`rebuild-1.1` rebuilt release 1.1's GDS byte for byte on the current machine.
+files, and that its limits are its own). Every other check of those
+releases is as their records give (`runs/release-2.0.rst`,
+`runs/signoff.rst`, `runs/eco.rst`), and run `rebuild-1.1` rebuilt release
+1.1's GDS byte for byte.
 
 ## Hand-off
 
@@ -137,46 +171,52 @@ The spare cells for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Closed and open
 
-Every target of the table is met on release 2.0's layout, and
-`signoff/pending` holds no row of either sign-off configuration. The
-project's own items stand there under the name `plan`, which the sign-off
-command does not read.
+Every target of the table is met on release 3.0's layout under both
+configurations, and `signoff/pending` holds no row of either. The project's
+own items stand there under the name `plan`, which the sign-off command does
+not read.
 
 - DRC windows (`tool:`). The sign-off command checks 40 of the die's 200
   windows a run, drawn weighted by cell count, so seeded draws rarely reach
-  the sparse windows between the register files. On release 2.0 the default
-  draw and seeds 1 to 20 reached 167 windows, all clean. The other 33 were
+  the sparse windows between the register files. On release 3.0 the default
+  draw and seeds 1 to 20 reached 171 windows, all clean. The other 29 were
   checked only by `make drc-rest`, the project's own run of the kit flow's
-  deck, which found no marker of a judged rule (`runs/drc_windows_20.rst`).
+  deck, which found no marker of a judged rule (`runs/drc_windows_30.rst`).
 - Equivalence against the RTL (`tool:`). The equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, traced before the
-  job's constants apply, so the test clock mux in front of every gate left
-  the job undecided (`make equiv-gate-case`, `tests/equiv_gate`).
+  job's constants apply, so the test clock mux in front of every gate leaves
+  the job undecided. `make equiv-gate-case` still shows it (run `eqgate-30`:
+  inconclusive as synthesized, equivalent with the mux folded).
   `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
   of their functional clocks and proves the synthesized netlist against the
   RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`,
   the scan shift and sign-off.
+- The worst hold is +7.6 ps (shift, FF, `scan_in[2]` into a FIR partial-sum
+  scan input), 1.9 ps less than release 2.0's and above the release's
+  +4.6 ps floor. The cause was not traced.
+- The SoC grid's share of the 3% rail limit is 0.65% at the 0.9 ns grade,
+  against 0.88% at 1.0 ns (`doc/integration.rst`). A grid sized for release
+  2.0 reaches 3.23% at the grade.
 - F1 changes what software sees. After rst_n and after a clk_q soft reset,
   clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
   level fill has ended. Software reads SNAP[10] or retries on a refused
   reply (`doc/interface.rst`).
-- Register-file leaves are balanced against their whole domain, so the
-  earliest clk_h and clk_q sinks are register files (218.1 and 210.3 ps at
-  SS). The spread between domains at exchanging registers grew to 35.5 ps on
-  one clk_h to clk_q path (17.4 ps in release 1.1), within the 80 ps limit,
-  with the domains' means 11.4 ps apart.
-- Six mutants survive on release 2.0's RTL (3, 18, 20, 29, 90 and 100 of its
-  draw), the same changes as on releases 1.1 and 1.2, each argued in
-  `doc/verification.rst`.
+- Six mutants survive on the RTL (3, 18, 20, 29, 90 and 100 of the draw),
+  the same changes as on releases 1.1 to 2.0 and under both configurations,
+  each argued in `doc/verification.rst`.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
   and `make breakdown` measures the planned size.
 - Power and IR rest on the stated register-file figures.
+- The swapped-scan-inputs fault names the chain that the stitching gives its
+  clk_q flop, so its expected line follows the layout (`scan_out[6]` on
+  release 3.0, `scan_out[7]` before).
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against. These are release 2.0's, and the `zanzibar_prml_eco` rows are
-release 1.2's record, which no configuration on main reads.
+runs against: release 3.0's under both configurations. The
+`zanzibar_prml_eco` rows are release 1.2's record, which no configuration on
+main reads.
 
 ## Building
 
@@ -196,6 +236,7 @@ is closed at clk_1x 0.9 ns.
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist, at clk_1x 1.0 and 0.9 ns (runs `rtl`, `netlist`, `netlist_SS`, `netlist_FF` and `rtl_fast`, `netlist_fast`, `netlist_fast_SS`, `netlist_fast_FF`); the formatter port's SoC constraints at a test top, at both grades' clk_q periods |
 | `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL; both |
 | `make early` | sign-off's early checks under both configurations |
+| `make endpoint-table ENDPOINTS_BEFORE=...` | the setup endpoints that fail in one sign-off timing table, by unit, with their slack in another (`ENDPOINTS_AFTER`, by default the 0.9 ns grade's func SS table) |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | rebuilds what changed, runs the routed block through the sign-off command under the block's configuration and then the grade's, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync, formatter port and worst-path checks |
