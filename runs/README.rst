@@ -560,3 +560,7 @@ The simulation and timing runs beside them:
      - signoff-31's build
      - ``--release`` under both configurations: SIGNOFF PASS, 30 checks (block) 29 checks (0.9 ns grade), nothing open
      - ``release-3.0.rst``, ``release-3.0/release-8.txt``
+   * - ci-30
+     - fresh clone of ``be87bca``, empty HOME
+     - ``bash .ci/run``: exit 0 in 8 min 37 s (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks under both configurations)
+     - this row
