@@ -560,6 +560,10 @@ The simulation and timing runs beside them:
      - signoff-31's build
      - ``--release`` under both configurations: SIGNOFF PASS, 30 checks (block) 29 checks (0.9 ns grade), nothing open
      - ``release-3.0.rst``, ``release-3.0/release-8.txt``
+   * - checks-30
+     - scratch build of ``a981450``'s layout, rules of ``1194899`` to ``4f993dc``
+     - every check added or changed for the grades fails on a bad input (missing grade file, wrong period, fixed-period testbench and SoC clocks, the multicycle patch, a missing configuration), and the endpoint table on an empty or malformed table
+     - ``release-3.0.rst``
    * - ci-30
      - fresh clone of ``be87bca``, empty HOME
      - ``bash .ci/run``: exit 0 in 8 min 37 s (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks under both configurations)

@@ -224,3 +224,42 @@ for ``signoff/zanzibar_prml_fast.toml`` on signoff-31's build
 (``release-3.0/release-8.txt``): SIGNOFF PASS, 30 checks, in 25 min 48 s
 under the block's configuration, and SIGNOFF PASS, 29 checks, in 16 min 28 s under the grade's. Nothing
 is open under either.
+
+checks-30
+---------
+
+Each check that release 3.0 added or changed was run once on a bad input in
+a scratch build of ``a981450``'s layout, with the rules of ``1194899`` to
+``4f993dc``. None of the bad inputs is committed. Every run failed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, bad input
+     - failing line
+   * - ``make check-views``, the grade's ``zanzibar_prml_fast_shift_SS.sdc``
+       moved away and the block's ``func_FF`` SDC copied over the grade's
+     - ``check_views: FAIL, hand-off: zanzibar_prml_fast_shift_SS.sdc is missing``;
+       ``check_views: FAIL, zanzibar_prml_fast_func_FF.sdc: period of clk_1x is 1000.0000 ps, the fast grade has 900 ps``
+   * - ``make crossing-table`` with ``tests/faults/crossing_multicycle.patch``
+     - ``crossing_table: FAIL, clk_h to clk_q: setup window 5400 ps, not 1800 ps``
+   * - ``make worst-paths GRADE_fast="0 27"``
+     - ``CLK_1X_PERIOD is '0', not a time in ps``, then
+       ``worst-paths fast func_SS: FAIL``
+   * - ``make div-sync GRADE_fast="600 18"`` on ``netlist_SS``
+     - ``timing checks: 1366 violations before the rst_n release, 20133 after``,
+       ``div-sync netlist_fast_SS: FAIL``
+   * - ``make div-sync`` with the fixed-period testbench of ``a981450``
+     - ``div-sync rtl_fast: FAIL`` (the simulator refuses the period parameter)
+   * - ``make soc-port`` with the fixed 1000 ps ``soc_clocks.sdc``
+     - ``soc-port fast SS soc_port_top: FAIL``
+   * - ``make early`` with a configuration that does not exist
+     - ``SIGNOFF ERROR``, and the target exits 2 after the grade's run
+   * - ``scripts/endpoint_table.py`` on an empty table and on a row whose
+       slack is not a number
+     - ``endpoint_table: /dev/null holds no setup slack``;
+       ``endpoint_table: /tmp/t/bad.tsv:1: slack 'x' is not a number``
+
+The planted faults of the block's configuration ran on the release layout in
+signoff-30-block and signoff-31 (9 of 9 caught), among them
+``crossing_multicycle`` and ``views_scan_budget`` through the changed rules.

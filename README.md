@@ -63,13 +63,16 @@ the others are clk_1x endpoints.
 
 ## Targets and results
 
-Release 3.0's figures come from the sign-off runs with the record check on its
-layout, `signoff-30-block` (`signoff/zanzibar_prml.toml`, 1.0 ns) and
-`signoff-30-fast` (`signoff/zanzibar_prml_fast.toml`, 0.9 ns), and from the
+Release 3.0's figures come from the sign-off runs with the record check on the
+layout of `a981450`, `signoff-30-block` (`signoff/zanzibar_prml.toml`,
+1.0 ns, configuration of `f0571b3`) and `signoff-30-fast`
+(`signoff/zanzibar_prml_fast.toml`, 0.9 ns, at `6823e3e`), and from the
 project's checks in run `signoff-31` (`make signoff` in a fresh checkout of
 `df2310e` with an empty build, which rebuilt the same layout), unless the
-row names another run. Release 2.0's are from `signoff-20` and `signoff-21`
-(`doc/releases.rst`). The limits are the block's, and the grade's differ
+row names another run. `drc-30` ran on signoff-30-block's build, `release-8`
+on signoff-31's, and `ci-30` on a fresh clone of `be87bca`. Release 2.0's
+figures are from `signoff-20` (layout of `bc27e92`) and `signoff-21`
+(`bec0aa4`), as `doc/releases.rst` gives them. The limits are the block's, and the grade's differ
 only in its periods and setup uncertainty.
 
 | target | limit | 3.0 at 1.0 ns | 3.0 at 0.9 ns | 2.0 at 1.0 ns | run (3.0) |
