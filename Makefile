@@ -2,16 +2,26 @@ TOP := zanzibar_prml
 EQ_TAPS ?=
 THREADS ?= 4
 PLACE_THREADS ?= 8
-BUILD := build/flow
+# the outlines, each laid out from the same netlist in a build folder of its own: the
+# block (east-west) keeps the plain names, and every other outline's folder, views and
+# sign-off configurations take its name after the base name (build/flow_ns, zanzibar_prml_ns)
+OUTLINES := block ns
+OUTLINE ?= block
+outline_tag = $(if $(filter block,$(1)),,_$(1))
+OUTLINE_TAG := $(call outline_tag,$(OUTLINE))
+NAME := $(TOP)$(OUTLINE_TAG)
+BUILD := build/flow$(OUTLINE_TAG)
+export OUTLINE
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/procs.tcl flow/report.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/load.tcl flow/checks.tcl flow/procs.tcl flow/report.tcl
 
-NETLIST := $(BUILD)/synth/$(TOP).v
+# synthesis is shared by the outlines
+NETLIST := build/flow/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/2_1_floorplan.odb
 PDN_DB := $(BUILD)/2_2_pdn.odb
 SCAN_DB := $(BUILD)/2_3_scan.odb
@@ -45,7 +55,7 @@ grade_env = CLK_1X_PERIOD=$(word 1,$(GRADE_$(1))) CLK_1X_SETUP_UNCERTAINTY=$(wor
 grade_tag = $(if $(filter block,$(1)),,_$(1))
 # checks and sign-off runs take the block's grade first
 CHECK_GRADES := block $(filter-out block,$(GRADES))
-SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(TOP)$(call grade_tag,$(grade)).toml)
+SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(NAME)$(call grade_tag,$(grade)).toml)
 
 .PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 

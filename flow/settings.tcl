@@ -11,34 +11,22 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 
 # floorplan, in um
-set core_width 185.76
-set core_height 92.88
-set core_margin 2.16
 set band_edges {0.0 0.28 0.68 1.0}
-set band_names {west centre east}
 set band_max_utilization 0.60
 set macro_halo 0.54
-set channel_32x46 10.044
-set channel_64x64 13.5
-set channel_128x64 13.5
-
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # taps
 set tap_distance 25
 
-# power grid
+# power grid rails
 set rail_width 0.018
-set m5_strap_width 0.12
-set m5_strap_pitch 4.32
-set m6_strap_width 0.288
-set m6_strap_pitch 8.64
-set m7_strap_width 0.544
-set m7_strap_pitch 5.4
-set m8_strap_width 1.6
-set m8_strap_pitch 10.8
+
+# outline: die, bands, register files, pins and supply straps
+if {![info exists ::env(OUTLINE)]} {
+  error "settings: no OUTLINE given"
+}
+set outline $::env(OUTLINE)
+source flow/outline_$outline.tcl
 
 # scan
 set scan_chains 8
@@ -67,7 +55,8 @@ set test_clock_buffer BUFx4_ASAP7_75t_SL
 
 # spare cells
 # about 1% of the placed instances, in groups of 12 gates with a TIELO and a TIEHI each;
-# the band shares follow each band's cell area in the placed design of release 1.0
+# the band shares follow each band's cell area in the placed design of release 1.0, from
+# the ADC side on
 set spare_groups 42
 set spare_group_rows 2
 set spare_band_share {0.34 0.44 0.22}

@@ -8,7 +8,14 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
-set core_span [expr {[$core xMax] - [$core xMin]}]
+# bands run from the ADC side along the outline's band axis
+if {$band_axis eq "x"} {
+  set core_start [$core xMin]
+  set core_span [expr {[$core xMax] - [$core xMin]}]
+} else {
+  set core_start [$core yMin]
+  set core_span [expr {[$core yMax] - [$core yMin]}]
+}
 
 # group contents
 set contents {}
@@ -117,8 +124,8 @@ for {set row -$reach_rows} {$row <= $reach_rows} {incr row} {
 }
 set offsets [lsort -real -index 0 $offsets]
 
-proc find_place {x y band_x0 band_x1} {
-  global offsets row_ys row_height site_width group_width spare_group_rows core_x0 reach_rows dbu
+proc find_place {x y band_start band_end} {
+  global offsets row_ys row_height site_width group_width spare_group_rows core_x0 reach_rows dbu band_axis
   set row [expr {int(round(($y - [lindex $row_ys 0]) / double($row_height)))}]
   set site [expr {int(round(($x - $group_width / 2 - $core_x0) / double($site_width)))}]
   foreach offset $offsets {
@@ -127,7 +134,8 @@ proc find_place {x y band_x0 band_x1} {
     if {$first < 0 || $last >= [llength $row_ys]} continue
     set x0 [expr {$core_x0 + ($site + [lindex $offset 2]) * $site_width}]
     set x1 [expr {$x0 + $group_width}]
-    if {$x0 < $band_x0 || $x1 > $band_x1} continue
+    if {$band_axis eq "x" && ($x0 < $band_start || $x1 > $band_end)} continue
+    if {$band_axis eq "y" && ([lindex $row_ys $first] < $band_start || [lindex $row_ys $last] + $row_height > $band_end)} continue
     set clear 1
     foreach y [lrange $row_ys $first $last] {
       if {![free $y $x0 $x1]} {
@@ -195,14 +203,15 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [$inst isFixed] || [string match TIE* [$master getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set along [expr {$band_axis eq "x" ? $x : $y}]
   for {set band 0} {$band < [llength $band_names]} {incr band} {
-    if {$x < $core_x0 + round([lindex $band_edges $band+1] * $core_span)} break
+    if {$along < $core_start + round([lindex $band_edges $band+1] * $core_span)} break
   }
-  dict lappend logic $band [list $x [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [expr {[$master getWidth] * [$master getHeight]}]]
+  dict lappend logic $band [list $x $y [expr {[$master getWidth] * [$master getHeight]}]]
 }
 
-# groups by band share, numbered from west to east
+# groups by band share, numbered from the ADC side
 set group 0
 set share_sum 0.0
 for {set band 0} {$band < [llength $band_names]} {incr band} {
@@ -210,12 +219,12 @@ for {set band 0} {$band < [llength $band_names]} {incr band} {
   set share_sum [expr {$share_sum + [lindex $spare_band_share $band]}]
   set count [expr {round($spare_groups * $share_sum) - $before}]
   if {$count == 0} continue
-  set band_x0 [expr {$core_x0 + round([lindex $band_edges $band] * $core_span)}]
-  set band_x1 [expr {$core_x0 + round([lindex $band_edges $band+1] * $core_span)}]
+  set band_start [expr {$core_start + round([lindex $band_edges $band] * $core_span)}]
+  set band_end [expr {$core_start + round([lindex $band_edges $band+1] * $core_span)}]
   set anchors [lmap part [split_cells [dict get $logic $band] $count] {anchor $part}]
   set anchors [lsort -integer -index 1 [lsort -integer -index 0 $anchors]]
   foreach point $anchors {
-    lassign [find_place {*}$point $band_x0 $band_x1] x0 first
+    lassign [find_place {*}$point $band_start $band_end] x0 first
     set prefix [format spare_g%02d $group]
     set low [odb::dbNet_create $block ${prefix}_lo]
     set high [odb::dbNet_create $block ${prefix}_hi]
