@@ -1,5 +1,5 @@
 # the block at clk_1x 1.0 ns, on the layout closed at the 0.9 ns grade
-include = ["signoff/zanzibar_prml.limits.toml", "signoff/zanzibar_prml.layout.toml"]
+include = ["signoff/zanzibar_prml.limits.toml", "signoff/zanzibar_prml.layout.toml", "signoff/zanzibar_prml.design.toml"]
 design = "design.json"
 
 # the constraints' mode variables: clk_1x's period and setup uncertainty, in ps

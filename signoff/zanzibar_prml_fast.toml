@@ -1,6 +1,6 @@
 # the speed grade at clk_1x 0.9 ns, on the same layout; the planted faults of the
 # project's checks run under the block's configuration
-include = ["signoff/zanzibar_prml_fast.limits.toml", "signoff/zanzibar_prml.layout.toml"]
+include = ["signoff/zanzibar_prml_fast.limits.toml", "signoff/zanzibar_prml.layout.toml", "signoff/zanzibar_prml.design.toml"]
 design = "design_fast.json"
 
 # the constraints' mode variables: clk_1x's period and setup uncertainty, in ps
