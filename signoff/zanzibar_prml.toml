@@ -46,9 +46,9 @@ needs = ["build/flow/3_3_place.def"]
 
 [[fault]]
 name = "swapped_scan_inputs"
-build = "python3 tests/faults/swap_scan_inputs.py"
+build = "python3 tests/faults/swap_scan_inputs.py build/flow/6_final.v"
 command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v THREADS=1 -o build/flow/3_3_place.odb"
-says = "scan_shift: FAIL scan_in[2] arrives at scan_out[6]"
+says = "scan_shift: FAIL scan_in[2] arrives at scan_out[5]"
 needs = ["build/flow/6_final.v"]
 
 [[fault]]

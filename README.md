@@ -211,9 +211,11 @@ not read.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
   and `make breakdown` measures the planned size.
 - Power and IR rest on the stated register-file figures.
-- The swapped-scan-inputs fault names the chain that the stitching gives its
-  clk_q flop, so its expected line follows the layout (`scan_out[6]` on
-  release 3.0, `scan_out[7]` before).
+- The swapped-scan-inputs fault takes its two flops from the stitched
+  chains, the first flops of chains 2 and 5 traced from `scan_in[2]` and
+  `scan_in[5]`, so its line `scan_in[2] arrives at scan_out[5]` holds on
+  any placement. It named two flops before, and its line followed the
+  stitching (`scan_out[6]` on release 3.0, `scan_out[7]` before).
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
