@@ -144,6 +144,26 @@ for run in $(WORST_PATHS_RUNS); do \
 	cat $(BUILD)/reports/worst_paths$(2).rst;
 endef
 
+# the worst hold path of one mode and corner, cell by cell, with the clock arrival at its
+# launch and capture ends; HOLD_FROM and HOLD_TO narrow it to a port, pin or instance.
+# Their values are taken unexpanded, because register names hold a dollar sign.
+HOLD_MODE ?= shift
+HOLD_CORNER ?= FF
+HOLD_GRADE ?= block
+HOLD_NETLIST ?= $(BUILD)/6_final.v
+HOLD_SPEF ?= $(VIEWS_DIR)/$(TOP)_$(HOLD_CORNER).spef
+
+.PHONY: hold-path
+hold-path: $(HOLD_NETLIST) $(HOLD_SPEF) $(foreach vt,LVT RVT SLVT,$(BUILD)/libs/asap7sc7p5t_SEQ_$(vt)_$(HOLD_CORNER)_nldm_220123.lib) \
+  scripts/hold_path.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl
+	@mkdir -p $(BUILD)/logs
+	@log=$(BUILD)/logs/hold_path_$(HOLD_MODE)_$(HOLD_CORNER).log; \
+	$(call grade_env,$(HOLD_GRADE)) SDC_FILE=constraints/$(HOLD_MODE).sdc CORNER=$(HOLD_CORNER) NETLIST=$(HOLD_NETLIST) \
+	  SPEF=$(HOLD_SPEF) HOLD_FROM='$(value HOLD_FROM)' HOLD_TO='$(value HOLD_TO)' \
+	  sta -no_splash -threads $(THREADS) -exit scripts/hold_path.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(hold_path|Error)" $$log; \
+	[ $$status -eq 0 ] && grep -q "^hold_path $(HOLD_MODE) $(HOLD_CORNER):" $$log || { echo "hold-path: FAIL ($$log)"; exit 1; }
+
 # setup endpoints that fail in sign-off's timing table ENDPOINTS_BEFORE, by unit, with their
 # slack in ENDPOINTS_AFTER (func mode at SS of each run)
 ENDPOINTS_AFTER ?= build/signoff/$(TOP)_fast/timing/func/SS/sta.tsv

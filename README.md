@@ -237,6 +237,7 @@ is closed at clk_1x 0.9 ns.
 | `make views` | the hand-off folder: LEF, netlist, Liberty and SPEF (SS, FF), SDC of both modes at each corner and grade, the crossing tables and the GDS, then its check under each grade, which also holds each model's port slacks against the flat block's and the SDC to the grade's clk_1x period and uncertainty (`make check-views` alone) |
 | `make crossing-table`, `make clock-report` | the crossing tables at SS and FF under both grades; the insertion and skew figures and the clock plan check (fails a layout outside the plan or the limits) |
 | `make worst-paths` | the worst setup path of each path group at SS and the worst hold path at FF in both modes, with depth, cell and wire delay and skew, one table a grade (`build/flow/reports/worst_paths.rst`, `worst_paths_fast.rst`); it stops when a register sees no clock |
+| `make hold-path` | the worst hold path of one mode and corner (`HOLD_MODE`, `HOLD_CORNER`, shift and FF by default) cell by cell, hold buffers marked, with the clock arrival at its launch and capture ends and the hold requirement; `HOLD_FROM` and `HOLD_TO` narrow it to a port, pin or instance, and `HOLD_NETLIST` and `HOLD_SPEF` point it at another layout |
 | `make check-floorplan`, `make scan-shift`, `make four-state` | the project's own floorplan, scan and reset checks |
 | `make random-init`, `make div-sync`, `make soc-port` | the reset from random register values; the clk_q phase after div_sync on the RTL and the routed netlist, at clk_1x 1.0 and 0.9 ns (runs `rtl`, `netlist`, `netlist_SS`, `netlist_FF` and `rtl_fast`, `netlist_fast`, `netlist_fast_SS`, `netlist_fast_FF`); the formatter port's SoC constraints at a test top, at both grades' clk_q periods |
 | `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL; both |
