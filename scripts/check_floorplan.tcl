@@ -8,6 +8,48 @@ foreach name {RESULTS SDC_FILE} {
 }
 source $settings
 
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+# the outline's settings, read before the layout
+foreach name {band_axis band_names band_edges band_max_utilization spare_band_share macro_places macro_channels
+    pin_regions pin_layer_horizontal pin_layer_vertical} {
+  if {![info exists $name]} {
+    fail "settings: $settings gives no $name"
+  }
+}
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+if {$band_axis ni {x y}} {
+  fail "bands: band axis $band_axis is neither x nor y"
+}
+if {[llength $band_edges] != [llength $band_names] + 1 || [llength $spare_band_share] != [llength $band_names]} {
+  fail "bands: [llength $band_names] bands with [llength $band_edges] edges and [llength $spare_band_share] spare shares"
+}
+if {[llength $macro_places] % 4 || [llength $pin_regions] % 4} {
+  fail "settings: macro_places and pin_regions take four fields an entry"
+}
+foreach {edge from to patterns} $pin_regions {
+  if {$edge ni {west east south north} || !([string is double -strict $from] && [string is double -strict $to] && $from < $to)} {
+    fail "pins: region $edge $from $to ([join $patterns { }]) wants a compass edge and a span from low to high"
+  }
+}
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+
 # a routed layout: fillers take no part, the band bar of the placed database is reported only,
 # and spare gates may be in use, each with its output driving logic and no input open
 set final_layout [expr {[info exists ::env(FINAL_LAYOUT)] && $::env(FINAL_LAYOUT) eq "1"}]
@@ -25,17 +67,6 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-
-proc pass {message} {
-  puts "pass $message"
-}
 
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -83,8 +114,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# macros: orientation, flush edge and the side their pins face
+# macros: places of the settings
+set before $failures
+if {[llength $macros] != [llength $macro_places] / 4} {
+  fail "macros: [llength $macros] register files in the layout, the settings place [expr {[llength $macro_places] / 4}]"
+}
+foreach {name x y orient} $macro_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    fail "macro $name: not in the layout"
+    continue
+  }
+  lassign [box_of $inst] x0 y0
+  if {$x0 != round($x * $dbu) || $y0 != round($y * $dbu) || [$inst getOrient] ne $orient} {
+    fail [format "macro %s: at %.3f %.3f um in %s, the settings give %.3f %.3f um in %s" $name \
+      [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [$inst getOrient] $x $y $orient]
+  }
+}
+if {$failures == $before} {
+  pass "macros: [llength $macros] at the places of the settings"
+}
+
+# macros: orientation, flush edges and the side their pins face
 set pin_side {}
+set flush_edges {}
 set before $failures
 foreach inst $macros {
   set name [$inst getName]
@@ -108,10 +161,18 @@ foreach inst $macros {
     fail "macro $name: signal pins face $side, the LEF gives $drawn for $orient"
   }
   dict set pin_side $name $side
-  if {$side eq "west" && $x0 == [$core xMin] || $side eq "east" && $x1 == [$core xMax]} {
+  set flush {}
+  foreach {edge flush_with} [list west [expr {$x0 == [$core xMin]}] east [expr {$x1 == [$core xMax]}] \
+      south [expr {$y0 == [$core yMin]}] north [expr {$y1 == [$core yMax]}]] {
+    if {$flush_with} {
+      lappend flush $edge
+    }
+  }
+  dict set flush_edges $name $flush
+  if {$side in $flush} {
     fail "macro $name: its pins face the core edge"
   }
-  if {$y1 != [$core yMax] && $y0 != [$core yMin] && $x1 != [$core xMax] && $x0 != [$core xMin]} {
+  if {[llength $flush] == 0} {
     fail "macro $name: not flush with a core edge"
   }
 }
@@ -119,25 +180,64 @@ if {$failures == $before} {
   pass "macros: [llength $macros] checked for orientation, pin side and edge"
 }
 
-# pairs face each other across a channel that only their own logic uses
+# pairs: a macro on the east or west core edge faces the core alone, and every other one
+# faces a partner level with it across a channel that only their logic uses
 set channels {}
-foreach west $macros {
-  if {[dict get $pin_side [$west getName]] ne "east"} continue
-  lassign [box_of $west] wx0 wy0 wx1 wy1
-  set partner ""
-  foreach east $macros {
-    lassign [box_of $east] ex0 ey0 ex1 ey1
-    if {[dict get $pin_side [$east getName]] eq "none"} continue
-    if {$ex0 > $wx1 && $ey0 == $wy0 && $ey1 == $wy1 && ($partner eq "" || $ex0 < [lindex [box_of $partner] 0])} {
-      set partner $east
-    }
-  }
-  if {$partner eq "" || [dict get $pin_side [$partner getName]] ne "west"} {
-    fail "macro [$west getName]: no partner faces its pins"
+set paired 0
+set alone 0
+set before $failures
+foreach inst $macros {
+  set name [$inst getName]
+  set side [dict get $pin_side $name]
+  if {$side eq "none"} continue
+  set flush [dict get $flush_edges $name]
+  if {"west" in $flush && $side eq "east" || "east" in $flush && $side eq "west"} {
+    incr alone
     continue
   }
-  lappend channels [list [$west getName] [$partner getName] [list $wx1 $wy0 [lindex [box_of $partner] 0] $wy1]]
+  lassign [box_of $inst] x0 y0 x1 y1
+  set partner ""
+  foreach other $macros {
+    if {[dict get $pin_side [$other getName]] eq "none"} continue
+    lassign [box_of $other] ox0 oy0 ox1 oy1
+    if {$oy0 != $y0 || $oy1 != $y1} continue
+    if {$side eq "east" && $ox0 > $x1} {
+      set gap [expr {$ox0 - $x1}]
+    } elseif {$side eq "west" && $ox1 < $x0} {
+      set gap [expr {$x0 - $ox1}]
+    } else {
+      continue
+    }
+    if {$partner eq "" || $gap < $nearest} {
+      set partner $other
+      set nearest $gap
+    }
+  }
+  if {$partner eq "" || [dict get $pin_side [$partner getName]] eq $side} {
+    fail "macro $name: no partner faces its pins"
+    continue
+  }
+  incr paired
+  if {$side eq "east"} {
+    lappend channels [list $name [$partner getName] [list $x1 $y0 [lindex [box_of $partner] 0] $y1]]
+  }
 }
+set listed [lmap pair $macro_channels {join $pair " - "}]
+set faced [lmap channel $channels {join [lrange $channel 0 1] " - "}]
+foreach channel $faced {
+  if {$channel ni $listed} {
+    fail "channel $channel: not among the settings' macro_channels"
+  }
+}
+foreach channel $listed {
+  if {$channel ni $faced} {
+    fail "channel $channel: in the settings' macro_channels, but no such pair faces across it"
+  }
+}
+if {$failures == $before} {
+  pass "macros: $paired in pairs, $alone alone on the east or west core edge facing the core"
+}
+
 foreach channel $channels {
   lassign $channel west east box
   # the pair's own nets, and those of the cells up to two steps from its pins
@@ -221,13 +321,37 @@ if {$intruders > 0} {
   pass "halos: clear"
 }
 
-# band utilization
-set core_x0 [$core xMin]
-set core_width [expr {[$core xMax] - [$core xMin]}]
+# band utilization along the band axis, from the ADC side
+if {$band_axis eq "x"} {
+  set core_start [$core xMin]
+  set core_span [expr {[$core xMax] - [$core xMin]}]
+} else {
+  set core_start [$core yMin]
+  set core_span [expr {[$core yMax] - [$core yMin]}]
+}
+
+proc band_box {band} {
+  global band_axis band_edges core core_start core_span
+  set from [expr {$core_start + round([lindex $band_edges $band] * $core_span)}]
+  set to [expr {$core_start + round([lindex $band_edges $band+1] * $core_span)}]
+  if {$band_axis eq "x"} {
+    return [list $from [$core yMin] $to [$core yMax]]
+  }
+  list [$core xMin] $from [$core xMax] $to
+}
+
+proc band_of {x y} {
+  global band_names band_edges band_axis core_start core_span
+  set along [expr {$band_axis eq "x" ? $x : $y}]
+  for {set band 0} {$band < [llength $band_names] - 1} {incr band} {
+    if {$along < $core_start + round([lindex $band_edges $band+1] * $core_span)} break
+  }
+  return $band
+}
+
 for {set band 0} {$band < [llength $band_names]} {incr band} {
   set name [lindex $band_names $band]
-  set box [list [expr {$core_x0 + round([lindex $band_edges $band] * $core_width)}] [$core yMin] \
-    [expr {$core_x0 + round([lindex $band_edges $band+1] * $core_width)}] [$core yMax]]
+  set box [band_box $band]
   set free [overlap $box $box]
   foreach inst $macros {
     set free [expr {$free - [overlap [box_of $inst] $box]}]
@@ -248,41 +372,112 @@ for {set band 0} {$band < [llength $band_names]} {incr band} {
   }
 }
 
-# pins by side
-proc side_of {bterm die} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
+# pins: edge, layer and span of each port's region
+proc edge_of {box die} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
     south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
   set best ""
-  foreach {side distance} $distances {
+  foreach {edge distance} $distances {
     if {$best eq "" || $distance < $nearest} {
-      set best $side
+      set best $edge
       set nearest $distance
     }
   }
   return $best
 }
-set misplaced 0
+
+# port patterns match as the timer's do: * and ? are wild, brackets are bus brackets
+proc port_matches {pattern name} {
+  string match [string map {\\ \\\\ [ \\[ ] \\]} $pattern] $name
+}
+
+set edge_layers [list west $pin_layer_horizontal east $pin_layer_horizontal \
+  south $pin_layer_vertical north $pin_layer_vertical]
+set region_count [expr {[llength $pin_regions] / 4}]
+set region_ports [lrepeat $region_count 0]
+set region_faults [lrepeat $region_count 0]
+set before $failures
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  if {[string match clk_1x $name] || [string match adc_data* $name] || $name eq "div_sync"} {
-    set wanted west
-  } elseif {[string match fmt_* $name]} {
-    set wanted east
-  } else {
-    set wanted south
+  set regions {}
+  set index 0
+  foreach {edge from to patterns} $pin_regions {
+    foreach pattern $patterns {
+      if {[port_matches $pattern $name]} {
+        lappend regions $index
+        break
+      }
+    }
+    incr index
   }
-  set side [side_of $bterm $die]
-  if {$side ne $wanted} {
-    fail "pins: $name is on the $side edge, not $wanted"
-    incr misplaced
+  if {[llength $regions] != 1} {
+    fail "pins: $name lies in [llength $regions] pin regions of the settings, not one"
+    continue
+  }
+  set region [lindex $regions 0]
+  lset region_ports $region [expr {[lindex $region_ports $region] + 1}]
+  lassign [lrange $pin_regions [expr {4 * $region}] [expr {4 * $region + 2}]] wanted from to
+  set layer [dict get $edge_layers $wanted]
+  set faults 0
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "pins: $name has no pin shape"
+    incr faults
+  }
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set edge [edge_of $box $die]
+    if {$edge ne $wanted} {
+      fail "pins: $name is on the $edge edge, not $wanted"
+      incr faults
+      continue
+    }
+    set inside [dict get [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+      south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]] $edge]
+    if {$inside != 0} {
+      fail [format "pins: %s stands %.3f um inside the die, off the %s edge" $name [expr {$inside / $dbu}] $edge]
+      incr faults
+    }
+    foreach shape [$pin getBoxes] {
+      set shape_layer [[$shape getTechLayer] getName]
+      if {$shape_layer ne $layer} {
+        fail "pins: $name is on $shape_layer, the $edge edge takes $layer"
+        incr faults
+      }
+    }
+    # the pin's track, not its shape, keeps within the region: a shape on the last track
+    # stands out by half its width
+    if {$edge in {west east}} {
+      set along [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      set along [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    if {$along < round($from * $dbu) || $along > round($to * $dbu)} {
+      fail [format "pins: %s at %.3f um along the %s edge, outside its region %.3f to %.3f um" \
+        $name [expr {$along / $dbu}] $edge $from $to]
+      incr faults
+    }
+  }
+  if {$faults} {
+    lset region_faults $region 1
   }
 }
-if {!$misplaced} {
-  pass "pins: every port on its side"
+set index 0
+foreach {edge from to patterns} $pin_regions {
+  set count [lindex $region_ports $index]
+  if {$count == 0} {
+    fail [format "pins: no port in the %s region %.3f to %.3f um (%s)" $edge $from $to [join $patterns { }]]
+  } elseif {![lindex $region_faults $index]} {
+    pass [format "pins: %d on the %s edge, %.3f to %.3f um, on %s: %s" $count $edge $from $to \
+      [dict get $edge_layers $edge] [join $patterns { }]]
+  }
+  incr index
+}
+if {$failures == $before} {
+  pass "pins: every port on its edge, layer and span"
 }
 
 # scan chains
@@ -508,14 +703,6 @@ foreach inst $cells {
   }
 }
 
-proc band_of {x} {
-  global band_names band_edges core_x0 core_width
-  for {set band 0} {$band < [llength $band_names] - 1} {incr band} {
-    if {$x < $core_x0 + round([lindex $band_edges $band+1] * $core_width)} break
-  }
-  return $band
-}
-
 set before $failures
 set known {}
 set band_groups [lrepeat [llength $band_names] 0]
@@ -621,7 +808,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
   }
   set x [expr {$sum_x / [dict size $found]}]
   set y [expr {$sum_y / [dict size $found]}]
-  set band [band_of $x]
+  set band [band_of $x $y]
   lset band_groups $band [expr {[lindex $band_groups $band] + 1}]
   foreach {name inst} $found {
     if {$name in {tielo tiehi}} {
@@ -644,7 +831,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match spare* [$inst getName]] || [$master getName] eq $tap_cell} continue
   lassign [box_of $inst] x0 y0 x1 y1
-  set band [band_of [expr {($x0 + $x1) / 2.0}]]
+  set band [band_of [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   lset logic_area $band [expr {[lindex $logic_area $band] + double($x1 - $x0) * ($y1 - $y0)}]
 }
 set total_area [tcl::mathop::+ {*}$logic_area]
@@ -664,6 +851,24 @@ for {set band 0} {$band < [llength $band_names]} {incr band} {
 }
 if {$failures == $before} {
   pass "spares: $spare_groups groups whole, tied and clear, [dict size $spares] cells"
+}
+
+# share of the placed instances, fill and taps aside; about 1% is read as a share that
+# rounds to 1%, from 0.5% up to 1.5%
+set placed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $tap_cell && ![string match FILLER* $master]} {
+    incr placed
+  }
+}
+set gates [tcl::mathop::+ {*}$band_gates]
+set share [expr {100.0 * $gates / $placed}]
+set line [format "spares: %d gates, %.1f%% of %d placed instances" $gates $share $placed]
+if {round($share) != 1} {
+  fail "$line, not about 1%"
+} else {
+  pass $line
 }
 if {$final_layout} {
   puts "spares in use: [llength $used_spares], left: $spares_left"
