@@ -1,8 +1,9 @@
 import re
 import sys
 
-path = "build/flow/3_3_place.def"
-group = "spare_g05"
+# the block's DEF and one group unless told: a DEF path, then a pattern of group names
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/3_3_place.def"
+group = sys.argv[2] if len(sys.argv) > 2 else "spare_g05"
 
 text = open(path).read()
 
