@@ -460,7 +460,12 @@ Checks
 ------
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF and ``flow/settings.tcl``
-and fails on any of the following.
+with the outline file that ``OUTLINE`` names (``flow/outline_block.tcl``,
+``flow/outline_ns.tcl``), and fails on any of the following. Every edge,
+span, place, pair and band axis comes from the outline's settings, and the
+script finds ports and register files in the layout by query, so
+``make OUTLINE=ns check-floorplan`` holds the north-south derivative to its
+own figures.
 
 .. list-table::
    :header-rows: 1
@@ -471,18 +476,26 @@ and fails on any of the following.
      - top signal layer M7 and bottom signal layer within M1 to M7 in the
        settings, and no signal pin above M7
    * - macros
-     - orientation R0 or MY, signal pins (from the LEF, as placed) on the side
-       that the orientation gives and not against the core edge, flush with a
-       core edge
+     - every register file at the place and orientation of ``macro_places``;
+       orientation R0 or MY, signal pins (from the LEF, as placed) on the side
+       that the orientation gives and not against a core edge that the macro
+       is flush with, flush with a core edge; a macro flush with the east or
+       west core edge with its pins to the core stands alone, and every other
+       one faces a partner level with it across a channel
    * - channels
-     - every pair's pins face each other, a soft blockage covers the channel,
-       and every standard cell in it is within two cells of the pair's pins
+     - the pairs found are those of ``macro_channels``, a soft blockage covers
+       each channel, and every standard cell in it is within two cells of the
+       pair's pins
    * - halos
      - no standard cell within 0.54 um of a macro
    * - bands
-     - utilization of each band at most 60%
+     - utilization of each band, cut along ``band_axis`` from the ADC side, at
+       most ``band_max_utilization`` (60%)
    * - pins
-     - every port on its edge
+     - every port in exactly one of ``pin_regions``, on that region's edge and
+       touching it, on ``pin_layer_horizontal`` on the west and east edges and
+       ``pin_layer_vertical`` on the south and north ones, its track within the
+       region's span
    * - chains
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, every scan flop in
        exactly one chain, lengths at most ``scan_chain_spread`` apart, exactly
@@ -495,8 +508,10 @@ and fails on any of the following.
        cell that the settings name; every gate input on a tie net of its own
        group, each tie net driven by its tie cell alone and reaching no cell
        outside the group, every gate output unconnected; no spare cell on a
-       register file, its halo or a blockage; each band holding the number of
-       groups that its share gives
+       register file, its halo or a blockage; each band along ``band_axis``
+       holding the number of groups that its share gives; the spare gates about
+       1% of the placed instances, fill and taps aside (a share that rounds to
+       1%)
 
 The spares check prints the groups, gates and tie cells of each band beside
 the band's share of the logic area, and lists every group's centre in the
@@ -545,3 +560,41 @@ clocked from the clk_q gate, the check reported a latch that is not on the
 launching branch, and with ``scan_chain_spread`` at 0 it reported chains of
 1,094 to 1,095 flops. With three flops of chain 5 moved behind an added clock
 gate (``ICGx1``, outside the clock generator), it passed.
+
+The rules that read the outline were seen to fail on copies of the
+north-south derivative's placed DEF, and the band axis on a copy of its
+outline file, each fault in ``tests/faults/`` with the line below among its
+failures. The old check, with the block's edges and x cuts, had failed the
+same clean database on 67 ports, both delay-line register files and the three
+spare bands, and its band and spare lines read the same for a band overfilled
+along y and for a spare group moved up the core as for the clean database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - line
+   * - ``move_pin_edge.py``: ``fmt_valid`` to the east edge on M4
+     - ``FAIL pins: fmt_valid is on the east edge, not north``
+   * - ``swap_pin_layer.py``: ``clk_1x`` on M4
+     - ``FAIL pins: clk_1x is on M4, the south edge takes M5``
+   * - ``slide_pin.py``: ``clk_1x`` 5 um along its edge
+     - ``FAIL pins: clk_1x at 54.548 um along the south edge, outside its region 47.600 to 49.600 um``
+   * - ``sink_pin.py``: ``clk_1x`` 1 um into the die
+     - ``FAIL pins: clk_1x stands 1.000 um inside the die, off the south edge``
+   * - ``turn_macro.py`` on ``u_delay.u_dly_ram0.u_macro`` (west edge) to R0
+     - ``FAIL macro u_delay.u_dly_ram0.u_macro: its pins face the core edge``
+   * - ``turn_macro.py`` on ``u_levels.u_hist_ram1.u_macro`` to MY
+     - ``FAIL channel u_levels.u_hist_ram1.u_macro - u_output.u_fifo_ram.u_macro: not among the settings' macro_channels``
+   * - ``shift_macro.py``: the FIFO register file 2.16 um west, off the east edge
+     - ``FAIL macro u_output.u_fifo_ram.u_macro: no partner faces its pins``
+   * - ``shift_macro.py``: ``u_detector.u_surv_ram3.u_macro`` 1.08 um north
+     - ``FAIL macro u_detector.u_surv_ram3.u_macro: at 88.960 115.560 um in R0, the settings give 88.960 114.480 um in R0``
+   * - ``overfill_band.py``: 5,318 cells of the south band 20.52 um north
+     - ``FAIL band centre: utilization 69.3%, above 60.0%``
+   * - ``move_spare_group.py``: ``spare_g00`` 45.36 um north
+     - ``FAIL spares: band south 13 groups, 156 gates and 26 ties, 31.0% of the groups for 31.3% of the logic area, the settings give 14 groups``
+   * - ``cross_band_axis.py`` on ``flow/outline_ns.tcl``
+     - ``FAIL spares: band south 9 groups, 108 gates and 18 ties, 21.4% of the groups for 26.9% of the logic area, the settings give 14 groups``
+   * - ``drop_spare_group.py`` with the groups ``spare_g[0-3][0-9]``
+     - ``FAIL spares: 24 gates, 0.1% of 47610 placed instances, not about 1%``
