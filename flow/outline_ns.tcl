@@ -14,15 +14,17 @@ set band_names {south centre north}
 # pair on the west edge across the centre and north bands, between its writer and its
 # reader; history pair on the north edge above the tracker; FIFO in the north-east
 # corner beside the formatter pins
+# every halo edge falls inside a row, so that the rails next to it keep their vias up,
+# and the clock root's row at 95.04 um passes whole between the two survivor pairs
 set macro_places {
-  u_detector.u_surv_ram0.u_macro  88.96   58.32 R0
-  u_detector.u_surv_ram1.u_macro  88.96   75.6  R0
-  u_detector.u_surv_ram2.u_macro  88.96   97.2  R0
-  u_detector.u_surv_ram3.u_macro  88.96  114.48 R0
+  u_detector.u_surv_ram0.u_macro  88.96   53.856 R0
+  u_detector.u_surv_ram1.u_macro  88.96   75.456 R0
+  u_detector.u_surv_ram2.u_macro  88.96   97.056 R0
+  u_detector.u_surv_ram3.u_macro  88.96  118.656 R0
   u_levels.u_hist_ram0.u_macro    33.48  154.32 MY
   u_levels.u_hist_ram1.u_macro    55.34  154.32 R0
-  u_delay.u_dly_ram0.u_macro       2.16  103.68 MY
-  u_delay.u_dly_ram1.u_macro       2.16  131.76 MY
+  u_delay.u_dly_ram0.u_macro       2.16  102.24  MY
+  u_delay.u_dly_ram1.u_macro       2.16  131.664 MY
   u_output.u_fifo_ram.u_macro     86.68  154.32 R0
 }
 
@@ -44,7 +46,7 @@ set pin_regions [list \
   north [expr {86.68 - 20}] [expr {86.68 - 2}] {fmt_data[*] fmt_valid fmt_ready} \
   west [expr {$mid_y - 6}] [expr {$mid_y + 6}] {clk_scan rst_n scan_mode scan_en} \
   west [expr {$core_margin + 10}] [expr {$core_margin + 45}] {scan_in[*] scan_out[*]} \
-  west [expr {159.76 + 2}] [expr {$core_margin + $core_height - 2}] \
+  west [expr {159.664 + 2}] [expr {$core_margin + $core_height - 2}] \
     {clk_ring ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}]
 
 # supply straps: width and pitch in um

@@ -70,7 +70,7 @@ needs = ["build/flow_ns/3_3_place.def"]
 name = "ns_macro_moved"
 build = "python3 tests/faults/shift_macro.py build/flow_ns/3_3_place.def u_detector.u_surv_ram3.u_macro 0 1.08"
 command = "make OUTLINE=ns check-floorplan -o build/flow_ns/3_3_place.odb"
-says = "the settings give 88.960 114.480 um in R0"
+says = "the settings give 88.960 118.656 um in R0"
 needs = ["build/flow_ns/3_3_place.def"]
 
 [[fault]]
