@@ -197,6 +197,18 @@ check-floorplan: $(PLACE_DB)
 	  || { grep -E "^FAIL|Error" $(BUILD)/reports/check_floorplan.txt; exit 1; }
 	grep -E "^(pass|check_floorplan)" $(BUILD)/reports/check_floorplan.txt
 
+# span of the main buses on the placed design
+BUS_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
+  $(foreach ram,32x46 64x64 128x64,$(PLATFORM_DIR)/lef/fakeregfile_$(ram).lef)
+
+.PHONY: bus-lengths
+bus-lengths: $(PLACE_DB) scripts/bus_lengths.py
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/bus_lengths.py $(BUILD)/3_3_place.def --lef $(BUS_LEFS) > $(BUILD)/reports/bus_lengths.txt.tmp \
+	  || { rm -f $(BUILD)/reports/bus_lengths.txt.tmp; exit 1; }
+	@mv $(BUILD)/reports/bus_lengths.txt.tmp $(BUILD)/reports/bus_lengths.txt
+	@cat $(BUILD)/reports/bus_lengths.txt
+
 image: $(PLACE_DB)
 	DEF=$(BUILD)/3_3_place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/save_image.tcl > $(BUILD)/logs/image.log 2>&1
