@@ -7,6 +7,10 @@ that flow in three vertical bands. The scripts in ``flow/`` build it and find
 every macro and port by query, and ``flow/settings.tcl`` holds the figures
 below.
 
+The document covers both outlines of the block, the east-west outline in the
+sections up to Checks and the north-south derivative of release 4.0 in the
+last section.
+
 Outline
 -------
 
@@ -545,3 +549,543 @@ clocked from the clk_q gate, the check reported a latch that is not on the
 launching branch, and with ``scan_chain_spread`` at 0 it reported chains of
 1,094 to 1,095 flops. With three flops of chain 5 moved behind an added clock
 gate (``ICGx1``, outside the clock generator), it passed.
+
+North-south derivative
+----------------------
+
+The derivative ``zanzibar_prml_ns`` lays out the block's netlist in a tall
+slot, for an SoC that sets its four channels side by side along the row of
+analog front ends. The AFE abuts the south edge and the formatter lies beyond
+the north edge, so data flows from south to north. The synthesized netlist,
+the constraints and the scan, clock and spare-cell rules are the block's. The
+outline, bands, register file places, pin regions and supply straps are those
+of ``flow/outline_ns.tcl``, which ``OUTLINE=ns`` selects, and the derivative
+builds in ``build/flow_ns``.
+
+Unless another source is named, the figures in this section come from build
+layout-40, the first layout of both outlines with release 4.0's flow, in
+``build/flow`` for the block and ``build/flow_ns`` for the derivative.
+
+Outline
+~~~~~~~
+
+The derivative is the block's outline turned on its side. Die and core keep
+their areas and the 2.16 um margin. Both core sides stay whole multiples of
+2.16 um (43 and 86 of them), so that each is a whole number of sites
+(0.054 um), rows (0.27 um) and macro placement steps (0.048 um), as in the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - block
+     - derivative
+   * - die (um)
+     - 190.08 x 97.20
+     - 97.20 x 190.08
+   * - core (um)
+     - 185.76 x 92.88 (3,440 sites x 344 rows)
+     - 92.88 x 185.76 (1,720 sites x 688 rows)
+   * - core to die margin (um)
+     - 2.16
+     - 2.16
+   * - die and core area (um²)
+     - 18,476 and 17,253
+     - 18,476 and 17,253
+   * - rows after the register files' cuts
+     - 1,005
+     - 942
+   * - endcaps and taps
+     - 2,010 and 938
+     - 1,884 and 906
+
+Sizes are those of ``flow/outline_block.tcl`` and ``flow/outline_ns.tcl``.
+Rows, endcaps and taps are from ``logs/2_1_floorplan.log`` of each outline in
+layout-40. Because both dies have the same area, sign-off bounds the width and
+the height of each outline as well, at most 97.20 um wide and 190.08 um high
+for the derivative (``signoff/zanzibar_prml_ns.limits.toml``).
+
+Bands
+~~~~~
+
+The bands keep the block's shares of the core, counted up the height from the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (share of core height)
+     - y (um)
+     - units
+     - register files
+   * - south
+     - 0 to 0.28
+     - 2.16 to 54.17
+     - front end, timing recovery
+     -
+   * - centre
+     - 0.28 to 0.68
+     - 54.17 to 128.48
+     - detector (branch metrics, ACS, traceback, level copy), clock generator
+     - four survivor register files on the east edge
+   * - north
+     - 0.68 to 1.0
+     - 128.48 to 187.92
+     - level tracker, coefficient engine, delay line, output, ring node
+     - history pair and FIFO on the north edge
+
+The delay-line pair stands on the west edge from 103.68 to 159.76 um, across
+the edge between the centre and north bands, and the top survivor register
+file reaches 2.80 um into the north band. As in the block the bands are not
+fenced.
+
+.. band figures: make OUTLINE=ns check-floorplan
+
+Register files
+~~~~~~~~~~~~~~
+
+The register files keep their signal pins on M4 along a long side, so they
+stand in R0 (pins west) or MY (pins east) and are never rotated. A register
+file against the east or west core edge faces the core with its pins, and its
+wires leave straight into the rows beside it, so it needs no channel. On the
+north edge the pin sides face along the edge, so the register files there
+stand in a pair across a vertical channel that opens south, one um wide for
+every 32 pins, as in the block.
+
+The four survivor register files (152 pins each) are stacked on the east edge
+of the centre band in R0, their pins facing west to the ACS and the
+traceback. They form two stacks of two, 0.48 um apart within a stack, with a
+gap of 4.80 um between the stacks at the core centre. The gap is left clear
+because the clock root's row must stay whole. In ``3_3_place.def`` the 13
+rows from 93.15 to 96.66 um run the full core width, the root's row at
+95.04 um among them.
+
+The level-history pair (210 pins each) stands on the north edge, above the
+tracker, with its pins facing across a 13.50 um channel for 420 pins. The
+pair was placed there to be near the branch metrics' level copy as well,
+which reads the tracker's level sums. In layout-40 the placer put the level
+sums and the level copy near the south edge of the centre band, with their
+centroids at y = 69.9 and 53.5 um (Bus lengths), some 85 to 100 um below the
+pair.
+
+The FIFO (210 pins) stands in R0 in the north-east corner, flush with the
+north and east edges, its pins facing west into the core beside the formatter
+pins.
+
+The delay-line pair (208 pins each) stands in MY on the west edge, stacked
+0.08 um apart, its pins facing east. It lies between its writer, the front
+end's samples and y captured in clk_h to the south, and its reader, the
+coefficient engine to the north.
+
+The register files on the east and west edges stand at multiples of 2.16 um,
+so that the lower edge of each 0.54 um halo falls on a row edge. Those on the
+north edge are flush with it at 154.32 um, which is not such a multiple.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - register file
+     - lower left (um)
+     - upper right (um)
+     - orientation
+     - pins face
+   * - ``u_detector.u_surv_ram0.u_macro``
+     - 32x46
+     - 88.96, 58.32
+     - 95.04, 75.12
+     - R0
+     - west
+   * - ``u_detector.u_surv_ram1.u_macro``
+     - 32x46
+     - 88.96, 75.60
+     - 95.04, 92.40
+     - R0
+     - west
+   * - ``u_detector.u_surv_ram2.u_macro``
+     - 32x46
+     - 88.96, 97.20
+     - 95.04, 114.00
+     - R0
+     - west
+   * - ``u_detector.u_surv_ram3.u_macro``
+     - 32x46
+     - 88.96, 114.48
+     - 95.04, 131.28
+     - R0
+     - west
+   * - ``u_levels.u_hist_ram0.u_macro``
+     - 128x64
+     - 33.48, 154.32
+     - 41.84, 187.92
+     - MY
+     - east
+   * - ``u_levels.u_hist_ram1.u_macro``
+     - 128x64
+     - 55.34, 154.32
+     - 63.70, 187.92
+     - R0
+     - west
+   * - ``u_delay.u_dly_ram0.u_macro``
+     - 64x64
+     - 2.16, 103.68
+     - 10.52, 131.68
+     - MY
+     - east
+   * - ``u_delay.u_dly_ram1.u_macro``
+     - 64x64
+     - 2.16, 131.76
+     - 10.52, 159.76
+     - MY
+     - east
+   * - ``u_output.u_fifo_ram.u_macro``
+     - 128x64
+     - 86.68, 154.32
+     - 95.04, 187.92
+     - R0
+     - west
+
+The lower-left corners and orientations are ``macro_places`` in
+``flow/outline_ns.tcl``, and the upper-right corners are from
+``build/flow_ns/logs/2_1_floorplan.log`` of layout-40. The only channel,
+between the history pair, is ``macro_channels`` in the same file.
+
+Pins
+~~~~
+
+Data enters on the south edge and leaves on the north edge. The ring, scan,
+test clock and reset ports move to the west edge, and the east edge, which
+the survivor register files and the FIFO line, carries no port. Pins on the
+south and north edges are on M5 (``pin_layer_vertical``) and those on the
+west edge on M4 (``pin_layer_horizontal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - region (um along the edge)
+     - placed (um along the edge)
+   * - south
+     - M5
+     - ``clk_1x``
+     - 47.60 to 49.60, the middle of the edge
+     - 49.55
+   * - south
+     - M5
+     - ``adc_data``, ``div_sync``
+     - 36.60 to 60.60
+     - 36.78 to 37.36, ``div_sync`` 46.57
+   * - north
+     - M5
+     - ``fmt_data``, ``fmt_valid``, ``fmt_ready``
+     - 66.68 to 84.68, west of the FIFO
+     - 82.00 to 84.59
+   * - west
+     - M4
+     - ``clk_scan``, ``rst_n``, ``scan_mode``, ``scan_en``
+     - 89.04 to 101.04, level with the clock root
+     - 93.13 to 95.24
+   * - west
+     - M4
+     - ``scan_in``, ``scan_out``
+     - 12.16 to 47.16
+     - 12.20 to 47.15
+   * - west
+     - M4
+     - ``clk_ring``, ``ring_in_*``, ``ring_out_*``
+     - 161.76 to 185.92, north of the delay-line pair
+     - 161.77 to 163.50
+
+The regions are ``pin_regions`` in ``flow/outline_ns.tcl``, and the placed
+spans come from the PINS of ``build/flow_ns/3_3_place.def`` in layout-40. The
+south edge holds 10 ports, the north edge 18 and the west edge 39. After pin
+placement the ports' nets measure 3,017 um of half-perimeter, against 2,552 um
+in the block (``logs/2_1_floorplan.log`` of each outline).
+
+Bus lengths
+~~~~~~~~~~~
+
+``scripts/bus_lengths.py`` (``make bus-lengths``) traces each main bus of a
+placed DEF from its sink pins back through logic to its source registers, and
+places every pin from its cell's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - sources
+     - sinks
+     - clocks
+   * - level copy
+     - ``u_levels.level_sum``
+     - ``u_detector.level_copy`` (640 bits)
+     - clk_q to clk_h
+   * - coefficients
+     - ``u_coef.coef_out``
+     - ``u_frontend.u_fir.coef`` (120 bits)
+     - clk_q to clk_1x
+   * - delay-line writes
+     - ``u_timing.sym_*`` (samples, y, rounding offset, valid), through
+       ``u_delay.cap_*``
+     - ``u_delay.u_dly_ram0`` and ``1``
+     - clk_1x to clk_h
+   * - survivor writes
+     - ``u_detector.u_acs``
+     - ``u_detector.u_surv_ram0`` to ``3``
+     - clk_h
+   * - history writes
+     - ``u_levels`` registers (queues, fill counter)
+     - ``u_levels.u_hist_ram0`` and ``1``
+     - clk_q
+   * - history reads
+     - ``u_levels.u_hist_ram0`` and ``1``
+     - ``u_levels`` registers
+     - clk_q
+   * - FIFO writes
+     - ``u_delay.pair_u``, ``pair_rel``, ``pair_valid``
+     - ``u_output.u_fifo_ram``
+     - clk_q
+   * - FIFO reads
+     - ``u_output.u_fifo_ram``, through ``u_output.word`` and ``fmt_data``
+     - ``fmt_data`` ports
+     - clk_q
+
+The FIFO's write data come straight from the delay line's pairing registers,
+which ``u_output`` takes as its inputs.
+
+The distance is the Manhattan distance between the centroids of the source
+and the sink pins. A bit's length is the half-perimeter of the box round one
+sink pin and the source pins that reach it, and a net's the half-perimeter of
+each net on those paths, with all its pins. Repair has buffered the long
+nets, so the net figures give the longest segment and the bit figures the
+reach of the bus. All figures are in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - distance, block
+     - distance, derivative
+     - bit mean / max, block
+     - bit mean / max, derivative
+     - net mean / max, block
+     - net mean / max, derivative
+   * - level copy
+     - 17.5
+     - 16.7
+     - 21.4 / 65.5
+     - 23.0 / 71.3
+     - 23.0 / 76.3
+     - 22.0 / 71.7
+   * - coefficients
+     - 25.3
+     - 30.6
+     - 26.7 / 50.0
+     - 30.7 / 55.9
+     - 11.0 / 48.9
+     - 11.8 / 47.6
+   * - delay-line writes
+     - 28.6
+     - 37.3
+     - 29.7 / 66.2
+     - 44.9 / 119.9
+     - 12.7 / 89.0
+     - 20.9 / 123.6
+   * - survivor writes
+     - 85.7
+     - 83.3
+     - 103.6 / 156.5
+     - 95.3 / 156.1
+     - 15.5 / 120.4
+     - 14.2 / 121.7
+   * - history writes
+     - 37.4
+     - 35.5
+     - 100.3 / 123.9
+     - 87.8 / 104.5
+     - 12.2 / 97.0
+     - 11.2 / 132.4
+   * - history reads
+     - 8.9
+     - 7.5
+     - 10.0 / 18.8
+     - 9.7 / 16.6
+     - 10.0 / 18.8
+     - 9.7 / 16.6
+   * - FIFO writes
+     - 16.9
+     - 26.7
+     - 14.4 / 129.3
+     - 20.6 / 132.9
+     - 14.9 / 99.9
+     - 22.1 / 88.9
+   * - FIFO reads
+     - 17.8
+     - 34.6
+     - 21.2 / 22.2
+     - 38.0 / 39.2
+     - 2.7 / 17.2
+     - 3.2 / 21.4
+
+The figures are ``make bus-lengths`` on ``3_3_place.def`` of each outline in
+layout-40, kept in ``runs/layout-40/bus_lengths_block.txt`` and
+``runs/layout-40/bus_lengths_ns.txt`` with the centroids and spans.
+
+The level copy, the history traffic and the survivor writes are within
+2.5 um of the block's, and the coefficients grow by 5.3 um. The survivor
+writes are the longest bus in both outlines, because the placer put the ACS
+registers near the ADC side, with their centroid at x = 17.1 um in the block
+and at y = 20.7 um in the derivative.
+The delay-line writes grow by 8.7 um, as the write pins of the two register
+files span 34.1 um up the stack, where the block's faced each other across
+the 13.5 um channel. The FIFO reads double, because the register file's read
+data pins take the lowest 9.1 um of its pin side (its LEF) and the formatter
+pins stand on the north edge, 31 um above them. In the block the formatter
+pins stand just south of the FIFO.
+
+Global route
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - usage, block
+     - usage, derivative
+   * - M2
+     - horizontal
+     - 12.48%
+     - 10.65%
+   * - M3
+     - vertical
+     - 18.57%
+     - 20.43%
+   * - M4
+     - horizontal
+     - 24.02%
+     - 19.33%
+   * - M5
+     - vertical
+     - 11.93%
+     - 15.23%
+   * - M6
+     - horizontal
+     - 21.67%
+     - 13.33%
+   * - M7
+     - vertical
+     - 8.74%
+     - 12.96%
+   * - M2, M4, M6
+     - horizontal
+     - 19.45%
+     - 14.65%
+   * - M3, M5, M7
+     - vertical
+     - 14.15%
+     - 17.03%
+   * - all
+     -
+     - 16.65%
+     - 15.91%
+
+Usage is the demand over the resource of each layer in the final congestion
+report of ``logs/5_1_groute.log`` of each outline in layout-40, and the rows
+for the horizontal and vertical layers sum that report's demand and resource.
+With the buses running north-south the demand moves to the vertical layers,
+most on M7 (8.74% to 12.96%) and M5 (11.93% to 15.23%), the layers of the
+vertical supply straps. No layer overflows in either outline. The global
+route measures 408,820 um against the block's 426,023 um, and its tightest
+area reaches 107% of what detailed routing can fill, with 0.3% of the die
+above 100%, against 117% and 1.6% in the block.
+
+Supply straps
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - straps, block
+     - straps, derivative
+   * - M5
+     - vertical
+     - 0.12
+     - 4.32 (2.16 over the register files)
+     -
+     -
+   * - M6
+     - horizontal
+     - 0.288
+     - 8.64
+     - 22
+     - 46
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 68
+     - 34
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - 17
+     - 34
+
+Widths and pitches are those of ``flow/outline_ns.tcl``, the same as
+``flow/outline_block.tcl``. The strap counts, VDD and VSS together, are from
+the SPECIALNETS and the supply PINS of ``3_3_place.def`` of each outline in
+layout-40.
+
+The vertical straps on M5 and M7 keep the block's widths and pitches. They
+now run along the buses, and their layers carry more of the signal demand
+than in the block, but no layer overflows, so the straps are not thinned. The
+M8 straps, the block's supply pins where the SoC grid lands, stay horizontal
+at the block's 10.8 um pitch, twice as many over the taller core.
+
+The grid step of the derivative reports six M4 to M5 vias that it could not
+insert on the lowest VSS stripe of ``u_surv_ram1`` and ``u_surv_ram3``, whose
+neighbours below stand 0.48 um away, and two M2 rails with no via up, beside
+``u_surv_ram0`` and ``u_dly_ram0`` (``build/flow_ns/logs/2_2_pdn.log`` of
+layout-40). The block's grid step reports none.
+
+.. IR drop figures: signoff run signoff/zanzibar_prml_ns.toml --only power,ir
+
+Clock root
+~~~~~~~~~~
+
+The clock root stands at the core centre, as in the block. The floorplan
+fixes the test mux of clk_1x and the clock gates of clk_h and clk_q side by
+side in the row at the core centre. clk_1x enters at the middle of the south
+edge and its trunk runs north over half the core height, where the block's
+runs east over half the core width. The reset and test ports stand on the
+west edge level with the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - block
+     - derivative
+   * - root row, first cell (um)
+     - y = 48.60, x = 95.04
+     - y = 95.04, x = 48.60
+   * - ``clk_1x`` pin
+     - west edge, y = 48.68, M4
+     - south edge, x = 49.55, M5
+   * - pin to the test mux's origin, Manhattan (um)
+     - 97.1
+     - 96.1
+
+The places are those of the root cells (``u_clkgen.u_gate_h``,
+``u_gate_q``, ``u_mux_1x``) and of the ``clk_1x`` pin in ``3_3_place.def`` of
+each outline in layout-40.
