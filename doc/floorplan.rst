@@ -566,12 +566,14 @@ launching branch, and with ``scan_chain_spread`` at 0 it reported chains of
 gate (``ICGx1``, outside the clock generator), it passed.
 
 The rules that read the outline were seen to fail on copies of the
-north-south derivative's placed DEF, and the band axis on a copy of its
-outline file, each fault in ``tests/faults/`` with the line below among its
-failures. The old check, with the block's edges and x cuts, had failed the
-same clean database on 67 ports, both delay-line register files and the three
-spare bands, and its band and spare lines read the same for a band overfilled
-along y and for a spare group moved up the core as for the clean database.
+north-south derivative's placed DEF in layout-40, and the band axis on a copy
+of its outline file, each fault in ``tests/faults/`` with the line below among
+its failures. Every failure of each fault is kept in
+``runs/layout-40/faults_ns.txt``. The old check, with the block's edges and x
+cuts, had failed the derivative's clean database of the first places on 67
+ports, both delay-line register files and the three spare bands, and its band
+and spare lines read the same for a band overfilled along y and for a spare
+group moved up the core as for the clean database.
 
 .. list-table::
    :header-rows: 1
@@ -593,15 +595,15 @@ along y and for a spare group moved up the core as for the clean database.
    * - ``shift_macro.py``: the FIFO register file 2.16 um west, off the east edge
      - ``FAIL macro u_output.u_fifo_ram.u_macro: no partner faces its pins``
    * - ``shift_macro.py``: ``u_detector.u_surv_ram3.u_macro`` 1.08 um north
-     - ``FAIL macro u_detector.u_surv_ram3.u_macro: at 88.960 115.560 um in R0, the settings give 88.960 114.480 um in R0``
-   * - ``overfill_band.py``: 5,318 cells of the south band 20.52 um north
-     - ``FAIL band centre: utilization 69.3%, above 60.0%``
+     - ``FAIL macro u_detector.u_surv_ram3.u_macro: at 88.960 119.736 um in R0, the settings give 88.960 118.656 um in R0``
+   * - ``overfill_band.py``: 5,303 cells of the south band 20.52 um north
+     - ``FAIL band centre: utilization 69.4%, above 60.0%``
    * - ``move_spare_group.py``: ``spare_g00`` 45.36 um north
-     - ``FAIL spares: band south 13 groups, 156 gates and 26 ties, 31.0% of the groups for 31.3% of the logic area, the settings give 14 groups``
+     - ``FAIL spares: band south 13 groups, 156 gates and 26 ties, 31.0% of the groups for 31.6% of the logic area, the settings give 14 groups``
    * - ``cross_band_axis.py`` on ``flow/outline_ns.tcl``
-     - ``FAIL spares: band south 9 groups, 108 gates and 18 ties, 21.4% of the groups for 26.9% of the logic area, the settings give 14 groups``
+     - ``FAIL spares: band south 10 groups, 120 gates and 20 ties, 23.8% of the groups for 26.7% of the logic area, the settings give 14 groups``
    * - ``drop_spare_group.py`` with the groups ``spare_g[0-3][0-9]``
-     - ``FAIL spares: 24 gates, 0.1% of 47610 placed instances, not about 1%``
+     - ``FAIL spares: 24 gates, 0.1% of 47744 placed instances, not about 1%``
 
 North-south derivative
 ----------------------
@@ -616,8 +618,11 @@ of ``flow/outline_ns.tcl``, which ``OUTLINE=ns`` selects, and the derivative
 builds in ``build/flow_ns``.
 
 Unless another source is named, the figures in this section come from build
-layout-40, the first layout of both outlines with release 4.0's flow, in
-``build/flow`` for the block and ``build/flow_ns`` for the derivative.
+layout-40, the layout of both outlines with release 4.0's flow, in
+``build/flow`` for the block and ``build/flow_ns`` for the derivative. The
+derivative's layout-40 has its register files at the places given under
+Register files below. These replaced a first set of places, whose layout and
+figures are withdrawn.
 
 Outline
 ~~~~~~~
@@ -689,12 +694,117 @@ south edge.
      - level tracker, coefficient engine, delay line, output, ring node
      - history pair and FIFO on the north edge
 
-The delay-line pair stands on the west edge from 103.68 to 159.76 um, across
-the edge between the centre and north bands, and the top survivor register
-file reaches 2.80 um into the north band. As in the block the bands are not
-fenced.
+The delay-line pair stands on the west edge from 102.24 to 159.66 um, across
+the edge between the centre and north bands. The survivor stack runs from
+53.86 to 135.46 um, so that the bottom survivor register file reaches 0.32 um
+down into the south band and the top one 6.98 um up into the north band. As
+in the block the bands are not fenced.
 
-.. band figures: make OUTLINE=ns check-floorplan
+The floorplan check gives the following for each band of both outlines, the
+band nearest the ADC first. A band's utilization is the standard-cell area
+inside it over its area less the register files, and the bar is
+``band_max_utilization`` (60%). The share of the logic area counts the placed
+standard cells by their centres, spare cells and taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, block / derivative
+     - utilization, block
+     - utilization, derivative
+     - spare groups, block
+     - spare groups, derivative
+     - share of the logic area, block
+     - share of the logic area, derivative
+   * - west / south
+     - 54.2%
+     - 49.7%
+     - 14
+     - 14
+     - 34.2%
+     - 31.6%
+   * - centre
+     - 52.6%
+     - 56.4%
+     - 19
+     - 19
+     - 44.6%
+     - 46.7%
+   * - east / north
+     - 39.5%
+     - 38.2%
+     - 9
+     - 9
+     - 21.3%
+     - 21.7%
+
+Each spare group holds 12 gates and 2 tie cells, 42 groups and 504 gates in
+all, which is 1.0% of the placed instances, fill and taps aside, in both
+outlines (48,786 in the block and 48,304 in the derivative). The derivative's centre band is the fullest band of
+either outline, 3.6 points below the bar, and its ADC-side band is 4.5 points
+emptier than the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops, block
+     - flops, derivative
+     - lock-up latches, block
+     - lock-up latches, derivative
+   * - 0
+     - 1,095
+     - 1,095
+     - 0
+     - 0
+   * - 1
+     - 1,095
+     - 1,095
+     - 1
+     - 2
+   * - 2
+     - 1,095
+     - 1,095
+     - 1
+     - 0
+   * - 3
+     - 1,095
+     - 1,095
+     - 1
+     - 0
+   * - 4
+     - 1,095
+     - 1,095
+     - 0
+     - 0
+   * - 5
+     - 1,094
+     - 1,094
+     - 0
+     - 0
+   * - 6
+     - 1,094
+     - 1,094
+     - 0
+     - 1
+   * - 7
+     - 1,094
+     - 1,094
+     - 0
+     - 0
+
+Both outlines chain all 8,757 scan flops, with the same lengths and three
+lock-up latches. In both the chains take the clock branches one after
+another, and a latch stands wherever a chain passes from one branch to the
+next. The block's chains run from the clk_h gate through the clk_1x and ring
+muxes to the clk_q gate, and the derivative's from the clk_1x mux through the
+ring mux and the clk_q gate to the clk_h gate, so that its latches fall on
+chains 1 and 6.
+
+The figures are ``make check-floorplan`` and ``make OUTLINE=ns
+check-floorplan`` on ``3_3_place.def`` of each outline in layout-40, both
+passing, kept in ``runs/layout-40/check_floorplan_block.txt`` and
+``runs/layout-40/check_floorplan_ns.txt`` with every group's centre.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -709,10 +819,10 @@ every 32 pins, as in the block.
 
 The four survivor register files (152 pins each) are stacked on the east edge
 of the centre band in R0, their pins facing west to the ACS and the
-traceback. They form two stacks of two, 0.48 um apart within a stack, with a
-gap of 4.80 um between the stacks at the core centre. The gap is left clear
-because the clock root's row must stay whole. In ``3_3_place.def`` the 13
-rows from 93.15 to 96.66 um run the full core width, the root's row at
+traceback. Their lower edges are 21.60 um apart, ten times 2.16 um, which
+leaves 4.80 um between each file and the next. The gap between the second
+and the third is left clear because the clock root's row must stay whole. In ``3_3_place.def`` the 13
+rows from 92.88 to 96.39 um run the full core width, the root's row at
 95.04 um among them.
 
 The level-history pair (210 pins each) stands on the north edge, above the
@@ -720,7 +830,7 @@ tracker, with its pins facing across a 13.50 um channel for 420 pins. The
 pair was placed there to be near the branch metrics' level copy as well,
 which reads the tracker's level sums. In layout-40 the placer put the level
 sums and the level copy near the south edge of the centre band, with their
-centroids at y = 69.9 and 53.5 um (Bus lengths), some 85 to 100 um below the
+centroids at y = 69.6 and 56.9 um (Bus lengths), some 85 to 97 um below the
 pair.
 
 The FIFO (210 pins) stands in R0 in the north-east corner, flush with the
@@ -728,13 +838,32 @@ north and east edges, its pins facing west into the core beside the formatter
 pins.
 
 The delay-line pair (208 pins each) stands in MY on the west edge, stacked
-0.08 um apart, its pins facing east. It lies between its writer, the front
+1.424 um apart, its pins facing east. It lies between its writer, the front
 end's samples and y captured in clk_h to the south, and its reader, the
 coefficient engine to the north.
 
-The register files on the east and west edges stand at multiples of 2.16 um,
-so that the lower edge of each 0.54 um halo falls on a row edge. Those on the
-north edge are flush with it at 154.32 um, which is not such a multiple.
+Every register file stands so that each edge of its 0.54 um halo falls
+inside a row and clear of the M6 supply straps. The halo edges lie 0.084 um
+or more from the nearest row edge and 0.50 um or more from the nearest M6
+strap. The closest to a strap is the top edge of ``u_dly_ram1``'s halo, at
+160.20 um, 0.50 um above the VDD strap at 159.56 um (the rows and
+SPECIALNETS of ``3_3_place.def``). The register files on the north edge are
+flush with it at 154.32 um, and their halo edge at 153.78 um meets the rule
+as well.
+
+The register files were moved from their first places for the power grid.
+There the files on the east and west edges stood at multiples of 2.16 um, so
+that the lower edge of each halo fell on a row edge, and the survivor files
+stood in two stacks of two, 0.48 um apart within a stack. The grid step then
+warned of two faults. Six vias from M4 to M5 could not be put on the lowest
+VSS stripe of ``u_surv_ram1`` and of ``u_surv_ram3``, each 0.48 um above the
+file below it, where that stripe crosses the three M5 straps over the file.
+A stretch of M2
+rail beside ``u_surv_ram0`` and another beside ``u_dly_ram0`` had no via up
+to the straps over two strap pitches, so that their cells drew current along
+the rail from vias farther away. Both supply nets stayed connected
+(``logs/2_2_pdn.log`` of the first places). At the present places the grid
+step gives no warning in either outline.
 
 .. list-table::
    :header-rows: 1
@@ -747,26 +876,26 @@ north edge are flush with it at 154.32 um, which is not such a multiple.
      - pins face
    * - ``u_detector.u_surv_ram0.u_macro``
      - 32x46
-     - 88.96, 58.32
-     - 95.04, 75.12
+     - 88.96, 53.856
+     - 95.04, 70.656
      - R0
      - west
    * - ``u_detector.u_surv_ram1.u_macro``
      - 32x46
-     - 88.96, 75.60
-     - 95.04, 92.40
+     - 88.96, 75.456
+     - 95.04, 92.256
      - R0
      - west
    * - ``u_detector.u_surv_ram2.u_macro``
      - 32x46
-     - 88.96, 97.20
-     - 95.04, 114.00
+     - 88.96, 97.056
+     - 95.04, 113.856
      - R0
      - west
    * - ``u_detector.u_surv_ram3.u_macro``
      - 32x46
-     - 88.96, 114.48
-     - 95.04, 131.28
+     - 88.96, 118.656
+     - 95.04, 135.456
      - R0
      - west
    * - ``u_levels.u_hist_ram0.u_macro``
@@ -783,14 +912,14 @@ north edge are flush with it at 154.32 um, which is not such a multiple.
      - west
    * - ``u_delay.u_dly_ram0.u_macro``
      - 64x64
-     - 2.16, 103.68
-     - 10.52, 131.68
+     - 2.16, 102.24
+     - 10.52, 130.24
      - MY
      - east
    * - ``u_delay.u_dly_ram1.u_macro``
      - 64x64
-     - 2.16, 131.76
-     - 10.52, 159.76
+     - 2.16, 131.664
+     - 10.52, 159.664
      - MY
      - east
    * - ``u_output.u_fifo_ram.u_macro``
@@ -831,7 +960,7 @@ west edge on M4 (``pin_layer_horizontal``).
      - M5
      - ``adc_data``, ``div_sync``
      - 36.60 to 60.60
-     - 36.78 to 37.36, ``div_sync`` 46.57
+     - 36.68 to 37.36, ``div_sync`` 44.94
    * - north
      - M5
      - ``fmt_data``, ``fmt_valid``, ``fmt_ready``
@@ -841,7 +970,7 @@ west edge on M4 (``pin_layer_horizontal``).
      - M4
      - ``clk_scan``, ``rst_n``, ``scan_mode``, ``scan_en``
      - 89.04 to 101.04, level with the clock root
-     - 93.13 to 95.24
+     - 92.08 to 95.24
    * - west
      - M4
      - ``scan_in``, ``scan_out``
@@ -850,13 +979,13 @@ west edge on M4 (``pin_layer_horizontal``).
    * - west
      - M4
      - ``clk_ring``, ``ring_in_*``, ``ring_out_*``
-     - 161.76 to 185.92, north of the delay-line pair
-     - 161.77 to 163.50
+     - 161.664 to 185.92, north of the delay-line pair
+     - 161.68 to 163.40
 
 The regions are ``pin_regions`` in ``flow/outline_ns.tcl``, and the placed
 spans come from the PINS of ``build/flow_ns/3_3_place.def`` in layout-40. The
 south edge holds 10 ports, the north edge 18 and the west edge 39. After pin
-placement the ports' nets measure 3,017 um of half-perimeter, against 2,552 um
+placement the ports' nets measure 2,997 um of half-perimeter, against 2,552 um
 in the block (``logs/2_1_floorplan.log`` of each outline).
 
 Bus lengths
@@ -929,73 +1058,75 @@ reach of the bus. All figures are in um.
      - net mean / max, derivative
    * - level copy
      - 17.5
-     - 16.7
+     - 13.1
      - 21.4 / 65.5
-     - 23.0 / 71.3
+     - 19.4 / 71.4
      - 23.0 / 76.3
-     - 22.0 / 71.7
+     - 21.4 / 71.1
    * - coefficients
      - 25.3
-     - 30.6
+     - 34.4
      - 26.7 / 50.0
-     - 30.7 / 55.9
+     - 34.4 / 63.3
      - 11.0 / 48.9
-     - 11.8 / 47.6
+     - 13.1 / 57.8
    * - delay-line writes
      - 28.6
-     - 37.3
+     - 40.0
      - 29.7 / 66.2
-     - 44.9 / 119.9
+     - 45.3 / 131.6
      - 12.7 / 89.0
-     - 20.9 / 123.6
+     - 18.9 / 124.1
    * - survivor writes
      - 85.7
-     - 83.3
+     - 87.4
      - 103.6 / 156.5
-     - 95.3 / 156.1
+     - 100.3 / 167.5
      - 15.5 / 120.4
-     - 14.2 / 121.7
+     - 16.4 / 139.0
    * - history writes
      - 37.4
-     - 35.5
+     - 33.2
      - 100.3 / 123.9
-     - 87.8 / 104.5
+     - 87.0 / 109.6
      - 12.2 / 97.0
-     - 11.2 / 132.4
+     - 10.9 / 132.6
    * - history reads
      - 8.9
-     - 7.5
+     - 7.6
      - 10.0 / 18.8
-     - 9.7 / 16.6
+     - 9.7 / 16.1
      - 10.0 / 18.8
-     - 9.7 / 16.6
+     - 9.7 / 16.1
    * - FIFO writes
      - 16.9
-     - 26.7
+     - 24.6
      - 14.4 / 129.3
-     - 20.6 / 132.9
+     - 20.3 / 115.7
      - 14.9 / 99.9
-     - 22.1 / 88.9
+     - 23.4 / 92.6
    * - FIFO reads
      - 17.8
-     - 34.6
+     - 34.5
      - 21.2 / 22.2
-     - 38.0 / 39.2
+     - 38.0 / 39.1
      - 2.7 / 17.2
-     - 3.2 / 21.4
+     - 3.2 / 20.7
 
 The figures are ``make bus-lengths`` on ``3_3_place.def`` of each outline in
 layout-40, kept in ``runs/layout-40/bus_lengths_block.txt`` and
 ``runs/layout-40/bus_lengths_ns.txt`` with the centroids and spans.
 
-The level copy, the history traffic and the survivor writes are within
-2.5 um of the block's, and the coefficients grow by 5.3 um. The survivor
+The survivor writes and the history reads are within 2 um of the block's. The
+level copy and the history writes are shorter, by 4.4 and 4.2 um, and the
+coefficients and the FIFO writes longer, by 9.1 and 7.7 um. The survivor
 writes are the longest bus in both outlines, because the placer put the ACS
 registers near the ADC side, with their centroid at x = 17.1 um in the block
-and at y = 20.7 um in the derivative.
-The delay-line writes grow by 8.7 um, as the write pins of the two register
-files span 34.1 um up the stack, where the block's faced each other across
-the 13.5 um channel. The FIFO reads double, because the register file's read
+and at y = 19.2 um in the derivative.
+
+The delay-line writes grow by 11.4 um, as the write pins of the two register
+files span 35.5 um up the stack, where the block's faced each other across
+the 13.5 um channel. The FIFO reads nearly double, because the register file's read
 data pins take the lowest 9.1 um of its pin side (its LEF) and the formatter
 pins stand on the north edge, 31 um above them. In the block the formatter
 pins stand just south of the FIFO.
@@ -1013,49 +1144,51 @@ Global route
    * - M2
      - horizontal
      - 12.48%
-     - 10.65%
+     - 10.98%
    * - M3
      - vertical
      - 18.57%
-     - 20.43%
+     - 20.69%
    * - M4
      - horizontal
      - 24.02%
-     - 19.33%
+     - 19.87%
    * - M5
      - vertical
      - 11.93%
-     - 15.23%
+     - 15.38%
    * - M6
      - horizontal
      - 21.67%
-     - 13.33%
+     - 14.18%
    * - M7
      - vertical
      - 8.74%
-     - 12.96%
+     - 12.76%
    * - M2, M4, M6
      - horizontal
      - 19.45%
-     - 14.65%
+     - 15.21%
    * - M3, M5, M7
      - vertical
      - 14.15%
-     - 17.03%
+     - 17.15%
    * - all
      -
      - 16.65%
-     - 15.91%
+     - 16.24%
 
 Usage is the demand over the resource of each layer in the final congestion
 report of ``logs/5_1_groute.log`` of each outline in layout-40, and the rows
 for the horizontal and vertical layers sum that report's demand and resource.
 With the buses running north-south the demand moves to the vertical layers,
-most on M7 (8.74% to 12.96%) and M5 (11.93% to 15.23%), the layers of the
-vertical supply straps. No layer overflows in either outline. The global
-route measures 408,820 um against the block's 426,023 um, and its tightest
-area reaches 107% of what detailed routing can fill, with 0.3% of the die
-above 100%, against 117% and 1.6% in the block.
+most on M7 (8.74% to 12.76%) and M5 (11.93% to 15.38%), the layers of the
+vertical supply straps. No layer overflows in either outline. The first
+routes of the derivative overflow 3,433 tracks on 516 gcell edges, against
+479 tracks on 394 edges in the block, and the router's later passes clear
+both. The global route measures 416,248 um against the block's 426,023 um,
+and its tightest area reaches 103% of what detailed routing can fill, with
+0.1% of the die above 100%, against 117% and 1.6% in the block.
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -1105,11 +1238,11 @@ than in the block, but no layer overflows, so the straps are not thinned. The
 M8 straps, the block's supply pins where the SoC grid lands, stay horizontal
 at the block's 10.8 um pitch, twice as many over the taller core.
 
-The grid step of the derivative reports six M4 to M5 vias that it could not
-insert on the lowest VSS stripe of ``u_surv_ram1`` and ``u_surv_ram3``, whose
-neighbours below stand 0.48 um away, and two M2 rails with no via up, beside
-``u_surv_ram0`` and ``u_dly_ram0`` (``build/flow_ns/logs/2_2_pdn.log`` of
-layout-40). The block's grid step reports none.
+The grid step gives no warning in either outline, and both supply nets are
+connected (``logs/2_2_pdn.log`` of each outline in layout-40). In the
+derivative it adds or lengthens two straps for rails whose straps a blockage
+cut short, as it did at the first places, and in the block it needs none. The
+vias that the first places lost are told under Register files.
 
 .. IR drop figures: signoff run signoff/zanzibar_prml_ns.toml --only power,ir
 
