@@ -44,3 +44,18 @@ zanzibar_prml_fast,setup_slack_ns,0.020844
 zanzibar_prml_fast,synth_cells,45189
 zanzibar_prml_fast,timed_endpoints,37606
 zanzibar_prml_fast,wire_length_um,317575
+zanzibar_prml_ns,bench_cycles,46084
+zanzibar_prml_ns,bench_symbols_per_kcycle,1000
+zanzibar_prml_ns,cell_area_um2,7752.83
+zanzibar_prml_ns,core_area_um2,17253.4
+zanzibar_prml_ns,die_area_um2,18475.8
+zanzibar_prml_ns,excepted_endpoints,584
+zanzibar_prml_ns,exceptions,28
+zanzibar_prml_ns,hold_slack_ns,0.008688
+zanzibar_prml_ns,max_delays_ns,12
+zanzibar_prml_ns,period_ns,1
+zanzibar_prml_ns,power_mw,43.0545
+zanzibar_prml_ns,setup_slack_ns,0.123754
+zanzibar_prml_ns,synth_cells,45189
+zanzibar_prml_ns,timed_endpoints,37606
+zanzibar_prml_ns,wire_length_um,309241
