@@ -59,3 +59,18 @@ zanzibar_prml_ns,setup_slack_ns,0.123754
 zanzibar_prml_ns,synth_cells,45189
 zanzibar_prml_ns,timed_endpoints,37606
 zanzibar_prml_ns,wire_length_um,309241
+zanzibar_prml_ns_fast,bench_cycles,46485
+zanzibar_prml_ns_fast,bench_symbols_per_kcycle,1000
+zanzibar_prml_ns_fast,cell_area_um2,7752.83
+zanzibar_prml_ns_fast,core_area_um2,17253.4
+zanzibar_prml_ns_fast,die_area_um2,18475.8
+zanzibar_prml_ns_fast,excepted_endpoints,584
+zanzibar_prml_ns_fast,exceptions,28
+zanzibar_prml_ns_fast,hold_slack_ns,0.008688
+zanzibar_prml_ns_fast,max_delays_ns,14.3
+zanzibar_prml_ns_fast,period_ns,0.9
+zanzibar_prml_ns_fast,power_mw,47.6615
+zanzibar_prml_ns_fast,setup_slack_ns,0.026754
+zanzibar_prml_ns_fast,synth_cells,45189
+zanzibar_prml_ns_fast,timed_endpoints,37606
+zanzibar_prml_ns_fast,wire_length_um,309241
