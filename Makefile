@@ -57,6 +57,10 @@ grade_tag = $(if $(filter block,$(1)),,_$(1))
 CHECK_GRADES := block $(filter-out block,$(GRADES))
 SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(NAME)$(call grade_tag,$(grade)).toml)
 
+# the names that the scripts take their files by under grade $(1): the outline's base name
+# and the grade's tag, which only the constraints and the crossing tables carry
+names_env = VIEWS_NAME=$(NAME) GRADE_TAG=$(call grade_tag,$(1))
+
 .PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
 
 all: gds views check-floorplan
@@ -81,25 +85,29 @@ gds: $(FINAL_GDS)
 
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef)) \
+# the files of an outline take its name, and the cell in them keeps the top's, since an SoC
+# takes one outline
+VIEWS := $(VIEWS_DIR)/$(NAME).lef $(VIEWS_DIR)/$(NAME).v \
+  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(NAME)_$(corner),.lib .spef)) \
   $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(foreach mode,func shift,\
-    $(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_$(mode)_$(corner).sdc)))
+    $(VIEWS_DIR)/$(NAME)$(call grade_tag,$(grade))_$(mode)_$(corner).sdc)))
+CROSSING_NAME := crossing_table$(OUTLINE_TAG)
 CROSSING_TABLES := $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,\
-  $(BUILD)/reports/crossing_table$(call grade_tag,$(grade))_$(corner).rst))
+  $(BUILD)/reports/$(CROSSING_NAME)$(call grade_tag,$(grade))_$(corner).rst))
 
 # the hand-off: views, crossing tables and, for the final database, the layout
 VIEWS_LAYOUT := $(if $(filter $(FINAL_DB),$(VIEWS_DB)),1,0)
 HANDOFF := $(VIEWS) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING_TABLES))) \
-  $(if $(filter 1,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(TOP).gds)
+  $(if $(filter 1,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(NAME).gds)
 
 .PHONY: views check-views crossing-table
 
 # each corner under each grade, every one checked before the verdict
 check_views = failed=0; $(foreach grade,$(CHECK_GRADES),for corner in SS FF; do \
 	  log=$(VIEWS_DIR)/logs/check_views$(call grade_tag,$(grade))_$$corner.log; \
-	  $(call grade_env,$(grade)) GRADE=$(grade) GRADES="$(GRADES)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
-	    VIEWS_LAYOUT=$(VIEWS_LAYOUT) CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl > $$log 2>&1; status=$$?; \
+	  $(call grade_env,$(grade)) GRADE=$(grade) $(call names_env,$(grade)) CROSSING_NAME=$(CROSSING_NAME) \
+	    VIEWS_FILES="$(notdir $(HANDOFF))" VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_LAYOUT=$(VIEWS_LAYOUT) \
+	    CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^check_views" $$log; \
 	  [ $$status -eq 0 ] || { echo "views $(grade) $$corner: FAIL ($$log)"; failed=1; }; \
 	done;) exit $$failed
@@ -119,7 +127,7 @@ crossing-table: $(CROSSING_TABLES) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING
 $(VIEWS_DIR)/crossing_table_%.rst: $(BUILD)/reports/crossing_table_%.rst
 	cp -p $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(NAME).gds: $(FINAL_GDS)
 	cp -p $< $@
 
 # worst setup path of each path group at SS and worst hold path at FF, on the routed
@@ -131,7 +139,7 @@ WORST_PATHS_SEQ := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(BUILD)/lib
 # the flow's shift-mode sessions read the same copies
 SHIFT_SEQ_LIBS := $(WORST_PATHS_SEQ)
 
-worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(NAME)_$(corner).spef) \
   $(WORST_PATHS_SEQ) scripts/worst_paths.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/worst_paths*
@@ -141,14 +149,14 @@ worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(cor
 define worst_paths_grade
 for run in $(WORST_PATHS_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/logs/worst_paths$(2)_$$run.log; \
-	  $(3) GRADE=$(1) SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v \
-	    SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
+	  $(3) GRADE=$(1) $(call names_env,$(1)) SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v \
+	    SPEF=$(VIEWS_DIR)/$(NAME)_$$corner.spef sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(worst_paths|Error)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^worst_paths $(1) $$mode $$corner:" $$log \
 	    || { echo "worst-paths $(1) $$run: FAIL ($$log)"; exit 1; }; \
 	done; \
-	$(3) GRADE=$(1) TABLE=$(BUILD)/reports/worst_paths$(2).rst NETLIST=$(BUILD)/6_final.v \
-	  SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef \
+	$(3) GRADE=$(1) $(call names_env,$(1)) TABLE=$(BUILD)/reports/worst_paths$(2).rst NETLIST=$(BUILD)/6_final.v \
+	  SPEF_SS=$(VIEWS_DIR)/$(NAME)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(NAME)_FF.spef \
 	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths$(2)_table.log 2>&1 \
 	  || { cat $(BUILD)/logs/worst_paths$(2)_table.log; echo "worst-paths $(1): FAIL, no table"; exit 1; }; \
 	cat $(BUILD)/reports/worst_paths$(2).rst;
@@ -156,7 +164,7 @@ endef
 
 # setup endpoints that fail in sign-off's timing table ENDPOINTS_BEFORE, by unit, with their
 # slack in ENDPOINTS_AFTER (func mode at SS of each run)
-ENDPOINTS_AFTER ?= build/signoff/$(TOP)_fast/timing/func/SS/sta.tsv
+ENDPOINTS_AFTER ?= build/signoff/$(NAME)_fast/timing/func/SS/sta.tsv
 
 .PHONY: endpoint-table
 endpoint-table: scripts/endpoint_table.py
@@ -267,8 +275,8 @@ SOC_PORT_DIR ?= build/soc_port
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
 SOC_PORT_FILES := $(wildcard tests/soc/*) tests/corner_libs.tcl
 
-soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib \
-    $(foreach grade,$(CHECK_GRADES),$(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_func_$(corner).sdc)) $(SOC_PORT_FILES)
+soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(NAME)_$(corner).lib \
+    $(foreach grade,$(CHECK_GRADES),$(VIEWS_DIR)/$(NAME)$(call grade_tag,$(grade))_func_$(corner).sdc)) $(SOC_PORT_FILES)
 	@mkdir -p $(SOC_PORT_DIR)
 	@failed=0; $(foreach grade,$(CHECK_GRADES),$(call soc_port_grade,$(grade),$(call grade_tag,$(grade)),$(call grade_env,$(grade)))) exit $$failed
 
@@ -278,14 +286,14 @@ define soc_port_grade
 for corner in SS FF; do \
 	  for top in soc_port_top soc_port_budget; do \
 	    log=$(SOC_PORT_DIR)/$${top}$(2)_$$corner.log; \
-	    $(3) CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
+	    $(3) $(call names_env,$(1)) CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
 	      > $$log 2>&1; status=$$?; \
 	    grep -E "^soc_port" $$log; \
 	    [ $$status -eq 0 ] && grep -q "^soc_port $$corner $$top, clk_1x $(word 1,$(GRADE_$(1))) ps: pass" $$log \
 	      || { echo "soc-port $(1) $$corner $$top: FAIL ($$log)"; failed=1; }; \
 	  done; \
 	  log=$(SOC_PORT_DIR)/block_ports$(2)_$$corner.log; \
-	  $(3) GRADE=$(1) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
+	  $(3) GRADE=$(1) $(call names_env,$(1)) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
 	    sta -no_splash -threads $(THREADS) -exit tests/soc/block_ports.tcl > $$log 2>&1 \
 	    || { echo "soc-port $(1) $$corner block: FAIL ($$log)"; failed=1; }; \
 	  [ $$(grep -c "^block_ports" $$log) -eq 3 ] || { echo "soc-port $(1) $$corner block: no slacks"; failed=1; }; \

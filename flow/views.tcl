@@ -26,17 +26,19 @@ set_propagated_clock [all_clocks]
 # needs none of the helper that the mode's constraints source
 set mode [file rootname [file tail $sdc_file]]
 set views $::env(VIEWS_DIR)
-set grade [expr {[info exists ::env(VIEWS_GRADE)] ? "_$::env(VIEWS_GRADE)" : ""}]
+set file_stem $::env(VIEWS_NAME)
+set grade_tag $::env(GRADE_TAG)
 file mkdir $views
-write_sdc $views/${top}${grade}_${mode}_$corner.sdc
+set mode_sdc $views/${file_stem}${grade_tag}_${mode}_$corner.sdc
+write_sdc $mode_sdc
 
 # shift mode and the other speed grades have constraints only
-if {$mode ne "func" || $grade ne ""} {
+if {$mode ne "func" || $grade_tag ne ""} {
   exit
 }
 
 # parasitics
-set spef $views/${top}_$corner.spef
+set spef $views/${file_stem}_$corner.spef
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -60,8 +62,8 @@ if {$routed} {
 }
 
 # views
-set lib_file $views/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+set lib_file $views/${file_stem}_$corner.lib
+write_timing_model -library_name ${file_stem}_$corner -cell_name $top $lib_file
 
 # port arcs of the model
 # write_timing_model derates the setup and hold arcs but not the clock-to-output arcs, and
@@ -77,7 +79,7 @@ set spread_guard 0.02
 set early_derate 1.0
 set late_derate 1.0
 set latency_free_inputs {}
-set file [open $views/${top}_${mode}_$corner.sdc]
+set file [open $mode_sdc]
 set text [regsub -all {\\\n\s*} [read $file] " "]
 close $file
 foreach line [split $text \n] {
@@ -187,7 +189,7 @@ set file [open $lib_file w]
 puts -nonewline $file [join [change_tables $lines widen_arcs] \n]
 close $file
 
-write_abstract_lef $views/$top.lef
+write_abstract_lef $views/$file_stem.lef
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -196,4 +198,4 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $views/$top.v
+write_verilog -remove_cells $physical $views/$file_stem.v

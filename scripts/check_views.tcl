@@ -2,16 +2,13 @@ set top zanzibar_prml
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set grade $::env(GRADE)
-set grades $::env(GRADES)
+set file_stem $::env(VIEWS_NAME)
+set tag $::env(GRADE_TAG)
+set crossing_name $::env(CROSSING_NAME)
 set faults {}
 
-# the block's grade keeps the plain file names, and every other grade's files carry its name
-proc grade_tag {grade} {
-  expr {$grade eq "block" ? "" : "_$grade"}
-}
-set tag [grade_tag $grade]
-set lef_file [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$views/$top.lef"}]
-set lib_file [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$views/${top}_$corner.lib"}]
+set lef_file [expr {[info exists ::env(LEF)] ? $::env(LEF) : "$views/$file_stem.lef"}]
+set lib_file [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$views/${file_stem}_$corner.lib"}]
 
 # ports of the top level
 set source [open rtl/$top.sv]
@@ -207,31 +204,27 @@ if {$master eq "NULL"} {
 # are copied with their own times, so none may be older than the database
 set database $::env(VIEWS_DB)
 set database_time [file mtime $database]
-set layout $::env(VIEWS_LAYOUT)
-proc handoff_files {corner grade} {
-  global top layout
-  set tag [grade_tag $grade]
-  set names [list $top.lef $top.v ${top}_$corner.lib ${top}_$corner.spef \
-    ${top}${tag}_func_$corner.sdc ${top}${tag}_shift_$corner.sdc crossing_table${tag}_$corner.rst]
-  if {$layout} {
-    lappend names $top.gds
-  }
-  return $names
+set names [list $file_stem.lef $file_stem.v ${file_stem}_$corner.lib ${file_stem}_$corner.spef \
+  ${file_stem}${tag}_func_$corner.sdc ${file_stem}${tag}_shift_$corner.sdc ${crossing_name}${tag}_$corner.rst]
+if {$::env(VIEWS_LAYOUT)} {
+  lappend names $file_stem.gds
 }
-set names [handoff_files $corner $grade]
-foreach name $names {
-  set path $views/$name
+foreach file_name $names {
+  set path $views/$file_name
   if {![file isfile $path]} {
-    lappend faults "hand-off: $name is missing"
+    lappend faults "hand-off: $file_name is missing"
   } elseif {[file mtime $path] < $database_time} {
-    lappend faults "hand-off: $name is older than [file tail $database]"
+    lappend faults "hand-off: $file_name is older than [file tail $database]"
   }
 }
-set known {}
-foreach other $grades {
-  lappend known {*}[handoff_files SS $other] {*}[handoff_files FF $other]
+
+# the folder holds the hand-off of every grade and nothing else
+set known $::env(VIEWS_FILES)
+foreach file_name $names {
+  if {$file_name ni $known} {
+    lappend faults "hand-off: $file_name is not in the list of hand-off files"
+  }
 }
-set known [lsort -unique $known]
 foreach path [glob -nocomplain -types f -directory $views *] {
   if {[file tail $path] ni $known} {
     lappend faults "hand-off: [file tail $path] is no view of [file tail $database]"
@@ -248,18 +241,18 @@ proc sdc_commands {path} {
 }
 set delays [dict create]
 foreach mode {func shift} {
-  set name ${top}${tag}_${mode}_$corner.sdc
-  if {![file isfile $views/$name]} continue
-  foreach line [sdc_commands $views/$name] {
+  set sdc_name ${file_stem}${tag}_${mode}_$corner.sdc
+  if {![file isfile $views/$sdc_name]} continue
+  foreach line [sdc_commands $views/$sdc_name] {
     if {[regexp {^\s*source\M} $line]} {
-      lappend faults "$name: sources a file ([string trim $line])"
+      lappend faults "$sdc_name: sources a file ([string trim $line])"
     }
     if {[regexp {(?:^|[\s\{\["'])(/[^\s/\}\]"']+/\S*)} $line -> path]} {
-      lappend faults "$name: names the path $path"
+      lappend faults "$sdc_name: names the path $path"
     }
     if {$mode ne "shift" || ![regexp {^\s*(set_input_delay|set_output_delay)\s} $line -> command]} continue
     if {![regexp {\s-clock\s+(?:\[get_clocks\s+\{?([^\s\}\]]+)\}?\]|([^\s\[]+))} $line -> clock bare]} {
-      lappend faults "$name: no clock read in ($line)"
+      lappend faults "$sdc_name: no clock read in ($line)"
       continue
     }
     append clock $bare
@@ -269,7 +262,7 @@ foreach mode {func shift} {
     }
     set found [regexp -all -inline {get_ports\s+\{([^\}]+)\}} $line]
     if {[llength $found] == 0} {
-      lappend faults "$name: no port read in ($line)"
+      lappend faults "$sdc_name: no port read in ($line)"
       continue
     }
     foreach {all port_names} $found {
@@ -284,7 +277,7 @@ foreach mode {func shift} {
 
 # speed grade of the functional constraints
 # clk_h and clk_q take twice and four times clk_1x's setup uncertainty
-set func_sdc ${top}${tag}_func_$corner.sdc
+set func_sdc ${file_stem}${tag}_func_$corner.sdc
 if {[file isfile $views/$func_sdc]} {
   set uncertainty $::env(CLK_1X_SETUP_UNCERTAINTY)
   set expected [dict create "period of clk_1x" $::env(CLK_1X_PERIOD) "setup uncertainty of clk_1x" $uncertainty \
@@ -308,7 +301,7 @@ if {[file isfile $views/$func_sdc]} {
 
 # budgets of the scan ports in shift mode
 set scan_bits 0
-set shift_sdc ${top}${tag}_shift_$corner.sdc
+set shift_sdc ${file_stem}${tag}_shift_$corner.sdc
 if {[file isfile $views/$shift_sdc]} {
   foreach port [dict keys $ports] {
     regsub {\[\d+\]$} $port {} base
@@ -338,16 +331,16 @@ if {[file isfile $views/$shift_sdc]} {
 
 # crossing table of the corner, the grade and the database
 set period [expr {round($::env(CLK_1X_PERIOD))}]
-set name crossing_table${tag}_$corner.rst
-if {[file isfile $views/$name]} {
-  set source [open $views/$name]
+set table_name ${crossing_name}${tag}_$corner.rst
+if {[file isfile $views/$table_name]} {
+  set source [open $views/$table_name]
   set text [read $source]
   close $source
   if {![string match "Crossings at $corner on [file tail $database] with clk_1x at $period ps,*" $text]} {
-    lappend faults "$name: not the table of $corner at clk_1x $period ps on [file tail $database]"
+    lappend faults "$table_name: not the table of $corner at clk_1x $period ps on [file tail $database]"
   }
   if {![regexp -line {^crossing_table: pass,} $text]} {
-    lappend faults "$name: has no pass line"
+    lappend faults "$table_name: has no pass line"
   }
 }
 
@@ -362,8 +355,10 @@ set slacks [dict create flat {} model {}]
 foreach design {flat model} {
   set log $views/logs/port_slacks${tag}_${design}_$corner.log
   set ::env(PORT_DESIGN) $design
-  set ::env(PORT_WORK) $views/logs
-  set ::env(PORT_TAG) $tag
+  set ::env(PORT_SDC) $views/$func_sdc
+  set ::env(PORT_NETLIST) $views/$file_stem.v
+  set ::env(PORT_SPEF) $views/${file_stem}_$corner.spef
+  set ::env(PORT_MODEL) $views/logs/${file_stem}${tag}_model_$corner
   set ::env(LIB) $lib_file
   if {[catch {exec sta -no_splash -threads $threads -exit [file join [file dirname [info script]] port_slacks.tcl] >& $log}]} {
     lappend faults "ports: the $design timing did not finish ($log)"

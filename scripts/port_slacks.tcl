@@ -1,11 +1,9 @@
 set top zanzibar_prml
-set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set design $::env(PORT_DESIGN)
-set work $::env(PORT_WORK)
-set tag $::env(PORT_TAG)
-set sdc_file $views/${top}${tag}_func_$corner.sdc
-file mkdir $work
+set sdc_file $::env(PORT_SDC)
+set model_stem $::env(PORT_MODEL)
+file mkdir [file dirname $model_stem]
 
 proc sdc_lines {path} {
   set source [open $path]
@@ -17,9 +15,9 @@ proc sdc_lines {path} {
 # flat block
 if {$design eq "flat"} {
   source [file join [file dirname [file normalize [info script]]] .. tests corner_libs.tcl]
-  read_verilog $views/$top.v
+  read_verilog $::env(PORT_NETLIST)
   link_design $top
-  read_spef $views/${top}_$corner.spef
+  read_spef $::env(PORT_SPEF)
   read_sdc $sdc_file
 }
 
@@ -49,7 +47,7 @@ if {$design eq "model"} {
     lappend declarations "  $direction $range$name;"
     lappend connections ".$name\($name\)"
   }
-  set wrapper $work/${top}${tag}_model_$corner.v
+  set wrapper $model_stem.v
   set file [open $wrapper w]
   puts $file "module ${top}_model ([join [dict keys $directions] {, }]);"
   puts $file [join $declarations \n]
@@ -85,10 +83,10 @@ if {$design eq "model"} {
     }
     lappend model_sdc $line
   }
-  set file [open $work/${top}${tag}_model_$corner.sdc w]
+  set file [open $model_stem.sdc w]
   puts $file [join $model_sdc \n]
   close $file
-  read_sdc $work/${top}${tag}_model_$corner.sdc
+  read_sdc $model_stem.sdc
 }
 
 # worst setup and hold slack of each port bit, for each clock at the register end

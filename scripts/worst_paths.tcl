@@ -3,9 +3,8 @@ source flow/settings.tcl
 set runs {func SS shift SS func FF shift FF}
 set clocks {func {clk_1x clk_h clk_q clk_ring} shift {clk_scan}}
 
-# the speed grade, whose files other than the block's carry its name
 set grade $::env(GRADE)
-set tag [expr {$grade eq "block" ? "" : "_$grade"}]
+set tag $::env(GRADE_TAG)
 proc rows_file {mode corner} {
   return $::results/reports/worst_paths${::tag}_${mode}_$corner.tsv
 }
@@ -50,7 +49,7 @@ if {[info exists ::env(TABLE)]} {
     error "worst_paths: clock pin counts of [llength $coverage] sessions, not [expr {[llength $runs] / 2}]"
   }
   set report [open $::env(TABLE) w]
-  puts $report "Worst paths of $top at the $grade grade (clk_1x at $::env(CLK_1X_PERIOD) ps) on [file tail $::env(NETLIST)]\
+  puts $report "Worst paths of $::env(VIEWS_NAME) at the $grade grade (clk_1x at $::env(CLK_1X_PERIOD) ps) on [file tail $::env(NETLIST)]\
     and the extracted parasitics of each corner ([file tail $::env(SPEF_SS)], [file tail $::env(SPEF_FF)]), with times in ps."
   puts $report "Each path group has its worst setup path at SS, and each mode its worst hold path at FF."
   puts $report "Depth counts the cells between the launch register or latch (or input port) and the capture pin."

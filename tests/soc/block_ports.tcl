@@ -4,8 +4,7 @@ read_verilog $::env(NETLIST)
 link_design zanzibar_prml
 read_spef $::env(SPEF)
 set grade $::env(GRADE)
-set tag [expr {$grade eq "block" ? "" : "_$grade"}]
-read_sdc $::env(VIEWS_DIR)/zanzibar_prml${tag}_func_${corner}.sdc
+read_sdc $::env(VIEWS_DIR)/$::env(VIEWS_NAME)$::env(GRADE_TAG)_func_$corner.sdc
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # the formatter port's own slacks in the block, for the test top to be compared with

@@ -6,7 +6,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
 read_liberty $lib_dir/asap7sc7p5t_SIMPLE_RVT_${corner}_nldm_211120.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-read_liberty $::env(VIEWS_DIR)/zanzibar_prml_${corner}.lib
+read_liberty $::env(VIEWS_DIR)/$::env(VIEWS_NAME)_$corner.lib
 
 read_verilog $here/soc_port_top.v
 link_design $top
