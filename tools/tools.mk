@@ -249,7 +249,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 # of an earlier run or naming is handed off; the block's functional sessions write
 # the models, parasitics, abstract and netlist, and the other grades' only their SDC
 views_run = VIEWS_CORNER=$(1) SDC_FILE=constraints/$(2).sdc VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  $(call grade_env,$(3)) $(if $(call grade_tag,$(3)),VIEWS_GRADE=$(3)) \
+  $(call grade_env,$(3)) $(call names_env,$(3)) \
   $(PNR) -threads $(THREADS) -no_splash -log $(VIEWS_DIR)/logs/views$(call grade_tag,$(3))_$(2)_$(1).log -exit flow/views.tcl
 
 # the four sessions of grade $(1) and their logs
@@ -273,10 +273,10 @@ $(VIEWS) &: $(VIEWS_DB) flow/views.tcl flow/libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 # the six relations among clk_1x, clk_h and clk_q on the views' parasitics, one session
 # a corner and grade
 define crossing_table_rule
-$(BUILD)/reports/crossing_table$(call grade_tag,$(1))_$(2).rst: $(VIEWS_DIR)/$(TOP)_$(2).spef scripts/crossing_table.tcl \
+$(BUILD)/reports/$(CROSSING_NAME)$(call grade_tag,$(1))_$(2).rst: $(VIEWS_DIR)/$(NAME)_$(2).spef scripts/crossing_table.tcl \
   scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) $(FLOW_SETTINGS)
 	DB=$(VIEWS_DB) CORNER=$(2) SPEF=$$< TABLE=$$@ $(call grade_env,$(1)) $(PNR) -threads $(THREADS) -no_splash \
-	  -log $(VIEWS_DIR)/logs/crossing_table$(call grade_tag,$(1))_$(2).log -exit scripts/crossing_table.tcl || { rm -f $$@; exit 1; }
+	  -log $(VIEWS_DIR)/logs/$(CROSSING_NAME)$(call grade_tag,$(1))_$(2).log -exit scripts/crossing_table.tcl || { rm -f $$@; exit 1; }
 endef
 $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(eval $(call crossing_table_rule,$(grade),$(corner)))))
 
