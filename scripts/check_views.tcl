@@ -1,4 +1,4 @@
-set top zanzibar_prml
+source flow/settings.tcl
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set grade $::env(GRADE)
@@ -26,38 +26,53 @@ foreach {all direction msb lsb name} [regexp -all -inline {(input|output)\s+logi
   }
 }
 
-# side and timing of each port
+# timing of each port
 # the formatter port runs on clk_q, which the block makes from clk_1x, so its arcs
 # are related to clk_1x; ports held by case analysis or bounded only by a maximum
 # delay in functional mode need no arc
 set expected {
-  clk_1x         west  clock  {}
-  adc_data       west  input  clk_1x
-  div_sync       west  input  clk_1x
-  fmt_data       east  output clk_1x
-  fmt_valid      east  output clk_1x
-  fmt_ready      east  input  clk_1x
-  rst_n          south free   {}
-  clk_ring       south clock  {}
-  ring_in_data   south input  clk_ring
-  ring_in_valid  south input  clk_ring
-  ring_out_data  south output clk_ring
-  ring_out_valid south output clk_ring
-  clk_scan       south free   {}
-  scan_mode      south free   {}
-  scan_en        south free   {}
-  scan_in        south free   {}
-  scan_out       south free   {}
+  clk_1x         clock  {}
+  adc_data       input  clk_1x
+  div_sync       input  clk_1x
+  fmt_data       output clk_1x
+  fmt_valid      output clk_1x
+  fmt_ready      input  clk_1x
+  rst_n          free   {}
+  clk_ring       clock  {}
+  ring_in_data   input  clk_ring
+  ring_in_valid  input  clk_ring
+  ring_out_data  output clk_ring
+  ring_out_valid output clk_ring
+  clk_scan       free   {}
+  scan_mode      free   {}
+  scan_en        free   {}
+  scan_in        free   {}
+  scan_out       free   {}
 }
 proc expectation {port} {
   regsub {\[\d+\]$} $port {} base
-  foreach {name side kind clock} $::expected {
-    if {$name eq $base} {
-      return [list $side $kind $clock]
+  foreach {port_name kind clock} $::expected {
+    if {$port_name eq $base} {
+      return [list $kind $clock]
     }
   }
   lappend ::faults "$port is not in the table of expected ports"
-  return {none free {}}
+  return {free {}}
+}
+
+# edge of each port, from the pin regions of the outline
+proc port_edge {port} {
+  regsub {\[\d+\]$} $port {} base
+  foreach {edge from to patterns} $::pin_regions {
+    foreach pattern $patterns {
+      regsub {\[\*\]$} $pattern {} pattern
+      if {$pattern eq $base} {
+        return $edge
+      }
+    }
+  }
+  lappend ::faults "$port is in no pin region of the $::outline outline"
+  return ""
 }
 
 # liberty
@@ -96,7 +111,7 @@ foreach port [dict keys $ports] {
     lappend faults "liberty: port $port has no pin"
     continue
   }
-  lassign [expectation $port] side kind clock
+  lassign [expectation $port] kind clock
   set direction [dict get $pins $port direction]
   if {$direction ne [dict get $ports $port]} {
     lappend faults "liberty: $port is $direction, the top has [dict get $ports $port]"
@@ -163,12 +178,14 @@ if {$master eq "NULL"} {
       lappend faults "lef: $port has no shape"
       continue
     }
-    set side [lindex [expectation $port] 0]
+    set side [port_edge $port]
+    if {$side eq ""} continue
     foreach box $boxes {
       set on_side [switch $side {
         west {expr {[$box xMin] == 0}}
         east {expr {[$box xMax] == $width}}
         south {expr {[$box yMin] == 0}}
+        north {expr {[$box yMax] == $height}}
       }]
       if {!$on_side} {
         lappend faults "lef: $port has a shape off the $side edge"
