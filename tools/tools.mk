@@ -145,7 +145,7 @@ clock-report:
 	  -log $(BUILD)/logs/clock_$(notdir $(basename $(REPORT_DB)))_$(REPORT_CORNER).log -exit scripts/clock_report.tcl
 
 # scan shift through every chain of the placed netlist, ends on SCAN PASS
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= build/scan$(OUTLINE_TAG)
 SCAN_NETLIST ?= $(BUILD)/3_3_place.v
 SCAN_REPORT ?= $(BUILD)/reports/check_floorplan.txt
 
@@ -162,19 +162,20 @@ scan-shift: $(PLACE_DB) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 	    && echo "scan-shift: pass" || { echo "scan-shift: FAIL ($(SCAN_DIR)/scan_shift.log)"; exit 1; }
 
 # the bench's reset test on the RTL in four states, ends on BENCH PASS
+FOUR_STATE_DIR ?= build/scan
 FOUR_STATE_RTL ?= rtl
 FOUR_STATE_BENCH ?= tb
 
 four-state: $(FOUR_STATE_BENCH)/bench.f $(FOUR_STATE_BENCH)/zanzibar_prml_tb.sv
-	@mkdir -p $(SCAN_DIR)
-	sh scripts/sim_cells.sh $(SCAN_DIR)/cells > /dev/null
-	sed -e 's|^build/bench/cells/|$(SCAN_DIR)/cells/|' -e 's|^-y rtl$$|-y $(FOUR_STATE_RTL)|' -e 's|^rtl/|$(FOUR_STATE_RTL)/|' \
-	  -e 's|^tb/|$(FOUR_STATE_BENCH)/|' $(FOUR_STATE_BENCH)/bench.f > $(SCAN_DIR)/four_state.f
-	$(SIM) sim -f $(SCAN_DIR)/four_state.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
-	  --cache $(SCAN_DIR)/cache +test=reset > $(SCAN_DIR)/four_state.log 2>&1; status=$$?; \
-	  grep -q "^BENCH PASS" $(SCAN_DIR)/four_state.log && [ $$status -eq 0 ] \
-	    && echo "four-state: pass" || { grep -E "^(bench|BENCH)" $(SCAN_DIR)/four_state.log | tail -n 8; \
-	    echo "four-state: FAIL ($(SCAN_DIR)/four_state.log)"; exit 1; }
+	@mkdir -p $(FOUR_STATE_DIR)
+	sh scripts/sim_cells.sh $(FOUR_STATE_DIR)/cells > /dev/null
+	sed -e 's|^build/bench/cells/|$(FOUR_STATE_DIR)/cells/|' -e 's|^-y rtl$$|-y $(FOUR_STATE_RTL)|' -e 's|^rtl/|$(FOUR_STATE_RTL)/|' \
+	  -e 's|^tb/|$(FOUR_STATE_BENCH)/|' $(FOUR_STATE_BENCH)/bench.f > $(FOUR_STATE_DIR)/four_state.f
+	$(SIM) sim -f $(FOUR_STATE_DIR)/four_state.f --top zanzibar_prml_tb --seed 1 --threads $(THREADS) \
+	  --cache $(FOUR_STATE_DIR)/cache +test=reset > $(FOUR_STATE_DIR)/four_state.log 2>&1; status=$$?; \
+	  grep -q "^BENCH PASS" $(FOUR_STATE_DIR)/four_state.log && [ $$status -eq 0 ] \
+	    && echo "four-state: pass" || { grep -E "^(bench|BENCH)" $(FOUR_STATE_DIR)/four_state.log | tail -n 8; \
+	    echo "four-state: FAIL ($(FOUR_STATE_DIR)/four_state.log)"; exit 1; }
 
 # the bench's reset test from random register values in the design, one run a seed, each ends on BENCH PASS
 RANDOM_INIT_DIR ?= build/random_init
@@ -284,7 +285,7 @@ $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(eval $(call crossing_ta
 # netlist_SS and netlist_FF take SDF written from the routed SPEF, the other runs are at zero delay
 # every run is made at each grade's clk_1x period, and the SDF serves them all; a run of a grade
 # other than the block's takes its name after the run's first word (netlist_fast_SS)
-DIV_SYNC_DIR ?= build/div_sync
+DIV_SYNC_DIR ?= build/div_sync$(OUTLINE_TAG)
 DIV_SYNC_GRADES ?= $(CHECK_GRADES)
 DIV_SYNC_RTL ?= rtl
 DIV_SYNC_NETLIST ?= $(BUILD)/6_final.v
@@ -292,7 +293,7 @@ DIV_SYNC_SPEF ?= $(BUILD)/6_final.spef
 DIV_SYNC_RUNS ?= rtl netlist netlist_SS netlist_FF
 DIV_SYNC_BENCH ?= tests/div_sync/div_sync_tb.sv
 DIV_SYNC_RAMS := $(sort $(wildcard tb/models/fakeregfile_*.v))
-DIV_SYNC_SDF := $(patsubst netlist_%,$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf,$(filter netlist_%,$(DIV_SYNC_RUNS)))
+DIV_SYNC_SDF := $(patsubst netlist_%,$(DIV_SYNC_DIR)/sdf/$(NAME)_%.sdf,$(filter netlist_%,$(DIV_SYNC_RUNS)))
 # timing checks are counted from the bench's rst_n release on, since the netlist starts from X
 DIV_SYNC_RELEASE_PS := 100000
 
@@ -304,7 +305,7 @@ $(DIV_SYNC_DIR)/cells/asap7_sl_cells.v: scripts/sim_cells.sh $(RTL)
 $(DIV_SYNC_DIR)/netlist/cells.v: $(DIV_SYNC_NETLIST) tests/div_sync/netlist_cells.py scripts/scan_shift.py
 	python3 tests/div_sync/netlist_cells.py $(DIV_SYNC_NETLIST) $@
 
-$(DIV_SYNC_DIR)/sdf/$(TOP)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div_sync/write_sdf.tcl tests/corner_libs.tcl
+$(DIV_SYNC_DIR)/sdf/$(NAME)_%.sdf: $(DIV_SYNC_NETLIST) $(DIV_SYNC_SPEF) tests/div_sync/write_sdf.tcl tests/corner_libs.tcl
 	@mkdir -p $(@D)
 	CORNER=$* NETLIST=$(DIV_SYNC_NETLIST) SPEF=$(DIV_SYNC_SPEF) SDF=$@ \
 	  sta -no_splash -threads $(THREADS) -exit tests/div_sync/write_sdf.tcl > $(@D)/write_sdf_$*.log 2>&1 \
@@ -327,7 +328,7 @@ for run in $(DIV_SYNC_RUNS); do \
 	    netlist_SS|netlist_FF) corner=$${run#netlist_}; mtm=$$([ $$corner = SS ] && echo max || echo min); \
 	      design="$(DIV_SYNC_DIR)/netlist/cells.v $(DIV_SYNC_RAMS) $(DIV_SYNC_NETLIST)"; \
 	      options="+define+NETLIST +design=netlist:$(DIV_SYNC_NETLIST) +sdf=$$corner-$$mtm \
-	        -sdf $$mtm:div_sync_tb.dut=$(DIV_SYNC_DIR)/sdf/$(TOP)_$$corner.sdf -tchk_report $(DIV_SYNC_DIR)/$$name.tchk";; \
+	        -sdf $$mtm:div_sync_tb.dut=$(DIV_SYNC_DIR)/sdf/$(NAME)_$$corner.sdf -tchk_report $(DIV_SYNC_DIR)/$$name.tchk";; \
 	    *) echo "div-sync: no run $$run"; exit 1;; \
 	  esac; \
 	  log=$(DIV_SYNC_DIR)/$$name.log; \
