@@ -246,14 +246,17 @@ signoff: gds views crossing-table check-floorplan
 	$(MAKE) --no-print-directory soc-port
 	$(MAKE) --no-print-directory worst-paths
 
-# the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
-DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)
+# the windows of the outline that its default sign-off run and its seeded DRC draws
+# (--seed N --out build/signoff/drc$(OUTLINE_TAG)_seedN) checked
+DRC_DRAWS = build/signoff/$(NAME) $(shell ls -dv build/signoff/drc$(OUTLINE_TAG)_seed* 2>/dev/null)
+DRC_WINDOWS := build/signoff/drc_windows$(OUTLINE_TAG).rst
+DRC_REST := build/signoff/drc_rest$(OUTLINE_TAG)
 
 .PHONY: drc-windows
 drc-windows:
 	@mkdir -p build/signoff
-	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; status=$$?; \
-	  cat build/signoff/drc_windows.rst; exit $$status
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > $(DRC_WINDOWS); status=$$?; \
+	  cat $(DRC_WINDOWS); exit $$status
 
 # the kit deck on the windows that no draw checked; stock rules come from the passing draws and DRC_LEARN
 PYTHON_EXE ?= python3
@@ -262,16 +265,16 @@ DRC_LEARN ?=
 .PHONY: drc-rest
 drc-rest:
 	@mkdir -p build/signoff
-	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; covered=$$?; \
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > $(DRC_WINDOWS); covered=$$?; \
 	  if [ $$covered -gt 1 ]; then exit $$covered; fi; \
 	  $(PYTHON_EXE) scripts/drc_rest.py -j $(THREADS) --gds $(FINAL_GDS) --def $(BUILD)/6_final.def \
-	    --coverage build/signoff/drc_windows.rst --work build/signoff/drc_rest $(DRC_DRAWS) $(DRC_LEARN) \
-	    > build/signoff/drc_rest.rst; status=$$?; \
-	  cat build/signoff/drc_rest.rst; \
+	    --coverage $(DRC_WINDOWS) --work $(DRC_REST) $(DRC_DRAWS) $(DRC_LEARN) \
+	    > $(DRC_REST).rst; status=$$?; \
+	  cat $(DRC_REST).rst; \
 	  if [ $$status -eq 0 ] && [ $$covered -ne 0 ]; then status=$$covered; fi; exit $$status
 
 # the formatter port's constraints at a test top on the SS and FF models, with the flat block's own port slacks
-SOC_PORT_DIR ?= build/soc_port
+SOC_PORT_DIR ?= build/soc_port$(OUTLINE_TAG)
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
 SOC_PORT_FILES := $(wildcard tests/soc/*) tests/corner_libs.tcl
 
