@@ -61,9 +61,18 @@ SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(NAME)$(call grade_t
 # and the grade's tag, which only the constraints and the crossing tables carry
 names_env = VIEWS_NAME=$(NAME) GRADE_TAG=$(call grade_tag,$(1))
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
+.PHONY: all outline synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci \
+  signoff signoff-outline soc-port clean
 
-all: gds views check-floorplan
+# every outline, each built to its end whatever the other gave
+all:
+	@failed=; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline outline || failed="$$failed $$outline"; \
+	done; \
+	[ -z "$$failed" ] || { echo "all: failed on$$failed"; exit 1; }
+
+# the layout, hand-off and floorplan check of OUTLINE
+outline: gds views check-floorplan
 
 synth: $(NETLIST)
 floorplan: $(SCAN_DB)
@@ -228,23 +237,50 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-ci: function unit random-init place check-floorplan equiv-layout equiv-rtl early
+# the RTL's checks once, then each outline placed, with its floorplan check, its placed netlist
+# against the synthesized one and the early checks under both grades;
+# -k lets the other checks of an outline run past a failed one
+ci:
+	@failed=; \
+	$(MAKE) --no-print-directory -k function unit random-init equiv-rtl || failed=" rtl"; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory -k OUTLINE=$$outline place check-floorplan equiv-layout early || failed="$$failed $$outline"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ci: failed on$$failed"; exit 1; }
 
-# the routed block through the sign-off command under each grade, one run at a time,
-# then the checks that it does not make
-signoff: gds views crossing-table check-floorplan
-	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+# every outline through the sign-off command and the project's checks, each to its end
+# whatever the other gave, then the checks of the RTL alone
+signoff:
+	@failed=; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || failed="$$failed $$outline"; \
+	done; \
+	for check in four-state random-init; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "signoff: failed on$$failed"; exit 1; }; \
+	echo "signoff: every outline and check passed"
+
+# the routed layout of OUTLINE under each grade's configuration, one run at a time, then
+# the checks that sign-off does not make; every step runs, and the failed ones are named
+signoff-outline: gds
+	@failed=; \
+	for step in views crossing-table check-floorplan; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff run $$config -j $(PLACE_THREADS)"; \
-	  signoff run $$config -j $(PLACE_THREADS) || failed=1; \
-	done; exit $$failed
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=SS
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=FF
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory random-init
-	$(MAKE) --no-print-directory div-sync
-	$(MAKE) --no-print-directory soc-port
-	$(MAKE) --no-print-directory worst-paths
+	  signoff run $$config -j $(PLACE_THREADS) || failed="$$failed $$config"; \
+	done; \
+	for corner in SS FF; do \
+	  $(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=$$corner \
+	    || failed="$$failed clock-report-$$corner"; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed scan-shift"; \
+	for check in div-sync soc-port worst-paths; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "signoff $(NAME): failed on$$failed"; exit 1; }; \
+	echo "signoff $(NAME): every step passed"
 
 # the windows of the outline that its default sign-off run and its seeded DRC draws
 # (--seed N --out build/signoff/drc$(OUTLINE_TAG)_seedN) checked
