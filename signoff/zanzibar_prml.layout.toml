@@ -1,5 +1,9 @@
 # the block's layout (east-west outline)
+# layout_def points a run at another DEF (make outline-swap: -D layout_def=FILE)
+[vars]
+layout_def = "build/flow/6_final.def"
+
 [files]
 synth = "build/flow/synth/zanzibar_prml.v"
-def = "build/flow/6_final.def"
+def = "$layout_def"
 gds = "build/flow/6_final.gds"
