@@ -128,6 +128,20 @@ block under that grade's functional SDC, and it fails when a grade's file is
 missing or when its SDC gives clk_1x another period or setup uncertainty
 than the grade's (clk_h and clk_q at two and four times the uncertainty).
 
+The north-south derivative is handed off in a folder of its own,
+``build/flow_ns/views/``, written by ``make OUTLINE=ns views`` from
+``build/flow_ns/6_final.odb``. It holds the same files, each named after
+``zanzibar_prml_ns`` where the block's are named after ``zanzibar_prml``, and
+after ``crossing_table_ns`` where the block's are named after
+``crossing_table`` (``zanzibar_prml_ns_SS.lib``,
+``zanzibar_prml_ns_fast_shift_FF.sdc``, ``crossing_table_ns_fast_SS.rst``).
+Only the file names and the models' library names (``zanzibar_prml_ns_SS``)
+change. The cell in the abstract, the models, the netlist and the GDS is
+``zanzibar_prml`` in both folders, because an SoC takes one outline and
+instantiates it under the block's name. The Makefile gives every
+session and check the base name and the grade's tag, so the block's files
+are written exactly as before.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -207,7 +221,8 @@ After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
 every port bit has a pin of the right direction in each, every data port of
 the functional mode has its setup and hold or clock-to-output arcs, and every
-pin lies on the edge that the interface specification gives it. The same
+pin lies on the edge that the outline's pin regions give it
+(``pin_regions`` in ``flow/outline_block.tcl`` or ``flow/outline_ns.tcl``). The same
 check then fails the hand-off on any of the following:
 
 - a file of the table that is missing or older than the database

@@ -168,6 +168,14 @@ the grade).
 | `crossing_table_SS.rst`, `crossing_table_FF.rst` | the crossing table of clk_1x, clk_h and clk_q, block |
 | `crossing_table_fast_SS.rst`, `crossing_table_fast_FF.rst` | the same for the 0.9 ns grade |
 
+The north-south derivative hands off its own folder, `build/flow_ns/views/`
+(`make OUTLINE=ns views`), with the same files named after
+`zanzibar_prml_ns` and `crossing_table_ns` (`zanzibar_prml_ns.lef`,
+`zanzibar_prml_ns_fast_func_SS.sdc`, `crossing_table_ns_fast_SS.rst`). The
+cell in its LEF, Liberty, netlist and GDS keeps the name `zanzibar_prml`,
+because an SoC takes one outline. The view check takes each pin's edge from
+the outline's pin regions in `flow/outline_<name>.tcl`.
+
 `doc/integration.rst` gives the SoC-level constraints of the formatter port,
 the clock insertion that the models hold, and the IR budget of each grade.
 The spare cells for a metal-only change are listed in `doc/floorplan.rst`.
@@ -223,8 +231,16 @@ main reads.
 
 ## Building
 
-`make` rebuilds everything from the committed files into `build/`. The layout
-is closed at clk_1x 0.9 ns.
+`make` rebuilds everything from the committed files into `build/`: the
+layout, hand-off and floorplan check of the block (`build/flow/`) and of the
+north-south derivative (`build/flow_ns/`), each to its end whatever the other
+gave. Every other target works on one outline, the block unless
+`OUTLINE=ns` is given, and keeps that outline's results apart: the
+derivative's scan shift, div_sync and formatter port runs go to
+`build/scan_ns/`, `build/div_sync_ns/` and `build/soc_port_ns/`, its worst-path
+tables and crossing tables to `build/flow_ns/reports/`, and its DRC window
+records to `build/signoff/drc_windows_ns.rst` and `drc_rest_ns.rst`. Both
+layouts are closed at clk_1x 0.9 ns.
 
 | target | what it does |
 |---|---|
@@ -242,11 +258,12 @@ is closed at clk_1x 0.9 ns.
 | `make endpoint-table ENDPOINTS_BEFORE=...` | the setup endpoints that fail in one sign-off timing table, by unit, with their slack in another (`ENDPOINTS_AFTER`, by default the 0.9 ns grade's func SS table) |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | rebuilds what changed, runs the routed block through the sign-off command under the block's configuration and then the grade's, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift, four-state, random-start, div_sync, formatter port and worst-path checks |
+| `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port and worst-path checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
+| `make outline-swap` | review H1: every configuration judged by `signoff run --only placement,goals` on each outline's placed DEF; the die width and height goals must pass on the configuration's own outline and one of them fail on the other's, whose area is the same |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
-| `make drc-windows` | which of the die's DRC windows the default sign-off run and the seeded DRC draws in `build/signoff/` have checked |
+| `make drc-windows` | which of the die's DRC windows the outline's default sign-off run and its seeded DRC draws in `build/signoff/` have checked (`drc_seedN` for the block, `drc_ns_seedN` for the derivative) |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
-| `make ci` | what CI runs |
+| `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations; then the outline swap |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci` (about 10 to 15 minutes). A release is checked with
