@@ -57,9 +57,22 @@ grade_tag = $(if $(filter block,$(1)),,_$(1))
 CHECK_GRADES := block $(filter-out block,$(GRADES))
 SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(NAME)$(call grade_tag,$(grade)).toml)
 
-.PHONY: all synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci signoff soc-port clean
+# the names that the scripts take their files by under grade $(1): the outline's base name
+# and the grade's tag, which only the constraints and the crossing tables carry
+names_env = VIEWS_NAME=$(NAME) GRADE_TAG=$(call grade_tag,$(1))
 
-all: gds views check-floorplan
+.PHONY: all outline synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci \
+  signoff signoff-outline outline-swap soc-port clean
+
+# every outline, each built to its end whatever the other gave
+all:
+	@failed=; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline outline || failed="$$failed $$outline"; \
+	done; \
+	[ -z "$$failed" ] || { echo "all: failed on$$failed"; exit 1; }
+
+# the layout, hand-off and floorplan check of OUTLINE
+outline: gds views check-floorplan
 
 synth: $(NETLIST)
 floorplan: $(SCAN_DB)
@@ -81,25 +94,29 @@ gds: $(FINAL_GDS)
 
 VIEWS_DB ?= $(FINAL_DB)
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(TOP)_$(corner),.lib .spef)) \
+# the files of an outline take its name, and the cell in them keeps the top's, since an SoC
+# takes one outline
+VIEWS := $(VIEWS_DIR)/$(NAME).lef $(VIEWS_DIR)/$(NAME).v \
+  $(foreach corner,SS FF,$(addprefix $(VIEWS_DIR)/$(NAME)_$(corner),.lib .spef)) \
   $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,$(foreach mode,func shift,\
-    $(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_$(mode)_$(corner).sdc)))
+    $(VIEWS_DIR)/$(NAME)$(call grade_tag,$(grade))_$(mode)_$(corner).sdc)))
+CROSSING_NAME := crossing_table$(OUTLINE_TAG)
 CROSSING_TABLES := $(foreach grade,$(CHECK_GRADES),$(foreach corner,SS FF,\
-  $(BUILD)/reports/crossing_table$(call grade_tag,$(grade))_$(corner).rst))
+  $(BUILD)/reports/$(CROSSING_NAME)$(call grade_tag,$(grade))_$(corner).rst))
 
 # the hand-off: views, crossing tables and, for the final database, the layout
 VIEWS_LAYOUT := $(if $(filter $(FINAL_DB),$(VIEWS_DB)),1,0)
 HANDOFF := $(VIEWS) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING_TABLES))) \
-  $(if $(filter 1,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(TOP).gds)
+  $(if $(filter 1,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(NAME).gds)
 
 .PHONY: views check-views crossing-table
 
 # each corner under each grade, every one checked before the verdict
 check_views = failed=0; $(foreach grade,$(CHECK_GRADES),for corner in SS FF; do \
 	  log=$(VIEWS_DIR)/logs/check_views$(call grade_tag,$(grade))_$$corner.log; \
-	  $(call grade_env,$(grade)) GRADE=$(grade) GRADES="$(GRADES)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
-	    VIEWS_LAYOUT=$(VIEWS_LAYOUT) CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl > $$log 2>&1; status=$$?; \
+	  $(call grade_env,$(grade)) GRADE=$(grade) $(call names_env,$(grade)) CROSSING_NAME=$(CROSSING_NAME) \
+	    VIEWS_FILES="$(notdir $(HANDOFF))" VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_LAYOUT=$(VIEWS_LAYOUT) \
+	    CORNER=$$corner openroad -exit -no_splash scripts/check_views.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^check_views" $$log; \
 	  [ $$status -eq 0 ] || { echo "views $(grade) $$corner: FAIL ($$log)"; failed=1; }; \
 	done;) exit $$failed
@@ -119,7 +136,7 @@ crossing-table: $(CROSSING_TABLES) $(addprefix $(VIEWS_DIR)/,$(notdir $(CROSSING
 $(VIEWS_DIR)/crossing_table_%.rst: $(BUILD)/reports/crossing_table_%.rst
 	cp -p $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(NAME).gds: $(FINAL_GDS)
 	cp -p $< $@
 
 # worst setup path of each path group at SS and worst hold path at FF, on the routed
@@ -131,7 +148,7 @@ WORST_PATHS_SEQ := $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,$(BUILD)/lib
 # the flow's shift-mode sessions read the same copies
 SHIFT_SEQ_LIBS := $(WORST_PATHS_SEQ)
 
-worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(NAME)_$(corner).spef) \
   $(WORST_PATHS_SEQ) scripts/worst_paths.tcl scripts/rst_table.tcl tests/corner_libs.tcl $(SDC_ALL) flow/settings.tcl
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/worst_paths*
@@ -141,14 +158,14 @@ worst-paths: $(BUILD)/6_final.v $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(cor
 define worst_paths_grade
 for run in $(WORST_PATHS_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; log=$(BUILD)/logs/worst_paths$(2)_$$run.log; \
-	  $(3) GRADE=$(1) SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v \
-	    SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
+	  $(3) GRADE=$(1) $(call names_env,$(1)) SDC_FILE=constraints/$$mode.sdc CORNER=$$corner NETLIST=$(BUILD)/6_final.v \
+	    SPEF=$(VIEWS_DIR)/$(NAME)_$$corner.spef sta -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(worst_paths|Error)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^worst_paths $(1) $$mode $$corner:" $$log \
 	    || { echo "worst-paths $(1) $$run: FAIL ($$log)"; exit 1; }; \
 	done; \
-	$(3) GRADE=$(1) TABLE=$(BUILD)/reports/worst_paths$(2).rst NETLIST=$(BUILD)/6_final.v \
-	  SPEF_SS=$(VIEWS_DIR)/$(TOP)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(TOP)_FF.spef \
+	$(3) GRADE=$(1) $(call names_env,$(1)) TABLE=$(BUILD)/reports/worst_paths$(2).rst NETLIST=$(BUILD)/6_final.v \
+	  SPEF_SS=$(VIEWS_DIR)/$(NAME)_SS.spef SPEF_FF=$(VIEWS_DIR)/$(NAME)_FF.spef \
 	  sta -no_splash -exit scripts/worst_paths.tcl > $(BUILD)/logs/worst_paths$(2)_table.log 2>&1 \
 	  || { cat $(BUILD)/logs/worst_paths$(2)_table.log; echo "worst-paths $(1): FAIL, no table"; exit 1; }; \
 	cat $(BUILD)/reports/worst_paths$(2).rst;
@@ -176,7 +193,7 @@ hold-path: $(HOLD_NETLIST) $(HOLD_SPEF) $(foreach vt,LVT RVT SLVT,$(BUILD)/libs/
 
 # setup endpoints that fail in sign-off's timing table ENDPOINTS_BEFORE, by unit, with their
 # slack in ENDPOINTS_AFTER (func mode at SS of each run)
-ENDPOINTS_AFTER ?= build/signoff/$(TOP)_fast/timing/func/SS/sta.tsv
+ENDPOINTS_AFTER ?= build/signoff/$(NAME)_fast/timing/func/SS/sta.tsv
 
 .PHONY: endpoint-table
 endpoint-table: scripts/endpoint_table.py
@@ -252,32 +269,84 @@ early: $(PLACE_DB)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(PLACE_THREADS) --out build/signoff/function
 
-ci: function unit random-init place check-floorplan equiv-layout equiv-rtl early
+# the RTL's checks once, then each outline placed, with its floorplan check, its placed netlist
+# against the synthesized one and the early checks under both grades, and the outline swap;
+# -k lets the other checks of an outline run past a failed one
+ci:
+	@failed=; \
+	$(MAKE) --no-print-directory -k function unit random-init equiv-rtl || failed=" rtl"; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory -k OUTLINE=$$outline place check-floorplan equiv-layout early || failed="$$failed $$outline"; \
+	done; \
+	$(MAKE) --no-print-directory outline-swap || failed="$$failed outline-swap"; \
+	[ -z "$$failed" ] || { echo "ci: failed on$$failed"; exit 1; }
 
-# the routed block through the sign-off command under each grade, one run at a time,
-# then the checks that it does not make
-signoff: gds views crossing-table check-floorplan
-	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+# every outline through the sign-off command and the project's checks, each to its end
+# whatever the other gave, then the checks of the RTL alone
+signoff:
+	@failed=; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || failed="$$failed $$outline"; \
+	done; \
+	for check in four-state random-init; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "signoff: failed on$$failed"; exit 1; }; \
+	echo "signoff: every outline and check passed"
+
+# the routed layout of OUTLINE under each grade's configuration, one run at a time, then
+# the checks that sign-off does not make; every step runs, and the failed ones are named
+signoff-outline: gds
+	@failed=; \
+	for step in views crossing-table check-floorplan; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff run $$config -j $(PLACE_THREADS)"; \
-	  signoff run $$config -j $(PLACE_THREADS) || failed=1; \
-	done; exit $$failed
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=SS
-	$(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=FF
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) --no-print-directory four-state
-	$(MAKE) --no-print-directory random-init
-	$(MAKE) --no-print-directory div-sync
-	$(MAKE) --no-print-directory soc-port
-	$(MAKE) --no-print-directory worst-paths
+	  signoff run $$config -j $(PLACE_THREADS) || failed="$$failed $$config"; \
+	done; \
+	for corner in SS FF; do \
+	  $(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=$$corner \
+	    || failed="$$failed clock-report-$$corner"; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed scan-shift"; \
+	for check in div-sync soc-port worst-paths; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "signoff $(NAME): failed on$$failed"; exit 1; }; \
+	echo "signoff $(NAME): every step passed"
 
-# the windows that the default sign-off run and the seeded DRC draws (--seed N --out build/signoff/drc_seedN) checked
-DRC_DRAWS = build/signoff/$(TOP) $(shell ls -dv build/signoff/drc_seed* 2>/dev/null)
+# review H1: every configuration on each outline's placed layout, by sign-off's die goals;
+# the outlines have the same area, so width and height must pass on the configuration's own
+# outline and one of them fail on the other's
+swap_case = $(TOP)$(call outline_tag,$(1))$(call grade_tag,$(2)):build/flow$(call outline_tag,$(3))/3_3_place.def:$(if $(filter $(1),$(3)),own,other)
+SWAP_CASES := $(foreach config,$(OUTLINES),$(foreach grade,$(CHECK_GRADES),$(foreach layout,$(OUTLINES),\
+  $(call swap_case,$(config),$(grade),$(layout)))))
+SWAP_DIR := build/outline_swap
+
+outline-swap: scripts/outline_swap.py
+	@for outline in $(OUTLINES); do $(MAKE) --no-print-directory OUTLINE=$$outline place || exit 1; done
+	@mkdir -p $(SWAP_DIR)
+	@failed=0; for case in $(SWAP_CASES); do \
+	  config=$${case%%:*}; def=$${case#*:}; def=$${def%:*}; layout=$${case##*:}; \
+	  out=$(SWAP_DIR)/$${config}_on_$$(basename $$(dirname $$def)); \
+	  echo "signoff run signoff/$$config.toml -D layout_def=$$def --only placement,goals"; \
+	  signoff run signoff/$$config.toml -D layout_def=$$def --only placement,goals --out $$out > $$out.log 2>&1; \
+	  python3 scripts/outline_swap.py $$out/report.json $$def $$layout || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "outline-swap: pass, every configuration tells its own outline from the other" \
+	  || { echo "outline-swap: FAIL"; exit 1; }
+
+# the windows of the outline that its default sign-off run and its seeded DRC draws
+# (--seed N --out build/signoff/drc$(OUTLINE_TAG)_seedN) checked
+DRC_DRAWS = build/signoff/$(NAME) $(shell ls -dv build/signoff/drc$(OUTLINE_TAG)_seed* 2>/dev/null)
+DRC_WINDOWS := build/signoff/drc_windows$(OUTLINE_TAG).rst
+DRC_REST := build/signoff/drc_rest$(OUTLINE_TAG)
 
 .PHONY: drc-windows
 drc-windows:
 	@mkdir -p build/signoff
-	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; status=$$?; \
-	  cat build/signoff/drc_windows.rst; exit $$status
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > $(DRC_WINDOWS); status=$$?; \
+	  cat $(DRC_WINDOWS); exit $$status
 
 # the kit deck on the windows that no draw checked; stock rules come from the passing draws and DRC_LEARN
 PYTHON_EXE ?= python3
@@ -286,21 +355,21 @@ DRC_LEARN ?=
 .PHONY: drc-rest
 drc-rest:
 	@mkdir -p build/signoff
-	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > build/signoff/drc_windows.rst; covered=$$?; \
+	@python3 scripts/drc_windows.py -j $(THREADS) $(DRC_DRAWS) > $(DRC_WINDOWS); covered=$$?; \
 	  if [ $$covered -gt 1 ]; then exit $$covered; fi; \
 	  $(PYTHON_EXE) scripts/drc_rest.py -j $(THREADS) --gds $(FINAL_GDS) --def $(BUILD)/6_final.def \
-	    --coverage build/signoff/drc_windows.rst --work build/signoff/drc_rest $(DRC_DRAWS) $(DRC_LEARN) \
-	    > build/signoff/drc_rest.rst; status=$$?; \
-	  cat build/signoff/drc_rest.rst; \
+	    --coverage $(DRC_WINDOWS) --work $(DRC_REST) $(DRC_DRAWS) $(DRC_LEARN) \
+	    > $(DRC_REST).rst; status=$$?; \
+	  cat $(DRC_REST).rst; \
 	  if [ $$status -eq 0 ] && [ $$covered -ne 0 ]; then status=$$covered; fi; exit $$status
 
 # the formatter port's constraints at a test top on the SS and FF models, with the flat block's own port slacks
-SOC_PORT_DIR ?= build/soc_port
+SOC_PORT_DIR ?= build/soc_port$(OUTLINE_TAG)
 SOC_PORT_LINES ?= tests/soc/formatter_port.sdc
 SOC_PORT_FILES := $(wildcard tests/soc/*) tests/corner_libs.tcl
 
-soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib \
-    $(foreach grade,$(CHECK_GRADES),$(VIEWS_DIR)/$(TOP)$(call grade_tag,$(grade))_func_$(corner).sdc)) $(SOC_PORT_FILES)
+soc-port: $(foreach corner,SS FF,$(VIEWS_DIR)/$(NAME)_$(corner).lib \
+    $(foreach grade,$(CHECK_GRADES),$(VIEWS_DIR)/$(NAME)$(call grade_tag,$(grade))_func_$(corner).sdc)) $(SOC_PORT_FILES)
 	@mkdir -p $(SOC_PORT_DIR)
 	@failed=0; $(foreach grade,$(CHECK_GRADES),$(call soc_port_grade,$(grade),$(call grade_tag,$(grade)),$(call grade_env,$(grade)))) exit $$failed
 
@@ -310,14 +379,14 @@ define soc_port_grade
 for corner in SS FF; do \
 	  for top in soc_port_top soc_port_budget; do \
 	    log=$(SOC_PORT_DIR)/$${top}$(2)_$$corner.log; \
-	    $(3) CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
+	    $(3) $(call names_env,$(1)) CORNER=$$corner TOP=$$top VIEWS_DIR=$(VIEWS_DIR) LINES=$(SOC_PORT_LINES) sta -no_splash -exit tests/soc/soc_port.tcl \
 	      > $$log 2>&1; status=$$?; \
 	    grep -E "^soc_port" $$log; \
 	    [ $$status -eq 0 ] && grep -q "^soc_port $$corner $$top, clk_1x $(word 1,$(GRADE_$(1))) ps: pass" $$log \
 	      || { echo "soc-port $(1) $$corner $$top: FAIL ($$log)"; failed=1; }; \
 	  done; \
 	  log=$(SOC_PORT_DIR)/block_ports$(2)_$$corner.log; \
-	  $(3) GRADE=$(1) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
+	  $(3) GRADE=$(1) $(call names_env,$(1)) CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(BUILD)/6_final.v SPEF=$(BUILD)/6_final.spef \
 	    sta -no_splash -threads $(THREADS) -exit tests/soc/block_ports.tcl > $$log 2>&1 \
 	    || { echo "soc-port $(1) $$corner block: FAIL ($$log)"; failed=1; }; \
 	  [ $$(grep -c "^block_ports" $$log) -eq 3 ] || { echo "soc-port $(1) $$corner block: no slacks"; failed=1; }; \
