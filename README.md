@@ -262,7 +262,7 @@ layouts are closed at clk_1x 0.9 ns.
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port and worst-path checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
-| `make outline-swap` | review H1: every configuration judged by `signoff run --only placement,goals` on each outline's placed DEF; the die width and height goals must pass on the configuration's own outline and one of them fail on the other's, whose area is the same |
+| `make outline-swap` | review H1: `signoff run --only placement,goals -v` under every configuration on each outline's placed DEF (`-D layout_def=`), with sign-off's die area, width and height lines; the outlines have the same area, so only the width or height tells them apart |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the outline's default sign-off run and its seeded DRC draws in `build/signoff/` have checked (`drc_seedN` for the block, `drc_ns_seedN` for the derivative) |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
