@@ -293,15 +293,17 @@ signoff:
 	echo "signoff: every outline and check passed"
 
 # the routed layout of OUTLINE under each grade's configuration, one run at a time, then
-# the checks that sign-off does not make; every step runs, and the failed ones are named
+# the checks that sign-off does not make; every step runs, and the failed ones are named.
+# SIGNOFF_ARGS=--release makes each run a release run
+SIGNOFF_ARGS ?=
 signoff-outline: gds
 	@failed=; \
 	for step in views crossing-table check-floorplan; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff run $$config -j $(PLACE_THREADS)"; \
-	  signoff run $$config -j $(PLACE_THREADS) || failed="$$failed $$config"; \
+	  echo "signoff run $$config -j $(PLACE_THREADS) $(SIGNOFF_ARGS)"; \
+	  signoff run $$config -j $(PLACE_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	done; \
 	for corner in SS FF; do \
 	  $(MAKE) --no-print-directory clock-report REPORT_DB=$(FINAL_DB) REPORT_SPEF=$(BUILD)/6_final.spef REPORT_CORNER=$$corner \

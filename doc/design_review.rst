@@ -396,3 +396,37 @@ session (run ``paths-30``, whose slacks agree with sign-off's within about
 
 The survivor register files keep their pins, because the survivor write
 path has +220 ps at 1.8 ns in ``paths-30``.
+
+Review of the north-south derivative
+------------------------------------
+
+The derivative's plan was reviewed before its layout, with one finding. Its
+figures are those of ``outline-swap-40``, which runs sign-off's placement and
+goal checks (``make outline-swap``) under each of the four configurations on
+each outline's placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - H1
+     - high
+     - The limits bounded only the die area. The block's 190.08 x 97.20 um
+       die and the derivative's 97.20 x 190.08 um die both give
+       18,475.8 um², so a derivative configuration that read the block's
+       layout, or the reverse, would pass every limit.
+     - Each outline's limits bound its die width and height as well, at
+       most 190.08 x 97.20 um for the block and its grade and at most
+       97.20 x 190.08 um for the derivative and its grade.
+     - sign-off's goals under each configuration on its own outline and on
+       the other. Passes. On its own outline every configuration passes die
+       area, width and height. On the other outline the area still passes,
+       and ``zanzibar_prml`` and ``zanzibar_prml_fast`` fail
+       ``die_height_um: 190.08 (at most 97.2)`` while the derivative's two
+       configurations fail ``die_width_um: 190.08 (at most 97.2)``
+       (``runs/release-4.0/outline-swap.txt``).

@@ -2,7 +2,9 @@ Integration
 ===========
 
 Zanzibar-PRML is handed to chip integration as one hardened block,
-``zanzibar_prml``, of 190.08 x 97.20 um in ASAP7. The SoC places four copies,
+``zanzibar_prml``, of 190.08 x 97.20 um in ASAP7, or as its north-south
+derivative of 97.20 x 190.08 um, the same cell in a tall slot (North-south
+derivative). The SoC places four copies,
 one for each pickup beam. Inside, the block is one flat level with nine
 register-file macros, and all three synchronous clocks (clk_1x, clk_h, clk_q)
 are made on the block from the clk_1x port. Each copy therefore needs one
@@ -752,3 +754,145 @@ The block is one flat level, with no hardened partition inside it, so a flat
 timing check across levels of the block does not apply. At the SoC the block
 is a hardened macro. A flat run there reads the block's netlist and the SPEF
 of each corner for every copy (``read_spef -path`` with the copy's instance).
+
+North-south derivative
+----------------------
+
+Release 4.0 adds ``zanzibar_prml_ns``, the same netlist laid out for an SoC
+that sets its four channels side by side along the row of analog front ends.
+Its die is 97.20 x 190.08 um. The AFE abuts the south edge and the formatter
+lies beyond the north edge. Constraints, modes, scan, crossings, clock plan
+and software interface are those of the block, and the derivative is signed
+off at both grades under ``signoff/zanzibar_prml_ns.toml`` (1.0 ns) and
+``signoff/zanzibar_prml_ns_fast.toml`` (0.9 ns). Its views are in
+``build/flow_ns/views/`` (Views), and the cell in them is
+``zanzibar_prml``. One SoC takes one outline, so the two abstracts are never
+placed side by side under the one name. The figures of this section come from
+the derivative's layout ``layout-40`` (GDS ``0efe41c57ff1``) and its sign-off
+runs ``signoff-40-ns`` and ``signoff-40-ns-fast``, unless another run is
+named.
+
+Pins
+~~~~
+
+Positions are the pin centres along their edge, from the die's lower left
+corner, in the derivative's ``6_final.def``. The south and north pins are on
+M5 and the west pins on M4. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - position (um)
+   * - south
+     - ``clk_1x``
+     - x = 49.548
+   * - south
+     - ``adc_data[7:0]``, ``div_sync``
+     - x = 36.684 to 37.356, and 44.940
+   * - north
+     - ``fmt_data[15:0]``, ``fmt_valid``, ``fmt_ready``
+     - x = 81.996 to 84.588, just west of the FIFO register file
+   * - west
+     - ``rst_n``, ``clk_scan``, ``scan_mode``, ``scan_en``
+     - y = 92.076 to 95.244, level with the clock root
+   * - west
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y = 12.204 to 47.148
+   * - west
+     - ``clk_ring``, ``ring_in_*``, ``ring_out_*``
+     - y = 161.676 to 163.404, north of the delay-line register files
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are horizontal M8 straps, 1.6 um wide, that run the width of
+the core (x = 2.16 to 95.04 um). As in the block, each net has a strap every
+10.8 um and VDD and VSS alternate 5.4 um apart, so the taller core has 17
+straps of each net where the block has 8 and 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - lower edges (y, um)
+   * - VDD
+     - 17
+     - 10.76 and every 10.8 um up to 183.56
+   * - VSS
+     - 17
+     - 5.36 and every 10.8 um up to 178.16
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock root stands at the core centre, as in the block, and clk_1x
+reaches it from the south pin over half the core height. Both grades share
+the tree. Late arrivals of the rising edge from ``make OUTLINE=ns
+clock-report`` on ``build/flow_ns/6_final.odb`` with its SPEF (run
+``clock-40``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+     - block (release 3.0), SS min / mean / max (ps)
+   * - clk_1x
+     - 1,264
+     - 225.2 / 229.8 / 238.8
+     - 138.6 / 142.8 / 148.7
+     - 238.6 / 244.3 / 255.7
+   * - clk_h
+     - 1,965
+     - 221.8 / 237.2 / 245.4
+     - 136.3 / 148.7 / 153.6
+     - 231.6 / 247.1 / 259.5
+   * - clk_q
+     - 5,318
+     - 227.7 / 235.7 / 244.4
+     - 140.3 / 148.3 / 155.0
+     - 229.9 / 240.8 / 256.5
+
+Every sink lies within 15.4 ps of its domain's mean at SS and 12.4 ps at FF,
+and the means at exchanging registers lie within 7.5 ps of each other. An SoC
+that balances its AFE and formatter clocks against the block must take the
+figures of the outline that it places, because the derivative's clk_1x
+arrives about 14 ps earlier at SS.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - left to the SoC
+     - run
+   * - clk_1x 1.0 ns
+     - 43.06
+     - 1.51% (10.5 mV)
+     - 1.64% (11.5 mV)
+     - 1.36%
+     - ``signoff-40-ns``
+   * - clk_1x 0.9 ns
+     - 47.66
+     - 1.67% (11.7 mV)
+     - 1.82% (12.7 mV)
+     - 1.18%
+     - ``signoff-40-ns-fast``
+
+The derivative draws within 0.2% of the block's power at each grade, since
+the netlist is the same. Its drop is lower than the block's (2.12% and
+2.35%), because its straps are half as long and twice as many per net, and
+VSS is its worst rail. The worst points are at the survivor register files
+on the east edge. The share that is left to the SoC holds for the
+derivative only, and an SoC grid sized for the block's 0.65% at 0.9 ns also
+serves the derivative.
