@@ -617,6 +617,16 @@ outline, bands, register file places, pin regions and supply straps are those
 of ``flow/outline_ns.tcl``, which ``OUTLINE=ns`` selects, and the derivative
 builds in ``build/flow_ns``.
 
+.. image:: ../runs/release-4.0/layout_ns.png
+   :width: 300
+   :alt: routed layout of the north-south derivative
+
+The picture is the derivative's routed layout (``make OUTLINE=ns
+image-final`` on layout-40, scaled to 1,200 pixels high). The survivor
+register files stand on the east edge, the delay-line pair on the west edge,
+the level-history pair and the FIFO on the north edge. The ADC pins are
+south, the formatter pins north, and ring, scan and reset pins west.
+
 Unless another source is named, the figures in this section come from build
 layout-40, the layout of both outlines with release 4.0's flow, in
 ``build/flow`` for the block and ``build/flow_ns`` for the derivative. The
@@ -1244,7 +1254,32 @@ derivative it adds or lengthens two straps for rails whose straps a blockage
 cut short, as it did at the first places, and in the block it needs none. The
 vias that the first places lost are told under Register files.
 
-.. IR drop figures: signoff run signoff/zanzibar_prml_ns.toml --only power,ir
+Sign-off's static drop, with ideal supplies on the 17 M8 pin straps of each
+net, is below the block's at both grades, and VSS is the worst rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - VDD
+     - VSS
+     - block, worst rail
+     - run
+   * - 1.0 ns
+     - 1.51% (10.5 mV)
+     - 1.64% (11.5 mV)
+     - 2.12%
+     - ``signoff-40-ns``
+   * - 0.9 ns
+     - 1.67% (11.7 mV)
+     - 1.82% (12.7 mV)
+     - 2.35%
+     - ``signoff-40-ns-fast``
+
+The M8 straps of the derivative are half as long as the block's and twice as
+many per net, so each cell lies nearer a source. The worst points lie at the
+survivor register files on the east edge (``u_surv_ram0`` and
+``u_surv_ram1``).
 
 Clock root
 ~~~~~~~~~~
