@@ -7,6 +7,311 @@ rebuilds from its own commit in a checkout of its own, with the commands that
 the README gives under "Rebuilding a release". The runs named here are listed
 in ``runs/README.rst``, with their records in ``runs/``.
 
+Release 3.0
+-----------
+
+Release 3.0 adds a speed grade at clk_1x 0.9 ns (1.11 GHz, 1.67 Gb/s) to the
+block at 1.0 ns. Both are one layout, closed at 0.9 ns and signed off twice:
+under ``signoff/zanzibar_prml.toml`` at the block's 1.0 ns and under
+``signoff/zanzibar_prml_fast.toml`` at 0.9 ns, whose design file
+``design_fast.json`` gives the testbench, the gate-level runs, the mutants and
+the power workload their 0.9 ns clock. The RTL and the testbench are release
+2.0's. The release is commit ``df2310e``, and its layout that of commit
+``a981450`` (GDS ``da9ec22551f5``), which no later commit changes. The constraints read
+clk_1x's period and setup uncertainty as mode variables, and the flow is
+driven by the 0.9 ns constraints at every stage.
+
+On release 2.0's layout the grade failed 151 setup endpoints (run
+``slack-30-before``). Driving synthesis and every layout stage by the 0.9 ns
+constraints shortened them inside their stages, by shallower mapping,
+sizing and Vt choice, with no RTL change and no stage added. The
+``u_surv_ram`` rows are the clk_h write data of the survivor register files,
+the others are clk_1x endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - failing at 0.9 ns on 2.0
+     - worst on 2.0
+     - failing on 3.0
+     - worst of the same endpoints on 3.0
+   * - ``u_frontend.u_fir``
+     - 58
+     - -60.6 ps
+     - 0
+     - +38.8 ps
+   * - ``u_timing.u_filter``
+     - 24
+     - -52.5 ps
+     - 0
+     - +25.3 ps
+   * - ``u_timing.u_nco``
+     - 20
+     - -49.7 ps
+     - 0
+     - +29.5 ps
+   * - ``u_timing.u_interp``
+     - 18
+     - -60.6 ps
+     - 0
+     - +35.7 ps
+   * - ``u_frontend.u_trim``
+     - 11
+     - -57.3 ps
+     - 0
+     - +44.0 ps
+   * - ``u_timing.u_detect``
+     - 7
+     - -55.9 ps
+     - 0
+     - +20.8 ps
+   * - ``u_timing.u_slicer``
+     - 5
+     - -45.7 ps
+     - 0
+     - +35.5 ps
+   * - ``u_detector.u_surv_ram0``
+     - 2
+     - -10.5 ps
+     - 0
+     - +248.1 ps
+   * - ``u_detector.u_surv_ram1``
+     - 2
+     - -18.8 ps
+     - 0
+     - +246.2 ps
+   * - ``u_detector.u_surv_ram2``
+     - 2
+     - -18.8 ps
+     - 0
+     - +228.5 ps
+   * - ``u_detector.u_surv_ram3``
+     - 2
+     - -20.9 ps
+     - 0
+     - +231.8 ps
+   * - all
+     - 151
+     - -60.6 ps
+     - 0
+     - +20.8 ps
+
+
+``runs/release-3.0/endpoints.rst`` (``make endpoint-table``) gives the table and
+``runs/release-3.0.rst`` the paths behind it.
+
+Figures
+~~~~~~~
+
+Release 3.0's figures come from the sign-off runs with the record check on the
+layout of ``a981450``, ``signoff-30-block`` (``signoff/zanzibar_prml.toml``,
+1.0 ns, configuration of ``f0571b3``) and ``signoff-30-fast``
+(``signoff/zanzibar_prml_fast.toml``, 0.9 ns, at ``6823e3e``), and from the
+project's checks in run ``signoff-31`` (``make signoff`` in a fresh checkout of
+``df2310e`` with an empty build, which rebuilt the same layout), unless the
+row names another run. ``drc-30`` ran on signoff-30-block's build, ``release-8``
+on signoff-31's, and ``ci-30`` on a fresh clone of ``be87bca``. Release 2.0's
+figures are from ``signoff-20`` (layout of ``bc27e92``) and ``signoff-21``
+(``bec0aa4``), as ``doc/releases.rst`` gives them. The limits are the block's, and the grade's differ
+only in its periods and setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 3.0 at 1.0 ns
+     - 3.0 at 0.9 ns
+     - 2.0 at 1.0 ns
+     - run (3.0)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks; 30 with the record check; ``--release`` SIGNOFF PASS, nothing open
+     - SIGNOFF PASS, 28 checks; 29 with the record check; ``--release`` SIGNOFF PASS, nothing open
+     - SIGNOFF PASS; ``--release`` nothing open
+     - ``signoff-30-block``, ``signoff-30-fast``, ``signoff-31``, ``release-8``
+   * - outline goal
+     - die area at most 18,476 um²
+     - 18,475.8 um² (190.08 x 97.20 um)
+     - the same
+     - the same
+     - ``signoff-30-block``
+   * - throughput
+     - at least 1000 symbols per 1,000 clk_h cycles
+     - 1000
+     - 1000
+     - 1000
+     - both (bench)
+   * - setup at SS, func / shift
+     - 0; at 1.0 ns at least release 2.0's +36.4 ps
+     - +117.8 / +957.9 ps
+     - +20.8 / +957.9 ps
+     - +36.4 / +960.2 ps
+     - both
+   * - hold at FF, func / shift
+     - 0; at least +4.6 ps
+     - +9.5 / +7.6 ps
+     - +9.5 / +7.6 ps
+     - +9.4 / +9.5 ps
+     - both
+   * - hold at SS, both modes
+     - 0
+     - +27.3 ps
+     - +27.3 ps
+     - +27.2 ps
+     - both
+   * - insertion, SS, min to max
+     - clk_1x 350 ps, clk_h and clk_q 420 ps
+     - clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps
+     - the same tree
+     - clk_1x 214.9-236.2, clk_h 218.1-251.2, clk_q 210.3-244.4 ps
+     - ``signoff-31`` (``make clock-report``)
+   * - insertion, FF, min to max
+     - 
+     - clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps
+     - the same tree
+     - clk_1x 129.5-144.2, clk_h 133.4-160.2, clk_q 133.8-153.1 ps
+     - ``signoff-31``
+   * - skew within each domain, SS / FF
+     - 80 ps
+     - clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps
+     - the same tree
+     - 21.3 / 14.7, 33.1 / 26.8, 34.1 / 19.3 ps
+     - ``signoff-31``
+   * - clock plan, each domain about its mean, SS / FF
+     - 20 ps
+     - SS clk_1x +11.4/-5.8, clk_h +12.4/-15.5, clk_q +15.8/-10.9 ps; FF within 9.6 ps
+     - the same tree
+     - SS within 18.6 ps, FF within 13.8 ps
+     - ``signoff-31``
+   * - skew between domains at exchanging flops, SS
+     - 80 ps; plan: means within 40 ps
+     - at most 17.9 ps (clk_h to clk_q); means within 7.4 ps
+     - the same tree
+     - 35.5 ps; 17.2 ps
+     - ``signoff-31``
+   * - skew, sign-off figure
+     - (no bar)
+     - 120.7 ps (clk_scan between branches, chains cross only through lock-up latches)
+     - the same
+     - 113.8 ps
+     - ``signoff-30-block``
+   * - port registers against the mean arrival
+     - sign-off's bar
+     - passed, ``port_skew_ns`` 101.7 ps
+     - passed
+     - passed, 90.6 ps
+     - both
+   * - SLVT share
+     - at most 35% of instances
+     - 12.4% (6,242 of 50,406)
+     - the same
+     - 9.0%
+     - ``signoff-31`` (final stage report)
+   * - static IR drop, VDD
+     - 3% per rail
+     - 2.12% (14.9 mV)
+     - 2.35% (16.4 mV)
+     - 2.12% (14.9 mV)
+     - both
+   * - power on the workload, TT
+     - 1.0 ns: within 5% of 42.77 mW
+     - 42.99 mW (+0.5%)
+     - 47.59 mW
+     - 42.77 mW
+     - both
+   * - standard-cell area
+     - 
+     - 7,779.5 um²
+     - the same
+     - 7,676.0 um²
+     - ``signoff-30-block``
+   * - placed cells (fill and taps aside) / synthesized cells
+     - about 50,000
+     - 50,397 with 588 spare cells / 45,189
+     - the same
+     - 49,595 / 44,560
+     - ``signoff-30-block``
+   * - wire length
+     - 
+     - 317,575 um
+     - the same
+     - 310,727 um
+     - ``signoff-30-block``
+   * - crossings among clk_1x, clk_h, clk_q
+     - single cycle, no exception
+     - five relations with paths, all single-cycle, no exception; worst setup +483.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps (clk_1x to clk_h, FF)
+     - the same relations; worst setup +386.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps
+     - worst setup +400.6 ps, hold +17.7 ps
+     - ``signoff-31`` (``make crossing-table``)
+   * - DRC, LVS
+     - clean
+     - 0 violations in the default draw and seeds 1 to 20 (171 of 200 windows); the other 29 windows checked only by the project's run of the kit deck, no marker of a judged rule (``runs/drc_windows_30.rst``); LVS passed
+     - the same layout
+     - 0 in 167 windows, LVS passed
+     - ``signoff-30-block``, ``drc-30``
+   * - equivalence
+     - the final netlist equals the RTL
+     - sign-off's ``equiv`` and ``rtl`` checks passed; ``make equiv-rtl`` proves the synthesized netlist against the RTL in CI
+     - passed
+     - passed
+     - both, ``ci-30``
+   * - line and branch coverage
+     - 90%
+     - 97.7% and 97.7%
+     - 97.7% and 97.7%
+     - 97.7% and 97.7%
+     - both
+   * - mutants, all / control
+     - 85% of 30, 70% of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - both
+   * - timing models against the flat block
+     - never more slack
+     - every port at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 ps and 4.75 ps for hold
+     - the same under the grade's SDC
+     - 2.99 ps (setup), 4.40 ps (hold)
+     - ``signoff-31`` (``make views``)
+   * - spare cells, scan chains
+     - about 1% in groups; balanced
+     - 42 groups, 588 cells, in the three bands in proportion to their logic; 8 chains of 1,094 to 1,095 flops, 3 lock-up latches
+     - the same
+     - 588 cells; 1,094 to 1,095 flops
+     - ``signoff-31`` (``make check-floorplan``)
+   * - scan shift, four-state reset, random start (seeds 1 to 8)
+     - pass
+     - pass (8 chains, 8,757 flops); pass; pass
+     - period-independent
+     - pass
+     - ``signoff-31``
+   * - clk_q phase after div_sync, formatter port
+     - pass at each period
+     - pass on the RTL and the routed netlist, zero delay and SDF at SS and FF
+     - the same at 0.9 ns
+     - pass at 1.0 ns
+     - ``signoff-31`` (``make div-sync``)
+   * - formatter port at the SoC
+     - positive slack
+     - every port positive at SS and FF on both test tops, and the flat block's own port slacks positive
+     - the same at clk_q 3.6 ns
+     - pass
+     - ``signoff-31`` (``make soc-port``)
+   * - worst paths
+     - a clock at every register
+     - a rising edge at all 8,803 register clock pins in both modes at SS and FF
+     - the same
+     - 8,803 pins
+     - ``signoff-31`` (``make worst-paths``)
+   * - planted faults of the project's own checks
+     - each caught
+     - 9 of 9
+     - (run under the block's configuration)
+     - 9 of 9
+     - ``signoff-30-block``
+
 Release 2.0
 -----------
 

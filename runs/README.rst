@@ -410,6 +410,36 @@ standard-cell area after the stage, without the macros' 1,719 um².
      - 0 (router); sign-off drc pass
      - 7,779
      - ``release-3.0.rst``
+   * - block-40
+     - ``fbe16f2``
+     - ``make gds`` of the block from an empty build with the outline's figures read from ``flow/outline_block.tcl``: GDS ``da9ec22551f5``, release 3.0's byte for byte
+     - as layout-30
+     - 0
+     - as layout-30
+     - none
+     - as layout-30
+     - 7,779
+     - ``release-4.0.rst``
+   * - layout-40-first
+     - ``e30bca2``
+     - the derivative's first register file places, ``make OUTLINE=ns gds``; ``signoff/zanzibar_prml_ns_fast.toml`` passed every check but the record; the power grid left vias out beside the survivor and delay-line files, so the places were changed
+     - +29.7 (clk_1x, flow, 0.9 ns); +34.9 (sign-off, 0.9 ns)
+     - 0
+     - +9.5 ps (sign-off)
+     - none
+     - 0 (router); sign-off drc pass
+     - 7,714
+     - ``release-4.0.rst``
+   * - layout-40
+     - ``f7af806``
+     - the derivative, ``make OUTLINE=ns gds``: power grid with no via left out, GDS ``0efe41c57ff1``, rebuilt byte for byte in signoff-41
+     - +21.5 (clk_1x, flow, 0.9 ns); +26.8 and +123.8 (sign-off, 0.9 and 1.0 ns)
+     - 0
+     - +8.7 ps func and shift FF (sign-off)
+     - none
+     - 0 (router); sign-off drc pass
+     - 7,753
+     - ``release-4.0.rst``
 
 The simulation and timing runs beside them:
 
@@ -567,4 +597,36 @@ The simulation and timing runs beside them:
    * - ci-30
      - fresh clone of ``be87bca``, empty HOME
      - ``bash .ci/run``: exit 0 in 8 min 37 s (function, unit, random-init, place, floorplan check, both equivalence jobs proved, early checks under both configurations)
+     - this row
+   * - signoff-40-ns-a
+     - layout-40, ``f7af806``
+     - ``signoff/zanzibar_prml_ns.toml --record``: SIGNOFF FAIL on two planted faults whose expected lines held the first places' figures, corrected in ``e3b2b03``; every other check passed, record written
+     - ``release-4.0.rst``
+   * - signoff-40-ns-fast
+     - layout-40, ``6a90fa2``
+     - ``signoff/zanzibar_prml_ns_fast.toml --record``: SIGNOFF PASS, 28 checks, bench and power at 0.9 ns
+     - ``release-4.0.rst``, ``release-4.0/signoff-40-ns-fast.txt``
+   * - signoff-40-ns
+     - layout-40, ``2d05079``
+     - ``signoff/zanzibar_prml_ns.toml --record``: SIGNOFF PASS, 29 checks, faults 14 of 14, the record unchanged
+     - ``release-4.0.rst``, ``release-4.0/signoff-40-ns.txt``
+   * - clock-40
+     - layout-40
+     - ``make OUTLINE=ns clock-report`` at SS and FF: clock plan met, insertion and skew within the limits
+     - ``release-4.0.rst``
+   * - hold-trace-30
+     - signoff-31's and signoff-21's builds
+     - ``make hold-path`` (shift, FF) on release 3.0 and 2.0: +7.9 and +9.2 ps, the paths and clock arrivals behind them
+     - ``release-4.0.rst``
+   * - hold-path-40
+     - layout-40
+     - ``make OUTLINE=ns hold-path``: +9.1 ps, level queue shift path; from ``scan_in[2]``: +15.9 ps
+     - ``release-4.0.rst``
+   * - outline-swap-40
+     - placed databases of layout-40 and the block, ``91493fd``
+     - ``make outline-swap``: each configuration passes die width and height on its own outline and fails one of them on the other's
+     - ``release-4.0/outline-swap.txt``
+   * - lock-40
+     - worktree of ``df2310e``
+     - ``--only lock``: fails on the four limits files that release 4.0's lock changed or added
      - this row
