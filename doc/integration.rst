@@ -877,7 +877,7 @@ Power and drop
      - left to the SoC
      - run
    * - clk_1x 1.0 ns
-     - 43.06
+     - 43.05
      - 1.51% (10.5 mV)
      - 1.64% (11.5 mV)
      - 1.36%

@@ -630,3 +630,23 @@ The simulation and timing runs beside them:
      - worktree of ``df2310e``
      - ``--only lock``: fails on the four limits files that release 4.0's lock changed or added
      - this row
+   * - signoff-41
+     - fresh clone of ``0ea8504``, empty build
+     - ``make signoff SIGNOFF_ARGS=--release`` (103 min 48 s): both GDS byte for byte (``da9ec22551f5``, ``0efe41c57ff1``); SIGNOFF PASS as release runs with the record check under all four configurations (30, 29, 30 and 29 checks; faults 9 of 9 and 14 of 14), nothing open; every project check passed on both layouts
+     - ``release-4.0.rst``, ``release-4.0/signoff-41.txt``
+   * - equiv-layout-41
+     - working build of ``0ea8504``
+     - ``make OUTLINE=ns equiv-layout``: the derivative's placed netlist equals the RTL (exit 0, 11 s)
+     - ``release-4.0.rst``
+   * - eqgate-41
+     - working build of ``0ea8504``
+     - ``make equiv-gate-case``: undecided as synthesized, proved with the test mux folded, as stated in ``plan:equiv_test_mux``
+     - ``release-4.0.rst``
+   * - drc-40
+     - working build of ``0ea8504`` and signoff-41's default draw
+     - ``--only drc --seed N`` for N = 1 to 20 on the derivative, then ``make OUTLINE=ns drc-windows`` and ``drc-rest``: 170 of 200 windows clean, no judged marker in the other 30
+     - ``drc_windows_40.rst``
+   * - ci-41
+     - fresh clone of ``c9f0d0f``, empty HOME
+     - ``bash .ci/run``: exit 0 in 13 min 24 s (function, unit, random-init, RTL equivalence; for each outline placement, the floorplan check, the placed netlist's equivalence proved and the early checks under both of its configurations)
+     - this row

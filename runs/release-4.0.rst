@@ -213,3 +213,131 @@ configurations fail ``die_height_um: 190.08 (at most 97.2)`` while the
 derivative's two fail ``die_width_um: 190.08 (at most 97.2)``
 (``release-4.0/outline-swap.txt``). Each run ends in SIGNOFF FAIL, since
 ``--only`` leaves the bench's goal without its figure.
+
+signoff-41
+----------
+
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of ``0ea8504`` with
+an empty build, 103 min 48 s at eight threads (the DRC draws of drc-40 ran
+beside it at four). Synthesis ran once for both outlines, and both layouts
+came out byte for byte: the block's GDS ``da9ec22551f5`` (release 3.0's) and
+the derivative's ``0efe41c57ff1`` (layout-40's). All four configurations ran
+as release runs, with the record check against ``runs/signoff.csv``, one at
+a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - checks
+     - planted faults
+   * - ``zanzibar_prml`` (block, 1.0 ns)
+     - SIGNOFF PASS, release
+     - 30 passed
+     - 9 of 9
+   * - ``zanzibar_prml_fast`` (block, 0.9 ns)
+     - SIGNOFF PASS, release
+     - 29 passed
+     - not applicable (run under the 1.0 ns configuration)
+   * - ``zanzibar_prml_ns`` (derivative, 1.0 ns)
+     - SIGNOFF PASS, release
+     - 30 passed
+     - 14 of 14
+   * - ``zanzibar_prml_ns_fast`` (derivative, 0.9 ns)
+     - SIGNOFF PASS, release
+     - 29 passed
+     - not applicable (run under the 1.0 ns configuration)
+
+Nothing was open under any configuration, and every figure of the four runs
+equals its record row (setup +117.8, +20.8, +123.8 and +26.8 ps; hold +7.6,
++7.6, +8.7 and +8.7 ps; 42.99, 47.59, 43.05 and 47.66 mW). The project's
+checks passed on both layouts: the views and their check under both grades,
+the crossing tables at SS and FF under both grades, the floorplan check, the
+clock report at SS and FF (plan met, limits met), the scan shift through the
+eight chains of each routed netlist (8,757 flops and 3 lock-up latches,
+every bit), div_sync on the RTL and the routed netlist at both periods with
+SDF at SS and FF, the formatter port at the SoC at both clk_q periods and
+the worst paths under both grades (a rising clock edge at all 8,803 register
+clock pins in both modes at SS and FF); then the four-state reset and the
+random start with seeds 1 to 8. The excerpt is ``release-4.0/signoff-41.txt``.
+
+The derivative's own readings from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - derivative
+     - block
+   * - crossings, worst setup at SS (1.0 / 0.9 ns)
+     - +533.8 / +436.8 ps (clk_q to clk_1x)
+     - +483.5 / +386.5 ps (clk_q to clk_1x)
+   * - crossings, worst hold at FF (both grades)
+     - +18.7 ps (clk_h to clk_q)
+     - +15.7 ps (clk_1x to clk_h)
+   * - models against the flat block, setup (SS / FF)
+     - 1.78 / 2.33 ps less slack
+     - 3.43 / 3.78 ps less slack
+   * - models against the flat block, hold (SS / FF)
+     - 3.67 / 5.29 ps less slack
+     - 7.16 / 4.75 ps less slack
+   * - ``fmt_ready`` setup at the flat block's port, SS (1.0 / 0.9 ns)
+     - 1,019.5 / 631.5 ps
+     - 1,362.8 / 974.8 ps
+   * - ``fmt_data`` setup at the flat block's port, SS (1.0 / 0.9 ns)
+     - 2,073.9 / 1,685.9 ps
+     - 2,093.7 / 1,705.7 ps
+
+The ready input loses 343 ps of its budget's slack on the derivative, where
+the FIFO's read side lies farther from the north edge's formatter pins than
+from the block's east edge (doc/floorplan.rst, North-south derivative); the
+SoC's test top still passes at both periods.
+
+equiv-layout-41
+---------------
+
+``make OUTLINE=ns equiv-layout`` on a working build of ``0ea8504`` (the same
+GDS): the derivative's placed netlist (``build/flow_ns/3_3_place.v``) is
+equal to the RTL with ``scan_en`` held at 0, the scan outputs taken off and
+the nine register files compared at their pins, in 11 s (exit 0; the log's
+verdict is in ``tools/log_excerpts.rst``).
+
+eqgate-41
+---------
+
+The ``tool:`` row ``plan:equiv_test_mux`` was tried again with the same
+equivalence checker (version in ``tools/README.rst``): ``make
+equiv-gate-case`` reports the one-gate case undecided with release 1.1's job
+(exit 2) and proved with the test mux folded (exit 0), as before, so the row
+stands.
+
+drc-40
+------
+
+The derivative's default draw (from signoff-41) and seeded draws 1 to 20
+checked 170 of its 200 DRC windows, all clean, and ``make OUTLINE=ns
+drc-rest`` ran the kit deck on the other 30 and found no marker of a judged
+rule (``drc_windows_40.rst``). The ``tool:`` row ``plan:drc_windows`` gives
+both outlines' counts.
+
+Corrections
+-----------
+
+- The message of ``f7af806`` gives the survivor files as 2.6 um apart. They
+  stand 4.80 um apart (21.60 um pitch), as layout-40 above and
+  ``outline_ns.tcl`` give them.
+- The derivative's power at 1.0 ns was first written as 43.06 mW (+0.2%). The
+  record row holds 43.0545 mW, which is 43.05 mW and +0.15% on the block's
+  42.99 mW; at 0.9 ns it is 47.66 mW, also +0.15%.
+
+ci-41
+-----
+
+``bash .ci/run`` in a fresh clone of ``c9f0d0f`` with an empty HOME: exit 0
+in 13 min 24 s. It ran the bench, coverage and mutants, the unit benches,
+the random start and the RTL equivalence once, then for each outline the
+placement through global placement and repair, the floorplan check, the
+placed netlist's equivalence (proved on both) and ``signoff run --early``
+under both of the outline's configurations (SIGNOFF PARTIAL, every early
+check passed, under all four).

@@ -11,104 +11,91 @@ reliabilities to the formatter on every clk_q cycle. clk_1x runs at 1.0 GHz
 for the block and at 1.11 GHz for its 0.9 ns speed grade, with clk_h and
 clk_q at 500 and 250 MHz or at 556 and 278 MHz. clk_h and clk_q are divided
 on the block by clock gates at one clock root. The block is one flat level
-with nine register-file macros.
+with nine register-file macros, and it is laid out in two outlines of the
+same area: the block (190.08 x 97.20 um, data west to east) and the
+north-south derivative (97.20 x 190.08 um, data south to north).
 
-<img src="runs/release-3.0/layout.png" alt="routed layout of release 3.0" width="600">
+<img src="runs/release-3.0/layout.png" alt="routed layout of the block" width="600">
 
 The picture is the routed block (`make image-final` on the layout of run
-`signoff-30-fast`). Survivor register files sit on the north edge of the
-centre band, level-history and FIFO register files to the north-east and
-delay-line register files on the south edge. ADC pins are west, formatter
-pins east, and ring, scan and reset pins south. Outline, pins, macro places,
-power grid and scan plan are release 2.0's, and the 42 spare-cell groups are
-placed anew on the new placement.
+`signoff-30-fast`, which release 4.0 rebuilds byte for byte). Survivor
+register files sit on the north edge of the centre band, level-history and
+FIFO register files to the north-east and delay-line register files on the
+south edge. ADC pins are west, formatter pins east, and ring, scan and reset
+pins south. The derivative's picture is in `doc/floorplan.rst` (North-south
+derivative).
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 adds a speed grade at clk_1x 0.9 ns (1.11 GHz, 1.67 Gb/s) to the
-block at 1.0 ns. Both are one layout, closed at 0.9 ns and signed off twice:
-under `signoff/zanzibar_prml.toml` at the block's 1.0 ns and under
-`signoff/zanzibar_prml_fast.toml` at 0.9 ns, whose design file
-`design_fast.json` gives the testbench, the gate-level runs, the mutants and
-the power workload their 0.9 ns clock. The RTL and the testbench are release
-2.0's. The release is commit `df2310e`, and its layout that of commit
-`a981450` (GDS `da9ec22551f5`), which no later commit changes. The constraints read
-clk_1x's period and setup uncertainty as mode variables, and the flow is
-driven by the 0.9 ns constraints at every stage.
+Release 4.0 adds the north-south derivative `zanzibar_prml_ns` for an SoC
+that sets its four channels side by side along the row of analog front ends,
+with the AFE on the south edge and the formatter beyond the north edge. It is
+release 3.0's RTL, testbench, top module, constraints, scan plan, clock plan
+and spare-cell rule, laid out again in the 1:2 outline with the pins moved,
+closed at 0.9 ns and signed off under `signoff/zanzibar_prml_ns.toml`
+(1.0 ns) and `signoff/zanzibar_prml_ns_fast.toml` (0.9 ns). The block stays
+as released: one set of flow scripts builds both outlines, each from the
+figures of its settings file (`flow/outline_block.tcl`,
+`flow/outline_ns.tcl`), in its own build folder from one synthesized
+netlist, and the block's GDS comes out byte for byte (`da9ec22551f5`). The
+release was rebuilt from commit `0ea8504` in a fresh clone (run
+`signoff-41`), and the derivative's layout is that of `f7af806` (GDS
+`0efe41c57ff1`).
 
-On release 2.0's layout the grade failed 151 setup endpoints (run
-`slack-30-before`). Driving synthesis and every layout stage by the 0.9 ns
-constraints shortened them inside their stages, by shallower mapping,
-sizing and Vt choice, with no RTL change and no stage added. The
-`u_surv_ram` rows are the clk_h write data of the survivor register files,
-the others are clk_1x endpoints.
-
-| unit | failing at 0.9 ns on 2.0 | worst on 2.0 | failing on 3.0 | worst of the same endpoints on 3.0 |
-|---|---|---|---|---|
-| `u_frontend.u_fir` | 58 | -60.6 ps | 0 | +38.8 ps |
-| `u_timing.u_filter` | 24 | -52.5 ps | 0 | +25.3 ps |
-| `u_timing.u_nco` | 20 | -49.7 ps | 0 | +29.5 ps |
-| `u_timing.u_interp` | 18 | -60.6 ps | 0 | +35.7 ps |
-| `u_frontend.u_trim` | 11 | -57.3 ps | 0 | +44.0 ps |
-| `u_timing.u_detect` | 7 | -55.9 ps | 0 | +20.8 ps |
-| `u_timing.u_slicer` | 5 | -45.7 ps | 0 | +35.5 ps |
-| `u_detector.u_surv_ram0` | 2 | -10.5 ps | 0 | +248.1 ps |
-| `u_detector.u_surv_ram1` | 2 | -18.8 ps | 0 | +246.2 ps |
-| `u_detector.u_surv_ram2` | 2 | -18.8 ps | 0 | +228.5 ps |
-| `u_detector.u_surv_ram3` | 2 | -20.9 ps | 0 | +231.8 ps |
-| all | 151 | -60.6 ps | 0 | +20.8 ps |
-
-`runs/release-3.0/endpoints.rst` (`make endpoint-table`) gives the table and
-`runs/release-3.0.rst` the paths behind it.
+The derivative's survivor register files stand on the east edge beside the
+ACS, the delay-line pair on the west edge between its writer and its reader,
+and the level-history pair and the FIFO on the north edge. The main buses
+move onto the vertical layers (M5 and M7 carry 47% and 145% more wire), and
+the total wire is 2.6% shorter than the block's. The first layout met both
+grades, so no closure step was added. Its register files were placed again
+once the power grid was seen to leave vias out beside them
+(`runs/release-4.0.rst`).
 
 ## Targets and results
 
-Release 3.0's figures come from the sign-off runs with the record check on the
-layout of `a981450`, `signoff-30-block` (`signoff/zanzibar_prml.toml`,
-1.0 ns, configuration of `f0571b3`) and `signoff-30-fast`
-(`signoff/zanzibar_prml_fast.toml`, 0.9 ns, at `6823e3e`), and from the
-project's checks in run `signoff-31` (`make signoff` in a fresh checkout of
-`df2310e` with an empty build, which rebuilt the same layout), unless the
-row names another run. `drc-30` ran on signoff-30-block's build, `release-8`
-on signoff-31's, and `ci-30` on a fresh clone of `be87bca`. Release 2.0's
-figures are from `signoff-20` (layout of `bc27e92`) and `signoff-21`
-(`bec0aa4`), as `doc/releases.rst` gives them. The limits are the block's, and the grade's differ
-only in its periods and setup uncertainty.
+The derivative's figures come from its sign-off runs with the record check
+on layout-40, `signoff-40-ns` (`signoff/zanzibar_prml_ns.toml`, 1.0 ns,
+configuration of `e3b2b03`) and `signoff-40-ns-fast`
+(`signoff/zanzibar_prml_ns_fast.toml`, 0.9 ns, at `6a90fa2`), and from the
+project's checks in run `signoff-41` (`make signoff SIGNOFF_ARGS=--release`
+in a fresh clone of `0ea8504` with an empty build, which rebuilt both
+layouts) unless the row names another run. The block's are release 3.0's, as
+`doc/releases.rst` gives them with their runs; its layout is unchanged. The
+derivative's limits are the block's with its own outline.
 
-| target | limit | 3.0 at 1.0 ns | 3.0 at 0.9 ns | 2.0 at 1.0 ns | run (3.0) |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check; `--release` SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, nothing open | SIGNOFF PASS; `--release` nothing open | `signoff-30-block`, `signoff-30-fast`, `signoff-31`, `release-8` |
-| outline goal | die area at most 18,476 um² | 18,475.8 um² (190.08 x 97.20 um) | the same | the same | `signoff-30-block` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | both (bench) |
-| setup at SS, func / shift | 0; at 1.0 ns at least release 2.0's +36.4 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | +36.4 / +960.2 ps | both |
-| hold at FF, func / shift | 0; at least +4.6 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | +9.4 / +9.5 ps | both |
-| hold at SS, both modes | 0 | +27.3 ps | +27.3 ps | +27.2 ps | both |
-| insertion, SS, min to max | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps | the same tree | clk_1x 214.9-236.2, clk_h 218.1-251.2, clk_q 210.3-244.4 ps | `signoff-31` (`make clock-report`) |
-| insertion, FF, min to max | | clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps | the same tree | clk_1x 129.5-144.2, clk_h 133.4-160.2, clk_q 133.8-153.1 ps | `signoff-31` |
-| skew within each domain, SS / FF | 80 ps | clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps | the same tree | 21.3 / 14.7, 33.1 / 26.8, 34.1 / 19.3 ps | `signoff-31` |
-| clock plan, each domain about its mean, SS / FF | 20 ps | SS clk_1x +11.4/-5.8, clk_h +12.4/-15.5, clk_q +15.8/-10.9 ps; FF within 9.6 ps | the same tree | SS within 18.6 ps, FF within 13.8 ps | `signoff-31` |
-| skew between domains at exchanging flops, SS | 80 ps; plan: means within 40 ps | at most 17.9 ps (clk_h to clk_q); means within 7.4 ps | the same tree | 35.5 ps; 17.2 ps | `signoff-31` |
-| skew, sign-off figure | (no bar) | 120.7 ps (clk_scan between branches, chains cross only through lock-up latches) | the same | 113.8 ps | `signoff-30-block` |
-| port registers against the mean arrival | sign-off's bar | passed, `port_skew_ns` 101.7 ps | passed | passed, 90.6 ps | both |
-| SLVT share | at most 35% of instances | 12.4% (6,242 of 50,406) | the same | 9.0% | `signoff-31` (final stage report) |
-| static IR drop, VDD | 3% per rail | 2.12% (14.9 mV) | 2.35% (16.4 mV) | 2.12% (14.9 mV) | both |
-| power on the workload, TT | 1.0 ns: within 5% of 42.77 mW | 42.99 mW (+0.5%) | 47.59 mW | 42.77 mW | both |
-| standard-cell area | | 7,779.5 um² | the same | 7,676.0 um² | `signoff-30-block` |
-| placed cells (fill and taps aside) / synthesized cells | about 50,000 | 50,397 with 588 spare cells / 45,189 | the same | 49,595 / 44,560 | `signoff-30-block` |
-| wire length | | 317,575 um | the same | 310,727 um | `signoff-30-block` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle, no exception; worst setup +483.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps (clk_1x to clk_h, FF) | the same relations; worst setup +386.5 ps (clk_q to clk_1x, SS), worst hold +15.7 ps | worst setup +400.6 ps, hold +17.7 ps | `signoff-31` (`make crossing-table`) |
-| DRC, LVS | clean | 0 violations in the default draw and seeds 1 to 20 (171 of 200 windows); the other 29 windows checked only by the project's run of the kit deck, no marker of a judged rule (`runs/drc_windows_30.rst`); LVS passed | the same layout | 0 in 167 windows, LVS passed | `signoff-30-block`, `drc-30` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make equiv-rtl` proves the synthesized netlist against the RTL in CI | passed | passed | both, `ci-30` |
-| line and branch coverage | 90% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | both |
-| mutants, all / control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | both |
-| timing models against the flat block | never more slack | every port at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 ps and 4.75 ps for hold | the same under the grade's SDC | 2.99 ps (setup), 4.40 ps (hold) | `signoff-31` (`make views`) |
-| spare cells, scan chains | about 1% in groups; balanced | 42 groups, 588 cells, in the three bands in proportion to their logic; 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | 588 cells; 1,094 to 1,095 flops | `signoff-31` (`make check-floorplan`) |
-| scan shift, four-state reset, random start (seeds 1 to 8) | pass | pass (8 chains, 8,757 flops); pass; pass | period-independent | pass | `signoff-31` |
-| clk_q phase after div_sync, formatter port | pass at each period | pass on the RTL and the routed netlist, zero delay and SDF at SS and FF | the same at 0.9 ns | pass at 1.0 ns | `signoff-31` (`make div-sync`) |
-| formatter port at the SoC | positive slack | every port positive at SS and FF on both test tops, and the flat block's own port slacks positive | the same at clk_q 3.6 ns | pass | `signoff-31` (`make soc-port`) |
-| worst paths | a clock at every register | a rising edge at all 8,803 register clock pins in both modes at SS and FF | the same | 8,803 pins | `signoff-31` (`make worst-paths`) |
-| planted faults of the project's own checks | each caught | 9 of 9 | (run under the block's configuration) | 9 of 9 | `signoff-30-block` |
-
+| target | limit | derivative at 1.0 ns | derivative at 0.9 ns | block 3.0 at 1.0 ns | block 3.0 at 0.9 ns | run (derivative) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults 14 of 14; 30 with the record check; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | `signoff-40-ns`, `signoff-40-ns-fast`, `signoff-41` |
+| outline goals | die area at most 18,476 um²; width and height at most 97.20 x 190.08 um (derivative), 190.08 x 97.20 um (block) | 18,475.8 um², 97.20 x 190.08 um | the same | 18,475.8 um², 190.08 x 97.20 um | the same | `signoff-40-ns`; `outline-swap-40` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | both (bench) |
+| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +123.8 / +960.6 ps | +26.8 / +960.6 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | both |
+| hold at FF, func / shift | at least +4.6 ps | +8.7 / +8.7 ps | +8.7 / +8.7 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | both |
+| hold at SS, both modes | 0 | +25.4 ps | +25.4 ps | +27.3 ps | +27.3 ps | both |
+| insertion, SS, min to max | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 225.2-238.8, clk_h 221.8-245.4, clk_q 227.7-244.4 ps | the same tree | clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps | the same tree | `clock-40` (`make OUTLINE=ns clock-report`) |
+| insertion, FF, min to max | | clk_1x 138.6-148.7, clk_h 136.3-153.6, clk_q 140.3-155.0 ps | the same tree | clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps | the same tree | `clock-40` |
+| skew within each domain, SS / FF | 80 ps | clk_1x 13.6 / 10.1, clk_h 23.7 / 17.3, clk_q 16.8 / 14.6 ps | the same tree | clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps | the same tree | `clock-40` |
+| clock plan, each domain about its mean | 20 ps at SS and FF | SS clk_1x +9.0/-4.6, clk_h +8.3/-15.4, clk_q +8.8/-8.0 ps; FF within 12.4 ps | the same tree | SS within 15.8 ps, FF within 9.6 ps | the same tree | `clock-40` |
+| skew between domains at exchanging flops, SS | 80 ps; plan: means within 40 ps | at most 17.9 ps (clk_1x to clk_h); means within 7.5 ps | the same tree | 17.9 ps; 7.4 ps | the same tree | `clock-40` |
+| skew, sign-off figure | (no bar) | 113.9 ps (clk_scan between branches) | the same | 120.7 ps | the same | `signoff-40-ns` |
+| SLVT share | at most 35% of instances | 12.3% (6,172 of 50,070) | the same | 12.4% | the same | `layout-40` (final stage report) |
+| static IR drop, worst rail | 3% per rail | VSS 1.64% (11.5 mV), leaving the SoC 1.36% | VSS 1.82% (12.7 mV), leaving 1.18% | VDD 2.12%, leaving 0.88% | VDD 2.35%, leaving 0.65% | both |
+| power on the workload, TT | within 5% of release 3.0's block at each grade | 43.05 mW (+0.15% on 42.99) | 47.66 mW (+0.15% on 47.59) | 42.99 mW | 47.59 mW | both |
+| standard-cell area | | 7,752.8 um² | the same | 7,779.5 um² | the same | `signoff-40-ns` |
+| placed cells / synthesized cells | within 2% of 50,397 | 50,061 (-0.7%) / 45,189 | the same | 50,397 / 45,189 | the same | `signoff-40-ns` |
+| wire length | reported beside 317,575 um | 309,241 um (-2.6%), M5 and M7 up, M4 and M6 down | the same | 317,575 um | the same | `signoff-40-ns` |
+| band utilization after placement | at most 60% each | south 49.7%, centre 56.4%, north 38.2% | the same | west 54.2%, centre 52.6%, east 39.5% | the same | `layout-40` (`make check-floorplan`) |
+| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9 groups up the bands); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | 42 groups, 588 cells; 1,094 to 1,095 flops | the same | `layout-40` |
+| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle; worst setup +533.8 ps (clk_q to clk_1x, SS), hold +18.7 ps (clk_h to clk_q, FF) | +436.8 ps, +18.7 ps | worst setup +483.5 ps, hold +15.7 ps | +386.5 ps, +15.7 ps | `signoff-41` (`make crossing-table`) |
+| DRC, LVS | clean | 170 of 200 windows clean in 21 draws, the other 30 by the project's deck run; LVS passed | the same layout | 171 of 200 windows clean, the other 29 by the project's deck run; LVS passed | the same | `signoff-41`, `drc-40` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make OUTLINE=ns equiv-layout` on the derivative's placed netlist proved (`equiv-layout-41`) | passed | passed | passed | both, `equiv-layout-41`, `ci-41` |
+| line and branch coverage | 90% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | both |
+| mutants, all / control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | both |
+| timing models against the flat block | never more slack | at least 1.78 ps (SS) and 2.33 ps (FF) below for setup, 3.67 and 5.29 ps for hold | the same under the grade's SDC | at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 and 4.75 ps for hold | the same | `signoff-41` (`make OUTLINE=ns views`) |
+| scan shift, four-state reset, random start (seeds 1 to 8) | pass | pass (8 chains, 8,757 flops and 3 lock-up latches, every bit); pass; pass | period-independent | pass; pass; pass | period-independent | `signoff-41` |
+| clk_q phase after div_sync | pass at each period | pass (RTL, routed netlist, and with SDF at SS and FF) | pass (the same four runs) | pass | pass | `signoff-41` (`make OUTLINE=ns div-sync`) |
+| formatter port at the SoC | positive slack | pass at clk_q 4.0 ns (SS and FF) | pass at clk_q 3.6 ns | pass | pass at clk_q 3.6 ns | `signoff-41` (`make OUTLINE=ns soc-port`) |
+| worst paths | a clock at every register | 8,803 pins | the same | 8,803 pins | the same | `signoff-41` (`make OUTLINE=ns worst-paths`) |
+| planted faults | each caught | 14 of 14 (the derivative's floorplan rules, lock-up latch, swapped scan inputs) | (run under the 1.0 ns configuration) | 9 of 9 | (under the 1.0 ns configuration) | `signoff-40-ns` |
 ## Rebuilding a release
 
 Every release rebuilds from its own commit, in a checkout of its own with an
@@ -116,6 +103,7 @@ empty `build/`:
 
 | release | commit | rebuild |
 |---|---|---|
+| 4.0 | `0ea8504` | `make signoff SIGNOFF_ARGS=--release` (both outlines, all four configurations as release runs with the record check) |
 | 3.0 | `df2310e` | `make signoff` (both configurations), then `signoff run signoff/zanzibar_prml.toml --release` and `signoff run signoff/zanzibar_prml_fast.toml --release` |
 | 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
 | 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
@@ -128,10 +116,14 @@ For example:
     cd ../zanzibar-prml-1.1
     make signoff
 
-The lock holds the 0.9 ns grade's limits from release 3.0 on, and the
-testbench of release 1.2 (release 1.1's with the checks of F1 to F4), so the
-sign-off command's lock check fails in the checkouts of the older releases
-(run `lock-30`). `signoff run signoff/zanzibar_prml.toml --only lock` reports
+The lock holds the derivative's limits and each outline's die width and
+height from release 4.0 on, the 0.9 ns grade's limits from release 3.0 on,
+and the testbench of release 1.2 (release 1.1's with the checks of F1 to
+F4), so the sign-off command's lock check fails in the checkouts of the older
+releases. At `df2310e` (release 3.0, run `lock-40`) it reports
+`4 of 41 locked files are missing or changed: signoff/zanzibar_prml.limits.toml, signoff/zanzibar_prml_fast.limits.toml, signoff/zanzibar_prml_ns.limits.toml, signoff/zanzibar_prml_ns_fast.limits.toml`,
+and release 3.0's other checks are recorded in `runs/release-3.0.rst`.
+Before release 4.0's lock (run `lock-30`), `signoff run signoff/zanzibar_prml.toml --only lock` reports
 `FAIL lock 2 of 3 items passed` with
 `1 of 39 locked files are missing or changed: signoff/zanzibar_prml_fast.limits.toml`
 at `bec0aa4`, and with
@@ -182,52 +174,64 @@ The spare cells for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Closed and open
 
-Every target of the table is met on release 3.0's layout under both
-configurations, and `signoff/pending` holds no row of either. The project's
-own items stand there under the name `plan`, which the sign-off command does
-not read.
+Every target of the table is met on the derivative's layout under both of
+its configurations, and `signoff/pending` holds no row of any configuration.
+The project's own items stand there under the name `plan`, which the
+sign-off command does not read.
 
 - DRC windows (`tool:`). The sign-off command checks 40 of the die's 200
   windows a run, drawn weighted by cell count, so seeded draws rarely reach
-  the sparse windows between the register files. On release 3.0 the default
-  draw and seeds 1 to 20 reached 171 windows, all clean. The other 29 were
-  checked only by `make drc-rest`, the project's own run of the kit flow's
-  deck, which found no marker of a judged rule (`runs/drc_windows_30.rst`).
+  the sparse windows beside the register files. On the derivative the
+  default draw of `signoff-41` and seeds 1 to 20 reached 170 windows, all
+  clean, and the project's run of the kit deck on the other 30 found no
+  marker of a judged rule (`runs/drc_windows_40.rst`, run `drc-40`); on the
+  block they reached 171 and left 29 (`runs/drc_windows_30.rst`). Those
+  windows rest on the project's check, not on sign-off.
 - Equivalence against the RTL (`tool:`). The equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, traced before the
   job's constants apply, so the test clock mux in front of every gate leaves
-  the job undecided. `make equiv-gate-case` still shows it (run `eqgate-30`:
-  inconclusive as synthesized, equivalent with the mux folded).
+  the job undecided (`make equiv-gate-case`, run `eqgate-30`).
   `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
   of their functional clocks and proves the synthesized netlist against the
-  RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`,
-  the scan shift and sign-off.
-- The worst hold is +7.6 ps (shift, FF, `scan_in[2]` into a FIR partial-sum
-  scan input), 1.9 ps less than release 2.0's and above the release's
-  +4.6 ps floor. The cause was not traced.
-- The SoC grid's share of the 3% rail limit is 0.65% at the 0.9 ns grade,
-  against 0.88% at 1.0 ns (`doc/integration.rst`). A grid sized for release
-  2.0 reaches 3.23% at the grade.
+  RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`
+  on each outline's placed netlist, the scan shift and sign-off.
+- Hold. The derivative's worst hold is +8.7 ps in both modes at FF, a shift
+  path inside the level queue with no hold cell, whose capture clock comes
+  through another leaf of the clk_q tree 27.6 ps after its launch clock. The
+  block's +7.6 ps (`scan_in[2]` into the first flop of chain 2) comes from
+  that flop's clock leaf, two tree buffers deeper than on release 2.0, which
+  sets its capture clock 23.0 ps behind the input delay's reference pin,
+  against 15.0 ps (`runs/release-4.0.rst`, Hold readings). Both lie above
+  the +4.6 ps floor.
+- The derivative's FIFO reads span 34.5 um, twice the block's 17.8 um,
+  because the FIFO's read-data pins lie at the foot of its pin side and the
+  formatter pins on the north edge. Register files are never flipped, so
+  this stands. The ready input keeps +1,019.5 ps at the flat block's port (SS,
+  1.0 ns) against the block's +1,362.8 ps, and the port passes at the SoC's test
+  top at both clk_q periods (`signoff-41`).
+- The SoC grid's share of the 3% rail limit is 0.65% for the block at
+  0.9 ns and 1.18% for the derivative (`doc/integration.rst`). A grid
+  sized for the block serves the derivative.
 - F1 changes what software sees. After rst_n and after a clk_q soft reset,
   clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
   level fill has ended. Software reads SNAP[10] or retries on a refused
   reply (`doc/interface.rst`).
 - Six mutants survive on the RTL (3, 18, 20, 29, 90 and 100 of the draw),
-  the same changes as on releases 1.1 to 2.0 and under both configurations,
-  each argued in `doc/verification.rst`.
+  the same changes as on releases 1.1 to 3.0 and under all four
+  configurations, each argued in `doc/verification.rst`.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
   and `make breakdown` measures the planned size.
 - Power and IR rest on the stated register-file figures.
-- The swapped-scan-inputs fault takes its two flops from the stitched
-  chains, the first flops of chains 2 and 5 traced from `scan_in[2]` and
-  `scan_in[5]`, so its line `scan_in[2] arrives at scan_out[5]` holds on
-  any placement. It named two flops before, and its line followed the
-  stitching (`scan_out[6]` on release 3.0, `scan_out[7]` before).
+- The first record run of the derivative at 1.0 ns failed two planted faults
+  whose expected lines held the figures of the first register file places
+  (`signoff-40-ns-a`). The lines now name the failing rule, and the run was
+  repeated (`signoff-40-ns`).
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against: release 3.0's under both configurations. The
+runs against: release 3.0's under both of the block's configurations and
+release 4.0's under both of the derivative's. The
 `zanzibar_prml_eco` rows are release 1.2's record, which no configuration on
 main reads.
 
@@ -259,6 +263,7 @@ layouts are closed at clk_1x 0.9 ns.
 | `make equiv-layout`, `make equiv-rtl`, `make equiv` | the placed netlist against the synthesized one; the synthesized netlist against the RTL; both |
 | `make early` | sign-off's early checks under both configurations |
 | `make endpoint-table ENDPOINTS_BEFORE=...` | the setup endpoints that fail in one sign-off timing table, by unit, with their slack in another (`ENDPOINTS_AFTER`, by default the 0.9 ns grade's func SS table) |
+| `make bus-lengths` | the distance that each main bus of the outline's placed DEF spans (level copy, coefficients, delay-line, survivor, history and FIFO traffic) |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port and worst-path checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
@@ -266,11 +271,12 @@ layouts are closed at clk_1x 0.9 ns.
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the outline's default sign-off run and its seeded DRC draws in `build/signoff/` have checked (`drc_seedN` for the block, `drc_ns_seedN` for the derivative) |
 | `make drc-rest` | runs the kit's DRC deck on the windows that no draw checked and judges every rule that passing draws never showed (`build/signoff/drc_rest.rst`) |
-| `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations; then the outline swap |
+| `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 10 to 15 minutes). A release is checked with
-`signoff run signoff/zanzibar_prml.toml --release` after `make signoff`.
+`make ci` (13 min 24 s in run `ci-41`). A release is checked with
+`make signoff SIGNOFF_ARGS=--release`, which makes every sign-off run a
+release run.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the synthesis, place-and-route, simulation and equivalence
@@ -287,4 +293,4 @@ those four tools is in `tools/`.
 - `doc/integration.rst`: hand-off views, clock insertion, crossings, IR budget
 - `doc/design_review.rst`: review findings with the test or run for each
 - `doc/verification.rst`: the testbench's runs and what each covers
-- `doc/releases.rst`: releases 1.0 to 2.0, their changes, figures and runs
+- `doc/releases.rst`: releases 1.0 to 3.0, their changes, figures and runs
