@@ -294,6 +294,14 @@ the FIFO's read side lies farther from the north edge's formatter pins than
 from the block's east edge (doc/floorplan.rst, North-south derivative); the
 SoC's test top still passes at both periods.
 
+The block's route logs in this run warn, at detailed routing and at each
+later stage that reads the routed database, that the two middle survivor
+files (``u_surv_ram1`` at 88.96 um, R0, and ``u_surv_ram2`` at 95.04 um, MY)
+abut and that their obstructions meet, and that not all of it is marked. The
+files are 6.08 um wide, so they stand back to back, as release 3.0 placed
+them. Sign-off's ``drc`` and ``macros`` checks passed under both of the
+block's configurations. The derivative's route logs carry no such warning.
+
 equiv-layout-41
 ---------------
 

@@ -191,7 +191,8 @@ sign-off command does not read.
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, traced before the
   job's constants apply, so the test clock mux in front of every gate leaves
-  the job undecided (`make equiv-gate-case`, run `eqgate-30`).
+  the job undecided (`make equiv-gate-case`, run `eqgate-30`, and again
+  with the same version at release 4.0, run `eqgate-41`).
   `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
   of their functional clocks and proves the synthesized netlist against the
   RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`
@@ -210,6 +211,12 @@ sign-off command does not read.
   this stands. The ready input keeps +1,019.5 ps at the flat block's port (SS,
   1.0 ns) against the block's +1,362.8 ps, and the port passes at the SoC's test
   top at both clk_q periods (`signoff-41`).
+- The block's two middle survivor register files stand back to back
+  (88.96 + 6.08 = 95.04 um), as release 3.0 placed them. From detailed
+  routing on, the router warns that their obstructions meet and that it does
+  not mark all of it (`tools/log_excerpts.rst`). Sign-off's DRC and macro
+  checks pass on the block; the block's layout is kept byte for byte, so
+  this stands, and the derivative keeps 4.80 um between its survivor files.
 - The SoC grid's share of the 3% rail limit is 0.65% for the block at
   0.9 ns and 1.18% for the derivative (`doc/integration.rst`). A grid
   sized for the block serves the derivative.
