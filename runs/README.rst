@@ -650,3 +650,7 @@ The simulation and timing runs beside them:
      - fresh clone of ``c9f0d0f``, empty HOME
      - ``bash .ci/run``: exit 0 in 13 min 24 s (function, unit, random-init, RTL equivalence; for each outline placement, the floorplan check, the placed netlist's equivalence proved and the early checks under both of its configurations)
      - this row
+   * - signoff-42
+     - fresh clone of ``7aba3d9`` (release 4.0), empty build
+     - ``make signoff SIGNOFF_ARGS=--release`` (100 min 38 s): both GDS byte for byte; SIGNOFF PASS as release runs under all four configurations (30, 29, 30 and 29 checks), nothing open, every figure equal to signoff-41's; every project check passed on both layouts
+     - ``release-4.0.rst``, ``release-4.0/signoff-42.txt``

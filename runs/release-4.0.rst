@@ -349,3 +349,16 @@ placement through global placement and repair, the floorplan check, the
 placed netlist's equivalence (proved on both) and ``signoff run --early``
 under both of the outline's configurations (SIGNOFF PARTIAL, every early
 check passed, under all four).
+
+signoff-42
+----------
+
+The release commit ``7aba3d9`` differs from ``0ea8504`` only in records,
+documents, the tool notes and the ``plan:drc_windows`` row, which sign-off
+does not read. ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+it with an empty build took 100 min 38 s at eight threads, with nothing else
+running. Both GDS came out byte for byte (``da9ec22551f5``,
+``0efe41c57ff1``), all four configurations gave SIGNOFF PASS as release runs
+with the record check (30, 29, 30 and 29 checks), nothing was open, every
+figure in the four ``report.json`` files equals signoff-41's, and every
+project check passed on both layouts (``release-4.0/signoff-42.txt``).

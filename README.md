@@ -38,9 +38,9 @@ as released: one set of flow scripts builds both outlines, each from the
 figures of its settings file (`flow/outline_block.tcl`,
 `flow/outline_ns.tcl`), in its own build folder from one synthesized
 netlist, and the block's GDS comes out byte for byte (`da9ec22551f5`). The
-release was rebuilt from commit `0ea8504` in a fresh clone (run
-`signoff-41`), and the derivative's layout is that of `f7af806` (GDS
-`0efe41c57ff1`).
+release is commit `7aba3d9`, rebuilt from a fresh clone in run `signoff-42`
+(as `0ea8504` was in `signoff-41`, with the same figures), and the
+derivative's layout is that of `f7af806` (GDS `0efe41c57ff1`).
 
 The derivative's survivor register files stand on the east edge beside the
 ACS, the delay-line pair on the west edge between its writer and its reader,
@@ -65,7 +65,7 @@ derivative's limits are the block's with its own outline.
 
 | target | limit | derivative at 1.0 ns | derivative at 0.9 ns | block 3.0 at 1.0 ns | block 3.0 at 0.9 ns | run (derivative) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults 14 of 14; 30 with the record check; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | `signoff-40-ns`, `signoff-40-ns-fast`, `signoff-41` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults 14 of 14; 30 with the record check; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | `signoff-40-ns`, `signoff-40-ns-fast`, `signoff-41`, `signoff-42` |
 | outline goals | die area at most 18,476 um²; width and height at most 97.20 x 190.08 um (derivative), 190.08 x 97.20 um (block) | 18,475.8 um², 97.20 x 190.08 um | the same | 18,475.8 um², 190.08 x 97.20 um | the same | `signoff-40-ns`; `outline-swap-40` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | both (bench) |
 | setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +123.8 / +960.6 ps | +26.8 / +960.6 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | both |
@@ -103,7 +103,7 @@ empty `build/`:
 
 | release | commit | rebuild |
 |---|---|---|
-| 4.0 | `0ea8504` | `make signoff SIGNOFF_ARGS=--release` (both outlines, all four configurations as release runs with the record check) |
+| 4.0 | `7aba3d9` | `make signoff SIGNOFF_ARGS=--release` (both outlines, all four configurations as release runs with the record check) |
 | 3.0 | `df2310e` | `make signoff` (both configurations), then `signoff run signoff/zanzibar_prml.toml --release` and `signoff run signoff/zanzibar_prml_fast.toml --release` |
 | 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
 | 1.2 | `fc01c28` | `make signoff`, then `signoff run signoff/zanzibar_prml_eco.toml --release` |
