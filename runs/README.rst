@@ -654,3 +654,7 @@ The simulation and timing runs beside them:
      - fresh clone of ``7aba3d9`` (release 4.0), empty build
      - ``make signoff SIGNOFF_ARGS=--release`` (100 min 38 s): both GDS byte for byte; SIGNOFF PASS as release runs under all four configurations (30, 29, 30 and 29 checks), nothing open, every figure equal to signoff-41's; every project check passed on both layouts
      - ``release-4.0.rst``, ``release-4.0/signoff-42.txt``
+   * - ci-42
+     - fresh clone of ``6740077``, empty HOME
+     - ``bash .ci/run``: exit 0 in 12 min 27 s (the same jobs as ci-41; three equivalence jobs proved, early checks under all four configurations)
+     - this row

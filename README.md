@@ -281,7 +281,8 @@ layouts are closed at clk_1x 0.9 ns.
 | `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (13 min 24 s in run `ci-41`). A release is checked with
+`make ci` (13 min 24 s in run `ci-41`, 12 min 27 s in `ci-42` on the
+release's record commit `6740077`). A release is checked with
 `make signoff SIGNOFF_ARGS=--release`, which makes every sign-off run a
 release run.
 
