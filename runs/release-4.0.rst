@@ -362,3 +362,10 @@ running. Both GDS came out byte for byte (``da9ec22551f5``,
 with the record check (30, 29, 30 and 29 checks), nothing was open, every
 figure in the four ``report.json`` files equals signoff-41's, and every
 project check passed on both layouts (``release-4.0/signoff-42.txt``).
+Its derivative readings equal those of clock-40 and layout-40: insertion
+at SS clk_1x 225.2 to 238.8, clk_h 221.8 to 245.4 and clk_q 227.7 to
+244.4 ps, skew 13.6, 23.7 and 16.8 ps, FF 138.6 to 148.7, 136.3 to 153.6 and
+140.3 to 155.0 ps, clock plan met; bands south 49.7%, centre 56.4% and
+north 38.2%; 42 spare groups of 588 cells (14, 19 and 9 up the bands);
+chains of 1,094 to 1,095 flops with 3 lock-up latches; SLVT 6,172 of 50,070
+instances (12.3%) in the final stage's summary.

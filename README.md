@@ -55,7 +55,7 @@ once the power grid was seen to leave vias out beside them
 
 The derivative's figures come from its sign-off runs with the record check
 on layout-40, `signoff-40-ns` (`signoff/zanzibar_prml_ns.toml`, 1.0 ns,
-configuration of `e3b2b03`) and `signoff-40-ns-fast`
+at `2d05079`, with the planted faults of `e3b2b03`) and `signoff-40-ns-fast`
 (`signoff/zanzibar_prml_ns_fast.toml`, 0.9 ns, at `6a90fa2`), and from the
 project's checks in run `signoff-41` (`make signoff SIGNOFF_ARGS=--release`
 in a fresh clone of `0ea8504` with an empty build, which rebuilt both
@@ -96,6 +96,20 @@ derivative's limits are the block's with its own outline.
 | formatter port at the SoC | positive slack | pass at clk_q 4.0 ns (SS and FF) | pass at clk_q 3.6 ns | pass | pass at clk_q 3.6 ns | `signoff-41` (`make OUTLINE=ns soc-port`) |
 | worst paths | a clock at every register | 8,803 pins | the same | 8,803 pins | the same | `signoff-41` (`make OUTLINE=ns worst-paths`) |
 | planted faults | each caught | 14 of 14 (the derivative's floorplan rules, lock-up latch, swapped scan inputs) | (run under the 1.0 ns configuration) | 9 of 9 | (under the 1.0 ns configuration) | `signoff-40-ns` |
+
+Runs and commits: `layout-40`, `signoff-40-ns-a`, `clock-40` and
+`hold-path-40` are on the layout of `f7af806`; `signoff-40-ns-fast` ran at
+`6a90fa2`, `signoff-40-ns` at `2d05079`, `outline-swap-40` at `91493fd`,
+`signoff-41`, `equiv-layout-41`, `eqgate-41` and `drc-40` at `0ea8504`,
+`ci-41` at `c9f0d0f`, `signoff-42` at the release commit `7aba3d9` and
+`ci-42` at `6740077`. `signoff-42` rebuilt the same two layouts and gave every
+sign-off figure of the table again (its four `report.json` files equal
+signoff-41's), and with them the clock report at SS and FF, the bands, spare
+groups and chains of the floorplan check and the SLVT count of the final
+stage, each equal to the figures above (`runs/release-4.0.rst`). The
+block's runs and commits are in `doc/releases.rst`, and every run has its
+row in `runs/README.rst`.
+
 ## Rebuilding a release
 
 Every release rebuilds from its own commit, in a checkout of its own with an
@@ -216,7 +230,8 @@ sign-off command does not read.
   routing on, the router warns that their obstructions meet and that it does
   not mark all of it (`tools/log_excerpts.rst`). Sign-off's DRC and macro
   checks pass on the block; the block's layout is kept byte for byte, so
-  this stands, and the derivative keeps 4.80 um between its survivor files.
+  this stands as `plan:block_survivor_abutment` in `signoff/pending`, and
+  the derivative keeps 4.80 um between its survivor files.
 - The SoC grid's share of the 3% rail limit is 0.65% for the block at
   0.9 ns and 1.18% for the derivative (`doc/integration.rst`). A grid
   sized for the block serves the derivative.
