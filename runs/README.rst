@@ -658,3 +658,7 @@ The simulation and timing runs beside them:
      - fresh clone of ``6740077``, empty HOME
      - ``bash .ci/run``: exit 0 in 12 min 27 s (the same jobs as ci-41; three equivalence jobs proved, early checks under all four configurations)
      - this row
+   * - ci-43
+     - fresh clone of ``1d4eefe``, empty HOME
+     - ``bash .ci/run``: exit 0 in 12 min 10 s (the same jobs as ci-42, after the ``plan:block_survivor_abutment`` row was added to ``signoff/pending``)
+     - this row
