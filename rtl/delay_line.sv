@@ -1,6 +1,7 @@
 module delay_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        q_next,
   input  logic [7:0]  sym_y,
   input  logic [7:0]  sym_t0,
@@ -81,25 +82,27 @@ module delay_line (
   assign write_mask = q_edge ? {32'h0, 32'hffffffff} : {32'hffffffff, 32'h0};
 
   ram_64x64 u_dly_ram0 (
-    .clk   (clk),
-    .ren   (read_now),
-    .raddr (read_addr),
-    .rdata (ram_rdata[0]),
-    .wen   (rst_n & ~write_pair[0]),
-    .waddr (write_pair[6:1]),
-    .wdata ({record, record}),
-    .wmask (write_mask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (read_now),
+    .raddr   (read_addr),
+    .rdata   (ram_rdata[0]),
+    .wen     (rst_n & ~write_pair[0]),
+    .waddr   (write_pair[6:1]),
+    .wdata   ({record, record}),
+    .wmask   (write_mask)
   );
 
   ram_64x64 u_dly_ram1 (
-    .clk   (clk),
-    .ren   (read_now),
-    .raddr (read_addr),
-    .rdata (ram_rdata[1]),
-    .wen   (rst_n & write_pair[0]),
-    .waddr (write_pair[6:1]),
-    .wdata ({record, record}),
-    .wmask (write_mask)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (read_now),
+    .raddr   (read_addr),
+    .rdata   (ram_rdata[1]),
+    .wen     (rst_n & write_pair[0]),
+    .waddr   (write_pair[6:1]),
+    .wdata   ({record, record}),
+    .wmask   (write_mask)
   );
 
   // read data register

@@ -1,6 +1,7 @@
 module detector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         q_next,
   input  logic [7:0]   sym_y,
   input  logic         sym_valid,
@@ -123,47 +124,51 @@ module detector (
   );
 
   ram_32x46 u_surv_ram0 (
-    .clk   (clk),
-    .ren   (ram_ren[0]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[0]),
-    .wen   (ram_wen[0]),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .wmask ({46{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_ren[0]),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata[0]),
+    .wen     (ram_wen[0]),
+    .waddr   (ram_waddr),
+    .wdata   (ram_wdata),
+    .wmask   ({46{1'b1}})
   );
 
   ram_32x46 u_surv_ram1 (
-    .clk   (clk),
-    .ren   (ram_ren[1]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[1]),
-    .wen   (ram_wen[1]),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .wmask ({46{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_ren[1]),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata[1]),
+    .wen     (ram_wen[1]),
+    .waddr   (ram_waddr),
+    .wdata   (ram_wdata),
+    .wmask   ({46{1'b1}})
   );
 
   ram_32x46 u_surv_ram2 (
-    .clk   (clk),
-    .ren   (ram_ren[2]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[2]),
-    .wen   (ram_wen[2]),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .wmask ({46{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_ren[2]),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata[2]),
+    .wen     (ram_wen[2]),
+    .waddr   (ram_waddr),
+    .wdata   (ram_wdata),
+    .wmask   ({46{1'b1}})
   );
 
   ram_32x46 u_surv_ram3 (
-    .clk   (clk),
-    .ren   (ram_ren[3]),
-    .raddr (ram_raddr),
-    .rdata (ram_rdata[3]),
-    .wen   (ram_wen[3]),
-    .waddr (ram_waddr),
-    .wdata (ram_wdata),
-    .wmask ({46{1'b1}})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (ram_ren[3]),
+    .raddr   (ram_raddr),
+    .rdata   (ram_rdata[3]),
+    .wen     (ram_wen[3]),
+    .waddr   (ram_waddr),
+    .wdata   (ram_wdata),
+    .wmask   ({46{1'b1}})
   );
 
   // spare word bits are written as zero and never read

@@ -1,6 +1,7 @@
 module level_tracker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   cfg_h0,
   input  logic [7:0]   cfg_h1,
   input  logic         cfg_track_en,
@@ -195,25 +196,27 @@ module level_tracker (
 
   // history RAMs
   ram_128x64 u_hist_ram0 (
-    .clk   (clk),
-    .ren   (serve_valid[0]),
-    .raddr (serve_entry[0][17:11]),
-    .rdata (rdata[0]),
-    .wen   (fill_busy || serve_valid[0]),
-    .waddr (fill_busy ? fill_addr : serve_entry[0][17:11]),
-    .wdata ({8{fill_busy ? nominal : serve_entry[0][7:0]}}),
-    .wmask (fill_busy ? {64{1'b1}} : serve_mask[0])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (serve_valid[0]),
+    .raddr   (serve_entry[0][17:11]),
+    .rdata   (rdata[0]),
+    .wen     (fill_busy || serve_valid[0]),
+    .waddr   (fill_busy ? fill_addr : serve_entry[0][17:11]),
+    .wdata   ({8{fill_busy ? nominal : serve_entry[0][7:0]}}),
+    .wmask   (fill_busy ? {64{1'b1}} : serve_mask[0])
   );
 
   ram_128x64 u_hist_ram1 (
-    .clk   (clk),
-    .ren   (serve_valid[1]),
-    .raddr (serve_entry[1][17:11]),
-    .rdata (rdata[1]),
-    .wen   (fill_busy || serve_valid[1]),
-    .waddr (fill_busy ? fill_addr : serve_entry[1][17:11]),
-    .wdata ({8{fill_busy ? nominal : serve_entry[1][7:0]}}),
-    .wmask (fill_busy ? {64{1'b1}} : serve_mask[1])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (serve_valid[1]),
+    .raddr   (serve_entry[1][17:11]),
+    .rdata   (rdata[1]),
+    .wen     (fill_busy || serve_valid[1]),
+    .waddr   (fill_busy ? fill_addr : serve_entry[1][17:11]),
+    .wdata   ({8{fill_busy ? nominal : serve_entry[1][7:0]}}),
+    .wmask   (fill_busy ? {64{1'b1}} : serve_mask[1])
   );
 
   // read back the evicted byte

@@ -1,6 +1,7 @@
 module output_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        phase_set,
   input  logic        tracker_started,
   input  logic [5:0]  pair_u,
@@ -53,14 +54,15 @@ module output_port (
   assign write_ok     = pair_offered & ((occupancy != DEPTH) | take);
 
   ram_128x64 u_fifo_ram (
-    .clk   (clk),
-    .ren   (issue),
-    .raddr (read_pointer[8:2]),
-    .rdata (ram_rdata),
-    .wen   (write_ok),
-    .waddr (write_pointer[8:2]),
-    .wdata ({4{pair_word}}),
-    .wmask (64'hFFFF << (16 * write_pointer[1:0]))
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (issue),
+    .raddr   (read_pointer[8:2]),
+    .rdata   (ram_rdata),
+    .wen     (write_ok),
+    .waddr   (write_pointer[8:2]),
+    .wdata   ({4{pair_word}}),
+    .wmask   (64'hFFFF << (16 * write_pointer[1:0]))
   );
 
   // read prefetch: RAM output, word register, port register

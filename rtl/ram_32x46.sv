@@ -1,5 +1,9 @@
+// register file wrapper: each port's clock pin is driven through a clock gate of its
+// own, enabled by that port's enable of the same cycle, so that an idle port sees no
+// clock edge; test_en opens both gates in scan shift, as it opens the divider gates
 module ram_32x46 (
   input  logic          clk,
+  input  logic          test_en,
   input  logic          ren,
   input  logic [5-1:0] raddr,
   output logic [46-1:0] rdata,
@@ -9,6 +13,23 @@ module ram_32x46 (
   input  logic [46-1:0] wmask
 );
 
+  logic rclk;
+  logic wclk;
+
+  clock_gate u_gate_r (
+    .clk     (clk),
+    .en      (ren),
+    .test_en (test_en),
+    .gclk    (rclk)
+  );
+
+  clock_gate u_gate_w (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (wclk)
+  );
+
   fakeregfile_32x46 u_macro (
     .rdata_out (rdata),
     .raddr_in  (raddr),
@@ -17,8 +38,8 @@ module ram_32x46 (
     .waddr_in  (waddr),
     .wen_in    (wen),
     .wmask_in  (wmask),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (rclk),
+    .wclk      (wclk)
   );
 
 endmodule

@@ -188,6 +188,7 @@ module zanzibar_prml #(
   detector u_detector (
     .clk       (clk_h),
     .rst_n     (rst_h_n),
+    .scan_en   (scan_en),
     .q_next    (q_next),
     .sym_y     (sym_y),
     .sym_valid (sym_valid),
@@ -200,6 +201,7 @@ module zanzibar_prml #(
   delay_line u_delay (
     .clk        (clk_h),
     .rst_n      (rst_h_n),
+    .scan_en    (scan_en),
     .q_next     (q_next),
     .sym_y      (sym_y),
     .sym_t0     (sym_t0),
@@ -220,6 +222,7 @@ module zanzibar_prml #(
   level_tracker u_levels (
     .clk          (clk_q),
     .rst_n        (rst_q_n),
+    .scan_en      (scan_en),
     .cfg_h0       (cfgq_h0),
     .cfg_h1       (cfgq_h1),
     .cfg_track_en (cfgq_track_en),
@@ -252,6 +255,7 @@ module zanzibar_prml #(
   output_port u_output (
     .clk             (clk_q),
     .rst_n           (rst_q_n),
+    .scan_en         (scan_en),
     .phase_set       (phase_set),
     .tracker_started (level_started),
     .pair_u          (pair_u),

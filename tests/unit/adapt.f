@@ -1,3 +1,4 @@
+rtl/clock_gate.sv
 rtl/ram_128x64.sv
 tb/models/fakeregfile_128x64.v
 rtl/level_queue.sv

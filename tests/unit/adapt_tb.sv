@@ -31,6 +31,7 @@ module adapt_tb;
   level_tracker u_levels (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .cfg_h0       (cfg_h0),
     .cfg_h1       (cfg_h1),
     .cfg_track_en (cfg_track_en),

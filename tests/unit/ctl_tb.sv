@@ -126,6 +126,7 @@ module ctl_tb;
   output_port u_output (
     .clk             (clk_q),
     .rst_n           (rst_q_n),
+    .scan_en         (scan_en),
     .phase_set       (phase_set),
     .tracker_started (1'b1),
     .pair_u          (pair_u),

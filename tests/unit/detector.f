@@ -1,3 +1,4 @@
+rtl/clock_gate.sv
 tb/models/fakeregfile_32x46.v
 tb/models/fakeregfile_64x64.v
 rtl/ram_32x46.sv

@@ -39,6 +39,7 @@ module detector_tb;
   detector u_detector (
     .clk       (clk_h),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .q_next    (q_next),
     .sym_y     (sym_y),
     .sym_valid (sym_valid),
@@ -51,6 +52,7 @@ module detector_tb;
   delay_line u_delay (
     .clk        (clk_h),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .q_next     (q_next),
     .sym_y      (sym_y),
     .sym_t0     (sym_t0),
