@@ -10,14 +10,15 @@ set band_axis x
 set band_names {west centre east}
 
 # register files: lower-left corner in um and orientation; MY faces the pins east
-# survivors on the north edge of the centre band about the core centre, history pair
+# survivors on the north edge of the centre band about the core centre, the two pairs
+# 4.32 um apart so that the router keeps the middle files' obstructions apart, history pair
 # on the north edge of the east band, delay-line pair on its south edge, FIFO in the
 # north-east corner
 set macro_places {
-  u_detector.u_surv_ram0.u_macro  72.836  78.24 MY
-  u_detector.u_surv_ram1.u_macro  88.96   78.24 R0
-  u_detector.u_surv_ram2.u_macro  95.04   78.24 MY
-  u_detector.u_surv_ram3.u_macro 111.164  78.24 R0
+  u_detector.u_surv_ram0.u_macro  70.676  78.24 MY
+  u_detector.u_surv_ram1.u_macro  86.80   78.24 R0
+  u_detector.u_surv_ram2.u_macro  97.20   78.24 MY
+  u_detector.u_surv_ram3.u_macro 113.324  78.24 R0
   u_levels.u_hist_ram0.u_macro   129.557  61.44 MY
   u_levels.u_hist_ram1.u_macro   151.417  61.44 R0
   u_delay.u_dly_ram0.u_macro     129.557   2.16 MY

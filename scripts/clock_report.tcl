@@ -64,7 +64,13 @@ foreach pin [all_registers -clock_pins] {
   dict set domain_of [get_full_name $cell] [list $domain $time]
   dict lappend sinks_of $domain [list $time [get_full_name $cell]]
   if {[get_property $cell is_memory]} {
-    dict lappend macro_sinks $domain $time
+    foreach macro_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"] {
+      set time [get_property $macro_pin arrival_max_rise]
+      dict lappend macro_sinks $domain [list [get_full_name $macro_pin] $time [get_property $macro_pin slew_max]]
+      if {$macro_pin ne $pin} {
+        dict lappend arrival $domain $time
+      }
+    }
   }
 }
 
@@ -98,13 +104,21 @@ foreach domain $domains {
   }
 }
 puts $report ""
-puts $report "register file clocks"
-puts $report [format "%-8s %6s %8s %8s %8s" domain macros min mean max]
+puts $report "register file clock pins, each behind its own gate and buffer"
+puts $report [format "%-36s %-8s %8s %8s %8s" pin domain arrival "to mean" slew]
+set macro_pins 0
 foreach domain $domains {
-  if {[llength [dict get $macro_sinks $domain]] == 0} continue
-  lassign [spread [dict get $macro_sinks $domain]] low mean high
-  puts $report [format "%-8s %6d %8.1f %8.1f %8.1f" $domain [llength [dict get $macro_sinks $domain]] $low $mean $high]
+  set mean [lindex [spread [dict get $arrival $domain]] 1]
+  foreach entry [lsort -index 0 [dict get $macro_sinks $domain]] {
+    lassign $entry name time slew
+    puts $report [format "%-36s %-8s %8.1f %+8.1f %8.1f" $name $domain $time [expr {$time - $mean}] $slew]
+    incr macro_pins
+  }
 }
+if {$macro_pins != 18} {
+  lappend missed "$macro_pins register file clock pins, 18 expected"
+}
+puts $report ""
 
 # skew between launch and capture registers of every crossing with a path
 # (capture arrival minus launch arrival, over one worst path per endpoint)
