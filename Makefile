@@ -206,6 +206,8 @@ $(BUILD)/libs/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.
 	@python3 scripts/icg_liberty.py $< $@
 
 include tools/tools.mk
+include tools/rf_clocks.mk
+include tools/power_window.mk
 
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(BUILD)/reports
@@ -257,6 +259,21 @@ $(BREAKDOWNS): scripts/breakdown.py
 	  || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@grep -E "^(instances|placed instances|standard cells) " $@ | sed "s|^|$(notdir $@): |"
+
+# power of one sign-off run split into standard cells by group and unit, register files'
+# Liberty power by instance and the stated figures, reconciled with its report
+SPLIT_RUN ?= build/signoff/$(NAME)
+SPLIT_REPORT = $(BUILD)/reports/power_split_$(notdir $(SPLIT_RUN)).rst
+
+.PHONY: power-split
+
+power-split: scripts/power_split.py scripts/breakdown.py
+	@test -f $(SPLIT_RUN)/report.json || { echo "power-split: no sign-off run at SPLIT_RUN=$(SPLIT_RUN)"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_split.py $(SPLIT_RUN) --netlist $(BUILD)/6_final.v --liberty $(BREAKDOWN_LIBS) \
+	  --lef $(BREAKDOWN_LEFS) --limits signoff/$(notdir $(SPLIT_RUN)).limits.toml > $(SPLIT_REPORT).tmp \
+	  || { rm -f $(SPLIT_REPORT).tmp; exit 1; }
+	mv $(SPLIT_REPORT).tmp $(SPLIT_REPORT)
 
 # every grade's configuration, each run to its verdict
 early: $(PLACE_DB)
