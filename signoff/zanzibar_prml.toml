@@ -77,3 +77,15 @@ build = "sh tests/faults/views_scan_budget.sh"
 command = "make check-views"
 says = "zanzibar_prml_shift_FF.sdc: scan_in[3] has no min input delay"
 needs = ["build/flow/6_final.odb", "build/flow/views/zanzibar_prml.lef", "build/flow/views/zanzibar_prml.v", "build/flow/views/zanzibar_prml_SS.spef", "build/flow/views/zanzibar_prml_FF.spef", "build/flow/views/zanzibar_prml.gds"]
+
+[[fault]]
+name = "rf_gate_enable_high"
+patch = "tests/faults/rf_gate_enable_high.patch"
+command = "make rf-clocks RF_CLOCKS_RUNS=rtl THREADS=1"
+says = "rf_clocks: FAIL u_delay.u_dly_ram0 rclk, edges without enable"
+
+[[fault]]
+name = "rf_gate_missed_cycle"
+patch = "tests/faults/rf_gate_missed_cycle.patch"
+command = "make rf-clocks RF_CLOCKS_RUNS=rtl THREADS=1"
+says = "rf_clocks: FAIL u_output.u_fifo_ram wclk, enabled cycles without an edge"
