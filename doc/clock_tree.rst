@@ -17,7 +17,9 @@ hold multiplexers: 309 gates for 3,625 register bits, about a dozen each. They
 come out of synthesis with the test enable tied low, and the scan swap puts it
 on ``scan_en`` (``flow/scan_swap.tcl``), so in shift mode they pass clk_scan
 as the generator's gates do. The tree builder takes each gate as a sink of its
-domain's tree and builds a small tree below it.
+domain's tree and builds a small tree below it. Each of the 18 clock pins of
+the register files is driven by a gate from the RTL, which the clock stage
+hangs on the tree itself (Register files).
 
 The trees are built by ``flow/cts.tcl`` on the placed database, evened out,
 brought to each domain's mean (Register files), and then repaired and routed
@@ -36,7 +38,8 @@ trees of the routed netlist of release 2.0 (``6_final.v`` of ``layout-20``'s
 build, signed off as ``signoff-20``), traced from every sink back to its root.
 Levels count the buffers from the root to the sink, and on a gated branch
 those above and below the synthesis clock gate. The levels to a register file
-include its own leaf buffer.
+include its own leaf buffer, which release 5.0 replaces with a gate and a
+buffer for each pin (Register files).
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +137,33 @@ spacing).
 Register files
 --------------
 
-The tree builder would put the nine register files on a tree of their own,
-which arrives well ahead of the flops that exchange data with them. Their
-clock pins (``rclk`` and ``wclk``) are therefore disconnected before the tree
-is built. Afterwards each register file gets a leaf buffer of its own beside
-its pins, at first a BUFx12f fed from the net that feeds the flop leaf nearest
-to the pins. Where that flop leaf is a synthesis clock gate, the buffer is fed
-from the net ahead of the gate. A leaf of its own is needed because each clock
-pin loads the tree with 25 fF, as much as some fifty flops. Hung directly on
-the nearest flop leaf in run ``cts-12taps``, the register files of clk_h
-arrived up to 80 ps after the mean of their domain, and the clk_h skew was
-92 ps.
+Each of the 18 clock pins of the nine register files (``rclk`` and ``wclk``)
+is driven by a clock gate of its own from the RTL, ``u_gate_r`` or
+``u_gate_w`` of its wrapper (``specification.rst``, Register-file clocks).
+The tree builder would clock these gates on a branch of their own, which
+arrives well ahead of the flops that exchange data with the register files.
+The gates are therefore taken off the clock before the tree is built.
+Afterwards each gate drives its pin through a clock buffer of its own (BUFx6f
+to BUFx16f), gate and buffer are placed at the pin, and the gate is hung on an
+ungated net of its domain's tree. The buffer is needed because each clock pin
+loads its driver with 25 fF, as much as some fifty flops. An ICGx2 alone
+cannot drive that load within sign-off's 60 ps clock slew, and its delay into
+it would put the pin about 60 ps late (``design_review.rst``, I1). Hung
+directly on the nearest flop leaf without a buffer in run ``cts-12taps``, the
+register files of clk_h arrived up to 80 ps after the mean of their domain,
+and the clk_h skew was 92 ps.
+
+Each gate's enable comes from registers of its domain, or for the FIFO's
+read side from ``fmt_ready`` through the prefetch logic. The gate is clocked
+ahead of those registers by the delay of the gate and its buffer, since the
+pin and not the gate is brought to the mean, so the gating check has most of
+a clk_h cycle.
+
+Up to release 4.0 the register files' clocks were not gated. Both pins of a
+register file were disconnected before the tree was built and then took a
+leaf buffer of their own beside the pins, at first a BUFx12f fed from the net
+that fed the nearest flop leaf, or from the net ahead of it where that leaf
+was a synthesis clock gate.
 
 In release 1.1 the leaves stayed there, and the register files were the
 earliest and the latest sinks of clk_h and clk_q at both corners. At SS those
@@ -160,24 +179,36 @@ leaves of clk_h ended anywhere from 209.4 to 248.9 ps, and clk_h lay +19.0 and
 -20.8 ps about its mean, outside the clock plan (Measurement).
 
 The tree is therefore evened out and its sinks are then brought to their
-domain's mean, at SS on placement estimates:
+domain's mean, at SS on placement estimates, in two passes:
 
-#. Each register file leaf in turn is tried on three nets (the net of the
-   nearest flop leaf, and the one or two buffered levels above it) and in
-   five sizes (BUFx4, BUFx6f, BUFx8, BUFx12f and
-   BUFx16f). It keeps the net and size that leave its domain's sinks closest
-   to the domain's mean. Between choices within 0.05 ps of each other, the one
-   that puts the register file nearer the mean is kept.
+#. Each gate in turn is tried on the leaves of the three flops nearest its
+   pin and on up to three buffered levels above each, with its buffer in four
+   sizes (BUFx6f, BUFx8, BUFx12f and BUFx16f). The gate and its buffer are two
+   stages where a flop's leaf is one, so the chosen net usually lies a level
+   or two above the flops' leaf. In the first pass each gate keeps the net and
+   size that put its pin nearest the domain's mean.
 #. Every leaf of clk_1x, clk_h and clk_q whose sinks lie more than 15 ps from
    the domain's mean takes the buffer size that brings them nearest to it.
+#. In the second pass, with every pin near the mean, each gate keeps the net
+   and size that leave its domain's sinks closest to the mean. Between choices
+   within 0.5 ps of each other, the one that puts the pin nearer the mean is
+   kept.
+#. The drivers of the nets that carry gates take the size that keeps their
+   whole domain closest to its mean, since the gates' load slows every sink
+   below them.
 
-Each choice is printed in the stage log as a line starting ``cts:``. In the
-build of ``layout-20`` the second step resized five clk_h flop leaves, the
+Each choice is printed in the stage log as a line starting ``cts:``. Where
+the pins of release 5.0's routed block lie is given under Results.
+
+Release 2.0 brought its register file leaves to the mean in the same way, in
+one pass, with each leaf tried on the nearest flop leaf's net and the one or
+two buffered levels above it in five sizes (BUFx4 to BUFx16f). In the build of
+``layout-20`` the flop-leaf step resized five clk_h flop leaves, the
 leaf of ``u_dly_ram1`` (BUFx12f to BUFx8) and one clk_1x leaf, and four more
 outlying leaves kept their size. The log then gives clk_1x within 15.5 ps of
 its mean, clk_h within 19.4 ps and clk_q within 16.2 ps. The register file
-leaves came out as follows (arrivals on the final extraction, by the timer on
-``6_final.odb`` and ``6_final.spef``):
+leaves of release 2.0 came out as follows (arrivals on the final extraction,
+by the timer on ``6_final.odb`` and ``6_final.spef``):
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +274,12 @@ leaves came out as follows (arrivals on the final extraction, by the timer on
      - 210.3
      - 134.9
 
-The domain means are 234.6 ps (clk_h) and 228.9 ps (clk_q) at SS, and
-147.1 ps and 142.9 ps at FF. Note that the leaves level the register files
-against the domain as a whole, not each against its own neighbours. At SS the
-earliest sinks of clk_h and clk_q and the latest of clk_h are still register
-files, but every domain now lies within 20 ps of its mean (Results). On the
+In release 2.0 the domain means are 234.6 ps (clk_h) and 228.9 ps (clk_q) at
+SS, and 147.1 ps and 142.9 ps at FF. Note that the leaves level the register
+files against the domain as a whole, not each against its own neighbours. At
+SS the earliest sinks of clk_h and clk_q and the latest of clk_h are still
+register files, but every domain lies within 20 ps of its mean (Results,
+Release 2.0). On the
 layout of release 3.0 (``clock-30``) the means of clk_h and clk_q are 247.1
 and 240.8 ps at SS, and 152.7 and 148.8 ps at FF.
 
@@ -282,14 +314,17 @@ Settings
      - clock wire estimate
      - M5
    * - sinks to the mean
-     - register file leaf nets
-     - nearest flop leaf's net, one or two levels above
+     - register file gate nets
+     - leaves of the three flops nearest the pin, up to three levels above
    * - sinks to the mean
-     - leaf buffer sizes
-     - BUFx4 to BUFx16f
+     - register file pin buffer sizes
+     - BUFx6f to BUFx16f
    * - sinks to the mean
      - flop leaves resized, sinks from the domain's mean
      - over 15 ps
+   * - sinks to the mean
+     - drivers of the nets that carry gates
+     - resized for the whole domain
    * - repair after the tree, functional mode, SS
      - setup and hold, hold margin
      - 5 ps
@@ -348,9 +383,10 @@ database, else placement estimates.
 
 Insertion delay is the late arrival of the rising edge at a sink's clock pin,
 counted from the edge at the clk_1x port. Skew within a domain is the spread of
-these arrivals over all its flops, lock-up latches and register files. The
-clock gates are left out: those of the generator sit at the root by design,
-and each gate of synthesis is only a stage on the way to its registers. For
+these arrivals over all its flops, lock-up latches and register file clock
+pins. The clock gates are left out: those of the generator sit at the root by
+design, and each gate of synthesis or of a register file is only a stage on
+the way to its registers. For
 the skew between clocks the script takes the worst setup path into every
 endpoint of each directed crossing, and reports the capture register's
 arrival minus the launch register's.
@@ -361,7 +397,10 @@ mean. For each domain the mean is also taken over its registers that exchange
 data with another domain (the launch and capture registers of the paths
 above), and these means must lie within 40 ps of one another. The report
 prints the earliest and the latest three sinks of each domain by name, for
-tracing a spread. The limits are:
+tracing a spread. It also lists the 18 register file clock pins, each with its
+arrival, its offset from the domain's mean and its slew, and holds them in
+the plan like every other sink. Up to release 4.0 its table of register file
+clocks counted one pin per register file. The limits are:
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +427,10 @@ tracing a spread. The limits are:
      - within 40 ps
      - clock plan
 
-A figure over a limit of the requirements makes the script print
-``clock_report: FAIL``, and a layout outside the plan makes it print
-``clock_plan: miss`` with the domains and figures that missed. A flow stage
+A figure over a limit of the requirements, or a count of register file
+clock pins other than 18, makes the script print ``clock_report: FAIL``, and a layout
+outside the plan makes it print ``clock_plan: miss`` with the domains and
+figures that missed. A flow stage
 only prints the report. Run alone, the script exits with 1 on either. The
 placed database, which has no tree, fails it on every figure. Release 1.1's
 routed block (rebuilt from ``31be9a9``, run ``rebuild-1.1``) fails on the
@@ -404,10 +444,10 @@ Shift mode
 
 In shift mode clk_scan enters through its port buffer and the test muxes of
 clk_1x and clk_ring and, with scan_en high, passes the clock gates of the
-generator and of synthesis, so every register runs on it. The clk_ring branch
-has its own mux and two levels of buffers, against the mux, the gate of clk_h
-or clk_q and three or four levels of the others, so its registers are clocked
-earlier. Sign-off's shift-mode timing of release 1.1 (``signoff-11``) gives
+generator, of synthesis and of the register files, so every register runs on
+it. The clk_ring branch has its own mux and two levels of buffers, against the
+mux, the gate of clk_h or clk_q and three or four levels of the others, so its
+registers are clocked earlier. Sign-off's shift-mode timing of release 1.1 (``signoff-11``) gives
 these arrivals at SS (the sink lines of its ``timing/shift/SS/sta.tsv``),
 grouped by the functional clock of each register, the lock-up latches
 included:
@@ -496,6 +536,40 @@ Results
 
 Routed block
 ~~~~~~~~~~~~
+
+``make clock-report`` on the routed block of release 5.0 (``layout-50``'s
+build) measures the routed trees with extracted parasitics, the 18 register
+file clock pins included. Both corners pass the limits and meet the plan. The
+north-south outline of the same run meets the plan at both corners as well.
+The late insertion delay spreads over these ranges, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - limit
+     - SS
+     - FF
+   * - clk_1x
+     - 350
+     - 223.7 to 236.7
+     - 135.8 to 147.9
+   * - clk_h
+     - 420
+     - 224.7 to 257.2
+     - 141.7 to 159.1
+   * - clk_q
+     - 420
+     - 224.1 to 248.2
+     - 138.8 to 153.9
+
+At SS the register file pins lie within -9.6 to +0.4 ps of their domain's
+mean (limit 20 ps), with slews of 22.1 to 34.9 ps, inside sign-off's clock
+slew limit. The clock edges at the pins are checked against their ports'
+enabled cycles by ``make rf-clocks`` (``design_review.rst``, power recovery).
+
+Release 3.0
+~~~~~~~~~~~
 
 ``make clock-report`` on the routed database of release 3.0 (``layout-30``'s
 build, ``REPORT_DB=build/flow/6_final.odb``,

@@ -430,3 +430,106 @@ each outline's placed database.
        ``die_height_um: 190.08 (at most 97.2)`` while the derivative's two
        configurations fail ``die_width_um: 190.08 (at most 97.2)``
        (``runs/release-4.0/outline-swap.txt``).
+
+Review of the power recovery plan
+---------------------------------
+
+Release 5.0 lowers the block's power by clocking each port of every register
+file only on the cycles on which it reads or writes (``specification.rst``,
+Register-file clocks). The plan was reviewed before the change and the review
+found I1 to I3. The layout and clock figures are those of run ``layout-50``,
+and the power figures those of sign-off run ``power-50`` on the new block
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run, status
+   * - I1
+     - high, budget
+     - An ICGx2 alone cannot drive the 25 fF of a register file clock pin
+       within sign-off's 60 ps clock slew, and its delay into that load would
+       put the pin about 60 ps late.
+     - Each gate drives its pin through a clock buffer of its own, and no
+       gate is shared. The clock stage brings the pin, not the gate, to its
+       domain's mean (``clock_tree.rst``, Register files).
+     - the clock report at SS and FF with all 18 pins in the plan
+       (``layout-50``, and the clock reports of ``make signoff``), and
+       sign-off's electrical and clocks checks (``power-50``,
+       ``signoff-50``). In ``layout-50`` the plan is met at SS and FF on both
+       outlines, with every pin's slew inside the limit (``clock_tree.rst``,
+       Results).
+   * - I2
+     - medium, normal use
+     - Gathering four FIFO pairs into one 64-bit write would delay
+       ``fmt_valid`` by three clk_q edges.
+     - The FIFO's write side is unchanged, and its write clock is gated by
+       ``wen`` like every other port.
+     - the locked bench's first-valid-edge and soft-reset runs, in
+       sign-off's bench check (``signoff-50``)
+   * - I3
+     - medium, reporting
+     - The saving is register-file clock-pin energy from the kit's
+       placeholder register-file Liberty, which charges the same 1.345 pJ on
+       every clock-pin edge for all three sizes, because no SRAM power model
+       exists. The workload also has tracking off for its first 5,900 of
+       40,000 samples.
+     - Power is reported split into standard cells, register-file Liberty
+       power and stated figures, before and after. The register-file part is
+       marked as resting on the placeholder, and the saving is also given for
+       the steady window.
+     - ``make power-split`` on each sign-off run (``power-50``, below), and
+       ``make power-window`` on samples 8,000 to 40,000 (run ``pw-50``)
+
+On the workload, ``make rf-clocks`` on the RTL counts 22,440 clk_h and
+11,220 clk_q cycles, and the ports are enabled on these fractions of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register files
+     - read
+     - written
+   * - survivor register files, each of four
+     - 0.50
+     - 0.25
+   * - delay line
+     - 0.25
+     - 0.50
+   * - level history
+     - 0.82
+     - 0.85
+   * - output FIFO
+     - 0.96
+     - 0.96
+
+Every clock edge at the 18 pins falls on an enabled cycle, and every enabled
+cycle is clocked, in the RTL and in the routed netlist (run ``rfclk-50``).
+The block's power on the workload, in mW, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0
+     - release 5.0
+   * - block at clk_1x 1.0 ns
+     - 42.99
+     - 32.75
+   * - block at clk_1x 0.9 ns
+     - 47.59
+     - 36.25
+   * - register files' Liberty power at 1.0 ns, on the placeholder
+     - 20.84
+     - 10.51
+   * - standard cells at 1.0 ns
+     -
+     - 10.24
+   * - stated figures at 1.0 ns
+     -
+     - 12.00

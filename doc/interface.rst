@@ -567,9 +567,15 @@ Requests that meet
 Earlier releases
 ----------------
 
-This document describes the RTL of release 2.0. Release 1.2 made the same
-changes in metal on release 1.1's base layers and behaves the same at the
-ports. Release 1.1 differs in four places (``design_review.rst``):
+This document describes the RTL of release 5.0. Release 5.0 clocks the read
+and write port of every register file through a clock gate of its own,
+enabled on the cycles on which that port reads or writes, to lower the
+block's power (``specification.rst``, Register-file clocks). No port,
+register, cycle or latency changed, and the data at every port are those of
+releases 2.0 to 4.0, whose RTL has no such gates. Release 1.2 made the
+changes of release 2.0 in metal on release 1.1's base layers and behaves the
+same at the ports. Release 1.1 differs in four places
+(``design_review.rst``):
 
 * It accepts clk_q writes and snapshots as soon as the clk_q reset is
   released, so a TARGET write during the fill leaves levels from two targets

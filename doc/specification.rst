@@ -143,6 +143,26 @@ edge is also a clk_q edge. Each clk_h unit samples it into its own register.
      - none
      -
 
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the nine register files has a read clock pin ``rclk`` and a write
+clock pin ``wclk``. Its wrapper (``ram_32x46.sv``, ``ram_64x64.sv`` or
+``ram_128x64.sv``) drives each pin through a clock gate of its own, an
+instance of ``clock_gate`` (the kit's ICGx2) named ``u_gate_r`` or
+``u_gate_w``. The gate takes the domain clock of the register file and is
+enabled by the port's ``ren`` or ``wen`` of the same cycle, so a port is
+clocked only on the cycles on which it reads or writes. Its test enable is
+``scan_en``, as at the divider gates ``u_clkgen.u_gate_h`` and ``u_gate_q``,
+so the gate passes clk_scan in shift mode. The 18 gates each drive one pin, and
+none is shared between two ports or two register files. The detector, delay
+line, level tracker and output port take ``scan_en`` to their wrappers for
+them.
+
+A register file holds ``rdata`` when ``ren`` is low as it does when its clock
+stops, so the read data on every cycle are those of an ungated register
+file.
+
 Data path
 ---------
 
@@ -403,6 +423,13 @@ node skips a frame that is already running at the ring release
 each clk_q edge (``output_port.sv``). The sections above describe that RTL.
 Release 1.2 made the same four changes in metal alone, on release 1.1's base
 layers.
+
+Release 5.0 changes the RTL to lower the block's power, after the review of
+the power recovery plan (``design_review.rst``, I1 to I3). The register-file
+wrappers gate their clock pins by port (Register-file clocks), and the
+detector, delay line, level tracker and output port take ``scan_en``. The
+FIFO's write side is unchanged (I2). No port, register, cycle or latency
+changes, and the arithmetic above is that of release 2.0.
 
 The block is one flat level, so timing across a hierarchy does not apply: the
 sign-off timing of the block is its flat timing.
