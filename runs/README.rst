@@ -662,3 +662,43 @@ The simulation and timing runs beside them:
      - fresh clone of ``1d4eefe``, empty HOME
      - ``bash .ci/run``: exit 0 in 12 min 10 s (the same jobs as ci-42, after the ``plan:block_survivor_abutment`` row was added to ``signoff/pending``)
      - this row
+   * - power-40
+     - build of ``signoff-42``, lock of ``4e9afda``
+     - ``--only power,goals`` under all four configurations: release 4.0 fails the power goal (42.992, 47.592, 43.055, 47.662 mW against 34.39 and 38.07)
+     - ``release-5.0.rst``
+   * - layout-50
+     - ``b5fe0e3``
+     - both outlines from the new netlist: setup +13.2 ps (block) and +20.5 ps (derivative) at 0.9 ns SS after the route, clock plan met at SS and FF with the 18 register-file pins, no router warning on abutting macros
+     - ``release-5.0.rst``
+   * - power-50
+     - layout-50
+     - ``--only power,goals,slack,clocks,electrical`` on the block at both grades: 32.754 and 36.253 mW, slack, clocks and electrical passed
+     - ``release-5.0.rst``
+   * - rfclk-50
+     - layout-50, ``b8152e6``
+     - ``make rf-clocks``: every edge at the 18 register-file pins on an enabled cycle and every enabled cycle clocked, on the RTL and both routed netlists; the two planted faults fail it
+     - ``release-5.0.rst``
+   * - pw-50
+     - layout-50
+     - ``make power-window``: block 34.444 mW (1.0 ns) and 38.215 mW (0.9 ns) on samples 8,000 to 40,000, 22.5% below release 4.0 on the same window; derivative 34.285 mW at 1.0 ns
+     - ``release-5.0.rst``, ``release-5.0/power/``
+   * - equiv-50
+     - layout-50
+     - ``make equiv`` and ``make OUTLINE=ns equiv-layout``: proved (exit 0); ``make equiv-gate-case`` as stated
+     - ``release-5.0.rst``
+   * - ci-50
+     - fresh clone of ``11ed1d7``, empty HOME
+     - ``bash .ci/run``: exit 0 in 16 min 31 s, beside ``signoff-50``
+     - this row
+   * - signoff-50
+     - layout-50, ``466f6c4``
+     - ``make signoff SIGNOFF_ARGS=--record`` (115 min 39 s): SIGNOFF PASS under all four configurations (29, 28, 29 and 28 checks; faults 11 of 11 and 14 of 14), power goal met, record written; every project check passed on both layouts
+     - ``release-5.0.rst``, ``release-5.0/signoff-50.txt``
+   * - lock-50
+     - worktree of ``7aba3d9``
+     - ``--only lock``: fails on the four limits files that release 5.0's lock changed
+     - this row
+   * - drc-50
+     - layout-50
+     - ``make drc-rest`` on the 160 windows of each outline that the default draw left: FAIL, 33 GATE.S.1 markers on the block and 1 GATE.ACTIVE.S.4 on the derivative, rules that passing sign-off draws show but the one learning draw did not
+     - ``release-5.0.rst``
