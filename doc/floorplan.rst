@@ -9,7 +9,9 @@ below.
 
 The document covers both outlines of the block, the east-west outline in the
 sections up to Checks and the north-south derivative of release 4.0 in the
-last section.
+last section. In release 5.0 both outlines were laid out anew from one
+synthesized netlist (``layout-50``), and the block's survivor register files
+moved (Macros).
 
 Outline
 -------
@@ -100,8 +102,10 @@ it from the west pin over half the core width.
 
 No band may be fuller than 60% after placement. The bands are not fenced: the
 placer puts each unit where its connections pull it, and the check below
-measures the result. On the placed design of ``signoff-11``'s build it reads
-52.5% (west), 51.6% (centre) and 39.4% (east) (``make check-floorplan``).
+measures the result. On the placed design of ``layout-50``, the layout of
+release 5.0, it reads 54.0% (west), 53.1% (centre) and 39.0% (east) (``make
+check-floorplan``, ``build/flow/reports/check_floorplan.txt``), against 52.5%,
+51.6% and 39.4% in the build of ``signoff-11``.
 
 Macros
 ------
@@ -131,7 +135,7 @@ straps and the pair's own buffers, a channel needs one um for every 32 pins.
      - 6.08 x 16.80
      - 152
      - 10.04
-     - two pairs back to back, centred on the core, flush with the north edge
+     - two pairs 4.32 um apart, centred on the core, flush with the north edge
    * - ``u_levels/u_hist_ram0..1`` (128x64)
      - 8.36 x 33.60
      - 210
@@ -147,6 +151,46 @@ straps and the pair's own buffers, a channel needs one um for every 32 pins.
      - 210
      -
      - R0, flush with the north and east edges, pins facing the core
+
+The survivor register files stand with their lower edges at y = 78.24 um,
+flush with the north core edge at 95.04 um, at these places
+(``macro_places`` in ``flow/outline_block.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower left x (um)
+     - upper right x (um)
+     - orientation
+     - pins face
+   * - ``u_detector.u_surv_ram0.u_macro``
+     - 70.676
+     - 76.756
+     - MY
+     - east
+   * - ``u_detector.u_surv_ram1.u_macro``
+     - 86.80
+     - 92.88
+     - R0
+     - west
+   * - ``u_detector.u_surv_ram2.u_macro``
+     - 97.20
+     - 103.28
+     - MY
+     - east
+   * - ``u_detector.u_surv_ram3.u_macro``
+     - 113.324
+     - 119.404
+     - R0
+     - west
+
+Each pair faces across its 10.04 um channel, and the two middle files stand
+4.32 um apart with their pinless sides facing, the core centre (x = 95.04 um)
+midway between them. Up to release 4.0 the pairs stood back to back, the
+middle files at 88.96 and 95.04 um, and from detailed routing on the router
+warned that the obstructions of ``u_surv_ram1`` and ``u_surv_ram2`` met. No
+routed stage's log of the block of ``layout-50`` carries that warning.
 
 Each macro has a hard placement blockage of 0.54 um around it (its halo), and
 each channel a soft blockage, so that global placement keeps unrelated logic
@@ -251,8 +295,9 @@ stripes and the nearest M7 strap. Halving M7 as well brought it to 3.3%, and
 M7 was then set to 5.4 um, a VDD and a VSS strap over every register file
 (``runs/signoff.rst``). On this grid ``signoff-11`` measured 2.12% on VDD and
 1.24% on VSS, with each register file drawing its Liberty power and its
-stated figure (4.25 mW on clk_h, 2.44 mW on clk_q, integration notes,
-section Power).
+stated figure (4.25 mW on clk_h, 2.44 mW on clk_q). With the gated
+register-file clocks of release 5.0 the block's worst rail drops 0.95% at
+1.0 ns (``signoff-50``, integration notes, section Power).
 
 Scan
 ----
@@ -287,9 +332,9 @@ the difference between the branches' arrivals in shift mode
 (``clock_tree.rst``, Shift mode). A lock-up latch adds no shift cycle. The
 latches are named ``scan_lockup_<chain>_<n>``.
 
-In the build of ``signoff-11`` the 8,757 scan flops give five chains of
-1,095 flops and three of 1,094, where chains of one clock domain each ranged
-from 243 to 1,327 in release 1.0. Global placement put the branches in the
+In the builds of ``signoff-11`` and of ``layout-50`` the 8,757 scan flops
+give five chains of 1,095 flops and three of 1,094, where chains of one clock
+domain each ranged from 243 to 1,327 in release 1.0. Global placement put the branches in the
 order clk_h (1,955 scan flops), clk_1x (1,253), clk_ring (243) and clk_q
 (5,306) from west to east, and three chains change branch
 (``build/flow/logs/3_2_stitch.log``):
@@ -388,9 +433,10 @@ therefore reports the 84 spare tie cells as constants with several loads.
 Release 1.2 took ten gates of groups ``spare_g21`` and ``spare_g23`` for
 its change in metal, which ``runs/eco.rst`` lists, and left 494.
 
-The table gives the groups of the build of ``signoff-11``
+The table gives the groups of the build of ``layout-50``
 (``build/flow/logs/3_2_spares.log``, and ``make check-floorplan`` for the
-shares and the group centres).
+shares and the group centres), beside the logic areas of release 1.0, from
+which the shares were set.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +444,7 @@ shares and the group centres).
    * - band
      - logic area (release 1.0)
      - ``spare_band_share``
-     - logic area (release 1.1)
+     - logic area (``layout-50``)
      - groups
      - gates
      - tie cells
@@ -407,30 +453,30 @@ shares and the group centres).
    * - west
      - 33.8%
      - 0.34
-     - 33.8%
+     - 34.1%
      - 14 (``spare_g00`` to ``g13``)
      - 168
      - 28
      - 11 to 48
-     - 9 to 84
+     - 14 to 84
    * - centre
      - 43.7%
      - 0.44
-     - 44.6%
+     - 45.0%
      - 19 (``spare_g14`` to ``g32``)
      - 228
      - 38
-     - 60 to 121
-     - 12 to 79
+     - 60 to 123
+     - 10 to 79
    * - east
      - 22.5%
      - 0.22
-     - 21.7%
+     - 21.0%
      - 9 (``spare_g33`` to ``g41``)
      - 108
      - 18
-     - 147 to 179
-     - 19 to 84
+     - 142 to 178
+     - 19 to 81
    * - total
      -
      -
@@ -617,22 +663,24 @@ outline, bands, register file places, pin regions and supply straps are those
 of ``flow/outline_ns.tcl``, which ``OUTLINE=ns`` selects, and the derivative
 builds in ``build/flow_ns``.
 
-.. image:: ../runs/release-4.0/layout_ns.png
+.. image:: ../runs/release-5.0/layout_ns.png
    :width: 300
    :alt: routed layout of the north-south derivative
 
 The picture is the derivative's routed layout (``make OUTLINE=ns
-image-final`` on layout-40, scaled to 1,200 pixels high). The survivor
+image-final`` on layout-50, scaled to 1,200 pixels high). The survivor
 register files stand on the east edge, the delay-line pair on the west edge,
 the level-history pair and the FIFO on the north edge. The ADC pins are
 south, the formatter pins north, and ring, scan and reset pins west.
 
-Unless another source is named, the figures in this section come from build
-layout-40, the layout of both outlines with release 4.0's flow, in
-``build/flow`` for the block and ``build/flow_ns`` for the derivative. The
-derivative's layout-40 has its register files at the places given under
-Register files below. These replaced a first set of places, whose layout and
-figures are withdrawn.
+The bands, spare groups, scan chains and bus lengths of both outlines come
+from layout-50, the layout of release 5.0, and the static drop from its
+sign-off run ``signoff-50``. Unless another source is named, the other
+figures of this section come from build layout-40, the layout of both
+outlines with release 4.0's flow, in ``build/flow`` for the block and
+``build/flow_ns`` for the derivative. The derivative's register files stand
+at the places given under Register files below in both layouts. These
+replaced a first set of places, whose layout and figures are withdrawn.
 
 Outline
 ~~~~~~~
@@ -727,32 +775,34 @@ standard cells by their centres, spare cells and taps aside.
      - share of the logic area, block
      - share of the logic area, derivative
    * - west / south
-     - 54.2%
-     - 49.7%
+     - 54.0%
+     - 49.4%
      - 14
      - 14
-     - 34.2%
-     - 31.6%
+     - 34.1%
+     - 31.3%
    * - centre
-     - 52.6%
-     - 56.4%
+     - 53.1%
+     - 56.1%
      - 19
      - 19
-     - 44.6%
-     - 46.7%
+     - 45.0%
+     - 46.3%
    * - east / north
-     - 39.5%
-     - 38.2%
+     - 39.0%
+     - 39.3%
      - 9
      - 9
-     - 21.3%
-     - 21.7%
+     - 21.0%
+     - 22.3%
 
 Each spare group holds 12 gates and 2 tie cells, 42 groups and 504 gates in
 all, which is 1.0% of the placed instances, fill and taps aside, in both
-outlines (48,786 in the block and 48,304 in the derivative). The derivative's centre band is the fullest band of
-either outline, 3.6 points below the bar, and its ADC-side band is 4.5 points
-emptier than the block's.
+outlines (48,573 in the block and 48,477 in the derivative). The derivative's
+centre band is the fullest band of either outline, 3.9 points below the bar,
+and its ADC-side band is 4.6 points emptier than the block's. In layout-40
+the bands read 54.2%, 52.6% and 39.5% in the block and 49.7%, 56.4% and 38.2%
+in the derivative, with the same groups in each band.
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +862,10 @@ ring mux and the clk_q gate to the clk_h gate, so that its latches fall on
 chains 1 and 6.
 
 The figures are ``make check-floorplan`` and ``make OUTLINE=ns
-check-floorplan`` on ``3_3_place.def`` of each outline in layout-40, both
-passing, kept in ``runs/layout-40/check_floorplan_block.txt`` and
-``runs/layout-40/check_floorplan_ns.txt`` with every group's centre.
+check-floorplan`` on ``3_3_place.def`` of each outline in layout-50, both
+passing, in ``reports/check_floorplan.txt`` of each build with every group's
+centre. Each chain has the same length and the same lock-up latches as in
+layout-40.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -838,10 +889,10 @@ rows from 92.88 to 96.39 um run the full core width, the root's row at
 The level-history pair (210 pins each) stands on the north edge, above the
 tracker, with its pins facing across a 13.50 um channel for 420 pins. The
 pair was placed there to be near the branch metrics' level copy as well,
-which reads the tracker's level sums. In layout-40 the placer put the level
+which reads the tracker's level sums. In layout-50 the placer put the level
 sums and the level copy near the south edge of the centre band, with their
-centroids at y = 69.6 and 56.9 um (Bus lengths), some 85 to 97 um below the
-pair.
+centroids at y = 64.2 and 53.3 um (Bus lengths), some 90 to 101 um below the
+pair, as in layout-40 (y = 69.6 and 56.9 um).
 
 The FIFO (210 pins) stands in R0 in the north-east corner, flush with the
 north and east edges, its pins facing west into the core beside the formatter
@@ -1067,79 +1118,141 @@ reach of the bus. All figures are in um.
      - net mean / max, block
      - net mean / max, derivative
    * - level copy
-     - 17.5
-     - 13.1
-     - 21.4 / 65.5
-     - 19.4 / 71.4
-     - 23.0 / 76.3
-     - 21.4 / 71.1
+     - 14.7
+     - 12.3
+     - 17.1 / 43.9
+     - 16.1 / 59.2
+     - 21.1 / 65.2
+     - 20.4 / 69.2
    * - coefficients
-     - 25.3
-     - 34.4
-     - 26.7 / 50.0
-     - 34.4 / 63.3
-     - 11.0 / 48.9
-     - 13.1 / 57.8
+     - 43.8
+     - 36.0
+     - 43.8 / 92.6
+     - 36.5 / 72.2
+     - 15.2 / 89.5
+     - 13.3 / 65.3
    * - delay-line writes
-     - 28.6
-     - 40.0
-     - 29.7 / 66.2
-     - 45.3 / 131.6
-     - 12.7 / 89.0
-     - 18.9 / 124.1
+     - 21.2
+     - 42.9
+     - 23.7 / 72.9
+     - 44.1 / 116.3
+     - 11.3 / 88.2
+     - 17.6 / 123.2
    * - survivor writes
-     - 85.7
-     - 87.4
-     - 103.6 / 156.5
-     - 100.3 / 167.5
-     - 15.5 / 120.4
-     - 16.4 / 139.0
+     - 87.1
+     - 90.0
+     - 103.8 / 160.5
+     - 102.4 / 173.6
+     - 14.2 / 122.5
+     - 14.7 / 142.1
    * - history writes
-     - 37.4
-     - 33.2
-     - 100.3 / 123.9
-     - 87.0 / 109.6
-     - 12.2 / 97.0
-     - 10.9 / 132.6
+     - 31.3
+     - 37.1
+     - 100.1 / 127.9
+     - 90.5 / 107.9
+     - 12.2 / 98.2
+     - 11.9 / 109.1
    * - history reads
-     - 8.9
-     - 7.6
-     - 10.0 / 18.8
-     - 9.7 / 16.1
-     - 10.0 / 18.8
-     - 9.7 / 16.1
+     - 8.5
+     - 7.9
+     - 9.9 / 17.5
+     - 9.7 / 15.9
+     - 9.9 / 17.5
+     - 9.7 / 15.9
    * - FIFO writes
-     - 16.9
-     - 24.6
-     - 14.4 / 129.3
-     - 20.3 / 115.7
-     - 14.9 / 99.9
-     - 23.4 / 92.6
+     - 18.9
+     - 24.1
+     - 14.3 / 138.3
+     - 21.2 / 98.1
+     - 12.2 / 72.3
+     - 23.5 / 97.9
    * - FIFO reads
      - 17.8
-     - 34.5
+     - 34.6
      - 21.2 / 22.2
-     - 38.0 / 39.1
-     - 2.7 / 17.2
-     - 3.2 / 20.7
+     - 38.1 / 39.5
+     - 2.7 / 15.2
+     - 3.2 / 21.2
 
-The figures are ``make bus-lengths`` on ``3_3_place.def`` of each outline in
-layout-40, kept in ``runs/layout-40/bus_lengths_block.txt`` and
-``runs/layout-40/bus_lengths_ns.txt`` with the centroids and spans.
+The figures are ``make bus-lengths`` and ``make OUTLINE=ns bus-lengths`` on
+``3_3_place.def`` of each outline in layout-50, which write them with the
+centroids and spans to ``reports/bus_lengths.txt`` of each build.
 
-The survivor writes and the history reads are within 2 um of the block's. The
-level copy and the history writes are shorter, by 4.4 and 4.2 um, and the
-coefficients and the FIFO writes longer, by 9.1 and 7.7 um. The survivor
+The survivor writes, the level copy and the history reads lie within 3 um of
+the block's. The coefficients are 7.8 um shorter in the derivative, and the
+history writes and the FIFO writes longer, by 5.8 and 5.2 um. The survivor
 writes are the longest bus in both outlines, because the placer put the ACS
-registers near the ADC side, with their centroid at x = 17.1 um in the block
-and at y = 19.2 um in the derivative.
+registers near the ADC side, with their centroid at x = 16.7 um in the block
+and at y = 15.9 um in the derivative.
 
-The delay-line writes grow by 11.4 um, as the write pins of the two register
-files span 35.5 um up the stack, where the block's faced each other across
-the 13.5 um channel. The FIFO reads nearly double, because the register file's read
-data pins take the lowest 9.1 um of its pin side (its LEF) and the formatter
-pins stand on the north edge, 31 um above them. In the block the formatter
-pins stand just south of the FIFO.
+The delay-line writes double (42.9 um against 21.2 um), as the write pins of
+the two register files span 35.5 um up the stack, where the block's face each
+other across the 13.5 um channel. The FIFO reads nearly double as well,
+because the register file's read data pins take the lowest 9.1 um of its pin
+side (its LEF) and the formatter pins stand on the north edge, 31 um above
+them. In the block the formatter pins stand just south of the FIFO.
+
+Against layout-40 the distances moved as follows, in um
+(``runs/layout-40/bus_lengths_block.txt`` and ``bus_lengths_ns.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - block, layout-40
+     - block, layout-50
+     - derivative, layout-40
+     - derivative, layout-50
+   * - level copy
+     - 17.5
+     - 14.7
+     - 13.1
+     - 12.3
+   * - coefficients
+     - 25.3
+     - 43.8
+     - 34.4
+     - 36.0
+   * - delay-line writes
+     - 28.6
+     - 21.2
+     - 40.0
+     - 42.9
+   * - survivor writes
+     - 85.7
+     - 87.1
+     - 87.4
+     - 90.0
+   * - history writes
+     - 37.4
+     - 31.3
+     - 33.2
+     - 37.1
+   * - history reads
+     - 8.9
+     - 8.5
+     - 7.6
+     - 7.9
+   * - FIFO writes
+     - 16.9
+     - 18.9
+     - 24.6
+     - 24.1
+   * - FIFO reads
+     - 17.8
+     - 17.8
+     - 34.5
+     - 34.6
+
+The derivative's buses moved by 3.9 um or less. In the block the coefficients
+grew by 18.5 um, to the longest reach after the survivor and history writes
+(bit mean 43.8 um, 26.7 um in layout-40). The placer put the coefficient
+engine's outputs at (82.1, 33.6) um, 13 um east and 16 um north of their
+centroid in layout-40, and the filter's coefficient inputs 8 um east of
+theirs. The block's history writes and delay-line writes
+shortened by 6.1 and 7.4 um. The block's survivor writes grew by 1.4 um, and
+their sink pins now span 36.6 um across the four files, 4.3 um more than in
+layout-40, which is the gap between the middle files.
 
 Global route
 ~~~~~~~~~~~~
@@ -1255,7 +1368,7 @@ cut short, as it did at the first places, and in the block it needs none. The
 vias that the first places lost are told under Register files.
 
 Sign-off's static drop, with ideal supplies on the 17 M8 pin straps of each
-net, is below the block's at both grades, and VSS is the worst rail:
+net, has VSS as the worst rail in the derivative and VDD in the block:
 
 .. list-table::
    :header-rows: 1
@@ -1266,20 +1379,25 @@ net, is below the block's at both grades, and VSS is the worst rail:
      - block, worst rail
      - run
    * - 1.0 ns
-     - 1.51% (10.5 mV)
-     - 1.64% (11.5 mV)
-     - 2.12%
-     - ``signoff-40-ns``
+     - 0.93% (6.49 mV)
+     - 1.01% (7.08 mV)
+     - 0.95%
+     - ``signoff-50``
    * - 0.9 ns
-     - 1.67% (11.7 mV)
-     - 1.82% (12.7 mV)
-     - 2.35%
-     - ``signoff-40-ns-fast``
+     - 1.03% (7.17 mV)
+     - 1.12% (7.83 mV)
+     - 1.05%
+     - ``signoff-50``
 
 The M8 straps of the derivative are half as long as the block's and twice as
-many per net, so each cell lies nearer a source. The worst points lie at the
-survivor register files on the east edge (``u_surv_ram0`` and
-``u_surv_ram1``).
+many per net. Its worst points lie at the survivor register files on the east
+edge (``u_surv_ram0`` and ``u_surv_ram1``), and the block's at its two middle
+survivor files. In release 4.0 the derivative's drop was below the block's
+(1.64% and 1.82% on VSS against 2.12% and 2.35% on the block's VDD,
+``signoff-40-ns``, ``signoff-40-ns-fast``). With the lower register-file
+power of release 5.0 the block's worst rail fell by 1.17 points at 1.0 ns and
+the derivative's by 0.63, so the derivative's now lies 0.06 to 0.07 points
+above the block's.
 
 Clock root
 ~~~~~~~~~~

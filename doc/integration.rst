@@ -14,6 +14,19 @@ register ring.
 Releases
 --------
 
+Release 5.0 clocks the read and the write port of every register file only
+on the cycles on which that port reads or writes, to lower the block's power.
+The clock gates and their branches lie inside the block (Clock insertion,
+Register-file clocks), and no port, budget, mode or register that the SoC or
+its software sees changes. Both outlines were laid out anew from one
+synthesized netlist (run ``layout-50``), and the four configurations, each
+outline at each grade, were signed off in run ``signoff-50``. The two middle
+survivor register files of the block now stand 4.32 um apart (Floorplan,
+Macros).
+
+Release 4.0 adds the north-south derivative (North-south derivative) and
+keeps release 3.0's block layout byte for byte.
+
 Release 3.0 keeps release 2.0's RTL and adds a speed grade with clk_1x at
 0.9 ns (1.11 GHz), clk_h at 1.8 ns and clk_q at 3.6 ns. One layout, closed at
 0.9 ns (run ``layout-30``), serves both grades. It is signed off at 1.0 ns
@@ -24,11 +37,13 @@ SoC's grid a smaller share of the supply drop (Power).
 
 Release 2.0 contains the fixes of findings F1 to F4 in its RTL
 (``design_review.rst``) and is signed off on its own layout (``signoff-20``,
-rebuilt in ``signoff-21``). The figures in this document are release 3.0's
-where they name one of its runs (``layout-30``, ``clock-30``,
-``power-30-block``, ``signoff-30-fast``), release 2.0's where they name one of
-release 2.0's runs or views, and release 1.1's (``signoff-11``) where they say
-so.
+rebuilt in ``signoff-21``). Every figure in this document names its run and
+belongs to that run's release: ``layout-50`` and ``signoff-50`` to release
+5.0, ``layout-40``, ``clock-40``, ``signoff-40-ns``, ``signoff-40-ns-fast``
+and ``signoff-42`` to release 4.0, ``layout-30``, ``clock-30``,
+``power-30-block`` and ``signoff-30-fast`` to release 3.0, and ``signoff-20``
+and ``signoff-21`` to release 2.0. Figures of release 1.1 (``signoff-11``)
+and earlier say so.
 
 One change of release 2.0 reaches the software that configures the block.
 After rst_n and after each clk_q soft reset, writes to clk_q registers,
@@ -54,9 +69,9 @@ session of its own, with only that corner's libraries loaded, so that the fast
 view keeps the fast clock-to-output. The two modes cannot share a session
 because they hold the test ports in opposite states. The crossing tables and
 the layout are made by ``make crossing-table`` and ``make gds`` and copied
-into the folder with their own times. Release 2.0's folder was written by
-``make signoff`` in run ``signoff-21``, whose layout files are byte for byte
-those of the signed-off run ``signoff-20``.
+into the folder with their own times. Release 5.0's folders, of the block
+and of the derivative, were written by ``make signoff`` in run ``signoff-50``
+from the routed databases of ``layout-50``.
 
 .. list-table::
    :header-rows: 1
@@ -70,45 +85,45 @@ those of the signed-off run ``signoff-20``.
      - abstract: outline, signal pins, M8 supply straps, blockages
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
      - every corner and mode
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
      - timing model
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
      - parasitics extracted with the platform's RC rules, for flat timing
      - SS and FF
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
      - SS and FF, functional
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
      - the shift constraints (clk_scan, the scan port budgets, the case
        analysis), resolved in the same way
      - SS and FF, shift
      - ``make views``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
      - the crossing table (section Crossings)
      - SS and FF, functional
      - ``make crossing-table``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
    * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
      - every corner and mode
      - ``make gds``
-     - routed database of ``signoff-21``
+     - routed database of ``layout-50``
 
 The constraints of both modes are read without their ``set_driving_cell``
 lines. A model counts the driving cell into every arc, the clock ports' too,
@@ -195,29 +210,45 @@ block start at the clk_1x port and the derates are left off, since the model's
 arcs carry them. The worst setup and hold slack of every port bit are paired
 by the clock at the register end, and the check fails if the model reads more
 than 0.01 ps (the resolution of its tables) above the flat block, or has no
-path where the flat block has one. On release 2.0's views (``signoff-21``'s
-build, ``views/logs/check_views_SS.log`` and ``_FF.log``) the model reads at
-least this much less slack than the flat block at every port, at the ports
-named:
+path where the flat block has one. On release 5.0's views, written by
+``make signoff`` in run ``signoff-50`` from the databases of ``layout-50``
+(``views/logs/check_views_SS.log`` and ``_FF.log`` of each outline), the model
+reads at least this much less slack than the flat block at every port, at the
+ports named:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - outline
+     - corner
      - setup (ps)
      - hold (ps)
-   * - SS
-     - 2.99 (ring_in_data[6])
-     - 6.71 (ring_in_valid)
-   * - FF
-     - 3.42 (ring_in_data[6])
-     - 4.40 (ring_in_data[3])
+   * - block
+     - SS
+     - 3.05 (ring_in_data[6])
+     - 7.66 (adc_data[7])
+   * - block
+     - FF
+     - 3.46 (ring_in_data[5])
+     - 4.48 (ring_in_data[2])
+   * - derivative
+     - SS
+     - 2.19 (ring_in_data[4])
+     - 6.27 (ring_in_data[1])
+   * - derivative
+     - FF
+     - 1.93 (ring_in_data[6])
+     - 4.58 (ring_in_data[6])
 
-Elsewhere in the same logs the model reads up to 63.0 ps less at the
-formatter port (fmt_data and fmt_valid hold at SS) and 70.6 ps less on rst_n
-at SS, which is the cost of a model that holds for any reference register.
-The setup of ``scan_out`` reads up to 56.2 ps less (``scan_out[4]``, SS), on
-the clk_1x arcs that mean nothing in functional mode.
+The check of the 0.9 ns grade (``check_views_fast_SS.log`` and ``_FF.log``)
+reads the same differences at every port in both outlines, within 0.01 ps.
+Elsewhere in the same logs the model of the block reads up to 90.6 ps less on
+fmt_ready setup, 66.4 ps less on fmt_valid hold and 67.3 ps less on rst_n at
+SS, which is the cost of a model that holds for any reference register. The
+derivative's model reads up to 53.5 ps less on fmt_valid hold and 51.7 ps less
+on rst_n at SS. The setup of ``scan_out`` reads up to 59.9 ps less in the block
+(``scan_out[6]``, SS) and 60.8 ps less in the derivative (``scan_out[2]``,
+SS), on the clk_1x arcs that mean nothing in functional mode.
 
 After writing them, ``make views`` reads both models in the timer and the
 abstract in the database and checks them against the top level's port list:
@@ -237,11 +268,11 @@ check then fails the hand-off on any of the following:
   than the flat block (section Timing models)
 
 ``make check-views`` runs the check on the folder as it stands, without
-rebuilding anything. On release 2.0's views (``signoff-21``) the check of
-``make views`` passed at SS and FF: the models and the abstract match the 67
-port bits of the top, all 16 scan port bits have shift budgets on clk_scan,
-and the model reads no more slack than the flat block at any of the 99 port
-slacks.
+rebuilding anything. On release 5.0's views (``signoff-50``) the check of
+``make views`` passed in both outlines, under both grades and at SS and FF.
+The models and the abstract match the 67 port bits of the top, all 16 scan
+port bits have shift budgets on clk_scan, and the model reads no more slack
+than the flat block at any of the 99 port slacks.
 
 The same rules run on any saved database. For the global-routed database of
 run ``cts-12taps`` they were run as::
@@ -432,9 +463,9 @@ else. Three properties of the model bear on the port:
   tree is balanced against the block's insertion delay.
 
 Under the same budgets the model reads less slack than the flat block at
-every formatter port. On release 2.0's views (``signoff-21``) it reads, at SS,
-47.8 ps less for fmt_valid setup and 63.0 ps less for fmt_valid hold (section
-Timing models).
+every formatter port. On release 5.0's views of the block (``signoff-50``) it
+reads, at SS, 39.9 ps less for fmt_valid setup, and more for fmt_valid hold
+and fmt_ready setup (section Timing models).
 
 Clock insertion
 ---------------
@@ -444,73 +475,251 @@ insertion delay, from the clk_1x pin to the registers. The requirements limit
 it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. Both speed grades share
 one layout and therefore one insertion delay. The figures below are late
 arrivals of the rising edge from ``make clock-report`` on the routed database
-with its extracted SPEF (``6_final.odb``, ``6_final.spef``), of release 3.0
-(``layout-30``'s build, run ``clock-30``) and of release 2.0
-(``signoff-20``'s build). They count from the clk_1x port with the driving
-cell of the constraints, and the sinks include the register files and the
-lock-up latches, whose numbers are the same in both releases.
+with its extracted SPEF (``6_final.odb``, ``6_final.spef``). Those of release
+5.0 come from the block of ``layout-50`` (``reports/clock_6_final_SS.txt`` and
+``_FF.txt``), and those of release 4.0, whose block is release 3.0's layout,
+from run ``clock-30``. They count from the clk_1x port with the driving cell
+of the constraints. The sinks include the lock-up latches and the register
+files, which release 5.0 counts by clock pin (18 pins) and release 4.0 by
+file (nine files).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - sinks
-     - release 3.0, SS min / mean / max (ps)
-     - release 3.0, FF min / mean / max (ps)
-     - release 2.0, SS min / mean / max (ps)
-     - release 2.0, FF min / mean / max (ps)
+     - sinks, release 5.0
+     - release 5.0, SS min / mean / max (ps)
+     - release 5.0, FF min / mean / max (ps)
+     - release 4.0, SS min / mean / max (ps)
+     - release 4.0, FF min / mean / max (ps)
    * - clk_1x
      - 1,264
+     - 223.7 / 229.5 / 236.7
+     - 135.8 / 141.3 / 147.9
      - 238.6 / 244.3 / 255.7
      - 144.9 / 150.1 / 158.7
-     - 214.9 / 223.2 / 236.2
-     - 129.5 / 135.7 / 144.2
    * - clk_h
-     - 1,966
+     - 1,972
+     - 224.7 / 240.7 / 257.2
+     - 141.7 / 150.2 / 159.1
      - 231.6 / 247.1 / 259.5
      - 143.0 / 152.7 / 160.3
-     - 218.1 / 234.6 / 251.2
-     - 133.4 / 147.1 / 160.2
    * - clk_q
-     - 5,317
+     - 5,320
+     - 224.1 / 234.0 / 248.2
+     - 138.8 / 145.5 / 153.9
      - 229.9 / 240.8 / 256.5
      - 141.4 / 148.8 / 157.0
-     - 210.3 / 228.9 / 244.4
-     - 133.8 / 142.9 / 153.1
 
-The domain means of release 3.0 lie 12 to 21 ps later at SS than release
-2.0's. Every sink lies within 20 ps of its domain's mean at both corners in
-both releases, and in release 3.0 within 15.8 ps at SS and 9.6 ps at FF. In
-release 2.0 the earliest sinks of clk_h and clk_q and the latest of clk_h
-were register files at SS (Clock tree, Register files).
+The domain means of release 5.0 lie 6 to 15 ps earlier at SS than release
+4.0's, clk_1x by the most. Every sink lies within 16.5 ps of its domain's mean
+at SS and within 8.9 ps at FF, where release 4.0 gave 15.8 and 9.6 ps, and
+the means at registers that exchange data lie within 11.4 ps of each other.
+The earliest and the latest sinks of every domain are flops or lock-up
+latches. The figures of the derivative are given in its own section
+(North-south derivative, Clock insertion).
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
 without a driving cell and without the derates, and are not the arrivals
-above. For a rising edge at an input transition of 0 to 40 ps release 2.0's
-views (``signoff-21``) give:
+above. For a rising edge at an input transition of 0 to 40 ps release 5.0's
+views (``signoff-50``) give:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock pin
+   * - outline
+     - clock pin
      - SS min / max (ps)
      - FF min / max (ps)
-   * - clk_1x
-     - 174.9 to 183.3 / 224.8 to 233.1
-     - 109.5 to 115.0 / 145.7 to 151.2
-   * - clk_ring
-     - 94.8 to 103.1 / 108.3 to 116.6
-     - 63.1 to 68.6 / 71.7 to 77.2
+   * - block
+     - clk_1x
+     - 185.2 to 193.5 / 230.4 to 238.7
+     - 116.8 to 122.4 / 144.6 to 150.1
+   * - block
+     - clk_ring
+     - 88.7 to 97.0 / 104.0 to 112.3
+     - 59.6 to 65.1 / 68.6 to 74.1
+   * - derivative
+     - clk_1x
+     - 196.9 to 205.3 / 234.1 to 242.5
+     - 124.5 to 130.0 / 147.7 to 153.2
+   * - derivative
+     - clk_ring
+     - 99.5 to 107.9 / 111.7 to 120.1
+     - 65.3 to 71.0 / 72.5 to 78.1
 
-The falling-edge arcs are up to 8.8 ps longer over the same range.
+The falling-edge arcs are up to 6.7 ps longer over the same range in the
+block and up to 8.0 ps in the derivative.
 
-Sign-off's figure ``clock_skew_ns`` (113.8 ps in ``signoff-20``) is not a skew
-between registers that exchange data. It is the spread of clk_scan over every
-register in shift mode at SS, from the clk_ring branch to the later branches
-(Clock tree, Shift mode). In functional mode each clock spreads over at most
-28.0 ps in release 3.0 (clk_h, SS, register files included, ``clock-30``)
-and 34.1 ps in release 2.0 (clk_q, SS) in the clock reports above.
+Sign-off's figure ``clock_skew_ns`` (123.3 ps in the block and 116.1 ps in the
+derivative, at both grades in ``signoff-50``) is not a skew between registers
+that exchange data. It is the spread of clk_scan over every register in shift
+mode at SS, from the clk_ring branch to the later branches (Clock tree, Shift
+mode). In functional mode each clock spreads over at most 32.4 ps in the
+block (clk_h, SS, register-file pins included, ``layout-50``) and 24.6 ps in
+the derivative (clk_h, SS), against 28.0 ps in release 4.0's block (clk_h,
+SS, ``clock-30``), in the clock reports above.
+
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each register file's read clock ``rclk`` and write clock ``wclk`` is driven
+by a clock gate of its own, the kit's ICGx2 in the project's ``clock_gate``
+module, named ``u_gate_r.u_icg`` and ``u_gate_w.u_icg`` in the register
+file's wrapper (``u_detector.u_surv_ram0.u_gate_r.u_icg``, 18 gates in all).
+A gate is enabled by its port's read or write enable of the same cycle and
+passes the domain clock only on the cycles on which the port is used. Its test
+enable is ``scan_en``, so in shift mode every register file takes clk_scan as
+before (``specification.rst``, Register-file clocks). Up to release 4.0 the
+register files were clocked on every cycle, from a leaf buffer of their own.
+
+The clock stage (``flow/cts.tcl``) drives each pin from its gate through a
+clock buffer of its own, ``clkbuf_macro_<instance>_<pin>``, placed at the pin,
+and hangs the gate on an ungated net of the domain's tree, the net and the
+buffer size being those that put the pin at the domain's mean. Every choice is
+printed in the stage log (``logs/4_1_cts.log`` of each outline) on a line
+starting ``cts:``. In ``layout-50`` the block's buffers are BUFx8 to BUFx16f,
+hung on three nets of clk_h and one of clk_q, and the derivative's are BUFx6f
+to BUFx16f, on four nets of clk_h and three of clk_q (Clock tree, Register
+files).
+
+The gates and buffers lie wholly inside the block, so the SoC sees no change
+at the ports. The ports, their budgets and modes, and the kinds of arc that
+the models carry are those of release 4.0, and the gating reaches the SoC
+only through the insertion figures and the power. The table gives each pin's
+late arrival in ``layout-50``, with its offset from its domain's mean in
+brackets, in ps (``reports/clock_6_final_SS.txt`` and ``_FF.txt`` of each
+outline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - block, SS
+     - block, FF
+     - derivative, SS
+     - derivative, FF
+   * - ``u_delay.u_dly_ram0`` ``rclk``
+     - clk_h
+     - 238.1 (-2.6)
+     - 148.5 (-1.6)
+     - 243.1 (-4.4)
+     - 152.7 (-0.4)
+   * - ``u_delay.u_dly_ram0`` ``wclk``
+     - clk_h
+     - 237.4 (-3.3)
+     - 148.1 (-2.0)
+     - 243.0 (-4.4)
+     - 152.6 (-0.5)
+   * - ``u_delay.u_dly_ram1`` ``rclk``
+     - clk_h
+     - 236.5 (-4.2)
+     - 147.9 (-2.3)
+     - 246.4 (-1.1)
+     - 156.3 (+3.2)
+   * - ``u_delay.u_dly_ram1`` ``wclk``
+     - clk_h
+     - 238.2 (-2.5)
+     - 148.9 (-1.2)
+     - 246.0 (-1.5)
+     - 156.0 (+2.9)
+   * - ``u_detector.u_surv_ram0`` ``rclk``
+     - clk_h
+     - 240.0 (-0.7)
+     - 149.1 (-1.1)
+     - 260.0 (+12.6)
+     - 162.3 (+9.2)
+   * - ``u_detector.u_surv_ram0`` ``wclk``
+     - clk_h
+     - 231.9 (-8.7)
+     - 146.1 (-4.0)
+     - 260.2 (+12.7)
+     - 162.4 (+9.4)
+   * - ``u_detector.u_surv_ram1`` ``rclk``
+     - clk_h
+     - 231.5 (-9.2)
+     - 145.4 (-4.8)
+     - 250.3 (+2.9)
+     - 156.0 (+2.9)
+   * - ``u_detector.u_surv_ram1`` ``wclk``
+     - clk_h
+     - 231.7 (-9.0)
+     - 145.6 (-4.6)
+     - 250.9 (+3.4)
+     - 156.4 (+3.3)
+   * - ``u_detector.u_surv_ram2`` ``rclk``
+     - clk_h
+     - 231.1 (-9.6)
+     - 145.1 (-5.1)
+     - 252.8 (+5.3)
+     - 158.7 (+5.6)
+   * - ``u_detector.u_surv_ram2`` ``wclk``
+     - clk_h
+     - 231.9 (-8.8)
+     - 146.3 (-3.9)
+     - 253.2 (+5.8)
+     - 159.1 (+6.0)
+   * - ``u_detector.u_surv_ram3`` ``rclk``
+     - clk_h
+     - 234.3 (-6.4)
+     - 145.0 (-5.2)
+     - 254.7 (+7.3)
+     - 156.5 (+3.4)
+   * - ``u_detector.u_surv_ram3`` ``wclk``
+     - clk_h
+     - 233.8 (-6.9)
+     - 144.6 (-5.5)
+     - 253.6 (+6.2)
+     - 154.6 (+1.6)
+   * - ``u_levels.u_hist_ram0`` ``rclk``
+     - clk_q
+     - 234.3 (+0.3)
+     - 149.5 (+4.0)
+     - 253.7 (+3.7)
+     - 158.1 (+4.9)
+   * - ``u_levels.u_hist_ram0`` ``wclk``
+     - clk_q
+     - 234.4 (+0.4)
+     - 149.6 (+4.0)
+     - 245.4 (-4.6)
+     - 152.3 (-0.9)
+   * - ``u_levels.u_hist_ram1`` ``rclk``
+     - clk_q
+     - 232.1 (-1.9)
+     - 147.2 (+1.6)
+     - 251.9 (+1.9)
+     - 155.3 (+2.1)
+   * - ``u_levels.u_hist_ram1`` ``wclk``
+     - clk_q
+     - 232.5 (-1.5)
+     - 147.3 (+1.8)
+     - 251.6 (+1.6)
+     - 155.1 (+1.9)
+   * - ``u_output.u_fifo_ram`` ``rclk``
+     - clk_q
+     - 230.5 (-3.5)
+     - 146.0 (+0.5)
+     - 248.6 (-1.4)
+     - 152.3 (-0.9)
+   * - ``u_output.u_fifo_ram`` ``wclk``
+     - clk_q
+     - 230.7 (-3.3)
+     - 146.1 (+0.5)
+     - 248.3 (-1.7)
+     - 152.1 (-1.1)
+
+In the block every pin lies within 9.6 ps of its domain's mean at SS and
+5.5 ps at FF, with clock slews of 22.1 to 34.9 ps at SS. In the derivative
+the pins lie within 12.7 ps at SS and 9.4 ps at FF, with slews of 22.0 to
+37.2 ps at SS, and ``u_surv_ram0``'s two pins are the latest clk_h sinks at
+both corners. Every pin is inside the clock plan's 20 ps about the mean and
+sign-off's 60 ps clock slew. ``make rf-clocks`` counts every edge at the 18
+pins against its port's enabled cycles under the workload, and sign-off's
+faults ``rf_gate_enable_high`` and ``rf_gate_missed_cycle`` (a gate enabled on
+every cycle, a gate that misses enabled cycles) fail it under
+``signoff/zanzibar_prml.toml`` (``signoff-50``).
 
 Crossings
 ---------
@@ -620,8 +829,8 @@ Power
 The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
 width of the core (x = 2.16 to 187.92 um). Each net has a strap every
 10.8 um, VDD and VSS alternate 5.4 um apart, and the SoC grid lands on them
-from above. The abstract of release 2.0's views (``signoff-21``) holds these
-pins:
+from above. The abstract of release 5.0's views (``signoff-50``) holds these
+pins, at the places of every earlier release:
 
 .. list-table::
    :header-rows: 1
@@ -637,42 +846,87 @@ pins:
      - 5.36, 16.16, 26.96, 37.76, 48.56, 59.36, 70.16, 80.96, 91.76
 
 Sign-off gives the block's power at TT on the activity of the workload test
-(``power_mw``), which runs at the clk_1x period of the configuration. Release
-3.0 draws 42.99 mW at 1.0 ns (``power-30-block``) and 47.59 mW at 0.9 ns
-(``signoff-30-fast``). At 1.0 ns release 2.0 drew 42.77 mW (``signoff-20``),
-release 1.1 42.82 mW (``signoff-11``) and release 1.0 43.97 mW
-(``signoff-8``). The activity comes from a run without cell delays, so glitch
-power is left out. The register files' power is only what their Liberty views
-and the limits (``[power.macro_mw]``) state, and sign-off adds the stated
-figures on top of the Liberty power, so both parts are estimates. The parts of
-release 2.0 (``signoff-20``) are listed below, each rounded on its own.
-Sign-off reports the register files' Liberty power as one sum, and its split
-among them is known only from ``signoff-11``.
+(``power_mw``), which runs at the clk_1x period of the configuration. The
+activity comes from a run without cell delays, so glitch power is left out.
+The register files' power is only what their Liberty views and the limits
+(``[power.macro_mw]``) state, and sign-off adds the stated figures on top of
+the Liberty power, so both parts are estimates. The kit's register-file
+Liberty is a placeholder, because no SRAM power model exists. It charges one
+energy on every clock edge (1.345 pJ at ``rclk`` and at ``wclk``) for all three
+sizes, whatever the port does, and the stated figures are fixed. The saving
+of release 5.0 in the register files is therefore the clock edges that the
+gates remove, priced at that one energy.
+
+``make power-split`` splits a sign-off run's ``power_mw`` into its parts and
+writes them to ``reports/power_split_<config>.rst`` of the outline's build.
+Release 5.0 (``signoff-50``) draws, in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
-     - basis
+     - block, 1.0 ns
+     - block, 0.9 ns
+     - derivative, 1.0 ns
+     - derivative, 0.9 ns
+     - block, 1.0 ns, release 4.0
+   * - standard cells, clock network
+     - 2.221
+     - 2.460
+     - 2.090
+     - 2.314
+     - 2.110
+   * - standard cells, registers
+     - 3.958
+     - 4.388
+     - 3.959
+     - 4.388
+     - 4.003
+   * - standard cells, combinational
+     - 4.064
+     - 4.498
+     - 4.014
+     - 4.442
+     - 4.044
    * - standard cells
-     - 9.93
-     - Liberty at TT, workload activity
+     - 10.244
+     - 11.345
+     - 10.063
+     - 11.145
+     - 10.158
    * - register files, Liberty
-     - 20.83
-     - the register files' own Liberty at TT, workload activity, nearly all
-       of it internal power of the clock pins (in ``signoff-11``, 2.75 for
-       each of the six on clk_h and 1.44 for each of the three on clk_q)
+     - 10.510
+     - 11.528
+     - 10.513
+     - 11.531
+     - 20.835
    * - register files, stated
-     - 12.00
-     - ``[power.macro_mw]``: 1.5 for each of the six on clk_h and 1.0 for
-       each of the three on clk_q
-   * - total
-     - 42.77
-     - of which 32.83 in the register files (``macro_power_mw``)
+     - 12.000
+     - 13.380
+     - 12.000
+     - 13.380
+     - 12.000
+   * - total (``power_mw``)
+     - 32.754
+     - 36.253
+     - 32.576
+     - 36.056
+     - 42.992
 
-The grade's limits state 1.67 mW for each register file on clk_h and 1.12 mW
-for each on clk_q, the block's figures scaled with the clock.
+Leakage is part of each group. The last column is release 4.0's block under
+the same split (``signoff-42``, 42.99 mW as in ``power-30-block``).
+
+Release 4.0 drew 43.05 mW in the derivative at 1.0 ns (``signoff-40-ns``),
+and at 0.9 ns 47.59 mW in the block and 47.66 mW in the derivative
+(``signoff-30-fast``, ``signoff-40-ns-fast``). In the block at 1.0 ns the
+register files' Liberty power fell by 10.33 mW from release 4.0's, and the
+standard cells rose by 0.09 mW, with 0.11 mW more in the clock network for the
+18 gates and their buffers. Each survivor and delay-line register file now
+draws 1.11 mW of Liberty power (2.75 mW in release 4.0), each history file
+1.23 mW and the FIFO 1.39 mW (1.44 mW for each clk_q file in release 4.0),
+0.129 mW of each figure being leakage. The grade's limits state 1.67 mW for
+each register file on clk_h and 1.12 mW for each on clk_q, the block's figures
+scaled with the clock.
 
 The limit of 3% static drop applies to each rail from the SoC's supply to the
 cells. Because the drops of the levels add, the limit is shared between them:
@@ -681,27 +935,10 @@ sign-off on the routed block with the straps as sources, and the SoC's grid
 must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
-parts (4.25 mW on clk_h and 2.44 mW on clk_q in ``signoff-11``) and each
-standard cell its workload power. In release 2.0 (``signoff-20``) it
-measured these drops:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - drop
-     - worst point
-   * - VDD
-     - 2.12% (14.9 mV)
-     - ``u_detector.u_surv_ram1.u_macro`` (92.00, 86.78)
-   * - VSS
-     - 1.24% (8.7 mV)
-     - ``u_detector.u_surv_ram2.u_macro`` (98.08, 86.02)
-
-The worst rail leaves the SoC 0.88% (6.1 mV at 0.7 V) at the straps.
-
-In release 3.0 the drop follows the grade, since the grade draws more power
-on the same grid. VDD is the worst rail at both grades.
+parts and each standard cell its workload power. At 1.0 ns in the block
+(``signoff-50``) that is 2.61 mW for each survivor and delay-line file,
+2.23 mW for each history file and 2.39 mW for the FIFO. Sign-off measured
+these drops in the block:
 
 .. list-table::
    :header-rows: 1
@@ -709,24 +946,34 @@ on the same grid. VDD is the worst rail at both grades.
    * - grade
      - power (mW)
      - VDD drop
+     - VSS drop
      - left to the SoC
      - run
    * - clk_1x 1.0 ns
-     - 42.99
-     - 2.12% (14.9 mV)
-     - 0.88%
-     - ``power-30-block``
+     - 32.75
+     - 0.95% (6.67 mV)
+     - 0.72% (5.05 mV)
+     - 2.05%
+     - ``signoff-50``
    * - clk_1x 0.9 ns
-     - 47.59
-     - 2.35% (16.4 mV)
-     - 0.65%
-     - ``signoff-30-fast``
+     - 36.25
+     - 1.05% (7.37 mV)
+     - 0.80% (5.58 mV)
+     - 1.95%
+     - ``signoff-50``
 
-At 0.9 ns the VSS drop is 1.38% (9.63 mV), and the worst VDD point is at
-``u_detector.u_surv_ram1`` (``signoff-30-fast``). A grid sized for the 0.88%
-of the 1.0 ns grade would take a copy at 0.9 ns to 3.23%, over the limit. The
-SoC's grid must therefore hold the drop at the straps of every copy that runs
-at 0.9 ns within 0.65%.
+VDD is the worst rail at both grades. Its worst point lies at
+``u_detector.u_surv_ram2.u_macro`` (100.24, 86.78) and that of VSS at
+``u_detector.u_surv_ram1.u_macro`` (89.84, 86.02), the two survivor files on
+either side of the gap over the clock root. In release 4.0 the block's VDD
+drop was 2.12% (14.9 mV) at 1.0 ns and 2.35% (16.4 mV) at 0.9 ns
+(``power-30-block``, ``signoff-30-fast``), and left the SoC 0.88% and 0.65%.
+Like the power, the drop and the SoC's share rest on the register files'
+placeholder Liberty.
+
+A grid sized for the 2.05% of the 1.0 ns grade would take a copy at 0.9 ns to
+3.10%, over the limit. The SoC's grid must therefore hold the drop at the
+straps of every copy that runs at 0.9 ns within 1.95%.
 
 Spare cells
 -----------
@@ -767,16 +1014,20 @@ off at both grades under ``signoff/zanzibar_prml_ns.toml`` (1.0 ns) and
 ``signoff/zanzibar_prml_ns_fast.toml`` (0.9 ns). Its views are in
 ``build/flow_ns/views/`` (Views), and the cell in them is
 ``zanzibar_prml``. One SoC takes one outline, so the two abstracts are never
-placed side by side under the one name. The figures of this section come from
-the derivative's layout ``layout-40`` (GDS ``0efe41c57ff1``) and its sign-off
-runs ``signoff-40-ns`` and ``signoff-40-ns-fast``, unless another run is
-named.
+placed side by side under the one name. In release 5.0 the derivative was
+laid out anew with the block, from the same netlist and at the same register
+file places (``layout-50``), and signed off in ``signoff-50``. Each figure of
+this section names its run, and those of release 4.0 come from ``layout-40``
+(GDS ``0efe41c57ff1``) and its sign-off runs ``signoff-40-ns`` and
+``signoff-40-ns-fast``.
 
 Pins
 ~~~~
 
 Positions are the pin centres along their edge, from the die's lower left
-corner, in the derivative's ``6_final.def``. The south and north pins are on
+corner, in the derivative's ``6_final.def`` of ``layout-50``. Against
+``layout-40`` only ``div_sync`` and the four reset and test pins moved, within
+their regions. The south and north pins are on
 M5 and the west pins on M4. The east edge has no pins.
 
 .. list-table::
@@ -790,13 +1041,13 @@ M5 and the west pins on M4. The east edge has no pins.
      - x = 49.548
    * - south
      - ``adc_data[7:0]``, ``div_sync``
-     - x = 36.684 to 37.356, and 44.940
+     - x = 36.684 to 37.356, and 37.452
    * - north
      - ``fmt_data[15:0]``, ``fmt_valid``, ``fmt_ready``
      - x = 81.996 to 84.588, just west of the FIFO register file
    * - west
      - ``rst_n``, ``clk_scan``, ``scan_mode``, ``scan_en``
-     - y = 92.076 to 95.244, level with the clock root
+     - y = 94.380 to 99.948, level with the clock root
    * - west
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - y = 12.204 to 47.148
@@ -808,9 +1059,10 @@ Supply straps
 ~~~~~~~~~~~~~
 
 The supply pins are horizontal M8 straps, 1.6 um wide, that run the width of
-the core (x = 2.16 to 95.04 um). As in the block, each net has a strap every
-10.8 um and VDD and VSS alternate 5.4 um apart, so the taller core has 17
-straps of each net where the block has 8 and 9.
+the core (x = 2.16 to 95.04 um), in the abstract of ``signoff-50`` as in
+release 4.0. As in the block, each net has a strap every 10.8 um and VDD and
+VSS alternate 5.4 um apart, so the taller core has 17 straps of each net
+where the block has 8 and 9.
 
 .. list-table::
    :header-rows: 1
@@ -831,8 +1083,10 @@ Clock insertion
 The clock root stands at the core centre, as in the block, and clk_1x
 reaches it from the south pin over half the core height. Both grades share
 the tree. Late arrivals of the rising edge from ``make OUTLINE=ns
-clock-report`` on ``build/flow_ns/6_final.odb`` with its SPEF (run
-``clock-40``):
+clock-report`` on ``build/flow_ns/6_final.odb`` with its SPEF, in the
+derivative of ``layout-50``, are given below beside the block of the same
+run (Clock insertion). The register-file pins are counted among the sinks and
+are listed under Register-file clocks.
 
 .. list-table::
    :header-rows: 1
@@ -841,31 +1095,37 @@ clock-report`` on ``build/flow_ns/6_final.odb`` with its SPEF (run
      - sinks
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-     - block (release 3.0), SS min / mean / max (ps)
+     - block, SS min / mean / max (ps)
    * - clk_1x
      - 1,264
-     - 225.2 / 229.8 / 238.8
-     - 138.6 / 142.8 / 148.7
-     - 238.6 / 244.3 / 255.7
+     - 237.2 / 248.3 / 256.9
+     - 146.0 / 152.2 / 158.0
+     - 223.7 / 229.5 / 236.7
    * - clk_h
-     - 1,965
-     - 221.8 / 237.2 / 245.4
-     - 136.3 / 148.7 / 153.6
-     - 231.6 / 247.1 / 259.5
+     - 1,971
+     - 235.6 / 247.4 / 260.2
+     - 145.6 / 153.1 / 162.4
+     - 224.7 / 240.7 / 257.2
    * - clk_q
-     - 5,318
-     - 227.7 / 235.7 / 244.4
-     - 140.3 / 148.3 / 155.0
-     - 229.9 / 240.8 / 256.5
+     - 5,321
+     - 241.2 / 250.0 / 261.2
+     - 147.6 / 153.2 / 160.6
+     - 224.1 / 234.0 / 248.2
 
-Every sink lies within 15.4 ps of its domain's mean at SS and 12.4 ps at FF,
-and the means at exchanging registers lie within 7.5 ps of each other. An SoC
+Every sink lies within 12.7 ps of its domain's mean at SS and 9.4 ps at FF,
+and the means at exchanging registers lie within 0.9 ps of each other. An SoC
 that balances its AFE and formatter clocks against the block must take the
-figures of the outline that it places, because the derivative's clk_1x
-arrives about 14 ps earlier at SS.
+figures of the outline that it places. In release 5.0 the derivative's clk_1x
+arrives 18.8 ps later than the block's at SS, where in release 4.0 it
+arrived about 14 ps earlier (225.2 / 229.8 / 238.8 ps at SS in ``clock-40``,
+against the block's 244.3 ps mean).
 
 Power and drop
 ~~~~~~~~~~~~~~
+
+The derivative's power split is given with the block's (Power). Sign-off
+measured these drops, with ideal supplies on the 17 M8 pin straps of each
+net:
 
 .. list-table::
    :header-rows: 1
@@ -877,22 +1137,29 @@ Power and drop
      - left to the SoC
      - run
    * - clk_1x 1.0 ns
-     - 43.05
-     - 1.51% (10.5 mV)
-     - 1.64% (11.5 mV)
-     - 1.36%
-     - ``signoff-40-ns``
+     - 32.58
+     - 0.93% (6.49 mV)
+     - 1.01% (7.08 mV)
+     - 1.99%
+     - ``signoff-50``
    * - clk_1x 0.9 ns
-     - 47.66
-     - 1.67% (11.7 mV)
-     - 1.82% (12.7 mV)
-     - 1.18%
-     - ``signoff-40-ns-fast``
+     - 36.06
+     - 1.03% (7.17 mV)
+     - 1.12% (7.83 mV)
+     - 1.88%
+     - ``signoff-50``
 
-The derivative draws within 0.2% of the block's power at each grade, since
-the netlist is the same. Its drop is lower than the block's (2.12% and
-2.35%), because its straps are half as long and twice as many per net, and
-VSS is its worst rail. The worst points are at the survivor register files
-on the east edge. The share that is left to the SoC holds for the
-derivative only, and an SoC grid sized for the block's 0.65% at 0.9 ns also
-serves the derivative.
+The derivative draws within 0.6% of the block's power at each grade, since
+the netlist is the same. VSS is its worst rail, at
+``u_detector.u_surv_ram0.u_macro`` (92.00, 61.63), and the worst VDD point
+lies at ``u_detector.u_surv_ram1.u_macro`` (92.00, 84.00), on the survivor
+register files of the east edge at both grades. In release 4.0 the
+derivative's worst rail dropped 1.64% at 1.0 ns and 1.82% at 0.9 ns
+(``signoff-40-ns``, ``signoff-40-ns-fast``), below the block's, and left the
+SoC 1.36% and 1.18%. In release 5.0 its drop lies above the block's at both
+grades, by 0.06 points at 1.0 ns and 0.07 at 0.9 ns.
+
+The share that is left to the SoC holds for the outline and grade that it is
+measured on. An SoC grid sized for the block's 1.95% at 0.9 ns does not serve
+the derivative at 0.9 ns, and a grid that holds the drop at the straps within
+the derivative's 1.88% serves either outline at either grade.

@@ -7,6 +7,289 @@ rebuilds from its own commit in a checkout of its own, with the commands that
 the README gives under "Rebuilding a release". The runs named here are listed
 in ``runs/README.rst``, with their records in ``runs/``.
 
+Release 4.0
+-----------
+
+Release 4.0 adds the north-south derivative ``zanzibar_prml_ns`` for an SoC
+that sets its four channels side by side along the row of analog front ends,
+with the AFE on the south edge and the formatter beyond the north edge. It is
+release 3.0's RTL, testbench, top module, constraints, scan plan, clock plan
+and spare-cell rule, laid out again in the 1:2 outline with the pins moved,
+closed at 0.9 ns and signed off under ``signoff/zanzibar_prml_ns.toml``
+(1.0 ns) and ``signoff/zanzibar_prml_ns_fast.toml`` (0.9 ns). The block stays
+as released: one set of flow scripts builds both outlines, each from the
+figures of its settings file (``flow/outline_block.tcl``,
+``flow/outline_ns.tcl``), in its own build folder from one synthesized
+netlist, and the block's GDS comes out byte for byte (``da9ec22551f5``). The
+release is commit ``7aba3d9``, rebuilt from a fresh clone in run ``signoff-42``
+(as ``0ea8504`` was in ``signoff-41``, with the same figures), and the
+derivative's layout is that of ``f7af806`` (GDS ``0efe41c57ff1``).
+
+The derivative's survivor register files stand on the east edge beside the
+ACS, the delay-line pair on the west edge between its writer and its reader,
+and the level-history pair and the FIFO on the north edge. The main buses
+move onto the vertical layers (M5 and M7 carry 47% and 145% more wire), and
+the total wire is 2.6% shorter than the block's. The first layout met both
+grades, so no closure step was added. Its register files were placed again
+once the power grid was seen to leave vias out beside them
+(``runs/release-4.0.rst``).
+
+Release 4.0 figures
+~~~~~~~~~~~~~~~~~~~
+
+
+The derivative's figures come from its sign-off runs with the record check
+on layout-40, ``signoff-40-ns`` (``signoff/zanzibar_prml_ns.toml``, 1.0 ns,
+at ``2d05079``, with the planted faults of ``e3b2b03``) and ``signoff-40-ns-fast``
+(``signoff/zanzibar_prml_ns_fast.toml``, 0.9 ns, at ``6a90fa2``), and from the
+project's checks in run ``signoff-41`` (``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of ``0ea8504`` with an empty build, which rebuilt both
+layouts) unless the row names another run. The block's are release 3.0's, as
+``doc/releases.rst`` gives them with their runs; its layout is unchanged. The
+derivative's limits are the block's with its own outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - derivative at 1.0 ns
+     - derivative at 0.9 ns
+     - block 3.0 at 1.0 ns
+     - block 3.0 at 0.9 ns
+     - run (derivative)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks with faults 14 of 14; 30 with the record check; ``--release`` SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 28 checks; 29 with the record check; ``--release`` SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks; ``--release`` SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 29 checks
+     - ``signoff-40-ns``, ``signoff-40-ns-fast``, ``signoff-41``, ``signoff-42``
+   * - outline goals
+     - die area at most 18,476 um²; width and height at most 97.20 x 190.08 um (derivative), 190.08 x 97.20 um (block)
+     - 18,475.8 um², 97.20 x 190.08 um
+     - the same
+     - 18,475.8 um², 190.08 x 97.20 um
+     - the same
+     - ``signoff-40-ns``; ``outline-swap-40``
+   * - throughput
+     - at least 1000 symbols per 1,000 clk_h cycles
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+     - both (bench)
+   * - setup at SS, func / shift
+     - 0; at 1.0 ns at least +36.4 ps
+     - +123.8 / +960.6 ps
+     - +26.8 / +960.6 ps
+     - +117.8 / +957.9 ps
+     - +20.8 / +957.9 ps
+     - both
+   * - hold at FF, func / shift
+     - at least +4.6 ps
+     - +8.7 / +8.7 ps
+     - +8.7 / +8.7 ps
+     - +9.5 / +7.6 ps
+     - +9.5 / +7.6 ps
+     - both
+   * - hold at SS, both modes
+     - 0
+     - +25.4 ps
+     - +25.4 ps
+     - +27.3 ps
+     - +27.3 ps
+     - both
+   * - insertion, SS, min to max
+     - clk_1x 350 ps, clk_h and clk_q 420 ps
+     - clk_1x 225.2-238.8, clk_h 221.8-245.4, clk_q 227.7-244.4 ps
+     - the same tree
+     - clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps
+     - the same tree
+     - ``clock-40`` (``make OUTLINE=ns clock-report``)
+   * - insertion, FF, min to max
+     - 
+     - clk_1x 138.6-148.7, clk_h 136.3-153.6, clk_q 140.3-155.0 ps
+     - the same tree
+     - clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps
+     - the same tree
+     - ``clock-40``
+   * - skew within each domain, SS / FF
+     - 80 ps
+     - clk_1x 13.6 / 10.1, clk_h 23.7 / 17.3, clk_q 16.8 / 14.6 ps
+     - the same tree
+     - clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps
+     - the same tree
+     - ``clock-40``
+   * - clock plan, each domain about its mean
+     - 20 ps at SS and FF
+     - SS clk_1x +9.0/-4.6, clk_h +8.3/-15.4, clk_q +8.8/-8.0 ps; FF within 12.4 ps
+     - the same tree
+     - SS within 15.8 ps, FF within 9.6 ps
+     - the same tree
+     - ``clock-40``
+   * - skew between domains at exchanging flops, SS
+     - 80 ps; plan: means within 40 ps
+     - at most 17.9 ps (clk_1x to clk_h); means within 7.5 ps
+     - the same tree
+     - 17.9 ps; 7.4 ps
+     - the same tree
+     - ``clock-40``
+   * - skew, sign-off figure
+     - (no bar)
+     - 113.9 ps (clk_scan between branches)
+     - the same
+     - 120.7 ps
+     - the same
+     - ``signoff-40-ns``
+   * - SLVT share
+     - at most 35% of instances
+     - 12.3% (6,172 of 50,070)
+     - the same
+     - 12.4%
+     - the same
+     - ``layout-40`` (final stage report)
+   * - static IR drop, worst rail
+     - 3% per rail
+     - VSS 1.64% (11.5 mV), leaving the SoC 1.36%
+     - VSS 1.82% (12.7 mV), leaving 1.18%
+     - VDD 2.12%, leaving 0.88%
+     - VDD 2.35%, leaving 0.65%
+     - both
+   * - power on the workload, TT
+     - within 5% of release 3.0's block at each grade
+     - 43.05 mW (+0.15% on 42.99)
+     - 47.66 mW (+0.15% on 47.59)
+     - 42.99 mW
+     - 47.59 mW
+     - both
+   * - standard-cell area
+     - 
+     - 7,752.8 um²
+     - the same
+     - 7,779.5 um²
+     - the same
+     - ``signoff-40-ns``
+   * - placed cells / synthesized cells
+     - within 2% of 50,397
+     - 50,061 (-0.7%) / 45,189
+     - the same
+     - 50,397 / 45,189
+     - the same
+     - ``signoff-40-ns``
+   * - wire length
+     - reported beside 317,575 um
+     - 309,241 um (-2.6%), M5 and M7 up, M4 and M6 down
+     - the same
+     - 317,575 um
+     - the same
+     - ``signoff-40-ns``
+   * - band utilization after placement
+     - at most 60% each
+     - south 49.7%, centre 56.4%, north 38.2%
+     - the same
+     - west 54.2%, centre 52.6%, east 39.5%
+     - the same
+     - ``layout-40`` (``make check-floorplan``)
+   * - spare cells, scan chains
+     - about 1% in groups across the bands; balanced within one flop
+     - 42 groups, 588 cells (14 / 19 / 9 groups up the bands); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches
+     - the same
+     - 42 groups, 588 cells; 1,094 to 1,095 flops
+     - the same
+     - ``layout-40``
+   * - crossings among clk_1x, clk_h, clk_q
+     - single cycle, no exception
+     - five relations with paths, all single-cycle; worst setup +533.8 ps (clk_q to clk_1x, SS), hold +18.7 ps (clk_h to clk_q, FF)
+     - +436.8 ps, +18.7 ps
+     - worst setup +483.5 ps, hold +15.7 ps
+     - +386.5 ps, +15.7 ps
+     - ``signoff-41`` (``make crossing-table``)
+   * - DRC, LVS
+     - clean
+     - 170 of 200 windows clean in 21 draws, the other 30 by the project's deck run; LVS passed
+     - the same layout
+     - 171 of 200 windows clean, the other 29 by the project's deck run; LVS passed
+     - the same
+     - ``signoff-41``, ``drc-40``
+   * - equivalence
+     - the final netlist equals the RTL
+     - sign-off's ``equiv`` and ``rtl`` checks passed; ``make OUTLINE=ns equiv-layout`` on the derivative's placed netlist proved (``equiv-layout-41``)
+     - passed
+     - passed
+     - passed
+     - both, ``equiv-layout-41``, ``ci-41``
+   * - line and branch coverage
+     - 90%
+     - 97.7% and 97.7%
+     - 97.7% and 97.7%
+     - 97.7% and 97.7%
+     - 97.7% and 97.7%
+     - both
+   * - mutants, all / control
+     - 85% of 30, 70% of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+     - both
+   * - timing models against the flat block
+     - never more slack
+     - at least 1.78 ps (SS) and 2.33 ps (FF) below for setup, 3.67 and 5.29 ps for hold
+     - the same under the grade's SDC
+     - at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 and 4.75 ps for hold
+     - the same
+     - ``signoff-41`` (``make OUTLINE=ns views``)
+   * - scan shift, four-state reset, random start (seeds 1 to 8)
+     - pass
+     - pass (8 chains, 8,757 flops and 3 lock-up latches, every bit); pass; pass
+     - period-independent
+     - pass; pass; pass
+     - period-independent
+     - ``signoff-41``
+   * - clk_q phase after div_sync
+     - pass at each period
+     - pass (RTL, routed netlist, and with SDF at SS and FF)
+     - pass (the same four runs)
+     - pass
+     - pass
+     - ``signoff-41`` (``make OUTLINE=ns div-sync``)
+   * - formatter port at the SoC
+     - positive slack
+     - pass at clk_q 4.0 ns (SS and FF)
+     - pass at clk_q 3.6 ns
+     - pass
+     - pass at clk_q 3.6 ns
+     - ``signoff-41`` (``make OUTLINE=ns soc-port``)
+   * - worst paths
+     - a clock at every register
+     - 8,803 pins
+     - the same
+     - 8,803 pins
+     - the same
+     - ``signoff-41`` (``make OUTLINE=ns worst-paths``)
+   * - planted faults
+     - each caught
+     - 14 of 14 (the derivative's floorplan rules, lock-up latch, swapped scan inputs)
+     - (run under the 1.0 ns configuration)
+     - 9 of 9
+     - (under the 1.0 ns configuration)
+     - ``signoff-40-ns``
+
+
+Runs and commits: ``layout-40``, ``signoff-40-ns-a``, ``clock-40`` and
+``hold-path-40`` are on the layout of ``f7af806``; ``signoff-40-ns-fast`` ran at
+``6a90fa2``, ``signoff-40-ns`` at ``2d05079``, ``outline-swap-40`` at ``91493fd``,
+``signoff-41``, ``equiv-layout-41``, ``eqgate-41`` and ``drc-40`` at ``0ea8504``,
+``ci-41`` at ``c9f0d0f``, ``signoff-42`` at the release commit ``7aba3d9`` and
+``ci-42`` at ``6740077``. ``signoff-42`` rebuilt the same two layouts and gave every
+sign-off figure of the table again (its four ``report.json`` files equal
+signoff-41's), and with them the clock report at SS and FF, the bands, spare
+groups and chains of the floorplan check and the SLVT count of the final
+stage, each equal to the figures above (``runs/release-4.0.rst``). The
+block's runs and commits are in ``doc/releases.rst``, and every run has its
+row in ``runs/README.rst``.
+
 Release 3.0
 -----------
 

@@ -10,105 +10,132 @@ adapts the equalizer on clk_q, and hands two symbols with their
 reliabilities to the formatter on every clk_q cycle. clk_1x runs at 1.0 GHz
 for the block and at 1.11 GHz for its 0.9 ns speed grade, with clk_h and
 clk_q at 500 and 250 MHz or at 556 and 278 MHz. clk_h and clk_q are divided
-on the block by clock gates at one clock root. The block is one flat level
-with nine register-file macros, and it is laid out in two outlines of the
+on the block by clock gates at one clock root, and each register-file port is
+clocked through a gate of its own only on the cycles that it is enabled. The
+block is one flat level with nine register-file macros, and it is laid out in two outlines of the
 same area: the block (190.08 x 97.20 um, data west to east) and the
 north-south derivative (97.20 x 190.08 um, data south to north).
 
-<img src="runs/release-3.0/layout.png" alt="routed layout of the block" width="600">
+<img src="runs/release-5.0/layout.png" alt="routed layout of the block" width="600">
 
-The picture is the routed block (`make image-final` on the layout of run
-`signoff-30-fast`, which release 4.0 rebuilds byte for byte). Survivor
-register files sit on the north edge of the centre band, level-history and
-FIFO register files to the north-east and delay-line register files on the
-south edge. ADC pins are west, formatter pins east, and ring, scan and reset
-pins south. The derivative's picture is in `doc/floorplan.rst` (North-south
-derivative).
+The picture is the routed block of release 5.0 (`make image-final`, run
+`layout-50`). Survivor register files sit on the north edge of the centre
+band, level-history and FIFO register files to the north-east and delay-line
+register files on the south edge. ADC pins are west, formatter pins east, and
+ring, scan and reset pins south. The derivative's picture is in
+`doc/floorplan.rst` (North-south derivative).
 
-## Release 4.0
+## Release 5.0
 
-Release 4.0 adds the north-south derivative `zanzibar_prml_ns` for an SoC
-that sets its four channels side by side along the row of analog front ends,
-with the AFE on the south edge and the formatter beyond the north edge. It is
-release 3.0's RTL, testbench, top module, constraints, scan plan, clock plan
-and spare-cell rule, laid out again in the 1:2 outline with the pins moved,
-closed at 0.9 ns and signed off under `signoff/zanzibar_prml_ns.toml`
-(1.0 ns) and `signoff/zanzibar_prml_ns_fast.toml` (0.9 ns). The block stays
-as released: one set of flow scripts builds both outlines, each from the
-figures of its settings file (`flow/outline_block.tcl`,
-`flow/outline_ns.tcl`), in its own build folder from one synthesized
-netlist, and the block's GDS comes out byte for byte (`da9ec22551f5`). The
-release is commit `7aba3d9`, rebuilt from a fresh clone in run `signoff-42`
-(as `0ea8504` was in `signoff-41`, with the same figures), and the
-derivative's layout is that of `f7af806` (GDS `0efe41c57ff1`).
+Release 5.0 recovers power. Each register-file wrapper now clocks the
+macro's `rclk` and `wclk` through a clock gate of its own, enabled by that
+port's `ren` or `wen` of the same cycle, with `scan_en` as the test enable
+as at the divider gates (`a2f99dc`). The kit's register-file Liberty charges
+every clock-pin edge, enabled or not, and release 4.0 tied both pins to the
+domain clock, so a port that was idle on a cycle still paid for it. On the
+workload the survivor files are read on half their cycles and written on a
+quarter, the delay-line files the other way round, and the history files and
+the FIFO on 82% to 96% (`make rf-clocks`, run `rfclk-50`). No port, register,
+cycle, latency or memory size changed, and the locked testbench passes on
+the RTL and on every netlist.
 
-The derivative's survivor register files stand on the east edge beside the
-ACS, the delay-line pair on the west edge between its writer and its reader,
-and the level-history pair and the FIFO on the north edge. The main buses
-move onto the vertical layers (M5 and M7 carry 47% and 145% more wire), and
-the total wire is 2.6% shorter than the block's. The first layout met both
-grades, so no closure step was added. Its register files were placed again
-once the power grid was seen to leave vias out beside them
-(`runs/release-4.0.rst`).
+The clock stage takes the 18 gates off the clock before the tree is built,
+then hangs each on its domain's tree with a clock buffer between the gate and
+the pin, at the level and buffer size that put the pin at its domain's mean
+(`b5fe0e3`, `doc/clock_tree.rst`). Both outlines were laid out anew from the
+one synthesized netlist, closed at 0.9 ns with the flow's existing stages,
+and the block's two middle survivor files now stand 4.32 um apart, which
+clears the router's warning of release 3.0's back-to-back pair.
+
+Power on the workload fell by 23.8% at each grade, to 32.75 mW at 1.0 ns and
+36.25 mW at 0.9 ns on the block (42.99 and 47.59 mW before), and by 24.3%
+to 32.58 and 36.06 mW on the derivative (43.05 and 47.66 mW). The register
+files' own Liberty power halved (20.84 to 10.51 mW at 1.0 ns), the standard
+cells drew 0.09 mW more for the new gates and buffers (10.24 mW), and the
+stated register-file figures of the limits (12.00 mW at 1.0 ns, 13.38 mW at
+0.9 ns) are added unchanged. **The register-file part of the saving rests on
+the kit's placeholder register-file Liberty, which gives all three sizes one
+clock-edge energy (1.345 pJ), because no SRAM power model exists.** In steady
+operation, with tracking and LMS on (samples 8,000 to 40,000, `make
+power-window`, run `pw-50`), the block draws 34.44 mW at 1.0 ns against
+release 4.0's 44.45 mW, 22.5% less. The standard cells were searched from the
+power report, and the candidates found there (about 1.4 mW at 1.0 ns, mostly
+enabled registers that synthesis left without a clock gate) are recorded but
+not yet changed (`runs/release-5.0.rst`, Standard cells).
+
+Release 4.0's section and figures are in `doc/releases.rst`.
 
 ## Targets and results
 
-The derivative's figures come from its sign-off runs with the record check
-on layout-40, `signoff-40-ns` (`signoff/zanzibar_prml_ns.toml`, 1.0 ns,
-at `2d05079`, with the planted faults of `e3b2b03`) and `signoff-40-ns-fast`
-(`signoff/zanzibar_prml_ns_fast.toml`, 0.9 ns, at `6a90fa2`), and from the
-project's checks in run `signoff-41` (`make signoff SIGNOFF_ARGS=--release`
-in a fresh clone of `0ea8504` with an empty build, which rebuilt both
-layouts) unless the row names another run. The block's are release 3.0's, as
-`doc/releases.rst` gives them with their runs; its layout is unchanged. The
-derivative's limits are the block's with its own outline.
+The figures come from the sign-off runs with the record check in run
+`signoff-50` (`make signoff SIGNOFF_ARGS=--record` at `466f6c4` on the
+layouts of run `layout-50`, both outlines and all four configurations) and
+from the project's checks of the same run, unless the row names another run.
+Release 4.0's are those of `signoff-42` (the block's layout is release
+3.0's), as `doc/releases.rst` gives them. Power is split by `make
+power-split` on each run, and its register-file part rests on the kit's
+placeholder register-file Liberty.
 
-| target | limit | derivative at 1.0 ns | derivative at 0.9 ns | block 3.0 at 1.0 ns | block 3.0 at 0.9 ns | run (derivative) |
+The block (190.08 x 97.20 um):
+
+| target | limit | 5.0 at 1.0 ns | 5.0 at 0.9 ns | 4.0 at 1.0 ns | 4.0 at 0.9 ns | run (5.0) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults 14 of 14; 30 with the record check; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 28 checks; 29 with the record check; `--release` SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | `signoff-40-ns`, `signoff-40-ns-fast`, `signoff-41`, `signoff-42` |
-| outline goals | die area at most 18,476 um²; width and height at most 97.20 x 190.08 um (derivative), 190.08 x 97.20 um (block) | 18,475.8 um², 97.20 x 190.08 um | the same | 18,475.8 um², 190.08 x 97.20 um | the same | `signoff-40-ns`; `outline-swap-40` |
-| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | both (bench) |
-| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +123.8 / +960.6 ps | +26.8 / +960.6 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | both |
-| hold at FF, func / shift | at least +4.6 ps | +8.7 / +8.7 ps | +8.7 / +8.7 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | both |
-| hold at SS, both modes | 0 | +25.4 ps | +25.4 ps | +27.3 ps | +27.3 ps | both |
-| insertion, SS, min to max | clk_1x 350 ps, clk_h and clk_q 420 ps | clk_1x 225.2-238.8, clk_h 221.8-245.4, clk_q 227.7-244.4 ps | the same tree | clk_1x 238.6-255.7, clk_h 231.6-259.5, clk_q 229.9-256.5 ps | the same tree | `clock-40` (`make OUTLINE=ns clock-report`) |
-| insertion, FF, min to max | | clk_1x 138.6-148.7, clk_h 136.3-153.6, clk_q 140.3-155.0 ps | the same tree | clk_1x 144.9-158.7, clk_h 143.0-160.3, clk_q 141.4-157.0 ps | the same tree | `clock-40` |
-| skew within each domain, SS / FF | 80 ps | clk_1x 13.6 / 10.1, clk_h 23.7 / 17.3, clk_q 16.8 / 14.6 ps | the same tree | clk_1x 17.2 / 13.8, clk_h 28.0 / 17.2, clk_q 26.6 / 15.6 ps | the same tree | `clock-40` |
-| clock plan, each domain about its mean | 20 ps at SS and FF | SS clk_1x +9.0/-4.6, clk_h +8.3/-15.4, clk_q +8.8/-8.0 ps; FF within 12.4 ps | the same tree | SS within 15.8 ps, FF within 9.6 ps | the same tree | `clock-40` |
-| skew between domains at exchanging flops, SS | 80 ps; plan: means within 40 ps | at most 17.9 ps (clk_1x to clk_h); means within 7.5 ps | the same tree | 17.9 ps; 7.4 ps | the same tree | `clock-40` |
-| skew, sign-off figure | (no bar) | 113.9 ps (clk_scan between branches) | the same | 120.7 ps | the same | `signoff-40-ns` |
-| SLVT share | at most 35% of instances | 12.3% (6,172 of 50,070) | the same | 12.4% | the same | `layout-40` (final stage report) |
-| static IR drop, worst rail | 3% per rail | VSS 1.64% (11.5 mV), leaving the SoC 1.36% | VSS 1.82% (12.7 mV), leaving 1.18% | VDD 2.12%, leaving 0.88% | VDD 2.35%, leaving 0.65% | both |
-| power on the workload, TT | within 5% of release 3.0's block at each grade | 43.05 mW (+0.15% on 42.99) | 47.66 mW (+0.15% on 47.59) | 42.99 mW | 47.59 mW | both |
-| standard-cell area | | 7,752.8 um² | the same | 7,779.5 um² | the same | `signoff-40-ns` |
-| placed cells / synthesized cells | within 2% of 50,397 | 50,061 (-0.7%) / 45,189 | the same | 50,397 / 45,189 | the same | `signoff-40-ns` |
-| wire length | reported beside 317,575 um | 309,241 um (-2.6%), M5 and M7 up, M4 and M6 down | the same | 317,575 um | the same | `signoff-40-ns` |
-| band utilization after placement | at most 60% each | south 49.7%, centre 56.4%, north 38.2% | the same | west 54.2%, centre 52.6%, east 39.5% | the same | `layout-40` (`make check-floorplan`) |
-| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9 groups up the bands); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | 42 groups, 588 cells; 1,094 to 1,095 flops | the same | `layout-40` |
-| crossings among clk_1x, clk_h, clk_q | single cycle, no exception | five relations with paths, all single-cycle; worst setup +533.8 ps (clk_q to clk_1x, SS), hold +18.7 ps (clk_h to clk_q, FF) | +436.8 ps, +18.7 ps | worst setup +483.5 ps, hold +15.7 ps | +386.5 ps, +15.7 ps | `signoff-41` (`make crossing-table`) |
-| DRC, LVS | clean | 170 of 200 windows clean in 21 draws, the other 30 by the project's deck run; LVS passed | the same layout | 171 of 200 windows clean, the other 29 by the project's deck run; LVS passed | the same | `signoff-41`, `drc-40` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` checks passed; `make OUTLINE=ns equiv-layout` on the derivative's placed netlist proved (`equiv-layout-41`) | passed | passed | passed | both, `equiv-layout-41`, `ci-41` |
-| line and branch coverage | 90% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | 97.7% and 97.7% | both |
-| mutants, all / control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | both |
-| timing models against the flat block | never more slack | at least 1.78 ps (SS) and 2.33 ps (FF) below for setup, 3.67 and 5.29 ps for hold | the same under the grade's SDC | at least 3.43 ps (SS) and 3.78 ps (FF) below for setup, 7.16 and 4.75 ps for hold | the same | `signoff-41` (`make OUTLINE=ns views`) |
-| scan shift, four-state reset, random start (seeds 1 to 8) | pass | pass (8 chains, 8,757 flops and 3 lock-up latches, every bit); pass; pass | period-independent | pass; pass; pass | period-independent | `signoff-41` |
-| clk_q phase after div_sync | pass at each period | pass (RTL, routed netlist, and with SDF at SS and FF) | pass (the same four runs) | pass | pass | `signoff-41` (`make OUTLINE=ns div-sync`) |
-| formatter port at the SoC | positive slack | pass at clk_q 4.0 ns (SS and FF) | pass at clk_q 3.6 ns | pass | pass at clk_q 3.6 ns | `signoff-41` (`make OUTLINE=ns soc-port`) |
-| worst paths | a clock at every register | 8,803 pins | the same | 8,803 pins | the same | `signoff-41` (`make OUTLINE=ns worst-paths`) |
-| planted faults | each caught | 14 of 14 (the derivative's floorplan rules, lock-up latch, swapped scan inputs) | (run under the 1.0 ns configuration) | 9 of 9 | (under the 1.0 ns configuration) | `signoff-40-ns` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 11 of 11 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 29 checks (release run) | `signoff-50` |
+| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.75 mW (-23.8%) | 36.25 mW (-23.8%) | 42.99 mW | 47.59 mW | `signoff-50` |
+| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated | | 10.24 (2.22, 3.96, 4.06), 10.51, 12.00 mW | 11.35 (2.46, 4.39, 4.50), 11.53, 13.38 mW | 10.16 (2.11, 4.00, 4.04), 20.84, 12.00 mW | 11.25 (2.34, 4.44, 4.48), 22.96, 13.38 mW | `make power-split` |
+| power in steady operation, samples 8,000 to 40,000 | | 34.44 mW (-22.5%) | 38.22 mW (-22.5%) | 44.45 mW | 49.33 mW | `pw-50` (`make power-window`) |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | bench |
+| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +116.9 / +966.8 ps | +19.9 / +966.8 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | `signoff-50` |
+| hold at FF, func / shift | at least +4.6 ps | +9.5 / +9.5 ps | +9.5 / +9.5 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | `signoff-50` |
+| hold at SS, both modes | 0 | +27.8 ps | +27.8 ps | +27.3 ps | +27.3 ps | `signoff-50` |
+| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 223.7-236.7 (13.1), clk_h 224.7-257.2 (32.4), clk_q 224.1-248.2 (24.1) ps | the same tree | clk_1x 238.6-255.7 (17.2), clk_h 231.6-259.5 (28.0), clk_q 229.9-256.5 (26.6) ps | the same tree | `make clock-report` |
+| insertion, FF, min to max (skew) | | clk_1x 135.8-147.9 (12.1), clk_h 141.7-159.1 (17.4), clk_q 138.8-153.9 (15.0) ps | the same tree | clk_1x 144.9-158.7 (13.8), clk_h 143.0-160.3 (17.2), clk_q 141.4-157.0 (15.6) ps | the same tree | `make clock-report` |
+| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -15.9/+16.5 ps, FF within 8.9 ps; pins -9.6 to +0.4 ps at SS | the same tree | met (9 register-file pins counted) | the same tree | `make clock-report` |
+| SLVT share | at most 35% | 13.0% (6,584 of 50,538) | the same | 12.4% | the same | final stage report |
+| static IR drop, worst rail | 3% per rail | 0.95% (6.7 mV), leaving the SoC 2.05% | 1.05% (7.4 mV), leaving 1.95% | 2.12%, leaving 0.88% | 2.35%, leaving 0.65% | `signoff-50` |
+| standard-cell area | | 7,797.4 um² | the same | 7,779.5 um² | the same | `signoff-50` |
+| placed cells / synthesized cells | within 2% of 50,397 plus the gates and buffers | 50,529 (+0.26%) / 45,354 | the same | 50,397 / 45,189 | the same | `signoff-50` |
+| wire length | beside 317,575 um | 313,630 um (-1.2%) | the same | 317,575 um | the same | `signoff-50` |
+| band utilization after placement | at most 60% each | west 54.0%, centre 53.1%, east 39.0% | the same | west 54.2%, centre 52.6%, east 39.5% | the same | `make check-floorplan` |
+| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | the same | the same | `make check-floorplan` |
+| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | the same | the same | `signoff-50` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make equiv` proved | passed | passed | passed | `signoff-50`, `equiv-50` |
+| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the RTL and the routed netlist, 18 pins | period-independent | (no gates) | | `rfclk-50` |
+| DRC, LVS | clean | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make drc-rest` fails on 33 GATE.S.1 markers (open) | the same layout | 171 of 200 windows clean in 21 draws, the other 29 by the project's deck run; LVS passed | the same | `signoff-50`, `drc-50` |
 
-Runs and commits: `layout-40`, `signoff-40-ns-a`, `clock-40` and
-`hold-path-40` are on the layout of `f7af806`; `signoff-40-ns-fast` ran at
-`6a90fa2`, `signoff-40-ns` at `2d05079`, `outline-swap-40` at `91493fd`,
-`signoff-41`, `equiv-layout-41`, `eqgate-41` and `drc-40` at `0ea8504`,
-`ci-41` at `c9f0d0f`, `signoff-42` at the release commit `7aba3d9` and
-`ci-42` at `6740077`. `signoff-42` rebuilt the same two layouts and gave every
-sign-off figure of the table again (its four `report.json` files equal
-signoff-41's), and with them the clock report at SS and FF, the bands, spare
-groups and chains of the floorplan check and the SLVT count of the final
-stage, each equal to the figures above (`runs/release-4.0.rst`). The
-block's runs and commits are in `doc/releases.rst`, and every run has its
-row in `runs/README.rst`.
+The north-south derivative (97.20 x 190.08 um):
+
+| target | limit | 5.0 at 1.0 ns | 5.0 at 0.9 ns | 4.0 at 1.0 ns | 4.0 at 0.9 ns | run (5.0) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 14 of 14 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 29 checks (release run) | `signoff-50` |
+| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.58 mW (-24.3%) | 36.06 mW (-24.3%) | 43.05 mW | 47.66 mW | `signoff-50` |
+| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated | | 10.06 (2.09, 3.96, 4.01), 10.51, 12.00 mW | 11.15 (2.31, 4.39, 4.44), 11.53, 13.38 mW | 10.22 (2.27, 3.99, 3.96), 20.84, 12.00 mW | 11.32 (2.51, 4.42, 4.38), 22.97, 13.38 mW | `make power-split` |
+| power in steady operation, samples 8,000 to 40,000 | | 34.29 mW | 38.04 mW | not measured | not measured | `pw-50` |
+| throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | bench |
+| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +122.7 / +938.1 ps | +25.7 / +938.1 ps | +123.8 / +960.6 ps | +26.8 / +960.6 ps | `signoff-50` |
+| hold at FF, func / shift | at least +4.6 ps | +9.4 / +9.4 ps | +9.4 / +9.4 ps | +8.7 / +8.7 ps | +8.7 / +8.7 ps | `signoff-50` |
+| hold at SS, both modes | 0 | +29.6 ps | +29.6 ps | +25.4 ps | +25.4 ps | `signoff-50` |
+| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 237.2-256.9 (19.7), clk_h 235.6-260.2 (24.6), clk_q 241.2-261.2 (20.0) ps | the same tree | clk_1x 225.2-238.8 (13.6), clk_h 221.8-245.4 (23.7), clk_q 227.7-244.4 (16.8) ps | the same tree | `make OUTLINE=ns clock-report` |
+| insertion, FF, min to max (skew) | | clk_1x 146.0-158.0 (12.1), clk_h 145.6-162.4 (16.9), clk_q 147.6-160.6 (13.1) ps | the same tree | clk_1x 138.6-148.7 (10.1), clk_h 136.3-153.6 (17.3), clk_q 140.3-155.0 (14.6) ps | the same tree | `make OUTLINE=ns clock-report` |
+| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -11.8/+12.7 ps, FF within 9.4 ps | the same tree | met (9 register-file pins counted) | the same tree | `make OUTLINE=ns clock-report` |
+| SLVT share | at most 35% | 11.3% (5,674 of 50,335) | the same | 12.3% | the same | final stage report |
+| static IR drop, worst rail | 3% per rail | 1.01% (7.1 mV), leaving the SoC 1.99% | 1.12% (7.8 mV), leaving 1.88% | 1.64%, leaving 1.36% | 1.82%, leaving 1.18% | `signoff-50` |
+| standard-cell area | | 7,758.6 um² | the same | 7,752.8 um² | the same | `signoff-50` |
+| placed cells / synthesized cells | within 2% of 50,061 plus the gates and buffers | 50,326 (+0.53%) / 45,354 | the same | 50,061 / 45,189 | the same | `signoff-50` |
+| wire length | beside 309,241 um | 311,178 um (+0.6%) | the same | 309,241 um | the same | `signoff-50` |
+| band utilization after placement | at most 60% each | south 49.4%, centre 56.1%, north 39.3% | the same | south 49.7%, centre 56.4%, north 38.2% | the same | `make OUTLINE=ns check-floorplan` |
+| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | the same | the same | `make OUTLINE=ns check-floorplan` |
+| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | the same | the same | `signoff-50` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make OUTLINE=ns equiv-layout` proved | passed | passed | passed | `signoff-50`, `equiv-50` |
+| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the routed netlist, 18 pins | period-independent | (no gates) | | `rfclk-50` |
+| DRC, LVS | clean | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make OUTLINE=ns drc-rest` fails on 1 GATE.ACTIVE.S.4 marker (open) | the same layout | 170 of 200 windows clean in 21 draws, the other 30 by the project's deck run; LVS passed | the same | `signoff-50`, `drc-50` |
+
+Runs and commits: `layout-50`, `power-50`, `rfclk-50`, `pw-50` and
+`equiv-50` are on the layouts built at `b5fe0e3` (`466f6c4` has the same
+layout scripts and RTL), `signoff-50` ran at `466f6c4`, `power-40` on
+`signoff-42`'s build with the lock of `4e9afda`, `lock-50` in a worktree of
+`7aba3d9`, and `ci-50` at `11ed1d7`. Every run has its row in
+`runs/README.rst`, and `runs/release-5.0.rst` is the record.
 
 ## Rebuilding a release
 
@@ -130,11 +157,18 @@ For example:
     cd ../zanzibar-prml-1.1
     make signoff
 
-The lock holds the derivative's limits and each outline's die width and
-height from release 4.0 on, the 0.9 ns grade's limits from release 3.0 on,
+The lock holds the power goal of release 5.0 in all four limits files, the
+derivative's limits and each outline's die width and height from release 4.0
+on, the 0.9 ns grade's limits from release 3.0 on,
 and the testbench of release 1.2 (release 1.1's with the checks of F1 to
 F4), so the sign-off command's lock check fails in the checkouts of the older
-releases. At `df2310e` (release 3.0, run `lock-40`) it reports
+releases. At `7aba3d9` (release 4.0, run `lock-50`)
+`signoff run signoff/zanzibar_prml.toml --only lock` reports
+`FAIL lock 2 of 3 items passed` with
+`4 of 41 locked files are missing or changed: signoff/zanzibar_prml.limits.toml, signoff/zanzibar_prml_fast.limits.toml, signoff/zanzibar_prml_ns.limits.toml, signoff/zanzibar_prml_ns_fast.limits.toml`,
+and release 4.0's layouts fail the power goal under all four configurations
+(run `power-40`, `runs/release-5.0.rst`); its other checks are recorded in
+`runs/release-4.0.rst`. At `df2310e` (release 3.0, run `lock-40`) it reports
 `4 of 41 locked files are missing or changed: signoff/zanzibar_prml.limits.toml, signoff/zanzibar_prml_fast.limits.toml, signoff/zanzibar_prml_ns.limits.toml, signoff/zanzibar_prml_ns_fast.limits.toml`,
 and release 3.0's other checks are recorded in `runs/release-3.0.rst`.
 Before release 4.0's lock (run `lock-30`), `signoff run signoff/zanzibar_prml.toml --only lock` reports
@@ -188,74 +222,76 @@ The spare cells for a metal-only change are listed in `doc/floorplan.rst`.
 
 ## Closed and open
 
-Every target of the table is met on the derivative's layout under both of
-its configurations, and `signoff/pending` holds no row of any configuration.
+Every sign-off target of the tables is met under all four configurations,
+the power goal among them, and `signoff/pending` holds no row of any
+configuration. The project's own DRC run on the windows that sign-off did
+not draw fails on both outlines (below).
 The project's own items stand there under the name `plan`, which the
 sign-off command does not read.
 
+- Release rebuild. Release 5.0's figures come from `make signoff
+  SIGNOFF_ARGS=--record` in the working build (`signoff-50`). The rebuild of
+  the release from a fresh clone with an empty build, as a release run, has
+  not been made yet.
+- Standard cells. The power report points at about 1.4 mW of standard-cell
+  power at 1.0 ns that could be cut at its cause, mostly enabled registers
+  that synthesis left with their hold multiplexers and no clock gate
+  (`runs/release-5.0.rst`, Standard cells). None of it was changed in this
+  release, and why synthesis left those registers ungated is not known.
+- The register-file saving rests on the kit's placeholder register-file
+  Liberty, with one clock-edge energy and one leakage for all three sizes.
+  In steady operation the history files are enabled on nearly every cycle,
+  so the steady window saves 22.5% where the whole workload saves 23.8%, and
+  the block's 34.44 mW there lies 0.05 mW above the figure of the 1.0 ns
+  goal, which is set on the whole workload.
 - DRC windows (`tool:`). The sign-off command checks 40 of the die's 200
-  windows a run, drawn weighted by cell count, so seeded draws rarely reach
-  the sparse windows beside the register files. On the derivative the
-  default draw of `signoff-41` and seeds 1 to 20 reached 170 windows, all
-  clean, and the project's run of the kit deck on the other 30 found no
-  marker of a judged rule (`runs/drc_windows_40.rst`, run `drc-40`); on the
-  block they reached 171 and left 29 (`runs/drc_windows_30.rst`). Those
-  windows rest on the project's check, not on sign-off.
+  windows a run, drawn weighted by cell count. On the layouts of release 5.0
+  only the default draw of `signoff-50` was made, all clean. The project's
+  run of the kit deck on the other 160 windows of each outline (`make
+  drc-rest`, run `drc-50`) fails: 33 markers of GATE.S.1 on the block and 1
+  of GATE.ACTIVE.S.4 on the derivative, rules that passing sign-off draws
+  show (GATE.S.1 in releases 2.0 to 4.0) but that the one draw it learned
+  from did not. It was not run again with more draws to learn from, so
+  those 160 windows of each outline are unresolved.
 - Equivalence against the RTL (`tool:`). The equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, traced before the
   job's constants apply, so the test clock mux in front of every gate leaves
   the job undecided (`make equiv-gate-case`, run `eqgate-30`, and again
-  with the same version at release 4.0, run `eqgate-41`).
+  with the same version at release 5.0, run `equiv-50`).
   `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
-  of their functional clocks and proves the synthesized netlist against the
-  RTL (`runs/equivalence_gate.rst`). Scan mode rests on `make equiv-layout`
-  on each outline's placed netlist, the scan shift and sign-off.
-- Hold. The derivative's worst hold is +8.7 ps in both modes at FF, a shift
-  path inside the level queue with no hold cell, whose capture clock comes
-  through another leaf of the clk_q tree 27.6 ps after its launch clock. The
-  block's +7.6 ps (`scan_in[2]` into the first flop of chain 2) comes from
-  that flop's clock leaf, two tree buffers deeper than on release 2.0, which
-  sets its capture clock 23.0 ps behind the input delay's reference pin,
-  against 15.0 ps (`runs/release-4.0.rst`, Hold readings). Both lie above
-  the +4.6 ps floor.
-- The derivative's FIFO reads span 34.5 um, twice the block's 17.8 um,
-  because the FIFO's read-data pins lie at the foot of its pin side and the
-  formatter pins on the north edge. Register files are never flipped, so
-  this stands. The ready input keeps +1,019.5 ps at the flat block's port (SS,
-  1.0 ns) against the block's +1,362.8 ps, and the port passes at the SoC's test
-  top at both clk_q periods (`signoff-41`).
-- The block's two middle survivor register files stand back to back
-  (88.96 + 6.08 = 95.04 um), as release 3.0 placed them. From detailed
-  routing on, the router warns that their obstructions meet and that it does
-  not mark all of it (`tools/log_excerpts.rst`). Sign-off's DRC and macro
-  checks pass on the block; the block's layout is kept byte for byte, so
-  this stands as `plan:block_survivor_abutment` in `signoff/pending`, and
-  the derivative keeps 4.80 um between its survivor files.
-- The SoC grid's share of the 3% rail limit is 0.65% for the block at
-  0.9 ns and 1.18% for the derivative (`doc/integration.rst`). A grid
-  sized for the block serves the derivative.
+  of their functional clocks and proves the synthesized netlist, with the
+  register-file gates, against the RTL (`runs/equivalence_gate.rst`). Scan
+  mode rests on `make equiv-layout` on each outline's placed netlist, the
+  scan shift and sign-off.
+- Hold. The worst hold at FF is +9.5 ps on the block and +9.4 ps on the
+  derivative in both modes, above the +4.6 ps floor. Its path was not
+  traced again for release 5.0.
+- The formatter's ready input keeps +1,006.7 ps at the block's port (SS,
+  1.0 ns), against +1,362.8 ps in release 4.0, because it now also enables
+  the FIFO's read gate, and +1,135.0 ps at the derivative's. The derivative's
+  FIFO reads still span 34.6 um against the block's 17.8 um, since register
+  files are never flipped. The port passes at the SoC's test top at both
+  clk_q periods (`signoff-50`).
+- The SoC grid's share of the 3% rail limit is 1.95% for the block at
+  0.9 ns and 1.88% for the derivative (`doc/integration.rst`), so a grid
+  sized for the block no longer serves the derivative at 0.9 ns.
 - F1 changes what software sees. After rst_n and after a clk_q soft reset,
   clk_q writes and clk_q snapshots are refused for up to 600 ns, until the
   level fill has ended. Software reads SNAP[10] or retries on a refused
   reply (`doc/interface.rst`).
 - Six mutants survive on the RTL (3, 18, 20, 29, 90 and 100 of the draw),
-  the same changes as on releases 1.1 to 3.0 and under all four
+  the same changes as on releases 1.1 to 4.0 and under all four
   configurations, each argued in `doc/verification.rst`.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
   and `make breakdown` measures the planned size.
-- Power and IR rest on the stated register-file figures.
-- The first record run of the derivative at 1.0 ns failed two planted faults
-  whose expected lines held the figures of the first register file places
-  (`signoff-40-ns-a`). The lines now name the failing rule, and the run was
-  repeated (`signoff-40-ns`).
+- Power and IR rest on the stated register-file figures as well.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against: release 3.0's under both of the block's configurations and
-release 4.0's under both of the derivative's. The
-`zanzibar_prml_eco` rows are release 1.2's record, which no configuration on
-main reads.
+runs against, release 5.0's under all four configurations (`signoff-50`).
+The `zanzibar_prml_eco` rows are release 1.2's record, which no
+configuration on main reads.
 
 ## Building
 
@@ -287,6 +323,9 @@ layouts are closed at clk_1x 0.9 ns.
 | `make endpoint-table ENDPOINTS_BEFORE=...` | the setup endpoints that fail in one sign-off timing table, by unit, with their slack in another (`ENDPOINTS_AFTER`, by default the 0.9 ns grade's func SS table) |
 | `make bus-lengths` | the distance that each main bus of the outline's placed DEF spans (level copy, coefficients, delay-line, survivor, history and FIFO traffic) |
 | `make breakdown` | cell count and area of the synthesized, placed and final netlists by unit, kind and origin |
+| `make power-split SPLIT_RUN=build/signoff/<configuration>` | one sign-off run's power split into standard cells by group and unit, the register files' Liberty power by instance and the stated figures, failing unless they add up to its report (`$(BUILD)/reports/power_split_<configuration>.rst`) |
+| `make power-window` | the routed netlist's power at TT from its own activity under the workload, over samples 8,000 to 40,000 and over the whole run, split as above; `POWER_GRADE=fast` for 0.9 ns (`$(BUILD)/reports/power_window.rst`, `power_window_fast.rst`) |
+| `make rf-clocks` | the clock edges at the 18 register-file clock pins against their ports' enabled cycles, on the RTL and the routed netlist under the workload (`build/rf_clocks/`) |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
 | `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port and worst-path checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
 | `make outline-swap` | review H1: `signoff run --only placement,goals -v` under every configuration on each outline's placed DEF (`-D layout_def=`), with sign-off's die area, width and height lines; the outlines have the same area, so only the width or height tells them apart |
@@ -296,8 +335,8 @@ layouts are closed at clk_1x 0.9 ns.
 | `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (13 min 24 s in run `ci-41`, 12 min 27 s in `ci-42` on the
-release's record commit `6740077`). A release is checked with
+`make ci` (16 min 31 s in run `ci-50`, beside a sign-off run, and 12 min
+27 s in `ci-42` on release 4.0's record commit `6740077`). A release is checked with
 `make signoff SIGNOFF_ARGS=--release`, which makes every sign-off run a
 release run.
 
@@ -316,4 +355,4 @@ those four tools is in `tools/`.
 - `doc/integration.rst`: hand-off views, clock insertion, crossings, IR budget
 - `doc/design_review.rst`: review findings with the test or run for each
 - `doc/verification.rst`: the testbench's runs and what each covers
-- `doc/releases.rst`: releases 1.0 to 3.0, their changes, figures and runs
+- `doc/releases.rst`: releases 1.0 to 4.0, their changes, figures and runs
