@@ -702,3 +702,7 @@ The simulation and timing runs beside them:
      - layout-50
      - ``make drc-rest`` on the 160 windows of each outline that the default draw left: FAIL, 33 GATE.S.1 markers on the block and 1 GATE.ACTIVE.S.4 on the derivative, rules that passing sign-off draws show but the one learning draw did not
      - ``release-5.0.rst``
+   * - ci-51
+     - fresh clone of ``9f12b9f``, empty HOME
+     - ``bash .ci/run``: exit 0 in 15 min 17 s (the jobs of ci-50 on the commit that carries release 5.0's record and documents)
+     - this row
