@@ -229,12 +229,12 @@ not draw fails on both outlines (below).
 The project's own items stand there under the name `plan`, which the
 sign-off command does not read.
 
-- Release rebuild. Release 5.0's figures come from `make signoff
-  SIGNOFF_ARGS=--record` in the working build (`signoff-50`). The rebuild of
-  the release from a fresh clone with an empty build, as a release run, has
-  not been made yet.
-- Standard cells. The power report points at about 1.4 mW of standard-cell
-  power at 1.0 ns that could be cut at its cause, mostly enabled registers
+- Release rebuild (`plan:release_rebuild`). Release 5.0's figures come from
+  `make signoff SIGNOFF_ARGS=--record` in the working build (`signoff-50`).
+  The rebuild of the release from a fresh clone with an empty build, as a
+  release run, has not been made yet.
+- Standard cells (`plan:standard_cell_power`). The power report points at
+  about 1.4 mW of standard-cell power at 1.0 ns that could be cut at its cause, mostly enabled registers
   that synthesis left with their hold multiplexers and no clock gate
   (`runs/release-5.0.rst`, Standard cells). None of it was changed in this
   release, and why synthesis left those registers ungated is not known.
@@ -244,8 +244,8 @@ sign-off command does not read.
   so the steady window saves 22.5% where the whole workload saves 23.8%, and
   the block's 34.44 mW there lies 0.05 mW above the figure of the 1.0 ns
   goal, which is set on the whole workload.
-- DRC windows (`tool:`). The sign-off command checks 40 of the die's 200
-  windows a run, drawn weighted by cell count. On the layouts of release 5.0
+- DRC windows (`plan:drc_windows`, `tool:`). The sign-off command checks 40
+  of the die's 200 windows a run, drawn weighted by cell count. On the layouts of release 5.0
   only the default draw of `signoff-50` was made, all clean. The project's
   run of the kit deck on the other 160 windows of each outline (`make
   drc-rest`, run `drc-50`) fails: 33 markers of GATE.S.1 on the block and 1
