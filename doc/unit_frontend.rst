@@ -38,8 +38,10 @@ Front end
 
 Edge ``c`` is the edge on which the ADC port register captures sample ``x``.
 The trim is computed as ``x * gain - offset * gain``, which is exactly
-``(x - offset) * gain``, so the sample path holds one 8 × 9 multiply and the
-product ``offset * gain`` is a register fed from the configuration.
+``(x - offset) * gain``, so the sample path holds one 8 × 9 multiply. The
+product ``offset * gain`` and the ``gain`` that the sample path uses are
+registers loaded from the configuration on the same edge, so every sample is
+trimmed with one TRIM value.
 
 =========  ========================  =====================================
 edge       registers                 logic before the edge
@@ -101,10 +103,13 @@ N      E_(k+4)         a      P[k+5], slip count                 shift, two adds
 =====  ==============  =====  =================================  ===================================
 
 The slicer computes the eight candidate decisions from ``y`` and registered
-multiples of ``h0`` and ``h1`` (``3 h1``, ``5 h1``, ``7 h1``, ``6 h0``). The
-thresholds rise with ``j``, so the seven compares of each candidate form a
-thermometer code, and the previous decision then picks one candidate. The
-only recursion is that 8:1 select from ``d`` back to ``d``.
+copies of ``h0`` and ``h1`` with their multiples (``3 h1``, ``5 h1``, ``7 h1``,
+``6 h0``), all loaded from the configuration on the same edge. The thresholds
+rise with ``j``, so the seven compares of each candidate form a thermometer
+code, and the previous decision then picks one candidate. The only recursion
+is that 8:1 select from ``d`` back to ``d``. The ``h0`` and ``h1`` of each
+decision are kept beside it, and ``q`` is formed from them, so the
+thresholds and ``q`` of a symbol come from one TARGET value.
 
 Timing loop
 ~~~~~~~~~~~
@@ -212,9 +217,6 @@ Refinements of the specification
   ``S + 8192``, which is ``S[13:0]`` with bit 13 inverted. A step larger than
   8192 can therefore land anywhere in the range.
 * With ``loop_en`` low only ``delta`` is forced to 0. ``I`` keeps integrating.
-* The registered multiples of ``h0``, ``h1`` and ``offset * gain`` follow a
-  configuration change one edge later than the plain values, so one sample
-  or symbol on that edge can use a mix of old and new settings.
 
 Loop filter rounding
 --------------------

@@ -14,6 +14,10 @@ module dfe_slicer (
   output logic               out_valid
 );
 
+  logic [7:0]         h0;
+  logic [7:0]         h1;
+  logic [7:0]         h0_used;
+  logic [7:0]         h1_used;
   logic [10:0]        h1_x3;
   logic [10:0]        h1_x5;
   logic [10:0]        h1_x7;
@@ -30,8 +34,11 @@ module dfe_slicer (
   logic signed [3:0]  amp_prev;
   logic signed [12:0] q;
 
-  // multiples of the target taps, kept off the decision path
+  // target taps and their multiples, all taken on one edge so that every
+  // threshold of a decision comes from the same TARGET
   always_ff @(posedge clk) begin
+    h0    <= cfg_h0;
+    h1    <= cfg_h1;
     h1_x3 <= 11'(cfg_h1) * 11'd3;
     h1_x5 <= 11'(cfg_h1) * 11'd5;
     h1_x7 <= 11'(cfg_h1) * 11'd7;
@@ -39,13 +46,13 @@ module dfe_slicer (
   end
 
   always_comb begin
-    h1_odd[0] = 11'(cfg_h1);
+    h1_odd[0] = 11'(h1);
     h1_odd[1] = h1_x3;
     h1_odd[2] = h1_x5;
     h1_odd[3] = h1_x7;
     h0_even[0] = '0;
-    h0_even[1] = {2'b0, cfg_h0, 1'b0};
-    h0_even[2] = {1'b0, cfg_h0, 2'b0};
+    h0_even[1] = {2'b0, h0, 1'b0};
+    h0_even[2] = {1'b0, h0, 2'b0};
     h0_even[3] = h0_x6;
   end
 
@@ -84,6 +91,8 @@ module dfe_slicer (
       if (in_valid) begin
         d <= cand[d];
         d_prev <= d;
+        h0_used <= h0;
+        h1_used <= h1;
       end
     end
   end
@@ -92,7 +101,8 @@ module dfe_slicer (
   // A(a) = 2a - 7 as a 4-bit signed value
   assign amp_cur = $signed({~d[2], d[1:0], 1'b1});
   assign amp_prev = $signed({~d_prev[2], d_prev[1:0], 1'b1});
-  assign q = $signed({5'b0, cfg_h0}) * 13'(amp_cur) + $signed({5'b0, cfg_h1}) * 13'(amp_prev);
+  // q takes the taps that the decision used
+  assign q = $signed({5'b0, h0_used}) * 13'(amp_cur) + $signed({5'b0, h1_used}) * 13'(amp_prev);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

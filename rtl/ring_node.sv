@@ -33,6 +33,7 @@ module ring_node (
   logic       take_frame;
   logic       reading;
   logic [7:0] next_out;
+  logic       out_valid_q;
 
   // byte position in the frame, 5 for bytes past the reply
   // a frame that is already running at the release is skipped to its end
@@ -116,12 +117,16 @@ module ring_node (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_data  <= 8'd0;
-      out_valid <= 1'b0;
+      out_data    <= 8'd0;
+      out_valid_q <= 1'b0;
     end else begin
-      out_data  <= next_out;
-      out_valid <= in_valid & (position != SKIP);
+      out_data    <= next_out;
+      out_valid_q <= in_valid & (position != SKIP);
     end
   end
+
+  // rst_n asserts asynchronously, so the valid must fall with it and not on the
+  // next ring edge
+  assign out_valid = out_valid_q & rst_n;
 
 endmodule

@@ -7,6 +7,7 @@ module trim (
 );
 
   logic signed [7:0]  adc_q;
+  logic        [7:0]  gain;
   logic signed [16:0] offset_gain;
   logic signed [16:0] product;
   logic signed [10:0] scaled;
@@ -17,12 +18,14 @@ module trim (
   end
 
   // (x - offset) * gain is taken as x * gain - offset * gain, which keeps the
-  // subtraction out of the sample path.
+  // subtraction out of the sample path. The gain is registered beside
+  // offset * gain so that both halves follow a TRIM write on the same edge.
   always_ff @(posedge clk) begin
+    gain        <= cfg_gain;
     offset_gain <= $signed(cfg_offset) * $signed({1'b0, cfg_gain});
   end
 
-  assign product = adc_q * $signed({1'b0, cfg_gain}) - offset_gain;
+  assign product = adc_q * $signed({1'b0, gain}) - offset_gain;
   assign scaled = 11'(product >>> 6);
 
   always_ff @(posedge clk) begin

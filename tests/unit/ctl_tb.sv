@@ -608,6 +608,8 @@ module ctl_tb;
     #0.2;
     if (fmt_valid !== 1'b0)
       fail("fmt_valid not low before clk_q runs");
+    if (mid_valid !== 1'b0)
+      fail("ring_out_valid not low before clk_ring runs");
     #100;
     edges_q_in_reset = 0;
     edges_h_in_reset = 0;
@@ -806,6 +808,45 @@ module ctl_tb;
     clock_run = 1;
     #200;
     ring_check(0, 8'h3F, 16'h0021);
+
+    // rst_n during a frame that passes on: ring_out_valid falls with rst_n
+    wait_not_busy();
+    begin
+      bit [7:0] frame [5];
+      frame[0] = {1'b1, CMD_WRITE, 2'b00, 3'd1};
+      frame[1] = 8'h05;
+      frame[2] = 8'h12;
+      frame[3] = 8'h34;
+      frame[4] = 8'h00;
+      for (int i = 0; i < 4; i++) begin
+        @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data  = frame[i];
+      end
+      @(posedge clk_ring);
+      #5;
+      if (mid_valid !== 1'b1 || mid_data !== frame[3])
+        fail("byte 3 not on ring_out before rst_n");
+      rst_n = 1'b0;
+      #0.1;
+      if (mid_valid !== 1'b0)
+        fail("ring_out_valid still high after rst_n fell");
+      #4.9;
+      ring_in_data = frame[4];
+      for (int i = 0; i < 8; i++) begin
+        #5;
+        if (mid_valid !== 1'b0)
+          fail($sformatf("ring_out_valid high %0d ns after rst_n fell", 5 * i + 10));
+        if (i == 3) begin
+          ring_in_valid = 1'b0;
+          ring_in_data  = 8'h00;
+        end
+      end
+    end
+    rst_n = 1'b1;
+    #400;
+    wait_not_busy();
+    ring_write(0, 8'h05, 16'h0A07, DONE);
 
     // shift mode releases every reset
     rst_n = 1'b0;

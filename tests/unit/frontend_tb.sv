@@ -448,6 +448,170 @@ module frontend_tb #(
     expect_eq(c, "st_integ", int'($signed(st_integ)), exp_integ[c]);
   endtask
 
+  // TRIM and TARGET written while samples and symbols run
+  localparam int WRITE_EDGES = 1600;
+
+  logic       write_rst_n;
+  logic [7:0] write_adc;
+  logic [7:0] write_offset;
+  logic [7:0] write_gain;
+  logic [7:0] write_t;
+  logic       write_phase_a;
+  logic       write_phase_b;
+  logic [7:0] write_y;
+  logic [7:0] write_h0;
+  logic [7:0] write_h1;
+  logic signed [7:0]  write_y_cur;
+  logic signed [12:0] write_q_cur;
+  logic               write_q_valid;
+
+  trim u_trim_write (
+    .clk        (clk),
+    .adc_data   (write_adc),
+    .cfg_offset (write_offset),
+    .cfg_gain   (write_gain),
+    .t_out      (write_t)
+  );
+
+  dfe_slicer u_slicer_write (
+    .clk       (clk),
+    .rst_n     (write_rst_n),
+    .phase_a   (write_phase_a),
+    .phase_b   (write_phase_b),
+    .y         (write_y),
+    .in_valid  (1'b1),
+    .cfg_h0    (write_h0),
+    .cfg_h1    (write_h1),
+    .y_cur     (write_y_cur),
+    .y_prev    (),
+    .q_cur     (write_q_cur),
+    .q_prev    (),
+    .out_valid (write_q_valid)
+  );
+
+  // values driven before each edge
+  int w_x      [WRITE_EDGES];
+  int w_offset [WRITE_EDGES];
+  int w_gain   [WRITE_EDGES];
+  int w_y      [WRITE_EDGES];
+  int w_h0     [WRITE_EDGES];
+  int w_h1     [WRITE_EDGES];
+  int trim_changes = 0;
+  int target_changes = 0;
+  int trim_mixed = 0;
+  int target_mixed = 0;
+
+  function automatic int trim_of(int x, int offset, int gain);
+    return int'(sat(((longint'(x) - offset) * gain) >>> 6, 8));
+  endfunction
+
+  function automatic int decide(int y, int dprev, int h0, int h1);
+    int count = 0;
+    for (int j = 1; j <= 7; j++) begin
+      if (y >= h1 * amp(dprev) + h0 * (2 * j - 8)) count++;
+    end
+    return count;
+  endfunction
+
+  // own generator, so the main run's signal does not depend on start order
+  int write_lcg = 32'h0bad_5eed;
+
+  function automatic int write_rand();
+    write_lcg = write_lcg * 1103515245 + 12345;
+    return (write_lcg >>> 8) & 32'h00ff_ffff;
+  endfunction
+
+  task automatic make_writes();
+    int trims [4][2] = '{'{-20, 32}, '{-20, 96}, '{5, 96}, '{-20, 32}};
+    int targets [4][2] = '{'{8, 4}, '{7, 5}, '{8, 2}, '{2, 8}};
+    int trim_pick = 0;
+    int target_pick = 0;
+    int trim_hold = 5;
+    int target_hold = 4;
+    for (int n = 0; n < WRITE_EDGES; n++) begin
+      w_x[n] = write_rand() % 41 - 30;
+      w_y[n] = (n % 2 == 1) ? w_y[n-1] : write_rand() % 181 - 90;
+      if (--trim_hold == 0) begin
+        trim_pick = (trim_pick + 1 + write_rand() % 3) % 4;
+        trim_hold = 3 + write_rand() % 6;
+      end
+      if (--target_hold == 0) begin
+        target_pick = (target_pick + 1 + write_rand() % 3) % 4;
+        target_hold = 3 + write_rand() % 6;
+      end
+      w_offset[n] = trims[trim_pick][0];
+      w_gain[n] = trims[trim_pick][1];
+      w_h0[n] = targets[target_pick][0];
+      w_h1[n] = targets[target_pick][1];
+      if (n > 0 && (w_offset[n] != w_offset[n-1] || w_gain[n] != w_gain[n-1])) trim_changes++;
+      if (n > 0 && (w_h0[n] != w_h0[n-1] || w_h1[n] != w_h1[n-1])) target_changes++;
+    end
+  endtask
+
+  // every sample is trimmed with one TRIM, the one before or after a write
+  task automatic check_trim_write(int n);
+    int got = int'($signed(write_t));
+    bit legal = 1'b0;
+    if (n < 2) return;
+    for (int m = n - 1; m <= n; m++) begin
+      if (got == trim_of(w_x[n-1], w_offset[m], w_gain[m])) legal = 1'b1;
+    end
+    checks++;
+    if (!legal) begin
+      errors++;
+      trim_mixed++;
+      if (errors <= 20) begin
+        $display("write edge %0d: t %0d for x %0d is neither TRIM's result", n, got, w_x[n-1]);
+      end
+    end
+  endtask
+
+  // the thresholds and q of a symbol all come from one TARGET
+  task automatic check_target_write(int n, int y, int dprev, int d);
+    int q = int'(write_q_cur);
+    bit legal = 1'b0;
+    for (int m = n - 1; m <= n + 1; m++) begin
+      if (d == decide(y, dprev, w_h0[m], w_h1[m]) &&
+          q == w_h0[m] * amp(d) + w_h1[m] * amp(dprev)) legal = 1'b1;
+    end
+    checks++;
+    if (!legal || int'(write_y_cur) != y || !write_q_valid) begin
+      errors++;
+      target_mixed++;
+      if (errors <= 20) begin
+        $display("write edge %0d: y %0d after %0d gave d %0d and q %0d, not from one TARGET", n, y, dprev, d, q);
+      end
+    end
+  endtask
+
+  initial begin
+    int dprev;
+    int d;
+    make_writes();
+    write_rst_n = 1'b0;
+    write_phase_a = 1'b0;
+    write_phase_b = 1'b0;
+    for (int n = 0; n < WRITE_EDGES; n++) begin
+      write_rst_n = n >= 4;
+      write_adc = 8'(w_x[n]);
+      write_offset = 8'(w_offset[n]);
+      write_gain = 8'(w_gain[n]);
+      write_phase_a = n % 2 == 0;
+      write_phase_b = n % 2 == 1;
+      write_y = 8'(w_y[n]);
+      write_h0 = 8'(w_h0[n]);
+      write_h1 = 8'(w_h1[n]);
+      if (n % 2 == 0) dprev = int'(u_slicer_write.d);
+      @(posedge clk);
+      @(negedge clk);
+      check_trim_write(n);
+      if (n % 2 == 0) d = int'(u_slicer_write.d);
+      if (n % 2 == 1 && n > 8 && n + 1 < WRITE_EDGES) check_target_write(n - 1, w_y[n-1], dprev, d);
+    end
+    $display("writes: %0d TRIM and %0d TARGET changes, %0d samples and %0d symbols mixed",
+             trim_changes, target_changes, trim_mixed, target_mixed);
+  end
+
   initial begin
     if ($test$plusargs("wrong_lag")) loop_lag = 4;
     if ($test$plusargs("wrong_y")) wrong_y = 1'b1;
