@@ -62,7 +62,7 @@ SIGNOFF_CONFIGS := $(foreach grade,$(CHECK_GRADES),signoff/$(NAME)$(call grade_t
 names_env = VIEWS_NAME=$(NAME) GRADE_TAG=$(call grade_tag,$(1))
 
 .PHONY: all outline synth floorplan place cts groute route finish check-floorplan early image image-final equiv function unit ci \
-  signoff signoff-outline outline-swap soc-port clean
+  signoff signoff-outline outline-swap soc-port vt-share clean
 
 # every outline, each built to its end whatever the other gave
 all:
@@ -327,11 +327,16 @@ signoff-outline: gds
 	    || failed="$$failed clock-report-$$corner"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/6_final.v || failed="$$failed scan-shift"; \
-	for check in div-sync soc-port worst-paths; do \
+	for check in div-sync soc-port worst-paths vt-share; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	[ -z "$$failed" ] || { echo "signoff $(NAME): failed on$$failed"; exit 1; }; \
 	echo "signoff $(NAME): every step passed"
+
+# SLVT share of the final layout against the 35% target, fill and taps aside; the
+# final stage fails past it too, and this reads the DEF that is handed off
+vt-share:
+	python3 scripts/vt_share.py $(BUILD)/6_final.def
 
 # review H1: every configuration on each outline's placed layout, sign-off's placement and
 # goal checks only; the outlines have the same area, so only die_width_um and die_height_um

@@ -54,12 +54,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts $summary [format "instances %d  slvt %d (%.1f%%)" $instances $slvt [expr {100.0 * $slvt / $instances}]]
-if {$slvt > 0.35 * $instances} {
+set slvt_over [expr {$slvt > 0.35 * $instances}]
+if {$slvt_over} {
   puts $summary "slvt share above the 35% limit"
 }
 close $summary
 puts [read [set file [open $results/reports/${stage}_summary.txt]]]
 close $file
+
+# the final stage must not hand off a layout past the target
+if {$slvt_over && $stage eq "6_final"} {
+  error "slvt share above the 35% limit at the final stage"
+}
 
 set report $results/reports/${stage}_timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report

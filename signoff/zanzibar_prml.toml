@@ -89,3 +89,10 @@ name = "rf_gate_missed_cycle"
 patch = "tests/faults/rf_gate_missed_cycle.patch"
 command = "make rf-clocks RF_CLOCKS_RUNS=rtl THREADS=1"
 says = "rf_clocks: FAIL u_output.u_fifo_ram wclk, enabled cycles without an edge"
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/raise_slvt.py build/flow/6_final.def"
+command = "make vt-share"
+says = "vt_share: FAIL"
+needs = ["build/flow/6_final.def"]

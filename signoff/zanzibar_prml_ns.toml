@@ -114,3 +114,10 @@ build = "python3 tests/faults/swap_scan_inputs.py build/flow_ns/6_final.v"
 command = "make OUTLINE=ns scan-shift SCAN_NETLIST=build/flow_ns/6_final.v THREADS=1 -o build/flow_ns/3_3_place.odb"
 says = "scan_shift: FAIL scan_in[2] arrives at scan_out[5]"
 needs = ["build/flow_ns/6_final.v"]
+
+[[fault]]
+name = "ns_slvt_share"
+build = "python3 tests/faults/raise_slvt.py build/flow_ns/6_final.def"
+command = "make OUTLINE=ns vt-share"
+says = "vt_share: FAIL"
+needs = ["build/flow_ns/6_final.def"]
