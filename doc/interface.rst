@@ -402,9 +402,14 @@ A write to a register of that domain, and every write to CTRL, flips the
 domain's toggle. The domain sees the toggle through a two-flop synchronizer
 and then loads its whole copy from the clk_ring registers, which hold still
 for far longer than the transfer takes. The copy takes the new value within
-four edges of the domain's clock after the write. The copies and the toggles
-are reset by rst_n alone, never by a soft reset, so a domain comes out of a
-soft reset with the configuration that the ring reads back.
+four edges of the domain's clock after the write. Each field acts from the
+pipeline stage that uses it, so two fields of one write can take effect on
+different edges: ``ki`` with ``I[k]`` on ``E_(k+3) + 1``, and ``kp`` and
+``loop_en`` with ``P[k+5]`` on ``E_(k+4)``, where ``E_k`` is the sym_en edge
+that takes symbol ``k`` (front-end chapter). The coefficient engine's fields
+are given in the adaptation chapter. The copies and the toggles are reset by
+rst_n alone, never by a soft reset, so a domain comes out of a soft reset with
+the configuration that the ring reads back.
 
 Writes to a domain's registers are refused from the frame that sets the
 domain's soft reset bit until the domain's release has come back through a
@@ -493,10 +498,14 @@ Soft resets
 ~~~~~~~~~~~
 
 Each of clk_1x, clk_h and clk_q has a soft reset bit in CTRL. The bit reaches
-its domain through a synchronizer and holds that domain's reset alone for as
-long as it is set. Clearing it releases the domain on the second edge of its
-clock after the bit arrives. No soft reset stops clk_h or clk_q or moves their
-phase, and none touches the configuration copies, the crossing toggles or the
+its domain through a two-flop synchronizer and holds that domain's reset
+alone for as long as it is set. Counted from the clk_ring edge that takes
+byte 3 of the CTRL write, the domain's registers take the reset, or the
+release when the write clears the bit, on the third edge of the domain's
+clock after that ring edge, or on the fourth when that ring edge falls in
+the synchronizer's setup window. For clk_q, ``fmt_valid`` falls right after
+the second edge. No soft reset stops clk_h or clk_q or moves their phase, and
+none touches the configuration copies, the crossing toggles or the
 held status.
 
 .. list-table::

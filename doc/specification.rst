@@ -261,7 +261,11 @@ value. If ``S`` is 16384 or more, ``P[k+LOOP_LAG] = S - 8192`` and symbol
 ``k+LOOP_LAG`` repeats the previous one's position (a slip); if ``S`` is
 negative, ``P = S + 8192`` and one symbol is skipped (a slip); otherwise
 ``P = S``. A slip lands a full symbol away from either limit, so a steady
-phase near a limit slips at most once. With ``loop_en`` low, ``delta`` is 0.
+phase near a limit slips at most once. The loop is meant for a read clock
+locked in frequency to the data. A slip repeats or skips one symbol, and the
+decisions around it are not specified (wrong decisions can follow a slip for
+several hundred symbols). ``delta[k]`` is 0 when ``loop_en`` is low on the
+edge that loads ``P[k+5]``.
 After the clk_1x reset, ``P = phase_init``, ``I = 0``, ``d = 0``, ``q = 0`` and
 ``y[k-1] = 0``.
 

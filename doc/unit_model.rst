@@ -190,21 +190,19 @@ deliberately wrong input or a wrong model, which must fail. It takes about
 Recommended configuration
 -------------------------
 
-The configuration below is what the model supports. It differs from the
-reset values of the interface specification (Registers) in the loop gains,
-the leakage shift and the enables, and those reset values should change to
-match.
+The configuration below is what the model supports. It is the reset
+configuration of the interface specification (Registers).
 
-===============  =========================  ===================  ================  ======================
-register         field                      reset value now      recommended       run
-===============  =========================  ===================  ================  ======================
-LOOP             kp, ki                     8, 12 (0x00C8)       3, 4 (0x0043)     loop gains
-ADAPT            mu, leak                   6, 10 (0x0A06)       6, 14 (0x0E06)    mu and leakage, long
-CTRL             lms_en, track_en, leak_en  1, 1, 0 (0x0070)     0, 0, 1 (0x0090)  long, acquisition
-PHASE_INIT                                  0x2000               0x2000            loop gains
-TARGET           h0, h1                     8, 4                 8, 4              channel scaling
-TRIM, COEF_INIT                             unity, main tap 256  unchanged
-===============  =========================  ===================  ================  ======================
+===============  =========================  ===================  ======================
+register         field                      reset, recommended   run
+===============  =========================  ===================  ======================
+LOOP             kp, ki                     3, 4 (0x0043)        loop gains
+ADAPT            mu, leak                   6, 14 (0x0E06)       mu and leakage, long
+CTRL             lms_en, track_en, leak_en  0, 0, 1 (0x0090)     long, acquisition
+PHASE_INIT                                  0x2000               loop gains
+TARGET           h0, h1                     8, 4 (0x0408)        channel scaling
+TRIM, COEF_INIT                             unity, main tap 256
+===============  =========================  ===================  ======================
 
 The phase update is ``P = P + delta`` as the specification states.
 
