@@ -388,13 +388,15 @@ is drained to one pair before it is released.
 
 With seeds 2 to 4, which move the formatter phase, every test passes in the
 Verilator build of the RTL of ``signoff-8`` (36 runs). The Verilator build
-with the command above took 71 s on four threads. In the sign-off's mutant
-build, which simulates its own reading of the RTL with no mutant on, soft_q
-failed with seeds 2 and 3 in the runs recorded with commit ``e0fc590``. There
-one symbol after the clk_q release was decided wrongly. The model gives no
-figure for a clk_q soft reset in traffic, so the limit of no error after
-3,000 symbols is the testbench's own. The cause is open, and the mutant
-build has not been run with those seeds on the released RTL.
+with the command above took 71 s on four threads. The sign-off's mutant
+build simulates its own reading of the RTL, and with no mutant on
+(``+signoff_mutant=150``, past the last of its 150 mutants) soft_q passes
+with seeds 1, 2 and 3 on the RTL of ``81072ef``. The build was made by
+``signoff run signoff/zanzibar_prml.toml --only mutants``, and its bench
+binary was run as the check's own soft_q command with ``+seed=2`` and
+``+seed=3`` added. soft_q also passes with seeds 1 to 3 in the Verilator
+build of the same RTL. The model gives no figure for a clk_q soft reset in
+traffic, so the limit of no error after 3,000 symbols is the testbench's own.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
