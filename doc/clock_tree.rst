@@ -198,7 +198,7 @@ domain's mean, at SS on placement estimates, in two passes:
    below them.
 
 Each choice is printed in the stage log as a line starting ``cts:``. Where
-the pins of release 5.0's routed block lie is given under Results.
+the pins of release 5.1's routed block lie is given under Results.
 
 Release 2.0 brought its register file leaves to the mean in the same way, in
 one pass, with each leaf tried on the nearest flop leaf's net and the one or
@@ -537,7 +537,7 @@ Results
 Routed block
 ~~~~~~~~~~~~
 
-``make clock-report`` on the routed block of release 5.0 (``layout-50``'s
+``make clock-report`` on the routed block of release 5.1 (``layout-51``'s
 build) measures the routed trees with extracted parasitics, the 18 register
 file clock pins included. Both corners pass the limits and meet the plan. The
 north-south outline of the same run meets the plan at both corners as well.
@@ -552,19 +552,19 @@ The late insertion delay spreads over these ranges, in ps:
      - FF
    * - clk_1x
      - 350
-     - 223.7 to 236.7
-     - 135.8 to 147.9
+     - 227.1 to 244.0
+     - 139.6 to 148.1
    * - clk_h
      - 420
-     - 224.7 to 257.2
-     - 141.7 to 159.1
+     - 226.4 to 251.1
+     - 142.1 to 156.1
    * - clk_q
      - 420
-     - 224.1 to 248.2
-     - 138.8 to 153.9
+     - 225.3 to 255.1
+     - 137.4 to 160.8
 
-At SS the register file pins lie within -9.6 to +0.4 ps of their domain's
-mean (limit 20 ps), with slews of 22.1 to 34.9 ps, inside sign-off's clock
+At SS the register file pins lie within -5.3 to +10.9 ps of their domain's
+mean (limit 20 ps), with slews of 21.5 to 37.1 ps, inside sign-off's clock
 slew limit. The clock edges at the pins are checked against their ports'
 enabled cycles by ``make rf-clocks`` (``design_review.rst``, power recovery).
 

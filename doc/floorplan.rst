@@ -102,8 +102,8 @@ it from the west pin over half the core width.
 
 No band may be fuller than 60% after placement. The bands are not fenced: the
 placer puts each unit where its connections pull it, and the check below
-measures the result. On the placed design of ``layout-50``, the layout of
-release 5.0, it reads 54.0% (west), 53.1% (centre) and 39.0% (east) (``make
+measures the result. On the placed design of ``layout-51``, the layout of
+release 5.1, it reads 53.6% (west), 52.2% (centre) and 39.9% (east) (``make
 check-floorplan``, ``build/flow/reports/check_floorplan.txt``), against 52.5%,
 51.6% and 39.4% in the build of ``signoff-11``.
 
@@ -190,7 +190,7 @@ Each pair faces across its 10.04 um channel, and the two middle files stand
 midway between them. Up to release 4.0 the pairs stood back to back, the
 middle files at 88.96 and 95.04 um, and from detailed routing on the router
 warned that the obstructions of ``u_surv_ram1`` and ``u_surv_ram2`` met. No
-routed stage's log of the block of ``layout-50`` carries that warning.
+routed stage's log of the block of ``layout-51`` carries that warning.
 
 Each macro has a hard placement blockage of 0.54 um around it (its halo), and
 each channel a soft blockage, so that global placement keeps unrelated logic
@@ -297,7 +297,7 @@ M7 was then set to 5.4 um, a VDD and a VSS strap over every register file
 1.24% on VSS, with each register file drawing its Liberty power and its
 stated figure (4.25 mW on clk_h, 2.44 mW on clk_q). With the gated
 register-file clocks of release 5.0 the block's worst rail drops 0.95% at
-1.0 ns (``signoff-50``, integration notes, section Power).
+1.0 ns (``signoff-51``, integration notes, section Power).
 
 Scan
 ----
@@ -332,11 +332,12 @@ the difference between the branches' arrivals in shift mode
 (``clock_tree.rst``, Shift mode). A lock-up latch adds no shift cycle. The
 latches are named ``scan_lockup_<chain>_<n>``.
 
-In the builds of ``signoff-11`` and of ``layout-50`` the 8,757 scan flops
-give five chains of 1,095 flops and three of 1,094, where chains of one clock
-domain each ranged from 243 to 1,327 in release 1.0. Global placement put the branches in the
-order clk_h (1,955 scan flops), clk_1x (1,253), clk_ring (243) and clk_q
-(5,306) from west to east, and three chains change branch
+In the build of ``layout-51`` the 8,797 scan flops give five chains of 1,100
+flops and three of 1,099 (the 8,757 of ``signoff-11`` and ``layout-50`` gave
+chains of 1,095 and 1,094), where chains of one clock domain each ranged from
+243 to 1,327 in release 1.0. Global placement put the branches in the order
+clk_h (1,955 scan flops), clk_1x (1,293), clk_ring (243) and clk_q (5,306)
+from west to east, and three chains change branch
 (``build/flow/logs/3_2_stitch.log``):
 
 .. list-table::
@@ -346,22 +347,22 @@ order clk_h (1,955 scan flops), clk_1x (1,253), clk_ring (243) and clk_q
      - flops, in shift order
      - lock-up latch
    * - 0
-     - 1,095 clk_h
+     - 1,100 clk_h
      -
    * - 1
-     - 860 clk_h, 235 clk_1x
+     - 855 clk_h, 245 clk_1x
      - ``scan_lockup_1_1``
    * - 2
-     - 1,018 clk_1x, 77 clk_ring
+     - 1,048 clk_1x, 52 clk_ring
      - ``scan_lockup_2_1``
    * - 3
-     - 166 clk_ring, 929 clk_q
+     - 191 clk_ring, 909 clk_q
      - ``scan_lockup_3_1``
    * - 4
-     - 1,095 clk_q
+     - 1,100 clk_q
      -
    * - 5 to 7
-     - 1,094 clk_q each
+     - 1,099 clk_q each
      -
 
 Spare cells
@@ -433,7 +434,7 @@ therefore reports the 84 spare tie cells as constants with several loads.
 Release 1.2 took ten gates of groups ``spare_g21`` and ``spare_g23`` for
 its change in metal, which ``runs/eco.rst`` lists, and left 494.
 
-The table gives the groups of the build of ``layout-50``
+The table gives the groups of the build of ``layout-51``
 (``build/flow/logs/3_2_spares.log``, and ``make check-floorplan`` for the
 shares and the group centres), beside the logic areas of release 1.0, from
 which the shares were set.
@@ -444,7 +445,7 @@ which the shares were set.
    * - band
      - logic area (release 1.0)
      - ``spare_band_share``
-     - logic area (``layout-50``)
+     - logic area (``layout-51``)
      - groups
      - gates
      - tie cells
@@ -453,30 +454,30 @@ which the shares were set.
    * - west
      - 33.8%
      - 0.34
-     - 34.1%
+     - 34.0%
      - 14 (``spare_g00`` to ``g13``)
      - 168
      - 28
      - 11 to 48
-     - 14 to 84
+     - 9 to 84
    * - centre
      - 43.7%
      - 0.44
-     - 45.0%
+     - 44.4%
      - 19 (``spare_g14`` to ``g32``)
      - 228
      - 38
-     - 60 to 123
-     - 10 to 79
+     - 58 to 124
+     - 12 to 78
    * - east
      - 22.5%
      - 0.22
-     - 21.0%
+     - 21.6%
      - 9 (``spare_g33`` to ``g41``)
      - 108
      - 18
-     - 142 to 178
-     - 19 to 81
+     - 141 to 178
+     - 17 to 81
    * - total
      -
      -
@@ -663,19 +664,19 @@ outline, bands, register file places, pin regions and supply straps are those
 of ``flow/outline_ns.tcl``, which ``OUTLINE=ns`` selects, and the derivative
 builds in ``build/flow_ns``.
 
-.. image:: ../runs/release-5.0/layout_ns.png
+.. image:: ../runs/release-5.1/layout_ns.png
    :width: 300
    :alt: routed layout of the north-south derivative
 
 The picture is the derivative's routed layout (``make OUTLINE=ns
-image-final`` on layout-50, scaled to 1,200 pixels high). The survivor
+image-final`` on layout-51, scaled to 600 pixels wide). The survivor
 register files stand on the east edge, the delay-line pair on the west edge,
 the level-history pair and the FIFO on the north edge. The ADC pins are
 south, the formatter pins north, and ring, scan and reset pins west.
 
 The bands, spare groups, scan chains and bus lengths of both outlines come
-from layout-50, the layout of release 5.0, and the static drop from its
-sign-off run ``signoff-50``. Unless another source is named, the other
+from layout-51, the layout of release 5.1, and the static drop from its
+sign-off run ``signoff-51``. Unless another source is named, the other
 figures of this section come from build layout-40, the layout of both
 outlines with release 4.0's flow, in ``build/flow`` for the block and
 ``build/flow_ns`` for the derivative. The derivative's register files stand
@@ -775,32 +776,32 @@ standard cells by their centres, spare cells and taps aside.
      - share of the logic area, block
      - share of the logic area, derivative
    * - west / south
-     - 54.0%
-     - 49.4%
+     - 53.6%
+     - 49.7%
      - 14
      - 14
-     - 34.1%
-     - 31.3%
+     - 34.0%
+     - 31.4%
    * - centre
-     - 53.1%
-     - 56.1%
+     - 52.2%
+     - 55.8%
      - 19
      - 19
-     - 45.0%
-     - 46.3%
+     - 44.4%
+     - 46.0%
    * - east / north
-     - 39.0%
-     - 39.3%
+     - 39.9%
+     - 39.8%
      - 9
      - 9
-     - 21.0%
-     - 22.3%
+     - 21.6%
+     - 22.6%
 
 Each spare group holds 12 gates and 2 tie cells, 42 groups and 504 gates in
 all, which is 1.0% of the placed instances, fill and taps aside, in both
-outlines (48,573 in the block and 48,477 in the derivative). The derivative's
-centre band is the fullest band of either outline, 3.9 points below the bar,
-and its ADC-side band is 4.6 points emptier than the block's. In layout-40
+outlines (48,377 in the block and 48,501 in the derivative). The derivative's
+centre band is the fullest band of either outline, 4.2 points below the bar,
+and its ADC-side band is 3.9 points emptier than the block's. In layout-40
 the bands read 54.2%, 52.6% and 39.5% in the block and 49.7%, 56.4% and 38.2%
 in the derivative, with the same groups in each band.
 
@@ -813,47 +814,47 @@ in the derivative, with the same groups in each band.
      - lock-up latches, block
      - lock-up latches, derivative
    * - 0
-     - 1,095
-     - 1,095
+     - 1,100
+     - 1,100
      - 0
      - 0
    * - 1
-     - 1,095
-     - 1,095
+     - 1,100
+     - 1,100
      - 1
      - 2
    * - 2
-     - 1,095
-     - 1,095
+     - 1,100
+     - 1,100
      - 1
      - 0
    * - 3
-     - 1,095
-     - 1,095
+     - 1,100
+     - 1,100
      - 1
      - 0
    * - 4
-     - 1,095
-     - 1,095
+     - 1,100
+     - 1,100
      - 0
      - 0
    * - 5
-     - 1,094
-     - 1,094
+     - 1,099
+     - 1,099
      - 0
      - 0
    * - 6
-     - 1,094
-     - 1,094
+     - 1,099
+     - 1,099
      - 0
      - 1
    * - 7
-     - 1,094
-     - 1,094
+     - 1,099
+     - 1,099
      - 0
      - 0
 
-Both outlines chain all 8,757 scan flops, with the same lengths and three
+Both outlines chain all 8,797 scan flops, with the same lengths and three
 lock-up latches. In both the chains take the clock branches one after
 another, and a latch stands wherever a chain passes from one branch to the
 next. The block's chains run from the clk_h gate through the clk_1x and ring
@@ -862,10 +863,10 @@ ring mux and the clk_q gate to the clk_h gate, so that its latches fall on
 chains 1 and 6.
 
 The figures are ``make check-floorplan`` and ``make OUTLINE=ns
-check-floorplan`` on ``3_3_place.def`` of each outline in layout-50, both
+check-floorplan`` on ``3_3_place.def`` of each outline in layout-51, both
 passing, in ``reports/check_floorplan.txt`` of each build with every group's
-centre. Each chain has the same length and the same lock-up latches as in
-layout-40.
+centre. Each chain has the same lock-up latches as in layout-40 and five
+flops more.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -889,9 +890,9 @@ rows from 92.88 to 96.39 um run the full core width, the root's row at
 The level-history pair (210 pins each) stands on the north edge, above the
 tracker, with its pins facing across a 13.50 um channel for 420 pins. The
 pair was placed there to be near the branch metrics' level copy as well,
-which reads the tracker's level sums. In layout-50 the placer put the level
+which reads the tracker's level sums. In layout-51 the placer put the level
 sums and the level copy near the south edge of the centre band, with their
-centroids at y = 64.2 and 53.3 um (Bus lengths), some 90 to 101 um below the
+centroids at y = 65.0 and 50.7 um (Bus lengths), some 89 to 104 um below the
 pair, as in layout-40 (y = 69.6 and 56.9 um).
 
 The FIFO (210 pins) stands in R0 in the north-east corner, flush with the
@@ -1119,78 +1120,78 @@ reach of the bus. All figures are in um.
      - net mean / max, derivative
    * - level copy
      - 14.7
-     - 12.3
-     - 17.1 / 43.9
-     - 16.1 / 59.2
-     - 21.1 / 65.2
-     - 20.4 / 69.2
+     - 14.3
+     - 15.9 / 58.8
+     - 18.6 / 76.1
+     - 20.0 / 66.3
+     - 21.0 / 76.0
    * - coefficients
-     - 43.8
-     - 36.0
-     - 43.8 / 92.6
-     - 36.5 / 72.2
-     - 15.2 / 89.5
-     - 13.3 / 65.3
+     - 32.7
+     - 29.9
+     - 34.3 / 68.2
+     - 30.0 / 71.9
+     - 12.9 / 61.7
+     - 12.9 / 64.2
    * - delay-line writes
-     - 21.2
-     - 42.9
-     - 23.7 / 72.9
-     - 44.1 / 116.3
-     - 11.3 / 88.2
-     - 17.6 / 123.2
+     - 23.4
+     - 38.2
+     - 26.2 / 60.3
+     - 45.1 / 130.7
+     - 12.3 / 90.0
+     - 17.5 / 126.9
    * - survivor writes
-     - 87.1
-     - 90.0
-     - 103.8 / 160.5
-     - 102.4 / 173.6
-     - 14.2 / 122.5
-     - 14.7 / 142.1
+     - 84.8
+     - 92.1
+     - 98.9 / 148.4
+     - 102.2 / 169.9
+     - 16.2 / 111.6
+     - 15.2 / 140.3
    * - history writes
-     - 31.3
-     - 37.1
-     - 100.1 / 127.9
-     - 90.5 / 107.9
-     - 12.2 / 98.2
-     - 11.9 / 109.1
+     - 29.7
+     - 36.8
+     - 95.1 / 113.0
+     - 94.2 / 117.8
+     - 11.9 / 109.3
+     - 11.8 / 110.6
    * - history reads
-     - 8.5
-     - 7.9
-     - 9.9 / 17.5
-     - 9.7 / 15.9
-     - 9.9 / 17.5
-     - 9.7 / 15.9
+     - 9.3
+     - 7.5
+     - 10.3 / 19.0
+     - 9.6 / 16.3
+     - 10.3 / 19.0
+     - 9.6 / 16.3
    * - FIFO writes
-     - 18.9
-     - 24.1
-     - 14.3 / 138.3
-     - 21.2 / 98.1
-     - 12.2 / 72.3
-     - 23.5 / 97.9
+     - 25.3
+     - 22.8
+     - 19.2 / 125.6
+     - 20.9 / 93.6
+     - 20.3 / 99.2
+     - 23.7 / 96.4
    * - FIFO reads
-     - 17.8
-     - 34.6
-     - 21.2 / 22.2
-     - 38.1 / 39.5
-     - 2.7 / 15.2
-     - 3.2 / 21.2
+     - 18.0
+     - 34.0
+     - 21.4 / 21.8
+     - 37.5 / 39.1
+     - 2.8 / 15.7
+     - 3.1 / 19.6
 
 The figures are ``make bus-lengths`` and ``make OUTLINE=ns bus-lengths`` on
-``3_3_place.def`` of each outline in layout-50, which write them with the
+``3_3_place.def`` of each outline in layout-51, which write them with the
 centroids and spans to ``reports/bus_lengths.txt`` of each build.
 
-The survivor writes, the level copy and the history reads lie within 3 um of
-the block's. The coefficients are 7.8 um shorter in the derivative, and the
-history writes and the FIFO writes longer, by 5.8 and 5.2 um. The survivor
-writes are the longest bus in both outlines, because the placer put the ACS
-registers near the ADC side, with their centroid at x = 16.7 um in the block
-and at y = 15.9 um in the derivative.
+The level copy, the coefficients, the history reads and the FIFO writes lie
+within 3 um of the block's. The survivor writes and the history writes are
+longer in the derivative, by 7.3 and 7.1 um. The survivor writes are the
+longest bus in both outlines, because the placer put the ACS registers near
+the ADC side, with their centroid at x = 17.6 um in the block
+and at y = 16.0 um in the derivative.
 
-The delay-line writes double (42.9 um against 21.2 um), as the write pins of
-the two register files span 35.5 um up the stack, where the block's face each
-other across the 13.5 um channel. The FIFO reads nearly double as well,
-because the register file's read data pins take the lowest 9.1 um of its pin
-side (its LEF) and the formatter pins stand on the north edge, 31 um above
-them. In the block the formatter pins stand just south of the FIFO.
+The delay-line writes grow by more than half (38.2 um against 23.4 um), as the
+write pins of the two register files span 35.5 um up the stack, where the
+block's face each other across the 13.5 um channel. The FIFO reads nearly
+double, because the register file's read data pins take the lowest 9.1 um of
+its pin side (its LEF) and the formatter pins stand on the north edge, 31 um
+above them. In the block the formatter pins stand just south of the FIFO.
 
 Against layout-40 the distances moved as follows, in um
 (``runs/layout-40/bus_lengths_block.txt`` and ``bus_lengths_ns.txt``):
@@ -1200,59 +1201,60 @@ Against layout-40 the distances moved as follows, in um
 
    * - bus
      - block, layout-40
-     - block, layout-50
+     - block, layout-51
      - derivative, layout-40
-     - derivative, layout-50
+     - derivative, layout-51
    * - level copy
      - 17.5
      - 14.7
      - 13.1
-     - 12.3
+     - 14.3
    * - coefficients
      - 25.3
-     - 43.8
+     - 32.7
      - 34.4
-     - 36.0
+     - 29.9
    * - delay-line writes
      - 28.6
-     - 21.2
+     - 23.4
      - 40.0
-     - 42.9
+     - 38.2
    * - survivor writes
      - 85.7
-     - 87.1
+     - 84.8
      - 87.4
-     - 90.0
+     - 92.1
    * - history writes
      - 37.4
-     - 31.3
+     - 29.7
      - 33.2
-     - 37.1
+     - 36.8
    * - history reads
      - 8.9
-     - 8.5
+     - 9.3
      - 7.6
-     - 7.9
+     - 7.5
    * - FIFO writes
      - 16.9
-     - 18.9
+     - 25.3
      - 24.6
-     - 24.1
+     - 22.8
    * - FIFO reads
      - 17.8
-     - 17.8
+     - 18.0
      - 34.5
-     - 34.6
+     - 34.0
 
-The derivative's buses moved by 3.9 um or less. In the block the coefficients
-grew by 18.5 um, to the longest reach after the survivor and history writes
-(bit mean 43.8 um, 26.7 um in layout-40). The placer put the coefficient
-engine's outputs at (82.1, 33.6) um, 13 um east and 16 um north of their
-centroid in layout-40, and the filter's coefficient inputs 8 um east of
-theirs. The block's history writes and delay-line writes
-shortened by 6.1 and 7.4 um. The block's survivor writes grew by 1.4 um, and
-their sink pins now span 36.6 um across the four files, 4.3 um more than in
-layout-40, which is the gap between the middle files.
+The derivative's buses moved by 4.7 um or less. In the block the coefficients
+grew by 7.4 um, to the longest reach after the survivor and history writes
+(bit mean 34.3 um, 26.7 um in layout-40). The placer put the coefficient
+engine's outputs at (71.6, 19.9) um, 2.5 um east and 2.7 um north of their
+centroid in layout-40, and the filter's coefficient inputs 1.7 um west and
+2.6 um south of theirs. The block's history writes and delay-line writes
+shortened by 7.7 and 5.2 um, and its FIFO writes grew by 8.4 um. The block's
+survivor writes shortened by 0.9 um, although their sink pins now span
+36.6 um across the four files, 4.3 um more than in layout-40, which is the gap
+between the middle files.
 
 Global route
 ~~~~~~~~~~~~
@@ -1382,12 +1384,12 @@ net, has VSS as the worst rail in the derivative and VDD in the block:
      - 0.93% (6.49 mV)
      - 1.01% (7.08 mV)
      - 0.95%
-     - ``signoff-50``
+     - ``signoff-51``
    * - 0.9 ns
-     - 1.03% (7.17 mV)
+     - 1.02% (7.17 mV)
      - 1.12% (7.83 mV)
      - 1.05%
-     - ``signoff-50``
+     - ``signoff-51``
 
 The M8 straps of the derivative are half as long as the block's and twice as
 many per net. Its worst points lie at the survivor register files on the east

@@ -38,11 +38,12 @@ SoC's grid a smaller share of the supply drop (Power).
 Release 2.0 contains the fixes of findings F1 to F4 in its RTL
 (``design_review.rst``) and is signed off on its own layout (``signoff-20``,
 rebuilt in ``signoff-21``). Every figure in this document names its run and
-belongs to that run's release: ``layout-50`` and ``signoff-50`` to release
-5.0, ``layout-40``, ``clock-40``, ``signoff-40-ns``, ``signoff-40-ns-fast``
-and ``signoff-42`` to release 4.0, ``layout-30``, ``clock-30``,
-``power-30-block`` and ``signoff-30-fast`` to release 3.0, and ``signoff-20``
-and ``signoff-21`` to release 2.0. Figures of release 1.1 (``signoff-11``)
+belongs to that run's release: ``layout-51`` and ``signoff-51`` to release
+5.1, ``layout-50`` and ``signoff-50`` to release 5.0, ``layout-40``,
+``clock-40``, ``signoff-40-ns``, ``signoff-40-ns-fast`` and ``signoff-42`` to
+release 4.0, ``layout-30``, ``clock-30``, ``power-30-block`` and
+``signoff-30-fast`` to release 3.0, and ``signoff-20`` and ``signoff-21`` to
+release 2.0. Figures of release 1.1 (``signoff-11``)
 and earlier say so.
 
 One change of release 2.0 reaches the software that configures the block.
@@ -69,9 +70,9 @@ session of its own, with only that corner's libraries loaded, so that the fast
 view keeps the fast clock-to-output. The two modes cannot share a session
 because they hold the test ports in opposite states. The crossing tables and
 the layout are made by ``make crossing-table`` and ``make gds`` and copied
-into the folder with their own times. Release 5.0's folders, of the block
-and of the derivative, were written by ``make signoff`` in run ``signoff-50``
-from the routed databases of ``layout-50``.
+into the folder with their own times. Release 5.1's folders, of the block
+and of the derivative, were written by ``make signoff`` in run ``signoff-51``
+from the routed databases of ``layout-51``.
 
 .. list-table::
    :header-rows: 1
@@ -85,45 +86,45 @@ from the routed databases of ``layout-50``.
      - abstract: outline, signal pins, M8 supply straps, blockages
      - every corner and mode
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml.v``
      - netlist, without fillers and taps
      - every corner and mode
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml_SS.lib``, ``zanzibar_prml_FF.lib``
      - timing model
      - SS and FF, functional
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml_SS.spef``, ``zanzibar_prml_FF.spef``
      - parasitics extracted with the platform's RC rules, for flat timing
      - SS and FF
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml_func_SS.sdc``, ``zanzibar_prml_func_FF.sdc``
      - the functional constraints as read for the model, with the port
        budgets resolved to their reference registers
      - SS and FF, functional
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml_shift_SS.sdc``, ``zanzibar_prml_shift_FF.sdc``
      - the shift constraints (clk_scan, the scan port budgets, the case
        analysis), resolved in the same way
      - SS and FF, shift
      - ``make views``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``crossing_table_SS.rst``, ``crossing_table_FF.rst``
      - the crossing table (section Crossings)
      - SS and FF, functional
      - ``make crossing-table``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
    * - ``zanzibar_prml.gds``
      - layout, with the standard cells merged in and the register files as
        empty cells, since the kit has no layout for them
      - every corner and mode
      - ``make gds``
-     - routed database of ``layout-50``
+     - routed database of ``layout-51``
 
 The constraints of both modes are read without their ``set_driving_cell``
 lines. A model counts the driving cell into every arc, the clock ports' too,
@@ -210,8 +211,8 @@ block start at the clk_1x port and the derates are left off, since the model's
 arcs carry them. The worst setup and hold slack of every port bit are paired
 by the clock at the register end, and the check fails if the model reads more
 than 0.01 ps (the resolution of its tables) above the flat block, or has no
-path where the flat block has one. On release 5.0's views, written by
-``make signoff`` in run ``signoff-50`` from the databases of ``layout-50``
+path where the flat block has one. On release 5.1's views, written by
+``make signoff`` in run ``signoff-51`` from the databases of ``layout-51``
 (``views/logs/check_views_SS.log`` and ``_FF.log`` of each outline), the model
 reads at least this much less slack than the flat block at every port, at the
 ports named:
@@ -225,29 +226,29 @@ ports named:
      - hold (ps)
    * - block
      - SS
-     - 3.05 (ring_in_data[6])
-     - 7.66 (adc_data[7])
+     - 3.38 (ring_in_data[6])
+     - 4.84 (ring_in_data[7])
    * - block
      - FF
-     - 3.46 (ring_in_data[5])
-     - 4.48 (ring_in_data[2])
+     - 1.62 (ring_in_data[5])
+     - 4.50 (ring_in_data[1])
    * - derivative
      - SS
-     - 2.19 (ring_in_data[4])
-     - 6.27 (ring_in_data[1])
+     - 1.87 (ring_in_data[6])
+     - 8.84 (adc_data[6])
    * - derivative
      - FF
-     - 1.93 (ring_in_data[6])
-     - 4.58 (ring_in_data[6])
+     - 2.27 (ring_in_data[5])
+     - 6.75 (ring_in_data[1])
 
 The check of the 0.9 ns grade (``check_views_fast_SS.log`` and ``_FF.log``)
 reads the same differences at every port in both outlines, within 0.01 ps.
-Elsewhere in the same logs the model of the block reads up to 90.6 ps less on
-fmt_ready setup, 66.4 ps less on fmt_valid hold and 67.3 ps less on rst_n at
+Elsewhere in the same logs the model of the block reads up to 83.4 ps less on
+fmt_ready setup, 58.6 ps less on fmt_valid hold and 57.8 ps less on rst_n at
 SS, which is the cost of a model that holds for any reference register. The
-derivative's model reads up to 53.5 ps less on fmt_valid hold and 51.7 ps less
-on rst_n at SS. The setup of ``scan_out`` reads up to 59.9 ps less in the block
-(``scan_out[6]``, SS) and 60.8 ps less in the derivative (``scan_out[2]``,
+derivative's model reads up to 54.5 ps less on fmt_valid hold and 62.6 ps less
+on rst_n at SS. The setup of ``scan_out`` reads up to 54.7 ps less in the block
+(``scan_out[7]``, SS) and 62.3 ps less in the derivative (``scan_out[7]``,
 SS), on the clk_1x arcs that mean nothing in functional mode.
 
 After writing them, ``make views`` reads both models in the timer and the
@@ -268,7 +269,7 @@ check then fails the hand-off on any of the following:
   than the flat block (section Timing models)
 
 ``make check-views`` runs the check on the folder as it stands, without
-rebuilding anything. On release 5.0's views (``signoff-50``) the check of
+rebuilding anything. On release 5.1's views (``signoff-51``) the check of
 ``make views`` passed in both outlines, under both grades and at SS and FF.
 The models and the abstract match the 67 port bits of the top, all 16 scan
 port bits have shift budgets on clk_scan, and the model reads no more slack
@@ -463,8 +464,8 @@ else. Three properties of the model bear on the port:
   tree is balanced against the block's insertion delay.
 
 Under the same budgets the model reads less slack than the flat block at
-every formatter port. On release 5.0's views of the block (``signoff-50``) it
-reads, at SS, 39.9 ps less for fmt_valid setup, and more for fmt_valid hold
+every formatter port. On release 5.1's views of the block (``signoff-51``) it
+reads, at SS, 41.1 ps less for fmt_valid setup, and more for fmt_valid hold
 and fmt_ready setup (section Timing models).
 
 Clock insertion
@@ -476,54 +477,55 @@ it to 350 ps on clk_1x and 420 ps on clk_h and clk_q. Both speed grades share
 one layout and therefore one insertion delay. The figures below are late
 arrivals of the rising edge from ``make clock-report`` on the routed database
 with its extracted SPEF (``6_final.odb``, ``6_final.spef``). Those of release
-5.0 come from the block of ``layout-50`` (``reports/clock_6_final_SS.txt`` and
+5.1 come from the block of ``layout-51`` (``reports/clock_6_final_SS.txt`` and
 ``_FF.txt``), and those of release 4.0, whose block is release 3.0's layout,
 from run ``clock-30``. They count from the clk_1x port with the driving cell
 of the constraints. The sinks include the lock-up latches and the register
-files, which release 5.0 counts by clock pin (18 pins) and release 4.0 by
+files, which release 5.1 counts by clock pin (18 pins) and release 4.0 by
 file (nine files).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - sinks, release 5.0
-     - release 5.0, SS min / mean / max (ps)
-     - release 5.0, FF min / mean / max (ps)
+     - sinks, release 5.1
+     - release 5.1, SS min / mean / max (ps)
+     - release 5.1, FF min / mean / max (ps)
      - release 4.0, SS min / mean / max (ps)
      - release 4.0, FF min / mean / max (ps)
    * - clk_1x
-     - 1,264
-     - 223.7 / 229.5 / 236.7
-     - 135.8 / 141.3 / 147.9
+     - 1,304
+     - 227.1 / 233.7 / 244.0
+     - 139.6 / 143.2 / 148.1
      - 238.6 / 244.3 / 255.7
      - 144.9 / 150.1 / 158.7
    * - clk_h
      - 1,972
-     - 224.7 / 240.7 / 257.2
-     - 141.7 / 150.2 / 159.1
+     - 226.4 / 238.0 / 251.1
+     - 142.1 / 148.7 / 156.1
      - 231.6 / 247.1 / 259.5
      - 143.0 / 152.7 / 160.3
    * - clk_q
      - 5,320
-     - 224.1 / 234.0 / 248.2
-     - 138.8 / 145.5 / 153.9
+     - 225.3 / 239.7 / 255.1
+     - 137.4 / 148.5 / 160.8
      - 229.9 / 240.8 / 256.5
      - 141.4 / 148.8 / 157.0
 
-The domain means of release 5.0 lie 6 to 15 ps earlier at SS than release
-4.0's, clk_1x by the most. Every sink lies within 16.5 ps of its domain's mean
-at SS and within 8.9 ps at FF, where release 4.0 gave 15.8 and 9.6 ps, and
-the means at registers that exchange data lie within 11.4 ps of each other.
+The domain means of release 5.1 lie 1 to 11 ps earlier at SS than release
+4.0's, clk_1x by the most. Every sink lies within 15.4 ps of its domain's mean
+at SS and within 12.3 ps at FF, where release 4.0 gave 15.8 and 9.6 ps, and
+the means at registers that exchange data lie within 8.5 ps of each other.
 The earliest and the latest sinks of every domain are flops or lock-up
-latches. The figures of the derivative are given in its own section
+latches, except the latest of clk_h at FF, which are survivor register-file
+pins. The figures of the derivative are given in its own section
 (North-south derivative, Clock insertion).
 
 The models carry the clock network as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. These count from the pin,
 without a driving cell and without the derates, and are not the arrivals
-above. For a rising edge at an input transition of 0 to 40 ps release 5.0's
-views (``signoff-50``) give:
+above. For a rising edge at an input transition of 0 to 40 ps release 5.1's
+views (``signoff-51``) give:
 
 .. list-table::
    :header-rows: 1
@@ -534,30 +536,30 @@ views (``signoff-50``) give:
      - FF min / max (ps)
    * - block
      - clk_1x
-     - 185.2 to 193.5 / 230.4 to 238.7
-     - 116.8 to 122.4 / 144.6 to 150.1
+     - 186.1 to 194.5 / 228.4 to 236.8
+     - 117.7 to 123.2 / 146.3 to 151.8
    * - block
      - clk_ring
-     - 88.7 to 97.0 / 104.0 to 112.3
-     - 59.6 to 65.1 / 68.6 to 74.1
+     - 101.7 to 110.0 / 114.5 to 122.7
+     - 67.0 to 72.3 / 74.8 to 80.1
    * - derivative
      - clk_1x
-     - 196.9 to 205.3 / 234.1 to 242.5
-     - 124.5 to 130.0 / 147.7 to 153.2
+     - 185.1 to 193.5 / 231.7 to 240.0
+     - 116.4 to 121.9 / 143.7 to 149.2
    * - derivative
      - clk_ring
-     - 99.5 to 107.9 / 111.7 to 120.1
-     - 65.3 to 71.0 / 72.5 to 78.1
+     - 91.1 to 99.4 / 107.6 to 115.9
+     - 61.2 to 66.8 / 71.8 to 77.3
 
-The falling-edge arcs are up to 6.7 ps longer over the same range in the
-block and up to 8.0 ps in the derivative.
+The falling-edge arcs are up to 7.0 ps longer over the same range in the
+block and up to 7.8 ps in the derivative.
 
-Sign-off's figure ``clock_skew_ns`` (123.3 ps in the block and 116.1 ps in the
-derivative, at both grades in ``signoff-50``) is not a skew between registers
+Sign-off's figure ``clock_skew_ns`` (108.8 ps in the block and 124.6 ps in the
+derivative, at both grades in ``signoff-51``) is not a skew between registers
 that exchange data. It is the spread of clk_scan over every register in shift
 mode at SS, from the clk_ring branch to the later branches (Clock tree, Shift
-mode). In functional mode each clock spreads over at most 32.4 ps in the
-block (clk_h, SS, register-file pins included, ``layout-50``) and 24.6 ps in
+mode). In functional mode each clock spreads over at most 29.7 ps in the
+block (clk_q, SS, register-file pins included, ``layout-51``) and 30.9 ps in
 the derivative (clk_h, SS), against 28.0 ps in release 4.0's block (clk_h,
 SS, ``clock-30``), in the clock reports above.
 
@@ -579,16 +581,16 @@ clock buffer of its own, ``clkbuf_macro_<instance>_<pin>``, placed at the pin,
 and hangs the gate on an ungated net of the domain's tree, the net and the
 buffer size being those that put the pin at the domain's mean. Every choice is
 printed in the stage log (``logs/4_1_cts.log`` of each outline) on a line
-starting ``cts:``. In ``layout-50`` the block's buffers are BUFx8 to BUFx16f,
-hung on three nets of clk_h and one of clk_q, and the derivative's are BUFx6f
-to BUFx16f, on four nets of clk_h and three of clk_q (Clock tree, Register
+starting ``cts:``. In ``layout-51`` the block's buffers are BUFx6f to BUFx16f,
+hung on five nets of clk_h and one of clk_q, and the derivative's are BUFx6f
+to BUFx16f, on four nets of clk_h and two of clk_q (Clock tree, Register
 files).
 
 The gates and buffers lie wholly inside the block, so the SoC sees no change
 at the ports. The ports, their budgets and modes, and the kinds of arc that
 the models carry are those of release 4.0, and the gating reaches the SoC
 only through the insertion figures and the power. The table gives each pin's
-late arrival in ``layout-50``, with its offset from its domain's mean in
+late arrival in ``layout-51``, with its offset from its domain's mean in
 brackets, in ps (``reports/clock_6_final_SS.txt`` and ``_FF.txt`` of each
 outline):
 
@@ -603,123 +605,124 @@ outline):
      - derivative, FF
    * - ``u_delay.u_dly_ram0`` ``rclk``
      - clk_h
-     - 238.1 (-2.6)
-     - 148.5 (-1.6)
-     - 243.1 (-4.4)
-     - 152.7 (-0.4)
+     - 239.8 (+1.8)
+     - 149.5 (+0.8)
+     - 233.4 (-10.5)
+     - 149.5 (+0.1)
    * - ``u_delay.u_dly_ram0`` ``wclk``
      - clk_h
-     - 237.4 (-3.3)
-     - 148.1 (-2.0)
-     - 243.0 (-4.4)
-     - 152.6 (-0.5)
+     - 238.9 (+0.8)
+     - 149.1 (+0.4)
+     - 232.0 (-11.9)
+     - 148.4 (-1.0)
    * - ``u_delay.u_dly_ram1`` ``rclk``
      - clk_h
-     - 236.5 (-4.2)
-     - 147.9 (-2.3)
-     - 246.4 (-1.1)
-     - 156.3 (+3.2)
+     - 238.4 (+0.4)
+     - 148.0 (-0.7)
+     - 234.1 (-9.8)
+     - 150.8 (+1.4)
    * - ``u_delay.u_dly_ram1`` ``wclk``
      - clk_h
-     - 238.2 (-2.5)
-     - 148.9 (-1.2)
-     - 246.0 (-1.5)
-     - 156.0 (+2.9)
+     - 239.8 (+1.8)
+     - 149.7 (+1.0)
+     - 233.2 (-10.8)
+     - 149.6 (+0.1)
    * - ``u_detector.u_surv_ram0`` ``rclk``
      - clk_h
-     - 240.0 (-0.7)
-     - 149.1 (-1.1)
-     - 260.0 (+12.6)
-     - 162.3 (+9.2)
+     - 248.9 (+10.9)
+     - 155.9 (+7.2)
+     - 256.4 (+12.5)
+     - 156.4 (+7.0)
    * - ``u_detector.u_surv_ram0`` ``wclk``
      - clk_h
-     - 231.9 (-8.7)
-     - 146.1 (-4.0)
-     - 260.2 (+12.7)
-     - 162.4 (+9.4)
+     - 248.7 (+10.6)
+     - 156.1 (+7.3)
+     - 255.7 (+11.8)
+     - 154.8 (+5.3)
    * - ``u_detector.u_surv_ram1`` ``rclk``
      - clk_h
-     - 231.5 (-9.2)
-     - 145.4 (-4.8)
-     - 250.3 (+2.9)
-     - 156.0 (+2.9)
+     - 248.2 (+10.2)
+     - 155.8 (+7.0)
+     - 241.8 (-2.1)
+     - 149.5 (+0.1)
    * - ``u_detector.u_surv_ram1`` ``wclk``
      - clk_h
-     - 231.7 (-9.0)
-     - 145.6 (-4.6)
-     - 250.9 (+3.4)
-     - 156.4 (+3.3)
+     - 248.4 (+10.3)
+     - 155.8 (+7.1)
+     - 256.8 (+12.9)
+     - 155.9 (+6.5)
    * - ``u_detector.u_surv_ram2`` ``rclk``
      - clk_h
-     - 231.1 (-9.6)
-     - 145.1 (-5.1)
-     - 252.8 (+5.3)
-     - 158.7 (+5.6)
+     - 248.6 (+10.6)
+     - 156.1 (+7.4)
+     - 243.5 (-0.4)
+     - 152.4 (+3.0)
    * - ``u_detector.u_surv_ram2`` ``wclk``
      - clk_h
-     - 231.9 (-8.8)
-     - 146.3 (-3.9)
-     - 253.2 (+5.8)
-     - 159.1 (+6.0)
+     - 248.3 (+10.3)
+     - 155.9 (+7.1)
+     - 241.7 (-2.2)
+     - 150.1 (+0.7)
    * - ``u_detector.u_surv_ram3`` ``rclk``
      - clk_h
-     - 234.3 (-6.4)
-     - 145.0 (-5.2)
-     - 254.7 (+7.3)
-     - 156.5 (+3.4)
+     - 244.4 (+6.3)
+     - 154.1 (+5.4)
+     - 241.5 (-2.4)
+     - 150.2 (+0.8)
    * - ``u_detector.u_surv_ram3`` ``wclk``
      - clk_h
-     - 233.8 (-6.9)
-     - 144.6 (-5.5)
-     - 253.6 (+6.2)
-     - 154.6 (+1.6)
+     - 244.0 (+5.9)
+     - 153.8 (+5.1)
+     - 241.0 (-2.9)
+     - 149.9 (+0.5)
    * - ``u_levels.u_hist_ram0`` ``rclk``
      - clk_q
-     - 234.3 (+0.3)
-     - 149.5 (+4.0)
-     - 253.7 (+3.7)
-     - 158.1 (+4.9)
+     - 236.7 (-3.0)
+     - 152.3 (+3.8)
+     - 242.8 (-0.6)
+     - 152.4 (+2.6)
    * - ``u_levels.u_hist_ram0`` ``wclk``
      - clk_q
-     - 234.4 (+0.4)
-     - 149.6 (+4.0)
-     - 245.4 (-4.6)
-     - 152.3 (-0.9)
+     - 236.8 (-2.9)
+     - 152.3 (+3.8)
+     - 242.4 (-1.0)
+     - 152.1 (+2.3)
    * - ``u_levels.u_hist_ram1`` ``rclk``
      - clk_q
-     - 232.1 (-1.9)
-     - 147.2 (+1.6)
-     - 251.9 (+1.9)
-     - 155.3 (+2.1)
+     - 234.4 (-5.3)
+     - 149.8 (+1.3)
+     - 235.8 (-7.5)
+     - 148.0 (-1.8)
    * - ``u_levels.u_hist_ram1`` ``wclk``
      - clk_q
-     - 232.5 (-1.5)
-     - 147.3 (+1.8)
-     - 251.6 (+1.6)
-     - 155.1 (+1.9)
+     - 234.5 (-5.1)
+     - 149.9 (+1.3)
+     - 235.7 (-7.6)
+     - 147.8 (-2.0)
    * - ``u_output.u_fifo_ram`` ``rclk``
      - clk_q
-     - 230.5 (-3.5)
-     - 146.0 (+0.5)
-     - 248.6 (-1.4)
-     - 152.3 (-0.9)
+     - 236.7 (-3.0)
+     - 149.5 (+1.0)
+     - 235.0 (-8.4)
+     - 147.6 (-2.2)
    * - ``u_output.u_fifo_ram`` ``wclk``
      - clk_q
-     - 230.7 (-3.3)
-     - 146.1 (+0.5)
-     - 248.3 (-1.7)
-     - 152.1 (-1.1)
+     - 235.2 (-4.4)
+     - 147.4 (-1.1)
+     - 234.7 (-8.7)
+     - 147.4 (-2.4)
 
-In the block every pin lies within 9.6 ps of its domain's mean at SS and
-5.5 ps at FF, with clock slews of 22.1 to 34.9 ps at SS. In the derivative
-the pins lie within 12.7 ps at SS and 9.4 ps at FF, with slews of 22.0 to
-37.2 ps at SS, and ``u_surv_ram0``'s two pins are the latest clk_h sinks at
-both corners. Every pin is inside the clock plan's 20 ps about the mean and
-sign-off's 60 ps clock slew. ``make rf-clocks`` counts every edge at the 18
-pins against its port's enabled cycles under the workload, and sign-off's
-faults ``rf_gate_enable_high`` and ``rf_gate_missed_cycle`` (a gate enabled on
-every cycle, a gate that misses enabled cycles) fail it under
-``signoff/zanzibar_prml.toml`` (``signoff-50``).
+In the block every pin lies within 10.9 ps of its domain's mean at SS and
+7.4 ps at FF, with clock slews of 21.5 to 37.1 ps at SS. In the derivative
+the pins lie within 12.9 ps at SS and 7.0 ps at FF, with slews of 19.4 to
+37.6 ps at SS, and the latest pins at both corners are those of
+``u_surv_ram0`` and ``u_surv_ram1``. Every pin is inside the clock plan's
+20 ps about the mean and sign-off's 60 ps clock slew. ``make rf-clocks``
+counts every edge at the 18 pins against its port's enabled cycles under the
+workload, and sign-off's faults ``rf_gate_enable_high`` and
+``rf_gate_missed_cycle`` (a gate enabled on every cycle, a gate that misses
+enabled cycles) fail it under
+``signoff/zanzibar_prml.toml`` (``signoff-51``).
 
 Crossings
 ---------
@@ -829,7 +832,7 @@ Power
 The block's supply pins are horizontal M8 straps, 1.6 um wide, that run the
 width of the core (x = 2.16 to 187.92 um). Each net has a strap every
 10.8 um, VDD and VSS alternate 5.4 um apart, and the SoC grid lands on them
-from above. The abstract of release 5.0's views (``signoff-50``) holds these
+from above. The abstract of release 5.1's views (``signoff-51``) holds these
 pins, at the places of every earlier release:
 
 .. list-table::
@@ -859,7 +862,7 @@ gates remove, priced at that one energy.
 
 ``make power-split`` splits a sign-off run's ``power_mw`` into its parts and
 writes them to ``reports/power_split_<config>.rst`` of the outline's build.
-Release 5.0 (``signoff-50``) draws, in mW:
+Release 5.1 (``signoff-51``) draws, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -871,34 +874,34 @@ Release 5.0 (``signoff-50``) draws, in mW:
      - derivative, 0.9 ns
      - block, 1.0 ns, release 4.0
    * - standard cells, clock network
-     - 2.221
-     - 2.460
-     - 2.090
-     - 2.314
+     - 2.159
+     - 2.391
+     - 1.978
+     - 2.190
      - 2.110
    * - standard cells, registers
-     - 3.958
-     - 4.388
-     - 3.959
-     - 4.388
+     - 4.049
+     - 4.487
+     - 4.066
+     - 4.507
      - 4.003
    * - standard cells, combinational
-     - 4.064
-     - 4.498
-     - 4.014
-     - 4.442
+     - 4.128
+     - 4.568
+     - 4.154
+     - 4.596
      - 4.044
    * - standard cells
-     - 10.244
-     - 11.345
-     - 10.063
-     - 11.145
+     - 10.336
+     - 11.446
+     - 10.198
+     - 11.293
      - 10.158
    * - register files, Liberty
      - 10.510
      - 11.528
      - 10.513
-     - 11.531
+     - 11.532
      - 20.835
    * - register files, stated
      - 12.000
@@ -907,10 +910,10 @@ Release 5.0 (``signoff-50``) draws, in mW:
      - 13.380
      - 12.000
    * - total (``power_mw``)
-     - 32.754
-     - 36.253
-     - 32.576
-     - 36.056
+     - 32.846
+     - 36.355
+     - 32.711
+     - 36.205
      - 42.992
 
 Leakage is part of each group. The last column is release 4.0's block under
@@ -920,7 +923,7 @@ Release 4.0 drew 43.05 mW in the derivative at 1.0 ns (``signoff-40-ns``),
 and at 0.9 ns 47.59 mW in the block and 47.66 mW in the derivative
 (``signoff-30-fast``, ``signoff-40-ns-fast``). In the block at 1.0 ns the
 register files' Liberty power fell by 10.33 mW from release 4.0's, and the
-standard cells rose by 0.09 mW, with 0.11 mW more in the clock network for the
+standard cells rose by 0.18 mW, with 0.05 mW more in the clock network for the
 18 gates and their buffers. Each survivor and delay-line register file now
 draws 1.11 mW of Liberty power (2.75 mW in release 4.0), each history file
 1.23 mW and the FIFO 1.39 mW (1.44 mW for each clk_q file in release 4.0),
@@ -936,7 +939,7 @@ must hold the drop at the straps within the rest. Sign-off's static analysis
 takes ideal supplies at 0.7 V on all of a net's M8 pin straps, over the full
 core width, because no bumps are given. Each register file draws both of its
 parts and each standard cell its workload power. At 1.0 ns in the block
-(``signoff-50``) that is 2.61 mW for each survivor and delay-line file,
+(``signoff-51``) that is 2.61 mW for each survivor and delay-line file,
 2.23 mW for each history file and 2.39 mW for the FIFO. Sign-off measured
 these drops in the block:
 
@@ -950,17 +953,17 @@ these drops in the block:
      - left to the SoC
      - run
    * - clk_1x 1.0 ns
-     - 32.75
+     - 32.85
      - 0.95% (6.67 mV)
      - 0.72% (5.05 mV)
      - 2.05%
-     - ``signoff-50``
+     - ``signoff-51``
    * - clk_1x 0.9 ns
-     - 36.25
+     - 36.35
      - 1.05% (7.37 mV)
      - 0.80% (5.58 mV)
      - 1.95%
-     - ``signoff-50``
+     - ``signoff-51``
 
 VDD is the worst rail at both grades. Its worst point lies at
 ``u_detector.u_surv_ram2.u_macro`` (100.24, 86.78) and that of VSS at
@@ -1025,9 +1028,9 @@ Pins
 ~~~~
 
 Positions are the pin centres along their edge, from the die's lower left
-corner, in the derivative's ``6_final.def`` of ``layout-50``. Against
-``layout-40`` only ``div_sync`` and the four reset and test pins moved, within
-their regions. The south and north pins are on
+corner, in the derivative's ``6_final.def`` of ``layout-51``. Against
+``layout-40`` the ``adc_data``, ``div_sync`` and formatter pins and the four
+reset and test pins moved, within their regions. The south and north pins are on
 M5 and the west pins on M4. The east edge has no pins.
 
 .. list-table::
@@ -1041,13 +1044,13 @@ M5 and the west pins on M4. The east edge has no pins.
      - x = 49.548
    * - south
      - ``adc_data[7:0]``, ``div_sync``
-     - x = 36.684 to 37.356, and 37.452
+     - x = 37.932 to 40.236, and 48.300
    * - north
      - ``fmt_data[15:0]``, ``fmt_valid``, ``fmt_ready``
-     - x = 81.996 to 84.588, just west of the FIFO register file
+     - x = 81.516 to 84.588, just west of the FIFO register file
    * - west
      - ``rst_n``, ``clk_scan``, ``scan_mode``, ``scan_en``
-     - y = 94.380 to 99.948, level with the clock root
+     - y = 94.380 to 100.428, level with the clock root
    * - west
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - y = 12.204 to 47.148
@@ -1059,7 +1062,7 @@ Supply straps
 ~~~~~~~~~~~~~
 
 The supply pins are horizontal M8 straps, 1.6 um wide, that run the width of
-the core (x = 2.16 to 95.04 um), in the abstract of ``signoff-50`` as in
+the core (x = 2.16 to 95.04 um), in the abstract of ``signoff-51`` as in
 release 4.0. As in the block, each net has a strap every 10.8 um and VDD and
 VSS alternate 5.4 um apart, so the taller core has 17 straps of each net
 where the block has 8 and 9.
@@ -1084,7 +1087,7 @@ The clock root stands at the core centre, as in the block, and clk_1x
 reaches it from the south pin over half the core height. Both grades share
 the tree. Late arrivals of the rising edge from ``make OUTLINE=ns
 clock-report`` on ``build/flow_ns/6_final.odb`` with its SPEF, in the
-derivative of ``layout-50``, are given below beside the block of the same
+derivative of ``layout-51``, are given below beside the block of the same
 run (Clock insertion). The register-file pins are counted among the sinks and
 are listed under Register-file clocks.
 
@@ -1097,26 +1100,26 @@ are listed under Register-file clocks.
      - FF min / mean / max (ps)
      - block, SS min / mean / max (ps)
    * - clk_1x
-     - 1,264
-     - 237.2 / 248.3 / 256.9
-     - 146.0 / 152.2 / 158.0
-     - 223.7 / 229.5 / 236.7
+     - 1,304
+     - 223.6 / 235.3 / 248.1
+     - 136.4 / 144.2 / 152.3
+     - 227.1 / 233.7 / 244.0
    * - clk_h
      - 1,971
-     - 235.6 / 247.4 / 260.2
-     - 145.6 / 153.1 / 162.4
-     - 224.7 / 240.7 / 257.2
+     - 227.7 / 243.9 / 258.6
+     - 143.2 / 149.4 / 158.2
+     - 226.4 / 238.0 / 251.1
    * - clk_q
      - 5,321
-     - 241.2 / 250.0 / 261.2
-     - 147.6 / 153.2 / 160.6
-     - 224.1 / 234.0 / 248.2
+     - 231.6 / 243.4 / 252.7
+     - 141.8 / 149.8 / 156.0
+     - 225.3 / 239.7 / 255.1
 
-Every sink lies within 12.7 ps of its domain's mean at SS and 9.4 ps at FF,
-and the means at exchanging registers lie within 0.9 ps of each other. An SoC
+Every sink lies within 16.2 ps of its domain's mean at SS and 8.8 ps at FF,
+and the means at exchanging registers lie within 7.4 ps of each other. An SoC
 that balances its AFE and formatter clocks against the block must take the
-figures of the outline that it places. In release 5.0 the derivative's clk_1x
-arrives 18.8 ps later than the block's at SS, where in release 4.0 it
+figures of the outline that it places. In release 5.1 the derivative's clk_1x
+arrives 1.6 ps later than the block's at SS, where in release 4.0 it
 arrived about 14 ps earlier (225.2 / 229.8 / 238.8 ps at SS in ``clock-40``,
 against the block's 244.3 ps mean).
 
@@ -1137,27 +1140,27 @@ net:
      - left to the SoC
      - run
    * - clk_1x 1.0 ns
-     - 32.58
+     - 32.71
      - 0.93% (6.49 mV)
      - 1.01% (7.08 mV)
      - 1.99%
-     - ``signoff-50``
+     - ``signoff-51``
    * - clk_1x 0.9 ns
-     - 36.06
-     - 1.03% (7.17 mV)
+     - 36.20
+     - 1.02% (7.17 mV)
      - 1.12% (7.83 mV)
      - 1.88%
-     - ``signoff-50``
+     - ``signoff-51``
 
-The derivative draws within 0.6% of the block's power at each grade, since
+The derivative draws within 0.5% of the block's power at each grade, since
 the netlist is the same. VSS is its worst rail, at
 ``u_detector.u_surv_ram0.u_macro`` (92.00, 61.63), and the worst VDD point
 lies at ``u_detector.u_surv_ram1.u_macro`` (92.00, 84.00), on the survivor
 register files of the east edge at both grades. In release 4.0 the
 derivative's worst rail dropped 1.64% at 1.0 ns and 1.82% at 0.9 ns
 (``signoff-40-ns``, ``signoff-40-ns-fast``), below the block's, and left the
-SoC 1.36% and 1.18%. In release 5.0 its drop lies above the block's at both
-grades, by 0.06 points at 1.0 ns and 0.07 at 0.9 ns.
+SoC 1.36% and 1.18%. In releases 5.0 and 5.1 its drop lies above the
+block's at both grades, by 0.06 points at 1.0 ns and 0.07 at 0.9 ns.
 
 The share that is left to the SoC holds for the outline and grade that it is
 measured on. An SoC grid sized for the block's 1.95% at 0.9 ns does not serve

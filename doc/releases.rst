@@ -7,6 +7,296 @@ rebuilds from its own commit in a checkout of its own, with the commands that
 the README gives under "Rebuilding a release". The runs named here are listed
 in ``runs/README.rst``, with their records in ``runs/``.
 
+Release 5.0
+-----------
+
+Release 5.0 recovers power. Each register-file wrapper now clocks the macro's
+``rclk`` and ``wclk`` through a clock gate of its own, enabled by that port's
+``ren`` or ``wen`` of the same cycle, with ``scan_en`` as the test enable as
+at the divider gates (``a2f99dc``). The kit's register-file Liberty charges
+every clock-pin edge, enabled or not, and release 4.0 tied both pins to the
+domain clock, so a port that was idle on a cycle still paid for it. On the
+workload the survivor files are read on half their cycles and written on a
+quarter, the delay-line files the other way round, and the history files and
+the FIFO on 82% to 96% (``make rf-clocks``, run ``rfclk-50``). No port,
+register, cycle, latency or memory size changed, and the locked testbench
+passes on the RTL and on every netlist.
+
+The clock stage takes the 18 gates off the clock before the tree is built,
+then hangs each on its domain's tree with a clock buffer between the gate and
+the pin, at the level and buffer size that put the pin at its domain's mean
+(``b5fe0e3``, ``doc/clock_tree.rst``). Both outlines were laid out anew from
+the one synthesized netlist, closed at 0.9 ns with the flow's existing
+stages, and the block's two middle survivor files now stand 4.32 um apart,
+which clears the router's warning of release 3.0's back-to-back pair. The
+record run ``signoff-50`` ran at ``466f6c4`` on the layouts of run
+``layout-50``, built at ``b5fe0e3``, and release 5.0 was not rebuilt from a
+fresh clone as a release run, so no release commit is named for it.
+
+Power on the workload fell by 23.8% at each grade, to 32.75 mW at 1.0 ns and
+36.25 mW at 0.9 ns on the block (42.99 and 47.59 mW before), and by 24.3% to
+32.58 and 36.06 mW on the derivative (43.05 and 47.66 mW). The register
+files' own Liberty power halved (20.84 to 10.51 mW at 1.0 ns), the standard
+cells drew 0.09 mW more for the new gates and buffers (10.24 mW), and the
+stated register-file figures of the limits (12.00 mW at 1.0 ns, 13.38 mW at
+0.9 ns) are added unchanged. **The register-file part of the saving rests on
+the kit's placeholder register-file Liberty, which gives all three sizes one
+clock-edge energy (1.345 pJ), because no SRAM power model exists.** In steady
+operation, with tracking and LMS on (samples 8,000 to 40,000,
+``make power-window``, run ``pw-50``), the block draws 34.44 mW at 1.0 ns
+against release 4.0's 44.45 mW, 22.5% less. The standard cells were searched
+from the power report, and the candidates found there (about 1.4 mW at
+1.0 ns, mostly enabled registers that synthesis left without a clock gate)
+are recorded but not yet changed (``runs/release-5.0.rst``, Standard cells).
+
+Release 5.0 figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off runs with the record check in run
+``signoff-50`` (``make signoff SIGNOFF_ARGS=--record`` at ``466f6c4``, both
+outlines and all four configurations) and from the project's checks of the
+same run unless the row names another run, and ``layout-50``, ``power-50``,
+``rfclk-50``, ``pw-50``, ``equiv-50`` and ``drc-50`` are on the layouts built
+at ``b5fe0e3``, whose layout scripts and RTL ``466f6c4`` keeps.
+
+.. list-table:: Block (190.08 x 97.20 um)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.0 ns
+     - 0.9 ns
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks, faults 11 of 11
+     - SIGNOFF PASS, 28 checks
+     - ``signoff-50``
+   * - power on the workload, TT
+     - at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns)
+     - 32.75 mW (-23.8%)
+     - 36.25 mW (-23.8%)
+     - ``signoff-50``
+   * - power split: standard cells (clock network, registers, combinational), register files' Liberty, stated
+     -
+     - 10.24 (2.22, 3.96, 4.06), 10.51, 12.00 mW
+     - 11.35 (2.46, 4.39, 4.50), 11.53, 13.38 mW
+     - ``make power-split``
+   * - power in steady operation, samples 8,000 to 40,000
+     -
+     - 34.44 mW (-22.5%)
+     - 38.22 mW (-22.5%)
+     - ``pw-50`` (``make power-window``)
+   * - throughput
+     - at least 1000 symbols per 1,000 clk_h cycles
+     - 1000
+     - 1000
+     - bench
+   * - setup at SS, func / shift
+     - 0; at 1.0 ns at least +36.4 ps
+     - +116.9 / +966.8 ps
+     - +19.9 / +966.8 ps
+     - ``signoff-50``
+   * - hold at FF, func / shift
+     - at least +4.6 ps
+     - +9.5 / +9.5 ps
+     - +9.5 / +9.5 ps
+     - ``signoff-50``
+   * - hold at SS, both modes
+     - 0
+     - +27.8 ps
+     - +27.8 ps
+     - ``signoff-50``
+   * - insertion, SS, min to max (skew)
+     - clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps
+     - clk_1x 223.7-236.7 (13.1), clk_h 224.7-257.2 (32.4), clk_q 224.1-248.2 (24.1) ps
+     - the same tree
+     - ``make clock-report``
+   * - insertion, FF, min to max (skew)
+     -
+     - clk_1x 135.8-147.9 (12.1), clk_h 141.7-159.1 (17.4), clk_q 138.8-153.9 (15.0) ps
+     - the same tree
+     - ``make clock-report``
+   * - clock plan, with the 18 register-file pins
+     - each domain within 20 ps of its mean at SS and FF, means within 40 ps
+     - met; SS within -15.9/+16.5 ps, FF within 8.9 ps; pins -9.6 to +0.4 ps at SS
+     - the same tree
+     - ``make clock-report``
+   * - SLVT share
+     - at most 35%
+     - 13.0% (6,584 of 50,538)
+     - the same
+     - final stage report
+   * - static IR drop, worst rail
+     - 3% per rail
+     - 0.95% (6.7 mV), leaving the SoC 2.05%
+     - 1.05% (7.4 mV), leaving 1.95%
+     - ``signoff-50``
+   * - standard-cell area
+     -
+     - 7,797.4 um²
+     - the same
+     - ``signoff-50``
+   * - placed cells / synthesized cells
+     - within 2% of 50,397 plus the gates and buffers
+     - 50,529 (+0.26%) / 45,354
+     - the same
+     - ``signoff-50``
+   * - wire length
+     - beside 317,575 um
+     - 313,630 um (-1.2%)
+     - the same
+     - ``signoff-50``
+   * - band utilization after placement
+     - at most 60% each
+     - west 54.0%, centre 53.1%, east 39.0%
+     - the same
+     - ``make check-floorplan``
+   * - spare cells, scan chains
+     - about 1% in groups across the bands; balanced within one flop
+     - 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches
+     - the same
+     - ``make check-floorplan``
+   * - line and branch coverage; mutants, all / control
+     - 90%; 85% of 30, 70% of 20
+     - 97.7%, 97.7%; 26 of 30, 18 of 20
+     - the same
+     - ``signoff-50``
+   * - equivalence
+     - the final netlist equals the RTL
+     - sign-off's ``equiv`` and ``rtl`` passed; ``make equiv`` proved
+     - passed
+     - ``signoff-50``, ``equiv-50``
+   * - register-file clock edges
+     - only on enabled cycles, every enabled cycle clocked
+     - pass on the RTL and the routed netlist, 18 pins
+     - period-independent
+     - ``rfclk-50``
+   * - DRC, LVS
+     - clean
+     - sign-off's 40 windows clean, LVS passed; the other 160 windows: ``make drc-rest`` fails on 33 GATE.S.1 markers (open)
+     - the same layout
+     - ``signoff-50``, ``drc-50``
+
+.. list-table:: North-south derivative (97.20 x 190.08 um)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.0 ns
+     - 0.9 ns
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks, faults 14 of 14
+     - SIGNOFF PASS, 28 checks
+     - ``signoff-50``
+   * - power on the workload, TT
+     - at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns)
+     - 32.58 mW (-24.3%)
+     - 36.06 mW (-24.3%)
+     - ``signoff-50``
+   * - power split: standard cells (clock network, registers, combinational), register files' Liberty, stated
+     -
+     - 10.06 (2.09, 3.96, 4.01), 10.51, 12.00 mW
+     - 11.15 (2.31, 4.39, 4.44), 11.53, 13.38 mW
+     - ``make power-split``
+   * - power in steady operation, samples 8,000 to 40,000
+     -
+     - 34.29 mW
+     - 38.04 mW
+     - ``pw-50``
+   * - throughput
+     - at least 1000 symbols per 1,000 clk_h cycles
+     - 1000
+     - 1000
+     - bench
+   * - setup at SS, func / shift
+     - 0; at 1.0 ns at least +36.4 ps
+     - +122.7 / +938.1 ps
+     - +25.7 / +938.1 ps
+     - ``signoff-50``
+   * - hold at FF, func / shift
+     - at least +4.6 ps
+     - +9.4 / +9.4 ps
+     - +9.4 / +9.4 ps
+     - ``signoff-50``
+   * - hold at SS, both modes
+     - 0
+     - +29.6 ps
+     - +29.6 ps
+     - ``signoff-50``
+   * - insertion, SS, min to max (skew)
+     - clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps
+     - clk_1x 237.2-256.9 (19.7), clk_h 235.6-260.2 (24.6), clk_q 241.2-261.2 (20.0) ps
+     - the same tree
+     - ``make OUTLINE=ns clock-report``
+   * - insertion, FF, min to max (skew)
+     -
+     - clk_1x 146.0-158.0 (12.1), clk_h 145.6-162.4 (16.9), clk_q 147.6-160.6 (13.1) ps
+     - the same tree
+     - ``make OUTLINE=ns clock-report``
+   * - clock plan, with the 18 register-file pins
+     - each domain within 20 ps of its mean at SS and FF, means within 40 ps
+     - met; SS within -11.8/+12.7 ps, FF within 9.4 ps
+     - the same tree
+     - ``make OUTLINE=ns clock-report``
+   * - SLVT share
+     - at most 35%
+     - 11.3% (5,674 of 50,335)
+     - the same
+     - final stage report
+   * - static IR drop, worst rail
+     - 3% per rail
+     - 1.01% (7.1 mV), leaving the SoC 1.99%
+     - 1.12% (7.8 mV), leaving 1.88%
+     - ``signoff-50``
+   * - standard-cell area
+     -
+     - 7,758.6 um²
+     - the same
+     - ``signoff-50``
+   * - placed cells / synthesized cells
+     - within 2% of 50,061 plus the gates and buffers
+     - 50,326 (+0.53%) / 45,354
+     - the same
+     - ``signoff-50``
+   * - wire length
+     - beside 309,241 um
+     - 311,178 um (+0.6%)
+     - the same
+     - ``signoff-50``
+   * - band utilization after placement
+     - at most 60% each
+     - south 49.4%, centre 56.1%, north 39.3%
+     - the same
+     - ``make OUTLINE=ns check-floorplan``
+   * - spare cells, scan chains
+     - about 1% in groups across the bands; balanced within one flop
+     - 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches
+     - the same
+     - ``make OUTLINE=ns check-floorplan``
+   * - line and branch coverage; mutants, all / control
+     - 90%; 85% of 30, 70% of 20
+     - 97.7%, 97.7%; 26 of 30, 18 of 20
+     - the same
+     - ``signoff-50``
+   * - equivalence
+     - the final netlist equals the RTL
+     - sign-off's ``equiv`` and ``rtl`` passed; ``make OUTLINE=ns equiv-layout`` proved
+     - passed
+     - ``signoff-50``, ``equiv-50``
+   * - register-file clock edges
+     - only on enabled cycles, every enabled cycle clocked
+     - pass on the routed netlist, 18 pins
+     - period-independent
+     - ``rfclk-50``
+   * - DRC, LVS
+     - clean
+     - sign-off's 40 windows clean, LVS passed; the other 160 windows: ``make OUTLINE=ns drc-rest`` fails on 1 GATE.ACTIVE.S.4 marker (open)
+     - the same layout
+     - ``signoff-50``, ``drc-50``
+
 Release 4.0
 -----------
 
