@@ -706,3 +706,43 @@ The simulation and timing runs beside them:
      - fresh clone of ``9f12b9f``, empty HOME
      - ``bash .ci/run``: exit 0 in 15 min 17 s (the jobs of ci-50 on the commit that carries release 5.0's record and documents)
      - this row
+   * - rtl-51
+     - ``a92266b`` and ``81072ef``
+     - ``make unit``: the new ring, trim and slicer tests fail on the RTL before the mend (ctl 4 errors, frontend 190 mixed samples and 121 mixed symbols) and pass after it; ``make function``, ``random-init`` and ``equiv-rtl`` passed
+     - ``release-5.1.rst``
+   * - softq-51
+     - clean copies of ``81072ef``, ``a92266b``, ``e0fc590`` and ``3b1d27b``
+     - sign-off's mutant build with no mutant on, soft_q at seeds 1 to 3: pass on the first three; seeds 2 and 3 fail at ``3b1d27b``, before ``5e8b81b``
+     - ``release-5.1.rst``
+   * - layout-51
+     - ``b14d13b``
+     - both outlines from the new netlist (44,781 cells): setup +13.1 ps (block) and +26.6 ps (derivative) at 0.9 ns SS in the final stage reports, hold positive at FF, SLVT 15.6% and 14.7%
+     - ``release-5.1.rst``
+   * - vt-51
+     - layout-51
+     - ``make vt-share`` on a copy of the block's DEF with half its RVT and LVT components swapped to SLVT: FAIL at 57.8%
+     - ``release-5.1.rst``
+   * - equiv-51
+     - layout-51
+     - ``make equiv-layout`` on both outlines: proved (exit 0); ``make equiv-gate-case`` as stated
+     - ``release-5.1.rst``
+   * - rfclk-51
+     - layout-51
+     - ``make rf-clocks`` on the RTL and the routed block, ``make OUTLINE=ns rf-clocks RF_CLOCKS_RUNS=netlist``: pass, 18 pins
+     - ``release-5.1.rst``
+   * - signoff-51
+     - layout-51, ``731c51b``
+     - ``make signoff SIGNOFF_ARGS=--record`` (102 min 52 s): SIGNOFF PASS under all four configurations (29, 28, 29 and 28 checks; faults 12 of 12 and 15 of 15), record written (``f8a34c9``); every project check passed on both layouts
+     - ``release-5.1.rst``, ``release-5.1/signoff-51.txt``
+   * - pw-51
+     - layout-51
+     - ``make power-window``: block 34.552 mW (1.0 ns) and 38.335 mW (0.9 ns), derivative 34.408 and 38.176 mW on samples 8,000 to 40,000
+     - ``release-5.1.rst``, ``release-5.1/power/``
+   * - hold-path-51
+     - layout-51
+     - ``make OUTLINE=ns hold-path HOLD_MODE=func HOLD_CORNER=FF``: +2.6 ps, ``adc_data[1]`` to ``u_frontend.u_trim.adc_q[1]``
+     - ``release-5.1.rst``
+   * - drc-51
+     - layout-51
+     - seeds 1 to 6 of ``--only drc`` on each outline, all clean; ``make drc-rest`` on the 59 windows left of each: pass on both, 0 markers of judged rules
+     - ``release-5.1.rst``
