@@ -746,3 +746,11 @@ The simulation and timing runs beside them:
      - layout-51
      - seeds 1 to 6 of ``--only drc`` on each outline, all clean; ``make drc-rest`` on the 59 windows left of each: pass on both, 0 markers of judged rules
      - ``release-5.1.rst``
+   * - signoff-52
+     - fresh clone of ``f8a34c9`` (release 5.1), empty build
+     - ``make signoff SIGNOFF_ARGS=--release`` (117 min 29 s): both GDS byte for byte; SIGNOFF PASS as release runs under all four configurations (30, 29, 30 and 29 checks; record 17 of 17, faults 12 of 12 and 15 of 15), nothing open, every figure equal to signoff-51's; every project check passed on both layouts
+     - ``release-5.1.rst``, ``release-5.1/signoff-52.txt``
+   * - ci-52
+     - fresh clone of ``932659e``, empty HOME
+     - ``bash .ci/run``: exit 0 in 19 min 11 s, beside the release run ``signoff-52``
+     - this row

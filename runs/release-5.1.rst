@@ -6,8 +6,9 @@ check that holds the SLVT share to its 35% target. ``ring_out_valid`` now
 falls as soon as rst_n is asserted, every trimmed sample takes one TRIM value,
 and the slicer takes every threshold and ``q`` of a symbol from one TARGET
 value (``81072ef``). The SLVT share fails the final stage and ``make
-vt-share`` past 35% (``b14d13b``). No port, latency, memory size or limit
-changed. Both outlines were laid out anew with the flow's stages (run
+vt-share`` past 35% (``b14d13b``). No port, data-path latency, memory size
+or limit changed, and a TRIM or TARGET write now reaches the trim and the
+slicer one clk_1x edge after the copy loads it. Both outlines were laid out anew with the flow's stages (run
 ``layout-51``) and signed off with the record (``signoff-51``).
 
 rtl-51
@@ -235,8 +236,30 @@ the draws or in the deck run. The derivative's draws showed 11 GATE.S.1 and
 18 GATE.ACTIVE.S.4 markers, which sign-off passes, and its deck run 2
 GATE.ACTIVE.S.4 markers in the rest.
 
+signoff-52
+----------
+
+Release 5.1 is commit ``f8a34c9``. ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of it with an empty build took 117 min 29 s, with CI
+(``ci-52``) running beside it for its first 19 minutes, and ended on
+``signoff: every outline and check passed`` (``release-5.1/signoff-52.txt``).
+It synthesized and laid out both outlines again, and both GDS came out byte
+for byte equal to ``layout-51``'s (``ebf489d13400``, ``e25b4bf966e9``).
+Every configuration passed as a release run, with nothing open and the
+record check comparing 17 figures with ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zanzibar_prml: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS zanzibar_prml_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS zanzibar_prml_ns: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS zanzibar_prml_ns_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal ``signoff-51``'s, and faults passed 12 of 12 and 15 of 15.
+
 Not run
 -------
 
 - ``make hold-path`` on the block.
+- ``make power-window`` and the power split were not repeated in the
+  release run's build, whose figures equal ``signoff-51``'s.
 - None of the standard-cell power candidates of release 5.0 was changed.

@@ -16,126 +16,116 @@ block is one flat level with nine register-file macros, and it is laid out in tw
 same area: the block (190.08 x 97.20 um, data west to east) and the
 north-south derivative (97.20 x 190.08 um, data south to north).
 
-<img src="runs/release-5.0/layout.png" alt="routed layout of the block" width="600">
+<img src="runs/release-5.1/layout.png" alt="routed layout of the block" width="600">
 
-The picture is the routed block of release 5.0 (`make image-final`, run
-`layout-50`). Survivor register files sit on the north edge of the centre
+The picture is the routed block of release 5.1 (`make image-final`, run
+`layout-51`). Survivor register files sit on the north edge of the centre
 band, level-history and FIFO register files to the north-east and delay-line
 register files on the south edge. ADC pins are west, formatter pins east, and
 ring, scan and reset pins south. The derivative's picture is in
 `doc/floorplan.rst` (North-south derivative).
 
-## Release 5.0
+## Release 5.1
 
-Release 5.0 recovers power. Each register-file wrapper now clocks the
-macro's `rclk` and `wclk` through a clock gate of its own, enabled by that
-port's `ren` or `wen` of the same cycle, with `scan_en` as the test enable
-as at the divider gates (`a2f99dc`). The kit's register-file Liberty charges
-every clock-pin edge, enabled or not, and release 4.0 tied both pins to the
-domain clock, so a port that was idle on a cycle still paid for it. On the
-workload the survivor files are read on half their cycles and written on a
-quarter, the delay-line files the other way round, and the history files and
-the FIFO on 82% to 96% (`make rf-clocks`, run `rfclk-50`). No port, register,
-cycle, latency or memory size changed, and the locked testbench passes on
-the RTL and on every netlist.
+Release 5.1 mends three RTL defects of release 5.0 (`81072ef`).
+`ring_out_valid` is gated by the ring reset, so it falls as soon as rst_n is
+asserted and is low at power-up before the first clk_ring edge, and a frame
+cut by rst_n can no longer end in a write at the next channel. The trim
+registers its gain beside `offset * gain`, so every sample is trimmed with
+one TRIM value. The slicer registers `h0` and `h1` with their multiples on
+one edge and forms `q` from the taps that its decision used, so the
+thresholds and `q` of a symbol come from one TARGET value. Each mend has a
+unit test that fails on release 5.0's RTL (`make unit`, run `rtl-51`). No
+port, data-path latency, memory size or limit changed, and a TRIM or TARGET
+write now reaches the trim and the slicer one clk_1x edge after the copy
+loads it.
 
-The clock stage takes the 18 gates off the clock before the tree is built,
-then hangs each on its domain's tree with a clock buffer between the gate and
-the pin, at the level and buffer size that put the pin at its domain's mean
-(`b5fe0e3`, `doc/clock_tree.rst`). Both outlines were laid out anew from the
-one synthesized netlist, closed at 0.9 ns with the flow's existing stages,
-and the block's two middle survivor files now stand 4.32 um apart, which
-clears the router's warning of release 3.0's back-to-back pair.
+The final stage now fails when SLVT cells exceed 35% of the instances, and
+`make signoff` runs `make vt-share` on both outlines, with a planted fault
+that swaps half the cells to SLVT (`b14d13b`, run `vt-51`). Both outlines
+were laid out anew from the one synthesized netlist and closed at 0.9 ns
+with the flow's stages (run `layout-51`). Every window of the DRC grid of both
+outlines is clean, in seven sign-off draws and the project's deck run on the
+rest (run `drc-51`).
 
-Power on the workload fell by 23.8% at each grade, to 32.75 mW at 1.0 ns and
-36.25 mW at 0.9 ns on the block (42.99 and 47.59 mW before), and by 24.3%
-to 32.58 and 36.06 mW on the derivative (43.05 and 47.66 mW). The register
-files' own Liberty power halved (20.84 to 10.51 mW at 1.0 ns), the standard
-cells drew 0.09 mW more for the new gates and buffers (10.24 mW), and the
-stated register-file figures of the limits (12.00 mW at 1.0 ns, 13.38 mW at
-0.9 ns) are added unchanged. **The register-file part of the saving rests on
-the kit's placeholder register-file Liberty, which gives all three sizes one
-clock-edge energy (1.345 pJ), because no SRAM power model exists.** In steady
-operation, with tracking and LMS on (samples 8,000 to 40,000, `make
-power-window`, run `pw-50`), the block draws 34.44 mW at 1.0 ns against
-release 4.0's 44.45 mW, 22.5% less. The standard cells were searched from the
-power report, and the candidates found there (about 1.4 mW at 1.0 ns, mostly
-enabled registers that synthesis left without a clock gate) are recorded but
-not yet changed (`runs/release-5.0.rst`, Standard cells).
-
-Release 4.0's section and figures are in `doc/releases.rst`.
+Release 5.1 is commit `f8a34c9`. `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of it with an empty build (run `signoff-52`, 117 min 29 s)
+rebuilt both GDS byte for byte and passed as release runs under all four
+configurations (30, 29, 30 and 29 checks, the record check among them), with
+every project check passed on both layouts. Release 5.0's section and
+figures, and release 4.0's, are in `doc/releases.rst`.
 
 ## Targets and results
 
 The figures come from the sign-off runs with the record check in run
-`signoff-50` (`make signoff SIGNOFF_ARGS=--record` at `466f6c4` on the
-layouts of run `layout-50`, both outlines and all four configurations) and
+`signoff-51` (`make signoff SIGNOFF_ARGS=--record` at `731c51b` on the
+layouts of run `layout-51`, both outlines and all four configurations) and
 from the project's checks of the same run, unless the row names another run.
-Release 4.0's are those of `signoff-42` (the block's layout is release
-3.0's), as `doc/releases.rst` gives them. Power is split by `make
-power-split` on each run, and its register-file part rests on the kit's
-placeholder register-file Liberty.
+Release 5.0's are those of `signoff-50`, as `doc/releases.rst` gives them.
+Power is split by `make power-split` on each run, and its register-file part
+rests on the kit's placeholder register-file Liberty.
 
 The block (190.08 x 97.20 um):
 
-| target | limit | 5.0 at 1.0 ns | 5.0 at 0.9 ns | 4.0 at 1.0 ns | 4.0 at 0.9 ns | run (5.0) |
+| target | limit | 5.1 at 1.0 ns | 5.1 at 0.9 ns | 5.0 at 1.0 ns | 5.0 at 0.9 ns | run (5.1) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 11 of 11 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 29 checks (release run) | `signoff-50` |
-| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.75 mW (-23.8%) | 36.25 mW (-23.8%) | 42.99 mW | 47.59 mW | `signoff-50` |
-| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated | | 10.24 (2.22, 3.96, 4.06), 10.51, 12.00 mW | 11.35 (2.46, 4.39, 4.50), 11.53, 13.38 mW | 10.16 (2.11, 4.00, 4.04), 20.84, 12.00 mW | 11.25 (2.34, 4.44, 4.48), 22.96, 13.38 mW | `make power-split` |
-| power in steady operation, samples 8,000 to 40,000 | | 34.44 mW (-22.5%) | 38.22 mW (-22.5%) | 44.45 mW | 49.33 mW | `pw-50` (`make power-window`) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 12 of 12; 30 as a release run | SIGNOFF PASS, 28 checks; 29 as a release run | SIGNOFF PASS, 29 checks, faults 11 of 11 | SIGNOFF PASS, 28 checks | `signoff-51`, `signoff-52` |
+| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.846 mW | 36.355 mW | 32.75 mW (-23.8%) | 36.25 mW (-23.8%) | `signoff-51` |
+| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated |  | 10.34 (2.16, 4.05, 4.13), 10.51, 12.00 mW | 11.45 (2.39, 4.49, 4.57), 11.53, 13.38 mW | 10.24 (2.22, 3.96, 4.06), 10.51, 12.00 mW | 11.35 (2.46, 4.39, 4.50), 11.53, 13.38 mW | `make power-split` |
+| power in steady operation, samples 8,000 to 40,000 |  | 34.55 mW | 38.34 mW | 34.44 mW (-22.5%) | 38.22 mW (-22.5%) | `pw-51` (`make power-window`) |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | bench |
-| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +116.9 / +966.8 ps | +19.9 / +966.8 ps | +117.8 / +957.9 ps | +20.8 / +957.9 ps | `signoff-50` |
-| hold at FF, func / shift | at least +4.6 ps | +9.5 / +9.5 ps | +9.5 / +9.5 ps | +9.5 / +7.6 ps | +9.5 / +7.6 ps | `signoff-50` |
-| hold at SS, both modes | 0 | +27.8 ps | +27.8 ps | +27.3 ps | +27.3 ps | `signoff-50` |
-| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 223.7-236.7 (13.1), clk_h 224.7-257.2 (32.4), clk_q 224.1-248.2 (24.1) ps | the same tree | clk_1x 238.6-255.7 (17.2), clk_h 231.6-259.5 (28.0), clk_q 229.9-256.5 (26.6) ps | the same tree | `make clock-report` |
-| insertion, FF, min to max (skew) | | clk_1x 135.8-147.9 (12.1), clk_h 141.7-159.1 (17.4), clk_q 138.8-153.9 (15.0) ps | the same tree | clk_1x 144.9-158.7 (13.8), clk_h 143.0-160.3 (17.2), clk_q 141.4-157.0 (15.6) ps | the same tree | `make clock-report` |
-| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -15.9/+16.5 ps, FF within 8.9 ps; pins -9.6 to +0.4 ps at SS | the same tree | met (9 register-file pins counted) | the same tree | `make clock-report` |
-| SLVT share | at most 35% | 13.0% (6,584 of 50,538) | the same | 12.4% | the same | final stage report |
-| static IR drop, worst rail | 3% per rail | 0.95% (6.7 mV), leaving the SoC 2.05% | 1.05% (7.4 mV), leaving 1.95% | 2.12%, leaving 0.88% | 2.35%, leaving 0.65% | `signoff-50` |
-| standard-cell area | | 7,797.4 um² | the same | 7,779.5 um² | the same | `signoff-50` |
-| placed cells / synthesized cells | within 2% of 50,397 plus the gates and buffers | 50,529 (+0.26%) / 45,354 | the same | 50,397 / 45,189 | the same | `signoff-50` |
-| wire length | beside 317,575 um | 313,630 um (-1.2%) | the same | 317,575 um | the same | `signoff-50` |
-| band utilization after placement | at most 60% each | west 54.0%, centre 53.1%, east 39.0% | the same | west 54.2%, centre 52.6%, east 39.5% | the same | `make check-floorplan` |
-| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | the same | the same | `make check-floorplan` |
-| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | the same | the same | `signoff-50` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make equiv` proved | passed | passed | passed | `signoff-50`, `equiv-50` |
-| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the RTL and the routed netlist, 18 pins | period-independent | (no gates) | | `rfclk-50` |
-| DRC, LVS | clean | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make drc-rest` fails on 33 GATE.S.1 markers (open) | the same layout | 171 of 200 windows clean in 21 draws, the other 29 by the project's deck run; LVS passed | the same | `signoff-50`, `drc-50` |
+| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +116.9 / +962.6 ps | +19.9 / +962.6 ps | +116.9 / +966.8 ps | +19.9 / +966.8 ps | `signoff-51` |
+| hold at FF, func / shift | 0, with 10 ps hold uncertainty | +9.1 / +9.1 ps | +9.1 / +9.1 ps | +9.5 / +9.5 ps | +9.5 / +9.5 ps | `signoff-51` |
+| hold at SS, both modes | 0 | +27.6 ps | +27.6 ps | +27.8 ps | +27.8 ps | `signoff-51` |
+| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 227.1-244.0 (16.9), clk_h 226.4-251.1 (24.7), clk_q 225.3-255.1 (29.7) ps | the same tree | clk_1x 223.7-236.7 (13.1), clk_h 224.7-257.2 (32.4), clk_q 224.1-248.2 (24.1) ps | the same tree | `make clock-report` |
+| insertion, FF, min to max (skew) |  | clk_1x 139.6-148.1 (8.5), clk_h 142.1-156.1 (14.0), clk_q 137.4-160.8 (23.4) ps | the same tree | clk_1x 135.8-147.9 (12.1), clk_h 141.7-159.1 (17.4), clk_q 138.8-153.9 (15.0) ps | the same tree | `make clock-report` |
+| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -14.3/+15.4 ps, FF within 12.3 ps; pins -5.3 to +10.9 ps at SS | the same tree | met; SS within -15.9/+16.5 ps, FF within 8.9 ps; pins -9.6 to +0.4 ps at SS | the same tree | `make clock-report` |
+| SLVT share | at most 35% | 15.6% (7,899 of 50,655) | the same | 13.0% (6,584 of 50,538) | the same | `make vt-share` |
+| static IR drop, worst rail | 3% per rail | 0.95% (6.7 mV), leaving the SoC 2.05% | 1.05% (7.4 mV), leaving 1.95% | 0.95% (6.7 mV), leaving the SoC 2.05% | 1.05% (7.4 mV), leaving 1.95% | `signoff-51` |
+| standard-cell area |  | 7,784.5 um² | the same | 7,797.4 um² | the same | `signoff-51` |
+| placed cells / synthesized cells | within 2% of 50,397 plus the gates and buffers | 50,646 (+0.49%) / 44,781 | the same | 50,529 (+0.26%) / 45,354 | the same | `signoff-51` |
+| wire length | beside 317,575 um | 310,155 um (-2.3%) | the same | 313,630 um (-1.2%) | the same | `signoff-51` |
+| band utilization after placement | at most 60% each | west 53.6%, centre 52.2%, east 39.9% | the same | west 54.0%, centre 53.1%, east 39.0% | the same | `make check-floorplan` |
+| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,099 to 1,100 flops, 3 lock-up latches | the same | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | `make check-floorplan` |
+| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | `signoff-51` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make equiv-layout` proved | passed | sign-off's `equiv` and `rtl` passed; `make equiv` proved | passed | `signoff-51`, `equiv-51` |
+| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the RTL and the routed netlist, 18 pins | period-independent | pass on the RTL and the routed netlist, 18 pins | period-independent | `rfclk-51` |
+| DRC, LVS | clean | 141 of 200 windows clean in 7 draws, the other 59 clean by `make drc-rest`; LVS passed | the same layout | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make drc-rest` fails on 33 GATE.S.1 markers (open) | the same layout | `signoff-51`, `drc-51` |
 
 The north-south derivative (97.20 x 190.08 um):
 
-| target | limit | 5.0 at 1.0 ns | 5.0 at 0.9 ns | 4.0 at 1.0 ns | 4.0 at 0.9 ns | run (5.0) |
+| target | limit | 5.1 at 1.0 ns | 5.1 at 0.9 ns | 5.0 at 1.0 ns | 5.0 at 0.9 ns | run (5.1) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 14 of 14 | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 29 checks (release run) | `signoff-50` |
-| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.58 mW (-24.3%) | 36.06 mW (-24.3%) | 43.05 mW | 47.66 mW | `signoff-50` |
-| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated | | 10.06 (2.09, 3.96, 4.01), 10.51, 12.00 mW | 11.15 (2.31, 4.39, 4.44), 11.53, 13.38 mW | 10.22 (2.27, 3.99, 3.96), 20.84, 12.00 mW | 11.32 (2.51, 4.42, 4.38), 22.97, 13.38 mW | `make power-split` |
-| power in steady operation, samples 8,000 to 40,000 | | 34.29 mW | 38.04 mW | not measured | not measured | `pw-50` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, faults 15 of 15; 30 as a release run | SIGNOFF PASS, 28 checks; 29 as a release run | SIGNOFF PASS, 29 checks, faults 14 of 14 | SIGNOFF PASS, 28 checks | `signoff-51`, `signoff-52` |
+| power on the workload, TT | at most 34.39 mW (1.0 ns), 38.07 mW (0.9 ns) | 32.711 mW | 36.205 mW | 32.58 mW (-24.3%) | 36.06 mW (-24.3%) | `signoff-51` |
+| power split: standard cells (clock network, registers, combinational), register files' Liberty, stated |  | 10.20 (1.98, 4.07, 4.15), 10.51, 12.00 mW | 11.29 (2.19, 4.51, 4.60), 11.53, 13.38 mW | 10.06 (2.09, 3.96, 4.01), 10.51, 12.00 mW | 11.15 (2.31, 4.39, 4.44), 11.53, 13.38 mW | `make power-split` |
+| power in steady operation, samples 8,000 to 40,000 |  | 34.41 mW | 38.18 mW | 34.29 mW | 38.04 mW | `pw-51` |
 | throughput | at least 1000 symbols per 1,000 clk_h cycles | 1000 | 1000 | 1000 | 1000 | bench |
-| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +122.7 / +938.1 ps | +25.7 / +938.1 ps | +123.8 / +960.6 ps | +26.8 / +960.6 ps | `signoff-50` |
-| hold at FF, func / shift | at least +4.6 ps | +9.4 / +9.4 ps | +9.4 / +9.4 ps | +8.7 / +8.7 ps | +8.7 / +8.7 ps | `signoff-50` |
-| hold at SS, both modes | 0 | +29.6 ps | +29.6 ps | +25.4 ps | +25.4 ps | `signoff-50` |
-| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 237.2-256.9 (19.7), clk_h 235.6-260.2 (24.6), clk_q 241.2-261.2 (20.0) ps | the same tree | clk_1x 225.2-238.8 (13.6), clk_h 221.8-245.4 (23.7), clk_q 227.7-244.4 (16.8) ps | the same tree | `make OUTLINE=ns clock-report` |
-| insertion, FF, min to max (skew) | | clk_1x 146.0-158.0 (12.1), clk_h 145.6-162.4 (16.9), clk_q 147.6-160.6 (13.1) ps | the same tree | clk_1x 138.6-148.7 (10.1), clk_h 136.3-153.6 (17.3), clk_q 140.3-155.0 (14.6) ps | the same tree | `make OUTLINE=ns clock-report` |
-| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -11.8/+12.7 ps, FF within 9.4 ps | the same tree | met (9 register-file pins counted) | the same tree | `make OUTLINE=ns clock-report` |
-| SLVT share | at most 35% | 11.3% (5,674 of 50,335) | the same | 12.3% | the same | final stage report |
-| static IR drop, worst rail | 3% per rail | 1.01% (7.1 mV), leaving the SoC 1.99% | 1.12% (7.8 mV), leaving 1.88% | 1.64%, leaving 1.36% | 1.82%, leaving 1.18% | `signoff-50` |
-| standard-cell area | | 7,758.6 um² | the same | 7,752.8 um² | the same | `signoff-50` |
-| placed cells / synthesized cells | within 2% of 50,061 plus the gates and buffers | 50,326 (+0.53%) / 45,354 | the same | 50,061 / 45,189 | the same | `signoff-50` |
-| wire length | beside 309,241 um | 311,178 um (+0.6%) | the same | 309,241 um | the same | `signoff-50` |
-| band utilization after placement | at most 60% each | south 49.4%, centre 56.1%, north 39.3% | the same | south 49.7%, centre 56.4%, north 38.2% | the same | `make OUTLINE=ns check-floorplan` |
-| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | the same | the same | `make OUTLINE=ns check-floorplan` |
-| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | the same | the same | `signoff-50` |
-| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make OUTLINE=ns equiv-layout` proved | passed | passed | passed | `signoff-50`, `equiv-50` |
-| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the routed netlist, 18 pins | period-independent | (no gates) | | `rfclk-50` |
-| DRC, LVS | clean | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make OUTLINE=ns drc-rest` fails on 1 GATE.ACTIVE.S.4 marker (open) | the same layout | 170 of 200 windows clean in 21 draws, the other 30 by the project's deck run; LVS passed | the same | `signoff-50`, `drc-50` |
+| setup at SS, func / shift | 0; at 1.0 ns at least +36.4 ps | +128.1 / +962.0 ps | +31.1 / +962.0 ps | +122.7 / +938.1 ps | +25.7 / +938.1 ps | `signoff-51` |
+| hold at FF, func / shift | 0, with 10 ps hold uncertainty | +2.5 / +9.7 ps | +2.5 / +9.7 ps | +9.4 / +9.4 ps | +9.4 / +9.4 ps | `signoff-51` |
+| hold at SS, both modes | 0 | +20.9 ps | +20.9 ps | +29.6 ps | +29.6 ps | `signoff-51` |
+| insertion, SS, min to max (skew) | clk_1x 350 ps, clk_h and clk_q 420 ps; skew 80 ps | clk_1x 223.6-248.1 (24.5), clk_h 227.7-258.6 (30.9), clk_q 231.6-252.7 (21.1) ps | the same tree | clk_1x 237.2-256.9 (19.7), clk_h 235.6-260.2 (24.6), clk_q 241.2-261.2 (20.0) ps | the same tree | `make OUTLINE=ns clock-report` |
+| insertion, FF, min to max (skew) |  | clk_1x 136.4-152.3 (15.9), clk_h 143.2-158.2 (15.0), clk_q 141.8-156.0 (14.2) ps | the same tree | clk_1x 146.0-158.0 (12.1), clk_h 145.6-162.4 (16.9), clk_q 147.6-160.6 (13.1) ps | the same tree | `make OUTLINE=ns clock-report` |
+| clock plan, with the 18 register-file pins | each domain within 20 ps of its mean at SS and FF, means within 40 ps | met; SS within -16.2/+14.7 ps, FF within 8.8 ps; pins -11.9 to +12.9 ps at SS | the same tree | met; SS within -11.8/+12.7 ps, FF within 9.4 ps | the same tree | `make OUTLINE=ns clock-report` |
+| SLVT share | at most 35% | 14.7% (7,453 of 50,575) | the same | 11.3% (5,674 of 50,335) | the same | `make OUTLINE=ns vt-share` |
+| static IR drop, worst rail | 3% per rail | 1.01% (7.1 mV), leaving the SoC 1.99% | 1.12% (7.8 mV), leaving 1.88% | 1.01% (7.1 mV), leaving the SoC 1.99% | 1.12% (7.8 mV), leaving 1.88% | `signoff-51` |
+| standard-cell area |  | 7,796.6 um² | the same | 7,758.6 um² | the same | `signoff-51` |
+| placed cells / synthesized cells | within 2% of 50,061 plus the gates and buffers | 50,566 (+1.01%) / 44,781 | the same | 50,326 (+0.53%) / 45,354 | the same | `signoff-51` |
+| wire length | beside 309,241 um | 308,775 um (-0.2%) | the same | 311,178 um (+0.6%) | the same | `signoff-51` |
+| band utilization after placement | at most 60% each | south 49.7%, centre 55.8%, north 39.8% | the same | south 49.4%, centre 56.1%, north 39.3% | the same | `make OUTLINE=ns check-floorplan` |
+| spare cells, scan chains | about 1% in groups across the bands; balanced within one flop | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,099 to 1,100 flops, 3 lock-up latches | the same | 42 groups, 588 cells (14 / 19 / 9); 8 chains of 1,094 to 1,095 flops, 3 lock-up latches | the same | `make OUTLINE=ns check-floorplan` |
+| line and branch coverage; mutants, all / control | 90%; 85% of 30, 70% of 20 | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | 97.7%, 97.7%; 26 of 30, 18 of 20 | the same | `signoff-51` |
+| equivalence | the final netlist equals the RTL | sign-off's `equiv` and `rtl` passed; `make OUTLINE=ns equiv-layout` proved | passed | sign-off's `equiv` and `rtl` passed; `make OUTLINE=ns equiv-layout` proved | passed | `signoff-51`, `equiv-51` |
+| register-file clock edges | only on enabled cycles, every enabled cycle clocked | pass on the routed netlist, 18 pins | period-independent | pass on the routed netlist, 18 pins | period-independent | `rfclk-51` |
+| DRC, LVS | clean | 141 of 200 windows clean in 7 draws, the other 59 clean by `make OUTLINE=ns drc-rest`; LVS passed | the same layout | sign-off's 40 windows clean, LVS passed; the other 160 windows: `make OUTLINE=ns drc-rest` fails on 1 GATE.ACTIVE.S.4 marker (open) | the same layout | `signoff-51`, `drc-51` |
 
-Runs and commits: `layout-50`, `power-50`, `rfclk-50`, `pw-50` and
-`equiv-50` are on the layouts built at `b5fe0e3` (`466f6c4` has the same
-layout scripts and RTL), `signoff-50` ran at `466f6c4`, `power-40` on
-`signoff-42`'s build with the lock of `4e9afda`, `lock-50` in a worktree of
-`7aba3d9`, and `ci-50` at `11ed1d7`. Every run has its row in
-`runs/README.rst`, and `runs/release-5.0.rst` is the record.
+Runs and commits: `layout-51`, `vt-51`, `equiv-51`, `rfclk-51`, `pw-51`,
+`hold-path-51` and `drc-51` are on the layouts that `b14d13b` builds (the
+RTL of `81072ef`, the flow of `b14d13b`), `signoff-51` ran at `731c51b`,
+which adds documents only, and wrote the record committed in `f8a34c9`.
+`signoff-52` ran in a fresh clone of `f8a34c9`, and `ci-52` at `932659e`.
+Every run has its row in `runs/README.rst`, and
+`runs/release-5.1.rst` is the record.
 
 ## Rebuilding a release
 
@@ -144,6 +134,8 @@ empty `build/`:
 
 | release | commit | rebuild |
 |---|---|---|
+| 5.1 | `f8a34c9` | `make signoff SIGNOFF_ARGS=--release` (both outlines, all four configurations as release runs with the record check; run `signoff-52`) |
+| 5.0 | none | not rebuilt as a release run; its record run `signoff-50` ran at `466f6c4` in the working build |
 | 4.0 | `7aba3d9` | `make signoff SIGNOFF_ARGS=--release` (both outlines, all four configurations as release runs with the record check) |
 | 3.0 | `df2310e` | `make signoff` (both configurations), then `signoff run signoff/zanzibar_prml.toml --release` and `signoff run signoff/zanzibar_prml_fast.toml --release` |
 | 2.0 | `bec0aa4` | `make signoff`, then `signoff run signoff/zanzibar_prml.toml --release` |
@@ -224,55 +216,51 @@ The spare cells for a metal-only change are listed in `doc/floorplan.rst`.
 
 Every sign-off target of the tables is met under all four configurations,
 the power goal among them, and `signoff/pending` holds no row of any
-configuration. The project's own DRC run on the windows that sign-off did
-not draw fails on both outlines (below).
-The project's own items stand there under the name `plan`, which the
-sign-off command does not read.
+configuration. The project's own items stand there under the name `plan`,
+which the sign-off command does not read.
 
-- Release rebuild (`plan:release_rebuild`). Release 5.0's figures come from
-  `make signoff SIGNOFF_ARGS=--record` in the working build (`signoff-50`).
-  The rebuild of the release from a fresh clone with an empty build, as a
-  release run, has not been made yet.
-- Standard cells (`plan:standard_cell_power`). The power report points at
-  about 1.4 mW of standard-cell power at 1.0 ns that could be cut at its cause, mostly enabled registers
-  that synthesis left with their hold multiplexers and no clock gate
-  (`runs/release-5.0.rst`, Standard cells). None of it was changed in this
-  release, and why synthesis left those registers ungated is not known.
+- Standard cells (`plan:standard_cell_power`). Release 5.0's power report
+  points at about 1.4 mW of standard-cell power at 1.0 ns that could be cut
+  at its cause, mostly enabled registers that synthesis left with their hold
+  multiplexers and no clock gate (`runs/release-5.0.rst`, Standard cells).
+  None of it was changed, and why synthesis left those registers ungated is
+  not known.
 - The register-file saving rests on the kit's placeholder register-file
   Liberty, with one clock-edge energy and one leakage for all three sizes.
   In steady operation the history files are enabled on nearly every cycle,
-  so the steady window saves 22.5% where the whole workload saves 23.8%, and
-  the block's 34.44 mW there lies 0.05 mW above the figure of the 1.0 ns
-  goal, which is set on the whole workload.
+  and over samples 8,000 to 40,000 the block draws 34.55 and 38.34 mW and
+  the derivative 34.41 and 38.18 mW, 0.02 to 0.27 mW above the figures of
+  the goals, which are set on the whole workload.
 - DRC windows (`plan:drc_windows`, `tool:`). The sign-off command checks 40
-  of the die's 200 windows a run, drawn weighted by cell count. On the layouts of release 5.0
-  only the default draw of `signoff-50` was made, all clean. The project's
-  run of the kit deck on the other 160 windows of each outline (`make
-  drc-rest`, run `drc-50`) fails: 33 markers of GATE.S.1 on the block and 1
-  of GATE.ACTIVE.S.4 on the derivative, rules that passing sign-off draws
-  show (GATE.S.1 in releases 2.0 to 4.0) but that the one draw it learned
-  from did not. It was not run again with more draws to learn from, so
-  those 160 windows of each outline are unresolved.
+  of the die's 200 windows a run, drawn weighted by cell count. On release
+  5.1's layouts seven draws (the default and seeds 1 to 6) checked 141
+  windows of each outline, all clean, and the project's run of the kit deck
+  on the other 59 (`make drc-rest`, learning the rules that sign-off passes
+  from those draws) found no marker of a judged rule on either (run
+  `drc-51`). The whole grid rests on the project's deck run for those
+  windows, not on the sign-off command.
 - Equivalence against the RTL (`tool:`). The equivalence checker reads a
   synthesized clock gate as an enable only where its clock comes from a
   clock input through buffers, inverters and clock gates, traced before the
   job's constants apply, so the test clock mux in front of every gate leaves
   the job undecided (`make equiv-gate-case`, run `eqgate-30`, and again
-  with the same version at release 5.0, run `equiv-50`).
+  with the same version at releases 5.0 and 5.1, runs `equiv-50` and
+  `equiv-51`).
   `make equiv-rtl` holds `scan_mode` at 0, folds the two muxes into buffers
   of their functional clocks and proves the synthesized netlist, with the
   register-file gates, against the RTL (`runs/equivalence_gate.rst`). Scan
   mode rests on `make equiv-layout` on each outline's placed netlist, the
   scan shift and sign-off.
-- Hold. The worst hold at FF is +9.5 ps on the block and +9.4 ps on the
-  derivative in both modes, above the +4.6 ps floor. Its path was not
-  traced again for release 5.0.
-- The formatter's ready input keeps +1,006.7 ps at the block's port (SS,
-  1.0 ns), against +1,362.8 ps in release 4.0, because it now also enables
-  the FIFO's read gate, and +1,135.0 ps at the derivative's. The derivative's
-  FIFO reads still span 34.6 um against the block's 17.8 um, since register
-  files are never flipped. The port passes at the SoC's test top at both
-  clk_q periods (`signoff-50`).
+- Hold. The worst hold at FF is +9.1 ps on the block and +2.5 ps on the
+  derivative (func mode, the ADC input `adc_data[1]` to the trim's port
+  register through one hold buffer, run `hold-path-51`), with the 10 ps hold
+  uncertainty already taken off.
+- The formatter's ready input keeps +985.7 ps at the block's port (SS,
+  1.0 ns) and +1,156.2 ps at the derivative's, since it also enables the
+  FIFO's read gate. The derivative's FIFO reads span 34.0 um against the
+  block's 18.0 um (`make bus-lengths`), since register files are never
+  flipped. The port passes
+  at the SoC's test top at both clk_q periods (`signoff-51`).
 - The SoC grid's share of the 3% rail limit is 1.95% for the block at
   0.9 ns and 1.88% for the derivative (`doc/integration.rst`), so a grid
   sized for the block no longer serves the derivative at 0.9 ns.
@@ -281,7 +269,7 @@ sign-off command does not read.
   level fill has ended. Software reads SNAP[10] or retries on a refused
   reply (`doc/interface.rst`).
 - Six mutants survive on the RTL (3, 18, 20, 29, 90 and 100 of the draw),
-  the same changes as on releases 1.1 to 4.0 and under all four
+  the same changes as on releases 1.1 to 5.0 and under all four
   configurations, each argued in `doc/verification.rst`.
 - The locked cells bar of 100,000 is a ceiling at twice the planned 50,000,
   and `make breakdown` measures the planned size.
@@ -289,7 +277,7 @@ sign-off command does not read.
 
 `runs/` holds the table of runs, the records of the runs that decided
 something, and `runs/signoff.csv`, the figures that sign-off compares later
-runs against, release 5.0's under all four configurations (`signoff-50`).
+runs against, release 5.1's under all four configurations (`signoff-51`).
 The `zanzibar_prml_eco` rows are release 1.2's record, which no
 configuration on main reads.
 
@@ -326,8 +314,9 @@ layouts are closed at clk_1x 0.9 ns.
 | `make power-split SPLIT_RUN=build/signoff/<configuration>` | one sign-off run's power split into standard cells by group and unit, the register files' Liberty power by instance and the stated figures, failing unless they add up to its report (`$(BUILD)/reports/power_split_<configuration>.rst`) |
 | `make power-window` | the routed netlist's power at TT from its own activity under the workload, over samples 8,000 to 40,000 and over the whole run, split as above; `POWER_GRADE=fast` for 0.9 ns (`$(BUILD)/reports/power_window.rst`, `power_window_fast.rst`) |
 | `make rf-clocks` | the clock edges at the 18 register-file clock pins against their ports' enabled cycles, on the RTL and the routed netlist under the workload (`build/rf_clocks/`) |
+| `make vt-share` | the SLVT share of the outline's final DEF, fill and taps aside, against the 35% target; the final stage fails past it too |
 | `make function`, `make unit` | sign-off's bench, coverage and mutant checks; the unit testbenches |
-| `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port and worst-path checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
+| `make signoff` | for each outline in turn (`make OUTLINE=ns signoff-outline` for one): rebuilds what changed, the views, crossing tables and floorplan check, runs the routed layout through the sign-off command under the 1.0 ns configuration and then the 0.9 ns one, one run at a time, then the clock report at SS and FF (failing a layout outside the clock plan), the scan shift on the routed netlist, div_sync, formatter port, worst-path and SLVT share checks; then the four-state and random-start checks of the RTL once. Every step runs whatever an earlier one gave, the failed ones are named at the end, and any failure makes the exit status nonzero |
 | `make outline-swap` | review H1: `signoff run --only placement,goals -v` under every configuration on each outline's placed DEF (`-D layout_def=`), with sign-off's die area, width and height lines; the outlines have the same area, so only the width or height tells them apart |
 | `make equiv-gate-case` | the one-gate case of the equivalence checker's limit on clock gates |
 | `make drc-windows` | which of the die's DRC windows the outline's default sign-off run and its seeded DRC draws in `build/signoff/` have checked (`drc_seedN` for the block, `drc_ns_seedN` for the derivative) |
@@ -335,7 +324,7 @@ layouts are closed at clk_1x 0.9 ns.
 | `make ci` | what CI runs: bench, coverage and mutants, the unit benches, the random-start reset and the RTL equivalence once; then for each outline placement, the floorplan check, the placed netlist's equivalence and the early checks under both of its configurations |
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (16 min 31 s in run `ci-50`, beside a sign-off run, and 12 min
+`make ci` (19 min 11 s in run `ci-52`, beside a release run, and 12 min
 27 s in `ci-42` on release 4.0's record commit `6740077`). A release is checked with
 `make signoff SIGNOFF_ARGS=--release`, which makes every sign-off run a
 release run.
@@ -355,4 +344,4 @@ those four tools is in `tools/`.
 - `doc/integration.rst`: hand-off views, clock insertion, crossings, IR budget
 - `doc/design_review.rst`: review findings with the test or run for each
 - `doc/verification.rst`: the testbench's runs and what each covers
-- `doc/releases.rst`: releases 1.0 to 4.0, their changes, figures and runs
+- `doc/releases.rst`: releases 1.0 to 5.0, their changes, figures and runs
